@@ -1,0 +1,12 @@
+// Clock buffer at a named tree point.
+module lsp_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
