@@ -1,0 +1,156 @@
+SHELL := /bin/bash
+
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+include tools/tools.mk
+
+# PLATFORM
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_ORDER := LVT RVT SLVT
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The first Vt gives the flops and the time unit.
+corner_libs = $(foreach vt,$(VT_ORDER), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$1_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz)
+export LIB_FILES_SS := $(strip $(call corner_libs,SS))
+export LIB_FILES_TT := $(strip $(call corner_libs,TT))
+export LIB_FILES_FF := $(strip $(call corner_libs,FF))
+
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+RAM_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
+
+# SOURCES
+export RTL_INCLUDE := rtl
+COMMON_RTL := rtl/lsp_pkg.sv $(sort $(wildcard rtl/cells/*.sv))
+QUAD_RTL ?= $(sort $(wildcard rtl/quad/*.sv))
+TOP_RTL ?= $(QUAD_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/ram/fakeregfile_64x64.sv
+
+CONSTRAINTS ?= constraints
+sdc_file = $(CONSTRAINTS)/$1_$2.sdc
+sdc_files = $(call sdc_file,$1,high) $(call sdc_file,$1,low) $(wildcard $(CONSTRAINTS)/$1_*.tcl)
+
+QUAD := build/lsp_quad
+TOP := build/lsp_top
+FLOW_COMMON := flow/common.tcl tools/tools.mk tools/layout_hooks.tcl
+FLOW_SETTINGS = $(TECH_LEF) $(SC_LEFS) $(LIB_FILES_SS)
+
+# A stage reruns when the content of its inputs changes, never for a date alone:
+# the stamp is rewritten only when the hash of its inputs differs.
+# $(call stamp,file,inputs,settings)
+define stamp
+	@mkdir -p $(dir $1)
+	@{ echo '$3'; sha256sum $2; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; echo "inputs of $(notdir $1) changed"; fi
+endef
+
+.PHONY: FORCE all synth-quad floorplan-quad scan-quad place-quad clock-quad eco-quad abstract-quad picture-quad \
+        synth-top floorplan-top scan-top place-top clock-top eco-top picture-top clean-quad clean-top
+FORCE:
+
+.DELETE_ON_ERROR:
+
+all: place-quad place-top
+
+# LEVEL RULES
+# $(1) level, $(2) short name, $(3) build folder, $(4) RTL, $(5) black boxes,
+# $(6) macro LEFs, $(7) macro Liberty at SS, $(8) extra inputs of synthesis
+define level_rules
+
+$(3)/synth.sha: FORCE $(8)
+	$$(call stamp,$$@,$(COMMON_RTL) $(4) $(call sdc_files,$(1)) tools/synth.tcl $(8),$(1) $(5) $(SYNTH_EFFORT) $(LIB_FILES_SS) $(SC_LEFS))
+
+$(3)/synth.v: $(3)/synth.sha
+	@mkdir -p $(3)/logs $(3)/reports
+	@echo "synthesis of $(1)"
+	@SECONDS=0; SYNTH_TOP=$(1) SYNTH_RESULTS=$(3)/reports SYNTH_NETLIST=$$@ \
+	SYNTH_RTL="$(COMMON_RTL) $(4)" SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_MACRO_LIBS="$(7)" SYNTH_MACRO_LEFS="$(6)" \
+	SYNTH_SDC=$(call sdc_file,$(1),high) SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$$(call synth_step,$(3)/logs) || { tail -20 $(3)/logs/synth.log; exit 1; }; \
+	echo "synthesis of $(1): $$$$SECONDS s" | tee -a $(3)/logs/times.txt
+
+$(2)_env = LEVEL=$(1) RESULTS=$(3) NETLIST=$(3)/synth.v MACRO_LEFS="$(6)" \
+  MACRO_LIBS_SS="$(7)" MACRO_LIBS_TT="$(subst _SS,_TT,$(7))" MACRO_LIBS_FF="$(subst _SS,_FF,$(7))" \
+  SDC_HIGH=$(call sdc_file,$(1),high) SDC_LOW=$(call sdc_file,$(1),low)
+
+# $$(call $(2)_stage,stage,script)
+$(2)_stage = mkdir -p $(3)/logs; SECONDS=0; echo "$$1 of $(1)"; \
+  $$($(2)_env) STAGE=$$1 $$(call layout_step,$$2,$(3)/logs/$$1.log) || { tail -30 $(3)/logs/$$1.log; exit 1; }; \
+  echo "$$1 of $(1): $$$$SECONDS s" | tee -a $(3)/logs/times.txt
+
+$(3)/2_floorplan.sha: FORCE $(3)/synth.v
+	$$(call stamp,$$@,$(3)/synth.v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS))
+
+$(3)/2_floorplan.odb: $(3)/2_floorplan.sha
+	@$$(call $(2)_stage,2_floorplan,flow/$(1)/floorplan.tcl)
+
+$(3)/2_scan.sha: FORCE $(3)/2_floorplan.odb
+	$$(call stamp,$$@,$(3)/2_floorplan.def flow/$(1)/setup.tcl flow/scan.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(3)/2_scan.odb: $(3)/2_scan.sha
+	@$$(call $(2)_stage,2_scan,flow/scan.tcl)
+
+$(3)/3_place.sha: FORCE $(3)/2_scan.odb
+	$$(call stamp,$$@,$(3)/2_scan.def flow/$(1)/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/report.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS))
+
+$(3)/3_place.odb: $(3)/3_place.sha
+	@$$(call $(2)_stage,3_place,flow/place.tcl)
+	@$$(call $(2)_stage,3_place_low,flow/report.tcl)
+
+$(3)/4_cts.sha: FORCE $(3)/3_place.odb
+	$$(call stamp,$$@,$(3)/3_place.def flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS))
+
+$(3)/4_cts.odb: $(3)/4_cts.sha
+	@$$(call $(2)_stage,4_cts,flow/$(1)/clock.tcl)
+
+$(3)/4_eco.sha: FORCE $(3)/4_cts.odb
+	$$(call stamp,$$@,$(3)/4_cts.def flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF))
+
+$(3)/4_eco.odb: $(3)/4_eco.sha
+	@$$(call $(2)_stage,4_eco,flow/$(1)/eco.tcl)
+
+$(3)/3_place.png: $(3)/3_place.odb flow/picture.tcl
+	@$$($(2)_env) STAGE=3_place $$(call picture_step,flow/picture.tcl,$(3)/logs/picture.log) || { tail -20 $(3)/logs/picture.log; exit 1; }
+
+synth-$(2): $(3)/synth.v
+floorplan-$(2): $(3)/2_floorplan.odb
+scan-$(2): $(3)/2_scan.odb
+place-$(2): $(3)/3_place.odb
+clock-$(2): $(3)/4_cts.odb
+eco-$(2): $(3)/4_eco.odb
+picture-$(2): $(3)/3_place.png
+clean-$(2):
+	rm -rf $(3)
+
+endef
+
+# QUAD
+$(eval $(call level_rules,lsp_quad,quad,$(QUAD),$(QUAD_RTL),,,,))
+
+# ABSTRACT OF THE QUAD
+# One Liberty view for each corner, each written in a session of its own. The top
+# starts from the placed quad; later stages of the quad take its place here.
+QUAD_ABSTRACT_STAGE ?= 3_place
+QUAD_VIEWS := $(QUAD)/lsp_quad.lef $(foreach corner,SS TT FF,$(QUAD)/lsp_quad_$(corner).lib)
+
+$(QUAD)/abstract.sha: FORCE $(QUAD)/$(QUAD_ABSTRACT_STAGE).odb
+	$(call stamp,$@,$(QUAD)/$(QUAD_ABSTRACT_STAGE).def flow/abstract.tcl $(FLOW_COMMON) $(call sdc_files,lsp_quad),$(FLOW_SETTINGS) $(LIB_FILES_TT) $(LIB_FILES_FF))
+
+$(QUAD_VIEWS) &: $(QUAD)/abstract.sha
+	@export CORNER=SS ABSTRACT_STAGE=$(QUAD_ABSTRACT_STAGE); $(call quad_stage,abstract_SS,flow/abstract.tcl)
+	@export CORNER=TT ABSTRACT_STAGE=$(QUAD_ABSTRACT_STAGE); $(call quad_stage,abstract_TT,flow/abstract.tcl)
+	@export CORNER=FF ABSTRACT_STAGE=$(QUAD_ABSTRACT_STAGE); $(call quad_stage,abstract_FF,flow/abstract.tcl)
+
+abstract-quad: $(QUAD_VIEWS)
+
+# TOP
+TOP_MACRO_LEFS := $(RAM_LEF) $(QUAD)/lsp_quad.lef
+TOP_MACRO_LIBS := $(RAM_LIB) $(QUAD)/lsp_quad_SS.lib
+$(eval $(call level_rules,lsp_top,top,$(TOP),$(TOP_RTL),lsp_quad fakeregfile_64x64,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(QUAD_VIEWS)))

@@ -1,0 +1,24 @@
+source flow/common.tcl
+
+# Views of the placed quad for the top: the LEF once, and the Liberty of one corner
+# in each session, because a session with several corners gives every view the slow
+# clock-to-output.
+set corner $::env(CORNER)
+set stage $::env(ABSTRACT_STAGE)
+load_stage $stage $corner
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+
+# The port drivers stay out of the view: the top times its own drivers, and the
+# model would otherwise count the clock port's driver into every arc.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+load_constraints high
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+write_timing_model -library_name lsp_quad_$corner -cell_name lsp_quad $results/lsp_quad_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results/lsp_quad.lef
+}

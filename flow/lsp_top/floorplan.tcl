@@ -1,0 +1,192 @@
+source flow/common.tcl
+source flow/lsp_top/setup.tcl
+
+load_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+load_constraints high
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc microns {value} { expr {$value / double($::dbu)} }
+
+# MACROS BY QUERY
+# Quad k is the instance of lsp_quad whose name ends in k; a RAM's lane is the
+# last number in its name.
+set quads {}
+set rams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index
+  if {[$master getName] eq "lsp_quad"} {
+    dict set quads $index $inst
+    set quad_master $master
+  } else {
+    dict set rams $index $inst
+    set ram_master $master
+  }
+}
+if {[dict size $quads] != $quad_count || [dict size $rams] != $quad_count * $lanes_per_quad} {
+  error "floorplan: found [dict size $quads] quads and [dict size $rams] RAMs"
+}
+set quad_width [microns [$quad_master getWidth]]
+set quad_height [microns [$quad_master getHeight]]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+set slice [expr {$quad_height / $lanes_per_quad}]
+
+# OUTLINE
+# The logic column takes the standard cells at the set utilization over the die height.
+set die_height [expr {$quad_count * $quad_height + ($quad_count + 1) * $channel}]
+set ram_x [expr {$quad_x + $quad_width + $channel}]
+set logic_x [expr {$ram_x + $ram_width + $channel}]
+set cell_area [standard_cell_area]
+set logic_width [expr {$cell_area / $logic_utilization / $die_height}]
+set die_width [expr {ceil(($logic_x + $logic_width) / $width_grid) * $width_grid}]
+puts [format "cell area %.1f um2 (flops at scan size), die %.3f x %.3f um, logic column %.1f um" \
+  $cell_area $die_width $die_height [expr {$die_width - $logic_x}]]
+set core_top [expr {floor($die_height / 0.27) * 0.27}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Quad k from the north, each RAM at its lane's slice with its pins turned east.
+proc quad_y {k} {
+  expr {$::die_height - ($k + 1) * ($::quad_height + $::channel)}
+}
+dict for {k inst} $quads {
+  place_macro -macro_name [$inst getName] -location [list $quad_x [quad_y $k]] -orientation R0 -exact
+}
+dict for {lane inst} $rams {
+  set k [expr {$lane / $lanes_per_quad}]
+  set i [expr {$lane % $lanes_per_quad}]
+  set y [expr {[quad_y $k] + ($lanes_per_quad - 1 - $i) * $slice}]
+  place_macro -macro_name [$inst getName] -location [list $ram_x $y] -orientation MY -exact
+}
+foreach inst [concat [dict values $quads] [dict values $rams]] {
+  $inst setPlacementStatus FIRM
+}
+
+# PINS
+# PIPE pins of quad k face the quad's own pins at the same height. Link-layer bytes
+# leave at the height of their lane slot: byte b belongs to logical lane b mod 16.
+set pipe_groups {}
+dict for {k inst} $quads {
+  foreach mterm [$quad_master getMTerms] {
+    set name [$mterm getName]
+    if {![string match pipe_* $name]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set y [expr {[quad_y $k] + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    set port pipe${k}_[string range $name 5 end]
+    if {[$block findBTerm $port] ne "NULL"} {
+      lassign $::track_grid($side_pin_layer) offset pitch
+      place_pin -pin_name $port -layer $side_pin_layer -location [list 0 [snap_to_track $y $offset $pitch]] -force_to_die_boundary
+    }
+  }
+}
+
+set link_lanes [expr {$quad_count * $lanes_per_quad}]
+set east_lanes {}
+set east_shared {}
+set ahb {}
+set north {}
+set north_shared {}
+set south {}
+set south_shared {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  lassign [port_bit $name] base bit
+  switch -glob $base {
+    pipe* { }
+    ll_tx_data - ll_rx_data { dict lappend east_lanes [expr {($bit / 8) % $link_lanes}] $name }
+    ll_tx_k - ll_tx_os - ll_rx_k - ll_rx_os { dict lappend east_lanes [expr {$bit % $link_lanes}] $name }
+    ll_* - core_* { lappend east_shared $name }
+    ahb_* { lappend ahb $name }
+    fab_n_* { lappend north $name }
+    fabric_* { lappend north_shared $name }
+    fab_s_* { lappend south $name }
+    default { lappend south_shared $name }
+  }
+}
+dict for {lane names} $east_lanes {
+  set k [expr {$lane / $lanes_per_quad}]
+  set i [expr {$lane % $lanes_per_quad}]
+  set high [expr {[quad_y $k] + ($lanes_per_quad - $i) * $slice - 0.5}]
+  place_edge_pins east $side_pin_layer $names [expr {$high - $slice + 1.0}] $high
+}
+set middle [expr {[quad_y [expr {$quad_count / 2 - 1}]] - $channel}]
+place_edge_pins east $side_pin_layer $east_shared [expr {$middle + 0.5}] [expr {$middle + $channel - 0.5}]
+place_edge_pins east $side_pin_layer $ahb 0.5 [expr {$channel - 0.5}]
+place_edge_pins north $feed_pin_layer $north [expr {$quad_x + 1.0}] [expr {$quad_x + $quad_width - 1.0}]
+place_edge_pins north $feed_pin_layer $north_shared [expr {$ram_x}] [expr {$ram_x + $ram_width}]
+place_edge_pins south $feed_pin_layer $south [expr {$quad_x + 1.0}] [expr {$quad_x + $quad_width - 1.0}]
+place_edge_pins south $south_pin_layer $south_shared [expr {$logic_x + 1.0}] [expr {$die_width - 1.0}]
+
+# FEED-THROUGH RANKS
+# Each rank's registers are held in the channel below its quad by a region.
+set rank 0
+foreach pattern $feed_ranks {
+  incr rank
+  set members [get_cells -quiet $pattern]
+  if {[llength $members] == 0} {
+    puts "feed-through rank $rank: no register matches $pattern"
+    continue
+  }
+  set region [odb::dbRegion_create $block feed_rank$rank]
+  set y_low [expr {[quad_y [expr {$rank - 1}]] - $channel}]
+  odb::dbBox_create $region [expr {round($quad_x * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round(($quad_x + $quad_width) * $dbu)}] [expr {round(($y_low + $channel) * $dbu)}]
+  set group [odb::dbGroup_create $region feed_rank$rank]
+  foreach cell $members {
+    $group addInst [$block findInst [get_full_name $cell]]
+  }
+  puts "feed-through rank $rank: [llength $members] registers in the channel at y $y_low"
+}
+
+# TAPS
+# Row pieces under 14 um, as in the strip between the quads and the RAMs, are dropped,
+# so that no cell lands out of a tap's reach.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# POWER
+# M1 and M2 rails, M5 straps in the logic column and over the RAMs, M6 straps crossing
+# the quads onto their M5 pins, and a mesh on M7 to M9.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default cut arrays break the via spacing rules above M6.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name quads -macro -cells lsp_quad -halo 0
+add_pdn_connect -grid quads -layers {M5 M6}
+
+define_pdn_grid -name rams -macro -cells fakeregfile_64x64 -halo 0
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.5
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+pdngen
+
+report_cells 2_floorplan
+report_figures 2_floorplan
+save_stage 2_floorplan

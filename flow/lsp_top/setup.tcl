@@ -1,0 +1,84 @@
+set design lsp_top
+set lanes_per_quad 4
+set quad_count 4
+
+# OUTLINE
+# Quads stacked on the west edge with channels between them and above and below,
+# the RAM column one channel east of them, the logic column east of the RAMs.
+set channel 12.0
+set quad_x 2.16
+set logic_utilization 0.30
+set width_grid 0.432
+
+# LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set side_pin_layer M4
+set feed_pin_layer M7
+set south_pin_layer M5
+
+# PLACEMENT
+set place_density 0.62
+set buffer_ports 1
+set macro_halo 2.0
+
+# FEED-THROUGH
+# Registers of rank r sit in the channel between quads r-1 and r.
+set feed_ranks {{*rank1_*} {*rank2_*} {*rank3_*}}
+
+# CLOCK TREE
+set clock_root_cell BUFx12f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set hold_margin 10
+
+# SCAN
+set scan_exclude {}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+
+# Nets of the feed-through: the rank registers' D and QN nets, followed through
+# inverters and buffers up to the ports.
+proc feed_through_nets {} {
+  set nets {}
+  foreach pattern $::feed_ranks {
+    foreach cell [get_cells -quiet $pattern] {
+      foreach pin [get_pins -of_objects $cell -filter "name == D || name == QN"] {
+        set net [get_nets -quiet -of_objects $pin]
+        set steps 0
+        while {[llength $net] && $steps < 4} {
+          lappend nets $net
+          incr steps
+          if {[get_property $pin direction] eq "input"} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {![llength $driver] || ![regexp {^(INV|BUF)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+              break
+            }
+            set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+          } else {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] != 1 || ![regexp {^(INV|BUF)} [get_property [get_cells -of_objects $loads] ref_name]]} {
+              break
+            }
+            set pin [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+          }
+          set net [get_nets -quiet -of_objects $pin]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# The feed-through is wired on M7 over the quads with no repeaters, which could only
+# stand in the channels. PIPE nets run straight from each port to its quad's pin.
+proc level_place_setup {} {
+  set nets [feed_through_nets]
+  set_dont_touch $nets
+  hook_route_layers $nets M7
+  set pipe_nets {}
+  foreach port [get_ports pipe*] {
+    lappend pipe_nets {*}[get_nets -quiet -of_objects $port]
+  }
+  set_dont_touch $pipe_nets
+  puts "feed-through: [llength $nets] nets on M7 without repeaters, [llength $pipe_nets] PIPE nets held"
+}
