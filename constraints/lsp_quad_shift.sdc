@@ -1,0 +1,49 @@
+# SCAN CLOCK
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST MODE
+# Shift puts scan_clk on every clock root and the undivided pclk branch.
+set_case_analysis 1 [get_ports scan_mode]
+# Every chain shifts.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+# The tester drives and samples every port 3 ns around scan_clk.
+set scan_outside [at_mean_arrival scan_clk]
+set reset_names {core_rst_n pipe_rst_n}
+set timed_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni $reset_names} {
+    lappend timed_inputs $port
+  }
+}
+set_input_delay {*}$scan_outside -max 3000 $timed_inputs
+set_input_delay {*}$scan_outside -min 0 $timed_inputs
+set_output_delay {*}$scan_outside -max 3000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]
+
+# RESETS
+# The resets stay released during shift and are asserted asynchronously. The
+# wire to the reset synchronizers is bounded to one scan period, and the hold
+# check has no edge to refer to.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports $reset_names]
+# Asynchronous resets, see above.
+set_false_path -hold -from [get_ports $reset_names]
