@@ -1,0 +1,176 @@
+// Quad rate register and PIPE rate-change handshake in the clock-generator domain.
+module lsp_quad_rate
+  import lsp_pkg::*;
+(
+  input  logic             max_pclk,
+  input  logic             clkgen_rst_n,
+  input  logic             pclk,
+  input  logic             pclk_rst_n,
+  input  logic             core_clk,
+
+  input  logic [2:0]       ctl_rate,
+  input  logic             ctl_rate_go,
+  input  logic [LANES-1:0] pipe_pclk_change_ok,
+  input  logic [LANES-1:0] pipe_phy_status,
+
+  output logic [2:0]       pipe_rate,
+  output logic [1:0]       pipe_width,
+  output logic             pipe_pclk_change_ack,
+  output logic             select_fast,
+  output logic [2:0]       pclk_rate,
+  output logic [2:0]       core_rate,
+  output logic             core_rate_done
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_OK,
+    SWITCH,
+    ACK,
+    DONE
+  } state_t;
+
+  state_t           state_q;
+  logic [2:0]       rate_q;
+  logic [1:0]       width_q;
+  logic             select_fast_q;
+  logic             ack_q;
+  logic             arm_q;
+  logic             done_q;
+  logic [3:0]       wait_count_q;
+
+  logic [2:0]       request_rate;
+  logic             request_go;
+  logic [2:0]       request_clamped;
+  logic [LANES-1:0] change_ok;
+  logic [LANES-1:0] status_seen;
+  logic             arm_pclk;
+  logic [LANES-1:0] status_seen_q;
+
+  // SYNCHRONIZERS INTO THE CLOCK-GENERATOR DOMAIN
+  lsp_sync #(.WIDTH(3)) u_rate_sync (
+    .clk (max_pclk),
+    .d   (ctl_rate),
+    .q   (request_rate)
+  );
+
+  lsp_sync u_go_sync (
+    .clk (max_pclk),
+    .d   (ctl_rate_go),
+    .q   (request_go)
+  );
+
+  lsp_sync #(.WIDTH(LANES)) u_change_ok_sync (
+    .clk (max_pclk),
+    .d   (pipe_pclk_change_ok),
+    .q   (change_ok)
+  );
+
+  lsp_sync #(.WIDTH(LANES)) u_status_sync (
+    .clk (max_pclk),
+    .d   (status_seen_q),
+    .q   (status_seen)
+  );
+
+  assign request_clamped = (request_rate > RATE_GEN6) ? RATE_GEN6 : request_rate;
+
+  // HANDSHAKE
+  always_ff @(posedge max_pclk) begin
+    if (!clkgen_rst_n) begin
+      state_q <= IDLE;
+      rate_q <= RATE_GEN1;
+      width_q <= pipe_width_code(RATE_GEN1);
+      select_fast_q <= 1'b0;
+      ack_q <= 1'b0;
+      arm_q <= 1'b0;
+      done_q <= 1'b0;
+      wait_count_q <= 4'd0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (request_go) begin
+            rate_q <= request_clamped;
+            width_q <= pipe_width_code(request_clamped);
+            arm_q <= 1'b1;
+            state_q <= WAIT_OK;
+          end
+        end
+        WAIT_OK: begin
+          if (&change_ok) begin
+            select_fast_q <= is_high_rate(rate_q);
+            wait_count_q <= 4'd0;
+            state_q <= SWITCH;
+          end
+        end
+        SWITCH: begin
+          wait_count_q <= wait_count_q + 4'd1;
+          if (wait_count_q == 4'd15) begin
+            ack_q <= 1'b1;
+            state_q <= ACK;
+          end
+        end
+        ACK: begin
+          if (&status_seen) begin
+            ack_q <= 1'b0;
+            arm_q <= 1'b0;
+            done_q <= 1'b1;
+            state_q <= DONE;
+          end
+        end
+        DONE: begin
+          if (!request_go) begin
+            done_q <= 1'b0;
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign pipe_rate = rate_q;
+  assign pipe_width = width_q;
+  assign pipe_pclk_change_ack = ack_q;
+  assign select_fast = select_fast_q;
+
+  // PHY STATUS CAPTURE ON PCLK
+  // The flags are armed from the start of a change, before the mux switches,
+  // so a PhyStatus pulse that follows the ack closely is never missed.
+  lsp_sync u_arm_sync (
+    .clk (pclk),
+    .d   (arm_q),
+    .q   (arm_pclk)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      status_seen_q <= '0;
+    end else if (!arm_pclk) begin
+      status_seen_q <= '0;
+    end else begin
+      status_seen_q <= status_seen_q | pipe_phy_status;
+    end
+  end
+
+  // RATE AND DONE TO THE OTHER DOMAINS
+  lsp_sync #(.WIDTH(3)) u_pclk_rate_sync (
+    .clk (pclk),
+    .d   (rate_q),
+    .q   (pclk_rate)
+  );
+
+  lsp_sync #(.WIDTH(3)) u_core_rate_sync (
+    .clk (core_clk),
+    .d   (rate_q),
+    .q   (core_rate)
+  );
+
+  lsp_sync u_done_sync (
+    .clk (core_clk),
+    .d   (done_q),
+    .q   (core_rate_done)
+  );
+
+endmodule

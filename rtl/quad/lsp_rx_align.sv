@@ -1,0 +1,227 @@
+// PIPE receive register and ordered-set aligner that builds the RX FIFO entries.
+module lsp_rx_align
+  import lsp_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        pclk_rst_n,
+  input  logic        fifo_rst_n,       // write side of the FIFO reset bridge
+  input  logic [2:0]  rate,
+  input  logic        lane_active,
+  input  logic [63:0] pipe_rx_data,
+  input  logic        pipe_rx_datak,    // K flag of byte 0, the only one at 8b/10b
+  input  logic        pipe_rx_valid,
+  input  logic        pipe_rx_data_valid,
+  input  logic        pipe_rx_start_block,
+  input  logic [1:0]  pipe_rx_sync_header,
+  output logic        entry_valid,
+  output logic [63:0] entry_data,
+  output logic [1:0]  entry_k,          // K flags of bytes 0 and 1
+  output logic        entry_os,         // byte 0 starts an ordered-set block
+  output logic [1:0]  entry_size,       // 1, 2, 4 or 8 bytes as 0 to 3
+  output logic        entry_skp,        // marker without bytes: a SKP ordered set was removed here
+  output logic        entry_eieos_end,  // the last byte ends the framing EIEOS
+  output logic        entry_eios_end    // the last byte ends an EIOS
+);
+
+  // PIPE INPUT REGISTER
+  logic [63:0] rx_data;
+  logic        rx_datak;
+  logic        rx_valid;
+  logic        rx_data_valid;
+  logic        rx_start_block;
+  logic [1:0]  rx_sync_header;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      rx_data <= '0;
+      rx_datak <= 1'b0;
+      rx_valid <= 1'b0;
+      rx_data_valid <= 1'b0;
+      rx_start_block <= 1'b0;
+      rx_sync_header <= '0;
+    end else begin
+      rx_data <= pipe_rx_data;
+      rx_datak <= pipe_rx_datak;
+      rx_valid <= pipe_rx_valid;
+      rx_data_valid <= pipe_rx_data_valid;
+      rx_start_block <= pipe_rx_start_block;
+      rx_sync_header <= pipe_rx_sync_header;
+    end
+  end
+
+  // ALIGNER STATE
+  logic       com_held;                 // 8b/10b: a COM waits for the next symbol
+  logic       in_skp;                   // inside a SKP ordered set being removed
+  logic [3:0] os_left;                  // units still to come in an EIEOS or EIOS
+  logic       os_is_eios;
+  logic       framed;                   // words framed on an EIEOS since lock was gained
+
+  logic       low_rate;
+  logic       lane_up;
+  logic       take;
+  logic [7:0] symbol;
+  logic       symbol_com;
+  logic       symbol_skp;
+  logic       symbol_eie;
+  logic       symbol_idl;
+  logic       block_os;
+  logic       block_skp;
+  logic       block_eieos;
+  logic       block_eios;
+  logic [3:0] block_words_left;         // words of a 16-byte block after its first
+
+  assign low_rate = is_8b10b(rate);
+  assign lane_up = lane_active && rx_valid;
+  assign take = lane_up && rx_data_valid;
+  assign symbol = rx_data[7:0];
+  assign symbol_com = rx_datak && (symbol == SYM_COM);
+  assign symbol_skp = rx_datak && (symbol == SYM_SKP);
+  assign symbol_eie = rx_datak && (symbol == SYM_EIE);
+  assign symbol_idl = rx_datak && (symbol == SYM_IDL);
+  assign block_os = rx_start_block && (rx_sync_header == SYNC_OS);
+  assign block_skp = block_os && (symbol == OS_SKP);
+  assign block_eieos = block_os && (symbol == OS_EIEOS);
+  assign block_eios = block_os && (symbol == OS_EIOS);
+
+  always_comb begin
+    case (rate)
+      RATE_GEN3: block_words_left = 4'd7;
+      RATE_GEN4, RATE_GEN5: block_words_left = 4'd3;
+      default: block_words_left = 4'd1;
+    endcase
+  end
+
+  // ENTRY DECISION
+  logic       write;
+  logic       marker;
+  logic       os_last;
+  logic       com_held_next;
+  logic       in_skp_next;
+  logic [3:0] os_left_next;
+  logic       os_is_eios_next;
+  logic       framed_next;
+
+  assign os_last = os_left == 4'd1;
+
+  // Only the first EIEOS after lock frames the words. Later ones pass without a
+  // flush, because at 64 GT/s each partial word costs read bandwidth that the
+  // training sequences, with an EIEOS every 32 TS, would not give back.
+  logic end_here;
+  logic eieos_ends;
+
+  assign end_here = os_last && !marker && !(low_rate ? com_held : rx_start_block);
+  assign eieos_ends = end_here && !os_is_eios && !framed;
+
+  always_comb begin
+    write = 1'b0;
+    marker = 1'b0;
+    com_held_next = com_held;
+    in_skp_next = in_skp;
+    os_left_next = os_left;
+    os_is_eios_next = os_is_eios;
+    framed_next = framed;
+    if (take && low_rate) begin
+      if (com_held && symbol_skp) begin
+        write = 1'b1;
+        marker = 1'b1;
+        com_held_next = 1'b0;
+        in_skp_next = 1'b1;
+        os_left_next = 4'd0;
+      end else if (com_held) begin
+        write = 1'b1;
+        com_held_next = symbol_com;
+        in_skp_next = 1'b0;
+        os_left_next = 4'd0;
+        if (symbol_eie) begin
+          os_left_next = 4'd14;
+          os_is_eios_next = 1'b0;
+        end
+        if (symbol_idl) begin
+          os_left_next = 4'd2;
+          os_is_eios_next = 1'b1;
+        end
+      end else if (in_skp && symbol_skp) begin
+        in_skp_next = 1'b1;
+      end else if (symbol_com) begin
+        com_held_next = 1'b1;
+        in_skp_next = 1'b0;
+      end else begin
+        write = 1'b1;
+        in_skp_next = 1'b0;
+        if (os_left != 4'd0) begin
+          os_left_next = os_left - 4'd1;
+        end
+      end
+    end
+    if (take && !low_rate) begin
+      if (rx_start_block) begin
+        write = 1'b1;
+        marker = block_skp;
+        in_skp_next = block_skp;
+        os_left_next = 4'd0;
+        if (block_eieos || block_eios) begin
+          os_left_next = block_words_left;
+          os_is_eios_next = block_eios;
+        end
+      end else if (!in_skp) begin
+        write = 1'b1;
+        if (os_left != 4'd0) begin
+          os_left_next = os_left - 4'd1;
+        end
+      end
+    end
+    if (write && eieos_ends) begin
+      framed_next = 1'b1;
+    end
+    // Loss of lock drops a held COM and any partial ordered set.
+    if (!lane_up) begin
+      com_held_next = 1'b0;
+      in_skp_next = 1'b0;
+      os_left_next = 4'd0;
+      framed_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!fifo_rst_n) begin
+      com_held <= 1'b0;
+      in_skp <= 1'b0;
+      os_left <= '0;
+      os_is_eios <= 1'b0;
+      framed <= 1'b0;
+    end else begin
+      com_held <= com_held_next;
+      in_skp <= in_skp_next;
+      os_left <= os_left_next;
+      os_is_eios <= os_is_eios_next;
+      framed <= framed_next;
+    end
+  end
+
+  // ENTRY
+  // At 8b/10b a held COM goes out in byte 0 ahead of the symbol that followed
+  // it, or alone when that symbol is another COM.
+  assign entry_valid = write && fifo_rst_n;
+  assign entry_data[63:16] = rx_data[63:16];
+  assign entry_data[15:8] = (low_rate && com_held) ? symbol : rx_data[15:8];
+  assign entry_data[7:0] = (low_rate && com_held) ? SYM_COM : symbol;
+  assign entry_k[1] = low_rate && com_held && rx_datak;
+  assign entry_k[0] = low_rate ? (com_held || rx_datak) : rx_start_block;
+  assign entry_os = !low_rate && block_os;
+  assign entry_skp = marker;
+  assign entry_eieos_end = eieos_ends;
+  assign entry_eios_end = end_here && os_is_eios;
+
+  always_comb begin
+    if (low_rate) begin
+      entry_size = (com_held && !symbol_com) ? 2'd1 : 2'd0;
+    end else begin
+      case (rate)
+        RATE_GEN3: entry_size = 2'd1;
+        RATE_GEN4, RATE_GEN5: entry_size = 2'd2;
+        default: entry_size = 2'd3;
+      endcase
+    end
+  end
+
+endmodule

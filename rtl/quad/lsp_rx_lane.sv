@@ -1,0 +1,218 @@
+// Receive path of one lane from the PIPE pins to the quad boundary register.
+module lsp_rx_lane
+  import lsp_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        pclk_rst_n,
+  input  logic [2:0]  pclk_rate,
+  input  logic        pclk_lane_active,
+  input  logic [63:0] pipe_rx_data,
+  input  logic [7:0]  pipe_rx_datak,
+  input  logic        pipe_rx_valid,
+  input  logic        pipe_rx_data_valid,
+  input  logic        pipe_rx_start_block,
+  input  logic [1:0]  pipe_rx_sync_header,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic [2:0]  core_rate,
+  input  logic [3:0]  lane_number,
+  input  logic        eios_clear,
+  output logic        word_valid,
+  output logic [39:0] word_data,
+  output logic [4:0]  word_k,
+  output logic [4:0]  word_os,
+  output logic [2:0]  word_count,
+  output logic        word_eieos,
+  output logic        word_skp,
+  output logic        eios_seen,
+  output logic        idle,
+  output logic        overflow
+);
+
+  // FIFO entry: data, K flags of bytes 0 and 1, OS flag of byte 0, size code
+  // and the three stream marks.
+  localparam int ENTRY_WIDTH = 64 + 2 + 1 + 2 + 3;
+
+  // Sixteen entries cover the pointer round trip (about five entries at
+  // 64 GT/s), the gearbox residue and the drift between SKP ordered sets.
+  localparam int FIFO_DEPTH_LOG2 = 4;
+
+  // RESET BRIDGE
+  logic wr_fifo_rst_n;
+  logic rd_fifo_rst_n;
+
+  lsp_fifo_reset_bridge u_reset_bridge (
+    .wr_clk        (pclk),
+    .wr_rst_n      (pclk_rst_n),
+    .rd_clk        (core_clk),
+    .rd_rst_n      (core_rst_n),
+    .wr_fifo_rst_n (wr_fifo_rst_n),
+    .rd_fifo_rst_n (rd_fifo_rst_n)
+  );
+
+  // PCLK SIDE
+  logic        entry_valid;
+  logic [63:0] entry_data;
+  logic [1:0]  entry_k;
+  logic        entry_os;
+  logic [1:0]  entry_size;
+  logic        entry_skp;
+  logic        entry_eieos_end;
+  logic        entry_eios_end;
+
+  lsp_rx_align u_align (
+    .pclk                (pclk),
+    .pclk_rst_n          (pclk_rst_n),
+    .fifo_rst_n          (wr_fifo_rst_n),
+    .rate                (pclk_rate),
+    .lane_active         (pclk_lane_active),
+    .pipe_rx_data        (pipe_rx_data),
+    .pipe_rx_datak       (pipe_rx_datak[0]),
+    .pipe_rx_valid       (pipe_rx_valid),
+    .pipe_rx_data_valid  (pipe_rx_data_valid),
+    .pipe_rx_start_block (pipe_rx_start_block),
+    .pipe_rx_sync_header (pipe_rx_sync_header),
+    .entry_valid         (entry_valid),
+    .entry_data          (entry_data),
+    .entry_k             (entry_k),
+    .entry_os            (entry_os),
+    .entry_size          (entry_size),
+    .entry_skp           (entry_skp),
+    .entry_eieos_end     (entry_eieos_end),
+    .entry_eios_end      (entry_eios_end)
+  );
+
+  // ASYNCHRONOUS FIFO
+  logic [ENTRY_WIDTH-1:0]   fifo_wr_data;
+  logic                     fifo_full;
+  logic [FIFO_DEPTH_LOG2:0] fifo_wr_level;
+  logic                     fifo_rd_en;
+  logic [ENTRY_WIDTH-1:0]   fifo_rd_data;
+  logic                     fifo_empty;
+  logic [FIFO_DEPTH_LOG2:0] fifo_rd_level;
+
+  assign fifo_wr_data = {entry_eios_end, entry_eieos_end, entry_skp, entry_size, entry_os, entry_k, entry_data};
+
+  lsp_async_fifo #(
+    .WIDTH      (ENTRY_WIDTH),
+    .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
+  ) u_fifo (
+    .wr_clk   (pclk),
+    .wr_rst_n (wr_fifo_rst_n),
+    .wr_en    (entry_valid),
+    .wr_data  (fifo_wr_data),
+    .wr_full  (fifo_full),
+    .wr_level (fifo_wr_level),
+    .rd_clk   (core_clk),
+    .rd_rst_n (rd_fifo_rst_n),
+    .rd_en    (fifo_rd_en),
+    .rd_data  (fifo_rd_data),
+    .rd_empty (fifo_empty),
+    .rd_level (fifo_rd_level)
+  );
+
+  // OVERFLOW
+  // Drops are passed at most every other pclk cycle, because the pulse
+  // synchronizer needs its pulses three core cycles apart. A run of drops
+  // shows as fewer pulses.
+  logic dropped;
+  logic drop_pulse;
+
+  assign dropped = entry_valid && fifo_full;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      drop_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= dropped && !drop_pulse;
+    end
+  end
+
+  lsp_pulse_sync u_overflow_sync (
+    .src_clk   (pclk),
+    .src_rst_n (pclk_rst_n),
+    .src_pulse (drop_pulse),
+    .dst_clk   (core_clk),
+    .dst_rst_n (core_rst_n),
+    .dst_pulse (overflow)
+  );
+
+  // CORE SIDE GEARBOX
+  logic        gear_valid;
+  logic [39:0] gear_data;
+  logic [4:0]  gear_k;
+  logic [4:0]  gear_os;
+  logic [2:0]  gear_count;
+  logic        gear_skp;
+  logic        gear_eieos;
+  logic        gear_eios_end;
+  logic        gear_empty;
+
+  lsp_rx_gearbox u_gearbox (
+    .clk            (core_clk),
+    .rst_n          (rd_fifo_rst_n),
+    .head_valid     (!fifo_empty),
+    .head_data      (fifo_rd_data[63:0]),
+    .head_k         (fifo_rd_data[65:64]),
+    .head_os        (fifo_rd_data[66]),
+    .head_size      (fifo_rd_data[68:67]),
+    .head_skp       (fifo_rd_data[69]),
+    .head_eieos_end (fifo_rd_data[70]),
+    .head_eios_end  (fifo_rd_data[71]),
+    .pop            (fifo_rd_en),
+    .word_valid     (gear_valid),
+    .word_data      (gear_data),
+    .word_k         (gear_k),
+    .word_os        (gear_os),
+    .word_count     (gear_count),
+    .word_skp       (gear_skp),
+    .word_eieos     (gear_eieos),
+    .word_eios_end  (gear_eios_end),
+    .empty          (gear_empty)
+  );
+
+  // DESCRAMBLER AND BOUNDARY REGISTER
+  // At 8b/10b the word after a removed SKP set restarts the LFSR, because
+  // that set began with a COM.
+  logic [4:0] reset_before;
+  logic [1:0] marks;
+
+  assign reset_before = {4'b0000, gear_skp && is_8b10b(core_rate)};
+
+  lsp_scrambler #(
+    .SIDE_WIDTH (2)
+  ) u_descrambler (
+    .clk             (core_clk),
+    .rst_n           (rd_fifo_rst_n),
+    .rate            (core_rate),
+    .lane_number     (lane_number),
+    .in_valid        (gear_valid),
+    .in_data         (gear_data),
+    .in_k            (gear_k),
+    .in_os           (gear_os),
+    .in_count        (gear_count),
+    .in_reset_before (reset_before),
+    .in_side         ({gear_eieos, gear_skp}),
+    .out_valid       (word_valid),
+    .out_data        (word_data),
+    .out_k           (word_k),
+    .out_os          (word_os),
+    .out_count       (word_count),
+    .out_side        (marks)
+  );
+
+  assign word_skp = marks[0];
+  assign word_eieos = marks[1];
+
+  // STATUS
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      eios_seen <= 1'b0;
+    end else begin
+      eios_seen <= !eios_clear && (eios_seen || (gear_valid && gear_eios_end));
+    end
+  end
+
+  assign idle = fifo_empty && gear_empty;
+
+endmodule
