@@ -26,23 +26,26 @@ module lsp_deskew
 
   localparam int WIDTH = 55;
   localparam logic [6:0] STALL_CAPACITY = 7'd56;  // of 64 entries, the rest covers the count's lag
+  localparam logic [6:0] DECISION_LEAD = 7'd4;    // indices decided ahead of the front that the centre has seen
 
   logic                  clear;
   logic [LINK_LANES-1:0] head_valid;
   logic [LINK_LANES-1:0] found;
-  logic [LINK_LANES-1:0] front_arrival;
-  logic [LINK_LANES-1:0] front_stored;
-  logic [LINK_LANES-1:0] front_dropped;
+  logic [LINK_LANES-1:0] arrival;
   logic [LINK_LANES-1:0] lane_empty;
+  logic [LINK_LANES-1:0] at_front;
+  logic [6:0]            behind [LINK_LANES];  // arrivals that each lane lags the front by
   logic                  all_heads;
   logic                  all_found;
-  logic [6:0]            front_index;   // next arrival index on the leading lane
-  logic [6:0]            front_count;   // words stored on the leading lane
+  logic                  front_arrival;
+  logic [6:0]            front_index;    // next index on the leading lane, as seen through the arrival registers
+  logic [6:0]            decide_index;   // next index to receive a drop decision
+  logic [6:0]            front_count;    // words stored on the leading lane
   logic [6:0]            pop_count;
   logic [6:0]            backlog;
   logic                  drop_active;
-  logic                  front_drop;
-  logic [63:0]           drop_mask;     // drop decision of each of the last 64 indices on the leading lane
+  logic                  front_dropped;
+  logic [63:0]           drop_ring;      // drop decision of each of the last 64 indices
 
   assign clear = !run;
 
@@ -56,27 +59,21 @@ module lsp_deskew
     lsp_deskew_lane #(
       .WIDTH (WIDTH)
     ) u_lane (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .test_enable   (test_enable),
-      .clear         (clear),
-      .search        (run),
-      .released      (released),
-      .active        (lane_active[p]),
-      .in_valid      (lane_valid[p]),
-      .in_word       (word),
-      .in_eieos      (lane_eieos[p]),
-      .pop           (pop),
-      .front_index   (front_index),
-      .drop_active   (drop_active),
-      .drop_mask     (drop_mask),
-      .head_valid    (head_valid[p]),
-      .head_word     (head_words[WIDTH * p +: WIDTH]),
-      .found         (found[p]),
-      .front_arrival (front_arrival[p]),
-      .front_stored  (front_stored[p]),
-      .front_dropped (front_dropped[p]),
-      .empty         (lane_empty[p])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .clear       (clear),
+      .search      (run),
+      .active      (lane_active[p]),
+      .in_valid    (lane_valid[p]),
+      .in_word     (word),
+      .pop         (pop),
+      .drop_ring   (drop_ring),
+      .head_valid  (head_valid[p]),
+      .head_word   (head_words[WIDTH * p +: WIDTH]),
+      .found       (found[p]),
+      .arrival     (arrival[p]),
+      .empty       (lane_empty[p])
     );
   end
 
@@ -96,15 +93,59 @@ module lsp_deskew
 
   assign empty = &(lane_empty | ~lane_active);
 
-  // BACKLOG OF THE LEADING LANE
+  // FRONT
+  // The lanes report each arrival through a register, and the front is followed here from those reports, so
+  // no decision waits for a signal that crosses the outline twice in one cycle. A lane is at the front when
+  // it lags by nothing.
+  for (genvar p = 0; p < LINK_LANES; p++) begin : g_front
+    assign at_front[p] = behind[p] == 7'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        behind[p] <= 7'd0;
+      end else if (front_arrival && !arrival[p]) begin
+        behind[p] <= behind[p] + 7'd1;
+      end else if (!front_arrival && arrival[p]) begin
+        behind[p] <= behind[p] - 7'd1;
+      end
+    end
+  end
+
+  assign front_arrival = |(arrival & at_front);
+
+  // DROP DECISIONS
+  // Each index is decided once, DECISION_LEAD indices ahead of the front seen here. The front is at most
+  // one index ahead of that view, and a lane fetches its bit one arrival early, so every lane reads a
+  // settled bit and all of them drop the same words. An index is reused 64 arrivals later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_active <= 1'b0;
+    end else begin
+      drop_active <= released & (stall_left == 7'd0) & !rx_ready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       front_index <= 7'd0;
+      decide_index <= DECISION_LEAD;
+      drop_ring <= '0;
+    end else if (front_arrival) begin
+      front_index <= front_index + 7'd1;
+      decide_index <= decide_index + 7'd1;
+      drop_ring[decide_index[5:0]] <= drop_active;
+    end
+  end
+
+  assign front_dropped = front_arrival & drop_ring[front_index[5:0]];
+
+  // BACKLOG OF THE LEADING LANE
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
       front_count <= 7'd0;
       pop_count <= 7'd0;
     end else begin
-      front_index <= front_index + {6'd0, |front_arrival};
-      front_count <= front_count + {6'd0, |front_stored};
+      front_count <= front_count + {6'd0, front_arrival & !front_dropped};
       pop_count <= pop_count + {6'd0, pop};
     end
   end
@@ -121,33 +162,11 @@ module lsp_deskew
     end
   end
 
-  // DROP
-  // With the count at zero and ready low, the leading lane drops its arrivals. The other lanes drop the same
-  // indices when they reach them.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_active <= 1'b0;
-    end else begin
-      drop_active <= released & (stall_left == 7'd0) & !rx_ready;
-    end
-  end
-
-  // An index is reused 64 arrivals later, when no lane can still be waiting for it, since the RAM holds 64 words.
-  assign front_drop = |front_dropped;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      drop_mask <= '0;
-    end else if (|front_arrival) begin
-      drop_mask[front_index[5:0]] <= front_drop;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_error <= 1'b0;
     end else begin
-      drop_error <= front_drop;
+      drop_error <= front_dropped;
     end
   end
 

@@ -1,4 +1,4 @@
-// One lane of the RX deskew: a FIFO of valid words in the lane's RAM, with a bypass register.
+// One lane of the RX deskew: an entry register, a FIFO of valid words in the lane's RAM and a bypass register.
 module lsp_deskew_lane #(
   parameter int WIDTH = 55
 ) (
@@ -7,34 +7,31 @@ module lsp_deskew_lane #(
   input  logic             test_enable,
   input  logic             clear,
   input  logic             search,
-  input  logic             released,
   input  logic             active,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_word,
-  input  logic             in_eieos,
   input  logic             pop,
-  input  logic [6:0]       front_index,
-  input  logic             drop_active,
-  input  logic [63:0]      drop_mask,
+  input  logic [63:0]      drop_ring,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_word,
   output logic             found,
-  output logic             front_arrival,
-  output logic             front_stored,
-  output logic             front_dropped,
+  output logic             arrival,
   output logic             empty
 );
 
+  logic             entry_valid;
+  logic [WIDTH-1:0] entry_word;
   logic [6:0]       arrival_index;  // arrivals counted from the EIEOS word, dropped ones included
+  logic [6:0]       arrival_next;
+  logic             marked;         // drop decision for the word at arrival_index
   logic [6:0]       write_pointer;
   logic [6:0]       read_pointer;
   logic [6:0]       ram_words;
+  logic             ram_several;
   logic             head_from_ram;
   logic [WIDTH-1:0] bypass_word;
   logic [WIDTH-1:0] ram_word;
   logic             accept;
-  logic             at_front;
-  logic             marked;
   logic             drop;
   logic             store;
   logic             ram_occupied;
@@ -43,37 +40,58 @@ module lsp_deskew_lane #(
   logic             bypass_take;
   logic             write_enable;
 
+  // ENTRY REGISTER
+  // The quad's word is taken at the lane's own height before any decision, so no quad output drives the
+  // deskew's logic directly.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_word <= in_word;
+  end
+
   // ARRIVALS
-  assign accept = in_valid & active & !clear & (found | (search & in_eieos));
-  assign at_front = arrival_index == front_index;
-
-  // The leading lane decides each drop, and the others read the decision from the mask when they reach that
-  // index, so every lane drops the same words.
-  assign marked = drop_mask[arrival_index[5:0]];
-  assign drop = accept & released & (at_front ? drop_active : marked);
+  // Every lane reads the drop decision of an index from the ring, where it was written a few indices before
+  // the leading lane can reach it. The bit for the next index is fetched one arrival ahead.
+  assign accept = entry_valid & active & !clear & (found | (search & entry_word[53]));
+  assign drop = accept & marked;
   assign store = accept & !drop;
-
-  assign front_arrival = accept & at_front;
-  assign front_stored = store & at_front;
-  assign front_dropped = drop & at_front;
+  assign arrival_next = arrival_index + 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       found <= 1'b0;
       arrival_index <= 7'd0;
+      marked <= 1'b0;
     end else if (accept) begin
       found <= 1'b1;
-      arrival_index <= arrival_index + 7'd1;
+      arrival_index <= arrival_next;
+      marked <= drop_ring[arrival_next[5:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      arrival <= 1'b0;
+    end else begin
+      arrival <= accept;
     end
   end
 
   // FIFO CONTROL
-  // The occupancy flag is a register of its own, because pop reaches the lanes late in the cycle.
-  // An arriving word goes to the bypass register when the lane holds nothing else, else to the RAM.
+  // An arriving word goes to the bypass register when the lane holds nothing else, else to the RAM. Pop
+  // reaches the lanes late in the cycle, so every count and flag below only selects among values prepared
+  // from registers.
   assign head_free = !head_valid | pop;
   assign read_enable = head_free & ram_occupied;
   assign bypass_take = head_free & !ram_occupied & store;
   assign write_enable = store & !bypass_take;
+  assign ram_several = ram_words > 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -84,10 +102,18 @@ module lsp_deskew_lane #(
       head_valid <= 1'b0;
       head_from_ram <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {6'd0, write_enable};
-      read_pointer <= read_pointer + {6'd0, read_enable};
-      ram_words <= ram_words + {6'd0, write_enable} - {6'd0, read_enable};
-      ram_occupied <= write_enable | (read_enable ? (ram_words > 7'd1) : ram_occupied);
+      if (write_enable) begin
+        write_pointer <= write_pointer + 7'd1;
+      end
+      if (read_enable) begin
+        read_pointer <= read_pointer + 7'd1;
+      end
+      if (write_enable && !read_enable) begin
+        ram_words <= ram_words + 7'd1;
+      end else if (read_enable && !write_enable) begin
+        ram_words <= ram_words - 7'd1;
+      end
+      ram_occupied <= write_enable | (read_enable ? ram_several : ram_occupied);
       head_valid <= read_enable | bypass_take | (head_valid & !pop);
       if (read_enable) begin
         head_from_ram <= 1'b1;
@@ -99,7 +125,7 @@ module lsp_deskew_lane #(
 
   always_ff @(posedge clk) begin
     if (bypass_take) begin
-      bypass_word <= in_word;
+      bypass_word <= entry_word;
     end
   end
 
@@ -114,10 +140,10 @@ module lsp_deskew_lane #(
     .read_data     (ram_word),
     .write_enable  (write_enable),
     .write_address (write_pointer[5:0]),
-    .write_data    (in_word)
+    .write_data    (entry_word)
   );
 
   assign head_word = head_from_ram ? ram_word : bypass_word;
-  assign empty = !head_valid & !ram_occupied;
+  assign empty = !entry_valid & !head_valid & !ram_occupied;
 
 endmodule

@@ -79,6 +79,7 @@ module lsp_rate_sequencer
   logic [QUADS-1:0]      rx_idle;
   logic [LINK_LANES-1:0] rx_eios;
   logic                  underrun;
+  logic [QUADS-1:0]      overflow;
   logic [QUADS-1:0]      quad_active;
   logic                  take;
   logic                  request;        // taken, not yet acted on
@@ -93,7 +94,8 @@ module lsp_rate_sequencer
   logic [LINK_LANES*4-1:0] number_next;
 
   // QUAD STATUS
-  // The quads sit across the whole outline, so their levels are registered before any decision.
+  // The quads sit across the whole outline, so their levels are registered before any decision. The overflow
+  // pulses are registered once more, near their quads, before they are gathered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_status <= '0;
@@ -104,6 +106,7 @@ module lsp_rate_sequencer
       rx_idle <= '0;
       rx_eios <= '0;
       underrun <= 1'b0;
+      overflow <= '0;
       error_rx_overflow <= 1'b0;
     end else begin
       rate_status <= sts_rate;
@@ -114,7 +117,8 @@ module lsp_rate_sequencer
       rx_idle <= sts_rx_idle;
       rx_eios <= sts_rx_eios;
       underrun <= |sts_tx_underrun;
-      error_rx_overflow <= |sts_rx_overflow;
+      overflow <= sts_rx_overflow;
+      error_rx_overflow <= |overflow;
     end
   end
 

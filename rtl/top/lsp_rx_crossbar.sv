@@ -25,10 +25,9 @@ module lsp_rx_crossbar
   logic [WIDTH-1:0]      logical_word [LINK_LANES];
   logic [WIDTH-1:0]      stage1_word [LINK_LANES];
   logic                  stage1_valid;
-  logic [2:0]            count;
   logic [2:0]            head_count;
+  logic [2:0]            stage1_count [LINK_LANES];  // one copy beside each lane's output bytes
   logic [BEAT_BYTES-1:0] byte_enable;
-  logic [BEAT_BYTES-1:0] stage1_byte_enable;
   logic [4:0]            width_select;   // one-hot copy of the width, beside the byte multiplexers
   logic [LINK_LANES-1:0] logical_active;
   logic [LINK_LANES-1:0] eieos_marks;
@@ -42,7 +41,7 @@ module lsp_rx_crossbar
   logic                  load;
   logic                  take;
   logic [1:0]            slot_count;
-  logic                  head;           // slot shown on ll_rx
+  logic [LINK_LANES-1:0] head;           // slot shown on ll_rx, one copy for each lane's output bytes
   logic                  tail;           // slot loaded next
   logic [BEAT_WIDTH-1:0] slot [2];
 
@@ -57,24 +56,16 @@ module lsp_rx_crossbar
   // The stage loads whenever it can move on, and pop is only raised then, so its enable waits for no lane.
   assign accept = !stage1_valid | space;
 
-  // The bytes that the beat holds are decoded here, so that stage 2 is only a multiplexer.
+  // The byte count of logical lane 0 is copied once for each lane's output bytes, so that the byte enables are
+  // decoded beside the bytes they gate and the RAM outputs of lanes 0 and 15 drive 16 flops.
   assign head_count = logical_word[0][52:50];
-
-  always_comb begin
-    for (int b = 0; b < BEAT_BYTES; b++) begin
-      byte_enable[b] = 1'b0;
-      for (int w = 0; w <= 4; w++) begin
-        if (width_select[w] && ((b >> w) < int'(head_count))) begin
-          byte_enable[b] = 1'b1;
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       stage1_word <= logical_word;
-      stage1_byte_enable <= byte_enable;
+      for (int l = 0; l < LINK_LANES; l++) begin
+        stage1_count[l] <= head_count;
+      end
     end
   end
 
@@ -94,7 +85,16 @@ module lsp_rx_crossbar
 
   // STAGE 2: WIDTH
   // Output byte j * W + l is byte j of logical lane l. Bytes from c * W on are zero.
-  assign count = stage1_word[0][52:50];
+  always_comb begin
+    for (int b = 0; b < BEAT_BYTES; b++) begin
+      byte_enable[b] = 1'b0;
+      for (int w = 0; w <= 4; w++) begin
+        if (width_select[w] && ((b >> w) < int'(stage1_count[b % LINK_LANES]))) begin
+          byte_enable[b] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BEAT_BYTES; b++) begin
@@ -102,7 +102,7 @@ module lsp_rx_crossbar
       beat_k[b] = 1'b0;
       beat_os[b] = 1'b0;
       for (int w = 0; w <= 4; w++) begin
-        if (width_select[w] && ((b >> w) < WORD_BYTES) && stage1_byte_enable[b]) begin
+        if (width_select[w] && ((b >> w) < WORD_BYTES) && byte_enable[b]) begin
           beat_data[8 * b +: 8] = stage1_word[b % (1 << w)][8 * (b >> w) +: 8];
           beat_k[b] = stage1_word[b % (1 << w)][40 + (b >> w)];
           beat_os[b] = stage1_word[b % (1 << w)][45 + (b >> w)];
@@ -111,12 +111,13 @@ module lsp_rx_crossbar
     end
   end
 
-  assign beat_bytes = {4'd0, count} << width_log2;
+  assign beat_bytes = {4'd0, stage1_count[0]} << width_log2;
 
   // OUTPUT SLOTS
-  // ll_rx_ready moves only the head pointer and the count. The slots load from stage 1 whenever one is free by the
+  // ll_rx_ready moves only the head pointers and the count. The slots load from stage 1 whenever one is free by the
   // registered count, and ll_rx is read from them through a multiplexer that the head register selects, so the pin
-  // reaches a handful of flops and the beat on show never changes before it is taken.
+  // reaches a handful of flops and the beat on show never changes before it is taken. Each lane's output bytes
+  // have their own copy of the head register, which keeps the select tree within the lane's height.
   assign space = slot_count != 2'd2;
   assign load = stage1_valid & space;
   assign take = ll_rx_valid & ll_rx_ready;
@@ -133,17 +134,24 @@ module lsp_rx_crossbar
     if (!rst_n) begin
       slot_count <= 2'd0;
       ll_rx_valid <= 1'b0;
-      head <= 1'b0;
+      head <= '0;
       tail <= 1'b0;
     end else begin
       slot_count <= slot_count + {1'b0, load} - {1'b0, take};
       ll_rx_valid <= (slot_count + {1'b0, load} - {1'b0, take}) != 2'd0;
-      head <= head ^ take;
+      head <= head ^ {LINK_LANES{take}};
       tail <= tail ^ load;
     end
   end
 
-  assign {ll_rx_bytes, ll_rx_os, ll_rx_k, ll_rx_data} = slot[head];
+  always_comb begin
+    {ll_rx_bytes, ll_rx_os, ll_rx_k, ll_rx_data} = slot[head[0]];
+    for (int b = 0; b < BEAT_BYTES; b++) begin
+      ll_rx_data[8 * b +: 8] = slot[head[b % LINK_LANES]][8 * b +: 8];
+      ll_rx_k[b] = slot[head[b % LINK_LANES]][BEAT_BYTES * 8 + b];
+      ll_rx_os[b] = slot[head[b % LINK_LANES]][BEAT_BYTES * 9 + b];
+    end
+  end
 
   assign empty = !stage1_valid & (slot_count == 2'd0);
 

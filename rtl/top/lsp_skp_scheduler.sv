@@ -30,8 +30,17 @@ module lsp_skp_scheduler
   assign beat_count = (count_full > 7'd5) ? 3'd5 : count_full[2:0];
 
   // INTERVAL
+  // The register and the rate change seldom, so the interval in force is held in a register of its own and
+  // the comparison below starts from flops.
   assign interval_field = is_8b10b(rate) ? skp_interval[15:0] : skp_interval[31:16];
-  assign interval = (interval_field < 16'd32) ? 16'd32 : interval_field;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interval <= 16'd32;
+    end else begin
+      interval <= (interval_field < 16'd32) ? 16'd32 : interval_field;
+    end
+  end
 
   // FIRST DUE AND PERMITTED POSITION
   // Byte j of the beat is due once symbols + j reaches the interval, that is once gap <= j.
