@@ -23,3 +23,10 @@ sdc = ["constraints/lsp_top_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/ram/fakeregfile_64x64.sv"]
+
+# The quad is hardened once and placed four times; its RTL stays in design.json.
+[[macro]]
+name = "lsp_quad"
+lef = "build/lsp_quad/lsp_quad.lef"
+gds = "build/lsp_quad/final.gds"
+lib = { slow = "build/lsp_quad/lsp_quad_SS.lib", typical = "build/lsp_quad/lsp_quad_TT.lib", fast = "build/lsp_quad/lsp_quad_FF.lib" }
