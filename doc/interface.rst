@@ -656,9 +656,16 @@ gearbox FIFOs' reset bridges at the slowest ``pclk``.
    * - ``fabric_rst_n``
      - the feed-through's valid bits
      - ``fab_s_valid`` low
-     - words pass again from the first edge after release
+     - words present at ``fab_n_*`` from the third rising edge after release pass
 
-An access in the first cycle after a reset is released is taken normally.
+A reset input takes effect at the first rising edge of its domain's clock
+after it falls: the ports listed above are in their reset state from that
+edge on. The logic leaves reset at the second rising edge after the input
+rises, because the release passes two synchronizer stages. A transfer offered
+in the first cycle after that, which is the third edge after the input
+rises, is taken normally. A port that has a ready signal shows it, so a user
+need not count edges: ``ll_tx_ready`` and ``ll_ctl_ready`` rise only once the
+logic behind them is out of reset and running.
 
 Scan
 ----

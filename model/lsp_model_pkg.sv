@@ -141,7 +141,9 @@ package lsp_model_pkg;
     data = '0;
     k = '0;
     os = '0;
+    /* verilator unroll_disable */
     for (int j = 0; j < c; j++) begin
+      /* verilator unroll_disable */
       for (int l = 0; l < width; l++) begin
         b = j * width + l;
         data[8*b +: 8] = lanes[l][j].data;
@@ -157,11 +159,13 @@ package lsp_model_pkg;
                                        input logic [79:0] os, input int bytes, input int width,
                                        output symbol_t lanes[16][5]);
     int c;
+    /* verilator unroll_disable */
     for (int l = 0; l < 16; l++)
       for (int j = 0; j < 5; j++)
         lanes[l][j] = '0;
     if (width <= 0 || bytes % width != 0 || bytes / width > 5) return -1;
     c = bytes / width;
+    /* verilator unroll_disable */
     for (int j = 0; j < c; j++)
       for (int l = 0; l < width; l++)
         lanes[l][j] = beat_symbol(data, k, os, j, l, width);
@@ -178,6 +182,7 @@ package lsp_model_pkg;
   function automatic logic [30:0] lfsr23_bytewise(logic [22:0] state);
     logic [7:0] key;
     logic top;
+    /* verilator unroll_disable */
     for (int b = 0; b < 8; b++) begin
       top = state[22];
       key[b] = top;
@@ -189,6 +194,7 @@ package lsp_model_pkg;
   function automatic logic [23:0] lfsr16_bytewise(logic [15:0] state);
     logic [7:0] key;
     logic top;
+    /* verilator unroll_disable */
     for (int b = 0; b < 8; b++) begin
       top = state[15];
       key[b] = top;
@@ -198,6 +204,7 @@ package lsp_model_pkg;
   endfunction
 
   function automatic void build_tables();
+    /* verilator unroll_disable */
     for (int v = 0; v < 256; v++) begin
       table_23[0][v] = lfsr23_bytewise(23'(v));
       table_23[1][v] = lfsr23_bytewise(23'(v) << 8);
@@ -300,6 +307,7 @@ package lsp_model_pkg;
   function automatic void block_os_bytes(ref symbol_t q[$], input logic [7:0] first, input int length);
     q.delete();
     q.push_back(sym(first, 1'b1, 1'b1));
+    /* verilator unroll_disable */
     for (int i = 1; i < length; i++)
       q.push_back(sym(first, 1'b0, 1'b0));
   endfunction
@@ -310,12 +318,14 @@ package lsp_model_pkg;
     symbol_t q[$];
     if (is_8b10b(rate)) begin
       q.push_back(sym(COM, 1'b1, 1'b0));
+      /* verilator unroll_disable */
       for (int i = 0; i < length; i++)
         q.push_back(sym(SKP, 1'b1, 1'b0));
       return q;
     end
     block_os_bytes(q, BLOCK_SKP, length - 4);
     q.push_back(sym(BLOCK_SKP_END, 1'b0, 1'b0));
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++)
       q.push_back(sym(8'h00, 1'b0, 1'b0));
     return q;
@@ -325,11 +335,13 @@ package lsp_model_pkg;
     symbol_t q[$];
     if (is_8b10b(rate)) begin
       q.push_back(sym(COM, 1'b1, 1'b0));
+      /* verilator unroll_disable */
       for (int i = 1; i < 16; i++)
         q.push_back(sym(EIE, 1'b1, 1'b0));
       return q;
     end
     block_os_bytes(q, BLOCK_EIEOS, 16);
+    /* verilator unroll_disable */
     for (int i = 1; i < 16; i++)
       q[i].data = (i % 2 == 1) ? 8'hFF : 8'h00;
     return q;
@@ -339,6 +351,7 @@ package lsp_model_pkg;
     symbol_t q[$];
     if (is_8b10b(rate)) begin
       q.push_back(sym(COM, 1'b1, 1'b0));
+      /* verilator unroll_disable */
       for (int i = 1; i < 4; i++)
         q.push_back(sym(IDL, 1'b1, 1'b0));
       return q;
@@ -364,6 +377,7 @@ package lsp_model_pkg;
     q.push_back(sym(8'h10, 1'b0, 1'b0));
     q.push_back(sym(rate_id, 1'b0, 1'b0));
     q.push_back(sym(8'h00, 1'b0, 1'b0));
+    /* verilator unroll_disable */
     for (int i = 6; i < 16; i++)
       q.push_back(sym(8'h4A, 1'b0, 1'b0));
     return q;
@@ -398,6 +412,7 @@ package lsp_model_pkg;
   // Index just after the first EIEOS at or after start in one lane's plain stream, or -1.
   function automatic int after_eieos(int rate, symbol_t q[$], int start);
     symbol_t next;
+    /* verilator unroll_disable */
     for (int i = start; i < q.size(); i++) begin
       next = (i + 1 < q.size()) ? q[i+1] : symbol_t'(0);
       if (os_kind(rate, q[i], next) == OS_EIEOS)
@@ -449,6 +464,7 @@ package lsp_model_pkg;
     endfunction
 
     function void os_block(symbol_t os[$]);
+      /* verilator unroll_disable */
       foreach (os[i])
         os_waiting.push_back(os[i]);
       os_lengths.push_back(os.size());
@@ -466,6 +482,7 @@ package lsp_model_pkg;
       int length;
       length = os_lengths.pop_front();
       os_now.delete();
+      /* verilator unroll_disable */
       for (int i = 0; i < length; i++)
         os_now.push_back(os_waiting.pop_front());
       os_pos = 0;
@@ -481,6 +498,7 @@ package lsp_model_pkg;
       length = times * width;
       packet.delete();
       packet.push_back(sym(STP, 1'b1, 1'b0));
+      /* verilator unroll_disable */
       for (int i = 1; i < length - 1; i++)
         packet.push_back(sym(8'(next_random()), 1'b0, 1'b0));
       packet.push_back(sym(END_SYM, 1'b1, 1'b0));
@@ -489,6 +507,7 @@ package lsp_model_pkg;
     endfunction
 
     function void next_symbol_time(output symbol_t lanes[16]);
+      /* verilator unroll_disable */
       for (int l = 0; l < 16; l++)
         lanes[l] = '0;
       symbol_times++;
@@ -501,10 +520,12 @@ package lsp_model_pkg;
           else start_packet();
         end
         if (os_pos < os_now.size()) begin
+          /* verilator unroll_disable */
           for (int l = 0; l < width; l++)
             lanes[l] = os_now[os_pos];
           os_pos++;
         end else if (packet_pos < packet.size()) begin
+          /* verilator unroll_disable */
           for (int l = 0; l < width; l++)
             lanes[l] = packet[packet_pos + l];
           packet_pos += width;
@@ -518,6 +539,7 @@ package lsp_model_pkg;
         block_is_os = os_lengths.size() != 0;
         if (block_is_os) start_os();
       end
+      /* verilator unroll_disable */
       for (int l = 0; l < width; l++) begin
         if (block_is_os) lanes[l] = os_now[os_pos];
         else lanes[l] = sym(8'(next_random()), block_pos == 0, 1'b0);

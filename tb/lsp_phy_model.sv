@@ -382,6 +382,7 @@ module lsp_phy_model #(
 
   // Lets the lanes send again after an EIOS without a rate change.
   task automatic rx_release();
+    /* verilator unroll_disable */
     for (int lane = 0; lane < 4; lane++)
       rx_hold[lane] = 0;
   endtask
@@ -410,6 +411,7 @@ module lsp_phy_model #(
 
   task automatic rx_new_rate(int rate, bit after_change);
     rx_rate = rate;
+    /* verilator unroll_disable */
     for (int lane = 0; lane < 4; lane++) begin
       rx_lane_state(lane);
       if (after_change) rx_hold[lane] = 0;
@@ -428,6 +430,7 @@ module lsp_phy_model #(
     if (length <= 0) length = is_8b10b(rx_rate) ? 3 : 16;
     length = skp_length_legal(rx_rate, length);
     set = skp_os(rx_rate, length);
+    /* verilator unroll_disable */
     foreach (set[i]) begin
       x = rx_scrambler[lane].step(set[i], 1'b0);
       b = '0;
@@ -556,6 +559,7 @@ module lsp_phy_model #(
     end
 
     w.data_valid = 1'b1;
+    /* verilator unroll_disable */
     for (int i = 0; i < bytes; i++) begin
       b = rx_line[lane].pop_front();
       w.data[8*i +: 8] = b.data;
@@ -665,6 +669,7 @@ module lsp_phy_model #(
 
   function automatic void watch_next_update(int lane);
     tx_watch_next[lane] = -1;
+    /* verilator unroll_disable */
     for (int i = 0; i < tx_watch_at[lane].size(); i++)
       if (tx_watch_when[lane][i] < 0.0 && tx_watch_at[lane][i] >= tx_count[lane] &&
           (tx_watch_next[lane] < 0 || tx_watch_at[lane][i] < tx_watch_next[lane]))
@@ -678,6 +683,7 @@ module lsp_phy_model #(
   endtask
 
   function automatic real tx_index_time(int lane, longint n);
+    /* verilator unroll_disable */
     for (int i = 0; i < tx_watch_at[lane].size(); i++)
       if (tx_watch_at[lane][i] == n) return tx_watch_when[lane][i];
     return -1.0;
@@ -702,6 +708,7 @@ module lsp_phy_model #(
     x = tx_scrambler[lane].step(s, tx_reset_next[lane]);
     tx_reset_next[lane] = 0;
     if (tx_count[lane] == tx_watch_next[lane]) begin
+      /* verilator unroll_disable */
       for (int i = 0; i < tx_watch_at[lane].size(); i++)
         if (tx_watch_at[lane][i] == tx_count[lane]) tx_watch_when[lane][i] = edge_time;
       tx_count[lane]++;
@@ -884,6 +891,7 @@ module lsp_phy_model #(
     end else if (tx_block_pos[lane] >= 16 && checks_on) begin
       report($sformatf("TX lane %0d: start block missing at index %0d", lane, tx_count[lane]));
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < bytes; i++)
       tx_byte_128b(lane, data[8*i +: 8], i == 0 && start === 1'b1, sync === 2'b01);
   endtask
@@ -892,6 +900,7 @@ module lsp_phy_model #(
   task automatic reset_model();
     rx_rate = sampled_rate();
     tx_rate = rx_rate;
+    /* verilator unroll_disable */
     for (int lane = 0; lane < 4; lane++) begin
       rx_plain[lane].delete();
       rx_line[lane].delete();
@@ -905,6 +914,7 @@ module lsp_phy_model #(
       rx_idle_run[lane] = DELAY_DEPTH;
       rx_skew[lane] = skew_cycles(rx_skew_symbols[lane]);
       if (rx_skew[lane] > DELAY_DEPTH - 1) rx_skew[lane] = DELAY_DEPTH - 1;
+      /* verilator unroll_disable */
       for (int i = 0; i < DELAY_DEPTH; i++)
         rx_delay[lane][i] = idle_word();
       rx_lane_state(lane);
@@ -959,9 +969,11 @@ module lsp_phy_model #(
 
       if (sampled_rate() != tx_rate) begin
         tx_rate = sampled_rate();
+        /* verilator unroll_disable */
         for (int lane = 0; lane < 4; lane++)
           tx_lane_state(lane);
       end
+      /* verilator unroll_disable */
       for (int lane = 0; lane < 4; lane++)
         tx_lane(lane);
 
@@ -969,12 +981,14 @@ module lsp_phy_model #(
       if (hs_state != HS_STATUS && hs_state != HS_ACK_LOW && sampled_rate() != rx_rate) begin
         bit quiet;
         quiet = 1;
+        /* verilator unroll_disable */
         for (int lane = 0; lane < 4; lane++)
           if (rx_line[lane].size() != 0 || !rx_at_boundary[lane] || rx_idle_run[lane] == 0)
             quiet = 0;
         if (quiet) rx_new_rate(sampled_rate(), 0);
       end
 
+        /* verilator unroll_disable */
         for (int lane = 0; lane < 4; lane++) begin
         rx_apply_config(lane);
         rx_make_word(lane, w);
@@ -993,6 +1007,7 @@ module lsp_phy_model #(
       #0.1;
       pipe_pclk_change_ok = change_ok_next;
       pipe_phy_status = phy_status_next;
+      /* verilator unroll_disable */
       for (int lane = 0; lane < 4; lane++) begin
         pipe_rx_valid[lane] = out[lane].valid;
         pipe_rx_data_valid[lane] = out[lane].valid && out[lane].data_valid;

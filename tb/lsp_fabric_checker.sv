@@ -1,0 +1,119 @@
+`timescale 1ns/1ps
+module lsp_fabric_checker (
+  input  logic         fabric_clk,
+  input  logic         fabric_rst_n,
+  output logic         fab_n_valid,
+  output logic [511:0] fab_n_data,
+  output logic         fab_n_last,
+  output logic [7:0]   fab_n_id,
+  output logic [1:0]   fab_n_resp,
+  input  logic         fab_s_valid,
+  input  logic [511:0] fab_s_data,
+  input  logic         fab_s_last,
+  input  logic [7:0]   fab_s_id,
+  input  logic [1:0]   fab_s_resp
+);
+
+  typedef struct packed {
+    logic         valid;
+    logic [511:0] data;
+    logic         last;
+    logic [7:0]   id;
+    logic [1:0]   resp;
+  } word_t;
+
+  bit     running = 0;
+  bit     force_valid = 0;                // next word valid, for the first edge after a reset
+  int     valid_percent = 70;
+  longint words_checked = 0;
+  longint words_sent = 0;
+  int     errors = 0;
+  string  last_error = "";
+  word_t  stage [3];                      // expected content of the three ranks
+  bit     reset_seen_since_edge = 0;
+
+  initial begin
+    fab_n_valid = 0;
+    fab_n_data = '0;
+    fab_n_last = 0;
+    fab_n_id = '0;
+    fab_n_resp = '0;
+    foreach (stage[i]) stage[i] = '0;
+  end
+
+  task automatic start(input int percent);
+    valid_percent = percent;
+    running = 1;
+  endtask
+
+  task automatic stop();
+    running = 0;
+  endtask
+
+  function automatic word_t random_word();
+    word_t w;
+    w.valid = ($urandom_range(99) < valid_percent);
+    for (int i = 0; i < 16; i++) w.data[32*i +: 32] = $urandom;
+    w.last = $urandom_range(1);
+    w.id = $urandom;
+    w.resp = $urandom;
+    return w;
+  endfunction
+
+  always @(negedge fabric_rst_n) reset_seen_since_edge = 1;
+
+  // DRIVE AND MODEL
+  // The bench model shifts at each edge; an edge that sees the reset low
+  // clears every rank, so the word presented at that edge is lost.
+  always @(posedge fabric_clk) begin
+    word_t w;
+    if (!fabric_rst_n) begin
+      foreach (stage[i]) stage[i].valid = 0;
+    end else begin
+      stage[2] = stage[1];
+      stage[1] = stage[0];
+      stage[0] = '{valid: fab_n_valid, data: fab_n_data, last: fab_n_last, id: fab_n_id, resp: fab_n_resp};
+    end
+    reset_seen_since_edge = !fabric_rst_n;
+    #0.1;
+    if (running) begin
+      w = random_word();
+      if (force_valid) w.valid = 1;
+      force_valid = 0;
+      fab_n_valid = w.valid;
+      fab_n_data = w.data;
+      fab_n_last = w.last;
+      fab_n_id = w.id;
+      fab_n_resp = w.resp;
+      if (w.valid) words_sent++;
+    end else begin
+      fab_n_valid = 0;
+    end
+  end
+
+  // CHECK
+  // Sampled half a cycle after each edge. Right after an asynchronous
+  // assertion either the old word or an idle output is accepted.
+  always @(negedge fabric_clk) begin
+    word_t e;
+    e = stage[2];
+    if (running) begin
+      if (reset_seen_since_edge && !fab_s_valid) begin
+      end else if (fab_s_valid !== e.valid) begin
+        errors++;
+        last_error = $sformatf("fab_s_valid %b, expected %b", fab_s_valid, e.valid);
+        $display("ERROR %0t feed-through: %s", $realtime, last_error);
+      end else if (e.valid) begin
+        if (fab_s_data !== e.data || fab_s_last !== e.last || fab_s_id !== e.id || fab_s_resp !== e.resp) begin
+          errors++;
+          last_error = $sformatf("word id %02h: got id %02h last %b resp %0d data %h.., expected data %h..",
+                                 e.id, fab_s_id, fab_s_last, fab_s_resp, fab_s_data[63:0], e.data[63:0]);
+          $display("ERROR %0t feed-through: %s", $realtime, last_error);
+        end else begin
+          words_checked++;
+        end
+      end
+    end
+  end
+
+endmodule

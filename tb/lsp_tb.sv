@@ -1,0 +1,2148 @@
+`timescale 1ns/1ps
+module lsp_tb;
+  import lsp_model_pkg::*;
+
+  typedef symbol_t lanes_t [16];
+
+  typedef struct {
+    symbol_t s;
+    bit      first;                       // first symbol of a TX epoch
+  } tx_entry_t;
+
+  typedef struct {
+    longint at;                           // entries of the lane before the boundary
+    int     pad;
+  } tx_boundary_t;
+
+  typedef struct {
+    symbol_t s;
+    bit      tag;
+  } rx_entry_t;
+
+  localparam int RX_AHEAD = 40;           // symbols kept queued in each partner lane
+  localparam int TRUNC_LIMIT = 400;       // bytes skipped on a lane across a reset
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_LINK = 12'h004;
+  localparam logic [11:0] REG_SKP = 12'h008;
+  localparam logic [11:0] REG_CONTROL = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_ERROR = 12'h014;
+  localparam logic [11:0] REG_STALL = 12'h018;
+
+  // RUN CONTROL
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 0.625;
+  int     max_errors = 1;
+  int     errors = 0;
+  real    watchdog_ns = 200000.0;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic fabric_rst_n = 0;
+  logic [3:0] pipe_rst_n = '0;
+  real  core_high = 0.313;
+  real  core_low = 0.312;
+
+  // PIPE, ONE ENTRY PER QUAD
+  logic         max_pclk [4];
+  logic         pclk [4];
+  logic [2:0]   pipe_rate [4];
+  logic [1:0]   pipe_width [4];
+  logic         change_ack [4];
+  logic [3:0]   change_ok [4];
+  logic [3:0]   phy_status [4];
+  logic [255:0] tx_data [4];
+  logic [31:0]  tx_datak [4];
+  logic [3:0]   tx_data_valid [4];
+  logic [3:0]   tx_start_block [4];
+  logic [7:0]   tx_sync_header [4];
+  logic [3:0]   tx_elec_idle [4];
+  logic [255:0] rx_data [4];
+  logic [31:0]  rx_datak [4];
+  logic [3:0]   rx_valid [4];
+  logic [3:0]   rx_data_valid [4];
+  logic [3:0]   rx_start_block [4];
+  logic [7:0]   rx_sync_header [4];
+
+  // LINK LAYER
+  logic         ll_tx_valid = 0;
+  logic         ll_tx_ready;
+  logic [639:0] ll_tx_data = '0;
+  logic [79:0]  ll_tx_k = '0;
+  logic [79:0]  ll_tx_os = '0;
+  logic [6:0]   ll_tx_bytes = '0;
+  logic [4:0]   ll_tx_skp_ok = '0;
+  logic         ll_rx_valid;
+  logic         ll_rx_ready = 1;
+  logic [639:0] ll_rx_data;
+  logic [79:0]  ll_rx_k;
+  logic [79:0]  ll_rx_os;
+  logic [6:0]   ll_rx_bytes;
+  logic [6:0]   ll_rx_stall_left;
+  logic         ll_ctl_valid = 0;
+  logic [2:0]   ll_ctl_rate = '0;
+  logic         ll_ctl_ready;
+  logic         ll_ctl_done;
+  logic         ll_ctl_link_up;
+  logic [2:0]   ll_ctl_rate_now;
+
+  // FABRIC, AHB, SCAN
+  logic         fab_n_valid;
+  logic [511:0] fab_n_data;
+  logic         fab_n_last;
+  logic [7:0]   fab_n_id;
+  logic [1:0]   fab_n_resp;
+  logic         fab_s_valid;
+  logic [511:0] fab_s_data;
+  logic         fab_s_last;
+  logic [7:0]   fab_s_id;
+  logic [1:0]   fab_s_resp;
+  logic         ahb_hsel;
+  logic         ahb_hwrite;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [39:0]  scan_out;
+
+  // DESIGN UNDER TEST
+  lsp_top dut (
+    .core_clk(core_clk), .core_rst_n(core_rst_n), .fabric_clk(fabric_clk), .fabric_rst_n(fabric_rst_n),
+    .pipe0_max_pclk(max_pclk[0]), .pipe0_rst_n(pipe_rst_n[0]), .pipe0_pclk(pclk[0]), .pipe0_rate(pipe_rate[0]),
+    .pipe0_width(pipe_width[0]), .pipe0_pclk_change_ack(change_ack[0]), .pipe0_pclk_change_ok(change_ok[0]),
+    .pipe0_phy_status(phy_status[0]), .pipe0_tx_data(tx_data[0]), .pipe0_tx_datak(tx_datak[0]),
+    .pipe0_tx_data_valid(tx_data_valid[0]), .pipe0_tx_start_block(tx_start_block[0]),
+    .pipe0_tx_sync_header(tx_sync_header[0]), .pipe0_tx_elec_idle(tx_elec_idle[0]), .pipe0_rx_data(rx_data[0]),
+    .pipe0_rx_datak(rx_datak[0]), .pipe0_rx_valid(rx_valid[0]), .pipe0_rx_data_valid(rx_data_valid[0]),
+    .pipe0_rx_start_block(rx_start_block[0]), .pipe0_rx_sync_header(rx_sync_header[0]),
+    .pipe1_max_pclk(max_pclk[1]), .pipe1_rst_n(pipe_rst_n[1]), .pipe1_pclk(pclk[1]), .pipe1_rate(pipe_rate[1]),
+    .pipe1_width(pipe_width[1]), .pipe1_pclk_change_ack(change_ack[1]), .pipe1_pclk_change_ok(change_ok[1]),
+    .pipe1_phy_status(phy_status[1]), .pipe1_tx_data(tx_data[1]), .pipe1_tx_datak(tx_datak[1]),
+    .pipe1_tx_data_valid(tx_data_valid[1]), .pipe1_tx_start_block(tx_start_block[1]),
+    .pipe1_tx_sync_header(tx_sync_header[1]), .pipe1_tx_elec_idle(tx_elec_idle[1]), .pipe1_rx_data(rx_data[1]),
+    .pipe1_rx_datak(rx_datak[1]), .pipe1_rx_valid(rx_valid[1]), .pipe1_rx_data_valid(rx_data_valid[1]),
+    .pipe1_rx_start_block(rx_start_block[1]), .pipe1_rx_sync_header(rx_sync_header[1]),
+    .pipe2_max_pclk(max_pclk[2]), .pipe2_rst_n(pipe_rst_n[2]), .pipe2_pclk(pclk[2]), .pipe2_rate(pipe_rate[2]),
+    .pipe2_width(pipe_width[2]), .pipe2_pclk_change_ack(change_ack[2]), .pipe2_pclk_change_ok(change_ok[2]),
+    .pipe2_phy_status(phy_status[2]), .pipe2_tx_data(tx_data[2]), .pipe2_tx_datak(tx_datak[2]),
+    .pipe2_tx_data_valid(tx_data_valid[2]), .pipe2_tx_start_block(tx_start_block[2]),
+    .pipe2_tx_sync_header(tx_sync_header[2]), .pipe2_tx_elec_idle(tx_elec_idle[2]), .pipe2_rx_data(rx_data[2]),
+    .pipe2_rx_datak(rx_datak[2]), .pipe2_rx_valid(rx_valid[2]), .pipe2_rx_data_valid(rx_data_valid[2]),
+    .pipe2_rx_start_block(rx_start_block[2]), .pipe2_rx_sync_header(rx_sync_header[2]),
+    .pipe3_max_pclk(max_pclk[3]), .pipe3_rst_n(pipe_rst_n[3]), .pipe3_pclk(pclk[3]), .pipe3_rate(pipe_rate[3]),
+    .pipe3_width(pipe_width[3]), .pipe3_pclk_change_ack(change_ack[3]), .pipe3_pclk_change_ok(change_ok[3]),
+    .pipe3_phy_status(phy_status[3]), .pipe3_tx_data(tx_data[3]), .pipe3_tx_datak(tx_datak[3]),
+    .pipe3_tx_data_valid(tx_data_valid[3]), .pipe3_tx_start_block(tx_start_block[3]),
+    .pipe3_tx_sync_header(tx_sync_header[3]), .pipe3_tx_elec_idle(tx_elec_idle[3]), .pipe3_rx_data(rx_data[3]),
+    .pipe3_rx_datak(rx_datak[3]), .pipe3_rx_valid(rx_valid[3]), .pipe3_rx_data_valid(rx_data_valid[3]),
+    .pipe3_rx_start_block(rx_start_block[3]), .pipe3_rx_sync_header(rx_sync_header[3]),
+    .ll_tx_valid(ll_tx_valid), .ll_tx_ready(ll_tx_ready), .ll_tx_data(ll_tx_data), .ll_tx_k(ll_tx_k),
+    .ll_tx_os(ll_tx_os), .ll_tx_bytes(ll_tx_bytes), .ll_tx_skp_ok(ll_tx_skp_ok),
+    .ll_rx_valid(ll_rx_valid), .ll_rx_ready(ll_rx_ready), .ll_rx_data(ll_rx_data), .ll_rx_k(ll_rx_k),
+    .ll_rx_os(ll_rx_os), .ll_rx_bytes(ll_rx_bytes), .ll_rx_stall_left(ll_rx_stall_left),
+    .ll_ctl_valid(ll_ctl_valid), .ll_ctl_rate(ll_ctl_rate), .ll_ctl_ready(ll_ctl_ready), .ll_ctl_done(ll_ctl_done),
+    .ll_ctl_link_up(ll_ctl_link_up), .ll_ctl_rate_now(ll_ctl_rate_now),
+    .fab_n_valid(fab_n_valid), .fab_n_data(fab_n_data), .fab_n_last(fab_n_last), .fab_n_id(fab_n_id),
+    .fab_n_resp(fab_n_resp), .fab_s_valid(fab_s_valid), .fab_s_data(fab_s_data), .fab_s_last(fab_s_last),
+    .fab_s_id(fab_s_id), .fab_s_resp(fab_s_resp),
+    .ahb_hsel(ahb_hsel), .ahb_hwrite(ahb_hwrite), .ahb_hready(ahb_hreadyout), .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans), .ahb_hsize(ahb_hsize), .ahb_hwdata(ahb_hwdata), .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp),
+    .scan_clk(scan_clk), .scan_mode(1'b0), .scan_en(1'b0), .scan_in(40'd0), .scan_out(scan_out)
+  );
+
+  // LINK PARTNER PHYS
+  lsp_phy_model #(.QUAD(0)) u_phy0 (
+    .max_pclk(max_pclk[0]), .pipe_pclk(pclk[0]), .pipe_rate(pipe_rate[0]), .pipe_width(pipe_width[0]),
+    .pipe_pclk_change_ack(change_ack[0]), .pipe_pclk_change_ok(change_ok[0]), .pipe_phy_status(phy_status[0]),
+    .pipe_tx_data(tx_data[0]), .pipe_tx_datak(tx_datak[0]), .pipe_tx_data_valid(tx_data_valid[0]),
+    .pipe_tx_start_block(tx_start_block[0]), .pipe_tx_sync_header(tx_sync_header[0]), .pipe_tx_elec_idle(tx_elec_idle[0]),
+    .pipe_rx_data(rx_data[0]), .pipe_rx_datak(rx_datak[0]), .pipe_rx_valid(rx_valid[0]), .pipe_rx_data_valid(rx_data_valid[0]),
+    .pipe_rx_start_block(rx_start_block[0]), .pipe_rx_sync_header(rx_sync_header[0]));
+  lsp_phy_model #(.QUAD(1)) u_phy1 (
+    .max_pclk(max_pclk[1]), .pipe_pclk(pclk[1]), .pipe_rate(pipe_rate[1]), .pipe_width(pipe_width[1]),
+    .pipe_pclk_change_ack(change_ack[1]), .pipe_pclk_change_ok(change_ok[1]), .pipe_phy_status(phy_status[1]),
+    .pipe_tx_data(tx_data[1]), .pipe_tx_datak(tx_datak[1]), .pipe_tx_data_valid(tx_data_valid[1]),
+    .pipe_tx_start_block(tx_start_block[1]), .pipe_tx_sync_header(tx_sync_header[1]), .pipe_tx_elec_idle(tx_elec_idle[1]),
+    .pipe_rx_data(rx_data[1]), .pipe_rx_datak(rx_datak[1]), .pipe_rx_valid(rx_valid[1]), .pipe_rx_data_valid(rx_data_valid[1]),
+    .pipe_rx_start_block(rx_start_block[1]), .pipe_rx_sync_header(rx_sync_header[1]));
+  lsp_phy_model #(.QUAD(2)) u_phy2 (
+    .max_pclk(max_pclk[2]), .pipe_pclk(pclk[2]), .pipe_rate(pipe_rate[2]), .pipe_width(pipe_width[2]),
+    .pipe_pclk_change_ack(change_ack[2]), .pipe_pclk_change_ok(change_ok[2]), .pipe_phy_status(phy_status[2]),
+    .pipe_tx_data(tx_data[2]), .pipe_tx_datak(tx_datak[2]), .pipe_tx_data_valid(tx_data_valid[2]),
+    .pipe_tx_start_block(tx_start_block[2]), .pipe_tx_sync_header(tx_sync_header[2]), .pipe_tx_elec_idle(tx_elec_idle[2]),
+    .pipe_rx_data(rx_data[2]), .pipe_rx_datak(rx_datak[2]), .pipe_rx_valid(rx_valid[2]), .pipe_rx_data_valid(rx_data_valid[2]),
+    .pipe_rx_start_block(rx_start_block[2]), .pipe_rx_sync_header(rx_sync_header[2]));
+  lsp_phy_model #(.QUAD(3)) u_phy3 (
+    .max_pclk(max_pclk[3]), .pipe_pclk(pclk[3]), .pipe_rate(pipe_rate[3]), .pipe_width(pipe_width[3]),
+    .pipe_pclk_change_ack(change_ack[3]), .pipe_pclk_change_ok(change_ok[3]), .pipe_phy_status(phy_status[3]),
+    .pipe_tx_data(tx_data[3]), .pipe_tx_datak(tx_datak[3]), .pipe_tx_data_valid(tx_data_valid[3]),
+    .pipe_tx_start_block(tx_start_block[3]), .pipe_tx_sync_header(tx_sync_header[3]), .pipe_tx_elec_idle(tx_elec_idle[3]),
+    .pipe_rx_data(rx_data[3]), .pipe_rx_datak(rx_datak[3]), .pipe_rx_valid(rx_valid[3]), .pipe_rx_data_valid(rx_data_valid[3]),
+    .pipe_rx_start_block(rx_start_block[3]), .pipe_rx_sync_header(rx_sync_header[3]));
+
+  // REGISTER MASTER AND FEED-THROUGH
+  lsp_ahb_master u_ahb (
+    .clk(core_clk), .hsel(ahb_hsel), .hwrite(ahb_hwrite), .haddr(ahb_haddr), .htrans(ahb_htrans),
+    .hsize(ahb_hsize), .hwdata(ahb_hwdata), .hrdata(ahb_hrdata), .hreadyout(ahb_hreadyout), .hresp(ahb_hresp));
+
+  lsp_fabric_checker u_fabric (
+    .fabric_clk(fabric_clk), .fabric_rst_n(fabric_rst_n),
+    .fab_n_valid(fab_n_valid), .fab_n_data(fab_n_data), .fab_n_last(fab_n_last), .fab_n_id(fab_n_id), .fab_n_resp(fab_n_resp),
+    .fab_s_valid(fab_s_valid), .fab_s_data(fab_s_data), .fab_s_last(fab_s_last), .fab_s_id(fab_s_id), .fab_s_resp(fab_s_resp));
+
+  // FAILURE REPORTING
+  function automatic void finish_fail(input string text);
+    $display("BENCH FAIL %s", text);
+    $error("%s", text);
+    $finish;
+  endfunction
+
+  longint cycle = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+    if (errors >= max_errors) finish_fail(text);
+  endfunction
+
+  // PHY ACCESS BY PHYSICAL LANE
+  task automatic phy_push_rx(input int p, input symbol_t s);
+    case (p / 4)
+      0: u_phy0.push_rx(p % 4, s);
+      1: u_phy1.push_rx(p % 4, s);
+      2: u_phy2.push_rx(p % 4, s);
+      default: u_phy3.push_rx(p % 4, s);
+    endcase
+  endtask
+
+  function automatic int phy_rx_pending(input int p);
+    case (p / 4)
+      0: return u_phy0.rx_pending(p % 4);
+      1: return u_phy1.rx_pending(p % 4);
+      2: return u_phy2.rx_pending(p % 4);
+      default: return u_phy3.rx_pending(p % 4);
+    endcase
+  endfunction
+
+  task automatic phy_tag_rx(input int p);
+    case (p / 4)
+      0: u_phy0.tag_rx(p % 4);
+      1: u_phy1.tag_rx(p % 4);
+      2: u_phy2.tag_rx(p % 4);
+      default: u_phy3.tag_rx(p % 4);
+    endcase
+  endtask
+
+  function automatic real phy_rx_tag_time(input int p);
+    case (p / 4)
+      0: return u_phy0.rx_tag_time(p % 4);
+      1: return u_phy1.rx_tag_time(p % 4);
+      2: return u_phy2.rx_tag_time(p % 4);
+      default: return u_phy3.rx_tag_time(p % 4);
+    endcase
+  endfunction
+
+  function automatic bit phy_pop_tx(input int p, output symbol_t s);
+    case (p / 4)
+      0: return u_phy0.pop_tx(p % 4, s);
+      1: return u_phy1.pop_tx(p % 4, s);
+      2: return u_phy2.pop_tx(p % 4, s);
+      default: return u_phy3.pop_tx(p % 4, s);
+    endcase
+  endfunction
+
+  function automatic int phy_tx_skp_count(input int p);
+    case (p / 4)
+      0: return u_phy0.tx_skp_count(p % 4);
+      1: return u_phy1.tx_skp_count(p % 4);
+      2: return u_phy2.tx_skp_count(p % 4);
+      default: return u_phy3.tx_skp_count(p % 4);
+    endcase
+  endfunction
+
+  function automatic longint phy_tx_skp_index(input int p, input int n);
+    case (p / 4)
+      0: return u_phy0.tx_skp_index(p % 4, n);
+      1: return u_phy1.tx_skp_index(p % 4, n);
+      2: return u_phy2.tx_skp_index(p % 4, n);
+      default: return u_phy3.tx_skp_index(p % 4, n);
+    endcase
+  endfunction
+
+  task automatic phy_watch_tx_index(input int p, input longint n);
+    case (p / 4)
+      0: u_phy0.watch_tx_index(p % 4, n);
+      1: u_phy1.watch_tx_index(p % 4, n);
+      2: u_phy2.watch_tx_index(p % 4, n);
+      default: u_phy3.watch_tx_index(p % 4, n);
+    endcase
+  endtask
+
+  function automatic real phy_tx_index_time(input int p, input longint n);
+    case (p / 4)
+      0: return u_phy0.tx_index_time(p % 4, n);
+      1: return u_phy1.tx_index_time(p % 4, n);
+      2: return u_phy2.tx_index_time(p % 4, n);
+      default: return u_phy3.tx_index_time(p % 4, n);
+    endcase
+  endfunction
+
+  task automatic phy_set_lane(input int p, input int logical, input bit active);
+    case (p / 4)
+      0: u_phy0.set_lane(p % 4, logical, active);
+      1: u_phy1.set_lane(p % 4, logical, active);
+      2: u_phy2.set_lane(p % 4, logical, active);
+      default: u_phy3.set_lane(p % 4, logical, active);
+    endcase
+  endtask
+
+  task automatic phy_set_rx_skew(input int p, input int symbols);
+    case (p / 4)
+      0: u_phy0.set_rx_skew(p % 4, symbols);
+      1: u_phy1.set_rx_skew(p % 4, symbols);
+      2: u_phy2.set_rx_skew(p % 4, symbols);
+      default: u_phy3.set_rx_skew(p % 4, symbols);
+    endcase
+  endtask
+
+  task automatic phy_set_rx_skp(input int k, input int interval, input int l0, input int l1, input int l2, input int l3);
+    case (k)
+      0: u_phy0.set_rx_skp(interval, l0, l1, l2, l3);
+      1: u_phy1.set_rx_skp(interval, l0, l1, l2, l3);
+      2: u_phy2.set_rx_skp(interval, l0, l1, l2, l3);
+      default: u_phy3.set_rx_skp(interval, l0, l1, l2, l3);
+    endcase
+  endtask
+
+  task automatic phy_set_clock(input int k, input real phase_ps, input int ppm);
+    case (k)
+      0: u_phy0.set_clock(phase_ps, ppm);
+      1: u_phy1.set_clock(phase_ps, ppm);
+      2: u_phy2.set_clock(phase_ps, ppm);
+      default: u_phy3.set_clock(phase_ps, ppm);
+    endcase
+  endtask
+
+  task automatic phy_reset_model(input int k);
+    case (k)
+      0: u_phy0.reset_model();
+      1: u_phy1.reset_model();
+      2: u_phy2.reset_model();
+      default: u_phy3.reset_model();
+    endcase
+  endtask
+
+  // CONFIGURATION IN FORCE
+  int  cur_rate = 0;
+  int  cur_width = 16;
+  bit  cur_rev = 0;
+  int  next_rate = 0;
+  int  next_width = 16;
+  bit  next_rev = 0;
+  int  link_width_reg = 16;               // bench copy of LINK
+  bit  link_rev_reg = 0;
+  logic [31:0] skp_reg = 32'h1720049C;    // bench copy of SKP
+
+  function automatic int skp_interval(input int rate);
+    int value;
+    value = is_8b10b(rate) ? skp_reg[15:0] : skp_reg[31:16];
+    return value < 32 ? 32 : value;
+  endfunction
+
+  function automatic logic [31:0] link_value(input int width, input bit rev);
+    return {23'd0, rev, 5'd0, 3'($clog2(width))};
+  endfunction
+
+  // SAMPLED OUTPUTS
+  logic         s_tx_ready;
+  logic         s_rx_valid;
+  logic [639:0] s_rx_data;
+  logic [79:0]  s_rx_k;
+  logic [79:0]  s_rx_os;
+  logic [6:0]   s_rx_bytes;
+  logic [6:0]   s_stall;
+  logic         s_ctl_ready;
+  logic         s_done;
+  logic         s_link_up;
+  logic [2:0]   s_rate_now;
+  logic         s_core_rst_n;
+  real          edge_time = 0.0;
+  logic         prev_rx_hold = 0;
+  logic [639:0] prev_rx_data;
+  logic [6:0]   prev_rx_bytes;
+  logic [79:0]  prev_rx_k;
+  logic [79:0]  prev_rx_os;
+  logic         prev_done = 0;
+
+  // TX DRIVER STATE
+  stream_gen tx_gen;
+  int        tx_rate = 0;
+  int        tx_width = 16;
+  bit        tx_rev = 0;
+  int        tx_seed_count = 0;
+  symbol_t   beat_sym [5][16];
+  bit        beat_skp [5];
+  int        beat_count = 0;
+  bit        beat_valid = 0;
+  bit        tx_first_pending = 0;
+  longint    tx_epoch_bytes = 0;          // bytes per lane since the epoch began
+  bit        tx_skp_allowed [longint];    // epoch-relative positions that ll_tx_skp_ok permitted
+  bit        tx_odd_mode = 0;
+  bit        tx_random_count = 0;
+  bit        tx_switch_pending = 0;
+  bit        tx_trunc_pending = 0;
+  bit        tx_gap = 0;
+  longint    tx_ready_low_count = 0;
+  longint    tx_bytes_total = 0;
+
+  // TX CHECKER STATE, BY PHYSICAL LANE
+  tx_entry_t    exp_tx [16][$];
+  tx_entry_t    old_tx [16][$];
+  tx_boundary_t tx_bnd [16][$];
+  bit           trunc [16];
+  int           garbage [16];
+  int           pad_left [16];
+  longint       tx_pushed [16];
+  longint       tx_consumed [16];
+  longint       tx_popped [16];            // symbols taken from the partner, its stream index
+  longint       epoch_base [16];
+  bit           epoch_base_known [16];
+  longint       tx_checked = 0;
+  longint       tx_pad_seen = 0;
+
+  // TX EPOCH END CHECK
+  bit           end_check_pending = 0;
+  bit           end_check_skp = 0;
+  longint       end_at [16];
+  bit           end_lane [16];
+  longint       end_base [16];
+  longint       end_bytes = 0;
+  int           end_rate = 0;
+  bit           end_allowed [longint];
+  int           skp_checked = 0;
+
+  // RX STATE
+  stream_gen rx_gen;
+  int        rx_rate = 0;
+  int        rx_width = 16;
+  bit        rx_rev = 0;
+  bit        rx_run = 0;
+  bit        rx_stop_req = 0;
+  bit        rx_stopped = 0;
+  bit        rx_trunc_pending = 0;
+  bit        rx_junk = 0;
+  stream_gen junk_gen;
+  longint    rx_sym_count = 0;
+  rx_entry_t exp_rx [16][$];
+  longint    rx_checked = 0;
+  longint    rx_bytes_total = 0;
+  int        rx_drop_allowed = 0;
+  int        rx_drops_seen = 0;
+  int        rx_skp_interval = 2048;
+  int        rx_skp_len [16];
+  int        rx_skew [16];
+
+  // RX READY POLICY
+  typedef enum int {READY_ON, READY_STALL_EXACT, READY_STALL_BEYOND, READY_SHORT_STALLS, READY_OFF} ready_mode_t;
+  ready_mode_t ready_mode = READY_ON;
+  int          stall_extra = 0;
+  bit          stall_done = 0;
+  int          stall_low_cycles = 0;
+  int          short_low_left = 0;
+  int          short_high_left = 0;
+
+  // LATENCY AND RESUME
+  bit        lat_on = 0;
+  bit        tag_out [16];
+  real       lat_max = 0.0;
+  real       lat_cfg_max = 0.0;
+  int        lat_count = 0;
+  bit        resume_pending = 0;
+  real       resume_last = 0.0;
+  real       resume_max = 0.0;
+  bit        resume_measure = 0;
+
+  // CONTROL HANDSHAKE
+  int        ctl_taken_count = 0;
+  int        done_count = 0;
+  bit        in_change = 0;
+  bit        ctl_hold_check = 0;
+  int        status_count [4];
+  int        status_base [4];
+
+  // THROUGHPUT WINDOW
+  bit        meas_on = 0;
+  longint    meas_cycles = 0;
+  longint    meas_tx = 0;
+  longint    meas_rx = 0;
+
+  // IDLE AND PIPE CHECKS
+  bit        idle_check_en = 0;
+  int        tx_idle_seen = 0;
+
+  // TX BEAT
+  function automatic int tx_choose_count();
+    if (tx_odd_mode) return (tx_epoch_bytes % 2 == 0) ? 5 : 4;
+    if (tx_random_count) return $urandom_range(1, 5);
+    return 5;
+  endfunction
+
+  function automatic void tx_make_beat();
+    lanes_t lanes;
+    int c;
+    c = tx_choose_count();
+    for (int b = 0; b < 20; b++) ll_tx_data[32*b +: 32] = $urandom;
+    for (int b = 0; b < 80; b++) begin
+      ll_tx_k[b] = $urandom_range(1);
+      ll_tx_os[b] = $urandom_range(1);
+    end
+    ll_tx_skp_ok = '0;
+    for (int j = 0; j < c; j++) begin
+      tx_gen.next_symbol_time(lanes);
+      beat_skp[j] = tx_gen.skp_ok();
+      ll_tx_skp_ok[j] = beat_skp[j];
+      for (int l = 0; l < 16; l++) beat_sym[j][l] = lanes[l];
+      for (int l = 0; l < tx_width; l++) begin
+        ll_tx_data[8*(j*tx_width+l) +: 8] = lanes[l].data;
+        ll_tx_k[j*tx_width+l] = lanes[l].k;
+        ll_tx_os[j*tx_width+l] = lanes[l].os;
+      end
+    end
+    ll_tx_bytes = 7'(c * tx_width);
+    beat_count = c;
+    beat_valid = 1;
+  endfunction
+
+  function automatic void tx_taken();
+    int p;
+    if (tx_first_pending && in_change)
+      for (int k = 0; k < 4; k++)
+        if (status_count[k] == status_base[k]) begin
+          fail("TX beat taken after the rate-change request and before the quads changed rate");
+          break;
+        end
+    for (int j = 0; j < beat_count; j++) begin
+      if (beat_skp[j]) tx_skp_allowed[tx_epoch_bytes + j] = 1;
+      for (int l = 0; l < tx_width; l++) begin
+        p = physical_lane(l, tx_width, tx_rev);
+        exp_tx[p].push_back('{s: beat_sym[j][l], first: tx_first_pending && j == 0});
+        tx_pushed[p]++;
+      end
+    end
+    tx_first_pending = 0;
+    tx_epoch_bytes += beat_count;
+    tx_bytes_total += beat_count * tx_width;
+    if (meas_on) meas_tx += beat_count * tx_width;
+    beat_valid = 0;
+  endfunction
+
+  // TX EPOCHS
+  // A rate change ends an epoch with padding to a whole PIPE word. A reset
+  // or a TX restart truncates it, and the checker then accepts a prefix of
+  // the old stream followed by the new stream from its EIEOS.
+  function automatic void tx_new_epoch(input bit truncate, input int rate, input int width, input bit rev);
+    symbol_t os[$];
+    int pb;
+    pb = pipe_bytes(tx_rate);
+    if (!truncate) begin
+      end_check_pending = 1;
+      end_check_skp = 1;
+      end_bytes = tx_epoch_bytes;
+      end_rate = tx_rate;
+      end_allowed = tx_skp_allowed;
+      for (int p = 0; p < 16; p++) begin
+        end_lane[p] = lane_active(p, tx_width, tx_rev);
+        end_at[p] = tx_pushed[p];
+        end_base[p] = epoch_base[p];
+        if (end_lane[p] && !epoch_base_known[p]) end_check_skp = 0;
+        if (end_lane[p]) tx_bnd[p].push_back('{at: tx_pushed[p], pad: int'((pb - tx_epoch_bytes % pb) % pb)});
+      end
+    end else begin
+      end_check_pending = 0;
+      for (int p = 0; p < 16; p++) begin
+        foreach (exp_tx[p][i]) old_tx[p].push_back(exp_tx[p][i]);
+        exp_tx[p].delete();
+        tx_bnd[p].delete();
+        if (old_tx[p].size() > 0 || pad_left[p] > 0) trunc[p] = 1;
+        pad_left[p] = 0;
+        tx_pushed[p] = 0;
+        tx_consumed[p] = 0;
+        garbage[p] = 0;
+      end
+    end
+    for (int p = 0; p < 16; p++) epoch_base_known[p] = 0;
+    tx_rate = rate;
+    tx_width = width;
+    tx_rev = rev;
+    tx_seed_count++;
+    tx_gen = new(rate, width, seed * 1000 + tx_seed_count);
+    os = eieos(rate);
+    tx_gen.os_block(os);
+    tx_epoch_bytes = 0;
+    tx_skp_allowed.delete();
+    tx_first_pending = 1;
+    beat_valid = 0;
+  endfunction
+
+  // TX CHECKER
+  function automatic bit same_symbol(input symbol_t a, input symbol_t b);
+    return a.data === b.data && a.k === b.k && a.os === b.os;
+  endfunction
+
+  function automatic void tx_check_symbol(input int p, input symbol_t s);
+    tx_entry_t e;
+    longint index;
+    index = tx_popped[p];
+    tx_popped[p]++;
+    if (pad_left[p] > 0) begin
+      pad_left[p]--;
+      tx_pad_seen++;
+      return;
+    end
+    if (tx_bnd[p].size() > 0 && tx_bnd[p][0].at == tx_consumed[p]) begin
+      int pad;
+      pad = tx_bnd[p][0].pad;
+      void'(tx_bnd[p].pop_front());
+      if (pad > 0) begin
+        pad_left[p] = pad - 1;
+        tx_pad_seen++;
+        return;
+      end
+    end
+    if (trunc[p]) begin
+      if (old_tx[p].size() > 0 && same_symbol(s, old_tx[p][0].s)) begin
+        void'(old_tx[p].pop_front());
+        return;
+      end
+      if (exp_tx[p].size() > 0 && exp_tx[p][0].first && same_symbol(s, exp_tx[p][0].s)) begin
+        trunc[p] = 0;
+        old_tx[p].delete();
+      end else begin
+        garbage[p]++;
+        if (garbage[p] > TRUNC_LIMIT)
+          fail($sformatf("TX lane %0d: no return to the stream within %0d bytes after a reset or restart", p, TRUNC_LIMIT));
+        return;
+      end
+    end
+    if (exp_tx[p].size() == 0) begin
+      fail($sformatf("TX lane %0d: unexpected symbol %02h k %b os %b at stream index %0d", p, s.data, s.k, s.os, index));
+      return;
+    end
+    e = exp_tx[p].pop_front();
+    tx_consumed[p]++;
+    if (e.first) begin
+      epoch_base[p] = index;
+      epoch_base_known[p] = 1;
+    end
+    if (!same_symbol(s, e.s))
+      fail($sformatf("TX lane %0d byte %0d of the epoch: got %02h k %b os %b, expected %02h k %b os %b",
+                     p, tx_consumed[p] - 1, s.data, s.k, s.os, e.s.data, e.s.k, e.s.os));
+    tx_checked++;
+  endfunction
+
+  function automatic void tx_pop_all();
+    symbol_t s;
+    for (int p = 0; p < 16; p++)
+      while (phy_pop_tx(p, s)) tx_check_symbol(p, s);
+  endfunction
+
+  // TX SKP POSITIONS OF A FINISHED EPOCH
+  // Every lane must carry its SKP ordered sets at the same stream positions,
+  // each at a position that ll_tx_skp_ok permitted, spaced by the interval.
+  function automatic void tx_check_skp_epoch();
+    longint ref_list[$];
+    longint list[$];
+    int ref_lane;
+    int interval;
+    longint last;
+    ref_lane = -1;
+    interval = skp_interval(end_rate);
+    for (int p = 0; p < 16; p++) begin
+      if (!end_lane[p]) continue;
+      list.delete();
+      for (int n = 0; n < phy_tx_skp_count(p); n++) begin
+        longint index;
+        index = phy_tx_skp_index(p, n);
+        if (index > end_base[p] && index < end_base[p] + end_bytes) list.push_back(index - end_base[p]);
+      end
+      if (ref_lane < 0) begin
+        ref_lane = p;
+        ref_list = list;
+      end else if (list.size() != ref_list.size()) begin
+        fail($sformatf("TX SKP: lane %0d has %0d ordered sets in the epoch, lane %0d has %0d", p, list.size(), ref_lane, ref_list.size()));
+        return;
+      end else begin
+        foreach (list[i])
+          if (list[i] != ref_list[i]) begin
+            fail($sformatf("TX SKP %0d: lane %0d at position %0d, lane %0d at %0d", i, p, list[i], ref_lane, ref_list[i]));
+            return;
+          end
+      end
+    end
+    if (ref_lane < 0) return;
+    last = 0;
+    foreach (ref_list[i]) begin
+      longint position;
+      position = ref_list[i];
+      if (!end_allowed.exists(position))
+        fail($sformatf("TX SKP at epoch position %0d where ll_tx_skp_ok did not permit one", position));
+      if (position - last < interval - 5)
+        fail($sformatf("TX SKP at position %0d only %0d symbols after the previous one, interval %0d", position, position - last, interval));
+      for (longint q = last + interval + 5; q < position; q++)
+        if (end_allowed.exists(q)) begin
+          fail($sformatf("TX SKP late: permitted at %0d, inserted at %0d, interval %0d", q, position, interval));
+          break;
+        end
+      last = position;
+      skp_checked++;
+    end
+    for (longint q = last + interval + 5; q < end_bytes - 16; q++)
+      if (end_allowed.exists(q)) begin
+        fail($sformatf("TX SKP missing: permitted at %0d after the one at %0d, interval %0d, epoch of %0d bytes", q, last, interval, end_bytes));
+        break;
+      end
+  endfunction
+
+  function automatic void tx_end_check();
+    if (!end_check_pending) return;
+    end_check_pending = 0;
+    for (int p = 0; p < 16; p++) begin
+      if (!end_lane[p]) continue;
+      if (tx_consumed[p] < end_at[p] && !trunc[p])
+        fail($sformatf("TX lane %0d: %0d bytes taken before the rate change never reached the pins", p, end_at[p] - tx_consumed[p]));
+      if (tx_bnd[p].size() > 0 && tx_bnd[p][0].at == end_at[p] && tx_bnd[p][0].pad > 0)
+        fail($sformatf("TX lane %0d: %0d bytes of padding to a whole PIPE word missing before the change", p, tx_bnd[p][0].pad));
+      if (pad_left[p] > 0)
+        fail($sformatf("TX lane %0d: %0d bytes of padding missing before the change", p, pad_left[p]));
+    end
+    if (end_check_skp) tx_check_skp_epoch();
+  endfunction
+
+  // RX STREAM
+  function automatic int rx_skp_length(input int p, input int rate);
+    int length;
+    length = rx_skp_len[p];
+    if (is_8b10b(rate)) return (length >= 1 && length <= 5) ? length : 3;
+    if (rate >= 5) return (length == 8 || length == 16 || length == 24) ? length : 16;
+    return (length >= 8 && length <= 24 && length % pipe_bytes(rate) == 0) ? length : 16;
+  endfunction
+
+  task automatic rx_configure(input int rate, input int width, input bit rev);
+    for (int p = 0; p < 16; p++) begin
+      phy_set_lane(p, logical_lane(p, width, rev), lane_active(p, width, rev) || rx_junk);
+      phy_set_rx_skew(p, rx_skew[p]);
+    end
+    for (int k = 0; k < 4; k++)
+      phy_set_rx_skp(k, rx_skp_interval, rx_skp_length(4*k, rate), rx_skp_length(4*k+1, rate),
+                     rx_skp_length(4*k+2, rate), rx_skp_length(4*k+3, rate));
+  endtask
+
+  task automatic start_rx_epoch(input int rate, input int width, input bit rev, input bit truncated);
+    symbol_t os[$];
+    if (!truncated)
+      for (int l = 0; l < 16; l++)
+        if (exp_rx[l].size() != 0)
+          fail($sformatf("RX logical lane %0d: %0d bytes sent before the change were never delivered", l, exp_rx[l].size()));
+    for (int l = 0; l < 16; l++) exp_rx[l].delete();
+    for (int p = 0; p < 16; p++) tag_out[p] = 0;
+    rx_rate = rate;
+    rx_width = width;
+    rx_rev = rev;
+    rx_configure(rate, width, rev);
+    rx_gen = new(rate, width, seed * 2000 + tx_seed_count * 7 + rate);
+    if (rx_junk) junk_gen = new(rate, 16, seed * 3000 + tx_seed_count);
+    os = eieos(rate);
+    for (int l = 0; l < width; l++) begin
+      int p;
+      p = physical_lane(l, width, rev);
+      phy_tag_rx(p);
+      foreach (os[i]) phy_push_rx(p, os[i]);
+    end
+    resume_pending = 1;
+    rx_sym_count = 0;
+    rx_stop_req = 0;
+    rx_stopped = 0;
+    rx_run = 1;
+  endtask
+
+  task automatic rx_push_eios();
+    symbol_t os[$];
+    os = eios(rx_rate);
+    for (int l = 0; l < rx_width; l++) begin
+      int p;
+      p = physical_lane(l, rx_width, rx_rev);
+      foreach (os[i]) begin
+        phy_push_rx(p, os[i]);
+        exp_rx[l].push_back('{s: os[i], tag: 0});
+      end
+    end
+  endtask
+
+  task automatic rx_topup();
+    lanes_t lanes;
+    lanes_t junk;
+    int p0;
+    int iterations;
+    if (!rx_run) return;
+    p0 = physical_lane(0, rx_width, rx_rev);
+    iterations = 0;
+    while (phy_rx_pending(p0) < RX_AHEAD && iterations < 16) begin
+      iterations++;
+      rx_gen.next_symbol_time(lanes);
+      if (rx_stop_req && rx_gen.skp_ok()) begin
+        rx_push_eios();
+        rx_run = 0;
+        rx_stopped = 1;
+        return;
+      end
+      if (rx_junk) junk_gen.next_symbol_time(junk);
+      for (int p = 0; p < 16; p++) begin
+        if (lane_active(p, rx_width, rx_rev)) begin
+          int l;
+          bit tag;
+          l = logical_lane(p, rx_width, rx_rev);
+          tag = 0;
+          if (lat_on && !resume_pending && !tag_out[p]) begin
+            if (rx_sym_count % 16 == 15) tag = $urandom_range(1);
+            else tag = ($urandom_range(7) == 0);
+          end
+          if (tag) begin
+            phy_tag_rx(p);
+            tag_out[p] = 1;
+          end
+          phy_push_rx(p, lanes[l]);
+          exp_rx[l].push_back('{s: lanes[l], tag: tag});
+        end else if (rx_junk) begin
+          phy_push_rx(p, junk[p]);
+        end
+      end
+      rx_sym_count++;
+    end
+  endtask
+
+  // RX CHECKER
+  function automatic bit rx_beat_matches(input int c, input int skip);
+    for (int j = 0; j < c; j++)
+      for (int l = 0; l < rx_width; l++) begin
+        int b;
+        symbol_t got;
+        b = j * rx_width + l;
+        if (exp_rx[l].size() <= j + skip) return 0;
+        got = '{data: s_rx_data[8*b +: 8], k: s_rx_k[b], os: s_rx_os[b]};
+        if (!same_symbol(got, exp_rx[l][j + skip].s)) return 0;
+      end
+    return 1;
+  endfunction
+
+  function automatic void rx_check_beat();
+    int c;
+    int bytes;
+    int skip;
+    bytes = s_rx_bytes;
+    if (bytes == 0 || bytes % rx_width != 0 || bytes / rx_width > 5) begin
+      fail($sformatf("RX beat of %0d bytes on a x%0d link", bytes, rx_width));
+      return;
+    end
+    c = bytes / rx_width;
+    for (int b = bytes; b < 80; b++)
+      if (s_rx_data[8*b +: 8] !== 8'h00 || s_rx_k[b] !== 1'b0 || s_rx_os[b] !== 1'b0) begin
+        fail($sformatf("RX byte %0d above the %0d bytes of the beat is not zero", b, bytes));
+        break;
+      end
+    skip = 0;
+    if (!rx_beat_matches(c, 0) && rx_drop_allowed > 0) begin
+      for (int d = 1; d <= 10; d++)
+        if (rx_beat_matches(c, d)) begin
+          skip = d;
+          break;
+        end
+      if (skip > 0) begin
+        rx_drop_allowed--;
+        rx_drops_seen++;
+        $display("NOTE %0t: RX dropped %0d bytes on every one of %0d lanes", $realtime, skip, rx_width);
+        for (int l = 0; l < rx_width; l++)
+          repeat (skip) begin
+            if (exp_rx[l][0].tag) tag_out[physical_lane(l, rx_width, rx_rev)] = 0;
+            void'(exp_rx[l].pop_front());
+          end
+      end
+    end
+    for (int j = 0; j < c; j++)
+      for (int l = 0; l < rx_width; l++) begin
+        int b;
+        symbol_t got;
+        rx_entry_t e;
+        b = j * rx_width + l;
+        got = '{data: s_rx_data[8*b +: 8], k: s_rx_k[b], os: s_rx_os[b]};
+        if (exp_rx[l].size() == 0) begin
+          fail($sformatf("RX logical lane %0d: unexpected byte %02h k %b os %b (beat byte %0d)", l, got.data, got.k, got.os, b));
+          return;
+        end
+        e = exp_rx[l].pop_front();
+        if (!same_symbol(got, e.s)) begin
+          fail($sformatf("RX logical lane %0d beat byte %0d: got %02h k %b os %b, expected %02h k %b os %b",
+                         l, b, got.data, got.k, got.os, e.s.data, e.s.k, e.s.os));
+          return;
+        end
+        if (e.tag) begin
+          int p;
+          real latency;
+          p = physical_lane(l, rx_width, rx_rev);
+          latency = (edge_time - phy_rx_tag_time(p)) / period_ns;
+          if (latency > lat_max) lat_max = latency;
+          if (latency > lat_cfg_max) lat_cfg_max = latency;
+          lat_count++;
+          tag_out[p] = 0;
+        end
+        rx_checked++;
+      end
+    rx_bytes_total += bytes;
+    if (meas_on) meas_rx += bytes;
+  endfunction
+
+  // RATE CHANGE REQUEST TAKEN
+  function automatic void on_request_taken();
+    ctl_taken_count++;
+    next_rate = (ll_ctl_rate > 3'd5) ? 5 : int'(ll_ctl_rate);
+    next_width = link_width_reg;
+    next_rev = link_rev_reg;
+    tx_switch_pending = 1;
+    if (rx_run && !rx_stop_req) rx_stop_req = 1;
+    idle_check_en = 0;
+    in_change = 1;
+    for (int k = 0; k < 4; k++) status_base[k] = status_count[k];
+  endfunction
+
+  // RX READY
+  function automatic logic rx_ready_next();
+    case (ready_mode)
+      READY_STALL_EXACT: begin
+        if (stall_done) return 1;
+        if (ll_rx_stall_left > 0) begin
+          stall_low_cycles++;
+          return 0;
+        end
+        stall_done = 1;
+        return 1;
+      end
+      READY_STALL_BEYOND: begin
+        if (stall_done) return 1;
+        if (ll_rx_stall_left > 0) begin
+          stall_low_cycles++;
+          return 0;
+        end
+        if (stall_extra > 0) begin
+          stall_extra--;
+          stall_low_cycles++;
+          return 0;
+        end
+        stall_done = 1;
+        return 1;
+      end
+      READY_SHORT_STALLS: begin
+        if (ll_rx_stall_left == 0) begin
+          short_low_left = 0;
+          return 1;
+        end
+        if (short_low_left > 0) begin
+          short_low_left--;
+          if (short_low_left == 0) short_high_left = $urandom_range(1, 4);
+          return 0;
+        end
+        if (short_high_left > 0) begin
+          short_high_left--;
+          return 1;
+        end
+        short_low_left = $urandom_range(1, 8);
+        return 1;
+      end
+      READY_OFF: return 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  // CORE CYCLE
+  task automatic bench_cycle();
+    if (!s_core_rst_n && (s_tx_ready || s_ctl_ready || s_rx_valid))
+      fail($sformatf("core reset asserted but ll_tx_ready %b ll_ctl_ready %b ll_rx_valid %b", s_tx_ready, s_ctl_ready, s_rx_valid));
+
+    // control
+    if (s_done) begin
+      if (prev_done) fail("ll_ctl_done high for more than one cycle");
+      done_count++;
+      in_change = 0;
+    end
+    prev_done = s_done;
+    if (in_change && ll_ctl_valid && s_ctl_ready && !s_done && ctl_hold_check)
+      fail("ll_ctl_ready high during a rate change, before ll_ctl_done");
+    if (tx_switch_pending && !s_tx_ready) begin
+      tx_switch_pending = 0;
+      tx_new_epoch(tx_trunc_pending, next_rate, next_width, next_rev);
+      tx_trunc_pending = 0;
+    end
+    if (ll_ctl_valid && s_ctl_ready && s_core_rst_n) on_request_taken();
+
+    // tx
+    if (!s_tx_ready) tx_ready_low_count++;
+    if (ll_tx_valid && s_tx_ready && beat_valid && s_core_rst_n) tx_taken();
+
+    // rx
+    if (prev_rx_hold) begin
+      if (!s_rx_valid || s_rx_data !== prev_rx_data || s_rx_bytes !== prev_rx_bytes || s_rx_k !== prev_rx_k || s_rx_os !== prev_rx_os)
+        if (s_core_rst_n)
+          fail("ll_rx beat changed or withdrawn before it was taken");
+    end
+    prev_rx_hold = s_rx_valid && !ll_rx_ready;
+    prev_rx_data = s_rx_data;
+    prev_rx_bytes = s_rx_bytes;
+    prev_rx_k = s_rx_k;
+    prev_rx_os = s_rx_os;
+    if (s_rx_valid && resume_pending) begin
+      real first;
+      first = 1.0e12;
+      for (int l = 0; l < rx_width; l++) begin
+        real t;
+        t = phy_rx_tag_time(physical_lane(l, rx_width, rx_rev));
+        if (t > 0.0 && t < first) first = t;
+      end
+      resume_pending = 0;
+      if (first < 1.0e12) begin
+        resume_last = (edge_time - first) / period_ns;
+        if (resume_measure && resume_last > resume_max) resume_max = resume_last;
+      end
+    end
+    if (s_rx_valid && ll_rx_ready) rx_check_beat();
+
+    if (meas_on) meas_cycles++;
+    tx_pop_all();
+    rx_topup();
+
+    // drive
+    #0.1;
+    ll_rx_ready = rx_ready_next();
+    if (tx_gap) ll_tx_valid = 0;
+    else ll_tx_valid = 1;
+    if (!beat_valid && tx_gen != null) tx_make_beat();
+  endtask
+
+  always begin
+    @(negedge core_clk);
+    s_tx_ready = ll_tx_ready;
+    s_rx_valid = ll_rx_valid;
+    s_rx_data = ll_rx_data;
+    s_rx_k = ll_rx_k;
+    s_rx_os = ll_rx_os;
+    s_rx_bytes = ll_rx_bytes;
+    s_stall = ll_rx_stall_left;
+    s_ctl_ready = ll_ctl_ready;
+    s_done = ll_ctl_done;
+    s_link_up = ll_ctl_link_up;
+    s_rate_now = ll_ctl_rate_now;
+    s_core_rst_n = core_rst_n;
+    @(posedge core_clk);
+    cycle++;
+    edge_time = $realtime;
+    bench_cycle();
+  end
+
+  // PIPE MONITORS
+  // Inactive lanes idle, data valid pattern of the rate, handshake order and
+  // pclk period, per quad.
+  real  ok_all_time [4];
+  bit   ack_prev [4];
+  logic [3:0] status_seen [4];
+  logic [2:0] rate_prev [4];
+  real  pclk_last [4];
+  int   hs_quiet [4];
+  int   high_run [4][4];
+  bit   low_seen [4][4];
+  bit   after_low [4][4];
+  int   handshake_checks = 0;
+  int   pattern_checks = 0;
+
+  for (genvar gk = 0; gk < 4; gk++) begin : g_monitor
+    always @(posedge change_ok[gk][0] or posedge change_ok[gk][1] or posedge change_ok[gk][2] or posedge change_ok[gk][3])
+      if (change_ok[gk] == 4'hF) ok_all_time[gk] = $realtime;
+
+    always @(posedge phy_status[gk][0]) status_count[gk]++;
+
+    always @(phy_status[gk]) status_seen[gk] |= phy_status[gk];
+
+    always @(change_ack[gk]) begin
+      if (change_ack[gk] === 1'b1) begin
+        if (change_ok[gk] !== 4'hF)
+          fail($sformatf("quad %0d: pclk_change_ack rose with pclk_change_ok %b", gk, change_ok[gk]));
+        else if ($realtime - ok_all_time[gk] < 15.5)
+          fail($sformatf("quad %0d: pclk_change_ack %0.1f ns after pclk_change_ok, expected 16 max_pclk cycles", gk, $realtime - ok_all_time[gk]));
+        status_seen[gk] = '0;
+      end else if (change_ack[gk] === 1'b0 && ack_prev[gk]) begin
+        if (status_seen[gk] !== 4'hF)
+          fail($sformatf("quad %0d: pclk_change_ack fell before phy_status on every lane (%b)", gk, status_seen[gk]));
+        handshake_checks++;
+      end
+      ack_prev[gk] = change_ack[gk] === 1'b1;
+    end
+
+    always @(posedge pclk[gk]) begin
+      real period;
+      real expected;
+      int rate;
+      period = $realtime - pclk_last[gk];
+      pclk_last[gk] = $realtime;
+      rate = pipe_rate[gk] > 3'd5 ? 5 : int'(pipe_rate[gk]);
+      if (change_ack[gk] || change_ok[gk] != 0 || rate != rate_prev[gk] || !pipe_rst_n[gk]) hs_quiet[gk] = 0;
+      else if (hs_quiet[gk] < 8) hs_quiet[gk]++;
+      if (change_ack[gk] && ack_prev[gk] && 3'(rate) !== rate_prev[gk])
+        fail($sformatf("quad %0d: pipe_rate changed while pclk_change_ack is high", gk));
+      rate_prev[gk] = 3'(rate);
+      expected = pclk_period_ps(rate) / 1000.0;
+      if (hs_quiet[gk] >= 4 && (period < expected * 0.99 || period > expected * 1.01))
+        fail($sformatf("quad %0d: pclk period %0.3f ns at rate %0d, expected %0.3f", gk, period, rate, expected));
+      for (int i = 0; i < 4; i++) begin
+        int p;
+        p = 4 * gk + i;
+        if (tx_elec_idle[gk][i] && tx_data_valid[gk][i])
+          fail($sformatf("lane %0d: tx_data_valid high in electrical idle", p));
+        if (idle_check_en && !lane_active(p, cur_width, cur_rev) && tx_elec_idle[gk][i] !== 1'b1)
+          fail($sformatf("lane %0d: inactive on a x%0d link but not in electrical idle", p, cur_width));
+        if (idle_check_en && lane_active(p, cur_width, cur_rev) && tx_elec_idle[gk][i]) tx_idle_seen++;
+        if (tx_elec_idle[gk][i] || !idle_check_en || !lane_active(p, cur_width, cur_rev)) begin
+          low_seen[gk][i] = 0;
+          high_run[gk][i] = 0;
+          after_low[gk][i] = 0;
+        end else begin
+          if (after_low[gk][i] && rate >= 2 && rate <= 4 && !tx_start_block[gk][i])
+            fail($sformatf("lane %0d: the word after a data-valid gap is not a block start", p));
+          after_low[gk][i] = !tx_data_valid[gk][i];
+          case (rate)
+            0: begin
+              if (tx_data_valid[gk][i] && high_run[gk][i] > 0)
+                fail($sformatf("lane %0d: tx_data_valid high in two cycles in a row at Gen1", p));
+              if (!tx_data_valid[gk][i] && low_seen[gk][i] && high_run[gk][i] == 0)
+                fail($sformatf("lane %0d: tx_data_valid low in two cycles in a row at Gen1", p));
+            end
+            1, 5: if (!tx_data_valid[gk][i]) fail($sformatf("lane %0d: tx_data_valid low at rate %0d", p, rate));
+            default: if (!tx_data_valid[gk][i] && low_seen[gk][i] && high_run[gk][i] != 64)
+              fail($sformatf("lane %0d: %0d words between data-valid gaps at rate %0d, expected 64", p, high_run[gk][i], rate));
+          endcase
+          if (tx_data_valid[gk][i]) high_run[gk][i]++;
+          else begin
+            if (low_seen[gk][i]) pattern_checks++;
+            low_seen[gk][i] = 1;
+            high_run[gk][i] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // SEQUENCER HELPERS
+  task automatic tick(input int n);
+    repeat (n) @(posedge core_clk);
+    #0.2;
+  endtask
+
+  task automatic wait_until_done(input int start_count, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (done_count == start_count) begin
+      tick(1);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: no ll_ctl_done within %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size, input bit shadow);
+    u_ahb.write(addr, data, size);
+    if (!shadow || size != 3'd2) return;
+    if (addr == REG_LINK) begin
+      link_width_reg = 1 << ((data[2:0] > 3'd4) ? 4 : data[2:0]);
+      link_rev_reg = data[8];
+    end
+    if (addr == REG_SKP) skp_reg = data;
+  endtask
+
+  task automatic do_reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [2:0] size);
+    u_ahb.read(addr, data, size);
+  endtask
+
+  int reg_checks = 0;
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    reg_checks++;
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %03h read %08h, expected %08h under mask %08h", what, addr, data, value, mask));
+  endtask
+
+  task automatic set_link(input int width, input bit rev);
+    reg_write(REG_LINK, link_value(width, rev));
+  endtask
+
+  // Completes a change whose request has been taken.
+  task automatic do_complete_change(input int start_done, input string what);
+    int waited;
+    waited = 0;
+    while (1) begin
+      bit all;
+      all = 1;
+      for (int k = 0; k < 4; k++)
+        if (status_count[k] == status_base[k] || change_ack[k] !== 1'b0) all = 0;
+      if (all) break;
+      tick(1);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: phy_status not seen on every quad", what));
+        return;
+      end
+    end
+    tick(4);
+    start_rx_epoch(next_rate, next_width, next_rev, rx_trunc_pending);
+    rx_trunc_pending = 0;
+    wait_until_done(start_done, 8000, what);
+    tick(1);
+    if (s_rate_now != next_rate)
+      fail($sformatf("%s: ll_ctl_rate_now %0d after the change, expected %0d", what, s_rate_now, next_rate));
+    if (!s_link_up) fail($sformatf("%s: ll_ctl_link_up low after ll_ctl_done", what));
+    cur_rate = next_rate;
+    cur_width = next_width;
+    cur_rev = next_rev;
+    tick(30);
+    tx_end_check();
+    tx_odd_mode = 0;
+    idle_check_en = 1;
+  endtask
+
+  task automatic ctl_request(input int rate);
+    int taken;
+    int waited;
+    taken = ctl_taken_count;
+    ll_ctl_rate = 3'(rate);
+    ll_ctl_valid = 1;
+    waited = 0;
+    while (ctl_taken_count == taken) begin
+      tick(1);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("rate change request to %0d not taken", rate));
+        return;
+      end
+    end
+    ll_ctl_valid = 0;
+  endtask
+
+  // Ends both streams, requests the change and waits until the link is up.
+  task automatic do_change_rate(input int rate, input bit odd_end);
+    int start_done;
+    int waited;
+    tx_odd_mode = odd_end;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped) begin
+      tick(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("RX stream did not reach a block boundary");
+        return;
+      end
+    end
+    tick(odd_end ? 12 : 2);
+    start_done = done_count;
+    ctl_request(rate);
+    do_complete_change(start_done, $sformatf("change to rate %0d", rate));
+  endtask
+
+  task automatic configure(input int rate, input int width, input bit rev);
+    if (width != link_width_reg || rev != link_rev_reg) set_link(width, rev);
+    change_rate(rate, 0);
+  endtask
+
+  task automatic traffic(input int n);
+    tick(n);
+  endtask
+
+  // TX LANE-TO-LANE SKEW
+  real tx_skew_max_high = 0.0;
+  real tx_skew_max_low = 0.0;
+  int  tx_skew_samples = 0;
+
+  task automatic do_measure_tx_skew(input int samples);
+    longint target [16];
+    for (int n = 0; n < samples; n++) begin
+      longint rel;
+      real first;
+      real last;
+      int waited;
+      bit ready;
+      for (int p = 0; p < 16; p++)
+        if (lane_active(p, tx_width, tx_rev) && !epoch_base_known[p]) begin
+          fail($sformatf("TX lane %0d: epoch start never reached the pins", p));
+          return;
+        end
+      rel = tx_epoch_bytes + 8 + $urandom_range(7);
+      for (int p = 0; p < 16; p++)
+        if (lane_active(p, tx_width, tx_rev)) begin
+          target[p] = epoch_base[p] + rel;
+          phy_watch_tx_index(p, target[p]);
+        end
+      waited = 0;
+      do begin
+        tick(1);
+        waited++;
+        ready = 1;
+        for (int p = 0; p < 16; p++)
+          if (lane_active(p, tx_width, tx_rev) && tx_popped[p] <= target[p] + 1) ready = 0;
+      end while (!ready && waited < 4000);
+      if (!ready) begin
+        fail("TX skew: watched byte never reached the pins");
+        return;
+      end
+      first = 1.0e12;
+      last = -1.0;
+      for (int p = 0; p < 16; p++)
+        if (lane_active(p, tx_width, tx_rev)) begin
+          real t;
+          t = phy_tx_index_time(p, target[p]);
+          if (t < first) first = t;
+          if (t > last) last = t;
+        end
+      if (is_high_rate_int(tx_rate)) begin
+        if ((last - first) * 1000.0 > tx_skew_max_high) tx_skew_max_high = (last - first) * 1000.0;
+        if (last - first > 2.0) fail($sformatf("TX lane-to-lane skew %0.0f ps at rate %0d, limit 2000 ps", (last - first) * 1000.0, tx_rate));
+      end else begin
+        if ((last - first) * 1000.0 > tx_skew_max_low) tx_skew_max_low = (last - first) * 1000.0;
+        if (last - first > 4.0) fail($sformatf("TX lane-to-lane skew %0.0f ps at rate %0d, limit 4000 ps", (last - first) * 1000.0, tx_rate));
+      end
+      tx_skew_samples++;
+    end
+  endtask
+
+  function automatic bit is_high_rate_int(input int rate);
+    return rate >= 4;
+  endfunction
+
+  // RESETS
+  task automatic release_at(input real t);
+    if ($realtime < t) #(t - $realtime);
+  endtask
+
+  task automatic do_core_reset_pulse(input bit access);
+    real start;
+    @(posedge core_clk);
+    #0.15;
+    start = $realtime;
+    core_rst_n = 0;
+    rx_run = 0;
+    rx_trunc_pending = 1;
+    tx_new_epoch(1, cur_rate, 16, 0);
+    link_width_reg = 16;
+    link_rev_reg = 0;
+    skp_reg = 32'h1720049C;
+    idle_check_en = 0;
+    in_change = 0;
+    release_at(start + 64.0);
+    core_rst_n = 1;
+    if (access) begin
+      u_ahb.address_now(REG_SKP, 1'b1, 3'd2);
+      u_ahb.write_data(skp_test_value);
+      skp_reg = skp_test_value;
+    end
+  endtask
+
+  logic [31:0] skp_test_value = 32'h1720049C;
+
+  task automatic do_recover_after_core_reset(input string what);
+    int start_done;
+    start_done = done_count;
+    wait_pipe_ready(what);
+    start_rx_epoch(cur_rate, 16, 0, 1);
+    rx_trunc_pending = 0;
+    wait_until_done(start_done, 8000, what);
+    tick(1);
+    if (s_rate_now != cur_rate)
+      fail($sformatf("%s: ll_ctl_rate_now %0d, the rate %0d must be kept", what, s_rate_now, cur_rate));
+    cur_width = 16;
+    cur_rev = 0;
+    idle_check_en = 1;
+  endtask
+
+  task automatic do_pipe_reset_pulse(input int k, input int rate);
+    real start;
+    int start_done;
+    int taken;
+    @(posedge core_clk);
+    #0.15;
+    start = $realtime;
+    pipe_rst_n[k] = 0;
+    rx_run = 0;
+    rx_trunc_pending = 1;
+    tx_trunc_pending = 1;
+    idle_check_en = 0;
+    release_at(start + 64.0);
+    pipe_rst_n[k] = 1;
+    phy_reset_model(k);
+    for (int i = 0; i < 4; i++) tx_popped[4*k+i] = 0;
+    start_done = done_count;
+    taken = ctl_taken_count;
+    ll_ctl_rate = 3'(rate);
+    ll_ctl_valid = 1;
+    while (ctl_taken_count == taken) begin
+      tick(1);
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("pipe%0d reset: rate change request not taken", k));
+        return;
+      end
+    end
+    ll_ctl_valid = 0;
+    do_complete_change(start_done, $sformatf("pipe%0d reset", k));
+  endtask
+
+  // REGISTER SWEEP FOR W1C AGAINST A HARDWARE SET
+  int w1c_pattern [$];
+
+  // STATUS AND ERROR
+  task automatic expect_error(input logic [4:0] value, input string what);
+    reg_expect(REG_ERROR, 32'h1F, {27'd0, value}, what);
+  endtask
+
+  task automatic clear_errors();
+    reg_write(REG_ERROR, 32'h1F);
+  endtask
+
+  task automatic expect_status_up(input string what);
+    reg_expect(REG_STATUS, 32'hF1F, {20'd0, 4'hF, 3'd0, 1'b1, 1'b0, 3'(cur_rate)}, what);
+  endtask
+
+  // The partner trains only once STATUS shows every PIPE side out of reset.
+  task automatic wait_pipe_ready(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      tick(8);
+      do_reg_read(REG_STATUS, status, 3'd2);
+      polls++;
+    end while (status[11:8] != 4'hF && polls < 400);
+    if (status[11:8] != 4'hF) fail($sformatf("%s: STATUS never showed every PIPE side out of reset (%08h)", what, status));
+    tick(64);
+  endtask
+
+  // COMMON START
+  task automatic do_bring_up();
+    int start_done;
+    start_done = done_count;
+    for (int k = 0; k < 4; k++) pipe_rst_n[k] = 1;
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+    wait_pipe_ready("start after reset");
+    start_rx_epoch(0, 16, 0, 1);
+    wait_until_done(start_done, 20000, "start after reset");
+    tick(1);
+    if (s_rate_now != 0) fail($sformatf("rate %0d after reset, expected Gen1", s_rate_now));
+    cur_rate = 0;
+    cur_width = 16;
+    cur_rev = 0;
+    idle_check_en = 1;
+  endtask
+
+  // OPERATION SERVER
+  // Heavy sequences run in this one process, so the simulator expands each
+  // of them once instead of at every call site.
+  typedef enum int {OP_WRITE, OP_READ, OP_CHANGE, OP_COMPLETE, OP_SKEW, OP_CORE_RESET, OP_RECOVER,
+                    OP_PIPE_RESET, OP_BRING_UP} op_t;
+  op_t         op;
+  int          op_a;
+  int          op_b;
+  logic [31:0] op_data;
+  logic [2:0]  op_size;
+  string       op_text;
+  bit          op_busy = 0;
+
+  task automatic call(input op_t code, input int a, input int b);
+    op = code;
+    op_a = a;
+    op_b = b;
+    op_busy = 1;
+    wait (op_busy == 0);
+  endtask
+
+  initial forever begin
+    wait (op_busy == 1);
+    case (op)
+      OP_WRITE: do_reg_write(12'(op_a), op_data, op_size, op_b != 0);
+      OP_READ: do_reg_read(12'(op_a), op_data, op_size);
+      OP_CHANGE: do_change_rate(op_a, op_b != 0);
+      OP_COMPLETE: do_complete_change(op_a, op_text);
+      OP_SKEW: do_measure_tx_skew(op_a);
+      OP_CORE_RESET: do_core_reset_pulse(op_a != 0);
+      OP_RECOVER: do_recover_after_core_reset(op_text);
+      OP_PIPE_RESET: do_pipe_reset_pulse(op_a, op_b);
+      default: do_bring_up();
+    endcase
+    op_busy = 0;
+  end
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    op_data = data;
+    op_size = 3'd2;
+    call(OP_WRITE, int'(addr), 1);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size = 3'd2);
+    op_data = data;
+    op_size = size;
+    call(OP_WRITE, int'(addr), 0);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [2:0] size = 3'd2);
+    op_size = size;
+    call(OP_READ, int'(addr), 0);
+    data = op_data;
+  endtask
+
+  task automatic change_rate(input int rate, input bit odd_end = 1);
+    call(OP_CHANGE, rate, int'(odd_end));
+  endtask
+
+  task automatic complete_change(input int start_done, input string what);
+    op_text = what;
+    call(OP_COMPLETE, start_done, 0);
+  endtask
+
+  task automatic measure_tx_skew(input int samples);
+    call(OP_SKEW, samples, 0);
+  endtask
+
+  task automatic core_reset_pulse(input bit access);
+    call(OP_CORE_RESET, int'(access), 0);
+  endtask
+
+  task automatic recover_after_core_reset(input string what);
+    op_text = what;
+    call(OP_RECOVER, 0, 0);
+  endtask
+
+  task automatic pipe_reset_pulse(input int k, input int rate);
+    call(OP_PIPE_RESET, k, rate);
+  endtask
+
+  task automatic bring_up();
+    call(OP_BRING_UP, 0, 0);
+  endtask
+
+  task automatic final_flush();
+    change_rate(cur_rate, 0);
+    traffic(60);
+  endtask
+
+  task automatic finish_run(input bit need_tx, input bit need_rx);
+    if (need_tx && tx_checked == 0) fail("no TX byte was compared");
+    if (need_rx && rx_checked == 0) fail("no RX byte was compared");
+    if (u_ahb.protocol_errors > 0) fail($sformatf("AHB: %s", u_ahb.last_error));
+    if (u_fabric.errors > 0) fail($sformatf("feed-through: %s", u_fabric.last_error));
+    $display("INFO tx bytes compared %0d, rx bytes compared %0d, TX SKP checked %0d, handshakes %0d, pattern gaps %0d, registers %0d, fabric words %0d",
+             tx_checked, rx_checked, skp_checked, handshake_checks, pattern_checks, reg_checks, u_fabric.words_checked);
+    if (errors > 0) finish_fail($sformatf("%0d errors", errors));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void set_rx_skp_all(input int interval, input int length);
+    rx_skp_interval = interval;
+    for (int p = 0; p < 16; p++) rx_skp_len[p] = length;
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    real tx_rate_figure;
+    real rx_rate_figure;
+    set_rx_skp_all(5920, 16);
+    bring_up();
+    configure(2, 16, 0);
+    traffic(400);
+    resume_measure = 1;
+    change_rate(5, 1);
+    resume_measure = 0;
+    $display("INFO resume after Gen3 to Gen6: %0.1f cycles", resume_last);
+    traffic(150);
+    meas_cycles = 0;
+    meas_tx = 0;
+    meas_rx = 0;
+    meas_on = 1;
+    traffic(2400);
+    meas_on = 0;
+    tx_rate_figure = real'(meas_tx) / real'(meas_cycles);
+    rx_rate_figure = real'(meas_rx) / real'(meas_cycles);
+    resume_measure = 1;
+    change_rate(2, 1);
+    resume_measure = 0;
+    $display("INFO resume after Gen6 to Gen3: %0.1f cycles", resume_last);
+    traffic(400);
+    final_flush();
+    expect_error(5'd0, "workload");
+    $display("FIGURE rx_bytes_per_cycle %0.2f", rx_rate_figure);
+    $display("FIGURE tx_bytes_per_cycle %0.2f", tx_rate_figure);
+    $display("FIGURE rate_change_resume_cycles %0.1f", resume_max);
+    if (meas_cycles < 2000) fail("throughput window shorter than 2,000 cycles");
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_latency();
+    int widths [4] = '{16, 8, 4, 1};
+    set_rx_skp_all(64, 16);
+    bring_up();
+    for (int r = 4; r <= 5; r++)
+      foreach (widths[i]) begin
+        configure(r, widths[i], 0);
+        lat_cfg_max = 0.0;
+        lat_on = 1;
+        traffic(500);
+        lat_on = 0;
+        traffic(60);
+        $display("INFO latency rate %0d x%0d: %0.2f cycles", r, widths[i], lat_cfg_max);
+      end
+    final_flush();
+    if (lat_count < 100) fail($sformatf("only %0d latency samples", lat_count));
+    expect_error(5'd0, "latency");
+    $display("FIGURE rx_latency_cycles %0.2f", lat_max);
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_rates();
+    set_rx_skp_all(48, 3);
+    bring_up();
+    reg_write(REG_SKP, {16'd40, 16'd48});
+    for (int r = 0; r <= 5; r++) begin
+      if (r == 1) reg_write(REG_SKP, {16'd40, 16'd10});
+      if (r == 2) reg_write(REG_SKP, {16'd64, 16'd48});
+      change_rate(r, r >= 2);
+      traffic(r <= 1 ? 1400 : 700);
+    end
+    final_flush();
+    expect_error(5'd0, "rates");
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_widths();
+    int widths [10] = '{1, 1, 2, 2, 4, 4, 8, 8, 16, 16};
+    int rates [10] = '{5, 4, 3, 5, 1, 5, 4, 5, 2, 5};
+    set_rx_skp_all(256, 3);
+    rx_junk = 1;
+    tx_random_count = 1;
+    bring_up();
+    for (int i = 0; i < 10; i++) begin
+      bit rev;
+      rev = i % 2 == 1;
+      if (i == 9) reg_write(REG_LINK, 32'h7);
+      else set_link(widths[i], (i == 8) ? 1'b1 : rev);
+      change_rate(rates[i], 0);
+      traffic(rates[i] <= 2 ? 900 : 450);
+    end
+    final_flush();
+    expect_error(5'd0, "widths");
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_skew();
+    for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), 0);
+    rx_skp_interval = 40;
+    for (int p = 0; p < 16; p++) begin
+      rx_skp_len[p] = 1 + (p + seed) % 5;
+      rx_skew[p] = $urandom_range(4);
+    end
+    bring_up();
+    reg_write(REG_SKP, {16'd64, 16'd48});
+    change_rate(1, 0);
+    traffic(1000);
+    measure_tx_skew(4);
+    for (int p = 0; p < 16; p++) begin
+      rx_skp_len[p] = 8 + 4 * ((p + seed) % 5);
+      rx_skew[p] = $urandom_range(12);
+    end
+    rx_skp_interval = 64;
+    change_rate(4, 0);
+    traffic(800);
+    measure_tx_skew(4);
+    for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 * (1 + (p + seed) % 3);
+    change_rate(5, 0);
+    traffic(800);
+    measure_tx_skew(4);
+    final_flush();
+    expect_error(5'd0, "skew");
+    $display("FIGURE tx_lane_skew_ps %0.0f", tx_skew_max_high);
+    $display("FIGURE tx_lane_skew_low_ps %0.0f", tx_skew_max_low);
+    if (tx_skew_samples == 0) fail("no TX skew sample");
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_ppm(input int ppm);
+    int cycles;
+    cycles = 12000;
+    void'($value$plusargs("ppm_cycles=%d", cycles));
+    for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), ppm);
+    set_rx_skp_all(1024, 16);
+    bring_up();
+    configure(5, 16, 0);
+    traffic(cycles);
+    expect_error(5'd0, "ppm at Gen6");
+    configure(3, 16, 0);
+    traffic(1200);
+    final_flush();
+    expect_error(5'd0, "ppm");
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_resets();
+    int rates [2] = '{5, 2};
+    set_rx_skp_all(512, 16);
+    u_fabric.start(60);
+    bring_up();
+    skp_test_value = 32'h0400_0200;
+    reg_write(REG_SKP, skp_test_value);
+    foreach (rates[r]) begin
+      configure(rates[r], 16, 0);
+      traffic(300);
+
+      // core reset alone, SKP written in the first cycle after it
+      core_reset_pulse(1);
+      recover_after_core_reset("core reset");
+      reg_expect(REG_SKP, 32'hFFFFFFFF, skp_test_value, "SKP written in the first cycle after core reset");
+      traffic(300);
+
+      // each PIPE reset alone, rate change requested in the first cycle after it
+      for (int k = 0; k < 4; k++) begin
+        pipe_reset_pulse(k, rates[r]);
+        reg_expect(REG_ERROR, 32'h10, 32'h10, $sformatf("ERROR.quad_reset after pipe%0d reset", k));
+        clear_errors();
+        expect_error(5'd0, "ERROR after clearing quad_reset");
+        traffic(250);
+      end
+
+      // fabric reset alone, link traffic must not notice
+      @(posedge fabric_clk);
+      #0.05;
+      fabric_rst_n = 0;
+      #64.0;
+      @(posedge fabric_clk);
+      #0.05;
+      fabric_rst_n = 1;
+      u_fabric.force_valid = 1;
+      traffic(300);
+    end
+
+    // all resets together
+    begin
+      real start;
+      int start_done;
+      @(posedge core_clk);
+      #0.15;
+      start = $realtime;
+      core_rst_n = 0;
+      fabric_rst_n = 0;
+      pipe_rst_n = '0;
+      rx_run = 0;
+      tx_new_epoch(1, 0, 16, 0);
+      link_width_reg = 16;
+      link_rev_reg = 0;
+      skp_reg = 32'h1720049C;
+      idle_check_en = 0;
+      in_change = 0;
+      release_at(start + 64.0);
+      core_rst_n = 1;
+      fabric_rst_n = 1;
+      pipe_rst_n = '1;
+      for (int k = 0; k < 4; k++) phy_reset_model(k);
+      for (int p = 0; p < 16; p++) tx_popped[p] = 0;
+      cur_rate = 0;
+      recover_after_core_reset("all resets");
+      clear_errors();
+      configure(2, 16, 0);
+      traffic(200);
+    end
+
+    // core reset swept over consecutive cycles around a TX FIFO write at Gen3
+    for (int d = 0; d < 8; d++) begin
+      longint taken;
+      taken = tx_bytes_total;
+      while (tx_bytes_total == taken) tick(1);
+      if (d > 0) tick(d);
+      core_reset_pulse(0);
+      recover_after_core_reset($sformatf("core reset swept, offset %0d", d));
+      traffic(120);
+    end
+
+    // PIPE reset of quad 1 swept over consecutive cycles
+    for (int d = 0; d < 4; d++) begin
+      longint taken;
+      taken = tx_bytes_total;
+      while (tx_bytes_total == taken) tick(1);
+      if (d > 0) tick(d);
+      pipe_reset_pulse(1, 2);
+      clear_errors();
+      traffic(120);
+    end
+    final_flush();
+    expect_error(5'd0, "resets");
+    if (u_fabric.words_checked == 0) fail("no feed-through word compared");
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_stall();
+    int stall_start;
+    set_rx_skp_all(1024, 16);
+    bring_up();
+    configure(1, 16, 0);
+    traffic(200);
+    if (s_stall < 48) fail($sformatf("ll_rx_stall_left %0d at Gen2 from an empty deskew, expected at least 48", s_stall));
+    configure(5, 16, 0);
+    traffic(200);
+    if (s_stall < 48) fail($sformatf("ll_rx_stall_left %0d at Gen6 from an empty deskew, expected at least 48", s_stall));
+    reg_expect(REG_STALL, 32'h7F, {25'd0, s_stall}, "STALL register against ll_rx_stall_left");
+
+    // exactly the allowance
+    stall_start = s_stall;
+    stall_done = 0;
+    stall_low_cycles = 0;
+    ready_mode = READY_STALL_EXACT;
+    while (!stall_done) tick(1);
+    ready_mode = READY_ON;
+    $display("INFO exact stall: ready low for %0d cycles from an allowance of %0d", stall_low_cycles, stall_start);
+    if (stall_low_cycles < stall_start) fail("stall shorter than the allowance");
+    traffic(200);
+    expect_error(5'd0, "stall within the allowance");
+
+    // one cycle beyond
+    stall_done = 0;
+    stall_extra = 1;
+    stall_low_cycles = 0;
+    rx_drop_allowed = 1;
+    ready_mode = READY_STALL_BEYOND;
+    while (!stall_done) tick(1);
+    ready_mode = READY_ON;
+    traffic(200);
+    if (rx_drops_seen != 1) fail($sformatf("one cycle beyond the allowance dropped %0d words, expected one on every lane", rx_drops_seen));
+    rx_drop_allowed = 0;
+    reg_expect(REG_ERROR, 32'h1F, 32'h01, "ERROR.rx_drop after a stall one cycle too long");
+    clear_errors();
+    expect_error(5'd0, "ERROR after clearing rx_drop");
+
+    // repeated short stalls within the allowance
+    ready_mode = READY_SHORT_STALLS;
+    traffic(2000);
+    ready_mode = READY_ON;
+    traffic(200);
+    expect_error(5'd0, "repeated short stalls");
+    final_flush();
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    int start_done;
+    int changes;
+
+    // reset values
+    for (int k = 0; k < 4; k++) pipe_rst_n[k] = 1;
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+    reg_expect(REG_ID, 32'hFFFFFFFF, 32'h4C535031, "ID");
+    reg_expect(REG_LINK, 32'hFFFFFFFF, 32'h00000004, "LINK reset value");
+    reg_expect(REG_SKP, 32'hFFFFFFFF, 32'h1720049C, "SKP reset value");
+    reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h0, "CONTROL reads zero");
+    reg_expect(REG_ERROR, 32'hFFFFFFFF, 32'h0, "ERROR reset value");
+    reg_expect(REG_STATUS, 32'h7, 32'h0, "STATUS rate after reset");
+    tick(40);
+    reg_expect(REG_STALL, 32'hFFFFFF80, 32'h0, "STALL upper bits");
+
+    // read and write
+    for (int i = 0; i < 8; i++) begin
+      value = $urandom;
+      ahb_write(REG_LINK, value);
+      reg_expect(REG_LINK, 32'h107, value, "LINK written");
+      value = $urandom;
+      ahb_write(REG_SKP, value);
+      reg_expect(REG_SKP, 32'hFFFFFFFF, value, "SKP written");
+    end
+    ahb_write(REG_LINK, 32'h4);
+    ahb_write(REG_SKP, 32'h1720049C);
+    u_ahb.write_then_read(REG_LINK, 32'h103, data);
+    reg_checks++;
+    if (data[8:0] !== 9'h103) fail($sformatf("LINK read right after its write gave %08h", data));
+    ahb_write(REG_LINK, 32'h4);
+    ahb_write(REG_ID, 32'hFFFFFFFF);
+    reg_expect(REG_ID, 32'hFFFFFFFF, 32'h4C535031, "ID after a write");
+    ahb_write(REG_STATUS, 32'hFFFFFFFF);
+    reg_expect(REG_STATUS, 32'h7, 32'h0, "STATUS after a write");
+
+    // unmapped addresses, other sizes, idle and deselected transfers
+    ahb_write(12'h01C, 32'hFFFFFFFF);
+    ahb_write(12'h800, 32'hFFFFFFFF);
+    reg_expect(12'h01C, 32'hFFFFFFFF, 32'h0, "unmapped 01C");
+    reg_expect(12'h020, 32'hFFFFFFFF, 32'h0, "unmapped 020");
+    reg_expect(12'h800, 32'hFFFFFFFF, 32'h0, "unmapped 800");
+    reg_expect(12'hFFC, 32'hFFFFFFFF, 32'h0, "unmapped FFC");
+    reg_expect(REG_LINK, 32'hFFFFFFFF, 32'h4, "LINK after unmapped writes");
+    reg_expect(REG_SKP, 32'hFFFFFFFF, 32'h1720049C, "SKP after unmapped writes");
+    reg_read(REG_ID, data, 3'd0);
+    reg_checks++;
+    if (data !== 32'h0) fail($sformatf("byte read of ID gave %08h", data));
+    reg_read(REG_ID, data, 3'd1);
+    reg_checks++;
+    if (data !== 32'h0) fail($sformatf("halfword read of ID gave %08h", data));
+    ahb_write(REG_LINK, 32'h2, 3'd0);
+    ahb_write(REG_SKP, 32'h0, 3'd1);
+    u_ahb.write_inactive(REG_LINK, 32'h1, 0);
+    u_ahb.write_inactive(REG_LINK, 32'h1, 1);
+    reg_expect(REG_LINK, 32'hFFFFFFFF, 32'h4, "LINK after byte, idle and deselected writes");
+    reg_expect(REG_SKP, 32'hFFFFFFFF, 32'h1720049C, "SKP after a halfword write");
+
+    // link up at Gen5
+    set_rx_skp_all(1024, 16);
+    bring_up();
+    configure(4, 16, 0);
+    traffic(200);
+    expect_status_up("STATUS with the link up");
+
+    // STATUS busy and LINK written during a change, ll_ctl_valid held during it
+    rx_stop_req = 1;
+    while (rx_run && !rx_stopped) tick(1);
+    start_done = done_count;
+    changes = ctl_taken_count;
+    ctl_request(4);
+    ll_ctl_valid = 1;
+    ctl_hold_check = 1;
+    reg_expect(REG_STATUS, 32'h18, 32'h08, "STATUS busy during a change");
+    set_link(8, 0);
+    ahb_write(REG_CONTROL, 32'h1);
+    complete_change(start_done, "change with LINK written during it");
+    ll_ctl_valid = 0;
+    ctl_hold_check = 0;
+    if (cur_width != 16) fail("bench: width of the change in progress");
+    tick(4);
+    if (ctl_taken_count != changes + 1) begin
+      // the held request was taken when the first change ended
+      complete_change(done_count - 1, "request held through a change");
+    end
+    traffic(300);
+    if (cur_width != 8) change_rate(4, 0);
+    traffic(300);
+    reg_expect(REG_LINK, 32'h107, 32'h003, "LINK after changes");
+
+    // CONTROL restart in mid-traffic
+    tx_idle_seen = 0;
+    ahb_write(REG_CONTROL, 32'h1);
+    begin
+      int waited;
+      waited = 0;
+      while (tx_idle_seen == 0 && waited < 500) begin
+        tick(1);
+        waited++;
+      end
+      if (tx_idle_seen == 0) fail("CONTROL restart: active lanes never entered electrical idle");
+    end
+    tx_new_epoch(1, cur_rate, cur_width, cur_rev);
+    traffic(400);
+    reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h0, "CONTROL reads zero after a restart");
+
+    // W1C, and hardware setting against the clearing write
+    // The clearing write is started at successive points around one drop.
+    for (int d = 0; d < 10; d++) begin
+      stall_done = 0;
+      stall_extra = 1;
+      rx_drop_allowed = 1;
+      rx_drops_seen = 0;
+      ready_mode = READY_STALL_BEYOND;
+      if (d < 6) begin
+        while (ll_rx_stall_left > 5 - d && !stall_done) tick(1);
+      end else begin
+        while (!stall_done) tick(1);
+        tick(d - 6);
+      end
+      ahb_write(REG_ERROR, 32'h1);
+      while (!stall_done) tick(1);
+      ready_mode = READY_ON;
+      tick(20);
+      reg_read(REG_ERROR, data);
+      if (rx_drops_seen == 1) w1c_pattern.push_back(data[0]);
+      clear_errors();
+      tick(100);
+      rx_drop_allowed = 0;
+    end
+    begin
+      string text;
+      int falls;
+      text = "";
+      falls = 0;
+      foreach (w1c_pattern[i]) begin
+        text = {text, w1c_pattern[i] ? "1" : "0"};
+        if (i > 0 && w1c_pattern[i] != w1c_pattern[i-1]) falls++;
+      end
+      $display("INFO rx_drop after a clearing write at successive offsets: %s", text);
+      if (w1c_pattern.size() < 6) fail($sformatf("only %0d of 10 clearing trials saw a drop", w1c_pattern.size()));
+      else begin
+        if (w1c_pattern[0] != 1) fail("ERROR.rx_drop lost when set after the clearing write");
+        if (w1c_pattern[w1c_pattern.size()-1] != 0) fail("ERROR.rx_drop not cleared by a write of one after the drop");
+        if (falls > 1) fail($sformatf("ERROR.rx_drop against its clearing write is not monotonic: %s", text));
+      end
+    end
+    expect_error(5'd0, "ERROR after W1C");
+    ahb_write(REG_ERROR, 32'h0);
+    expect_error(5'd0, "ERROR after writing zero");
+    final_flush();
+    finish_run(1, 1);
+  endtask
+
+  task automatic run_feedthrough();
+    tx_gap = 1;
+    for (int k = 0; k < 4; k++) pipe_rst_n[k] = 1;
+    core_rst_n = 1;
+    @(posedge fabric_clk);
+    #0.05;
+    fabric_rst_n = 1;
+    u_fabric.start(100);
+    repeat (400) @(posedge fabric_clk);
+    u_fabric.valid_percent = 60;
+    repeat (1200) @(posedge fabric_clk);
+    for (int i = 0; i < 4; i++) begin
+      repeat ($urandom_range(5, 40)) @(posedge fabric_clk);
+      #($urandom_range(0, 700) / 1000.0);
+      fabric_rst_n = 0;
+      #64.0;
+      @(posedge fabric_clk);
+      #0.05;
+      fabric_rst_n = 1;
+      u_fabric.force_valid = 1;
+      repeat (200) @(posedge fabric_clk);
+    end
+    u_fabric.valid_percent = 100;
+    repeat (200) @(posedge fabric_clk);
+    if (u_fabric.words_checked < 1000) fail($sformatf("only %0d feed-through words compared", u_fabric.words_checked));
+    finish_run(0, 0);
+  endtask
+
+  task automatic run_underrun();
+    int waited;
+    set_rx_skp_all(1024, 16);
+    bring_up();
+    configure(5, 16, 0);
+    traffic(300);
+    for (int n = 0; n < 2; n++) begin
+      tx_gap = 1;
+      tx_idle_seen = 0;
+      waited = 0;
+      while (tx_idle_seen == 0 && waited < 3000) begin
+        tick(1);
+        waited++;
+      end
+      if (tx_idle_seen == 0) fail("TX underrun: active lanes never entered electrical idle");
+
+      // wait for the restart to pass, so that no beat of the new stream is flushed
+      begin
+        longint low_base;
+        low_base = tx_ready_low_count;
+        waited = 0;
+        while (waited < 200 && !(tx_ready_low_count > low_base && s_tx_ready)) begin
+          tick(1);
+          waited++;
+        end
+      end
+      tx_new_epoch(1, cur_rate, cur_width, cur_rev);
+      tx_gap = 0;
+      traffic(300);
+      reg_expect(REG_ERROR, 32'h1F, 32'h04, "ERROR.tx_underrun after a gap in ll_tx_valid");
+      clear_errors();
+      measure_tx_skew(3);
+      traffic(200);
+      change_rate(n == 0 ? 3 : 5, 0);
+      traffic(300);
+    end
+    final_flush();
+    expect_error(5'd0, "underrun");
+    if (handshake_checks == 0) fail("no rate-change handshake checked");
+    $display("INFO TX skew after restarts %0.0f ps (high rate)", tx_skew_max_high);
+    finish_run(1, 1);
+  endtask
+
+  // CLOCK GENERATION
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    forever begin
+      #(core_high) core_clk = 1;
+      #(core_low) core_clk = 0;
+    end
+  end
+
+  initial forever begin
+    #0.417 fabric_clk = 1;
+    #0.416 fabric_clk = 0;
+  end
+
+  // WATCHDOG
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    finish_fail($sformatf("watchdog after %0.0f ns in run %s", watchdog_ns, test_name));
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    for (int p = 0; p < 16; p++) begin
+      rx_skp_len[p] = 16;
+      rx_skew[p] = 0;
+      tag_out[p] = 0;
+      epoch_base[p] = 0;
+      epoch_base_known[p] = 0;
+      tx_popped[p] = 0;
+      trunc[p] = 0;
+      pad_left[p] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      status_count[k] = 0;
+      status_base[k] = 0;
+      ok_all_time[k] = 0.0;
+      ack_prev[k] = 0;
+      status_seen[k] = '0;
+      rate_prev[k] = '0;
+      pclk_last[k] = 0.0;
+      hs_quiet[k] = 0;
+    end
+    tx_new_epoch(1, 0, 16, 0);
+    $display("INFO run %s seed %0d core period %0.4f ns", test_name, seed, period_ns);
+    #100.0;
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "rates": run_rates();
+      "widths": run_widths();
+      "skew": run_skew();
+      "ppm_plus": run_ppm(600);
+      "ppm_minus": run_ppm(-600);
+      "resets": run_resets();
+      "stall": run_stall();
+      "registers": run_registers();
+      "feedthrough": run_feedthrough();
+      "underrun": run_underrun();
+      default: finish_fail($sformatf("unknown run %s", test_name));
+    endcase
+  end
+
+endmodule
