@@ -116,7 +116,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +seed=1"
+   "+test=workload +seed=1",
+   "+test=latency +seed=2",
+   "+test=rates +seed=3",
+   "+test=widths +seed=4",
+   "+test=skew +seed=5",
+   "+test=ppm_plus +seed=6",
+   "+test=ppm_minus +seed=7",
+   "+test=resets +seed=8",
+   "+test=stall +seed=9",
+   "+test=registers +seed=10",
+   "+test=feedthrough +seed=11",
+   "+test=underrun +seed=12"
   ]
  },
  "spec": "doc/specification.rst",
