@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-# Views of the placed quad for the top: the LEF once, and the Liberty of one corner
+# Views of the quad for the top: the LEF once, and the Liberty of one corner
 # in each session, because a session with several corners gives every view the slow
 # clock-to-output.
 set corner $::env(CORNER)
@@ -16,7 +16,12 @@ load_constraints high
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$stage in {5_route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name lsp_quad_$corner -cell_name lsp_quad $results/lsp_quad_$corner.lib
 if {$corner eq "SS"} {

@@ -8,6 +8,33 @@ proc hook_repair_design_args {} {
 }
 proc hook_route_layers {nets layers} {
 }
+proc hook_global_route_args {} {
+  return {}
+}
+proc hook_detailed_route_args {} {
+  return {}
+}
+# Timing repair on the routed design (setup or hold): without the layout tool's own
+# command the routed stage is only timed.
+proc hook_repair_routed_timing {kind hold_margin} {
+}
+# Router violations left on the design, by the last report of the detailed route.
+proc hook_check_route {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+proc hook_check_wiring {} {
+  return 0
+}
+# Mends the markers that the detailed route leaves; returns the count left.
+proc hook_finish_route {file} {
+  return [hook_check_route $file]
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -42,6 +69,18 @@ proc set_layout_dont_use {} {
   set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  }
+}
+
+# Pin-dense cells keep a free site on each side, in every placement step, so that
+# the router can reach their pins.
+proc set_layout_padding {} {
+  set masters {}
+  foreach cell [get_lib_cells -quiet $::place_padding_masters] {
+    lappend masters [get_name $cell]
+  }
+  if {[llength $masters]} {
+    set_placement_padding -masters $masters -left 1 -right 1
   }
 }
 
@@ -106,6 +145,114 @@ proc report_timing_summary {name mode} {
   report_checks -path_delay max -unconstrained -group_path_count 1 -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   puts [join $summary \n]
+}
+
+# Worst hold slack and its total of each clock, for the fast corner.
+proc report_hold_summary {name mode} {
+  set file $::reports/${name}_${mode}_hold.rpt
+  set summary {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set paths [find_timing_paths -path_delay min -path_group $clock_name -sort_by_slack -group_path_count 1]
+    if {[llength $paths] == 0} {
+      lappend summary [format "%-12s %-10s %10s %12s" $mode $clock_name none none]
+      continue
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set negative 0.0
+    foreach path [find_timing_paths -path_delay min -path_group $clock_name -sort_by_slack \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set negative [expr {$negative + [get_property $path slack]}]
+    }
+    lappend summary [format "%-12s %-10s %10.1f %12.1f" $mode $clock_name $worst $negative]
+  }
+  set channel [open $file w]
+  puts $channel [format "%-12s %-10s %10s %12s" mode clock "hold wns" "hold tns"]
+  puts $channel [join $summary \n]
+  close $channel
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $file
+  puts [join $summary \n]
+}
+
+# Earliest and latest clock arrival at the registers and macros of each clock.
+# Cells whose output is itself a clock (the divider) are left out.
+proc report_insertion {name mode} {
+  # A register reached by a clock and by one generated from it counts with the
+  # generated clock, the one that reaches fewer registers.
+  set sizes {}
+  foreach clock [all_clocks] {
+    set pins($clock) [all_registers -clock $clock -clock_pins]
+    lappend sizes [list $clock [llength $pins($clock)]]
+  }
+  set taken [dict create]
+  foreach entry [lsort -integer -index 1 $sizes] {
+    set clock [lindex $entry 0]
+    set own($clock) {}
+    foreach pin $pins($clock) {
+      set pin_name [get_full_name $pin]
+      if {![dict exists $taken $pin_name]} {
+        dict set taken $pin_name 1
+        lappend own($clock) $pin
+      }
+    }
+  }
+  set file [open $::reports/${name}_${mode}_insertion.txt w]
+  puts $file [format "%-10s %6s %10s %10s %10s" clock sinks "first ps" "last ps" "skew ps"]
+  foreach clock [all_clocks] {
+    set first 1e9
+    set last -1e9
+    set count 0
+    foreach pin $own($clock) {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set skip 0
+      foreach pattern $::insertion_exclude {
+        if {[string match $pattern $cell]} {
+          set skip 1
+        }
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$skip || ![string is double -strict $arrival] || $arrival > 1e6} {
+        continue
+      }
+      incr count
+      set first [expr {min($first, $arrival)}]
+      set last [expr {max($last, $arrival)}]
+    }
+    if {$count} {
+      set line [format "%-10s %6d %10.1f %10.1f %10.1f" [get_name $clock] $count $first $last [expr {$last - $first}]]
+      puts $file $line
+      puts "$mode $line"
+    }
+  }
+  foreach port [all_outputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    set line [format "%-10s %6s %10.1f %10.1f" [get_full_name $port] port \
+      [get_property $port arrival_min_rise] [get_property $port arrival_max_rise]]
+    puts $file $line
+    puts "$mode $line"
+  }
+  close $file
+}
+
+# Tracks over the adjusted capacity, summed over the edges of a congestion report.
+proc congestion_tracks {file} {
+  set channel [open $file]
+  set tracks 0
+  foreach {match count} [regexp -all -inline {congestion:([0-9]+)} [read $channel]] {
+    incr tracks $count
+  }
+  close $channel
+  return $tracks
+}
+
+# One line per figure in the stage's figures file.
+proc record_figure {name label value} {
+  set file [open $::reports/${name}_figures.txt a]
+  puts $file [format "%-19s %s" $label $value]
+  close $file
+  puts [format "%-19s %s" $label $value]
 }
 
 proc report_cells {name} {

@@ -8,6 +8,12 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set resolution [expr {[$die dy] / double($dbu) / 1400.0}]
 
+# The routed layout is shown with its wires, the placed one as cells and heat maps.
+if {$::env(STAGE) eq "final"} {
+  save_image -resolution $resolution $::env(RESULTS)/final.png
+  return
+}
+
 set plain {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {

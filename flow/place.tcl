@@ -4,6 +4,7 @@ source flow/$::env(LEVEL)/setup.tcl
 load_stage 2_scan
 load_constraints high
 set_layout_dont_use
+set_layout_padding
 
 level_place_setup
 
@@ -15,12 +16,15 @@ if {$buffer_ports} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed 1
+global_placement -timing_driven {*}$place_options -density $place_density -random_seed 1
 
 # SCAN CHAINS
 # Chains are stitched by location here, once the flops have their places.
 source flow/scan_chains.tcl
 stitch_scan_chains
+if {[info exists scan_enable_fanout]} {
+  build_scan_enable_tree scan_en $scan_enable_fanout
+}
 
 # REPAIR
 estimate_parasitics -placement
@@ -32,6 +36,34 @@ set scan_enable_nets [buffer_tree_nets scan_en]
 set_dont_touch [get_nets $scan_enable_nets]
 puts "scan enable: [llength $scan_enable_nets] nets held"
 repair_timing -setup
+
+# FENCES
+# The detailed placer keeps every cell of no group out of a region, and pushes it to
+# the region's ends. Cells that placement and repair have put inside a region, such as
+# the buffers and inverters beside the registers held there, join its group instead.
+set joined 0
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+}
+puts "fences: $joined cells joined the group of the region they stand in"
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -1,11 +1,14 @@
 source flow/common.tcl
 source flow/lsp_quad/setup.tcl
 
-# Hold repair behind the tree at the fast corner, in a session of that corner alone.
-load_stage 4_cts FF
+# Hold repair behind the tree at the fast corner, in a session for each mode: high
+# from the tree, then low on its result.
+set mode $::env(MODE)
+load_stage [expr {$mode eq "high" ? "4_cts" : "4_eco"}] FF
 set ::clock_tree_built 1
-load_constraints high
+load_constraints $mode
 set_layout_dont_use
+set_layout_padding
 level_place_setup
 
 estimate_parasitics -placement
@@ -14,7 +17,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-set file $reports/4_eco_hold.rpt
+set file $reports/4_eco_${mode}_hold.rpt
 report_worst_slack -min -digits 1 > $file
 report_tns -min -digits 1 >> $file
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $file

@@ -3,8 +3,10 @@ set lanes 4
 
 # OUTLINE
 # The height is that of four abutted RAMs at the top, the width follows the cell area.
+# Synthesized cells fill 62% of the core, so that the tree, hold and timing repair
+# bring the routed quad to about 66%; from 66% here the router left shorts on M2.
 set die_height 112.0
-set utilization 0.66
+set utilization 0.62
 set core_margin_x 0.54
 set core_margin_y 0.27
 set width_grid 0.432
@@ -16,13 +18,34 @@ set side_pin_layer M4
 
 # PLACEMENT
 set place_density 0.70
+set place_options {-routability_driven}
+set place_padding_masters {AO221* AOI221* AO331* AO332* AO333* OA331* OA332* OA333* AO222* OA222*}
 set buffer_ports 1
 
 # CLOCK TREE
-set clock_root_cell BUFx12f_ASAP7_75t_L
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Cells of the clock generator on the pclk path, at the drive that keeps low-rate
+# insertion inside its limit.
+set generator_masters {
+  u_clkgen/u_test_mux/u_cell       AO22x2_ASAP7_75t_SL
+  u_clkgen/u_div_clock_gate/u_cell ICGx2_ASAP7_75t_SL
+  u_clkgen/u_div_gate/u_cell       AO22x2_ASAP7_75t_SL
+  u_clkgen/u_slow_gate/u_cell      ICGx3_ASAP7_75t_SL
+  u_clkgen/u_fast_gate/u_cell      ICGx3_ASAP7_75t_SL
+  u_clkgen/u_pclk_or/u_cell        OR2x6_ASAP7_75t_SL
+}
 set clock_max_skew 40
 set hold_margin 10
+set insertion_exclude {u_clkgen/divider_q*}
+
+# ROUTING
+# The pin-dense logic fills M2 locally, so M2 keeps less in reserve than the layers above.
+set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2}
+set route_start_slack -30
+set routed_hold_margin 5
+set route_time_limit 3600
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
 # The enable synchronizers of the clock generator stay plain flops, as do the reset

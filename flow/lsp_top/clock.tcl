@@ -4,12 +4,38 @@ source flow/lsp_top/setup.tcl
 load_stage 3_place
 load_constraints high
 set_layout_dont_use
+set_layout_padding
 level_place_setup
 
+# RAM CLOCK PINS
+# The tree builder would put the RAMs on a macro tree of their own, balanced apart
+# from the registers. Their clock pins are taken off the gate outputs for the tree
+# and put back after it, so that each RAM is clocked by its gate from a leaf of the
+# register tree.
+set block [ord::get_db_block]
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "lsp_quad"} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == true"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend ram_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "RAM clock pins: [llength $ram_clock_pins] taken off their gates for the tree"
+
 # TREE
-# The skew bound keeps the tree from spending skew on data paths beyond the
-# architecture's 60 ps per domain.
+# Each quad's core_clk pin is a sink with the quad's own insertion, from its timing
+# view, so the tree reaches it that much earlier than the top's registers.
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew
+
+foreach entry $ram_clock_pins {
+  lassign $entry iterm net
+  $iterm connect $net
+}
 
 # The mux clock and the port budgets against the mean clock arrival exist only
 # once the tree is built, so the constraints are read again.
@@ -26,6 +52,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_timing_summary 4_cts high
 report_clock_latency -include_internal_latency > $reports/4_cts_latency.rpt
+report_insertion 4_cts high
 report_cells 4_cts
 report_figures 4_cts
 save_stage 4_cts

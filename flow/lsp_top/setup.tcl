@@ -19,6 +19,8 @@ set south_pin_layer M5
 
 # PLACEMENT
 set place_density 0.62
+set place_options {}
+set place_padding_masters {}
 set buffer_ports 1
 set macro_halo 2.0
 
@@ -27,14 +29,37 @@ set macro_halo 2.0
 set feed_ranks {{*rank1_*} {*rank2_*} {*rank3_*}}
 
 # CLOCK TREE
-set clock_root_cell BUFx12f_ASAP7_75t_L
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 40
 set hold_margin 10
+set insertion_exclude {}
+
+# ROUTING
+set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_start_slack -30
+set routed_hold_margin 5
+set route_time_limit 3600
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
 set scan_exclude {}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_buffer_cell BUFx4_ASAP7_75t_R
+set scan_enable_fanout 16
+
+# Chains and the scan enable tree run in the logic column, east of the quads and
+# halfway across the channel beside them; the feed-through ranks in the channels
+# between the quads are reached from it.
+proc scan_column_x {} {
+  set east 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "lsp_quad"} {
+      set east [expr {max($east, [[$inst getBBox] xMax])}]
+    }
+  }
+  expr {$east / double([[ord::get_db_tech] getDbUnitsPerMicron]) + $::channel / 2}
+}
 
 # Nets of the feed-through: the rank registers' D and QN nets, followed through
 # inverters and buffers up to the ports.
@@ -55,7 +80,8 @@ proc feed_through_nets {} {
             }
             set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
           } else {
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            # The register's own scan input, on QN until the chains are stitched, is no load.
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input && name != SI"]
             if {[llength $loads] != 1 || ![regexp {^(INV|BUF)} [get_property [get_cells -of_objects $loads] ref_name]]} {
               break
             }

@@ -1,0 +1,37 @@
+source flow/common.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+# Hold repair of the routed design at the fast corner, in a session for each mode:
+# high from the routed stage, then low, which also fills and writes the final stage.
+set mode $::env(MODE)
+load_stage [expr {$mode eq "high" ? "5_route" : "final"}] FF
+set ::clock_tree_built 1
+load_constraints $mode
+set_layout_dont_use
+set_layout_padding
+level_place_setup
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+hook_repair_routed_timing hold $routed_hold_margin
+
+# FILL
+if {$mode eq "low"} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+set violations [hook_check_route $reports/final_drc.rpt]
+set wiring_faults [hook_check_wiring]
+save_stage final
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_hold_summary final_FF $mode
+if {$mode eq "low"} {
+  report_cells final
+  report_figures final
+  record_figure final "router violations" $violations
+  record_figure final "wiring faults" $wiring_faults
+}
