@@ -50,6 +50,7 @@ export SC_LEFS="$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $
 step bench_quad signoff_step signoff/lsp_quad.toml --only lock,design,bench
 step bench_top signoff_step signoff/lsp_top.toml --only lock,design,bench
 step mutants_top signoff_step signoff/lsp_top.toml --only mutants
+step reset_sim make reset-sim
 
 # FLOW AT FULL SIZE
 step flow_quad make place-quad abstract-quad
