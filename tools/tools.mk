@@ -17,3 +17,6 @@ layout_step = $(LAYPNR) -no_splash -no_init -threads $(NUM_THREADS) -exit $1 > $
 
 # $(call picture_step,script,log)
 picture_step = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -threads $(NUM_THREADS) -exit $1 > $2 2>&1
+
+# $(call reset_sim_step,files,top,log): four-state simulation, exit 1 on $error
+reset_sim_step = $(POPPY) sim $1 --top $2 > $3 2>&1
