@@ -23,6 +23,14 @@ export LIB_FILES_SS := $(strip $(call corner_libs,SS))
 export LIB_FILES_TT := $(strip $(call corner_libs,TT))
 export LIB_FILES_FF := $(strip $(call corner_libs,FF))
 
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+SC_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# The RAM ships no GDS; its cell stays empty in the merged layout.
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
 RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 RAM_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
 
@@ -50,17 +58,20 @@ define stamp
 	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; echo "inputs of $(notdir $1) changed"; fi
 endef
 
-.PHONY: FORCE all synth-quad floorplan-quad scan-quad place-quad clock-quad eco-quad abstract-quad picture-quad \
-        synth-top floorplan-top scan-top place-top clock-top eco-top picture-top clean-quad clean-top
+.PHONY: FORCE all synth-quad floorplan-quad scan-quad place-quad clock-quad eco-quad global-quad route-quad \
+        final-quad gds-quad abstract-quad picture-quad route-picture-quad \
+        synth-top floorplan-top scan-top place-top clock-top eco-top global-top route-top final-top gds-top \
+        picture-top route-picture-top clean-quad clean-top
 FORCE:
 
 .DELETE_ON_ERROR:
 
-all: place-quad place-top
+all: gds-quad route-picture-quad abstract-quad gds-top route-picture-top
 
 # LEVEL RULES
 # $(1) level, $(2) short name, $(3) build folder, $(4) RTL, $(5) black boxes,
-# $(6) macro LEFs, $(7) macro Liberty at SS, $(8) extra inputs of synthesis
+# $(6) macro LEFs, $(7) macro Liberty at SS, $(8) extra inputs of synthesis,
+# $(9) macro GDS
 define level_rules
 
 $(3)/synth.sha: FORCE $(8)
@@ -85,6 +96,10 @@ $(2)_stage = mkdir -p $(3)/logs; SECONDS=0; echo "$$1 of $(1)"; \
   $$($(2)_env) STAGE=$$1 $$(call layout_step,$$2,$(3)/logs/$$1.log) || { tail -30 $(3)/logs/$$1.log; exit 1; }; \
   echo "$$1 of $(1): $$$$SECONDS s" | tee -a $(3)/logs/times.txt
 
+# Timing of a saved stage in another mode or corner, in a session of its own.
+# $$(call $(2)_report,stage,mode,corner)
+$(2)_report = export REPORTED_STAGE=$$1 MODE=$$2 CORNER=$$3; $$(call $(2)_stage,$$1_$$2_$$3,flow/stage_report.tcl)
+
 $(3)/2_floorplan.sha: FORCE $(3)/synth.v
 	$$(call stamp,$$@,$(3)/synth.v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS))
 
@@ -105,19 +120,62 @@ $(3)/3_place.odb: $(3)/3_place.sha
 	@$$(call $(2)_stage,3_place_low,flow/report.tcl)
 
 $(3)/4_cts.sha: FORCE $(3)/3_place.odb
-	$$(call stamp,$$@,$(3)/3_place.def flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS))
+	$$(call stamp,$$@,$(3)/3_place.def flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS))
 
 $(3)/4_cts.odb: $(3)/4_cts.sha
 	@$$(call $(2)_stage,4_cts,flow/$(1)/clock.tcl)
+	@$$(call $(2)_report,4_cts,low,SS)
 
 $(3)/4_eco.sha: FORCE $(3)/4_cts.odb
 	$$(call stamp,$$@,$(3)/4_cts.def flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF))
 
 $(3)/4_eco.odb: $(3)/4_eco.sha
-	@$$(call $(2)_stage,4_eco,flow/$(1)/eco.tcl)
+	@export MODE=high; $$(call $(2)_stage,4_eco_high,flow/$(1)/eco.tcl)
+	@export MODE=low; $$(call $(2)_stage,4_eco_low,flow/$(1)/eco.tcl)
+	@$$(call $(2)_report,4_eco,high,SS)
+	@$$(call $(2)_report,4_eco,low,SS)
+	@$$(call $(2)_report,4_eco,high,FF)
+
+$(3)/5_global.sha: FORCE $(3)/4_eco.odb
+	$$(call stamp,$$@,$(3)/4_eco.def flow/$(1)/setup.tcl flow/global_route.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS))
+
+$(3)/5_global.odb: $(3)/5_global.sha
+	@$$(call $(2)_stage,5_global,flow/global_route.tcl)
+	@$$(call $(2)_report,5_global,low,SS)
+	@$$(call $(2)_report,5_global,high,FF)
+
+$(3)/5_route.sha: FORCE $(3)/5_global.odb
+	$$(call stamp,$$@,$(3)/5_global.def flow/$(1)/setup.tcl flow/route.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7),$(FLOW_SETTINGS) $(RCX_RULES))
+
+$(3)/5_route.odb: $(3)/5_route.sha
+	@$$(call $(2)_stage,5_route,flow/route.tcl)
+	@$$(call $(2)_report,5_route,low,SS)
+	@$$(call $(2)_report,5_route,high,FF)
+
+$(3)/final.sha: FORCE $(3)/5_route.odb
+	$$(call stamp,$$@,$(3)/5_route.def flow/$(1)/setup.tcl flow/final.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF) $(RCX_RULES))
+
+# Hold repair at the fast corner in each mode and fill, then the timing of each mode at each corner.
+$(3)/final.odb: $(3)/final.sha
+	@export MODE=high; $$(call $(2)_stage,final_high,flow/final.tcl)
+	@export MODE=low; $$(call $(2)_stage,final_low,flow/final.tcl)
+	@$$(call $(2)_report,final,high,SS)
+	@$$(call $(2)_report,final,low,SS)
+	@$$(call $(2)_report,final,high,FF)
+
+# GDS of the cells, and of the blocks in $(9), merged into the routed layout.
+$(3)/final.gds: $(3)/final.odb flow/gds.py $(9)
+	@mkdir -p $(3)/logs; SECONDS=0; echo "6_gds of $(1)"; \
+	DESIGN=$(1) DEF_FILE=$(3)/final.def GDS_OUT=$$@ KLAYOUT_TECH=$(KLAYOUT_TECH) \
+	LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(6)" GDS_FILES="$(SC_GDS) $(9)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	$(PYTHON_EXE) flow/gds.py > $(3)/logs/6_gds.log 2>&1 || { tail -20 $(3)/logs/6_gds.log; exit 1; }; \
+	echo "6_gds of $(1): $$$$SECONDS s" | tee -a $(3)/logs/times.txt
 
 $(3)/3_place.png: $(3)/3_place.odb flow/picture.tcl
 	@$$($(2)_env) STAGE=3_place $$(call picture_step,flow/picture.tcl,$(3)/logs/picture.log) || { tail -20 $(3)/logs/picture.log; exit 1; }
+
+$(3)/final.png: $(3)/final.odb flow/picture.tcl
+	@$$($(2)_env) STAGE=final $$(call picture_step,flow/picture.tcl,$(3)/logs/picture_final.log) || { tail -20 $(3)/logs/picture_final.log; exit 1; }
 
 synth-$(2): $(3)/synth.v
 floorplan-$(2): $(3)/2_floorplan.odb
@@ -125,7 +183,12 @@ scan-$(2): $(3)/2_scan.odb
 place-$(2): $(3)/3_place.odb
 clock-$(2): $(3)/4_cts.odb
 eco-$(2): $(3)/4_eco.odb
+global-$(2): $(3)/5_global.odb
+route-$(2): $(3)/5_route.odb
+final-$(2): $(3)/final.odb
+gds-$(2): $(3)/final.gds
 picture-$(2): $(3)/3_place.png
+route-picture-$(2): $(3)/final.png
 clean-$(2):
 	rm -rf $(3)
 
@@ -135,9 +198,9 @@ endef
 $(eval $(call level_rules,lsp_quad,quad,$(QUAD),$(QUAD_RTL),,,,))
 
 # ABSTRACT OF THE QUAD
-# One Liberty view for each corner, each written in a session of its own. The top
-# starts from the placed quad; later stages of the quad take its place here.
-QUAD_ABSTRACT_STAGE ?= 3_place
+# One Liberty view for each corner, each written in a session of its own, from the
+# routed quad. QUAD_ABSTRACT_STAGE=3_place lets the top start before the quad routes.
+QUAD_ABSTRACT_STAGE ?= final
 QUAD_VIEWS := $(QUAD)/lsp_quad.lef $(foreach corner,SS TT FF,$(QUAD)/lsp_quad_$(corner).lib)
 
 $(QUAD)/abstract.sha: FORCE $(QUAD)/$(QUAD_ABSTRACT_STAGE).odb
@@ -153,4 +216,17 @@ abstract-quad: $(QUAD_VIEWS)
 # TOP
 TOP_MACRO_LEFS := $(RAM_LEF) $(QUAD)/lsp_quad.lef
 TOP_MACRO_LIBS := $(RAM_LIB) $(QUAD)/lsp_quad_SS.lib
-$(eval $(call level_rules,lsp_top,top,$(TOP),$(TOP_RTL),lsp_quad fakeregfile_64x64,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(QUAD_VIEWS)))
+$(eval $(call level_rules,lsp_top,top,$(TOP),$(TOP_RTL),lsp_quad fakeregfile_64x64,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(QUAD_VIEWS),$(QUAD)/final.gds))
+
+# OWN CHECKS
+RESET_SIM_FILES = rtl/lsp_pkg.sv $(sort $(wildcard rtl/cells/*.sv)) rtl/ram/fakeregfile_64x64.sv \
+  $(QUAD_RTL) $(sort $(wildcard rtl/top/*.sv)) tests/reset/kit_cells.sv tests/reset/lsp_reset_tb.sv
+
+.PHONY: reset-sim ci
+reset-sim:
+	@mkdir -p build/checks
+	@$(call reset_sim_step,$(RESET_SIM_FILES),lsp_reset_tb,build/checks/reset_sim.log) || { tail -20 build/checks/reset_sim.log; exit 1; }
+	@tail -1 build/checks/reset_sim.log
+
+ci:
+	bash scripts/ci.sh

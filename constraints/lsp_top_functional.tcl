@@ -69,6 +69,16 @@ foreach quad $quads {
   set pipe_outputs [get_ports [list pipe${quad}_tx_* pipe${quad}_rate[*] pipe${quad}_width[*] pipe${quad}_pclk_change_ack]]
   set_output_delay -clock pclk_fwd$quad -max 350 $pipe_outputs
   set_output_delay -clock pclk_fwd$quad -min -60 $pipe_outputs
+
+  # In low mode the quad's PIPE input registers run on pclk, which its clock
+  # generator divides from max_pclk by two, but the quad's timing view can only
+  # relate them to its pipe_max_pclk pin. The capture therefore comes every
+  # second max_pclk edge, which is what pclk_fwd's own period already gives at
+  # the pins. Flat timing across both levels checks the same paths on pclk.
+  if {$top_mode eq "low"} {
+    set_multicycle_path -setup 2 -from $pipe_inputs -to [get_clocks max_pclk$quad]
+    set_multicycle_path -hold 1 -from $pipe_inputs -to [get_clocks max_pclk$quad]
+  }
 }
 
 # LINK LAYER
