@@ -133,7 +133,8 @@
  "spec": "doc/specification.rst",
  "model": "model/lsp_model_pkg.sv",
  "macros": [
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "lsp_quad"
  ],
  "platform": "asap7",
  "flow": {
