@@ -74,3 +74,37 @@ scan path: the chain of ``scan_in[39]`` started at a feed-through register in
 the channel between quads 0 and 1, 374 um from its pin on the south edge,
 and the repair buffered that wire badly. It is fixed in the stitching, not in
 the constraints.
+
+The stitching now runs each chain up one lane of the logic column from its pin
+and back down, enters each feed-through channel once from its east end with a
+lockup latch where the clock changes, and gives ``scan_en`` a clustered
+buffer tree fed into each channel from its east end. Cells that stand in a
+rank region join its group before legalisation, so the repair no longer
+pushes them out of the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``core_clk`` WNS (ps)
+     - ``fabric_clk`` WNS (ps)
+     - worst slew (ps)
+   * - before the stitching change
+     - -12.6
+     - -818.6
+     - 1,030
+   * - after (commit ``0461b5d``)
+     - +6.6
+     - +252.0
+     - 371
+
+Two things stay open at the top's placement. Eleven feed-through nets between
+ranks 1 and 2 exceed the 320 ps slew limit (371 ps worst), because their
+inverters sit in the logic column and drive held M7 wires. In ``low`` the
+PIPE inputs miss against ``max_pclk<k>`` by up to 100.9 ps: the quad's view
+relates its PIPE registers to ``pipe_max_pclk``, while in ``low`` they run on
+``pclk`` at half that rate. The constraints now give those inputs a two-cycle
+window in ``low`` with that reason written above it; the top has not been
+placed again since.
+
+.. image:: pictures/lsp_top_place.png

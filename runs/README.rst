@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something; the records beside this table give
+cause, fix and figures. Timing is WNS at SS with 5% derates and uncertainty,
+worst clock of ``high`` and ``low``; hold is at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - area (um2)
+   * - 01_first_synthesis
+     - quad
+     - synthesis
+     - +2 (estimate)
+     - 0
+     - not timed
+     -
+     -
+     - 10,840 (cells)
+   * - 01_first_synthesis
+     - top
+     - synthesis
+     - -110 (estimate)
+     -
+     - not timed
+     -
+     -
+     - 7,260 (cells)
+   * - 02_placement
+     - quad
+     - placement
+     - +11.9
+     - 0
+     - not timed
+     - 1,850 (trial)
+     -
+     - 12,566
+   * - 02_placement
+     - top, before
+     - placement
+     - -216.0
+     - -55,222
+     - not timed
+     - 251 (trial)
+     -
+     - 85,088 (with macros)
+   * - 02_placement
+     - top, after
+     - placement
+     - +6.6 (``core_clk``)
+     - 0
+     - not timed
+     -
+     -
+     - 85,088 (with macros)
+   * - 03_quad_routing
+     - quad
+     - final database
+     - +29.7
+     - 0
+     - -36.4
+     - 0
+     - 0
+     - 12,884
