@@ -53,8 +53,8 @@ step mutants_top signoff_step signoff/lsp_top.toml --only mutants
 step reset_sim make reset-sim
 
 # FLOW AT FULL SIZE
-step flow_quad make place-quad abstract-quad
-step flow_top make place-top
+step flow_quad make place-quad abstract-quad QUAD_ABSTRACT_STAGE=3_place
+step flow_top make place-top QUAD_ABSTRACT_STAGE=3_place
 step early_quad signoff_step signoff/lsp_quad.toml --early build/lsp_quad/3_place.def
 step early_top signoff_step signoff/lsp_top.toml --early build/lsp_top/3_place.def
 step floorplan_quad floorplan_check lsp_quad
