@@ -23,22 +23,31 @@ module lsp_fabric_checker (
   } word_t;
 
   bit     running = 0;
-  bit     force_valid = 0;                // next word valid, for the first edge after a reset
+  bit     force_valid = 0;                // next words valid, for the first edges after a reset
+  int     force_left = 0;
+  int     hold_edges = 2;                 // edges after release whose words are lost
+  int     release_edges = 0;              // edges seen high since the last edge that saw reset low
+  int     edge_words = 0;                 // words checked that arrived at the third edge after a release
   int     valid_percent = 70;
   longint words_checked = 0;
   longint words_sent = 0;
   int     errors = 0;
   string  last_error = "";
   word_t  stage [3];                      // expected content of the three ranks
+  bit     first_word [3];                 // rank holds the word taken at the third edge after a release
   bit     reset_seen_since_edge = 0;
 
   initial begin
+    void'($value$plusargs("fab_hold_edges=%d", hold_edges));
     fab_n_valid = 0;
     fab_n_data = '0;
     fab_n_last = 0;
     fab_n_id = '0;
     fab_n_resp = '0;
-    foreach (stage[i]) stage[i] = '0;
+    foreach (stage[i]) begin
+      stage[i] = '0;
+      first_word[i] = 0;
+    end
   end
 
   task automatic start(input int percent);
@@ -63,23 +72,38 @@ module lsp_fabric_checker (
   always @(negedge fabric_rst_n) reset_seen_since_edge = 1;
 
   // DRIVE AND MODEL
-  // The bench model shifts at each edge; an edge that sees the reset low
-  // clears every rank, so the word presented at that edge is lost.
+  // The ranks clear at every edge that sees the reset low and at the first
+  // two edges after its release, while the release crosses the synchronizer.
+  // Words present at those edges are lost; the word at the third edge passes.
   always @(posedge fabric_clk) begin
     word_t w;
-    if (!fabric_rst_n) begin
-      foreach (stage[i]) stage[i].valid = 0;
+    if (!fabric_rst_n) release_edges = 0;
+    else if (release_edges < 1000) release_edges++;
+    if (release_edges <= hold_edges) begin
+      foreach (stage[i]) begin
+        stage[i].valid = 0;
+        first_word[i] = 0;
+      end
     end else begin
       stage[2] = stage[1];
       stage[1] = stage[0];
       stage[0] = '{valid: fab_n_valid, data: fab_n_data, last: fab_n_last, id: fab_n_id, resp: fab_n_resp};
+      first_word[2] = first_word[1];
+      first_word[1] = first_word[0];
+      first_word[0] = release_edges == hold_edges + 1;
     end
     reset_seen_since_edge = !fabric_rst_n;
     #0.1;
+    if (force_valid) begin
+      force_left = 4;
+      force_valid = 0;
+    end
     if (running) begin
       w = random_word();
-      if (force_valid) w.valid = 1;
-      force_valid = 0;
+      if (force_left > 0) begin
+        w.valid = 1;
+        force_left--;
+      end
       fab_n_valid = w.valid;
       fab_n_data = w.data;
       fab_n_last = w.last;
@@ -111,6 +135,7 @@ module lsp_fabric_checker (
           $display("ERROR %0t feed-through: %s", $realtime, last_error);
         end else begin
           words_checked++;
+          if (first_word[2]) edge_words++;
         end
       end
     end

@@ -66,8 +66,10 @@ module lsp_phy_model #(
 
   function automatic void report(string message);
     errors++;
-    if (errors <= MAX_REPORTS)
+    if (errors <= MAX_REPORTS) begin
+      $display("BENCH FAIL phy model quad %0d: %s", QUAD, message);
       $error("phy model quad %0d: %s", QUAD, message);
+    end
   endfunction
 
   function automatic int error_count();

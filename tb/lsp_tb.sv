@@ -36,6 +36,7 @@ module lsp_tb;
   int     max_errors = 1;
   int     errors = 0;
   real    watchdog_ns = 200000.0;
+  string  bench_fault = "";               // self-test: shifts one expectation so that its check must fail
 
   // CLOCKS AND RESETS
   logic core_clk = 0;
@@ -374,6 +375,10 @@ module lsp_tb;
   logic         s_link_up;
   logic [2:0]   s_rate_now;
   logic         s_core_rst_n;
+  logic         s_core_held;              // sample follows an edge at which the core logic is in reset
+  int           core_release_edges = 0;   // edges seen high since the last edge that saw core_rst_n low
+  bit           core_held = 0;
+  int           core_held_checks = 0;
   real          edge_time = 0.0;
   logic         prev_rx_hold = 0;
   logic [639:0] prev_rx_data;
@@ -971,8 +976,12 @@ module lsp_tb;
 
   // CORE CYCLE
   task automatic bench_cycle();
-    if (!s_core_rst_n && (s_tx_ready || s_ctl_ready || s_rx_valid))
-      fail($sformatf("core reset asserted but ll_tx_ready %b ll_ctl_ready %b ll_rx_valid %b", s_tx_ready, s_ctl_ready, s_rx_valid));
+    if (s_core_held) begin
+      core_held_checks++;
+      if (s_tx_ready !== 1'b0 || s_ctl_ready !== 1'b0 || s_rx_valid !== 1'b0)
+        fail($sformatf("core reset in force but ll_tx_ready %b ll_ctl_ready %b ll_rx_valid %b (core_rst_n %b)",
+                       s_tx_ready, s_ctl_ready, s_rx_valid, s_core_rst_n));
+    end
 
     // control
     if (s_done) begin
@@ -1047,8 +1056,16 @@ module lsp_tb;
     s_link_up = ll_ctl_link_up;
     s_rate_now = ll_ctl_rate_now;
     s_core_rst_n = core_rst_n;
+    s_core_held = core_held || (bench_fault == "reset_early" && !core_rst_n);
     @(posedge core_clk);
     cycle++;
+
+    // The ports are in their reset state from the first edge that sees the
+    // reset low through the first edge after its release; the logic leaves
+    // reset at the second.
+    if (!core_rst_n) core_release_edges = 0;
+    else if (core_release_edges < 1000) core_release_edges++;
+    core_held = core_release_edges <= 1;
     edge_time = $realtime;
     bench_cycle();
   end
@@ -1355,10 +1372,18 @@ module lsp_tb;
     release_at(start + 64.0);
     core_rst_n = 1;
     if (access) begin
+      first_access_edge();
       u_ahb.address_now(REG_SKP, 1'b1, 3'd2);
       u_ahb.write_data(skp_test_value);
       skp_reg = skp_test_value;
     end
+  endtask
+
+  // Waits until just after the second edge that follows a release, so that a
+  // transfer driven now is sampled at the third edge, the first one taken.
+  task automatic first_access_edge();
+    repeat (bench_fault == "access_early" ? 1 : 2) @(posedge core_clk);
+    #0.1;
   endtask
 
   logic [31:0] skp_test_value = 32'h1720049C;
@@ -1378,10 +1403,14 @@ module lsp_tb;
     idle_check_en = 1;
   endtask
 
+  bit control_when_down = 0;
+  int control_down_writes = 0;
+
   task automatic do_pipe_reset_pulse(input int k, input int rate);
     real start;
     int start_done;
     int taken;
+    int waited;
     @(posedge core_clk);
     #0.15;
     start = $realtime;
@@ -1394,6 +1423,19 @@ module lsp_tb;
     pipe_rst_n[k] = 1;
     phy_reset_model(k);
     for (int i = 0; i < 4; i++) tx_popped[4*k+i] = 0;
+
+    // CONTROL written while the link is down must be ignored, so the TX
+    // stream of the following change is checked for a late restart.
+    if (control_when_down) begin
+      waited = 0;
+      while (s_link_up !== 1'b0 && waited < 200) begin
+        tick(1);
+        waited++;
+      end
+      if (s_link_up !== 1'b0) fail($sformatf("pipe%0d reset: ll_ctl_link_up still high %0d cycles after the release", k, waited));
+      u_ahb.write(REG_CONTROL, 32'h1, 3'd2);
+      control_down_writes++;
+    end
     start_done = done_count;
     taken = ctl_taken_count;
     ll_ctl_rate = 3'(rate);
@@ -1552,8 +1594,11 @@ module lsp_tb;
     if (need_rx && rx_checked == 0) fail("no RX byte was compared");
     if (u_ahb.protocol_errors > 0) fail($sformatf("AHB: %s", u_ahb.last_error));
     if (u_fabric.errors > 0) fail($sformatf("feed-through: %s", u_fabric.last_error));
-    $display("INFO tx bytes compared %0d, rx bytes compared %0d, TX SKP checked %0d, handshakes %0d, pattern gaps %0d, registers %0d, fabric words %0d",
-             tx_checked, rx_checked, skp_checked, handshake_checks, pattern_checks, reg_checks, u_fabric.words_checked);
+    if (u_phy0.error_count() + u_phy1.error_count() + u_phy2.error_count() + u_phy3.error_count() > 0)
+      fail("PHY model reported a protocol fault");
+    $display("INFO tx bytes compared %0d, rx bytes compared %0d, TX SKP checked %0d, handshakes %0d, pattern gaps %0d, registers %0d, fabric words %0d (%0d at the third edge after a release), reset-state samples %0d",
+             tx_checked, rx_checked, skp_checked, handshake_checks, pattern_checks, reg_checks, u_fabric.words_checked,
+             u_fabric.edge_words, core_held_checks);
     if (errors > 0) finish_fail($sformatf("%0d errors", errors));
     $display("BENCH PASS");
     $finish;
@@ -1589,13 +1634,13 @@ module lsp_tb;
     change_rate(2, 1);
     resume_measure = 0;
     $display("INFO resume after Gen6 to Gen3: %0.1f cycles", resume_last);
-    traffic(400);
-    final_flush();
-    expect_error(5'd0, "workload");
     $display("FIGURE rx_bytes_per_cycle %0.2f", rx_rate_figure);
     $display("FIGURE tx_bytes_per_cycle %0.2f", tx_rate_figure);
     $display("FIGURE rate_change_resume_cycles %0.1f", resume_max);
     if (meas_cycles < 2000) fail("throughput window shorter than 2,000 cycles");
+    traffic(400);
+    final_flush();
+    expect_error(5'd0, "workload");
     finish_run(1, 1);
   endtask
 
@@ -1613,10 +1658,10 @@ module lsp_tb;
         traffic(60);
         $display("INFO latency rate %0d x%0d: %0.2f cycles", r, widths[i], lat_cfg_max);
       end
-    final_flush();
-    if (lat_count < 100) fail($sformatf("only %0d latency samples", lat_count));
-    expect_error(5'd0, "latency");
     $display("FIGURE rx_latency_cycles %0.2f", lat_max);
+    if (lat_count < 100) fail($sformatf("only %0d latency samples", lat_count));
+    final_flush();
+    expect_error(5'd0, "latency");
     finish_run(1, 1);
   endtask
 
@@ -1679,11 +1724,11 @@ module lsp_tb;
     change_rate(5, 0);
     traffic(800);
     measure_tx_skew(4);
-    final_flush();
-    expect_error(5'd0, "skew");
     $display("FIGURE tx_lane_skew_ps %0.0f", tx_skew_max_high);
     $display("FIGURE tx_lane_skew_low_ps %0.0f", tx_skew_max_low);
     if (tx_skew_samples == 0) fail("no TX skew sample");
+    final_flush();
+    expect_error(5'd0, "skew");
     finish_run(1, 1);
   endtask
 
@@ -1716,6 +1761,7 @@ module lsp_tb;
       traffic(300);
 
       // core reset alone, SKP written in the first cycle after it
+      $display("INFO %0t: core reset at rate %0d", $realtime, cur_rate);
       core_reset_pulse(1);
       recover_after_core_reset("core reset");
       reg_expect(REG_SKP, 32'hFFFFFFFF, skp_test_value, "SKP written in the first cycle after core reset");
@@ -1723,7 +1769,11 @@ module lsp_tb;
 
       // each PIPE reset alone, rate change requested in the first cycle after it
       for (int k = 0; k < 4; k++) begin
+        control_when_down = r == 1 && k >= 2;
+        if (control_when_down) $display("INFO %0t: pipe%0d reset at rate %0d, CONTROL written while the link is down", $realtime, k, cur_rate);
+        else $display("INFO %0t: pipe%0d reset at rate %0d", $realtime, k, cur_rate);
         pipe_reset_pulse(k, rates[r]);
+        control_when_down = 0;
         reg_expect(REG_ERROR, 32'h10, 32'h10, $sformatf("ERROR.quad_reset after pipe%0d reset", k));
         clear_errors();
         expect_error(5'd0, "ERROR after clearing quad_reset");
@@ -1731,6 +1781,7 @@ module lsp_tb;
       end
 
       // fabric reset alone, link traffic must not notice
+      $display("INFO %0t: fabric reset", $realtime);
       @(posedge fabric_clk);
       #0.05;
       fabric_rst_n = 0;
@@ -1743,6 +1794,7 @@ module lsp_tb;
     end
 
     // all resets together
+    $display("INFO %0t: all resets together", $realtime);
     begin
       real start;
       int start_done;
@@ -1761,8 +1813,11 @@ module lsp_tb;
       in_change = 0;
       release_at(start + 64.0);
       core_rst_n = 1;
-      fabric_rst_n = 1;
       pipe_rst_n = '1;
+      @(posedge fabric_clk);
+      #0.05;
+      fabric_rst_n = 1;
+      u_fabric.force_valid = 1;
       for (int k = 0; k < 4; k++) phy_reset_model(k);
       for (int p = 0; p < 16; p++) tx_popped[p] = 0;
       cur_rate = 0;
@@ -1773,6 +1828,7 @@ module lsp_tb;
     end
 
     // core reset swept over consecutive cycles around a TX FIFO write at Gen3
+    $display("INFO %0t: core reset swept at rate %0d", $realtime, cur_rate);
     for (int d = 0; d < 8; d++) begin
       longint taken;
       taken = tx_bytes_total;
@@ -1784,6 +1840,7 @@ module lsp_tb;
     end
 
     // PIPE reset of quad 1 swept over consecutive cycles
+    $display("INFO %0t: pipe1 reset swept at rate %0d", $realtime, cur_rate);
     for (int d = 0; d < 4; d++) begin
       longint taken;
       taken = tx_bytes_total;
@@ -1796,6 +1853,9 @@ module lsp_tb;
     final_flush();
     expect_error(5'd0, "resets");
     if (u_fabric.words_checked == 0) fail("no feed-through word compared");
+    if (u_fabric.edge_words < 3) fail($sformatf("the word at the third edge after a fabric reset release was compared after %0d of 3 releases", u_fabric.edge_words));
+    if (core_held_checks < 100) fail($sformatf("ports checked in core reset in only %0d cycles", core_held_checks));
+    if (control_down_writes != 2) fail($sformatf("CONTROL written while the link was down %0d times, expected 2", control_down_writes));
     finish_run(1, 1);
   endtask
 
@@ -1854,11 +1914,17 @@ module lsp_tb;
     int start_done;
     int changes;
 
-    // reset values
+    // reset values, ID read in the first cycle after core reset
     for (int k = 0; k < 4; k++) pipe_rst_n[k] = 1;
     core_rst_n = 1;
     fabric_rst_n = 1;
-    reg_expect(REG_ID, 32'hFFFFFFFF, 32'h4C535031, "ID");
+    first_access_edge();
+    u_ahb.address_now(REG_ID, 1'b0, 3'd2);
+    u_ahb.read_data(data);
+    reg_checks++;
+    if (data !== 32'h4C535031 || u_ahb.protocol_errors > 0)
+      fail($sformatf("ID read at the third edge after core reset release gave %08h (%s), expected 4C535031 with one wait state",
+                     data, u_ahb.last_error));
     reg_expect(REG_LINK, 32'hFFFFFFFF, 32'h00000004, "LINK reset value");
     reg_expect(REG_SKP, 32'hFFFFFFFF, 32'h1720049C, "SKP reset value");
     reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h0, "CONTROL reads zero");
@@ -2013,12 +2079,13 @@ module lsp_tb;
     #0.05;
     fabric_rst_n = 1;
     u_fabric.start(100);
+    u_fabric.force_valid = 1;
     repeat (400) @(posedge fabric_clk);
     u_fabric.valid_percent = 60;
     repeat (1200) @(posedge fabric_clk);
     for (int i = 0; i < 4; i++) begin
       repeat ($urandom_range(5, 40)) @(posedge fabric_clk);
-      #($urandom_range(0, 700) / 1000.0);
+      #($urandom_range(20, 700) / 1000.0);
       fabric_rst_n = 0;
       #64.0;
       @(posedge fabric_clk);
@@ -2030,22 +2097,69 @@ module lsp_tb;
     u_fabric.valid_percent = 100;
     repeat (200) @(posedge fabric_clk);
     if (u_fabric.words_checked < 1000) fail($sformatf("only %0d feed-through words compared", u_fabric.words_checked));
+    if (u_fabric.edge_words < 5) fail($sformatf("the word at the third edge after a release was compared after %0d of 5 releases", u_fabric.edge_words));
     finish_run(0, 0);
+  endtask
+
+  // Starves the TX FIFOs and requests a change to the same rate a given
+  // number of cycles later, resuming the beats with the request as a link
+  // layer must. Whichever comes first, the change must be taken and the
+  // stream after it must be exact, with no second restart.
+  int underrun_meet_delay [$];
+
+  task automatic underrun_meets_request(input int offset);
+    int start_done;
+    int taken;
+    int waited;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    tick(2);
+    start_done = done_count;
+    taken = ctl_taken_count;
+    tx_trunc_pending = 1;
+    tx_gap = 1;
+    tick(offset);
+    ll_ctl_rate = 3'(cur_rate);
+    ll_ctl_valid = 1;
+    tx_gap = 0;
+    waited = 0;
+    while (ctl_taken_count == taken && waited < 5000) begin
+      tick(1);
+      waited++;
+    end
+    ll_ctl_valid = 0;
+    if (ctl_taken_count == taken) fail($sformatf("underrun with a request %0d cycles after the gap: request not taken", offset));
+    underrun_meet_delay.push_back(waited);
+    complete_change(start_done, $sformatf("change requested %0d cycles into a TX gap", offset));
+    traffic(150);
+    clear_errors();
   endtask
 
   task automatic run_underrun();
     int waited;
+    int gap_cycle;
+    int fall_delay;
     set_rx_skp_all(1024, 16);
     bring_up();
     configure(5, 16, 0);
     traffic(300);
+    fall_delay = -1;
     for (int n = 0; n < 2; n++) begin
+      longint low_start;
       tx_gap = 1;
       tx_idle_seen = 0;
+      gap_cycle = int'(cycle);
+      low_start = tx_ready_low_count;
       waited = 0;
       while (tx_idle_seen == 0 && waited < 3000) begin
         tick(1);
         waited++;
+        if (fall_delay < 0 && n == 0 && tx_ready_low_count > low_start) fall_delay = int'(cycle) - gap_cycle;
       end
       if (tx_idle_seen == 0) fail("TX underrun: active lanes never entered electrical idle");
 
@@ -2057,6 +2171,7 @@ module lsp_tb;
         while (waited < 200 && !(tx_ready_low_count > low_base && s_tx_ready)) begin
           tick(1);
           waited++;
+          if (fall_delay < 0 && n == 0 && tx_ready_low_count > low_start) fall_delay = int'(cycle) - gap_cycle;
         end
       end
       tx_new_epoch(1, cur_rate, cur_width, cur_rev);
@@ -2068,6 +2183,17 @@ module lsp_tb;
       traffic(200);
       change_rate(n == 0 ? 3 : 5, 0);
       traffic(300);
+    end
+
+    // underrun and rate-change request in the same cycle
+    if (fall_delay < 0) fail("TX underrun: ll_tx_ready never fell after the gap");
+    $display("INFO ll_tx_ready fell %0d cycles after the TX gap began", fall_delay);
+    for (int d = fall_delay - 5; d <= fall_delay + 1; d++) underrun_meets_request(d < 0 ? 0 : d);
+    begin
+      string text;
+      text = "";
+      foreach (underrun_meet_delay[i]) text = {text, $sformatf(" %0d", underrun_meet_delay[i])};
+      $display("INFO request offsets %0d to %0d after the gap waited%s cycles", fall_delay - 5, fall_delay + 1, text);
     end
     final_flush();
     expect_error(5'd0, "underrun");
@@ -2104,6 +2230,7 @@ module lsp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("bench_fault=%s", bench_fault));
     void'($urandom(seed));
     for (int p = 0; p < 16; p++) begin
       rx_skp_len[p] = 16;
