@@ -41,21 +41,25 @@ document assumes ``LANES`` = 4.
      - macros
      - cells in the sign-off limits
    * - ``lsp_quad``
-     - 60,000 (first cut)
+     - 73,000 (60,000 in the first cut)
      - none
      - 120,000
    * - ``lsp_top``, own logic
-     - 35,000 (first cut)
+     - 34,000 (35,000 in the first cut)
      - 16 ``fakeregfile_64x64``
      - 70,000
    * - whole block
-     - about 275,000 placed
+     - about 370,000 placed (275,000 in the first cut)
      - 16
      -
 
 One level must stay below about 110,000 synthesized cells to be signed off on
 our machines. If trial synthesis of the quad gives more, ``LANES`` may go
 below its range. The synthesized and placed counts are recorded in runs/.
+The first complete synthesis gave 73,385 cells per quad with ``LANES`` = 4,
+most of it in the gearbox FIFOs. ``LANES`` = 3 would come nearer the first
+cut's 60,000 but gives an x12 link that cannot carry the 79 bytes per cycle
+of the throughput goal, so we keep 4 and plan with the measured size.
 
 The throughput target follows from the bus width and the SKP overhead. At 64
 GT/s an x16 link carries 8 bytes per lane per nanosecond, which is exactly 80
