@@ -145,16 +145,19 @@ module lsp_quad
   logic [LANES-1:0]   lane_active_q;
   logic [LANES*4-1:0] lane_number_q;
   logic               rate_go_q;
+  logic               tx_start_q;
 
   always_ff @(posedge core_root) begin
     if (!core_root_rst_n) begin
       lane_active_q <= '0;
       lane_number_q <= '0;
       rate_go_q <= 1'b0;
+      tx_start_q <= 1'b0;
     end else begin
       lane_active_q <= ctl_lane_active;
       lane_number_q <= ctl_lane_number;
       rate_go_q <= ctl_rate_go;
+      tx_start_q <= ctl_tx_start;
     end
   end
 
@@ -261,6 +264,8 @@ module lsp_quad
   logic             tx_underrun_q;
   logic             rx_overflow_q;
 
+  // Room counts only once the start and the new lane set have reached these registers. Without that, the
+  // edge that starts TX with new active lanes still sees them inactive and grants room to FIFOs in reset.
   always_ff @(posedge core_root) begin
     if (!core_root_rst_n) begin
       tx_room_q <= 1'b0;
@@ -270,7 +275,7 @@ module lsp_quad
       tx_underrun_q <= 1'b0;
       rx_overflow_q <= 1'b0;
     end else begin
-      tx_room_q <= &(tx_room | ~lane_active_q);
+      tx_room_q <= tx_start_q && (&(tx_room | ~lane_active_q));
       tx_idle_q <= &(tx_idle | ~lane_active_q);
       rx_idle_q <= &(rx_idle | ~lane_active_q);
       rx_eios_q <= rx_eios_seen;

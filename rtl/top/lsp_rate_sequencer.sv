@@ -23,6 +23,7 @@ module lsp_rate_sequencer
   input  logic [QUADS-1:0]        sts_tx_underrun,
   input  logic [QUADS-1:0]        sts_rx_overflow,
   input  logic                    tx_path_empty,
+  input  logic                    tx_ready_next,
   input  logic                    rx_released,
   input  logic                    rx_path_empty,
   output logic [2:0]              ctl_rate,
@@ -81,6 +82,7 @@ module lsp_rate_sequencer
   logic                  underrun;
   logic [QUADS-1:0]      overflow;
   logic [QUADS-1:0]      quad_active;
+  logic                  tx_run;         // TX takes beats, until a request is taken
   logic                  take;
   logic                  request;        // taken, not yet acted on
   logic                  request_start;
@@ -188,7 +190,7 @@ module lsp_rate_sequencer
       ctl_rate_go <= 1'b0;
       ctl_tx_start <= 1'b0;
       ctl_tx_drain <= 1'b0;
-      tx_enable <= 1'b0;
+      tx_run <= 1'b0;
       rx_run <= 1'b0;
       ll_ctl_done <= 1'b0;
       ll_ctl_link_up <= 1'b0;
@@ -208,7 +210,7 @@ module lsp_rate_sequencer
         ctl_rate_go <= 1'b0;
         ctl_tx_start <= 1'b0;
         ctl_tx_drain <= 1'b0;
-        tx_enable <= 1'b0;
+        tx_run <= 1'b0;
         rx_run <= 1'b0;
         ll_ctl_link_up <= 1'b0;
       end else begin
@@ -227,7 +229,7 @@ module lsp_rate_sequencer
               ctl_rate <= rate_status[2:0];
               ll_ctl_rate_now <= rate_status[2:0];
               ctl_tx_start <= 1'b1;
-              tx_enable <= 1'b1;
+              tx_run <= 1'b1;
               rx_run <= 1'b1;
             end
           end
@@ -237,7 +239,7 @@ module lsp_rate_sequencer
               state <= RESTART;
               wait_count <= 13'd0;
               ctl_tx_start <= 1'b0;
-              tx_enable <= 1'b0;
+              tx_run <= 1'b0;
             end else if (rx_released) begin
               state <= RUN;
               pending_done <= 1'b0;
@@ -252,13 +254,13 @@ module lsp_rate_sequencer
               wait_count <= 13'd0;
               link_was_up <= 1'b1;
               ctl_tx_drain <= 1'b1;
-              tx_enable <= 1'b0;
+              tx_run <= 1'b0;
               ll_ctl_link_up <= 1'b0;
             end else if (restart) begin
               state <= RESTART;
               wait_count <= 13'd0;
               ctl_tx_start <= 1'b0;
-              tx_enable <= 1'b0;
+              tx_run <= 1'b0;
               ll_ctl_link_up <= 1'b0;
             end
           end
@@ -273,7 +275,7 @@ module lsp_rate_sequencer
             end else if ((wait_count >= SETTLE_CYCLES) && all_tx_idle && tx_path_empty) begin
               state <= START;
               ctl_tx_start <= 1'b1;
-              tx_enable <= 1'b1;
+              tx_run <= 1'b1;
             end
           end
 
@@ -338,7 +340,7 @@ module lsp_rate_sequencer
               pending_done <= 1'b1;
               ll_ctl_rate_now <= rate_status[2:0];
               ctl_tx_start <= 1'b1;
-              tx_enable <= 1'b1;
+              tx_run <= 1'b1;
               rx_run <= 1'b1;
             end
           end
@@ -352,11 +354,14 @@ module lsp_rate_sequencer
   end
 
   // REQUEST READY
+  // In RUN a request is taken only in a cycle where ll_tx_ready is high too, and the registered request stops
+  // TX beats from the next edge on. ll_tx_ready therefore never returns once it has fallen after a take, so
+  // every beat before its fall belongs to the old stream.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ll_ctl_ready <= 1'b0;
     end else begin
-      ll_ctl_ready <= ((state == RUN) || (state == DOWN)) && !take && !request && !quad_reset;
+      ll_ctl_ready <= (((state == RUN) && tx_ready_next) || (state == DOWN)) && !take && !request && !quad_reset;
     end
   end
 
@@ -371,6 +376,7 @@ module lsp_rate_sequencer
     end
   end
 
+  assign tx_enable = tx_run && !request;
   assign tx_flush = !ctl_tx_start;
   assign busy = (state != RUN) && (state != DOWN);
 

@@ -9,6 +9,7 @@ module lsp_skid_buffer #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
+  output logic             ready_next,     // in_ready at the next edge
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready,
@@ -58,11 +59,13 @@ module lsp_skid_buffer #(
   end
 
   // READY
+  assign ready_next = !flush & enable & !skid_valid_next;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= enable & !skid_valid_next;
+      in_ready <= ready_next;
     end
   end
 

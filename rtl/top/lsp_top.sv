@@ -204,6 +204,7 @@ module lsp_top
   logic [4:0]                  tx_beat_skp_ok;
   logic                        tx_beat_pop;
   logic                        tx_skid_empty;
+  logic                        tx_ready_next;
   logic                        tx_crossbar_empty;
   logic [2:0]                  tx_beat_count;
   logic [2:0]                  tx_beat_skp;
@@ -483,17 +484,18 @@ module lsp_top
   lsp_skid_buffer #(
     .WIDTH (640 + 80 + 80 + 7 + 5)
   ) u_tx_skid (
-    .clk       (core_clk_root),
-    .rst_n     (core_rst_sync_n),
-    .flush     (tx_flush),
-    .enable    (tx_enable),
-    .in_valid  (ll_tx_valid),
-    .in_data   ({ll_tx_skp_ok, ll_tx_bytes, ll_tx_os, ll_tx_k, ll_tx_data}),
-    .in_ready  (ll_tx_ready),
-    .out_valid (tx_beat_valid),
-    .out_data  ({tx_beat_skp_ok, tx_beat_bytes, tx_beat_os, tx_beat_k, tx_beat_data}),
-    .out_ready (tx_go),
-    .empty     (tx_skid_empty)
+    .clk        (core_clk_root),
+    .rst_n      (core_rst_sync_n),
+    .flush      (tx_flush),
+    .enable     (tx_enable),
+    .in_valid   (ll_tx_valid),
+    .in_data    ({ll_tx_skp_ok, ll_tx_bytes, ll_tx_os, ll_tx_k, ll_tx_data}),
+    .in_ready   (ll_tx_ready),
+    .ready_next (tx_ready_next),
+    .out_valid  (tx_beat_valid),
+    .out_data   ({tx_beat_skp_ok, tx_beat_bytes, tx_beat_os, tx_beat_k, tx_beat_data}),
+    .out_ready  (tx_go),
+    .empty      (tx_skid_empty)
   );
 
   assign tx_beat_pop = tx_beat_valid & tx_go;
@@ -599,6 +601,7 @@ module lsp_top
     .sts_tx_underrun (sts_tx_underrun),
     .sts_rx_overflow (sts_rx_overflow),
     .tx_path_empty   (tx_skid_empty & tx_crossbar_empty),
+    .tx_ready_next   (tx_ready_next),
     .rx_released     (rx_released),
     .rx_path_empty   (rx_deskew_empty & rx_crossbar_empty),
     .ctl_rate        (ctl_rate),
