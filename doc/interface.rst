@@ -297,6 +297,9 @@ NOP flits when it has nothing else, because the PHY needs data in every PIPE
 cycle. ``ll_tx_ready`` follows the fill of the TX FIFOs, so at 64 GT/s it
 drops briefly after each SKP ordered set that the quads insert. A link layer
 must end its stream before a rate change at a block boundary, with an EIOS.
+At 64 GT/s every beat carries 5 bytes per lane while the link is up, except
+the last beat before a rate change, because the PHY takes exactly the rate
+that full beats give.
 
 SKP ordered sets are scheduled in the top on ``core_clk``. When the number of
 symbol times sent on each lane since the last SKP ordered set reaches the
@@ -452,7 +455,8 @@ stays where it is.
 The whole change, run by the sequencer in the top:
 
 #. The request is taken (``ll_ctl_valid`` and ``ll_ctl_ready``), and the
-   ``LINK`` register is sampled. ``ll_tx_ready`` goes low.
+   ``LINK`` register is sampled. ``ll_tx_ready`` goes low and stays low
+   until TX restarts in step 5.
 #. TX drains: every beat taken so far is sent, including the bytes left in
    the gearboxes, which are padded with 00h to a whole PIPE word if the link
    layer did not end on a block boundary. The lanes then enter electrical
