@@ -25,8 +25,13 @@ module lsp_deskew
 );
 
   localparam int WIDTH = 55;
-  localparam logic [6:0] STALL_CAPACITY = 7'd56;  // of 64 entries, the rest covers the count's lag
-  localparam logic [6:0] DECISION_LEAD = 7'd4;    // indices decided ahead of the front that the centre has seen
+  localparam logic [6:0] DECISION_LEAD = 7'd3;    // indices decided ahead of the front that the centre has seen
+
+  // A lane holds 64 words, 63 in the RAM and one in its head register, because a full RAM would be read and
+  // written at the same address in one cycle. Five more words arrive on the leading lane after the count
+  // reaches zero and before the first drop: two while the arrival is counted, one in the count register, one
+  // in the drop register and one in the ring write.
+  localparam logic [6:0] STALL_CAPACITY = 7'd59;
 
   logic                  clear;
   logic [LINK_LANES-1:0] head_valid;
@@ -115,8 +120,9 @@ module lsp_deskew
 
   // DROP DECISIONS
   // Each index is decided once, DECISION_LEAD indices ahead of the front seen here. The front is at most
-  // one index ahead of that view, and a lane fetches its bit one arrival early, so every lane reads a
-  // settled bit and all of them drop the same words. An index is reused 64 arrivals later.
+  // one index ahead of that view, a lane fetches its bit one arrival early, and the ring bit is written at
+  // the end of the cycle, so every lane reads a settled bit and all of them drop the same words. An index is
+  // reused 64 arrivals later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_active <= 1'b0;
