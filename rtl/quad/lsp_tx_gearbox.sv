@@ -7,6 +7,7 @@ module lsp_tx_gearbox
 ) (
   input  logic                   pclk,
   input  logic                   rst_n,          // read side of the FIFO reset bridge
+  input  logic                   pclk_rst_n,     // the lane's own pclk reset
   input  logic [2:0]             rate,
   input  logic                   release_ok,
   input  logic                   drain,
@@ -523,8 +524,10 @@ module lsp_tx_gearbox
     end
   end
 
+  // The PIPE register also takes the pclk reset directly, because the bridge
+  // adds a register and the port must idle from the first edge of a reset.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!rst_n || !pclk_rst_n) begin
       out_data_q <= '0;
       out_datak_q <= '0;
       out_valid_q <= 1'b0;

@@ -274,6 +274,7 @@ module lsp_tx_lane
   ) u_gearbox (
     .pclk                (pclk),
     .rst_n               (rd_fifo_rst_n),
+    .pclk_rst_n          (pclk_rst_n),
     .rate                (pclk_rate),
     .release_ok          (release_ok),
     .drain               (drain_pclk),
