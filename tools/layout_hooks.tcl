@@ -11,3 +11,44 @@ proc hook_route_layers {nets layers} {
     set_net_routing -layers $layers $nets
   }
 }
+
+# Repair on extracted parasitics, routing the changed nets again. The slow-corner
+# session repairs setup and the limits, the fast-corner session hold.
+proc hook_repair_routed_timing {kind hold_margin} {
+  set extract [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults]
+  if {$kind eq "setup"} {
+    repair_routed_timing -skip_hold -extract_args $extract -design_args [hook_repair_design_args] \
+      -route_args [hook_detailed_route_args]
+  } else {
+    repair_routed_timing -skip_design -hold_margin $hold_margin -extract_args $extract \
+      -route_args [hook_detailed_route_args]
+  }
+}
+
+# The router's own check of the finished wires, written in its report format.
+proc hook_check_route {file} {
+  detailed_route -check_only -output_drc $file -verbose 0
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc hook_check_wiring {} {
+  return [check_wiring]
+}
+
+# Routing that does not converge is stopped, with its violations left for the report.
+proc hook_detailed_route_args {} {
+  return [list -droute_time_limit $::route_time_limit]
+}
+
+proc hook_finish_route {file} {
+  finish_route
+  return [hook_check_route $file]
+}
+
+# A short that the router left is read as a fault to report, not as a stop.
+proc hook_extract_args {} {
+  return {-allow_connection_faults}
+}
