@@ -18,7 +18,7 @@ if {$::clock_tree_built} {
 }
 if {$stage in {5_route final}} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
 } else {
   estimate_parasitics -placement
 }

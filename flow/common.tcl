@@ -31,6 +31,9 @@ proc hook_check_route {file} {
 proc hook_check_wiring {} {
   return 0
 }
+proc hook_extract_args {} {
+  return {}
+}
 # Mends the markers that the detailed route leaves; returns the count left.
 proc hook_finish_route {file} {
   return [hook_check_route $file]

@@ -13,12 +13,17 @@ level_place_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
 hook_repair_routed_timing hold $routed_hold_margin
 
 # FILL
+# Rows carry the implant of their cells' Vt, so each filler is taken in every Vt.
 if {$mode eq "low"} {
-  filler_placement $fill_cells
+  set fillers {}
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_[A-Z]+$} $cell {_*}]
+  }
+  filler_placement $fillers
   global_connect
   check_placement -verbose
 }
@@ -27,7 +32,7 @@ set violations [hook_check_route $reports/final_drc.rpt]
 set wiring_faults [hook_check_wiring]
 save_stage final
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
 report_hold_summary final_FF $mode
 if {$mode eq "low"} {
   report_cells final

@@ -11,7 +11,7 @@ set resolution [expr {[$die dy] / double($dbu) / 1400.0}]
 # The routed layout is shown with its wires, the placed one as cells and heat maps.
 if {$::env(STAGE) eq "final"} {
   save_image -resolution $resolution $::env(RESULTS)/final.png
-  return
+  exit
 }
 
 set plain {}

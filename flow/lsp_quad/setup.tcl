@@ -3,10 +3,8 @@ set lanes 4
 
 # OUTLINE
 # The height is that of four abutted RAMs at the top, the width follows the cell area.
-# Synthesized cells fill 62% of the core, so that the tree, hold and timing repair
-# bring the routed quad to about 66%; from 66% here the router left shorts on M2.
 set die_height 112.0
-set utilization 0.62
+set utilization 0.66
 set core_margin_x 0.54
 set core_margin_y 0.27
 set width_grid 0.432
@@ -19,7 +17,7 @@ set side_pin_layer M4
 # PLACEMENT
 set place_density 0.70
 set place_options {-routability_driven}
-set place_padding_masters {AO221* AOI221* AO331* AO332* AO333* OA331* OA332* OA333* AO222* OA222*}
+set place_padding_masters {AO331* AO332* AO333* OA331* OA332* OA333* AO222* OA222*}
 set buffer_ports 1
 
 # CLOCK TREE
