@@ -3,13 +3,16 @@ Quad routing
 
 The quad was taken from placement through its clock trees, hold repair at the
 fast corner, global and detailed routing to its final database, on M1 to M5,
-with the RTL of commit ``65aa7f7``. Detailed routing took 309 s on 8 threads.
-The first attempt stopped in detailed routing (kept as ``5_route_failed``);
-the routing stage was reworked in the flow before this run.
+with the RTL of commit ``d8a09ee`` and the flow of ``da8095d``, then merged
+to GDS and its LEF and SS, TT and FF views written from the routed database.
+Detailed routing took 429 s on 8 threads.
 
-Global routing first left 534 tracks of overflow in its incremental passes
-and ended with none, so detailed routing was started. The router reports no
-violation and no antenna fault, and the wiring check finds no open or short.
+The first attempts at 71% utilization left 1 and then 3 M2 shorts where more
+nets met than there were tracks, and one at 62% left 168 violations. Padding
+the pin-dense AO and OA cells and sizing the outline at 66% again converged
+to none. Global routing leaves no edge over its raw track count; 408 tracks
+use the reserve of the layer adjustments (0.1 on M2, 0.2 on M3 to M5). The
+router reports no violation, the wiring check no open or short.
 
 .. list-table::
    :header-rows: 1
@@ -19,25 +22,25 @@ violation and no antenna fault, and the wiring check finds no open or short.
      - routed
    * - standard cells
      - 78,638
-     - 82,280
+     - 80,693
    * - utilization
      - 68.8%
-     - 71% (cells), 100% with fill
+     - 71.5% before fill
    * - ``core_clk`` setup WNS, high / low
      - +11.9 / +11.9 ps
-     - +30.6 / +30.6 ps
+     - +31.9 / +31.9 ps
    * - ``max_pclk`` setup WNS, high / low
      - +14.2 / +119.4 ps
-     - +172.2 / +29.7 ps
+     - +193.8 / +9.7 ps
    * - ``pclk_fwd`` setup WNS, high / low
      - +366.3 / +336.3 ps
-     - +83.0 / +150.3 ps
+     - +98.9 / +166.2 ps
    * - hold WNS at FF, high
      - not timed
-     - -22.5 ps ``core_clk``, -36.4 ps ``pclk_fwd``
+     - -21.5 ps ``core_clk`` (TNS -234), -44.0 ps ``pclk_fwd`` (TNS -2,156), -3.3 ps ``max_pclk``
    * - hold WNS at FF, low
      - not timed
-     - +5.2 ps ``core_clk``, +9.7 ps ``max_pclk``
+     - +5.2 ps worst (``pclk``)
    * - router violations, antenna faults
      -
      - 0, 0
@@ -52,26 +55,26 @@ Clock trees in ``high`` at SS (from ``final_high_insertion.txt``):
      - insertion (ps)
      - skew (ps)
    * - ``core_clk``
-     - 8,511
-     - 143 to 160
-     - 16.4
+     - 8,512
+     - 145 to 161
+     - 15.8
    * - ``max_pclk``
      - 52
-     - 195 to 209
-     - 14.2
+     - 180 to 204
+     - 24.7
    * - ``pclk``
      - 7,282
-     - 175 to 192
-     - 16.9
+     - 188 to 205 (high), 304 to 321 (low)
+     - 17.3
 
 Both are inside the specification's 60 ps skew and its insertion limits
 (450 ps for ``pclk``, 650 ps for ``core_clk``).
 
 What is open: hold at FF in ``high`` misses on ``core_clk`` paths and on the
-PIPE outputs against ``pclk_fwd``. The forwarded clock leaves a leaf of the
-``pclk`` tree, so its hold window at the pins depends on the output
-registers' own clock arrival; the next step is a scripted hold ECO on the
-routed database. No GDS, no views from the routed database and no sign-off
-run were made in this run.
+PIPE outputs against ``pclk_fwd``. Hold is repaired at FF in ``high`` and then
+in ``low``, each in a session of its own, and the second session's repair
+also resizes for setup and appears to undo part of the first. The next step
+is a scripted hold ECO on the routed database that checks both modes. No
+sign-off run was made on this database.
 
 .. image:: pictures/lsp_quad_route.png

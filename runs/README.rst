@@ -64,10 +64,10 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 85,088 (with macros)
    * - 03_quad_routing
      - quad
-     - final database
-     - +29.7
+     - GDS and views
+     - +9.7
      - 0
-     - -36.4
+     - -44.0
      - 0
      - 0
-     - 12,884
+     - 18,045 (core)

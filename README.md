@@ -11,13 +11,13 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 <img src="runs/pictures/lsp_top_place.png" height="320" alt="top level placed"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
 **Not signed off.** No level has passed a whole sign-off run yet. What is
-open is listed below, in `tb/pending` and in `signoff/pending`.
+open is listed below, in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs of commit `b1e6b2f` and later work recorded in
-`runs/`; each record names its commit. Timing is at SS (0.63 V, 100 C) with
-5% derates and the specification's uncertainty, from the flow's own reports,
+Figures come from the runs recorded in `runs/`, each of which names its
+commit; the latest layout figures are from commit `da8095d`. Timing is at
+SS (0.63 V, 100 C) with 5% derates and the specification's uncertainty, from the flow's own reports,
 not from a sign-off run.
 
 | target | limit | measured | where |
@@ -28,15 +28,15 @@ not from a sign-off run.
 | top placed `core_clk` WNS, high / low | at least -31 ps | +6.6 / +6.6 ps | runs/02 |
 | top placed `fabric_clk` WNS | at least -42 ps | +252.0 ps | runs/02 |
 | top placed `max_pclk<k>` WNS, low | at least -50 ps | -100.9 ps before the two-cycle window for PIPE inputs, not rerun | runs/02 |
-| quad routed setup WNS, all clocks, high and low | 0 ps | +29.7 ps worst (`max_pclk`, low) | runs/03 |
-| quad routed hold at FF | 0 ps | -36.4 ps (`pclk_fwd`), -22.5 ps (`core_clk`) | runs/03 |
+| quad routed setup WNS, all clocks, high and low | 0 ps | +9.7 ps worst (`max_pclk`, low) | runs/03 |
+| quad routed hold at FF, high / low | 0 ps | -44.0 ps (`pclk_fwd`), -21.5 ps (`core_clk`) / +5.2 ps | runs/03 |
 | quad router DRC, antenna | 0 | 0, 0 | runs/03 |
-| quad skew per domain | at most 60 ps | 16.9 ps | runs/03 |
-| quad insertion `pclk` / `core_clk` | 450 / 650 ps | 192 / 160 ps | runs/03 |
-| RX latency | at most 16 cycles | 15.3 (bench copy that tolerates a TX start fault) | tb/pending |
-| RX and TX bytes per cycle | at least 79 | not measured yet | tb/pending |
-| rate change resume | at most 64 cycles | 16.7 at 8 to 64 GT/s, one reading | tb/pending |
-| bench runs passing | 12 of 12 | 0 of 12 | tb/pending |
+| quad skew per domain | at most 60 ps | 24.7 ps worst (`max_pclk`) | runs/03 |
+| quad insertion `pclk` / `core_clk` | 450 / 650 ps | 321 (low) / 161 ps | runs/03 |
+| RX latency | at most 16 cycles | 15.30 (latency run) | bench |
+| RX and TX bytes per cycle | at least 79 | not measured: the workload run stops first | signoff/pending |
+| rate change resume | at most 64 cycles | 16.7 at 8 to 64 GT/s, one reading before the workload run stopped | signoff/pending |
+| bench runs passing | 12 of 12 | 5 of 12 (latency, ppm both ways, stall, feedthrough) | signoff/pending |
 
 ## What is closed and what is open
 
@@ -47,17 +47,20 @@ Closed:
 * Three-mode constraints for both levels; `signoff run --early` gives
   SIGNOFF PARTIAL on the quad's placed DEF.
 * Placement of both levels at 1.6 GHz with scan flops stitched, and the
-  quad routed with no router violation.
+  quad routed with no router violation, merged to GDS, and its LEF and
+  per-corner Liberty views written from the routed database.
 * The four-state reset simulation and the floorplan and scan rules check.
 
 Open:
 
-* The bench finds design faults in TX start-up, drain padding, inactive lanes,
-  the SKP interval, a TX restart during a rate change and the deskew at Gen5
-  with unequal SKP lengths (`tb/pending`). Until every run passes, mutants and
-  coverage are not judged.
-* Hold at FF in the routed quad, the top's clock tree and routing, GDS at both
-  levels, and every whole sign-off run.
+* Seven bench runs fail (`signoff/pending`). Design faults remain in the
+  clock generator's start after a PIPE reset (pclk pauses 17 ns) and in a
+  rate change requested during a TX gap; the SKP-interval, TX-restart and
+  sub-rate-beat failures were traced to the bench's own expectations and are
+  being corrected there. Until every run passes, mutants and coverage are not
+  judged.
+* Hold at FF in the routed quad, the top's clock tree and routing, the top's
+  GDS, and every whole sign-off run.
 * Flat timing across the levels, the scan shift simulation, the clock-gating
   report and equivalence checking are not written yet.
 
@@ -72,10 +75,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the bench at both levels and the mutants through `signoff`, the
-four-state reset simulation, the flow to placement at full size, `signoff run
---early` on each placed DEF and the floorplan rules, and ends with a line
+four-state reset simulation, the flow to placement at full size at both
+levels, `signoff run --early` on each placed DEF, the floorplan rules, and the
+quad's routing to its final database, and ends with a line
 `N passed, N failed`. A `signoff` verdict of OPEN or PARTIAL counts as passed,
-because every miss it reports is listed in `tb/pending` or `signoff/pending`.
+because every miss it reports is listed in `signoff/pending`.
 
 Flow stages are make targets per level (`synth-quad`, `place-quad`,
 `clock-quad`, `route-quad`, `final-quad`, `gds-quad`, and the same for `top`);
