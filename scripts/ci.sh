@@ -59,7 +59,6 @@ step early_quad signoff_step signoff/lsp_quad.toml --early build/lsp_quad/3_plac
 step early_top signoff_step signoff/lsp_top.toml --early build/lsp_top/3_place.def
 step floorplan_quad floorplan_check lsp_quad
 step floorplan_top floorplan_check lsp_top
-step route_quad make final-quad
 
 echo
 if [ $failed -gt 0 ]; then

@@ -352,10 +352,14 @@ module lsp_tb;
   bit  link_rev_reg = 0;
   logic [31:0] skp_reg = 32'h1720049C;    // bench copy of SKP
 
-  function automatic int skp_interval(input int rate);
+  function automatic int skp_interval_of(input logic [31:0] register, input int rate);
     int value;
-    value = is_8b10b(rate) ? skp_reg[15:0] : skp_reg[31:16];
+    value = is_8b10b(rate) ? register[15:0] : register[31:16];
     return value < 32 ? 32 : value;
+  endfunction
+
+  function automatic int skp_interval(input int rate);
+    return skp_interval_of(skp_reg, rate);
   endfunction
 
   function automatic logic [31:0] link_value(input int width, input bit rev);
@@ -400,6 +404,8 @@ module lsp_tb;
   bit        tx_first_pending = 0;
   longint    tx_epoch_bytes = 0;          // bytes per lane since the epoch began
   bit        tx_skp_allowed [longint];    // epoch-relative positions that ll_tx_skp_ok permitted
+  logic [31:0] tx_skp_from [longint];     // SKP register in force from each epoch position
+  logic [31:0] tx_skp_early [longint];    // the same, with each write at its earliest position
   bit        tx_odd_mode = 0;
   bit        tx_random_count = 0;
   bit        tx_switch_pending = 0;
@@ -432,6 +438,8 @@ module lsp_tb;
   longint       end_bytes = 0;
   int           end_rate = 0;
   bit           end_allowed [longint];
+  logic [31:0]  end_skp_from [longint];
+  logic [31:0]  end_skp_early [longint];
   int           skp_checked = 0;
 
   // RX STATE
@@ -493,11 +501,33 @@ module lsp_tb;
   bit        idle_check_en = 0;
   int        tx_idle_seen = 0;
 
+  // SKP WRITES
+  // A write takes effect from the next beat that the top schedules. That can
+  // be one taken up to four beats before the bus transfer began, so the write
+  // is kept at both ends of that range and the check accepts either.
+  function automatic void skp_reg_set(input logic [31:0] value, input longint early);
+    skp_reg = value;
+    if (early > tx_epoch_bytes) early = tx_epoch_bytes;
+    early = early > 20 ? early - 20 : 0;
+    tx_skp_from[tx_epoch_bytes] = value;
+    tx_skp_early[early] = value;
+  endfunction
+
   // TX BEAT
+  // At 64 GT/s every beat is full while the link is up. The odd ending is
+  // made there by trimming the beat offered with the rate-change request.
   function automatic int tx_choose_count();
+    if (tx_rate >= 5) return 5;
     if (tx_odd_mode) return (tx_epoch_bytes % 2 == 0) ? 5 : 4;
     if (tx_random_count) return $urandom_range(1, 5);
     return 5;
+  endfunction
+
+  function automatic void tx_trim_last_beat();
+    if (!beat_valid || beat_count != 5) return;
+    beat_count = 4;
+    ll_tx_bytes = 7'(4 * tx_width);
+    ll_tx_skp_ok[4] = 1'b0;
   endfunction
 
   function automatic void tx_make_beat();
@@ -557,12 +587,19 @@ module lsp_tb;
     symbol_t os[$];
     int pb;
     pb = pipe_bytes(tx_rate);
+
+    // A request held through a change is taken right after ll_ctl_done, so
+    // the epoch that ended at that change is judged before it is replaced.
+    if (!truncate && end_check_pending) tx_end_check();
+
     if (!truncate) begin
       end_check_pending = 1;
       end_check_skp = 1;
       end_bytes = tx_epoch_bytes;
       end_rate = tx_rate;
       end_allowed = tx_skp_allowed;
+      end_skp_from = tx_skp_from;
+      end_skp_early = tx_skp_early;
       for (int p = 0; p < 16; p++) begin
         end_lane[p] = lane_active(p, tx_width, tx_rev);
         end_at[p] = tx_pushed[p];
@@ -593,6 +630,10 @@ module lsp_tb;
     tx_gen.os_block(os);
     tx_epoch_bytes = 0;
     tx_skp_allowed.delete();
+    tx_skp_from.delete();
+    tx_skp_from[0] = skp_reg;
+    tx_skp_early.delete();
+    tx_skp_early[0] = skp_reg;
     tx_first_pending = 1;
     beat_valid = 0;
   endfunction
@@ -661,7 +702,39 @@ module lsp_tb;
 
   // TX SKP POSITIONS OF A FINISHED EPOCH
   // Every lane must carry its SKP ordered sets at the same stream positions,
-  // each at a position that ll_tx_skp_ok permitted, spaced by the interval.
+  // each at a position that ll_tx_skp_ok permitted, spaced by the interval
+  // in force there. The position where a SKP write took effect is known only
+  // to a range, so the early check takes the shorter and the late check the
+  // longer interval that may have been in force.
+  function automatic int end_interval_at(input longint position, input bit early = 0);
+    logic [31:0] value;
+    value = end_skp_from[0];
+    if (early) begin
+      foreach (end_skp_early[at])
+        if (at <= position) value = end_skp_early[at];
+    end else begin
+      foreach (end_skp_from[at])
+        if (at <= position) value = end_skp_from[at];
+    end
+    return skp_interval_of(value, end_rate);
+  endfunction
+
+  function automatic int end_interval_bound(input longint position, input bit longest);
+    int bound;
+    bound = end_interval_at(position);
+    for (int e = 0; e < 2; e++)
+      for (int d = -5; d <= 5; d += 10) begin
+        int value;
+        value = end_interval_at(position + d, e != 0);
+        if (longest ? value > bound : value < bound) bound = value;
+      end
+    return bound;
+  endfunction
+
+  function automatic bit end_skp_due(input longint position, input longint last);
+    return end_allowed.exists(position) && position - last >= end_interval_bound(position, 1) + 5;
+  endfunction
+
   function automatic void tx_check_skp_epoch();
     longint ref_list[$];
     longint list[$];
@@ -669,7 +742,6 @@ module lsp_tb;
     int interval;
     longint last;
     ref_lane = -1;
-    interval = skp_interval(end_rate);
     for (int p = 0; p < 16; p++) begin
       if (!end_lane[p]) continue;
       list.delete();
@@ -699,19 +771,20 @@ module lsp_tb;
       position = ref_list[i];
       if (!end_allowed.exists(position))
         fail($sformatf("TX SKP at epoch position %0d where ll_tx_skp_ok did not permit one", position));
+      interval = end_interval_bound(position, 0);
       if (position - last < interval - 5)
         fail($sformatf("TX SKP at position %0d only %0d symbols after the previous one, interval %0d", position, position - last, interval));
-      for (longint q = last + interval + 5; q < position; q++)
-        if (end_allowed.exists(q)) begin
-          fail($sformatf("TX SKP late: permitted at %0d, inserted at %0d, interval %0d", q, position, interval));
+      for (longint q = last + 1; q < position; q++)
+        if (end_skp_due(q, last)) begin
+          fail($sformatf("TX SKP late: permitted at %0d, inserted at %0d, interval %0d", q, position, end_interval_at(q)));
           break;
         end
       last = position;
       skp_checked++;
     end
-    for (longint q = last + interval + 5; q < end_bytes - 16; q++)
-      if (end_allowed.exists(q)) begin
-        fail($sformatf("TX SKP missing: permitted at %0d after the one at %0d, interval %0d, epoch of %0d bytes", q, last, interval, end_bytes));
+    for (longint q = last + 1; q < end_bytes - 16; q++)
+      if (end_skp_due(q, last)) begin
+        fail($sformatf("TX SKP missing: permitted at %0d after the one at %0d, interval %0d, epoch of %0d bytes", q, last, end_interval_at(q), end_bytes));
         break;
       end
   endfunction
@@ -1181,13 +1254,15 @@ module lsp_tb;
   endtask
 
   task automatic do_reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size, input bit shadow);
+    longint early;
+    early = tx_epoch_bytes;
     u_ahb.write(addr, data, size);
     if (!shadow || size != 3'd2) return;
     if (addr == REG_LINK) begin
       link_width_reg = 1 << ((data[2:0] > 3'd4) ? 4 : data[2:0]);
       link_rev_reg = data[8];
     end
-    if (addr == REG_SKP) skp_reg = data;
+    if (addr == REG_SKP) skp_reg_set(data, early);
   endtask
 
   task automatic do_reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [2:0] size);
@@ -1211,6 +1286,9 @@ module lsp_tb;
   // Completes a change whose request has been taken.
   task automatic do_complete_change(input int start_done, input string what);
     int waited;
+    int done_rate;
+    int done_width;
+    bit done_rev;
     waited = 0;
     while (1) begin
       bit all;
@@ -1228,16 +1306,21 @@ module lsp_tb;
     tick(4);
     start_rx_epoch(next_rate, next_width, next_rev, rx_trunc_pending);
     rx_trunc_pending = 0;
+
+    // a held request is taken right after ll_ctl_done and replaces next_*
+    done_rate = next_rate;
+    done_width = next_width;
+    done_rev = next_rev;
     wait_until_done(start_done, 8000, what);
     tick(1);
-    if (s_rate_now != next_rate)
-      fail($sformatf("%s: ll_ctl_rate_now %0d after the change, expected %0d", what, s_rate_now, next_rate));
+    if (s_rate_now != done_rate)
+      fail($sformatf("%s: ll_ctl_rate_now %0d after the change, expected %0d", what, s_rate_now, done_rate));
     if (!s_link_up) fail($sformatf("%s: ll_ctl_link_up low after ll_ctl_done", what));
-    cur_rate = next_rate;
-    cur_width = next_width;
-    cur_rev = next_rev;
+    cur_rate = done_rate;
+    cur_width = done_width;
+    cur_rev = done_rev;
     tick(30);
-    tx_end_check();
+    if (!in_change && !tx_switch_pending) tx_end_check();
     tx_odd_mode = 0;
     idle_check_en = 1;
   endtask
@@ -1248,6 +1331,7 @@ module lsp_tb;
     taken = ctl_taken_count;
     ll_ctl_rate = 3'(rate);
     ll_ctl_valid = 1;
+    if (tx_odd_mode && tx_rate >= 5 && ll_ctl_ready === 1'b1) tx_trim_last_beat();
     waited = 0;
     while (ctl_taken_count == taken) begin
       tick(1);
@@ -1366,7 +1450,7 @@ module lsp_tb;
     tx_new_epoch(1, cur_rate, 16, 0);
     link_width_reg = 16;
     link_rev_reg = 0;
-    skp_reg = 32'h1720049C;
+    skp_reg_set(32'h1720049C, tx_epoch_bytes);
     idle_check_en = 0;
     in_change = 0;
     release_at(start + 64.0);
@@ -1375,7 +1459,7 @@ module lsp_tb;
       first_access_edge();
       u_ahb.address_now(REG_SKP, 1'b1, 3'd2);
       u_ahb.write_data(skp_test_value);
-      skp_reg = skp_test_value;
+      skp_reg_set(skp_test_value, tx_epoch_bytes);
     end
   endtask
 
@@ -1808,7 +1892,7 @@ module lsp_tb;
       tx_new_epoch(1, 0, 16, 0);
       link_width_reg = 16;
       link_rev_reg = 0;
-      skp_reg = 32'h1720049C;
+      skp_reg_set(32'h1720049C, tx_epoch_bytes);
       idle_check_en = 0;
       in_change = 0;
       release_at(start + 64.0);
@@ -1999,8 +2083,8 @@ module lsp_tb;
     if (cur_width != 16) fail("bench: width of the change in progress");
     tick(4);
     if (ctl_taken_count != changes + 1) begin
-      // the held request was taken when the first change ended
-      complete_change(done_count - 1, "request held through a change");
+      // the held request was taken when the first change ended, so wait for its own done
+      complete_change(done_count, "request held through a change");
     end
     traffic(300);
     if (cur_width != 8) change_rate(4, 0);

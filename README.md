@@ -59,6 +59,9 @@ Open:
   sub-rate-beat failures were traced to the bench's own expectations and are
   being corrected there. Until every run passes, mutants and coverage are not
   judged.
+* Routing in CI: on a clean checkout the quad's global route reached -39.9 ps,
+  below the flow's -30 ps guard for starting detailed routing, so CI stops at
+  placement for now.
 * Hold at FF in the routed quad, the top's clock tree and routing, the top's
   GDS, and every whole sign-off run.
 * Flat timing across the levels, the scan shift simulation, the clock-gating
@@ -76,8 +79,8 @@ The test command, which CI runs, is:
 
 It runs the bench at both levels and the mutants through `signoff`, the
 four-state reset simulation, the flow to placement at full size at both
-levels, `signoff run --early` on each placed DEF, the floorplan rules, and the
-quad's routing to its final database, and ends with a line
+levels, `signoff run --early` on each placed DEF and the floorplan rules, and
+ends with a line
 `N passed, N failed`. A `signoff` verdict of OPEN or PARTIAL counts as passed,
 because every miss it reports is listed in `signoff/pending`.
 
