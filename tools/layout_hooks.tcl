@@ -48,7 +48,9 @@ proc hook_finish_route {file} {
   return [hook_check_route $file]
 }
 
-# A short that the router left is read as a fault to report, not as a stop.
+# A short that the router left is read as a fault to report, not as a stop. The
+# extraction goes to the timer at once (-for_timing): without it, timing after
+# extract_parasitics sees no wires until a SPEF is written and read back (LPN-0014).
 proc hook_extract_args {} {
-  return {-allow_connection_faults}
+  return {-allow_connection_faults -for_timing}
 }
