@@ -61,7 +61,7 @@ endef
 .PHONY: FORCE all synth-quad floorplan-quad scan-quad place-quad clock-quad eco-quad global-quad route-quad \
         final-quad gds-quad abstract-quad picture-quad route-picture-quad \
         synth-top floorplan-top scan-top place-top clock-top eco-top global-top route-top final-top gds-top \
-        picture-top route-picture-top clean-quad clean-top
+        picture-top route-picture-top report-quad report-top clean-quad clean-top
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -189,6 +189,10 @@ final-$(2): $(3)/final.odb
 gds-$(2): $(3)/final.gds
 picture-$(2): $(3)/3_place.png
 route-picture-$(2): $(3)/final.png
+# Timing of a saved stage on demand: make report-quad REPORT="final high FF"
+report-$(2):
+	@set -- $$(REPORT); $$(call $(2)_report,$$$$1,$$$$2,$$$$3)
+
 clean-$(2):
 	rm -rf $(3)
 
