@@ -16,11 +16,13 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(SYNTH_MACRO_LEFS)] {
 
 # BARRED CELLS
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop comes out with QN for the swap.
-# Scan flops, clock gates and latches come only from the RTL or the layout.
+# Scan flops, clock gates and latches come only from the RTL or the layout. FAx1 has
+# only the weakest drive: its sum output reached a 240 ps slew on the quad's scrambler
+# and missed the core clock by 40 ps at global route, where repair cannot size it.
 set_dont_use {
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
   SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* FAx1_ASAP7_75t_*
 }
 
 # Flops and clock gates of the first Vt alone, so that every register has one scan twin
