@@ -71,7 +71,7 @@ proc load_constraints {mode} {
 proc set_layout_dont_use {} {
   set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* FAx1_ASAP7_75t_*
   }
 }
 
