@@ -31,6 +31,9 @@ if {$mode eq "low"} {
 set violations [hook_check_route $reports/final_drc.rpt]
 set wiring_faults [hook_check_wiring]
 save_stage final
+if {$mode eq "low"} {
+  write_verilog $results/final.v
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
 report_hold_summary final_FF $mode
