@@ -4,7 +4,7 @@ set lanes 4
 # OUTLINE
 # The height is that of four abutted RAMs at the top, the width follows the cell area.
 set die_height 112.0
-set utilization 0.66
+set utilization 0.60
 set core_margin_x 0.54
 set core_margin_y 0.27
 set width_grid 0.432
