@@ -864,15 +864,24 @@ module lsp_tb;
     end
   endtask
 
+  // The lane with the longest SKP ordered sets drains slowest, so the lead is
+  // kept on the fullest active lane. Topping up by any other lane lets that
+  // one's queue, and with it the skew between lanes, grow without bound.
+  function automatic int rx_pending_most();
+    int most;
+    most = 0;
+    for (int p = 0; p < 16; p++)
+      if (lane_active(p, rx_width, rx_rev) && phy_rx_pending(p) > most) most = phy_rx_pending(p);
+    return most;
+  endfunction
+
   task automatic rx_topup();
     lanes_t lanes;
     lanes_t junk;
-    int p0;
     int iterations;
     if (!rx_run) return;
-    p0 = physical_lane(0, rx_width, rx_rev);
     iterations = 0;
-    while (phy_rx_pending(p0) < RX_AHEAD && iterations < 16) begin
+    while (rx_pending_most() < RX_AHEAD && iterations < 16) begin
       iterations++;
       rx_gen.next_symbol_time(lanes);
       if (rx_stop_req && rx_gen.skp_ok()) begin
@@ -1693,6 +1702,19 @@ module lsp_tb;
     for (int p = 0; p < 16; p++) rx_skp_len[p] = length;
   endfunction
 
+  // RX delays in symbols up to the link skew of the rate (4 at Gen2 for 8 ns,
+  // 20 at Gen5 and 40 at Gen6 for 5 ns). One lane is always left undelayed
+  // and another takes the whole skew.
+  function automatic void set_rx_skew_spread(input int most);
+    int early;
+    int late;
+    for (int p = 0; p < 16; p++) rx_skew[p] = $urandom_range(most);
+    early = $urandom_range(15);
+    late = (early + 1 + $urandom_range(14)) % 16;
+    rx_skew[early] = 0;
+    rx_skew[late] = most;
+  endfunction
+
   // RUNS
   task automatic run_workload();
     real tx_rate_figure;
@@ -1787,24 +1809,22 @@ module lsp_tb;
   task automatic run_skew();
     for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), 0);
     rx_skp_interval = 40;
-    for (int p = 0; p < 16; p++) begin
-      rx_skp_len[p] = 1 + (p + seed) % 5;
-      rx_skew[p] = $urandom_range(4);
-    end
+    for (int p = 0; p < 16; p++) rx_skp_len[p] = 1 + (p + seed) % 5;
+    set_rx_skew_spread(4);
     bring_up();
     reg_write(REG_SKP, {16'd64, 16'd48});
     change_rate(1, 0);
     traffic(1000);
     measure_tx_skew(4);
-    for (int p = 0; p < 16; p++) begin
-      rx_skp_len[p] = 8 + 4 * ((p + seed) % 5);
-      rx_skew[p] = $urandom_range(12);
-    end
+
+    for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 + 4 * ((p + seed) % 5);
+    set_rx_skew_spread(20);
     rx_skp_interval = 64;
     change_rate(4, 0);
     traffic(800);
     measure_tx_skew(4);
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 * (1 + (p + seed) % 3);
+    set_rx_skew_spread(40);
     change_rate(5, 0);
     traffic(800);
     measure_tx_skew(4);
