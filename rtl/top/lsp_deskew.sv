@@ -48,7 +48,8 @@ module lsp_deskew
   logic [6:0]            front_count;    // words stored on the leading lane
   logic [6:0]            pop_count;
   logic [6:0]            backlog;
-  logic                  drop_active;
+  logic                  overrun;
+  logic                  drop_active;    // overrun waiting for the next index
   logic                  front_dropped;
   logic [63:0]           drop_ring;      // drop decision of each of the last 64 indices
 
@@ -119,15 +120,18 @@ module lsp_deskew
   assign front_arrival = |(arrival & at_front);
 
   // DROP DECISIONS
+  assign overrun = released & (stall_left == 7'd0) & !rx_ready;
+
   // Each index is decided once, DECISION_LEAD indices ahead of the front seen here. The front is at most
   // one index ahead of that view, a lane fetches its bit one arrival early, and the ring bit is written at
   // the end of the cycle, so every lane reads a settled bit and all of them drop the same words. An index is
-  // reused 64 arrivals later.
+  // reused 64 arrivals later. A stall past the allowance is held until the leading lane takes its next word,
+  // because below 64 GT/s words do not arrive in every cycle and the overrun would otherwise be lost.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       drop_active <= 1'b0;
     end else begin
-      drop_active <= released & (stall_left == 7'd0) & !rx_ready;
+      drop_active <= (drop_active & !front_arrival) | overrun;
     end
   end
 
@@ -158,8 +162,9 @@ module lsp_deskew
 
   assign backlog = front_count - pop_count;
 
+  // The count runs from the first EIEOS word on, so it is already valid in the cycle the deskew releases.
   always_ff @(posedge clk) begin
-    if (!rst_n || !released) begin
+    if (!rst_n || clear) begin
       stall_left <= 7'd0;
     end else if (backlog >= STALL_CAPACITY) begin
       stall_left <= 7'd0;
@@ -168,11 +173,13 @@ module lsp_deskew
     end
   end
 
+  // The error is raised with the overrun, not when the marked word reaches the deskew, which can be several
+  // words later at the low rates. The drop itself is certain from that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_error <= 1'b0;
     end else begin
-      drop_error <= front_dropped;
+      drop_error <= overrun;
     end
   end
 
