@@ -12,8 +12,14 @@ level_place_setup
 # from the registers. Their clock pins are taken off the gate outputs for the tree
 # and put back after it, so that each RAM is clocked by its gate from a leaf of the
 # register tree.
+# Each RAM clock pin loads its gate with 25 fF. An ICGx1 placed among its enable
+# logic drove it with a 730 ps slew and made the RAM read path 300 ps late, so the
+# gate is sized up and moved beside the pin on the RAM's west edge.
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set ram_clock_pins {}
+set ram_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "lsp_quad"} {
@@ -21,11 +27,28 @@ foreach inst [$block getInsts] {
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == true"] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend ram_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set net [$iterm getNet]
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set gate [$net_iterm getInst]
+        $gate swapMaster $ram_gate_master
+        set pin_box [$iterm getBBox]
+        $gate setPlacementStatus PLACED
+        $gate setLocation [expr {[$pin_box xMin] - round(3.0 * $dbu)}] [$pin_box yMin]
+        lappend ram_gates $gate
+      }
+    }
+    lappend ram_clock_pins [list $iterm $net]
   }
 }
-puts "RAM clock pins: [llength $ram_clock_pins] taken off their gates for the tree"
+detailed_placement
+foreach gate $ram_gates {
+  $gate setPlacementStatus FIRM
+}
+foreach entry $ram_clock_pins {
+  [lindex $entry 0] disconnect
+}
+puts "RAM clock pins: [llength $ram_clock_pins] taken off their gates for the tree, [llength $ram_gates] gates beside them"
 
 # TREE
 # Each quad's core_clk pin is a sink with the quad's own insertion, from its timing
