@@ -95,13 +95,9 @@ set_input_delay -clock pclk_fwd -max $pipe_rx_delay $pipe_inputs
 set_input_delay -clock pclk_fwd -min 0 $pipe_inputs
 
 # PclkChangeOk is taken by a two-flop synchronizer on max_pclk, because the PHY
-# raises it while pclk is about to change, and it is held until the ack. The path
-# to the first stage is bounded to one max_pclk period from the pin whatever the
-# forwarded clock's latency, and its hold check is dropped.
-set change_ok_inputs [get_ports {pipe_pclk_change_ok[*]}]
-set_max_delay -ignore_clock_latency 1000 -from $change_ok_inputs
-# Synchronizer input, see above.
-set_false_path -hold -from $change_ok_inputs
+# raises it while pclk is about to change, and holds it until the ack. It has no
+# phase to max_pclk, so its path to the first stage is not timed.
+set_false_path -from [get_ports {pipe_pclk_change_ok[*]}]
 
 set pipe_outputs [get_ports {pipe_tx_* pipe_rate[*] pipe_width[*] pipe_pclk_change_ack}]
 set_output_delay -clock pclk_fwd -max 350 $pipe_outputs
