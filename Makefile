@@ -89,7 +89,7 @@ $(3)/synth.v: $(3)/synth.sha
 
 $(2)_env = LEVEL=$(1) RESULTS=$(3) NETLIST=$(3)/synth.v MACRO_LEFS="$(6)" \
   MACRO_LIBS_SS="$(7)" MACRO_LIBS_TT="$(subst _SS,_TT,$(7))" MACRO_LIBS_FF="$(subst _SS,_FF,$(7))" \
-  SDC_HIGH=$(call sdc_file,$(1),high) SDC_LOW=$(call sdc_file,$(1),low)
+  SDC_HIGH=$(call sdc_file,$(1),high) SDC_LOW=$(call sdc_file,$(1),low) SDC_SHIFT=$(call sdc_file,$(1),shift)
 
 # $$(call $(2)_stage,stage,script)
 $(2)_stage = mkdir -p $(3)/logs; SECONDS=0; echo "$$1 of $(1)"; \
@@ -131,6 +131,7 @@ $(3)/4_eco.sha: FORCE $(3)/4_cts.odb
 
 $(3)/4_eco.odb: $(3)/4_eco.sha
 	@export MODE=high; $$(call $(2)_stage,4_eco_high,flow/$(1)/eco.tcl)
+	@export MODE=shift; $$(call $(2)_stage,4_eco_shift,flow/$(1)/eco.tcl)
 	@export MODE=low; $$(call $(2)_stage,4_eco_low,flow/$(1)/eco.tcl)
 	@$$(call $(2)_report,4_eco,high,SS)
 	@$$(call $(2)_report,4_eco,low,SS)
@@ -155,13 +156,15 @@ $(3)/5_route.odb: $(3)/5_route.sha
 $(3)/final.sha: FORCE $(3)/5_route.odb
 	$$(call stamp,$$@,$(3)/5_route.def flow/$(1)/setup.tcl flow/final.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF) $(RCX_RULES))
 
-# Hold repair at the fast corner in each mode and fill, then the timing of each mode at each corner.
+# Hold repair at the fast corner in each mode (shift too) and fill, then the timing of each mode at each corner.
 $(3)/final.odb: $(3)/final.sha
 	@export MODE=high; $$(call $(2)_stage,final_high,flow/final.tcl)
+	@export MODE=shift; $$(call $(2)_stage,final_shift,flow/final.tcl)
 	@export MODE=low; $$(call $(2)_stage,final_low,flow/final.tcl)
 	@$$(call $(2)_report,final,high,SS)
 	@$$(call $(2)_report,final,low,SS)
 	@$$(call $(2)_report,final,high,FF)
+	@$$(call $(2)_report,final,shift,FF)
 
 # GDS of the cells, and of the blocks in $(9), merged into the routed layout.
 $(3)/final.gds: $(3)/final.odb flow/gds.py $(9)

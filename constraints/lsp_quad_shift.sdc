@@ -38,7 +38,16 @@ foreach port [all_inputs -no_clocks] {
 set_input_delay {*}$scan_outside -max 3000 $timed_inputs
 set_input_delay {*}$scan_outside -min 0 $timed_inputs
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
-set_output_delay {*}$scan_outside -min 0 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+# The top takes the functional outputs only into D pins of its scan flops, which
+# shift does not sample, so their hold check is relaxed by 1 ns.
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_output_delay {*}$scan_outside -min 1000 $functional_outputs
 
 # RESETS
 # The resets stay released during shift and are asserted asynchronously. The
@@ -47,3 +56,13 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports $reset_names]
 # Asynchronous resets, see above.
 set_false_path -hold -from [get_ports $reset_names]
+
+# SCAN FLOP DATA PINS
+# With scan_en at 1 a scan flop's next state is SI alone: the Liberty gives
+# IQN = !D & !SE | !D & !SI | SE & !SI, which is !SI for SE = 1. Functional paths
+# into D are therefore never captured in shift, where every clock is scan_clk and
+# the core and pclk trees differ by their own insertion.
+set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == D}]
+if {[llength $scan_flop_data]} {
+  set_false_path -to $scan_flop_data
+}

@@ -55,3 +55,13 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports $reset_names]
 # Asynchronous resets, see above.
 set_false_path -hold -from [get_ports $reset_names]
+
+# SCAN FLOP DATA PINS
+# With scan_en at 1 a scan flop's next state is SI alone: the Liberty gives
+# IQN = !D & !SE | !D & !SI | SE & !SI, which is !SI for SE = 1. Functional paths
+# into D are therefore never captured in shift, where every clock is scan_clk and
+# the trees of the top's clocks differ by their own insertion.
+set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == D}]
+if {[llength $scan_flop_data]} {
+  set_false_path -to $scan_flop_data
+}

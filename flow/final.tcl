@@ -2,7 +2,8 @@ source flow/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 # Hold repair of the routed design at the fast corner, in a session for each mode:
-# high from the routed stage, then low, which also fills and writes the final stage.
+# high from the routed stage, then shift, then low, which also fills and writes the
+# final netlist.
 set mode $::env(MODE)
 load_stage [expr {$mode eq "high" ? "5_route" : "final"}] FF
 set ::clock_tree_built 1

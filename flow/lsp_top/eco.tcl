@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/lsp_top/setup.tcl
 
 # Hold repair behind the tree at the fast corner, in a session for each mode: high
-# from the tree, then low on its result.
+# from the tree, then shift and low on its result.
 set mode $::env(MODE)
 load_stage [expr {$mode eq "high" ? "4_cts" : "4_eco"}] FF
 set ::clock_tree_built 1
