@@ -48,6 +48,11 @@ save_stage 5_global
 # repair after it moves little.
 set worst [worst_slack -max]
 record_figure 5_global "worst slack ps" [format %.1f $worst]
+# A first pass that has to reach a layout whatever its timing sets ROUTE_START_SLACK
+# lower on make's command line; its run record says so.
+if {[info exists ::env(ROUTE_START_SLACK)]} {
+  set route_start_slack $::env(ROUTE_START_SLACK)
+}
 if {$worst < $route_start_slack} {
   error "global route: worst setup slack $worst ps is below $route_start_slack ps, detailed routing would not close"
 }
