@@ -477,8 +477,9 @@ module lsp_top
     .scan_in                (scan_in[31:24]),
     .scan_out               (quad_scan_out[31:24])
   );
-  // The chains are stitched after placement, which drives scan_out from the last flop of each.
-  assign scan_out = '0;
+  // Chains 0 to 31 are the quads' own. The top's chains are stitched after placement, which drives
+  // scan_out[39:32] from the last flop of each.
+  assign scan_out = {8'd0, quad_scan_out};
 
   // TX PATH
   lsp_skid_buffer #(
