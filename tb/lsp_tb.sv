@@ -29,6 +29,12 @@ module lsp_tb;
   localparam logic [11:0] REG_ERROR = 12'h014;
   localparam logic [11:0] REG_STALL = 12'h018;
 
+  // A dropped word shows on ll_rx only behind every word stored ahead of it, which is at most the 64 words of a
+  // deskew lane and the 3 beats of the crossbar stage, output register and skid entry. Once ready is back they
+  // leave one beat per cycle, so the beat after the gap is taken within 68 cycles at Gen5 and Gen6, where the
+  // few words still due at the overrun arrive well inside that time.
+  localparam int RX_DROP_SHOW_CYCLES = 68;
+
   // RUN CONTROL
   string  test_name = "workload";
   int     seed = 1;
@@ -2130,6 +2136,7 @@ module lsp_tb;
     // W1C, and hardware setting against the clearing write
     // The clearing write is started at successive points around one drop.
     for (int d = 0; d < 10; d++) begin
+      longint ready_back;
       stall_done = 0;
       stall_extra = 1;
       rx_drop_allowed = 1;
@@ -2144,12 +2151,17 @@ module lsp_tb;
       ahb_write(REG_ERROR, 32'h1);
       while (!stall_done) tick(1);
       ready_mode = READY_ON;
+      ready_back = cycle;
       tick(20);
       reg_read(REG_ERROR, data);
-      if (rx_drops_seen == 1) w1c_pattern.push_back(data[0]);
       clear_errors();
-      tick(100);
+      while (cycle - ready_back < RX_DROP_SHOW_CYCLES) tick(1);
+      if (rx_drops_seen != 1)
+        fail($sformatf("clearing trial %0d: %0d words dropped within %0d cycles of ready returning, expected one on every lane",
+                       d, rx_drops_seen, RX_DROP_SHOW_CYCLES));
+      else w1c_pattern.push_back(data[0]);
       rx_drop_allowed = 0;
+      tick(100);
     end
     begin
       string text;
@@ -2161,7 +2173,7 @@ module lsp_tb;
         if (i > 0 && w1c_pattern[i] != w1c_pattern[i-1]) falls++;
       end
       $display("INFO rx_drop after a clearing write at successive offsets: %s", text);
-      if (w1c_pattern.size() < 6) fail($sformatf("only %0d of 10 clearing trials saw a drop", w1c_pattern.size()));
+      if (w1c_pattern.size() < 10) fail($sformatf("only %0d of 10 clearing trials saw a drop", w1c_pattern.size()));
       else begin
         if (w1c_pattern[0] != 1) fail("ERROR.rx_drop lost when set after the clearing write");
         if (w1c_pattern[w1c_pattern.size()-1] != 0) fail("ERROR.rx_drop not cleared by a write of one after the drop");
