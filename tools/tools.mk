@@ -20,3 +20,6 @@ picture_step = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -thread
 
 # $(call reset_sim_step,files,top,log): four-state simulation, exit 1 on $error
 reset_sim_step = $(POPPY) sim $1 --top $2 > $3 2>&1
+
+# $(call scan_sim_step,file list,top,log): four-state from X, cell timing off
+scan_sim_step = $(POPPY) sim -f $1 --top $2 -nospecify --threads $(NUM_THREADS) > $3 2>&1
