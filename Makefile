@@ -229,11 +229,38 @@ $(eval $(call level_rules,lsp_top,top,$(TOP),$(TOP_RTL),lsp_quad fakeregfile_64x
 RESET_SIM_FILES = rtl/lsp_pkg.sv $(sort $(wildcard rtl/cells/*.sv)) rtl/ram/fakeregfile_64x64.sv \
   $(QUAD_RTL) $(sort $(wildcard rtl/top/*.sv)) tests/reset/kit_cells.sv tests/reset/lsp_reset_tb.sv
 
-.PHONY: reset-sim ci
+.PHONY: reset-sim scan-shift-quad scan-shift-top ci
 reset-sim:
 	@mkdir -p build/checks
 	@$(call reset_sim_step,$(RESET_SIM_FILES),lsp_reset_tb,build/checks/reset_sim.log) || { tail -20 build/checks/reset_sim.log; exit 1; }
 	@tail -1 build/checks/reset_sim.log
+
+# SCAN SHIFT
+# Shifts a pattern through every chain of a level's netlist and compares scan_out with
+# the chains traced in it. SCAN_BREAK=tie, open or swap simulates a copy with one fault.
+SCAN_QUAD_NETLIST ?= $(QUAD)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
+SCAN_DIR ?= build/checks
+SCAN_BREAK ?=
+
+# $(call scan_shift,level,short name,netlists,chain report,macro models)
+define scan_shift
+	@dir=$(SCAN_DIR)/scan_shift_$2; SECONDS=0; \
+	for netlist in $3; do test -f $$netlist || { echo "scan shift of $1: no netlist $$netlist"; exit 1; }; done; \
+	$(PYTHON_EXE) scripts/scan_shift.py prepare --level $1 $(foreach netlist,$3,--netlist $(netlist)) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell $(foreach model,$5,--extra $(model)) \
+	  --chains $4 $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) --out $$dir || exit 1; \
+	$(call scan_sim_step,$$dir/files.f,scan_shift_tb,$$dir/sim.log) || \
+	  { tail -20 $$dir/sim.log; echo "scan shift of $1: the simulation failed, see $$dir/sim.log"; exit 1; }; \
+	$(PYTHON_EXE) scripts/scan_shift.py check --out $$dir; status=$$?; \
+	echo "scan shift of $1: $$SECONDS s"; exit $$status
+endef
+
+scan-shift-quad:
+	$(call scan_shift,lsp_quad,quad,$(SCAN_QUAD_NETLIST),$(QUAD)/reports/scan_chains.txt,)
+
+scan-shift-top:
+	$(call scan_shift,lsp_top,top,$(SCAN_TOP_NETLIST) $(SCAN_QUAD_NETLIST),$(TOP)/reports/scan_chains.txt,rtl/ram/fakeregfile_64x64.sv)
 
 ci:
 	bash scripts/ci.sh
