@@ -45,6 +45,7 @@ module lsp_tx_gearbox
   localparam logic [4:0] BUFFER_SIZE = 5'd16;
   localparam int READY_WORDS = 4;
   localparam int HOLD_WORDS = 4;
+  localparam logic [2:0] PRIME_CYCLES = 3'd6;
 
   typedef enum logic [2:0] {
     ACT_NONE,       // nothing on the PIPE word this cycle, lane not sending
@@ -67,7 +68,7 @@ module lsp_tx_gearbox
 
   // SEQUENCE STATE
   logic             run_q;
-  logic [1:0]       prime_q;
+  logic [2:0]       prime_q;
   logic             finished_q;
   logic             underrun_q;
   logic             phase_q;          // Gen1 data valid every other cycle
@@ -140,7 +141,7 @@ module lsp_tx_gearbox
   logic       nothing_left;
   action_t    action;
 
-  assign sending = run_q && (prime_q == 2'd0);
+  assign sending = run_q && (prime_q == 3'd0);
   assign slot_open = !gen1_q || phase_q;
   assign head_mark = byte_mark_q[0] && (fill_q != 5'd0);
   assign head_block = !is_8b10b_q && (fill_q != 5'd0) && (byte_mark_q[0] || byte_k_q[0]);
@@ -438,7 +439,7 @@ module lsp_tx_gearbox
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       run_q <= 1'b0;
-      prime_q <= 2'd0;
+      prime_q <= 3'd0;
       finished_q <= 1'b0;
       underrun_q <= 1'b0;
       phase_q <= 1'b1;
@@ -447,13 +448,15 @@ module lsp_tx_gearbox
       block_count_q <= 5'd0;
       idle_q <= 1'b1;
     end else begin
-      // release: two cycles fill the hold and the buffer before the first word
+      // Below 64 GT/s a word may carry a single byte, and the buffer takes at most two words a cycle. Six
+      // cycles of priming fill the buffer from the words the release guarantees, so a run of short words at
+      // the start does not leave a PIPE word short while the FIFO still holds data.
       if (!run_q && !discard && release_ok) begin
         run_q <= 1'b1;
-        prime_q <= 2'd2;
+        prime_q <= PRIME_CYCLES;
         idle_q <= 1'b0;
-      end else if (prime_q != 2'd0) begin
-        prime_q <= prime_q - 2'd1;
+      end else if (prime_q != 3'd0) begin
+        prime_q <= prime_q - 3'd1;
       end
 
       if (action == ACT_FINISH) begin
