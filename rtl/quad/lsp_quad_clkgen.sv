@@ -14,8 +14,9 @@ module lsp_quad_clkgen (
   localparam logic [3:0] DIVIDER_START = 4'd6;
   localparam logic [3:0] START_DONE = 4'd15;
 
+  logic       clkgen_run_q;
+  logic       restart;
   logic [3:0] start_count_q;
-  logic       reset_phase;
   logic       divider_rst_n;
   logic       mux_run;
   logic       select_eff;
@@ -49,19 +50,30 @@ module lsp_quad_clkgen (
   );
 
   // START SEQUENCE
-  // While the count is zero (in reset and one cycle after) pclk runs from the
-  // undivided branch with the divider held low, so the pclk registers see
-  // their reset. The mux then stops, the divider starts and both enable
-  // synchronizers settle before the select is applied.
+  // The count restarts at the first max_pclk edge of every reset and runs
+  // while the reset is held, so pclk is back on the divided branch before the
+  // pclk side leaves reset. Both gates stay closed until the count ends: the
+  // divider is held low, then started, and both enable synchronizers settle
+  // before the select is applied.
   always_ff @(posedge max_pclk) begin
-    if (!clkgen_rst_n) begin
+    clkgen_run_q <= clkgen_rst_n;
+  end
+
+  assign restart = clkgen_run_q && !clkgen_rst_n;
+
+  // The clear stays in the else branch because restart is unknown at
+  // power-up. Simulation then clears the count, and silicon may start from
+  // any count, which also reaches START_DONE well inside the reset.
+  always_ff @(posedge max_pclk) begin
+    if (!restart) begin
+      if (start_count_q != START_DONE) begin
+        start_count_q <= start_count_q + 4'd1;
+      end
+    end else begin
       start_count_q <= 4'd0;
-    end else if (start_count_q != START_DONE) begin
-      start_count_q <= start_count_q + 4'd1;
     end
   end
 
-  assign reset_phase = (start_count_q == 4'd0);
   assign divider_rst_n = (start_count_q >= DIVIDER_START);
   assign mux_run = (start_count_q == START_DONE);
   assign select_eff = select_fast | scan_mode;
@@ -102,9 +114,7 @@ module lsp_quad_clkgen (
   );
 
   // GLITCH-FREE MUX
-  // The forced request in the reset phase skips the interlock. This is safe
-  // because the divider is held low then, so the slow gate passes nothing.
-  assign fast_request = reset_phase || (mux_run && select_eff && !slow_enable_sync2);
+  assign fast_request = mux_run && select_eff && !slow_enable_sync2;
 
   always_ff @(negedge max_pclk) begin
     fast_enable_sync1 <= fast_request;
@@ -114,11 +124,7 @@ module lsp_quad_clkgen (
   // The slow request leaves a falling-edge register because pclk_div2 falls
   // on a rising edge of max_pclk, where the request's own inputs change.
   always_ff @(negedge max_pclk) begin
-    if (!clkgen_rst_n) begin
-      slow_request_q <= 1'b0;
-    end else begin
-      slow_request_q <= mux_run && !select_eff && !fast_enable_sync2;
-    end
+    slow_request_q <= mux_run && !select_eff && !fast_enable_sync2;
   end
 
   always_ff @(negedge pclk_div2) begin
@@ -151,9 +157,9 @@ module lsp_quad_clkgen (
 
   // CLOCK SELECTED
   always_ff @(posedge max_pclk) begin
-    if (!clkgen_rst_n) begin
+    if (!mux_run) begin
       clock_selected_q <= 1'b0;
-    end else if (mux_run) begin
+    end else begin
       clock_selected_q <= clock_selected_q || fast_enable_sync2 || slow_enable_sync2;
     end
   end

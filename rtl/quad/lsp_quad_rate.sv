@@ -38,6 +38,8 @@ module lsp_quad_rate
   logic             arm_q;
   logic             done_q;
   logic [3:0]       wait_count_q;
+  logic [2:0]       pipe_rate_q;
+  logic [1:0]       pipe_width_q;
 
   logic [2:0]       request_rate;
   logic             request_go;
@@ -130,10 +132,25 @@ module lsp_quad_rate
     end
   end
 
-  assign pipe_rate = rate_q;
-  assign pipe_width = width_q;
   assign pipe_pclk_change_ack = ack_q;
   assign select_fast = select_fast_q;
+
+  // RATE AND WIDTH ON PCLK
+  // Like the TX outputs these leave a pclk register. In low mode a max_pclk
+  // register can move at a falling pclk edge, and after a PIPE reset the PHY
+  // would then see Gen1 one edge before TX enters electrical idle.
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      pipe_rate_q <= RATE_GEN1;
+      pipe_width_q <= pipe_width_code(RATE_GEN1);
+    end else begin
+      pipe_rate_q <= rate_q;
+      pipe_width_q <= width_q;
+    end
+  end
+
+  assign pipe_rate = pipe_rate_q;
+  assign pipe_width = pipe_width_q;
 
   // PHY STATUS CAPTURE ON PCLK
   // The flags are armed from the start of a change, before the mux switches,
