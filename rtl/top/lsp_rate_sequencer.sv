@@ -23,6 +23,7 @@ module lsp_rate_sequencer
   input  logic [QUADS-1:0]        sts_tx_underrun,
   input  logic [QUADS-1:0]        sts_rx_overflow,
   input  logic                    tx_path_empty,
+  input  logic                    tx_word_sent,
   input  logic                    tx_ready_next,
   input  logic                    rx_released,
   input  logic                    rx_path_empty,
@@ -62,6 +63,7 @@ module lsp_rate_sequencer
   localparam logic [12:0] SETTLE_CYCLES = 13'd8;
   localparam logic [12:0] RX_DRAIN_TIMEOUT = 13'd4095;
   localparam logic [2:0]  RX_QUIET_CYCLES = 3'd3;
+  localparam logic [2:0]  RELEASE_WORDS = 3'd4;
 
   state_t                state;
   logic [12:0]           wait_count;
@@ -90,6 +92,9 @@ module lsp_rate_sequencer
   logic                  quad_reset;
   logic                  all_tx_idle;
   logic                  rx_drained;
+  logic                  restart_done;
+  logic [2:0]            tx_words;       // words sent to the quads since TX started, up to RELEASE_WORDS
+  logic                  tx_primed;
   logic [2:0]            requested_width;
   logic [2:0]            request_rate;
   logic [LINK_LANES-1:0] active_next;
@@ -129,6 +134,7 @@ module lsp_rate_sequencer
   assign quad_pipe_ready = pipe_ready_now;
   assign all_tx_idle = &tx_idle;
   assign rx_drained = (&(rx_eios | ~ctl_lane_active)) & (&rx_idle) & rx_path_empty;
+  assign restart_done = (wait_count >= SETTLE_CYCLES) && all_tx_idle && tx_path_empty;
   assign error_tx_underrun = underrun;
   assign error_quad_reset = quad_reset && (state != BOOT);
 
@@ -272,7 +278,7 @@ module lsp_rate_sequencer
               wait_count <= 13'd0;
               link_was_up <= rx_released;
               ctl_tx_drain <= 1'b1;
-            end else if ((wait_count >= SETTLE_CYCLES) && all_tx_idle && tx_path_empty) begin
+            end else if (restart_done && !ll_ctl_ready) begin
               state <= START;
               ctl_tx_start <= 1'b1;
               tx_run <= 1'b1;
@@ -353,15 +359,33 @@ module lsp_rate_sequencer
     end
   end
 
+  // TX PRIMING
+  // The quads release their TX FIFOs only at four words, so a drain of fewer words would never start.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ctl_tx_start) begin
+      tx_words <= 3'd0;
+    end else if (tx_word_sent && !tx_primed) begin
+      tx_words <= tx_words + 3'd1;
+    end
+  end
+
+  assign tx_primed = (tx_words == RELEASE_WORDS);
+
   // REQUEST READY
   // In RUN a request is taken only in a cycle where ll_tx_ready is high too, and the registered request stops
   // TX beats from the next edge on. ll_tx_ready therefore never returns once it has fallen after a take, so
-  // every beat before its fall belongs to the old stream.
+  // every beat before its fall belongs to the old stream. After a TX start, ready waits for the FIFOs' release
+  // level, so every beat taken before the request is sent by the drain.
+  // During a TX restart outside a change the request is taken with TX stopped, and the change's own drain and
+  // restart serve for it. Ready falls one cycle before the restart releases TX, so a take never meets the
+  // release at one edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ll_ctl_ready <= 1'b0;
     end else begin
-      ll_ctl_ready <= (((state == RUN) && tx_ready_next) || (state == DOWN)) && !take && !request && !quad_reset;
+      ll_ctl_ready <= (((state == RUN) && tx_ready_next && tx_primed) ||
+                       ((state == RESTART) && !pending_done && !restart_done) ||
+                       (state == DOWN)) && !take && !request && !quad_reset;
     end
   end
 

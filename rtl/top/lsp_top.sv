@@ -602,6 +602,7 @@ module lsp_top
     .sts_tx_underrun (sts_tx_underrun),
     .sts_rx_overflow (sts_rx_overflow),
     .tx_path_empty   (tx_skid_empty & tx_crossbar_empty),
+    .tx_word_sent    (tx_beat_pop && (tx_beat_count != 3'd0)),
     .tx_ready_next   (tx_ready_next),
     .rx_released     (rx_released),
     .rx_path_empty   (rx_deskew_empty & rx_crossbar_empty),
