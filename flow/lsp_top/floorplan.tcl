@@ -55,17 +55,19 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Quad k from the north, each RAM at its lane's slice with its pins turned east.
+# place_macro moves each block by less than a track pitch so that its pins stand on
+# the top's tracks; placed exactly, 4,252 block pins had no access point for the router.
 proc quad_y {k} {
   expr {$::die_height - ($k + 1) * ($::quad_height + $::channel)}
 }
 dict for {k inst} $quads {
-  place_macro -macro_name [$inst getName] -location [list $quad_x [quad_y $k]] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $quad_x [quad_y $k]] -orientation R0
 }
 dict for {lane inst} $rams {
   set k [expr {$lane / $lanes_per_quad}]
   set i [expr {$lane % $lanes_per_quad}]
   set y [expr {[quad_y $k] + ($lanes_per_quad - 1 - $i) * $slice}]
-  place_macro -macro_name [$inst getName] -location [list $ram_x $y] -orientation MY -exact
+  place_macro -macro_name [$inst getName] -location [list $ram_x $y] -orientation MY
 }
 foreach inst [concat [dict values $quads] [dict values $rams]] {
   $inst setPlacementStatus FIRM
