@@ -63,10 +63,14 @@ proc quad_y {k} {
 dict for {k inst} $quads {
   place_macro -macro_name [$inst getName] -location [list $quad_x [quad_y $k]] -orientation R0
 }
+# The RAMs of a quad stand a whole number of M4 tracks apart, so that one shift puts
+# the pins of all four on tracks without overlap.
+lassign $track_grid(M4) track_offset track_pitch
+set ram_pitch [expr {ceil($slice / $track_pitch - 1e-6) * $track_pitch}]
 dict for {lane inst} $rams {
   set k [expr {$lane / $lanes_per_quad}]
   set i [expr {$lane % $lanes_per_quad}]
-  set y [expr {[quad_y $k] + ($lanes_per_quad - 1 - $i) * $slice}]
+  set y [expr {[quad_y $k] + ($lanes_per_quad - 1 - $i) * $ram_pitch}]
   place_macro -macro_name [$inst getName] -location [list $ram_x $y] -orientation MY
 }
 foreach inst [concat [dict values $quads] [dict values $rams]] {
