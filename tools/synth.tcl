@@ -68,7 +68,10 @@ if {[llength $wrapped]} {
 }
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stages [file join [file dirname $::env(SYNTH_NETLIST)] synth_stages]
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 report_results > $results/synth_results.txt
 report_estimate > $results/synth_estimate.txt
