@@ -4,6 +4,7 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 # PLATFORM
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -61,7 +62,7 @@ endef
 .PHONY: FORCE all synth-quad floorplan-quad scan-quad place-quad clock-quad eco-quad global-quad route-quad \
         final-quad gds-quad abstract-quad picture-quad route-picture-quad \
         synth-top floorplan-top scan-top place-top clock-top eco-top global-top route-top final-top gds-top \
-        picture-top route-picture-top report-quad report-top clean-quad clean-top
+        picture-top route-picture-top report-quad report-top eqcheck-quad eqcheck-top clean-quad clean-top
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -195,6 +196,10 @@ route-picture-$(2): $(3)/final.png
 # Timing of a saved stage on demand: make report-quad REPORT="final high FF"
 report-$(2):
 	@set -- $$(REPORT); $$(call $(2)_report,$$$$1,$$$$2,$$$$3)
+
+# Equivalence of the final netlist with the RTL
+eqcheck-$(2): $(3)/final.odb
+	@$$(call eqcheck_step,$(1),$(3),$(COMMON_RTL) $(4),$(5))
 
 clean-$(2):
 	rm -rf $(3)
