@@ -4,7 +4,7 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # PLATFORM
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -62,7 +62,7 @@ endef
 .PHONY: FORCE all synth-quad floorplan-quad scan-quad place-quad clock-quad eco-quad global-quad route-quad \
         final-quad gds-quad abstract-quad picture-quad route-picture-quad \
         synth-top floorplan-top scan-top place-top clock-top eco-top global-top route-top final-top gds-top \
-        picture-top route-picture-top report-quad report-top eqcheck-quad eqcheck-top clean-quad clean-top
+        picture-top route-picture-top report-quad report-top equiv-quad equiv-top clean-quad clean-top
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -198,7 +198,7 @@ report-$(2):
 	@set -- $$(REPORT); $$(call $(2)_report,$$$$1,$$$$2,$$$$3)
 
 # Equivalence of the final netlist with the RTL
-eqcheck-$(2): $(3)/final.odb
+equiv-$(2): $(3)/final.odb
 	@$$(call eqcheck_step,$(1),$(3),$(COMMON_RTL) $(4),$(5))
 
 clean-$(2):

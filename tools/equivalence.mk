@@ -2,7 +2,7 @@ EQCHECK_WALL ?= 1800
 EQCHECK_THREADS ?= $(NUM_THREADS)
 
 # An AND2 gate that the copy of the netlist turns into an OR2, to see the check fail: an
-# instance name, or auto for the one nearest an output (make eqcheck-quad EQCHECK_FAULT=auto)
+# instance name, or auto for the one nearest an output (make equiv-quad EQCHECK_FAULT=auto)
 EQCHECK_FAULT ?=
 
 EQCHECK_CLOCKS_lsp_quad := pipe_max_pclk core_clk scan_clk
