@@ -62,7 +62,8 @@ endef
 .PHONY: FORCE all synth-quad floorplan-quad scan-quad place-quad clock-quad eco-quad global-quad route-quad \
         final-quad gds-quad abstract-quad picture-quad route-picture-quad \
         synth-top floorplan-top scan-top place-top clock-top eco-top global-top route-top final-top gds-top \
-        picture-top route-picture-top report-quad report-top equiv-quad equiv-top clean-quad clean-top
+        picture-top route-picture-top report-quad report-top equiv-quad equiv-top clean-quad clean-top \
+        check-layout-quad check-layout-top layout-case-quad layout-case-top
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -229,6 +230,58 @@ abstract-quad: $(QUAD_VIEWS)
 TOP_MACRO_LEFS := $(RAM_LEF) $(QUAD)/lsp_quad.lef
 TOP_MACRO_LIBS := $(RAM_LIB) $(QUAD)/lsp_quad_SS.lib
 $(eval $(call level_rules,lsp_top,top,$(TOP),$(TOP_RTL),lsp_quad fakeregfile_64x64,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(QUAD_VIEWS),$(QUAD)/final.gds))
+
+# LAYOUT CHECKS
+# The saved stage of a level, checked for placement, supplies, routes and router
+# violations in one session, and timed in every mode at SS (setup) and FF (hold), each
+# in a session of its own; then every miss not listed in signoff/pending fails.
+# CHECK_RESULTS is the folder the stage is read from, CHECK_DIR the one that gets
+# reports/ and logs/; both default to the level's build folder.
+CHECK_MODES := high low shift
+CHECK_STAGE ?= final
+CHECK_PENDING ?= signoff/pending
+
+# $(1) level, $(2) short name, $(3) build folder
+define layout_check_rules
+
+$(2)_check_results = $$(or $$(CHECK_RESULTS),$(3))
+$(2)_check_dir = $$(or $$(CHECK_DIR),$(3))
+
+# $$(call $(2)_check,part,mode,corner)
+$(2)_check = echo "layout check $$2 $$3 of $(1)"; \
+  $$($(2)_env) RESULTS=$$($(2)_check_results) \
+  CHECK_REPORTS=$$($(2)_check_dir)/reports CHECK_STAGE=$$(CHECK_STAGE) CHECK_PART=$$1 MODE=$$2 CORNER=$$3 \
+  $$(call layout_step,flow/layout_checks.tcl,$$($(2)_check_dir)/logs/layout_check_$$2_$$3.log) || \
+  tail -20 $$($(2)_check_dir)/logs/layout_check_$$2_$$3.log
+
+check-layout-$(2):
+	@rm -f $$($(2)_check_dir)/reports/layout_check_*
+	@mkdir -p $$($(2)_check_dir)/reports $$($(2)_check_dir)/logs
+	@$$(call $(2)_check,physical,physical,SS)
+	@$$(foreach corner,SS FF,$$(foreach mode,$$(CHECK_MODES),$$(call $(2)_check,timing,$$(mode),$$(corner));))
+	@$$(PYTHON_EXE) scripts/check_layout.py --level $(1) --reports $$($(2)_check_dir)/reports \
+	  --pending $$(CHECK_PENDING) --modes "$$(CHECK_MODES)"
+
+# A copy of the stage with the faults of CASE planted, in CASE_DIR, for the check's own cases.
+layout-case-$(2):
+	@mkdir -p $$(CASE_DIR)
+	@$$($(2)_env) RESULTS=$$($(2)_check_results) CHECK_STAGE=$$(CHECK_STAGE) CASE=$$(CASE) CASE_DIR=$$(CASE_DIR) \
+	  $$(call layout_step,tests/cases/layout/break_layout.tcl,$$(CASE_DIR)/break.log) || \
+	  { tail -20 $$(CASE_DIR)/break.log; exit 1; }
+
+endef
+
+$(eval $(call layout_check_rules,lsp_quad,quad,$(QUAD)))
+$(eval $(call layout_check_rules,lsp_top,top,$(TOP)))
+
+# The check's own cases: every kind of fault planted once and seen to fail. The macro
+# case runs on the top's TOP_CHECK_STAGE where it exists.
+.PHONY: check-layout-cases
+check-layout-cases:
+	@CHECK_RESULTS=$(or $(CHECK_RESULTS),$(QUAD)) CASES_DIR=$(or $(CASES_DIR),build/layout_cases) \
+	  CONSTRAINTS=$(CONSTRAINTS) TOP_CHECK_RESULTS=$(or $(TOP_CHECK_RESULTS),$(TOP)) \
+	  TOP_CHECK_STAGE=$(or $(TOP_CHECK_STAGE),final) QUAD_VIEWS=$(or $(QUAD_VIEWS),$(QUAD)) \
+	  PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/layout/run_cases.sh
 
 # OWN CHECKS
 RESET_SIM_FILES = rtl/lsp_pkg.sv $(sort $(wildcard rtl/cells/*.sv)) rtl/ram/fakeregfile_64x64.sv \

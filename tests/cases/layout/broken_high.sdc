@@ -1,0 +1,4 @@
+
+# PLANTED FAULT
+# A command that does not exist stops the session, so its report is never written.
+set_no_such_constraint 1
