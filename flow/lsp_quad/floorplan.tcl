@@ -68,7 +68,9 @@ foreach edge {west east} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # POWER
-# M1 and M2 rails, M3 straps under the M5 straps, supply pins on M5 for the top's M6.
+# M1 and M2 rails, M5 straps joined to the rails where they cross, supply pins on M5
+# for the top's M6. M3 straps under the M5 straps made the grid fill M4 along their
+# whole length between them, which breaks the deck's limit on a vertical M4 width.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -76,11 +78,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M5}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.102 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M5}
+add_pdn_connect -grid core -layers {M2 M5}
 pdngen
 
 report_cells 2_floorplan
