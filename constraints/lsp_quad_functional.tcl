@@ -142,6 +142,7 @@ if {[llength $scan_enable_loads]} {
 if {[llength $scan_flops]} {
   # Chain inputs, see above.
   set_max_delay 5000 -from [get_ports {scan_in[*]}]
+
   # Chain outputs, see above.
   set_max_delay 5000 -to $chain_outputs
 }
@@ -151,10 +152,13 @@ if {[llength $scan_flops]} {
 # whose release is resynchronized. The wire is bounded to one period of the
 # synchronizer's clock, and the hold check has no edge to refer to.
 set_max_delay -ignore_clock_latency 625 -from [get_ports core_rst_n]
+
 # Asynchronous reset, see above.
 set_false_path -hold -from [get_ports core_rst_n]
+
 # Asynchronous reset of the clock generator and the PIPE side, see above.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports pipe_rst_n]
+
 # Asynchronous reset, see above.
 set_false_path -hold -from [get_ports pipe_rst_n]
 
@@ -165,20 +169,26 @@ set_false_path -hold -from [get_ports pipe_rst_n]
 # a synchronizer sees a fresh value within one cycle, and its hold check is
 # dropped because the two edges have no fixed relation.
 set_max_delay -ignore_clock_latency 625 -from [get_clocks core_clk] -to [get_clocks max_pclk]
+
 # Asynchronous crossing, see above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks max_pclk]
+
 # Asynchronous crossing, see above.
 set_max_delay -ignore_clock_latency 625 -from [get_clocks max_pclk] -to [get_clocks core_clk]
+
 # Asynchronous crossing, see above.
 set_false_path -hold -from [get_clocks max_pclk] -to [get_clocks core_clk]
 
 if {$pclk ne "max_pclk"} {
   # Asynchronous crossing, see above.
   set_max_delay -ignore_clock_latency 625 -from [get_clocks core_clk] -to [get_clocks $pclk]
+
   # Asynchronous crossing, see above.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $pclk]
+
   # Asynchronous crossing, see above.
   set_max_delay -ignore_clock_latency 625 -from [get_clocks $pclk] -to [get_clocks core_clk]
+
   # Asynchronous crossing, see above.
   set_false_path -hold -from [get_clocks $pclk] -to [get_clocks core_clk]
 }

@@ -50,10 +50,12 @@ foreach port [all_outputs] {
 set_output_delay {*}$scan_outside -min 1000 $functional_outputs
 
 # RESETS
-# The resets stay released during shift and are asserted asynchronously. The
-# wire to the reset synchronizers is bounded to one scan period, and the hold
-# check has no edge to refer to.
+# The resets stay released during shift and are asserted asynchronously. They are
+# driven at the scan clock's edge, the wire to the reset synchronizers is bounded
+# to one scan period, and the hold check has no edge to refer to.
+set_input_delay {*}$scan_outside 0 [get_ports $reset_names]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports $reset_names]
+
 # Asynchronous resets, see above.
 set_false_path -hold -from [get_ports $reset_names]
 

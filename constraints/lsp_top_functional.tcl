@@ -127,6 +127,7 @@ if {[llength $scan_enable_loads]} {
 if {[llength $scan_flops]} {
   # Chain inputs, see above.
   set_max_delay 5000 -from [get_ports {scan_in[*]}]
+
   # Chain outputs, see above.
   set_max_delay 5000 -to $chain_outputs
 }
@@ -136,15 +137,19 @@ if {[llength $scan_flops]} {
 # whose release is resynchronized. The wire is bounded to one period of the
 # synchronizer's clock, and the hold check has no edge to refer to.
 set_max_delay -ignore_clock_latency 625 -from [get_ports core_rst_n]
+
 # Asynchronous reset, see above.
 set_false_path -hold -from [get_ports core_rst_n]
+
 # Asynchronous reset of the feed-through, see above.
 set_max_delay -ignore_clock_latency 833.3 -from [get_ports fabric_rst_n]
+
 # Asynchronous reset, see above.
 set_false_path -hold -from [get_ports fabric_rst_n]
 foreach quad $quads {
   # Asynchronous reset of one quad's clock generator and PIPE side, see above.
   set_max_delay -ignore_clock_latency 1000 -from [get_ports pipe${quad}_rst_n]
+
   # Asynchronous reset, see above.
   set_false_path -hold -from [get_ports pipe${quad}_rst_n]
 }
@@ -158,6 +163,7 @@ foreach quad $quads {
 foreach quad $quads {
   # Asynchronous crossing into the PHY clocks of one quad, see above.
   set_max_delay -ignore_clock_latency 625 -from [get_clocks core_clk] -to [get_clocks max_pclk$quad]
+
   # Asynchronous crossing, see above.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks max_pclk$quad]
 }
@@ -172,6 +178,7 @@ foreach quad $quads {
 foreach {launch capture} {core_clk fabric_clk fabric_clk core_clk} {
   # Scan-only crossing between asynchronous clocks, see above.
   set_max_delay -ignore_clock_latency 625 -from [get_clocks $launch] -to [get_clocks $capture]
+
   # Asynchronous crossing, see above.
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
