@@ -49,12 +49,20 @@ export SC_LEFS="$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $
 # FUNCTION
 step bench_quad signoff_step signoff/lsp_quad.toml --only lock,design,bench
 step bench_top signoff_step signoff/lsp_top.toml --only lock,design,bench
-step mutants_top signoff_step signoff/lsp_top.toml --only mutants
+step mutants_top signoff_step signoff/lsp_top.toml --only mutants,coverage
 step reset_sim make reset-sim
 
 # FLOW AT FULL SIZE
-step flow_quad make place-quad abstract-quad QUAD_ABSTRACT_STAGE=3_place
-step flow_top make place-top QUAD_ABSTRACT_STAGE=3_place
+# The top's first pass routes whatever its global-route slack; its misses stand in
+# signoff/pending.
+step flow_quad make final-quad gds-quad abstract-quad route-picture-quad
+step flow_top env ROUTE_START_SLACK=-400 make final-top gds-top route-picture-top
+step equiv_quad make equiv-quad
+step equiv_top make equiv-top
+step scan_shift_quad make scan-shift-quad
+step scan_shift_top make scan-shift-top
+step layout_quad make check-layout-quad
+step layout_top make check-layout-top
 step early_quad signoff_step signoff/lsp_quad.toml --early build/lsp_quad/3_place.def
 step early_top signoff_step signoff/lsp_top.toml --early build/lsp_top/3_place.def
 step floorplan_quad floorplan_check lsp_quad
