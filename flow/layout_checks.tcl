@@ -419,9 +419,16 @@ foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     error "layout_checks: unread line in $unconstrained_file: $line"
   }
+  # An input port listed here has no timed load: a bit the design does not read,
+  # which the structure check of sign-off holds to its list. A synchronizer's first
+  # stage is untimed from an asynchronous input, which the crossing check judges.
   set port [get_ports -quiet $name]
   if {[llength $port] && [sta::is_clock_src [sta::get_port_pin $port]]} {
     lappend items [list clock_output $name]
+  } elseif {[llength $port] && [get_property $port direction] eq "input"} {
+    lappend items [list unread_input $name]
+  } elseif {[string match {*_sync/stage1*} $name]} {
+    lappend items [list synchronizer $name]
   } else {
     lappend items [list endpoint $name]
   }

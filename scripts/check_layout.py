@@ -264,6 +264,10 @@ def judge_timing(path, sections, mode, corner, findings):
             findings.add(f"unconstrained/{mode}/{name}", "unconstrained endpoint")
         elif fields[0] == "clock_output":
             findings.note(f"{mode}: {name} carries a clock out and is no data endpoint")
+        elif fields[0] == "unread_input":
+            findings.note(f"{mode}: input {name} has no timed load")
+        elif fields[0] == "synchronizer":
+            findings.note(f"{mode}: {name} is a synchronizer's first stage, untimed from an asynchronous input")
         else:
             raise ReportError(f"{path}:{line_number}: unread unconstrained line")
 
@@ -304,6 +308,34 @@ def judge_timing(path, sections, mode, corner, findings):
 # PENDING
 def glob_pattern(text):
     return re.compile("".join(".*" if char == "*" else re.escape(char) for char in text) + r"\Z")
+
+
+# Sign-off's checks that cover each kind of finding, so that a row of signoff/pending
+# for that check lists the finding too. A slack finding is taken by the sign-off item
+# kind/mode/corner.
+SIGNOFF_CHECKS = {"slack": "slack", "drc": "drc", "route": "routing", "macro": "macros", "supply": "grid",
+                  "grid": "grid", "placement": "placement", "sdc": "sdc", "unconstrained": "constrained"}
+
+
+def signoff_item(item):
+    parts = item.split("/")
+    if parts[0] == "slack":
+        return f"{parts[3]}/{parts[1]}/{parts[2]}"
+    return "/".join(parts[1:])
+
+
+def read_signoff_rows(path, level):
+    rows = []
+    for line in path.read_text().split("\n"):
+        parts = line.split(None, 1)
+        if not parts or line.lstrip().startswith("#"):
+            continue
+        names = parts[0].split(":", 2)
+        if len(names) < 2 or names[1] not in SIGNOFF_CHECKS.values() or not glob_pattern(names[0]).match(level):
+            continue
+        rows.append({"key": parts[0], "check": names[1], "item": glob_pattern(names[2] if len(names) == 3 else "*"),
+                     "reason": parts[1].strip() if len(parts) > 1 else ""})
+    return rows
 
 
 def read_pending(path, level):
@@ -367,9 +399,11 @@ def main():
 
     try:
         rows = read_pending(arguments.pending, level)
+        signoff_rows = read_signoff_rows(arguments.pending, level)
     except ReportError as error:
         errors.append(str(error))
         rows = []
+        signoff_rows = []
 
     # Rows without a wildcard are looked up by item, the others tried in order.
     exact = {}
@@ -388,7 +422,13 @@ def main():
         key = f"{level}:layout:{item}"
         detail = "; ".join(findings.items[item])
         row = exact.get(item) or next((row for row in wildcards if row["item"].match(item)), None)
-        if row:
+        check = SIGNOFF_CHECKS.get(item.split("/")[0])
+        signoff_row = next((candidate for candidate in signoff_rows if candidate["check"] == check
+                            and candidate["item"].match(signoff_item(item))), None)
+        if row is None and signoff_row:
+            listed += 1
+            lines.append(("OPEN", item, f"OPEN   {key}  {detail}  [pending {signoff_row['key']}: {signoff_row['reason']}]"))
+        elif row:
             row["used"] = True
             listed += 1
             lines.append(("OPEN", item, f"OPEN   {key}  {detail}  [pending {row['key']}: {row['reason']}]"))
