@@ -67,3 +67,10 @@ set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_n
 if {[llength $scan_flop_data]} {
   set_false_path -to $scan_flop_data
 }
+
+# The synchronizers' first stages are plain flops off the chains, so nothing they
+# take in shift is shifted out or reaches a chain.
+set plain_flop_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ DFFHQN*}] -filter {lib_pin_name == D}]
+if {[llength $plain_flop_data]} {
+  set_false_path -to $plain_flop_data
+}

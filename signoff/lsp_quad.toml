@@ -81,9 +81,28 @@ reason = "RxDataK keeps eight bits a lane as PIPE defines it, and only byte 0's 
 
 # CROSSINGS
 [[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+reason = "a chain's last flop drives its scan_out, which the top reads only in shift"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["ctl_tx_start", "ctl_rate", "ctl_rate_go"]
-reason = "the top's sequencer holds the start, the rate and the go request until the quad's done returns"
+from = ["ctl_tx_start"]
+to = ["u_tx_start_sync.stage1"]
+reason = "the top's sequencer holds the start until the quad's done returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctl_rate"]
+to = ["u_rate.u_rate_sync.stage1"]
+reason = "the rate is held from before the go request until the quad's done returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctl_rate_go"]
+to = ["u_rate.u_go_sync.stage1"]
+reason = "the go request is a level held until the quad's done returns"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,9 +146,3 @@ reason = "asynchronous resets, each taken by its reset synchronizers"
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_pclk_reset_sync.stage2"]
 reason = "a synchronized reset that reaches another domain only through that domain's reset synchronizer"
-
-[[crossing]]
-scheme = "static"
-from = ["g_lane[*].u_tx_lane.u_gearbox.hold_q", "u_clkgen.slow_request_q"]
-to = ["scan_out"]
-reason = "chain ends in the pclk domain drive scan_out, which the top reads only in shift"

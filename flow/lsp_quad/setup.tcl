@@ -47,8 +47,10 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
 # The enable synchronizers of the clock generator stay plain flops, as do the reset
-# synchronizers, whose asynchronous flops have no scan twin.
-set scan_exclude {u_clkgen/*_enable_sync*}
+# synchronizers, whose asynchronous flops have no scan twin. A synchronizer's first
+# stage stays off the chains too: stitched, it fed a lockup latch besides its
+# second stage, which the crossing check rejects.
+set scan_exclude {u_clkgen/*_enable_sync* *_sync/stage1*}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 proc level_place_setup {} {

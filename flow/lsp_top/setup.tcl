@@ -43,7 +43,9 @@ set route_time_limit 3600
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
-set scan_exclude {}
+# A synchronizer's first stage stays off the chains, so that it feeds its second
+# stage alone.
+set scan_exclude {*_sync/stage1*}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_buffer_cell BUFx4_ASAP7_75t_R
 set scan_enable_fanout 16
