@@ -13,6 +13,16 @@ level_place_setup
 # drive the top's wires from inside flops. Nets held by the level stay as they are.
 if {$buffer_ports} {
   buffer_ports -inputs -outputs
+  # The nets between the ports and their buffers are then held, so that no repair
+  # takes a port's buffer away again.
+  set port_nets {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend port_nets {*}[get_nets -quiet -of_objects $port]
+    }
+  }
+  set_dont_touch $port_nets
+  puts "port buffers: [llength $port_nets] port nets held"
 }
 
 # GLOBAL PLACEMENT
