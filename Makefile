@@ -5,6 +5,7 @@ export NUM_THREADS
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/checks.mk
 
 # PLATFORM
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -319,6 +320,131 @@ scan-shift-quad:
 
 scan-shift-top:
 	$(call scan_shift,lsp_top,top,$(SCAN_TOP_NETLIST) $(SCAN_QUAD_NETLIST),$(TOP)/reports/scan_chains.txt,rtl/ram/fakeregfile_64x64.sv)
+
+# FLAT TIMING, CLOCK TREES, UTILIZATION
+# Parasitics of each level's final layout, then a timing session for each mode and
+# corner: the quad alone, or the top linked flat with the quad's netlist in each copy.
+# Inputs are read from QUAD_FINAL and TOP_FINAL, and results go to CHECK_DIR.
+CHECK_DIR ?= build/checks
+QUAD_FINAL ?= $(QUAD)
+TOP_FINAL ?= $(TOP)
+QUAD_SPEF_DIR ?= $(QUAD_FINAL)
+TOP_SPEF_DIR ?= $(TOP_FINAL)
+# TOP_STAGE=4_eco times the top's placed netlist with its own nets unextracted,
+# for trials before the top is routed.
+TOP_STAGE ?= final
+# FLAT_LEVEL=quad runs flat-timing on the quad alone.
+FLAT_LEVEL ?= top
+# TIMING_EXTRA names constraints read last in every session, such as the failing
+# cases in tests/cases/timing; VT_FIGURES judges a figures file in place of the layout's.
+TIMING_EXTRA ?=
+VT_FIGURES ?=
+
+TIMING_CORNERS := SS FF
+QUAD_GATES := u_test_mux_core u_clkgen/u_test_mux u_clkgen/u_div_clock_gate u_clkgen/u_div_gate \
+  u_clkgen/u_fast_gate u_clkgen/u_slow_gate u_clkgen/u_pclk_or
+TOP_GATES := u_test_mux_core u_test_mux_fabric u_deskew/g_lane[*].u_lane/u_storage/u_read_gate \
+  u_deskew/g_lane[*].u_lane/u_storage/u_write_gate $(addprefix u_quad*/,$(QUAD_GATES))
+QUAD_COPIES := u_quad0 u_quad1 u_quad2 u_quad3
+CHECK_TOP_LEFS = $(RAM_LEF) $(QUAD_FINAL)/lsp_quad.lef
+TOP_NETLIST = $(if $(filter final,$(TOP_STAGE)),$(TOP_FINAL)/final.v,$(CHECK_DIR)/lsp_top/$(TOP_STAGE).v)
+
+# $(call parasitics,level,layout folder,SPEF folder,macro LEFs)
+# Extracted again only when final.odb is newer than the files.
+define parasitics
+	@mkdir -p $(CHECK_DIR)/logs; \
+	layout=$2/final.odb; spef=$3/final_SS.spef; \
+	test -s $$layout || { echo "parasitics of $1: no layout $$layout"; exit 1; }; \
+	if [ -s $$spef ] && [ -s $3/final_FF.spef ] && [ $$spef -nt $$layout ]; then \
+	  echo "parasitics of $1: $3/final_<corner>.spef up to date"; exit 0; fi; \
+	mkdir -p $3; SECONDS=0; \
+	LEVEL=$1 RESULTS=$(CHECK_DIR)/$1 LAYOUT=$$layout SPEF_DIR=$3 SPEF_CORNERS="$(TIMING_CORNERS)" \
+	MACRO_LEFS="$4" MACRO_LIBS_SS="" \
+	$(call timing_step,scripts/write_parasitics.tcl,$(CHECK_DIR)/logs/parasitics_$1.log) || \
+	  { tail -20 $(CHECK_DIR)/logs/parasitics_$1.log; echo "parasitics of $1: extraction failed"; exit 1; }; \
+	echo "parasitics of $1: $$SECONDS s"
+endef
+
+.PHONY: parasitics-quad parasitics-top
+parasitics-quad:
+	$(call parasitics,lsp_quad,$(QUAD_FINAL),$(QUAD_SPEF_DIR),)
+
+# The top's placed netlist, written from its database, stands in before routing.
+parasitics-top:
+ifeq ($(TOP_STAGE),final)
+	$(call parasitics,lsp_top,$(TOP_FINAL),$(TOP_SPEF_DIR),$(CHECK_TOP_LEFS))
+else
+	@mkdir -p $(CHECK_DIR)/logs $(CHECK_DIR)/lsp_top; \
+	test -s $(TOP_FINAL)/$(TOP_STAGE).odb || { echo "netlist of lsp_top: no layout $(TOP_FINAL)/$(TOP_STAGE).odb"; exit 1; }; \
+	LEVEL=lsp_top RESULTS=$(CHECK_DIR)/lsp_top LAYOUT=$(TOP_FINAL)/$(TOP_STAGE).odb NETLIST_OUT=$(TOP_NETLIST) \
+	MACRO_LEFS="$(CHECK_TOP_LEFS)" MACRO_LIBS_SS="" \
+	$(call timing_step,scripts/write_parasitics.tcl,$(CHECK_DIR)/logs/netlist_lsp_top.log) || \
+	  { tail -20 $(CHECK_DIR)/logs/netlist_lsp_top.log; echo "netlist of lsp_top: failed"; exit 1; }
+endif
+
+# $(call timing_session,short name,design,netlists,SPEF pairs,Liberty,overlay,quads,gates,mode,corner)
+define timing_session
+	@mkdir -p $(CHECK_DIR)/logs; SECONDS=0; \
+	MODE=$9 CORNER=$(10) TIMING_OUT=$(CHECK_DIR)/timing/$2/$9_$(10) TIMING_DESIGN=$2 \
+	TIMING_NETLISTS="$3" TIMING_SPEFS="$4" TIMING_LIBS="$5" TIMING_OVERLAY="$6" TIMING_EXTRA="$(TIMING_EXTRA)" \
+	TIMING_SDC=$(call sdc_file,$2,$9) TIMING_QUADS="$7" TIMING_GATES="$8" TIMING_MACROS="fakeregfile_*" \
+	$(call timing_step,scripts/timing_session.tcl,$(CHECK_DIR)/logs/timing_$2_$9_$(10).log) || \
+	  { tail -20 $(CHECK_DIR)/logs/timing_$2_$9_$(10).log; echo "timing of $2, $9 at $(10): the session failed"; exit 1; }; \
+	echo "timing of $2, $9 at $(10): $$SECONDS s"
+endef
+
+quad_spefs = . $(QUAD_SPEF_DIR)/final_$1.spef
+top_spefs = $(if $(filter final,$(TOP_STAGE)),. $(TOP_SPEF_DIR)/final_$1.spef) \
+  $(foreach copy,$(QUAD_COPIES),$(copy) $(QUAD_SPEF_DIR)/final_$1.spef)
+
+define timing_rules
+.PHONY: timing-quad-$1-$2 timing-top-$1-$2
+timing-quad-$1-$2: parasitics-quad
+	$$(call timing_session,quad,lsp_quad,$(QUAD_FINAL)/final.v,$$(call quad_spefs,$2),$$(LIB_FILES_$2),,,$(QUAD_GATES),$1,$2)
+
+timing-top-$1-$2: parasitics-quad parasitics-top
+	$$(call timing_session,top,lsp_top,$$(TOP_NETLIST) $(QUAD_FINAL)/final.v,$$(call top_spefs,$2),$$(LIB_FILES_$2) $(RAM_LIB),scripts/flat_constraints.tcl,$(QUAD_COPIES),$(TOP_GATES),$1,$2)
+endef
+$(foreach mode,high low shift,$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_rules,$(mode),$(corner)))))
+
+TIMING_REPORT = $(PYTHON_EXE) scripts/timing_checks.py
+EXTRA_NOTE = $(if $(TIMING_EXTRA),--note "constraints added from $(TIMING_EXTRA)")
+TOP_NOTES = $(EXTRA_NOTE) $(if $(filter final,$(TOP_STAGE)),,--note "top nets without parasitics, $(TOP_STAGE) netlist")
+FLAT_DESIGN = $(if $(filter quad,$(FLAT_LEVEL)),lsp_quad,lsp_top)
+
+.PHONY: flat-timing clock-report-quad clock-report-top vt-report-quad vt-report-top
+flat-timing: $(foreach mode,high low shift,$(foreach corner,$(TIMING_CORNERS),timing-$(FLAT_LEVEL)-$(mode)-$(corner)))
+	@$(TIMING_REPORT) flat --dir $(CHECK_DIR)/timing/$(FLAT_DESIGN) --modes high low shift \
+	  $(if $(filter quad,$(FLAT_LEVEL)),,--quads $(QUAD_COPIES)) \
+	  $(if $(filter quad,$(FLAT_LEVEL)),$(EXTRA_NOTE),$(TOP_NOTES)) --out $(CHECK_DIR)/timing/$(FLAT_DESIGN)/flat_timing.txt
+
+clock-report-quad: $(foreach mode,high low,$(foreach corner,$(TIMING_CORNERS),timing-quad-$(mode)-$(corner)))
+	@$(TIMING_REPORT) clocks --dir $(CHECK_DIR)/timing/lsp_quad --modes high low \
+	  --exclude 'u_clkgen/divider_q*' $(EXTRA_NOTE) \
+	  --out $(CHECK_DIR)/timing/lsp_quad/clock_report.txt
+
+clock-report-top: $(foreach mode,high low,$(foreach corner,$(TIMING_CORNERS),timing-top-$(mode)-$(corner)))
+	@$(TIMING_REPORT) clocks --dir $(CHECK_DIR)/timing/lsp_top --modes high low --quads $(QUAD_COPIES) \
+	  --exclude 'u_quad*/u_clkgen/divider_q*' \
+	  $(TOP_NOTES) --out $(CHECK_DIR)/timing/lsp_top/clock_report.txt
+
+# $(call layout_figures,level,layout,macro LEFs)
+define layout_figures
+	@mkdir -p $(CHECK_DIR)/logs $(CHECK_DIR)/$1; SECONDS=0; figures=$(CHECK_DIR)/$1/layout_figures.txt; \
+	if [ -n "$(VT_FIGURES)" ]; then figures=$(VT_FIGURES); else \
+	  test -s $2 || { echo "figures of $1: no layout $2"; exit 1; }; \
+	  LEVEL=$1 RESULTS=$(CHECK_DIR)/$1 LAYOUT=$2 FIGURES=$$figures MACRO_LEFS="$3" MACRO_LIBS_SS="" \
+	  $(call timing_step,scripts/layout_figures.tcl,$(CHECK_DIR)/logs/figures_$1.log) || \
+	    { tail -20 $(CHECK_DIR)/logs/figures_$1.log; echo "figures of $1: the session failed"; exit 1; }; fi; \
+	$(PYTHON_EXE) scripts/timing_checks.py vt --figures $$figures $(if $(VT_FIGURES),,--flow-figures $(dir $2)reports/final_figures.txt) \
+	  --out $(CHECK_DIR)/$1/vt_report.txt; status=$$?; echo "figures of $1: $$SECONDS s"; exit $$status
+endef
+
+vt-report-quad:
+	$(call layout_figures,lsp_quad,$(QUAD_FINAL)/final.odb,)
+
+vt-report-top:
+	$(call layout_figures,lsp_top,$(TOP_FINAL)/final.odb,$(CHECK_TOP_LEFS))
 
 ci:
 	bash scripts/ci.sh
