@@ -17,7 +17,8 @@ if {$buffer_ports} {
   # takes a port's buffer away again.
   set port_nets {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    # Scan ports are left to the chains, whose first flops get their hold buffers there.
+    if {![sta::is_clock_src [sta::get_port_pin $port]] && ![string match scan_* [get_name $port]]} {
       lappend port_nets {*}[get_nets -quiet -of_objects $port]
     }
   }
