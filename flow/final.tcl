@@ -29,6 +29,16 @@ if {$mode eq "low"} {
   check_placement -verbose
 }
 
+# Repair can leave a routed net with no pin on it, which a SPEF reader rejects.
+set floating 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr floating
+  }
+}
+puts "floating nets removed: $floating"
+
 set violations [hook_check_route $reports/final_drc.rpt]
 set wiring_faults [hook_check_wiring]
 save_stage final
