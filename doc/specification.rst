@@ -801,7 +801,10 @@ Sizes
   top's logic column.
 * Quad: 60,000 cells at about 0.12 um2 each with scan, at 66% utilization,
   need 10,900 um2. We make the quad as tall as its RAM stack, 112 um, so it
-  is 97 um wide. Each lane gets a 28 um slice, level with its own RAM.
+  is 97 um wide. Each lane gets a 28 um slice, level with its own RAM. The
+  built quad has 77,000 synthesized cells and is sized for 60%, because at
+  66% its scramblers overflowed global routing (runs/04), so it is 182 um
+  wide.
 * Channels: 12 um above, between and below the quads, and 12 um between the
   quad column and the RAM column and between the RAM column and the logic
   column.
@@ -873,7 +876,7 @@ each lane's pins at that lane's slice. ``pclk`` logic sits in a west band,
 ``core_clk`` logic in an east band, and the asynchronous FIFOs between them.
 Every quad output leaves a register and every input reaches a register
 through at most a few gates, so the quad's port budgets follow from the
-top's. The quad routes signals on M1 to M5 at 66% utilization. The top
+top's. The quad routes signals on M1 to M5 at 60% utilization. The top
 routes to M7.
 
 Power

@@ -92,9 +92,9 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set placed_utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 if {$level eq "lsp_quad"} {
-  # The outline is sized for 66% of the synthesized cells at scan size; taps,
+  # The outline is sized for 60% of the synthesized cells at scan size; taps,
   # buffers and repair come on top of that.
-  rule utilization [expr {$utilization == 0.66 && $placed_utilization <= 75.0}] \
+  rule utilization [expr {$utilization == 0.60 && $placed_utilization <= 75.0}] \
     [format "outline sized at %.0f%%, placed %.1f%% of the core" [expr {100 * $utilization}] $placed_utilization]
 } else {
   rule utilization [expr {$placed_utilization <= 80.0}] [format "placed %.1f%% of the free core area" $placed_utilization]
