@@ -71,3 +71,21 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 18,045 (core)
+   * - 04_quad_signoff
+     - quad
+     - GDS, views, sign-off
+     - +11.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 05_top_first_pass
+     - top
+     - GDS
+     - -154.4
+     - -20,539
+     - -327.4 (shift)
+     - 0
+     - 12
+     - 129,665 (core)

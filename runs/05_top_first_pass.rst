@@ -1,0 +1,94 @@
+Top level, first pass to GDS
+============================
+
+The top was taken through its clock trees, hold repair, global and detailed
+routing to GDS for the first time, with the quad's views of commit
+``221f11b`` and the flow of commit ``5e24794``. Global routing started from
+-204.8 ps, far below the flow's -30 ps guard, so this pass lowered the guard
+(``ROUTE_START_SLACK=-400``) to reach a layout and a first sign-off reading.
+Its timing is not closed.
+
+Clock tree
+----------
+
+After the first tree ``core_clk`` missed by 296 ps. Each RAM read clock gate
+(ICGx1) sat among its enable logic and drove the RAM's 25 fF clock pin over a
+long wire with a 730 ps slew, so the RAM clock arrived 380 ps after the
+registers'. The gates are now ICGx4, placed beside the RAM's clock pin before
+the tree is built. Worst ``core_clk`` slack after the tree became -4.5 ps.
+
+Detailed routing first stopped with DRT-0073: the quads and RAMs had been
+placed exactly, and 4,252 of their pins lay off the top's tracks. They are now
+placed by ``place_macro`` onto the tracks, and each quad's RAMs stand a whole
+number of M4 tracks apart so that the shift does not make them overlap.
+
+Result
+------
+
+Detailed routing took 2,399 s on 6 threads and left 12 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - final
+   * - ``core_clk`` setup WNS, SS, high / low
+     - -204.8 ps
+     - -154.4 / -154.4 ps (TNS -20,539)
+   * - ``fabric_clk`` setup WNS
+     - -2.9 ps
+     - -12.3 ps
+   * - hold WNS at FF, ``fabric_clk`` / shift
+     - not read
+     - -83.0 / -327.4 ps
+   * - first global routing overflow
+     - 36,521 tracks, resolved
+     -
+   * - router violations
+     -
+     - 12
+   * - standard cells, SLVT share
+     -
+     - 63,262, 18.4%
+
+The worst paths, from ``final_high.rpt``::
+
+    Startpoint: u_tx_crossbar/lane_data[631]$_DFF_P_
+    Endpoint: u_quad3 (rising edge-triggered flip-flop clocked by core_clk)
+      441.9 v u_tx_crossbar/lane_data[631]$_DFF_P_/QN
+      953.3 ^ u_quad3/lane_tx_data[151] (lsp_quad)
+     -154.4   slack (VIOLATED)
+
+    Startpoint: u_deskew/g_lane[10].u_lane/u_storage/u_ram
+    Endpoint: u_rx_crossbar/stage1_word[10][22]$_DFFE_PP_
+     -114.3   slack (VIOLATED)
+
+Both cross the die. Under x16 reversal logical lane 0 comes from RAM 15, whose
+output reaches the reversal register 264 um away, and the TX crossbar's last
+register drives a quad's pin across the same height. The RX path cannot take
+another cycle, because the latency run measures 15.10 cycles against 16. The
+next step is in the RTL: reverse the lanes before the deskew RAMs, where the
+write side has a whole cycle from a register, and give the TX crossbar an
+output register beside each quad.
+
+The flat timing (the quads' netlists and parasitics read into the top) agreed
+with the flow on ``core_clk`` (-154.5 ps) and showed two misses that the views
+hide: ``ctl_rate`` into quad 3's synchronizer misses its 625 ps bound by
+201.9 ps, and reset recovery misses by 58.8 ps. ``core_clk`` skew across the
+levels is 69.6 ps against 120. Within the top it is 69.6 ps against 60,
+because the RAM clocks behind their gates arrive last, ``fabric_clk`` skew is
+131 ps, and six RAM write-gate enables miss their gating setup by up to
+85.5 ps.
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/lsp_top.toml`` on this layout stopped its timing
+checks at the SPEF: one net ran to a quad pin that had moved, because the
+quad's views had been replaced after the top was routed by those of a later
+quad, 0.4 um narrower. Structure, crossings and equivalence also failed for want of
+the scan and crossing entries, which were then added. The top was started
+again from placement with the current quad.
+
+.. image:: pictures/lsp_top_route.png

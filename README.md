@@ -8,64 +8,69 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_place.png" height="320" alt="top level placed"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
+<img src="runs/pictures/lsp_top_route.png" height="320" alt="top level routed, first pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
-**Not signed off.** No level has passed a whole sign-off run yet. What is
-open is listed below, in `signoff/pending`.
+**Not signed off.** No level has passed a whole sign-off run. The quad's
+routed layout meets setup and hold in every mode and corner in the flow and
+in sign-off's timing; the top's first routed pass misses setup by 154 ps.
+Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, each of which names its
-commit; the latest layout figures are from commit `da8095d`. Timing is at
-SS (0.63 V, 100 C) with 5% derates and the specification's uncertainty, from the flow's own reports,
-not from a sign-off run.
+Figures name the run record in `runs/` that made them. The quad's layout
+figures are from commit `4a853d8`, the top's from its first pass (runs/05).
+The RAM has a typical view only, so every top figure through a RAM is an
+estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad cells (synthesized) | plan 60,000, at most 180,000 | 73,385 | runs/01 |
-| top own cells (synthesized) | plan 35,000, at most 105,000 | 33,742 | runs/01 |
-| quad placed `core_clk` WNS, high / low | at least -31 ps | +11.9 / +11.9 ps | runs/02 |
-| top placed `core_clk` WNS, high / low | at least -31 ps | +6.6 / +6.6 ps | runs/02 |
-| top placed `fabric_clk` WNS | at least -42 ps | +252.0 ps | runs/02 |
-| top placed `max_pclk<k>` WNS, low | at least -50 ps | -100.9 ps before the two-cycle window for PIPE inputs, not rerun | runs/02 |
-| quad routed setup WNS, all clocks, high and low | 0 ps | +9.7 ps worst (`max_pclk`, low) | runs/03 |
-| quad routed hold at FF, high / low | 0 ps | -44.0 ps (`pclk_fwd`), -21.5 ps (`core_clk`) / +5.2 ps | runs/03 |
-| quad router DRC, antenna | 0 | 0, 0 | runs/03 |
-| quad skew per domain | at most 60 ps | 24.7 ps worst (`max_pclk`) | runs/03 |
-| quad insertion `pclk` / `core_clk` | 450 / 650 ps | 321 (low) / 161 ps | runs/03 |
-| RX latency | at most 16 cycles | 15.30 (latency run) | bench |
-| RX and TX bytes per cycle | at least 79 | not measured: the workload run stops first | signoff/pending |
-| rate change resume | at most 64 cycles | 16.7 at 8 to 64 GT/s, one reading before the workload run stopped | signoff/pending |
-| bench runs passing | 12 of 12 | 5 of 12 (latency, ppm both ways, stall, feedthrough) | signoff/pending |
+| quad cells (synthesized) | plan 60,000, at most 120,000 | 77,289 | sign-off record |
+| quad routed setup WNS, SS, high / low | 0 ps | +11.4 / +11.4 ps | runs/04 |
+| quad routed hold WNS, FF, high / low / shift | 0 ps | +8.7 / +8.7 / +8.7 ps | runs/04 |
+| quad sign-off slack, 63 items over 3 modes and 3 corners | all pass | all pass (layout of `25148fc`) | runs/04 |
+| quad router DRC, sign-off DRC | 0 | 0, pass | runs/04 |
+| quad skew per domain | at most 60 ps | 28.0 ps (`max_pclk`) | runs/04 |
+| quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 402 / 239 ps | runs/04 |
+| quad SLVT share | at most 35% | 15.1% | runs/04 |
+| top routed setup WNS, SS, `core_clk` | 0 ps | -154.4 ps | runs/05 |
+| top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -83.0 / -327.4 ps | runs/05 |
+| top router DRC | 0 | 12 | runs/05 |
+| `core_clk` skew across the levels | at most 120 ps | 69.6 ps | runs/05 |
+| RX latency | at most 16 cycles | 15.10 | bench, latency run |
+| RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
+| rate change resume | at most 64 cycles | 46.7 | bench, workload run |
+| bench runs passing | 12 of 12 | 12 of 12 | bench of `f08305d` |
+| mutants caught, top / quad | at least 85% | 70% / 73% | signoff/pending |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface, review table and integration notes in `doc/`.
-* The whole RTL at full size, the reference model and the twelve-run bench.
-* Three-mode constraints for both levels; `signoff run --early` gives
-  SIGNOFF PARTIAL on the quad's placed DEF.
-* Placement of both levels at 1.6 GHz with scan flops stitched, and the
-  quad routed with no router violation, merged to GDS, and its LEF and
-  per-corner Liberty views written from the routed database.
-* The four-state reset simulation and the floorplan and scan rules check.
+* Specification, interface, review table with every finding's test, and
+  integration notes in `doc/`.
+* The whole RTL at full size, the reference model and the twelve-run bench,
+  all of whose runs pass; line and branch coverage passes in sign-off.
+* The quad from RTL to GDS, its views written one corner a session from the
+  routed layout, with timing met everywhere and sign-off's DRC, LVS, grid,
+  IR drop, power, equivalence and crossings passing.
+* Own checks, each seen to fail on a bad input: four-state reset simulation,
+  floorplan and scan rules, scan shift through every chain of a final
+  netlist, equivalence of each final netlist with the RTL, the layout rule
+  check held against `signoff/pending`, flat timing, the clock tree and
+  gating report, and the utilization and SLVT report.
 
 Open:
 
-* Seven bench runs fail (`signoff/pending`). Design faults remain in the
-  clock generator's start after a PIPE reset (pclk pauses 17 ns) and in a
-  rate change requested during a TX gap; the SKP-interval, TX-restart and
-  sub-rate-beat failures were traced to the bench's own expectations and are
-  being corrected there. Until every run passes, mutants and coverage are not
-  judged.
-* Routing in CI: on a clean checkout the quad's global route reached -39.9 ps,
-  below the flow's -30 ps guard for starting detailed routing, so CI stops at
-  placement for now.
-* Hold at FF in the routed quad, the top's clock tree and routing, the top's
-  GDS, and every whole sign-off run.
-* Flat timing across the levels, the scan shift simulation, the clock-gating
-  report and equivalence checking are not written yet.
+* The top's first pass: the RX crossbar's reversal crossing (RAM to its first
+  register, about 260 um) and the TX crossbar's path to the quads' pins miss
+  `core_clk` by up to 154 ps. Both need a register stage or a different place
+  for the reversal in the RTL (runs/05). `fabric_clk` skew is 131 ps against
+  60 ps, and hold in `fabric_clk` and in `shift` is not repaired.
+* No whole sign-off run of the top has judged timing (runs/05).
+* Gate-level runs in sign-off fail at cycle 0, because the bench checks the
+  PclkChangeAck handshake before any reset has acted.
+* The surviving mutants (`signoff/pending`).
+* The RTL freeze is not declared.
 
 ## Running it
 
@@ -77,18 +82,21 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench at both levels and the mutants through `signoff`, the
-four-state reset simulation, the flow to placement at full size at both
-levels, `signoff run --early` on each placed DEF and the floorplan rules, and
-ends with a line
+It runs the bench at both levels, the mutants and coverage through `signoff`,
+the four-state reset simulation, the flow through detailed routing, GDS and
+views at both levels, equivalence, the scan shift, the layout rule check, the
+quad's flat timing and clock report, the Vt report, `signoff run --early` on
+each placed DEF and the floorplan rules, and ends with a line
 `N passed, N failed`. A `signoff` verdict of OPEN or PARTIAL counts as passed,
-because every miss it reports is listed in `signoff/pending`.
+because every miss it reports is listed in `signoff/pending`. The top's first
+pass routes whatever its slack at global route (`ROUTE_START_SLACK`), and its
+misses are listed.
 
 Flow stages are make targets per level (`synth-quad`, `place-quad`,
 `clock-quad`, `route-quad`, `final-quad`, `gds-quad`, and the same for `top`);
 each writes `build/<level>/` and reruns only when the content of its inputs
-changes. Make `build/` a link to a folder outside the checkout before a long
-run.
+changes. `make report-quad REPORT="final high FF"` times a saved stage. Make
+`build/` a link to a folder outside the checkout before a long run.
 
 ## Layout of the repository
 
@@ -96,9 +104,10 @@ run.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; cell wrappers in `rtl/cells` |
 | `model/`, `tb/` | reference model, PHY model and testbench |
-| `tests/` | the four-state reset simulation |
+| `tests/` | the four-state reset simulation, and bad inputs of the own checks in `tests/cases` |
 | `constraints/` | one SDC per level and mode |
-| `flow/` | floorplan, scan, placement, clock, routing and ECO scripts |
+| `flow/` | floorplan, scan, placement, clock, routing, ECO and layout check scripts |
+| `scripts/` | own checks and the CI script |
 | `tools/` | tool calls, the synthesis script and tool versions |
 | `signoff/`, `designs/`, `design.json` | sign-off configuration and locked limits |
 | `runs/` | run table and records |
