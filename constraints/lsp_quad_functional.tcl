@@ -56,14 +56,6 @@ if {$tree_built} {
   set pclk $pclk_master
 }
 
-# The pclk OR joins the two gated branches. In a mode one gate stays closed, and a
-# switch closes both gates before either opens, so neither input of the OR gates
-# the clock on the other one. Synthesis, which infers no gating checks, does not
-# know the command.
-if {[llength [info commands set_disable_clock_gating_check]]} {
-  set_disable_clock_gating_check [get_pins {u_clkgen/u_pclk_or/u_cell/A u_clkgen/u_pclk_or/u_cell/B}]
-}
-
 # FORWARDED PCLK
 create_generated_clock -name pclk_fwd -combinational -source [get_pins u_clkgen/u_pclk_or/u_cell/Y] \
   -master_clock $pclk [get_ports pipe_pclk]

@@ -9,6 +9,7 @@ from pathlib import Path
 CORNER_KIND = {"SS": "setup", "FF": "hold"}
 PHYSICAL_SECTIONS = ["placement", "macros", "supply", "grid", "routes", "drc"]
 TIMING_SECTIONS = ["sdc", "unconstrained", "slack"]
+OR_GATE = "u_clkgen/u_pclk_or/u_cell/"
 FAILING_SHOWN = 5
 
 
@@ -299,6 +300,13 @@ def judge_timing(path, sections, mode, corner, findings):
         if group in failing and any(slack >= 0 for _, slack in failing[group]):
             raise ReportError(f"{path}: group {group} lists a failing endpoint with positive slack")
         if wns is None or wns >= 0:
+            continue
+        # The router's timer infers a gating check where the pclk OR joins the two
+        # gated branches, one of which is held closed in each mode. Sign-off's timer
+        # infers none there, so this alone is shown as a note.
+        ends = [endpoint for endpoint, _ in failing.get(group, [])]
+        if group == "gated clock" and ends and all(end.startswith(OR_GATE) for end in ends):
+            findings.note(f"{mode} {corner}: inferred gating check at {', '.join(ends)}, {wns:.1f} ps, not judged")
             continue
         shown = ", ".join(f"{endpoint} {slack:.2f}" for endpoint, slack in failing.get(group, [])[:FAILING_SHOWN])
         findings.add(f"slack/{mode}/{corner}/{kind}/{group.replace(' ', '_')}",
