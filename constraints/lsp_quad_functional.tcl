@@ -90,14 +90,18 @@ if {$quad_mode eq "high"} {
 } else {
   set pipe_rx_delay 700
 }
-set pipe_inputs [get_ports {pipe_rx_* pipe_pclk_change_ok[*] pipe_phy_status[*]}]
+set pipe_inputs [get_ports {pipe_rx_* pipe_phy_status[*]}]
 set_input_delay -clock pclk_fwd -max $pipe_rx_delay $pipe_inputs
 set_input_delay -clock pclk_fwd -min 0 $pipe_inputs
 
 # PclkChangeOk is taken by a two-flop synchronizer on max_pclk, because the PHY
 # raises it while pclk is about to change, and holds it until the ack. It has no
-# phase to max_pclk, so its path to the first stage is not timed.
-set_false_path -from [get_ports {pipe_pclk_change_ok[*]}]
+# phase to either clock, so it gets no input delay, and the wire to the first
+# stage is bounded to one max_pclk period. The hold check has no edge to refer to.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {pipe_pclk_change_ok[*]}]
+
+# Asynchronous input, see above.
+set_false_path -hold -from [get_ports {pipe_pclk_change_ok[*]}]
 
 set pipe_outputs [get_ports {pipe_tx_* pipe_rate[*] pipe_width[*] pipe_pclk_change_ack}]
 set_output_delay -clock pclk_fwd -max 350 $pipe_outputs
