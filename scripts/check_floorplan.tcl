@@ -227,7 +227,9 @@ if {$level eq "lsp_top"} {
     if {![near [expr {$x0 - $qx1}] $channel 0.3]} {
       lappend problems [format "RAM %d %.2f um from its quad" $lane [expr {$x0 - $qx1}]]
     }
-    if {$y0 < $qy0 - 0.05 || $y1 > $qy1 + 0.05} {
+    # The RAMs stand a whole number of M4 tracks apart, so a stack of four may
+    # pass its quad's height by 0.13 um into the channel.
+    if {$y0 < $qy0 - 0.2 || $y1 > $qy1 + 0.2} {
       lappend problems "RAM $lane outside quad $k's height"
     }
     if {[$inst getOrient] ne "MY"} {
