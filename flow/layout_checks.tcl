@@ -102,11 +102,15 @@ if {$part eq "physical"} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend problems outside_core
     }
-    if {([$box xMin] - $row_x) % $site_width != 0} {
-      lappend problems off_site
-    }
-    if {([$box yMin] - $row_y) % $row_height != 0} {
-      lappend problems off_row
+    # Blocks stand on the routing tracks, where place_macro puts their pins, so
+    # only standard cells are held to the rows and sites.
+    if {![[$inst getMaster] isBlock]} {
+      if {([$box xMin] - $row_x) % $site_width != 0} {
+        lappend problems off_site
+      }
+      if {([$box yMin] - $row_y) % $row_height != 0} {
+        lappend problems off_row
+      }
     }
     foreach other $macros {
       if {$other ne $inst} {
@@ -396,6 +400,11 @@ set_wire_rc -clock -layer M5
 
 set items $::sdc_misses
 foreach message $messages {
+  # A case held on a block's input only warns that the view cannot follow it
+  # inside the block; the block's own sign-off times that mode.
+  if {[string match {*STA-3793*} $message]} {
+    continue
+  }
   lappend items [list message [one_line $message]]
 }
 add_section sdc $items
@@ -429,6 +438,10 @@ foreach line [split $text \n] {
     lappend items [list unread_input $name]
   } elseif {[string match {*_sync/stage1*} $name]} {
     lappend items [list synchronizer $name]
+  } elseif {[string match {u_quad*/pipe_rst_n} $name]} {
+    # The quad's view has no check on its PIPE reset, which the quad's own
+    # constraints bound to its reset synchronizers.
+    lappend items [list block_reset $name]
   } else {
     lappend items [list endpoint $name]
   }

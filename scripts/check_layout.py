@@ -267,6 +267,8 @@ def judge_timing(path, sections, mode, corner, findings):
             findings.note(f"{mode}: {name} carries a clock out and is no data endpoint")
         elif fields[0] == "unread_input":
             findings.note(f"{mode}: input {name} has no timed load")
+        elif fields[0] == "block_reset":
+            findings.note(f"{mode}: {name} is a block's reset input, timed inside the block")
         elif fields[0] == "synchronizer":
             findings.note(f"{mode}: {name} is a synchronizer's first stage, untimed from an asynchronous input")
         else:
