@@ -1,5 +1,5 @@
-Top level, first pass to GDS
-============================
+Top level, first passes to GDS
+==============================
 
 The top was taken through its clock trees, hold repair, global and detailed
 routing to GDS for the first time, with the quad's views of commit
@@ -90,5 +90,44 @@ quad's views had been replaced after the top was routed by those of a later
 quad, 0.4 um narrower. Structure, crossings and equivalence also failed for want of
 the scan and crossing entries, which were then added. The top was started
 again from placement with the current quad.
+
+Second pass
+-----------
+
+From placement, with the quad of commit ``4a853d8`` and the flow of
+commit ``11f3506`` (port buffers held, synchronizer first stages off the
+chains, hold repair in shift), again with the guard lowered. Detailed routing
+took 659 s and left 12 M4 spacing violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - ``core_clk`` setup WNS, SS
+     - -154.4 ps
+     - -135.2 ps
+   * - ``fabric_clk`` setup WNS, SS
+     - -12.3 ps
+     - -1,731.0 ps
+   * - ``fabric_clk`` hold WNS, FF
+     - -83.0 ps
+     - -79.6 ps
+   * - shift hold WNS, FF
+     - -327.4 ps
+     - -811.1 ps
+   * - SLVT share
+     - 18.4%
+     - 15.8%
+
+The new ``fabric_clk`` miss is a scan hop between two feed-through registers.
+Hold repair in ``shift`` strung 30 buffers on it, and the functional modes,
+which leave ``scan_en`` free, then time the hop at the fabric clock. The
+shift hold itself comes from the clock structure: the tree builder put four
+levels of ``fabric_clk`` buffers ahead of the fabric test mux, so in shift
+the scan clock reaches the fabric and core registers through paths of very
+different depth. The next pass has to move the test mux to the root of each
+tree and hold ``scan_en`` low in the functional modes' timing.
 
 .. image:: pictures/lsp_top_route.png

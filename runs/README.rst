@@ -80,7 +80,7 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 20,111 (core)
-   * - 05_top_first_pass
+   * - 05_top_first_pass, first
      - top
      - GDS
      - -154.4
@@ -89,3 +89,12 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 12
      - 129,665 (core)
+   * - 05_top_first_pass, second
+     - top
+     - GDS
+     - -1,731.0 (``fabric_clk``), -135.2 (``core_clk``)
+     - -29,246 (``core_clk``)
+     - -811.1 (shift)
+     - 0
+     - 12
+     - 129,445 (core)

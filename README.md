@@ -12,13 +12,13 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
 **Not signed off.** No level has passed a whole sign-off run. The quad's
 routed layout meets setup and hold in every mode and corner in the flow and
-in sign-off's timing; the top's first routed pass misses setup by 154 ps.
+in sign-off's timing; the top's routed passes miss setup and hold.
 Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` that made them. The quad's layout
-figures are from commit `4a853d8`, the top's from its first pass (runs/05).
+figures are from commit `4a853d8`, the top's from its second pass (runs/05).
 The RAM has a typical view only, so every top figure through a RAM is an
 estimate.
 
@@ -32,8 +32,8 @@ estimate.
 | quad skew per domain | at most 60 ps | 28.0 ps (`max_pclk`) | runs/04 |
 | quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 402 / 239 ps | runs/04 |
 | quad SLVT share | at most 35% | 15.1% | runs/04 |
-| top routed setup WNS, SS, `core_clk` | 0 ps | -154.4 ps | runs/05 |
-| top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -83.0 / -327.4 ps | runs/05 |
+| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | -135.2 / -1,731.0 ps (second pass) | runs/05 |
+| top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -79.6 / -811.1 ps (second pass) | runs/05 |
 | top router DRC | 0 | 12 | runs/05 |
 | `core_clk` skew across the levels | at most 120 ps | 69.6 ps | runs/05 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
@@ -64,8 +64,11 @@ Open:
 * The top's first pass: the RX crossbar's reversal crossing (RAM to its first
   register, about 260 um) and the TX crossbar's path to the quads' pins miss
   `core_clk` by up to 154 ps. Both need a register stage or a different place
-  for the reversal in the RTL (runs/05). `fabric_clk` skew is 131 ps against
-  60 ps, and hold in `fabric_clk` and in `shift` is not repaired.
+  for the reversal in the RTL (runs/05). In shift the scan clock reaches the
+  fabric and core trees through test muxes of different depth, which leaves
+  shift hold at -811 ps and strings hold buffers on a scan hop that the
+  functional modes then time at the fabric clock. `fabric_clk` skew is 131 ps
+  against 60 ps.
 * No whole sign-off run of the top has judged timing (runs/05).
 * Gate-level runs in sign-off fail at cycle 0, because the bench checks the
   PclkChangeAck handshake before any reset has acted.
