@@ -4,6 +4,7 @@ module lsp_phy_model #(
   parameter int QUAD = 0
 ) (
   output logic max_pclk,
+  input logic pipe_rst_n,
   input logic pipe_pclk,
   input logic [2:0] pipe_rate,
   input logic [1:0] pipe_width,
@@ -946,6 +947,22 @@ module lsp_phy_model #(
     clock_fault_wait = 0;
   endtask
 
+  // START
+  // The quad's outputs are undefined until the first pclk edge that sees the PIPE reset
+  // low. The values used at an edge were sampled after the edge before, so the model
+  // starts at the edge that follows that one, with the reset values. A pclk that starts
+  // high at time zero gives no edge.
+  bit reset_edge_seen;
+  bit started;
+
+  task automatic start_model();
+    started = 1;
+    reset_model();
+    seen_rate = rate_s;
+    seen_width = width_s;
+    seen_ack = 1'b0;
+  endtask
+
   // MAIN LOOP
   initial begin : main
     rx_word_t w;
@@ -966,6 +983,11 @@ module lsp_phy_model #(
     forever begin
       @(posedge pipe_pclk);
       edge_time = $realtime;
+      if (!started) begin
+        if (reset_edge_seen) start_model();
+        if (pipe_rst_n === 1'b0 && $realtime > 0.0) reset_edge_seen = 1;
+        if (!started) continue;
+      end
       check_clock();
       run_handshake();
 

@@ -48,11 +48,20 @@ module lsp_tb;
   logic core_clk = 0;
   logic fabric_clk = 0;
   logic scan_clk = 0;
-  logic core_rst_n = 0;
-  logic fabric_rst_n = 0;
-  logic [3:0] pipe_rst_n = '0;
+  logic core_rst_n = 1;
+  logic fabric_rst_n = 1;
+  logic [3:0] pipe_rst_n = '1;
   real  core_high = 0.313;
   real  core_low = 0.312;
+
+  // Every reset falls at time zero, ahead of any clock edge. The asynchronous
+  // assertion of the synchronizers then has an edge to act on, and the reset
+  // takes effect at the first clock edge as the interface defines.
+  initial begin
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    pipe_rst_n = '0;
+  end
 
   // PIPE, ONE ENTRY PER QUAD
   logic         max_pclk [4];
@@ -167,28 +176,28 @@ module lsp_tb;
 
   // LINK PARTNER PHYS
   lsp_phy_model #(.QUAD(0)) u_phy0 (
-    .max_pclk(max_pclk[0]), .pipe_pclk(pclk[0]), .pipe_rate(pipe_rate[0]), .pipe_width(pipe_width[0]),
+    .max_pclk(max_pclk[0]), .pipe_rst_n(pipe_rst_n[0]), .pipe_pclk(pclk[0]), .pipe_rate(pipe_rate[0]), .pipe_width(pipe_width[0]),
     .pipe_pclk_change_ack(change_ack[0]), .pipe_pclk_change_ok(change_ok[0]), .pipe_phy_status(phy_status[0]),
     .pipe_tx_data(tx_data[0]), .pipe_tx_datak(tx_datak[0]), .pipe_tx_data_valid(tx_data_valid[0]),
     .pipe_tx_start_block(tx_start_block[0]), .pipe_tx_sync_header(tx_sync_header[0]), .pipe_tx_elec_idle(tx_elec_idle[0]),
     .pipe_rx_data(rx_data[0]), .pipe_rx_datak(rx_datak[0]), .pipe_rx_valid(rx_valid[0]), .pipe_rx_data_valid(rx_data_valid[0]),
     .pipe_rx_start_block(rx_start_block[0]), .pipe_rx_sync_header(rx_sync_header[0]));
   lsp_phy_model #(.QUAD(1)) u_phy1 (
-    .max_pclk(max_pclk[1]), .pipe_pclk(pclk[1]), .pipe_rate(pipe_rate[1]), .pipe_width(pipe_width[1]),
+    .max_pclk(max_pclk[1]), .pipe_rst_n(pipe_rst_n[1]), .pipe_pclk(pclk[1]), .pipe_rate(pipe_rate[1]), .pipe_width(pipe_width[1]),
     .pipe_pclk_change_ack(change_ack[1]), .pipe_pclk_change_ok(change_ok[1]), .pipe_phy_status(phy_status[1]),
     .pipe_tx_data(tx_data[1]), .pipe_tx_datak(tx_datak[1]), .pipe_tx_data_valid(tx_data_valid[1]),
     .pipe_tx_start_block(tx_start_block[1]), .pipe_tx_sync_header(tx_sync_header[1]), .pipe_tx_elec_idle(tx_elec_idle[1]),
     .pipe_rx_data(rx_data[1]), .pipe_rx_datak(rx_datak[1]), .pipe_rx_valid(rx_valid[1]), .pipe_rx_data_valid(rx_data_valid[1]),
     .pipe_rx_start_block(rx_start_block[1]), .pipe_rx_sync_header(rx_sync_header[1]));
   lsp_phy_model #(.QUAD(2)) u_phy2 (
-    .max_pclk(max_pclk[2]), .pipe_pclk(pclk[2]), .pipe_rate(pipe_rate[2]), .pipe_width(pipe_width[2]),
+    .max_pclk(max_pclk[2]), .pipe_rst_n(pipe_rst_n[2]), .pipe_pclk(pclk[2]), .pipe_rate(pipe_rate[2]), .pipe_width(pipe_width[2]),
     .pipe_pclk_change_ack(change_ack[2]), .pipe_pclk_change_ok(change_ok[2]), .pipe_phy_status(phy_status[2]),
     .pipe_tx_data(tx_data[2]), .pipe_tx_datak(tx_datak[2]), .pipe_tx_data_valid(tx_data_valid[2]),
     .pipe_tx_start_block(tx_start_block[2]), .pipe_tx_sync_header(tx_sync_header[2]), .pipe_tx_elec_idle(tx_elec_idle[2]),
     .pipe_rx_data(rx_data[2]), .pipe_rx_datak(rx_datak[2]), .pipe_rx_valid(rx_valid[2]), .pipe_rx_data_valid(rx_data_valid[2]),
     .pipe_rx_start_block(rx_start_block[2]), .pipe_rx_sync_header(rx_sync_header[2]));
   lsp_phy_model #(.QUAD(3)) u_phy3 (
-    .max_pclk(max_pclk[3]), .pipe_pclk(pclk[3]), .pipe_rate(pipe_rate[3]), .pipe_width(pipe_width[3]),
+    .max_pclk(max_pclk[3]), .pipe_rst_n(pipe_rst_n[3]), .pipe_pclk(pclk[3]), .pipe_rate(pipe_rate[3]), .pipe_width(pipe_width[3]),
     .pipe_pclk_change_ack(change_ack[3]), .pipe_pclk_change_ok(change_ok[3]), .pipe_phy_status(phy_status[3]),
     .pipe_tx_data(tx_data[3]), .pipe_tx_datak(tx_datak[3]), .pipe_tx_data_valid(tx_data_valid[3]),
     .pipe_tx_start_block(tx_start_block[3]), .pipe_tx_sync_header(tx_sync_header[3]), .pipe_tx_elec_idle(tx_elec_idle[3]),
@@ -415,6 +424,7 @@ module lsp_tb;
   bit        tx_odd_mode = 0;
   bit        tx_random_count = 0;
   bit        tx_switch_pending = 0;
+  longint    request_cycle = -1;          // cycle whose edge took the last rate-change request
   bit        tx_trunc_pending = 0;
   bit        tx_gap = 0;
   longint    tx_ready_low_count = 0;
@@ -521,7 +531,8 @@ module lsp_tb;
 
   // TX BEAT
   // At 64 GT/s every beat is full while the link is up. The odd ending is
-  // made there by trimming the beat offered with the rate-change request.
+  // made there by trimming the last beat that ll_tx_ready takes before the
+  // change, which is the beat offered right after the request is taken.
   function automatic int tx_choose_count();
     if (tx_rate >= 5) return 5;
     if (tx_odd_mode) return (tx_epoch_bytes % 2 == 0) ? 5 : 4;
@@ -1004,6 +1015,7 @@ module lsp_tb;
   // RATE CHANGE REQUEST TAKEN
   function automatic void on_request_taken();
     ctl_taken_count++;
+    request_cycle = cycle;
     next_rate = (ll_ctl_rate > 3'd5) ? 5 : int'(ll_ctl_rate);
     next_width = link_width_reg;
     next_rev = link_rev_reg;
@@ -1128,6 +1140,10 @@ module lsp_tb;
     if (tx_gap) ll_tx_valid = 0;
     else ll_tx_valid = 1;
     if (!beat_valid && tx_gen != null) tx_make_beat();
+
+    // ll_tx_ready is a register, so it can take one more beat after the edge
+    // that took the request. When it does, that beat ends the stream.
+    if (tx_odd_mode && tx_rate >= 5 && request_cycle == cycle && ll_tx_ready === 1'b1) tx_trim_last_beat();
   endtask
 
   always begin
@@ -1172,6 +1188,9 @@ module lsp_tb;
   bit   after_low [4][4];
   int   handshake_checks = 0;
   int   pattern_checks = 0;
+  bit   ack_reset_edge [4];               // a max_pclk edge has seen the PIPE reset low
+  bit   ack_live [4];
+  bit   pclk_reset_edge [4];              // a pclk edge has seen the PIPE reset low
 
   for (genvar gk = 0; gk < 4; gk++) begin : g_monitor
     always @(posedge change_ok[gk][0] or posedge change_ok[gk][1] or posedge change_ok[gk][2] or posedge change_ok[gk][3])
@@ -1181,7 +1200,27 @@ module lsp_tb;
 
     always @(phy_status[gk]) status_seen[gk] |= phy_status[gk];
 
-    always @(change_ack[gk]) begin
+    // PIPE outputs are undefined until the PIPE reset takes effect. The
+    // handshake is watched from half a max_pclk period after the first edge
+    // that sees the reset low, where pclk_change_ack must already be low.
+    // A clock that merely starts high at time zero gives no edge.
+    always @(posedge max_pclk[gk])
+      if (pipe_rst_n[gk] === 1'b0 && $realtime > 0.0) ack_reset_edge[gk] = 1;
+
+    always @(negedge max_pclk[gk])
+      if (ack_reset_edge[gk] && !ack_live[gk]) begin
+        ack_live[gk] = 1;
+        ack_prev[gk] = 0;
+        status_seen[gk] = '0;
+        if (change_ack[gk] !== 1'b0)
+          fail($sformatf("quad %0d: pclk_change_ack %b after the PIPE reset took effect", gk, change_ack[gk]));
+      end
+
+    always @(posedge pipe_rst_n[gk])
+      if (!ack_live[gk] || !pclk_reset_edge[gk])
+        fail($sformatf("quad %0d: PIPE reset released before both max_pclk and pclk had an edge in it", gk));
+
+    always @(change_ack[gk]) if (ack_live[gk]) begin
       if (change_ack[gk] === 1'b1) begin
         if (change_ok[gk] !== 4'hF)
           fail($sformatf("quad %0d: pclk_change_ack rose with pclk_change_ok %b", gk, change_ok[gk]));
@@ -1196,22 +1235,27 @@ module lsp_tb;
       ack_prev[gk] = change_ack[gk] === 1'b1;
     end
 
+    // The outputs read at an edge left the edge before, so the checks below
+    // start at the edge after the first one that sees the PIPE reset low.
     always @(posedge pclk[gk]) begin
       real period;
       real expected;
       int rate;
+      bit live;
+      live = pclk_reset_edge[gk];
+      if (pipe_rst_n[gk] === 1'b0 && $realtime > 0.0) pclk_reset_edge[gk] = 1;
       period = $realtime - pclk_last[gk];
       pclk_last[gk] = $realtime;
       rate = pipe_rate[gk] > 3'd5 ? 5 : int'(pipe_rate[gk]);
       if (change_ack[gk] || change_ok[gk] != 0 || rate != rate_prev[gk] || !pipe_rst_n[gk]) hs_quiet[gk] = 0;
       else if (hs_quiet[gk] < 8) hs_quiet[gk]++;
-      if (change_ack[gk] && ack_prev[gk] && 3'(rate) !== rate_prev[gk])
+      if (live && change_ack[gk] && ack_prev[gk] && 3'(rate) !== rate_prev[gk])
         fail($sformatf("quad %0d: pipe_rate changed while pclk_change_ack is high", gk));
       rate_prev[gk] = 3'(rate);
       expected = pclk_period_ps(rate) / 1000.0;
       if (hs_quiet[gk] >= 4 && (period < expected * 0.99 || period > expected * 1.01))
         fail($sformatf("quad %0d: pclk period %0.3f ns at rate %0d, expected %0.3f", gk, period, rate, expected));
-      for (int i = 0; i < 4; i++) begin
+      if (live) for (int i = 0; i < 4; i++) begin
         int p;
         p = 4 * gk + i;
         if (tx_elec_idle[gk][i] && tx_data_valid[gk][i])
@@ -1346,7 +1390,6 @@ module lsp_tb;
     taken = ctl_taken_count;
     ll_ctl_rate = 3'(rate);
     ll_ctl_valid = 1;
-    if (tx_odd_mode && tx_rate >= 5 && ll_ctl_ready === 1'b1) tx_trim_last_beat();
     waited = 0;
     while (ctl_taken_count == taken) begin
       tick(1);
