@@ -122,4 +122,35 @@ Own checks on the layout of ``25148fc``: equivalence with the RTL passes
 check then listed unread inputs and synchronizer stages as misses, which it
 now counts as notes.
 
+Third layout
+------------
+
+The layout of commit ``f34ba1d`` carries those changes (85,647 cells, SLVT
+12.7% by count). The flow reads +30.4 ps setup at SS and +7.1 ps hold at FF
+in every mode, with no router violation. A sign-off run of the checks that
+had failed or not been judged (``--only structure, crossings, electrical,
+sdc, exceptions, clocks, constrained, slack, equiv, rtl, drc``) gave::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    16 of 16 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  rtl          5 of 5 items passed
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        60 of 63 items passed
+            fail hold/shift/SS: -0.092791 ns, scan_in[5] to g_lane[0].u_tx_lane/u_gearbox/hold_q[2][18]$_SDFFE_PP0P_/SI; 3 of 15816 endpoints miss
+            fail hold/shift/FF: -0.049837 ns, same path
+    PASS  drc          3 of 3 items passed
+
+The three shift hold misses are the first flops of chains, right after their
+``scan_in`` pin. The flow repairs hold at FF only and its own timer reads
++7.1 ps there, 57 ps more than sign-off; the repair needs the SS corner and
+a margin for that gap. The gate-level runs pass (24 of 24) with the bench
+that waits for the resets, on the netlists of this layout.
+
+Own checks on the layout of the commit before, ``4a853d8``, which differs in
+PclkChangeOk's constraint only: equivalence passes (38 s), the scan shift passes
+on all 8 chains (15,804 flops), the layout rule check passes with its notes,
+the clock report gives at most 28.0 ps of skew per domain and 402 ps of
+``pclk`` insertion at low rate, and SLVT is 15.1% by count.
+
 .. image:: pictures/lsp_quad_route.png

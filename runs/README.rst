@@ -74,9 +74,9 @@ worst clock of ``high`` and ``low``; hold is at FF.
    * - 04_quad_signoff
      - quad
      - GDS, views, sign-off
-     - +11.4
+     - +30.4
      - 0
-     - +8.7
+     - +7.1 (sign-off: -92.8 in shift at SS)
      - 0
      - 0
      - 20,111 (core)

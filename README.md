@@ -11,27 +11,30 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 <img src="runs/pictures/lsp_top_route.png" height="320" alt="top level routed, first pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
 **Not signed off.** No level has passed a whole sign-off run. The quad's
-routed layout meets setup and hold in every mode and corner in the flow and
-in sign-off's timing; the top's routed passes miss setup and hold.
+routed layout meets setup and hold in the flow in every mode, and sign-off's
+timing everywhere but hold at three chain inputs in shift; the top's routed
+passes miss setup and hold.
 Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` that made them. The quad's layout
-figures are from commit `4a853d8`, the top's from its second pass (runs/05).
+figures are from commit `f34ba1d` (skew, insertion and SLVT from `4a853d8`,
+which differs in one input's constraint), the top's from its second pass
+(runs/05).
 The RAM has a typical view only, so every top figure through a RAM is an
 estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | quad cells (synthesized) | plan 60,000, at most 120,000 | 77,289 | sign-off record |
-| quad routed setup WNS, SS, high / low | 0 ps | +11.4 / +11.4 ps | runs/04 |
-| quad routed hold WNS, FF, high / low / shift | 0 ps | +8.7 / +8.7 / +8.7 ps | runs/04 |
-| quad sign-off slack, 63 items over 3 modes and 3 corners | all pass | all pass (layout of `25148fc`) | runs/04 |
+| quad routed setup WNS, SS, high / low | 0 ps | +30.4 / +30.4 ps | runs/04 |
+| quad routed hold WNS, FF, high / low / shift | 0 ps | +7.1 / +7.1 / +7.1 ps (flow's timer) | runs/04 |
+| quad sign-off slack, 63 items over 3 modes and 3 corners | all pass | 60 pass; shift hold at three chain inputs -92.8 ps at SS | runs/04 |
 | quad router DRC, sign-off DRC | 0 | 0, pass | runs/04 |
 | quad skew per domain | at most 60 ps | 28.0 ps (`max_pclk`) | runs/04 |
 | quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 402 / 239 ps | runs/04 |
-| quad SLVT share | at most 35% | 15.1% | runs/04 |
+| quad SLVT share | at most 35% | 15.1% (12.7% at `f34ba1d`) | runs/04 |
 | top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | -135.2 / -1,731.0 ps (second pass) | runs/05 |
 | top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -79.6 / -811.1 ps (second pass) | runs/05 |
 | top router DRC | 0 | 12 | runs/05 |
