@@ -73,8 +73,10 @@ Open:
   functional modes then time at the fabric clock. `fabric_clk` skew is 131 ps
   against 60 ps.
 * No whole sign-off run of the top has judged timing (runs/05).
-* Gate-level runs in sign-off fail at cycle 0, because the bench checks the
-  PclkChangeAck handshake before any reset has acted.
+* The quad's shift hold at three chain inputs (-92.8 ps at SS), which the
+  flow repairs at FF only.
+* The top's gate-level runs have not been judged with the corrected bench;
+  the quad's pass.
 * The surviving mutants (`signoff/pending`).
 * The RTL freeze is not declared.
 
