@@ -58,7 +58,7 @@ First review
      - high
      - The clock generator has its own reset on ``max_pclk``, and the ``pclk`` reset is released after the mux has selected. A test mux sits at ``pipe_max_pclk``, and ``scan_mode`` forces the undivided branch.
      - four-state reset simulation from X; sign-off timing in ``shift`` with no unclocked register; scan shift simulation through every chain
-     - reset simulation passes (54 checks); scan shift passes on the routed quad; shift timing open (runs/04)
+     - reset simulation passes (54 checks); scan shift passes on both routed levels; shift hold open at three quad chain inputs and in the top (runs/04, runs/05)
    * - R7
      - The TX drain ignored the gearbox residue. At 64 GT/s, 56 bits wait for a fourth word that never comes, the FIFO reads empty, and 7 bytes are lost or sent at the new rate.
      - medium
@@ -94,7 +94,7 @@ First review
      - medium
      - Three register ranks in the three channels between the quads, 124 um apart. The end segments fit in 433 ps.
      - ``+test=feedthrough`` counts cycles port to port; sign-off timing of both end segments in ``high`` and ``low`` at the slow corner
-     - ``feedthrough`` passes; timing of the end segments open with the top (runs/05)
+     - ``feedthrough`` passes; ``fabric_clk`` timing of the top open (runs/05)
 
 Figures that passed when recomputed: PIPE pins per quad against its west
 edge, link-layer and AHB-Lite pins against the east edge, feed-through
