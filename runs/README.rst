@@ -98,3 +98,12 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 12
      - 129,445 (core)
+   * - 06_own_checks
+     - both
+     - flat timing, clocks, gating
+     - -1,731.0 (flat)
+     - -29,302 (``core_clk``)
+     - -811.1 (shift)
+     -
+     -
+     -
