@@ -36,6 +36,7 @@ module lsp_fabric_checker (
   word_t  stage [3];                      // expected content of the three ranks
   bit     first_word [3];                 // rank holds the word taken at the third edge after a release
   bit     reset_seen_since_edge = 0;
+  bit     presented = 0;                  // the bench drives fab_n_* itself
 
   initial begin
     void'($value$plusargs("fab_hold_edges=%d", hold_edges));
@@ -57,6 +58,13 @@ module lsp_fabric_checker (
 
   task automatic stop();
     running = 0;
+  endtask
+
+  // Drives one word at once and holds it, with the checker stopped
+  task automatic present(input logic [523:0] w);
+    running = 0;
+    presented = 1;
+    {fab_n_valid, fab_n_data, fab_n_last, fab_n_id, fab_n_resp} = w;
   endtask
 
   function automatic word_t random_word();
@@ -110,7 +118,7 @@ module lsp_fabric_checker (
       fab_n_id = w.id;
       fab_n_resp = w.resp;
       if (w.valid) words_sent++;
-    end else begin
+    end else if (!presented) begin
       fab_n_valid = 0;
     end
   end

@@ -127,6 +127,8 @@ module lsp_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [39:0]  scan_out;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
 
   // DESIGN UNDER TEST
   lsp_top dut (
@@ -171,7 +173,7 @@ module lsp_tb;
     .ahb_hsel(ahb_hsel), .ahb_hwrite(ahb_hwrite), .ahb_hready(ahb_hreadyout), .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans), .ahb_hsize(ahb_hsize), .ahb_hwdata(ahb_hwdata), .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp),
-    .scan_clk(scan_clk), .scan_mode(1'b0), .scan_en(1'b0), .scan_in(40'd0), .scan_out(scan_out)
+    .scan_clk(scan_clk), .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(40'd0), .scan_out(scan_out)
   );
 
   // LINK PARTNER PHYS
@@ -423,6 +425,8 @@ module lsp_tb;
   logic [31:0] tx_skp_early [longint];    // the same, with each write at its earliest position
   bit        tx_odd_mode = 0;
   bit        tx_random_count = 0;
+  bit        tx_os_mix = 0;           // data blocks turned into ordered-set blocks lane by lane
+  int        tx_os_blocks = 0;
   bit        tx_switch_pending = 0;
   longint    request_cycle = -1;          // cycle whose edge took the last rate-change request
   bit        tx_trunc_pending = 0;
@@ -478,6 +482,9 @@ module lsp_tb;
   int        rx_skp_interval = 2048;
   int        rx_skp_len [16];
   int        rx_skew [16];
+  int        rx_spare_lane = -1;        // lane left without SKP ordered sets, the rest get them from the bench
+  int        rx_spare_blocks = 0;
+  bit        rx_check_off = 0;
 
   // RX READY POLICY
   typedef enum int {READY_ON, READY_STALL_EXACT, READY_STALL_BEYOND, READY_SHORT_STALLS, READY_OFF} ready_mode_t;
@@ -547,6 +554,20 @@ module lsp_tb;
     ll_tx_skp_ok[4] = 1'b0;
   endfunction
 
+  // Ordered-set blocks normally start on every lane together, which hides a
+  // lane whose os flag comes from the wrong logical lane. Here every other
+  // logical lane turns its data block into an ordered-set block, alternating
+  // from block to block, so lanes l and 15 - l always differ. First bytes
+  // that name SKP, EIEOS or EIOS are left alone, because those sets act on
+  // the stream.
+  function automatic void tx_mix_os(ref lanes_t lanes);
+    if (is_8b10b(tx_rate) || !lanes[0].k) return;
+    tx_os_blocks++;
+    for (int l = 0; l < tx_width; l++)
+      if (!lanes[l].os && (l + tx_os_blocks) % 2 == 1 && !(lanes[l].data inside {BLOCK_SKP, BLOCK_EIEOS, BLOCK_EIOS}))
+        lanes[l].os = 1'b1;
+  endfunction
+
   function automatic void tx_make_beat();
     lanes_t lanes;
     int c;
@@ -559,6 +580,7 @@ module lsp_tb;
     ll_tx_skp_ok = '0;
     for (int j = 0; j < c; j++) begin
       tx_gen.next_symbol_time(lanes);
+      if (tx_os_mix) tx_mix_os(lanes);
       beat_skp[j] = tx_gen.skp_ok();
       ll_tx_skp_ok[j] = beat_skp[j];
       for (int l = 0; l < 16; l++) beat_sym[j][l] = lanes[l];
@@ -881,6 +903,12 @@ module lsp_tb;
     end
   endtask
 
+  task automatic rx_push_skp(input int p);
+    symbol_t os[$];
+    os = skp_os(rx_rate, 16);
+    foreach (os[i]) phy_push_rx(p, os[i]);
+  endtask
+
   // The lane with the longest SKP ordered sets drains slowest, so the lead is
   // kept on the fullest active lane. Topping up by any other lane lets that
   // one's queue, and with it the skew between lanes, grow without bound.
@@ -898,9 +926,10 @@ module lsp_tb;
     int iterations;
     if (!rx_run) return;
     iterations = 0;
-    while (rx_pending_most() < RX_AHEAD && iterations < 16) begin
+    while ((rx_spare_lane >= 0 ? phy_rx_pending(rx_spare_lane) : rx_pending_most()) < RX_AHEAD && iterations < 16) begin
       iterations++;
       rx_gen.next_symbol_time(lanes);
+      if (rx_spare_lane >= 0 && lanes[0].k) rx_spare_blocks++;
       if (rx_stop_req && rx_gen.skp_ok()) begin
         rx_push_eios();
         rx_run = 0;
@@ -922,6 +951,7 @@ module lsp_tb;
             phy_tag_rx(p);
             tag_out[p] = 1;
           end
+          if (rx_spare_lane >= 0 && p != rx_spare_lane && lanes[l].k && rx_spare_blocks % 125 == 0) rx_push_skp(p);
           phy_push_rx(p, lanes[l]);
           exp_rx[l].push_back('{s: lanes[l], tag: tag});
         end else if (rx_junk) begin
@@ -1128,7 +1158,7 @@ module lsp_tb;
         if (resume_measure && resume_last > resume_max) resume_max = resume_last;
       end
     end
-    if (s_rx_valid && ll_rx_ready) rx_check_beat();
+    if (s_rx_valid && ll_rx_ready && !rx_check_off) rx_check_beat();
 
     if (meas_on) meas_cycles++;
     tx_pop_all();
@@ -1291,6 +1321,55 @@ module lsp_tb;
         end
       end
     end
+  end
+
+  // PCLK PULSES
+  // The glitch-free mux opens one gate only after the other has closed, so
+  // every pclk pulse comes from one branch: high for half a max_pclk period
+  // (undivided) or a whole one (divided), also across a rate switch. A pulse
+  // is judged only when the PIPE reset stayed high through it and scan_mode
+  // is off. The first 20 ns after a PIPE reset release are left out, because
+  // the PHY model moves its max_pclk phase there.
+  real pclk_rise [4];
+  bit  pclk_rise_live [4];
+  real pipe_release_time [4];
+  int  pclk_pulse_checks = 0;
+
+  for (genvar gk = 0; gk < 4; gk++) begin : g_pulse
+    always @(posedge pipe_rst_n[gk]) pipe_release_time[gk] = $realtime;
+
+    always @(pclk[gk]) begin
+      real high;
+      if (pclk[gk] === 1'b1) begin
+        pclk_rise[gk] = $realtime;
+        pclk_rise_live[gk] = pipe_rst_n[gk] === 1'b1 && scan_mode === 1'b0 && $realtime - pipe_release_time[gk] >= 20.0;
+      end else if (pclk_rise_live[gk] && pipe_rst_n[gk] === 1'b1 && scan_mode === 1'b0) begin
+        high = $realtime - pclk_rise[gk];
+        pclk_pulse_checks++;
+        if (!(high >= 0.49 && high <= 0.51) && !(high >= 0.98 && high <= 1.02))
+          fail($sformatf("quad %0d: pclk high for %0.3f ns at rate %0d, expected 0.5 or 1.0 ns", gk, high, pipe_rate[gk]));
+      end
+    end
+  end
+
+  // HRDATA OUTSIDE READS
+  // HRDATA is zero except in the cycle that ends the data phase of a read,
+  // so that a write never shows register contents. It is judged from the
+  // first core_clk edge that sees the core reset low.
+  bit ahb_read_phase = 0;
+  bit ahb_hrdata_live = 0;
+  int ahb_hrdata_checks = 0;
+
+  always @(posedge core_clk) if (core_rst_n === 1'b0) ahb_hrdata_live = 1;
+
+  always @(negedge core_clk) begin
+    if (ahb_hrdata_live) begin
+      ahb_hrdata_checks++;
+      if (ahb_hrdata !== 32'h0 && !(ahb_read_phase && ahb_hreadyout === 1'b1))
+        fail($sformatf("ahb_hrdata %08h outside the data phase of a read", ahb_hrdata));
+    end
+    ahb_read_phase = (ahb_read_phase && ahb_hreadyout !== 1'b1) ||
+                     (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1 && ahb_hwrite === 1'b0);
   end
 
   // SEQUENCER HELPERS
@@ -1491,6 +1570,19 @@ module lsp_tb;
   function automatic bit is_high_rate_int(input int rate);
     return rate >= 4;
   endfunction
+
+  // RX STALL ALLOWANCE WITH SKEWED LANES
+  // With ready high the deskew holds only the lane-to-lane skew, so the
+  // allowance stays at 48 or more while the link is up.
+  bit stall_watch = 0;
+  int stall_least = 127;
+  int stall_samples = 0;
+
+  always @(negedge core_clk)
+    if (stall_watch && ll_ctl_link_up === 1'b1 && ll_rx_ready === 1'b1 && !in_change) begin
+      stall_samples++;
+      if (ll_rx_stall_left < stall_least) stall_least = int'(ll_rx_stall_left);
+    end
 
   // RESETS
   task automatic release_at(input real t);
@@ -1738,6 +1830,9 @@ module lsp_tb;
     if (u_fabric.errors > 0) fail($sformatf("feed-through: %s", u_fabric.last_error));
     if (u_phy0.error_count() + u_phy1.error_count() + u_phy2.error_count() + u_phy3.error_count() > 0)
       fail("PHY model reported a protocol fault");
+    if (need_tx && pclk_pulse_checks == 0) fail("no pclk pulse was checked");
+    if (ahb_hrdata_checks == 0) fail("ahb_hrdata was never checked");
+    $display("INFO pclk pulses checked %0d, ahb_hrdata cycles checked %0d", pclk_pulse_checks, ahb_hrdata_checks);
     $display("INFO tx bytes compared %0d, rx bytes compared %0d, TX SKP checked %0d, handshakes %0d, pattern gaps %0d, registers %0d, fabric words %0d (%0d at the third edge after a release), reset-state samples %0d",
              tx_checked, rx_checked, skp_checked, handshake_checks, pattern_checks, reg_checks, u_fabric.words_checked,
              u_fabric.edge_words, core_held_checks);
@@ -1841,6 +1936,7 @@ module lsp_tb;
     set_rx_skp_all(256, 3);
     rx_junk = 1;
     tx_random_count = 1;
+    tx_os_mix = 1;
     bring_up();
     for (int i = 0; i < 10; i++) begin
       bit rev;
@@ -1861,6 +1957,7 @@ module lsp_tb;
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 1 + (p + seed) % 5;
     set_rx_skew_spread(4);
     bring_up();
+    stall_watch = 1;
     reg_write(REG_SKP, {16'd64, 16'd48});
     change_rate(1, 0);
     traffic(1000);
@@ -1880,6 +1977,10 @@ module lsp_tb;
     $display("FIGURE tx_lane_skew_ps %0.0f", tx_skew_max_high);
     $display("FIGURE tx_lane_skew_low_ps %0.0f", tx_skew_max_low);
     if (tx_skew_samples == 0) fail("no TX skew sample");
+    stall_watch = 0;
+    $display("INFO ll_rx_stall_left at least %0d over %0d cycles with skewed lanes", stall_least, stall_samples);
+    if (stall_samples < 1000) fail($sformatf("ll_rx_stall_left sampled in only %0d cycles with the link up", stall_samples));
+    if (stall_least < 48) fail($sformatf("ll_rx_stall_left fell to %0d with ready high and skewed lanes, expected at least 48", stall_least));
     final_flush();
     expect_error(5'd0, "skew");
     finish_run(1, 1);
@@ -1895,11 +1996,67 @@ module lsp_tb;
     configure(5, 16, 0);
     traffic(cycles);
     expect_error(5'd0, "ppm at Gen6");
+    if (ppm > 0) rx_overflow_one_lane(8);
     configure(3, 16, 0);
     traffic(1200);
     final_flush();
     expect_error(5'd0, "ppm");
     finish_run(1, 1);
+  endtask
+
+  // RX FIFO OVERFLOW ON ONE LANE
+  // The core clock is slowed by 0.5% at Gen6, so every RX FIFO takes more
+  // than its gearbox reads. The bench puts a SKP ordered set every 125
+  // blocks into every lane but one, which then alone overflows and must set
+  // ERROR.rx_fifo_overflow. TX gets a short SKP interval to keep up. RX
+  // checks pause, because the lanes no longer agree, and a core reset ends
+  // the trial.
+  task automatic rx_overflow_one_lane(input int lane);
+    logic [31:0] error;
+    real low;
+    int waited;
+    rx_check_off = 1;
+    reg_write(REG_SKP, {16'd512, 16'd64});
+    for (int k = 0; k < 4; k++) phy_set_rx_skp(k, 0, 16, 16, 16, 16);
+    rx_spare_blocks = 0;
+    rx_spare_lane = lane;
+    low = core_low;
+    core_low = low + 0.003;
+    waited = 0;
+    do begin
+      tick(64);
+      waited += 64;
+      reg_read(REG_ERROR, error);
+    end while (!error[3] && waited < 8000);
+    core_low = low;
+    rx_spare_lane = -1;
+    $display("INFO RX FIFO overflow on lane %0d alone after %0d cycles (ERROR %02h)", lane, waited, error[4:0]);
+    if (!error[3]) fail($sformatf("ERROR.rx_fifo_overflow not set within %0d cycles of lane %0d receiving more than its FIFO passes", waited, lane));
+
+    // The lanes now hold backlogs of different lengths. Each stream ends
+    // with an EIOS at a block boundary and drains, so that the EIEOS after
+    // the reset starts a PIPE word on every lane and no lane starves behind
+    // the others.
+    rx_stop_req = 1;
+    waited = 0;
+    while (!rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    while (rx_pending_most() > 0 && waited < 4000) begin
+      tick(1);
+      waited++;
+    end
+    if (rx_pending_most() > 0) fail("RX streams did not drain after the overflow trial");
+    u_phy0.rx_release();
+    u_phy1.rx_release();
+    u_phy2.rx_release();
+    u_phy3.rx_release();
+    core_reset_pulse(0);
+    rx_check_off = 0;
+    recover_after_core_reset("core reset after the RX overflow");
+    traffic(200);
+    expect_error(5'd0, "after the RX overflow and a core reset");
   endtask
 
   task automatic run_resets();
@@ -2257,7 +2414,59 @@ module lsp_tb;
     repeat (200) @(posedge fabric_clk);
     if (u_fabric.words_checked < 1000) fail($sformatf("only %0d feed-through words compared", u_fabric.words_checked));
     if (u_fabric.edge_words < 5) fail($sformatf("the word at the third edge after a release was compared after %0d of 5 releases", u_fabric.edge_words));
+    scan_capture_check();
     finish_run(0, 0);
+  endtask
+
+  // SCAN CAPTURE
+  // With scan_mode high and scan_en low every clock root takes scan_clk, and
+  // the feed-through ranks capture on its rising edges: a word presented
+  // after one edge leaves at fab_s_* after the third edge that follows and
+  // stays there until the fourth. Each word is presented 1 ns after an edge
+  // and fab_s_* is read 1 ns after and 1 ns before each edge. The PIPE sides
+  // are held in reset and their checks paused, because their clocks also run
+  // on scan_clk.
+  task automatic scan_capture_check();
+    logic [523:0] word [$];
+    logic [523:0] seen;
+    int checks;
+    u_fabric.stop();
+    u_phy0.set_checks(0);
+    u_phy1.set_checks(0);
+    u_phy2.set_checks(0);
+    u_phy3.set_checks(0);
+    pipe_rst_n = '0;
+    #20.0;
+    scan_en = 0;
+    scan_mode = 1;
+    #20.0;
+    checks = 0;
+    for (int e = 0; e < 12; e++) begin
+      logic [523:0] w;
+      scan_clk = 1;
+      #1.0;
+      if (e >= 3) begin
+        seen = {fab_s_valid, fab_s_data, fab_s_last, fab_s_id, fab_s_resp};
+        if (seen !== word[e - 3]) fail($sformatf("scan capture: fab_s_* after scan_clk edge %0d is not the word presented after edge %0d", e, e - 3));
+        checks++;
+      end
+      for (int i = 0; i < 16; i++) w[32*i +: 32] = $urandom;
+      w[523:512] = {1'b1, 11'($urandom)};
+      word.push_back(w);
+      u_fabric.present(w);
+      #4.0;
+      scan_clk = 0;
+      #4.0;
+      if (e >= 3) begin
+        seen = {fab_s_valid, fab_s_data, fab_s_last, fab_s_id, fab_s_resp};
+        if (seen !== word[e - 3]) fail($sformatf("scan capture: fab_s_* moved before scan_clk edge %0d", e + 1));
+        checks++;
+      end
+      #1.0;
+    end
+    scan_mode = 0;
+    $display("INFO scan capture: %0d feed-through samples on scan_clk", checks);
+    if (checks != 18) fail("scan capture: too few samples");
   endtask
 
   // Starves the TX FIFOs and requests a change to the same rate a given
@@ -2308,7 +2517,7 @@ module lsp_tb;
     configure(5, 16, 0);
     traffic(300);
     fall_delay = -1;
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < 3; n++) begin
       longint low_start;
       tx_gap = 1;
       tx_idle_seen = 0;
@@ -2340,6 +2549,10 @@ module lsp_tb;
       clear_errors();
       measure_tx_skew(3);
       traffic(200);
+
+      // the third underrun is on a x4 link reversed onto quad 3 alone
+      if (n == 1) set_link(4, 1);
+      if (n == 2) set_link(16, 0);
       change_rate(n == 0 ? 3 : 5, 0);
       traffic(300);
     end
