@@ -91,6 +91,24 @@ quad, 0.4 um narrower. Structure, crossings and equivalence also failed for want
 the scan and crossing entries, which were then added. The top was started
 again from placement with the current quad.
 
+Sign-off of the second pass
+---------------------------
+
+A whole ``signoff run signoff/lsp_top.toml -j 6`` on the second pass, with the
+scan, structure and crossing entries in place, passed every check it reached::
+
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+
+and was then stopped by the machine running out of memory while it timed the
+flat top with other runs beside it, so timing, DRC, LVS, power and IR drop of
+the top were not judged by sign-off. The next run needs the machine alone and
+fewer cores.
+
 Second pass
 -----------
 

@@ -42,8 +42,8 @@ estimate.
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
 | rate change resume | at most 64 cycles | 46.7 | bench, workload run |
-| bench runs passing | 12 of 12 | 12 of 12 | bench of `f08305d` |
-| mutants caught, top / quad | at least 85% | 70% / 73% | signoff/pending |
+| bench runs passing | 12 of 12 | 12 of 12 | bench of `21d9923` |
+| mutants caught, top / quad | at least 85% | 90% (27 of 30, bench of `21d9923`) / 73% (earlier bench) | runs/04, signoff/pending |
 
 ## What is closed and what is open
 
@@ -72,12 +72,15 @@ Open:
   shift hold at -811 ps and strings hold buffers on a scan hop that the
   functional modes then time at the fabric clock. `fabric_clk` skew is 131 ps
   against 60 ps.
-* No whole sign-off run of the top has judged timing (runs/05).
+* The top's whole sign-off run passed the nine checks it reached and was
+  stopped by the machine running out of memory before timing, DRC, LVS,
+  power and IR drop (runs/05).
 * The quad's shift hold at three chain inputs (-92.8 ps at SS), which the
   flow repairs at FF only.
 * The top's gate-level runs have not been judged with the corrected bench;
   the quad's pass.
-* The surviving mutants (`signoff/pending`).
+* The quad's mutant score with the current bench has not been measured
+  (73% with the earlier one, `signoff/pending`).
 * The RTL freeze is not declared.
 
 ## Running it
