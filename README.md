@@ -43,7 +43,7 @@ estimate.
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
 | rate change resume | at most 64 cycles | 46.7 | bench, workload run |
 | bench runs passing | 12 of 12 | 12 of 12 | bench of `21d9923` |
-| mutants caught, top / quad | at least 85% | 90% (27 of 30, bench of `21d9923`) / 73% (earlier bench) | runs/04, signoff/pending |
+| mutants caught, top / quad | at least 85% | pass, 4 survivors of 30 drawn (bench of `21d9923`) / 73% (earlier bench) | sign-off, signoff/pending |
 
 ## What is closed and what is open
 
