@@ -628,8 +628,8 @@ Where requests meet
      - the rate change is taken; its own drain and restart serve for the underrun
    * - ``ll_rx_ready`` low with ``ll_rx_stall_left`` at zero
      - the next word on every active lane is dropped and ``ERROR.rx_drop`` is set
-   * - the deskew pops words whose EIEOS or SKP marks disagree
-     - ``ERROR.rx_align`` is set; data goes on
+   * - the deskew pops words whose EIEOS or SKP marks or byte counts disagree
+     - ``ERROR.rx_align`` is set; data goes on, each lane's bytes by its own count, and ``ll_rx_bytes`` follows logical lane 0
    * - an RX FIFO in a quad is full when a word arrives
      - the word is dropped and ``ERROR.rx_fifo_overflow`` is set
 

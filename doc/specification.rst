@@ -105,11 +105,11 @@ RX data moves through these stages, per lane:
    * - deskew
      - top
      - ``core_clk``
-     - per-lane FIFO of valid words in a RAM, with a bypass register
+     - reversal ahead of the entry registers, then a FIFO of valid words for each logical lane in a RAM, with a bypass register
    * - RX crossbar and output register
      - top
      - ``core_clk``
-     - unstripes active lanes by width and reversal, drives ``ll_rx_*``
+     - unstripes active lanes by width, drives ``ll_rx_*``
 
 The aligner removes every SKP ordered set before the FIFO. This matters at 64
 GT/s, where the FIFO is written with 64 bits at 1.0 GHz and read with 40 bits
@@ -330,8 +330,13 @@ byte count and the EIEOS and SKP marks. The other bits are tied and not read.
 * After reset or a rate change the deskew discards words on each lane until
   the first word marked EIEOS, so every lane starts on the word after the
   same EIEOS.
-* Once aligned, it checks the marks of every pop. If the EIEOS or SKP marks of
-  the popped words disagree, it sets ``ERROR.rx_align`` and carries on.
+* Once aligned, it checks the marks and byte counts of every pop. If the EIEOS
+  or SKP marks or the counts of the popped words disagree, it sets
+  ``ERROR.rx_align`` and carries on.
+* Deskew lane l holds logical lane l. Reversal is applied between the quads'
+  outputs and the deskew's entry registers, where a whole cycle runs from one
+  register to the next, so each RAM feeds the crossbar only at its own height.
+  The crossbar enables each byte by the count of the lane it comes from.
 
 RX stall allowance
 ^^^^^^^^^^^^^^^^^^
@@ -613,7 +618,11 @@ Each quad divides its own ``max_pclk`` and forwards the result:
 * A static test mux at the root of ``pipe_max_pclk``, ahead of the divider,
   selects ``scan_clk`` when ``scan_mode`` is 1. The same mux sits at every
   other domain root (``core_clk`` in the quad and in the top, and
-  ``fabric_clk``).
+  ``fabric_clk``). At the top, both muxes stand beside the ``core_clk``,
+  ``fabric_clk`` and ``scan_clk`` pins, so that in ``shift`` the two trees
+  start from one point. Each quad's ``scan_clk`` pin is driven from the top's
+  core root, which carries ``scan_clk`` in ``shift``, by the same tree leaf as
+  its ``core_clk`` pin.
 * The divider is a toggle register followed by a gate cell that carries
   ``pclk_div2``. It is started and stopped through an integrated clock gate
   on ``max_pclk``, so the divider has its own gating check.

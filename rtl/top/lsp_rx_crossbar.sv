@@ -1,11 +1,10 @@
-// RX crossbar: unstripes the deskewed lane words into a link-layer beat and drives ll_rx.
+// RX crossbar: unstripes the deskewed logical lane words into a link-layer beat and drives ll_rx.
 module lsp_rx_crossbar
   import lsp_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [2:0]                  width_log2,
-  input  logic                        reversal,
   input  logic                        pop,
   input  logic [LINK_LANES*55-1:0]    head_words,
   output logic                        accept,
@@ -22,16 +21,14 @@ module lsp_rx_crossbar
   localparam int WIDTH = 55;
   localparam int BEAT_WIDTH = BEAT_BYTES * 10 + 7;
 
-  logic [WIDTH-1:0]      logical_word [LINK_LANES];
   logic [WIDTH-1:0]      stage1_word [LINK_LANES];
   logic                  stage1_valid;
-  logic [2:0]            head_count;
-  logic [2:0]            stage1_count [LINK_LANES];  // one copy beside each lane's output bytes
   logic [BEAT_BYTES-1:0] byte_enable;
   logic [4:0]            width_select;   // one-hot copy of the width, beside the byte multiplexers
   logic [LINK_LANES-1:0] logical_active;
   logic [LINK_LANES-1:0] eieos_marks;
   logic [LINK_LANES-1:0] skp_marks;
+  logic [LINK_LANES-1:0] counts_differ;
   logic                  marks_differ;
   logic [BEAT_BYTES*8-1:0] beat_data;
   logic [BEAT_BYTES-1:0] beat_k;
@@ -45,26 +42,15 @@ module lsp_rx_crossbar
   logic                  tail;           // slot loaded next
   logic [BEAT_WIDTH-1:0] slot [2];
 
-  // STAGE 1: REVERSAL
-  // Logical lane l comes from physical lane l, or from physical lane 15 - l with reversal.
-  always_comb begin
-    for (int l = 0; l < LINK_LANES; l++) begin
-      logical_word[l] = reversal ? head_words[WIDTH * (LINK_LANES - 1 - l) +: WIDTH] : head_words[WIDTH * l +: WIDTH];
-    end
-  end
-
+  // STAGE 1: LANE WORDS
+  // The deskew lanes are already logical, so each RAM output reaches only the stage register at its own height.
   // The stage loads whenever it can move on, and pop is only raised then, so its enable waits for no lane.
   assign accept = !stage1_valid | space;
 
-  // The byte count of logical lane 0 is copied once for each lane's output bytes, so that the byte enables are
-  // decoded beside the bytes they gate and the RAM outputs of lanes 0 and 15 drive 16 flops.
-  assign head_count = logical_word[0][52:50];
-
   always_ff @(posedge clk) begin
     if (accept) begin
-      stage1_word <= logical_word;
       for (int l = 0; l < LINK_LANES; l++) begin
-        stage1_count[l] <= head_count;
+        stage1_word[l] <= head_words[WIDTH * l +: WIDTH];
       end
     end
   end
@@ -84,12 +70,15 @@ module lsp_rx_crossbar
   end
 
   // STAGE 2: WIDTH
-  // Output byte j * W + l is byte j of logical lane l. Bytes from c * W on are zero.
+  // Output byte j * W + l is byte j of logical lane l. The active lanes carry equal byte counts, since word
+  // boundaries restart at the same byte on every lane, and each byte is enabled by the count of the lane it
+  // comes from, which travels with the lane's data. The beat's byte count is logical lane 0's: bytes from
+  // c * W on are zero.
   always_comb begin
     for (int b = 0; b < BEAT_BYTES; b++) begin
       byte_enable[b] = 1'b0;
       for (int w = 0; w <= 4; w++) begin
-        if (width_select[w] && ((b >> w) < int'(stage1_count[b % LINK_LANES]))) begin
+        if (width_select[w] && ((b >> w) < int'(stage1_word[b % (1 << w)][52:50]))) begin
           byte_enable[b] = 1'b1;
         end
       end
@@ -111,7 +100,7 @@ module lsp_rx_crossbar
     end
   end
 
-  assign beat_bytes = {4'd0, stage1_count[0]} << width_log2;
+  assign beat_bytes = {4'd0, stage1_word[0][52:50]} << width_log2;
 
   // OUTPUT SLOTS
   // ll_rx_ready moves only the head pointers and the count. The slots load from stage 1 whenever one is free by the
@@ -155,18 +144,21 @@ module lsp_rx_crossbar
 
   assign empty = !stage1_valid & (slot_count == 2'd0);
 
-  // MARK CHECK
-  // Every beat is checked once, as it leaves stage 1.
+  // MARK AND COUNT CHECK
+  // Every beat is checked once, as it leaves stage 1: the active lanes must agree on the EIEOS and SKP marks
+  // and on the byte count.
   always_comb begin
     for (int l = 0; l < LINK_LANES; l++) begin
       logical_active[l] = l < (1 << width_log2);
       eieos_marks[l] = stage1_word[l][53];
       skp_marks[l] = stage1_word[l][54];
+      counts_differ[l] = logical_active[l] & (stage1_word[l][52:50] != stage1_word[0][52:50]);
     end
   end
 
   assign marks_differ = ((|(eieos_marks & logical_active)) & !(&(eieos_marks | ~logical_active)))
-                      | ((|(skp_marks & logical_active)) & !(&(skp_marks | ~logical_active)));
+                      | ((|(skp_marks & logical_active)) & !(&(skp_marks | ~logical_active)))
+                      | (|counts_differ);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -163,6 +163,14 @@ module lsp_top
   logic [LINK_LANES*3-1:0]     lane_rx_count;
   logic [LINK_LANES-1:0]       lane_rx_eieos;
   logic [LINK_LANES-1:0]       lane_rx_skp;
+  logic [LINK_LANES-1:0]       logical_rx_active;
+  logic [LINK_LANES-1:0]       logical_rx_valid;
+  logic [LINK_LANES*40-1:0]    logical_rx_data;
+  logic [LINK_LANES*5-1:0]     logical_rx_k;
+  logic [LINK_LANES*5-1:0]     logical_rx_os;
+  logic [LINK_LANES*3-1:0]     logical_rx_count;
+  logic [LINK_LANES-1:0]       logical_rx_eieos;
+  logic [LINK_LANES-1:0]       logical_rx_skp;
 
   logic [2:0]                  ctl_rate;
   logic                        ctl_rate_go;
@@ -219,6 +227,10 @@ module lsp_top
   logic                        rx_align_error;
 
   // CLOCK ROOTS AND RESETS
+  // scan_mode puts scan_clk on both roots. The quads take their scan clock from the
+  // core root too, which carries scan_clk in shift, so that it reaches each quad from
+  // the same leaf of the core tree as the quad's core_clk and not over a wire of its
+  // own from the port.
   lsp_clock_mux u_test_mux_core (
     .clk0    (core_clk),
     .clk1    (scan_clk),
@@ -297,7 +309,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[3:0]),
     .sts_tx_underrun        (sts_tx_underrun[0]),
     .sts_rx_overflow        (sts_rx_overflow[0]),
-    .scan_clk               (scan_clk),
+    .scan_clk               (core_clk_root),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[7:0]),
@@ -355,7 +367,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[7:4]),
     .sts_tx_underrun        (sts_tx_underrun[1]),
     .sts_rx_overflow        (sts_rx_overflow[1]),
-    .scan_clk               (scan_clk),
+    .scan_clk               (core_clk_root),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[15:8]),
@@ -413,7 +425,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[11:8]),
     .sts_tx_underrun        (sts_tx_underrun[2]),
     .sts_rx_overflow        (sts_rx_overflow[2]),
-    .scan_clk               (scan_clk),
+    .scan_clk               (core_clk_root),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[23:16]),
@@ -471,7 +483,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[15:12]),
     .sts_tx_underrun        (sts_tx_underrun[3]),
     .sts_rx_overflow        (sts_rx_overflow[3]),
-    .scan_clk               (scan_clk),
+    .scan_clk               (core_clk_root),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[31:24]),
@@ -538,19 +550,36 @@ module lsp_top
   );
 
   // RX PATH
+  // Reversal comes ahead of the deskew: deskew lane l holds logical lane l, which is
+  // physical lane l, or physical lane 15 - l with reversal. The crossing of the
+  // outline then runs from a quad's output register to the deskew's entry register,
+  // and each RAM feeds the crossbar at its own height.
+  for (genvar l = 0; l < LINK_LANES; l++) begin : g_rx_reversal
+    localparam int R = LINK_LANES - 1 - l;
+
+    assign logical_rx_active[l] = reversal ? ctl_lane_active[R] : ctl_lane_active[l];
+    assign logical_rx_valid[l] = reversal ? lane_rx_valid[R] : lane_rx_valid[l];
+    assign logical_rx_data[40 * l +: 40] = reversal ? lane_rx_data[40 * R +: 40] : lane_rx_data[40 * l +: 40];
+    assign logical_rx_k[5 * l +: 5] = reversal ? lane_rx_k[5 * R +: 5] : lane_rx_k[5 * l +: 5];
+    assign logical_rx_os[5 * l +: 5] = reversal ? lane_rx_os[5 * R +: 5] : lane_rx_os[5 * l +: 5];
+    assign logical_rx_count[3 * l +: 3] = reversal ? lane_rx_count[3 * R +: 3] : lane_rx_count[3 * l +: 3];
+    assign logical_rx_eieos[l] = reversal ? lane_rx_eieos[R] : lane_rx_eieos[l];
+    assign logical_rx_skp[l] = reversal ? lane_rx_skp[R] : lane_rx_skp[l];
+  end
+
   lsp_deskew u_deskew (
     .clk         (core_clk_root),
     .rst_n       (core_rst_sync_n),
     .test_enable (scan_en),
     .run         (rx_run),
-    .lane_active (ctl_lane_active),
-    .lane_valid  (lane_rx_valid),
-    .lane_data   (lane_rx_data),
-    .lane_k      (lane_rx_k),
-    .lane_os     (lane_rx_os),
-    .lane_count  (lane_rx_count),
-    .lane_eieos  (lane_rx_eieos),
-    .lane_skp    (lane_rx_skp),
+    .lane_active (logical_rx_active),
+    .lane_valid  (logical_rx_valid),
+    .lane_data   (logical_rx_data),
+    .lane_k      (logical_rx_k),
+    .lane_os     (logical_rx_os),
+    .lane_count  (logical_rx_count),
+    .lane_eieos  (logical_rx_eieos),
+    .lane_skp    (logical_rx_skp),
     .accept      (rx_accept),
     .rx_ready    (ll_rx_ready),
     .pop         (rx_pop),
@@ -565,7 +594,6 @@ module lsp_top
     .clk         (core_clk_root),
     .rst_n       (core_rst_sync_n),
     .width_log2  (width_log2),
-    .reversal    (reversal),
     .pop         (rx_pop),
     .head_words  (rx_head_words),
     .accept      (rx_accept),
