@@ -105,11 +105,11 @@ RX data moves through these stages, per lane:
    * - deskew
      - top
      - ``core_clk``
-     - reversal ahead of the entry registers, then a FIFO of valid words for each logical lane in a RAM, with a bypass register
+     - per-lane FIFO of valid words in a RAM, with a bypass register
    * - RX crossbar and output register
      - top
      - ``core_clk``
-     - unstripes active lanes by width, drives ``ll_rx_*``
+     - unstripes active lanes by width and reversal, drives ``ll_rx_*``
 
 The aligner removes every SKP ordered set before the FIFO. This matters at 64
 GT/s, where the FIFO is written with 64 bits at 1.0 GHz and read with 40 bits
@@ -237,7 +237,7 @@ TX mirrors RX without the RAM:
    * - SKP scheduler and TX crossbar
      - top
      - ``core_clk``
-     - stripes bytes to active lanes by width and reversal, adds the SKP tag
+     - stripes bytes to active lanes by width, then by reversal into output registers held beside each quad, adds the SKP tag
    * - boundary register
      - quad
      - ``core_clk``
@@ -333,10 +333,9 @@ byte count and the EIEOS and SKP marks. The other bits are tied and not read.
 * Once aligned, it checks the marks and byte counts of every pop. If the EIEOS
   or SKP marks or the counts of the popped words disagree, it sets
   ``ERROR.rx_align`` and carries on.
-* Deskew lane l holds logical lane l. Reversal is applied between the quads'
-  outputs and the deskew's entry registers, where a whole cycle runs from one
-  register to the next, so each RAM feeds the crossbar only at its own height.
-  The crossbar enables each byte by the count of the lane it comes from.
+* Each lane's word carries its own byte count to the crossbar, and each
+  output byte is enabled by the count of the lane it comes from, so a RAM
+  output drives only the two reversal registers it can feed.
 
 RX stall allowance
 ^^^^^^^^^^^^^^^^^^

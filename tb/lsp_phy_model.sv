@@ -322,6 +322,8 @@ module lsp_phy_model #(
   int rx_skp_interval;
   int rx_skp_length [4];                // 0 for the default length of the rate
   longint rx_since_skp [4];
+  int rx_skp_sets [4];                  // SKP ordered sets inserted since reset
+  int rx_skp_early [4];                 // number of the set sent one symbol ahead of the interval
   int rx_os_pos [4];                    // 8b/10b: index within the ordered set being fed
   int rx_os_length [4];
   bit rx_os_eios [4];
@@ -378,6 +380,14 @@ module lsp_phy_model #(
     rx_skp_length[2] = length_lane2;
     rx_skp_length[3] = length_lane3;
   endtask
+
+  task automatic lead_rx_skp(int lane, int set);
+    rx_skp_early[lane] = set;
+  endtask
+
+  function automatic int rx_skp_count(int lane);
+    return rx_skp_sets[lane];
+  endfunction
 
   task automatic set_rx_skew(int lane, int symbols);
     rx_skew_symbols[lane] = symbols;
@@ -445,6 +455,7 @@ module lsp_phy_model #(
       rx_line[lane].push_back(b);
     end
     rx_since_skp[lane] = 0;
+    rx_skp_sets[lane]++;
   endtask
 
   task automatic rx_feed(int lane);
@@ -453,6 +464,7 @@ module lsp_phy_model #(
     symbol_t x;
     line_t b;
     bit allowed;
+    bit early;
     bit encoding_8b10b;
 
     encoding_8b10b = is_8b10b(rx_rate);
@@ -461,7 +473,8 @@ module lsp_phy_model #(
 
     if (encoding_8b10b) allowed = rx_os_pos[lane] == 0 && !(s.k && s.data == SKP);
     else allowed = s.k;
-    if (rx_skp_interval > 0 && rx_since_skp[lane] >= longint'(rx_skp_interval) && allowed) begin
+    early = rx_skp_sets[lane] + 1 == rx_skp_early[lane];
+    if (rx_skp_interval > 0 && rx_since_skp[lane] + longint'(early) >= longint'(rx_skp_interval) && allowed) begin
       rx_insert_skp(lane);
       return;
     end
@@ -913,6 +926,8 @@ module lsp_phy_model #(
       rx_tag_next[lane] = 0;
       rx_tag_at[lane] = -1.0;
       rx_pushed[lane] = 0;
+      rx_skp_sets[lane] = 0;
+      rx_skp_early[lane] = 0;
       rx_sent_count[lane] = 0;
       rx_idle_run[lane] = DELAY_DEPTH;
       rx_skew[lane] = skew_cycles(rx_skew_symbols[lane]);

@@ -331,6 +331,24 @@ module lsp_tb;
     endcase
   endtask
 
+  task automatic phy_lead_rx_skp(input int p, input int set);
+    case (p / 4)
+      0: u_phy0.lead_rx_skp(p % 4, set);
+      1: u_phy1.lead_rx_skp(p % 4, set);
+      2: u_phy2.lead_rx_skp(p % 4, set);
+      default: u_phy3.lead_rx_skp(p % 4, set);
+    endcase
+  endtask
+
+  function automatic int phy_rx_skp_count(input int p);
+    case (p / 4)
+      0: return u_phy0.rx_skp_count(p % 4);
+      1: return u_phy1.rx_skp_count(p % 4);
+      2: return u_phy2.rx_skp_count(p % 4);
+      default: return u_phy3.rx_skp_count(p % 4);
+    endcase
+  endfunction
+
   task automatic phy_set_rx_skp(input int k, input int interval, input int l0, input int l1, input int l2, input int l3);
     case (k)
       0: u_phy0.set_rx_skp(interval, l0, l1, l2, l3);
@@ -485,6 +503,7 @@ module lsp_tb;
   int        rx_spare_lane = -1;        // lane left without SKP ordered sets, the rest get them from the bench
   int        rx_spare_blocks = 0;
   bit        rx_check_off = 0;
+  bit        rx_count_skip = 0;         // beats taken by logical lane 0's count, bytes not compared
 
   // RX READY POLICY
   typedef enum int {READY_ON, READY_STALL_EXACT, READY_STALL_BEYOND, READY_SHORT_STALLS, READY_OFF} ready_mode_t;
@@ -986,6 +1005,14 @@ module lsp_tb;
       return;
     end
     c = bytes / rx_width;
+    if (rx_count_skip) begin
+      for (int l = 0; l < rx_width; l++)
+        repeat (c) if (exp_rx[l].size() > 0) begin
+          if (exp_rx[l][0].tag) tag_out[physical_lane(l, rx_width, rx_rev)] = 0;
+          void'(exp_rx[l].pop_front());
+        end
+      return;
+    end
     for (int b = bytes; b < 80; b++)
       if (s_rx_data[8*b +: 8] !== 8'h00 || s_rx_k[b] !== 1'b0 || s_rx_os[b] !== 1'b0) begin
         fail($sformatf("RX byte %0d above the %0d bytes of the beat is not zero", b, bytes));
@@ -1962,6 +1989,7 @@ module lsp_tb;
     change_rate(1, 0);
     traffic(1000);
     measure_tx_skew(4);
+    rx_count_mismatch(1 + seed % 15);
 
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 + 4 * ((p + seed) % 5);
     set_rx_skew_spread(20);
@@ -2057,6 +2085,57 @@ module lsp_tb;
     recover_after_core_reset("core reset after the RX overflow");
     traffic(200);
     expect_error(5'd0, "after the RX overflow and a core reset");
+  endtask
+
+  // RX BYTE COUNT MISMATCH
+  // One lane takes a SKP ordered set one symbol early, and every other lane
+  // takes the set after it one symbol early. Each time the word before the
+  // set is one byte shorter on one side, while the SKP marks still meet at
+  // the same pop, so only the count check can see it. The lanes then frame
+  // alike again. The bench takes those beats by logical lane 0's count
+  // without comparing them, which leaves every lane's queue where its own
+  // stream stands once both sets have passed.
+  task automatic rx_count_mismatch(input int logical);
+    logic [31:0] error;
+    int lane;
+    int first;
+    int least;
+    int waited;
+    lane = physical_lane(logical, rx_width, rx_rev);
+    if (!is_8b10b(rx_rate) || (rx_skp_interval - 1) % 5 == 0)
+      fail($sformatf("bench: a SKP set one symbol early moves a word boundary at rate %0d, interval %0d", rx_rate, rx_skp_interval));
+    expect_error(5'd0, "ERROR before the byte-count mismatch");
+
+    // Lanes drain at different speeds with SKP sets of different lengths, so
+    // the first set is chosen two ahead of the lane that is furthest on.
+    first = 0;
+    for (int p = 0; p < 16; p++)
+      if (lane_active(p, rx_width, rx_rev) && phy_rx_skp_count(p) > first) first = phy_rx_skp_count(p);
+    first += 2;
+    rx_count_skip = 1;
+    for (int p = 0; p < 16; p++)
+      if (lane_active(p, rx_width, rx_rev)) phy_lead_rx_skp(p, p == lane ? first : first + 1);
+    waited = 0;
+    do begin
+      tick(1);
+      waited++;
+      least = first + 1;
+      for (int p = 0; p < 16; p++)
+        if (lane_active(p, rx_width, rx_rev) && phy_rx_skp_count(p) < least) least = phy_rx_skp_count(p);
+    end while (least <= first && waited < 2000);
+    if (least <= first) fail("byte-count mismatch: a lane did not reach its early SKP set within 2000 cycles");
+
+    // the words framed before the second set are still on their way to ll_rx
+    tick(150);
+    rx_count_skip = 0;
+    reg_read(REG_ERROR, error);
+    reg_checks++;
+    $display("INFO byte-count mismatch from logical lane %0d: ERROR %02h", logical, error[4:0]);
+    if (error[4:0] !== 5'h02)
+      fail($sformatf("ERROR %02h after a byte-count mismatch from logical lane %0d, expected rx_align alone", error[4:0], logical));
+    clear_errors();
+    traffic(300);
+    expect_error(5'd0, "ERROR after the byte-count mismatch");
   endtask
 
   task automatic run_resets();

@@ -1,10 +1,11 @@
-// RX crossbar: unstripes the deskewed logical lane words into a link-layer beat and drives ll_rx.
+// RX crossbar: unstripes the deskewed lane words into a link-layer beat and drives ll_rx.
 module lsp_rx_crossbar
   import lsp_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [2:0]                  width_log2,
+  input  logic                        reversal,
   input  logic                        pop,
   input  logic [LINK_LANES*55-1:0]    head_words,
   output logic                        accept,
@@ -22,6 +23,7 @@ module lsp_rx_crossbar
   localparam int BEAT_WIDTH = BEAT_BYTES * 10 + 7;
 
   logic [WIDTH-1:0]      stage1_word [LINK_LANES];
+  logic [WIDTH-1:0]      logical_word [LINK_LANES];
   logic                  stage1_valid;
   logic [BEAT_BYTES-1:0] byte_enable;
   logic [4:0]            width_select;   // one-hot copy of the width, beside the byte multiplexers
@@ -42,16 +44,21 @@ module lsp_rx_crossbar
   logic                  tail;           // slot loaded next
   logic [BEAT_WIDTH-1:0] slot [2];
 
-  // STAGE 1: LANE WORDS
-  // The deskew lanes are already logical, so each RAM output reaches only the stage register at its own height.
+  // STAGE 1: REVERSAL
+  // Logical lane l comes from physical lane l, or from physical lane 15 - l with reversal. Each lane's word
+  // carries its own byte count, so no RAM output drives more than the two stage registers it can feed.
+  always_comb begin
+    for (int l = 0; l < LINK_LANES; l++) begin
+      logical_word[l] = reversal ? head_words[WIDTH * (LINK_LANES - 1 - l) +: WIDTH] : head_words[WIDTH * l +: WIDTH];
+    end
+  end
+
   // The stage loads whenever it can move on, and pop is only raised then, so its enable waits for no lane.
   assign accept = !stage1_valid | space;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      for (int l = 0; l < LINK_LANES; l++) begin
-        stage1_word[l] <= head_words[WIDTH * l +: WIDTH];
-      end
+      stage1_word <= logical_word;
     end
   end
 

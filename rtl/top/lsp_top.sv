@@ -163,14 +163,6 @@ module lsp_top
   logic [LINK_LANES*3-1:0]     lane_rx_count;
   logic [LINK_LANES-1:0]       lane_rx_eieos;
   logic [LINK_LANES-1:0]       lane_rx_skp;
-  logic [LINK_LANES-1:0]       logical_rx_active;
-  logic [LINK_LANES-1:0]       logical_rx_valid;
-  logic [LINK_LANES*40-1:0]    logical_rx_data;
-  logic [LINK_LANES*5-1:0]     logical_rx_k;
-  logic [LINK_LANES*5-1:0]     logical_rx_os;
-  logic [LINK_LANES*3-1:0]     logical_rx_count;
-  logic [LINK_LANES-1:0]       logical_rx_eieos;
-  logic [LINK_LANES-1:0]       logical_rx_skp;
 
   logic [2:0]                  ctl_rate;
   logic                        ctl_rate_go;
@@ -550,36 +542,19 @@ module lsp_top
   );
 
   // RX PATH
-  // Reversal comes ahead of the deskew: deskew lane l holds logical lane l, which is
-  // physical lane l, or physical lane 15 - l with reversal. The crossing of the
-  // outline then runs from a quad's output register to the deskew's entry register,
-  // and each RAM feeds the crossbar at its own height.
-  for (genvar l = 0; l < LINK_LANES; l++) begin : g_rx_reversal
-    localparam int R = LINK_LANES - 1 - l;
-
-    assign logical_rx_active[l] = reversal ? ctl_lane_active[R] : ctl_lane_active[l];
-    assign logical_rx_valid[l] = reversal ? lane_rx_valid[R] : lane_rx_valid[l];
-    assign logical_rx_data[40 * l +: 40] = reversal ? lane_rx_data[40 * R +: 40] : lane_rx_data[40 * l +: 40];
-    assign logical_rx_k[5 * l +: 5] = reversal ? lane_rx_k[5 * R +: 5] : lane_rx_k[5 * l +: 5];
-    assign logical_rx_os[5 * l +: 5] = reversal ? lane_rx_os[5 * R +: 5] : lane_rx_os[5 * l +: 5];
-    assign logical_rx_count[3 * l +: 3] = reversal ? lane_rx_count[3 * R +: 3] : lane_rx_count[3 * l +: 3];
-    assign logical_rx_eieos[l] = reversal ? lane_rx_eieos[R] : lane_rx_eieos[l];
-    assign logical_rx_skp[l] = reversal ? lane_rx_skp[R] : lane_rx_skp[l];
-  end
-
   lsp_deskew u_deskew (
     .clk         (core_clk_root),
     .rst_n       (core_rst_sync_n),
     .test_enable (scan_en),
     .run         (rx_run),
-    .lane_active (logical_rx_active),
-    .lane_valid  (logical_rx_valid),
-    .lane_data   (logical_rx_data),
-    .lane_k      (logical_rx_k),
-    .lane_os     (logical_rx_os),
-    .lane_count  (logical_rx_count),
-    .lane_eieos  (logical_rx_eieos),
-    .lane_skp    (logical_rx_skp),
+    .lane_active (ctl_lane_active),
+    .lane_valid  (lane_rx_valid),
+    .lane_data   (lane_rx_data),
+    .lane_k      (lane_rx_k),
+    .lane_os     (lane_rx_os),
+    .lane_count  (lane_rx_count),
+    .lane_eieos  (lane_rx_eieos),
+    .lane_skp    (lane_rx_skp),
     .accept      (rx_accept),
     .rx_ready    (ll_rx_ready),
     .pop         (rx_pop),
@@ -594,6 +569,7 @@ module lsp_top
     .clk         (core_clk_root),
     .rst_n       (core_rst_sync_n),
     .width_log2  (width_log2),
+    .reversal    (reversal),
     .pop         (rx_pop),
     .head_words  (rx_head_words),
     .accept      (rx_accept),

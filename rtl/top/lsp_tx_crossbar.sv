@@ -31,8 +31,9 @@ module lsp_tx_crossbar
   logic       stage1_k [LINK_LANES][WORD_BYTES];
   logic       stage1_os [LINK_LANES][WORD_BYTES];
   logic       stage1_valid;
-  logic [2:0] stage1_count;
-  logic [2:0] stage1_skp;
+  logic [2:0] stage1_count [LINK_LANES];  // one copy for each lane, which reversal routes like the data
+  logic [2:0] stage1_skp [LINK_LANES];
+  logic [LINK_LANES-1:0] reversal_select;  // copy of the reversal beside each lane's output register
 
   // STAGE 1: WIDTH
   // Byte j of logical lane l is byte j * W + l of the beat. Lanes at or above W carry zero.
@@ -57,8 +58,10 @@ module lsp_tx_crossbar
     stage1_byte <= logical_byte;
     stage1_k <= logical_k;
     stage1_os <= logical_os;
-    stage1_count <= beat_count;
-    stage1_skp <= beat_skp;
+    for (int l = 0; l < LINK_LANES; l++) begin
+      stage1_count[l] <= beat_count;
+      stage1_skp[l] <= beat_skp;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -70,16 +73,22 @@ module lsp_tx_crossbar
   end
 
   // STAGE 2: REVERSAL
-  // Physical lane p takes logical lane p, or logical lane 15 - p with reversal.
+  // Physical lane p takes logical lane p, or logical lane 15 - p with reversal. The output registers stand beside
+  // their quad, and each lane selects with its own copy of the reversal, a cycle behind the sequencer, which
+  // changes it only while TX is stopped.
+  always_ff @(posedge clk) begin
+    reversal_select <= {LINK_LANES{reversal}};
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < LINK_LANES; p++) begin
       for (int j = 0; j < WORD_BYTES; j++) begin
-        lane_data[40 * p + 8 * j +: 8] <= reversal ? stage1_byte[LINK_LANES - 1 - p][j] : stage1_byte[p][j];
-        lane_k[5 * p + j] <= reversal ? stage1_k[LINK_LANES - 1 - p][j] : stage1_k[p][j];
-        lane_os[5 * p + j] <= reversal ? stage1_os[LINK_LANES - 1 - p][j] : stage1_os[p][j];
+        lane_data[40 * p + 8 * j +: 8] <= reversal_select[p] ? stage1_byte[LINK_LANES - 1 - p][j] : stage1_byte[p][j];
+        lane_k[5 * p + j] <= reversal_select[p] ? stage1_k[LINK_LANES - 1 - p][j] : stage1_k[p][j];
+        lane_os[5 * p + j] <= reversal_select[p] ? stage1_os[LINK_LANES - 1 - p][j] : stage1_os[p][j];
       end
-      lane_count[3 * p +: 3] <= stage1_count;
-      lane_skp[3 * p +: 3] <= stage1_skp;
+      lane_count[3 * p +: 3] <= reversal_select[p] ? stage1_count[LINK_LANES - 1 - p] : stage1_count[p];
+      lane_skp[3 * p +: 3] <= reversal_select[p] ? stage1_skp[LINK_LANES - 1 - p] : stage1_skp[p];
     end
   end
 
