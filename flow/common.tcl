@@ -380,3 +380,63 @@ proc report_figures {name} {
   }
   close $file
 }
+
+# Places a cell on the legal site nearest to (x, y) in microns, in the orientation
+# of that site's row, and fixes it there for the placers.
+proc place_on_site {inst x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set row_x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+    set row_x [expr {[$box xMin] + (($row_x - [$box xMin]) / $site_width) * $site_width}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x [$box yMin] [$row getOrient]]
+    }
+  }
+  lassign $best distance row_x row_y orient
+  $inst setOrient $orient
+  $inst setLocation $row_x $row_y
+  $inst setPlacementStatus FIRM
+}
+
+# FENCES
+# The detailed placer keeps every cell of no group out of a region, and pushes it to
+# the region's ends. Cells that placement, the tree builder or repair have put inside
+# a region, such as the clock and hold buffers beside the registers held there, join
+# its group instead.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boundaries [$region getBoundaries]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach boundary $boundaries {
+        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  puts "fences: $joined cells joined the group of the region they stand in"
+}

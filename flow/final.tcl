@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
-hook_repair_routed_timing hold $routed_hold_margin
+hook_repair_routed_timing hold [expr {$mode eq "shift" ? $routed_shift_hold_margin : $routed_hold_margin}]
 
 # FILL
 # Rows carry the implant of their cells' Vt, so each filler is taken in every Vt.

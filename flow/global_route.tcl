@@ -22,6 +22,7 @@ global_route -congestion_report_file $reports/5_global_congestion.rpt -verbose {
 estimate_parasitics -global_routing
 repair_design {*}[hook_repair_design_args]
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion.rpt
 
@@ -30,6 +31,7 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   repair_timing -setup
   global_route -start_incremental
+  join_fences
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_global_congestion.rpt
 }

@@ -26,6 +26,26 @@ if {$buffer_ports} {
   puts "port buffers: [llength $port_nets] port nets held"
 }
 
+# SCAN CLOCK
+# scan_clk is no clock in the functional modes, so setup repair would take its wire
+# to the test muxes for data and string inverters on it: 94 ps on the quad's pclk
+# branch alone, which the first flops of the chains then missed in shift hold. The
+# port's net and the net from its buffer to the test muxes stay as they are.
+set scan_clock_nets [get_nets -quiet -of_objects [get_ports -quiet scan_clk]]
+foreach net $scan_clock_nets {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match *BUF* [get_property $cell ref_name]]} {
+      lappend scan_clock_nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+}
+if {[llength $scan_clock_nets]} {
+  set_dont_touch $scan_clock_nets
+}
+puts "scan clock: [llength $scan_clock_nets] nets held"
+level_place_roots
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven {*}$place_options -density $place_density -random_seed 1
 
@@ -48,33 +68,7 @@ set_dont_touch [get_nets $scan_enable_nets]
 puts "scan enable: [llength $scan_enable_nets] nets held"
 repair_timing -setup
 
-# FENCES
-# The detailed placer keeps every cell of no group out of a region, and pushes it to
-# the region's ends. Cells that placement and repair have put inside a region, such as
-# the buffers and inverters beside the registers held there, join its group instead.
-set joined 0
-foreach group [[ord::get_db_block] getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} {
-    continue
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach boundary [$region getBoundaries] {
-      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-}
-puts "fences: $joined cells joined the group of the region they stand in"
+join_fences
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -126,6 +126,7 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+join_fences
 detailed_placement
 check_placement -verbose
 

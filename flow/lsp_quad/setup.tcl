@@ -42,6 +42,10 @@ set insertion_exclude {u_clkgen/divider_q*}
 set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2}
 set route_start_slack -30
 set routed_hold_margin 5
+# Shift has 10 ns of setup room, and the routed shift hold at the chain inputs read
+# 9 ps worse in the flat timing session than in the flow's own, so shift is repaired
+# with a wider margin.
+set routed_shift_hold_margin 20
 set route_time_limit 3600
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
@@ -54,4 +58,9 @@ set scan_exclude {u_clkgen/*_enable_sync* *_sync/stage1*}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 proc level_place_setup {} {
+}
+
+# CLOCK ROOTS
+# The quad's test muxes are left to the placer.
+proc level_place_roots {} {
 }

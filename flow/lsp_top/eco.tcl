@@ -13,6 +13,7 @@ level_place_setup
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 check_placement -verbose
 

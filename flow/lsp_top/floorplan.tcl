@@ -80,6 +80,8 @@ foreach inst [concat [dict values $quads] [dict values $rams]] {
 # PINS
 # PIPE pins of quad k face the quad's own pins at the same height. Link-layer bytes
 # leave at the height of their lane slot: byte b belongs to logical lane b mod 16.
+# The clock pins and scan_mode stand together at the middle of the east edge, where
+# the test muxes put scan_clk on both trees' roots.
 set pipe_groups {}
 dict for {k inst} $quads {
   foreach mterm [$quad_master getMTerms] {
@@ -112,7 +114,7 @@ foreach bterm [$block getBTerms] {
     pipe* { }
     ll_tx_data - ll_rx_data { dict lappend east_lanes [expr {($bit / 8) % $link_lanes}] $name }
     ll_tx_k - ll_tx_os - ll_rx_k - ll_rx_os { dict lappend east_lanes [expr {$bit % $link_lanes}] $name }
-    ll_* - core_* { lappend east_shared $name }
+    ll_* - core_* - fabric_clk - scan_clk - scan_mode { lappend east_shared $name }
     ahb_* { lappend ahb $name }
     fab_n_* { lappend north $name }
     fabric_* { lappend north_shared $name }
@@ -144,15 +146,60 @@ foreach pattern $feed_ranks {
     puts "feed-through rank $rank: no register matches $pattern"
     continue
   }
+  # The region is cut into pieces with gaps between them, where the clock tree's leaf
+  # buffers can stand among the registers. Without them the leaves went to the ends
+  # of the channel and the ranks' clocks spread over 150 ps.
   set region [odb::dbRegion_create $block feed_rank$rank]
   set y_low [expr {[quad_y [expr {$rank - 1}]] - $channel}]
-  odb::dbBox_create $region [expr {round($quad_x * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round(($quad_x + $quad_width) * $dbu)}] [expr {round(($y_low + $channel) * $dbu)}]
+  for {set x $quad_x} {$x < $quad_x + $quad_width} {set x [expr {$x + $rank_piece + $rank_gap}]} {
+    set x_high [expr {min($x + $rank_piece, $quad_x + $quad_width)}]
+    odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round(($y_low + $channel) * $dbu)}]
+  }
   set group [odb::dbGroup_create $region feed_rank$rank]
   foreach cell $members {
     $group addInst [$block findInst [get_full_name $cell]]
   }
   puts "feed-through rank $rank: [llength $members] registers in the channel at y $y_low"
+}
+
+# TX LANE REGISTERS
+# The TX crossbar's last registers drive the quads' pins, which take their inputs
+# late in the cycle. Left free, the placer put them between the two logical lanes
+# that reversal chooses from, half the outline away from their quad. Each quad's
+# registers are held in a strip beside its RAMs, so that the vertical crossing runs
+# from the crossbar's first registers to these.
+set lane_fields {lane_data 40 lane_k 5 lane_os 5 lane_count 3 lane_skp 3 lane_valid 1 reversal_select 1}
+set strip_x [expr {$ram_x + $ram_width + $macro_halo}]
+dict for {k inst} $quads {
+  set members {}
+  dict for {field bits} $lane_fields {
+    for {set lane [expr {$k * $lanes_per_quad}]} {$lane < ($k + 1) * $lanes_per_quad} {incr lane} {
+      for {set bit [expr {$lane * $bits}]} {$bit < ($lane + 1) * $bits} {incr bit} {
+        lappend members {*}[get_cells -quiet "u_tx_crossbar/${field}\\\[$bit\\\]*"]
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block tx_lanes$k]
+  odb::dbBox_create $region [expr {round($strip_x * $dbu)}] [expr {round([quad_y $k] * $dbu)}] \
+    [expr {round(($strip_x + $tx_strip_width) * $dbu)}] [expr {round(([quad_y $k] + $quad_height) * $dbu)}]
+  # The gate that selects each register's input joins it, so that the wires from the
+  # first registers run to the strip and not the select back out of it.
+  set selects {}
+  foreach cell $members {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]] -filter "direction == output"] {
+      set gate [get_cells -of_objects $driver]
+      if {![string match {*DFF*} [get_property $gate ref_name]] && ![string match {SDF*} [get_property $gate ref_name]] \
+        && [lsearch -exact $selects $gate] < 0} {
+        lappend selects $gate
+      }
+    }
+  }
+  set group [odb::dbGroup_create $region tx_lanes$k]
+  foreach cell [concat $members $selects] {
+    $group addInst [$block findInst [get_full_name $cell]]
+  }
+  puts "TX lane registers of quad $k: [llength $members] in the strip at x $strip_x, with [llength $selects] select gates"
 }
 
 # TAPS

@@ -23,6 +23,9 @@ set place_options {}
 set place_padding_masters {}
 set buffer_ports 1
 set macro_halo 2.0
+set rank_piece 20.0
+set rank_gap 4.0
+set tx_strip_width 4.0
 
 # FEED-THROUGH
 # Registers of rank r sit in the channel between quads r-1 and r.
@@ -39,6 +42,10 @@ set insertion_exclude {}
 set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_start_slack -30
 set routed_hold_margin 5
+# Shift has 10 ns of setup room, and the routed shift hold at the chain inputs read
+# 9 ps worse in the flat timing session than in the flow's own, so shift is repaired
+# with a wider margin.
+set routed_shift_hold_margin 20
 set route_time_limit 3600
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
@@ -109,4 +116,38 @@ proc level_place_setup {} {
   }
   set_dont_touch $pipe_nets
   puts "feed-through: [llength $nets] nets on M7 without repeaters, [llength $pipe_nets] PIPE nets held"
+}
+
+# CLOCK ROOTS
+# The test muxes of both trees and the scan clock's port buffer stand beside the
+# clock pins at the middle of the east edge, one above the other, so that scan_clk
+# reaches both roots over a few microns and neither tree starts behind the other.
+proc level_place_roots {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set x [expr {[$pin_box xMin] / double($dbu) - 6.0}]
+  set y [expr {[$pin_box yMin] / double($dbu)}]
+  set roots {}
+  foreach name {u_test_mux_core/u_cell u_test_mux_fabric/u_cell} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock roots: no $name"
+    }
+    lappend roots $inst
+  }
+  foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $roots $inst] < 0} {
+        lappend roots $inst
+      }
+    }
+  }
+  set offset 0.0
+  foreach inst $roots {
+    place_on_site $inst $x [expr {$y + $offset}]
+    set offset [expr {$offset + 0.54}]
+  }
+  puts "clock roots: [llength $roots] cells beside the clock pins"
 }
