@@ -11,6 +11,7 @@ load_constraints $mode
 set_layout_dont_use
 set_layout_padding
 level_place_setup
+level_hold_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 define_process_corner -ext_model_index 0 X

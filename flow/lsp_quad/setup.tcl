@@ -64,3 +64,7 @@ proc level_place_setup {} {
 # The quad's test muxes are left to the placer.
 proc level_place_roots {} {
 }
+
+# HOLD
+proc level_hold_setup {} {
+}

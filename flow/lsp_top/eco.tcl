@@ -10,6 +10,7 @@ load_constraints $mode
 set_layout_dont_use
 set_layout_padding
 level_place_setup
+level_hold_setup
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -151,3 +151,18 @@ proc level_place_roots {} {
   }
   puts "clock roots: [llength $roots] cells beside the clock pins"
 }
+
+# HOLD AT THE FEED-THROUGH INPUTS
+# Rank 1 takes the north ports straight off their M7 wires, whose delay is not enough
+# for hold against the mean clock arrival. Hold repair may put a buffer at each of
+# these registers' inputs, where the wire ends in the channel.
+proc level_hold_setup {} {
+  set nets {}
+  foreach port [get_ports -quiet fab_n_*] {
+    lappend nets {*}[get_nets -quiet -of_objects $port]
+  }
+  if {[llength $nets]} {
+    unset_dont_touch $nets
+  }
+  puts "feed-through inputs: [llength $nets] nets open to hold repair"
+}
