@@ -484,7 +484,8 @@ are given in the interface specification. We implement them as follows.
    of a partial word at the end of the EIOS, so the last word before the
    EIOS is delivered rather than held. Without an EIOS within 4,096 cycles,
    or with the link down, it goes on.
-#. The sequencer drives ``ctl_rate`` and raises ``ctl_rate_go``. Each quad
+#. The sequencer drives ``ctl_rate``, from one register copy for each quad
+   placed beside it, and raises ``ctl_rate_go``. Each quad
    drives ``pipe_rate`` and ``pipe_width``, waits for
    ``pipe_pclk_change_ok`` on all four lanes, switches its mux, waits 16
    ``max_pclk`` cycles and raises ``pipe_pclk_change_ack``, then waits for

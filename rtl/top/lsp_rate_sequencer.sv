@@ -27,7 +27,7 @@ module lsp_rate_sequencer
   input  logic                    tx_ready_next,
   input  logic                    rx_released,
   input  logic                    rx_path_empty,
-  output logic [2:0]              ctl_rate,
+  output logic [QUADS*3-1:0]      ctl_rate,       // one copy for each quad, held beside it
   output logic                    ctl_rate_go,
   output logic [LINK_LANES-1:0]   ctl_lane_active,
   output logic [LINK_LANES*4-1:0] ctl_lane_number,
@@ -192,7 +192,7 @@ module lsp_rate_sequencer
       reversal <= 1'b0;
       ctl_lane_active <= '0;
       ctl_lane_number <= '0;
-      ctl_rate <= RATE_GEN1;
+      ctl_rate <= {QUADS{RATE_GEN1}};
       ctl_rate_go <= 1'b0;
       ctl_tx_start <= 1'b0;
       ctl_tx_drain <= 1'b0;
@@ -232,7 +232,7 @@ module lsp_rate_sequencer
               reversal <= next_reversal;
               ctl_lane_active <= active_next;
               ctl_lane_number <= number_next;
-              ctl_rate <= rate_status[2:0];
+              ctl_rate <= {QUADS{rate_status[2:0]}};
               ll_ctl_rate_now <= rate_status[2:0];
               ctl_tx_start <= 1'b1;
               tx_run <= 1'b1;
@@ -327,7 +327,7 @@ module lsp_rate_sequencer
               reversal <= next_reversal;
               ctl_lane_active <= active_next;
               ctl_lane_number <= number_next;
-              ctl_rate <= rate_request;
+              ctl_rate <= {QUADS{rate_request}};
               ctl_rate_go <= 1'b1;
             end
           end

@@ -164,7 +164,7 @@ module lsp_top
   logic [LINK_LANES-1:0]       lane_rx_eieos;
   logic [LINK_LANES-1:0]       lane_rx_skp;
 
-  logic [2:0]                  ctl_rate;
+  logic [QUADS*3-1:0]          ctl_rate;
   logic                        ctl_rate_go;
   logic [LINK_LANES-1:0]       ctl_lane_active;
   logic [LINK_LANES*4-1:0]     ctl_lane_number;
@@ -286,7 +286,7 @@ module lsp_top
     .lane_rx_count          (lane_rx_count[11:0]),
     .lane_rx_eieos          (lane_rx_eieos[3:0]),
     .lane_rx_skp            (lane_rx_skp[3:0]),
-    .ctl_rate               (ctl_rate),
+    .ctl_rate               (ctl_rate[2:0]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[3:0]),
     .ctl_lane_number        (ctl_lane_number[15:0]),
@@ -344,7 +344,7 @@ module lsp_top
     .lane_rx_count          (lane_rx_count[23:12]),
     .lane_rx_eieos          (lane_rx_eieos[7:4]),
     .lane_rx_skp            (lane_rx_skp[7:4]),
-    .ctl_rate               (ctl_rate),
+    .ctl_rate               (ctl_rate[5:3]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[7:4]),
     .ctl_lane_number        (ctl_lane_number[31:16]),
@@ -402,7 +402,7 @@ module lsp_top
     .lane_rx_count          (lane_rx_count[35:24]),
     .lane_rx_eieos          (lane_rx_eieos[11:8]),
     .lane_rx_skp            (lane_rx_skp[11:8]),
-    .ctl_rate               (ctl_rate),
+    .ctl_rate               (ctl_rate[8:6]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[11:8]),
     .ctl_lane_number        (ctl_lane_number[47:32]),
@@ -460,7 +460,7 @@ module lsp_top
     .lane_rx_count          (lane_rx_count[47:36]),
     .lane_rx_eieos          (lane_rx_eieos[15:12]),
     .lane_rx_skp            (lane_rx_skp[15:12]),
-    .ctl_rate               (ctl_rate),
+    .ctl_rate               (ctl_rate[11:9]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[15:12]),
     .ctl_lane_number        (ctl_lane_number[63:48]),
