@@ -183,6 +183,11 @@ dict for {k inst} $quads {
   set region [odb::dbRegion_create $block tx_lanes$k]
   odb::dbBox_create $region [expr {round($strip_x * $dbu)}] [expr {round([quad_y $k] * $dbu)}] \
     [expr {round(($strip_x + $tx_strip_width) * $dbu)}] [expr {round(([quad_y $k] + $quad_height) * $dbu)}]
+  # So does the quad's copy of the sequencer's rate register, which the quad takes
+  # into a synchronizer within one core_clk period.
+  for {set bit [expr {$k * 3}]} {$bit < ($k + 1) * 3} {incr bit} {
+    lappend members {*}[get_cells -quiet "u_rate_sequencer/ctl_rate\\\[$bit\\\]*"]
+  }
   # The gate that selects each register's input joins it, so that the wires from the
   # first registers run to the strip and not the select back out of it.
   set selects {}
