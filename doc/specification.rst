@@ -621,8 +621,9 @@ Each quad divides its own ``max_pclk`` and forwards the result:
   ``fabric_clk``). At the top, both muxes stand beside the ``core_clk``,
   ``fabric_clk`` and ``scan_clk`` pins, so that in ``shift`` the two trees
   start from one point. Each quad's ``scan_clk`` pin is driven from the top's
-  core root, which carries ``scan_clk`` in ``shift``, by the same tree leaf as
-  its ``core_clk`` pin.
+  core root, which carries ``scan_clk`` in ``shift``, through an integrated
+  clock gate beside the quad that ``scan_mode`` opens. In the functional modes
+  the pin stays low.
 * The divider is a toggle register followed by a gate cell that carries
   ``pclk_div2``. It is started and stopped through an integrated clock gate
   on ``max_pclk``, so the divider has its own gating check.

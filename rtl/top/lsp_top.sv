@@ -145,6 +145,7 @@ module lsp_top
 );
 
   logic                        core_clk_root;
+  logic [QUADS-1:0]            quad_scan_clk;
   logic                        fabric_clk_root;
   logic                        core_rst_sync_n;
   logic                        fabric_rst_sync_n;
@@ -220,15 +221,24 @@ module lsp_top
 
   // CLOCK ROOTS AND RESETS
   // scan_mode puts scan_clk on both roots. The quads take their scan clock from the
-  // core root too, which carries scan_clk in shift, so that it reaches each quad from
-  // the same leaf of the core tree as the quad's core_clk and not over a wire of its
-  // own from the port.
+  // core root too, which carries scan_clk in shift, through a gate beside each quad
+  // that scan_mode opens, so that it reaches the quad from the core tree and not over
+  // a wire of its own from the port, and stays still in the functional modes.
   lsp_clock_mux u_test_mux_core (
     .clk0    (core_clk),
     .clk1    (scan_clk),
     .select  (scan_mode),
     .clk_out (core_clk_root)
   );
+
+  for (genvar k = 0; k < QUADS; k++) begin : g_quad_scan_clock
+    lsp_clock_gate u_gate (
+      .clk         (core_clk_root),
+      .enable      (scan_mode),
+      .test_enable (1'b0),
+      .gclk        (quad_scan_clk[k])
+    );
+  end
 
   lsp_clock_mux u_test_mux_fabric (
     .clk0    (fabric_clk),
@@ -301,7 +311,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[3:0]),
     .sts_tx_underrun        (sts_tx_underrun[0]),
     .sts_rx_overflow        (sts_rx_overflow[0]),
-    .scan_clk               (core_clk_root),
+    .scan_clk               (quad_scan_clk[0]),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[7:0]),
@@ -359,7 +369,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[7:4]),
     .sts_tx_underrun        (sts_tx_underrun[1]),
     .sts_rx_overflow        (sts_rx_overflow[1]),
-    .scan_clk               (core_clk_root),
+    .scan_clk               (quad_scan_clk[1]),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[15:8]),
@@ -417,7 +427,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[11:8]),
     .sts_tx_underrun        (sts_tx_underrun[2]),
     .sts_rx_overflow        (sts_rx_overflow[2]),
-    .scan_clk               (core_clk_root),
+    .scan_clk               (quad_scan_clk[2]),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[23:16]),
@@ -475,7 +485,7 @@ module lsp_top
     .sts_rx_eios            (sts_rx_eios[15:12]),
     .sts_tx_underrun        (sts_tx_underrun[3]),
     .sts_rx_overflow        (sts_rx_overflow[3]),
-    .scan_clk               (core_clk_root),
+    .scan_clk               (quad_scan_clk[3]),
     .scan_mode              (scan_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[31:24]),
