@@ -255,6 +255,8 @@ module lsp_phy_model #(
     rate_moved = !$isunknown({rate_s, width_s, seen_rate, seen_width}) &&
                  (rate_s != seen_rate || width_s != seen_width);
     ack = (ack_s === 1'b1);
+    if (checks_on && !$isunknown({rate_s, width_s}) && int'(width_s) != pipe_width_code(sampled_rate()))
+      report($sformatf("pipe_width %0d with pipe_rate %0d, expected %0d", width_s, rate_s, pipe_width_code(sampled_rate())));
     seen_rate = rate_s;
     seen_width = width_s;
     phy_status_next = 4'h0;

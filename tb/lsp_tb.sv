@@ -490,6 +490,8 @@ module lsp_tb;
   bit        rx_stopped = 0;
   bit        rx_trunc_pending = 0;
   bit        rx_junk = 0;
+  bit        rx_os_mix = 0;           // data blocks turned into ordered-set blocks lane by lane
+  int        rx_os_blocks = 0;
   stream_gen junk_gen;
   longint    rx_sym_count = 0;
   rx_entry_t exp_rx [16][$];
@@ -939,6 +941,17 @@ module lsp_tb;
     return most;
   endfunction
 
+  // The same mix on RX. An ordered-set block neither advances nor restarts
+  // the descrambler's LFSR, and since blocks are 16 bytes its end falls at
+  // every byte of a lane word in turn.
+  function automatic void rx_mix_os(ref lanes_t lanes);
+    if (is_8b10b(rx_rate) || !lanes[0].k) return;
+    rx_os_blocks++;
+    for (int l = 0; l < rx_width; l++)
+      if (!lanes[l].os && (l + rx_os_blocks) % 2 == 1 && !(lanes[l].data inside {BLOCK_SKP, BLOCK_EIEOS, BLOCK_EIOS}))
+        lanes[l].os = 1'b1;
+  endfunction
+
   task automatic rx_topup();
     lanes_t lanes;
     lanes_t junk;
@@ -948,6 +961,7 @@ module lsp_tb;
     while ((rx_spare_lane >= 0 ? phy_rx_pending(rx_spare_lane) : rx_pending_most()) < RX_AHEAD && iterations < 16) begin
       iterations++;
       rx_gen.next_symbol_time(lanes);
+      if (rx_os_mix) rx_mix_os(lanes);
       if (rx_spare_lane >= 0 && lanes[0].k) rx_spare_blocks++;
       if (rx_stop_req && rx_gen.skp_ok()) begin
         rx_push_eios();
@@ -1712,6 +1726,74 @@ module lsp_tb;
     do_complete_change(start_done, $sformatf("pipe%0d reset", k));
   endtask
 
+  // PIPE RESET DURING THE OPENING EIEOS
+  // A PIPE reset returns every RX FIFO pointer of the quad to zero, so the
+  // EIEOS of the following change is written at the same place each time
+  // (the end of a Gen1 EIEOS at entry 14). A second reset shortly after that
+  // EIEOS leaves it in the FIFO array. A read pointer that missed the reset
+  // would pass it to the gearbox again and mark the first word of the next
+  // stream as following an EIEOS, so the deskew would take that lane a word
+  // early.
+  task automatic pipe_reset_during_eieos(input int k, input int rate, input real after);
+    real start;
+    real tag;
+    int taken;
+    int waited;
+    @(posedge core_clk);
+    #0.15;
+    start = $realtime;
+    pipe_rst_n[k] = 0;
+    rx_run = 0;
+    rx_trunc_pending = 1;
+    tx_trunc_pending = 1;
+    idle_check_en = 0;
+    release_at(start + 64.0);
+    pipe_rst_n[k] = 1;
+    phy_reset_model(k);
+    for (int i = 0; i < 4; i++) tx_popped[4*k+i] = 0;
+
+    taken = ctl_taken_count;
+    ll_ctl_rate = 3'(rate);
+    ll_ctl_valid = 1;
+    while (ctl_taken_count == taken) begin
+      tick(1);
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("pipe%0d reset during the EIEOS: rate change request not taken", k));
+        return;
+      end
+    end
+    ll_ctl_valid = 0;
+
+    waited = 0;
+    while (1) begin
+      bit all;
+      all = 1;
+      for (int q = 0; q < 4; q++)
+        if (status_count[q] == status_base[q] || change_ack[q] !== 1'b0) all = 0;
+      if (all) break;
+      tick(1);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("pipe%0d reset during the EIEOS: phy_status not seen on every quad", k));
+        return;
+      end
+    end
+    tick(4);
+    start_rx_epoch(next_rate, next_width, next_rev, rx_trunc_pending);
+    rx_trunc_pending = 0;
+
+    // second reset, timed from the EIEOS leaving the PHY on lane 3 of the quad
+    waited = 0;
+    while (phy_rx_tag_time(4 * k + 3) < 0.0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (phy_rx_tag_time(4 * k + 3) < 0.0) fail($sformatf("pipe%0d reset during the EIEOS: EIEOS never left the PHY", k));
+    tag = phy_rx_tag_time(4 * k + 3);
+    while ($realtime < tag + after) tick(1);
+    pipe_reset_pulse(k, rate);
+  endtask
+
   // REGISTER SWEEP FOR W1C AGAINST A HARDWARE SET
   int w1c_pattern [$];
 
@@ -1964,6 +2046,7 @@ module lsp_tb;
     rx_junk = 1;
     tx_random_count = 1;
     tx_os_mix = 1;
+    rx_os_mix = 1;
     bring_up();
     for (int i = 0; i < 10; i++) begin
       bit rev;
@@ -2024,7 +2107,9 @@ module lsp_tb;
     configure(5, 16, 0);
     traffic(cycles);
     expect_error(5'd0, "ppm at Gen6");
-    if (ppm > 0) rx_overflow_one_lane(8);
+    // Each lane of a quad reports its own drops, so the two runs overflow
+    // lanes at different places in their quads.
+    rx_overflow_one_lane(ppm > 0 ? 8 : 5);
     configure(3, 16, 0);
     traffic(1200);
     final_flush();
@@ -2239,6 +2324,12 @@ module lsp_tb;
       clear_errors();
       traffic(120);
     end
+
+    // PIPE reset of quad 3 while its RX FIFOs still hold the opening EIEOS
+    $display("INFO %0t: pipe3 reset during the EIEOS at rate 0", $realtime);
+    pipe_reset_during_eieos(3, 0, 95.0);
+    clear_errors();
+    traffic(200);
     final_flush();
     expect_error(5'd0, "resets");
     if (u_fabric.words_checked == 0) fail("no feed-through word compared");
@@ -2504,7 +2595,8 @@ module lsp_tb;
   // stays there until the fourth. Each word is presented 1 ns after an edge
   // and fab_s_* is read 1 ns after and 1 ns before each edge. The PIPE sides
   // are held in reset and their checks paused, because their clocks also run
-  // on scan_clk.
+  // on scan_clk. Every pipe pclk must follow scan_clk there, including a
+  // quad whose slow branch drove pclk when scan_mode rose.
   task automatic scan_capture_check();
     logic [523:0] word [$];
     logic [523:0] seen;
@@ -2524,6 +2616,8 @@ module lsp_tb;
       logic [523:0] w;
       scan_clk = 1;
       #1.0;
+      for (int k = 0; k < 4; k++)
+        if (pclk[k] !== 1'b1) fail($sformatf("scan capture: pipe%0d_pclk is %b 1 ns after scan_clk edge %0d", k, pclk[k], e));
       if (e >= 3) begin
         seen = {fab_s_valid, fab_s_data, fab_s_last, fab_s_id, fab_s_resp};
         if (seen !== word[e - 3]) fail($sformatf("scan capture: fab_s_* after scan_clk edge %0d is not the word presented after edge %0d", e, e - 3));
@@ -2536,6 +2630,8 @@ module lsp_tb;
       #4.0;
       scan_clk = 0;
       #4.0;
+      for (int k = 0; k < 4; k++)
+        if (pclk[k] !== 1'b0) fail($sformatf("scan capture: pipe%0d_pclk is %b 4 ns after scan_clk fell", k, pclk[k]));
       if (e >= 3) begin
         seen = {fab_s_valid, fab_s_data, fab_s_last, fab_s_id, fab_s_resp};
         if (seen !== word[e - 3]) fail($sformatf("scan capture: fab_s_* moved before scan_clk edge %0d", e + 1));

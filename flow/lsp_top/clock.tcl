@@ -50,24 +50,6 @@ foreach entry $ram_clock_pins {
 }
 puts "RAM clock pins: [llength $ram_clock_pins] taken off their gates for the tree, [llength $ram_gates] gates beside them"
 
-# QUAD SCAN CLOCK PINS
-# Each quad's scan_clk pin shares the core root with its core_clk pin, but the quad's
-# view gives it no clock arcs. It is taken off the root for the tree and joined after
-# it to the leaf that drives the quad's core_clk pin, a micron away.
-set quad_scan_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lsp_quad"} {
-    continue
-  }
-  set scan_iterm [$inst findITerm scan_clk]
-  set core_iterm [$inst findITerm core_clk]
-  if {[$scan_iterm getNet] ne [$core_iterm getNet]} {
-    error "clock tree: [$inst getName] scan_clk is not on the core root"
-  }
-  $scan_iterm disconnect
-  lappend quad_scan_pins [list $scan_iterm $core_iterm]
-}
-
 # TREE
 # Each quad's core_clk pin is a sink with the quad's own insertion, from its timing
 # view, so the tree reaches it that much earlier than the top's registers. The tree
@@ -80,11 +62,6 @@ foreach entry $ram_clock_pins {
   lassign $entry iterm net
   $iterm connect $net
 }
-foreach entry $quad_scan_pins {
-  lassign $entry scan_iterm core_iterm
-  $scan_iterm connect [$core_iterm getNet]
-}
-puts "quad scan clocks: [llength $quad_scan_pins] pins on their core_clk leaves"
 
 # The mux clock and the port budgets against the mean clock arrival exist only
 # once the tree is built, so the constraints are read again.

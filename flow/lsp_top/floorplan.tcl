@@ -184,10 +184,15 @@ dict for {k inst} $quads {
   odb::dbBox_create $region [expr {round($strip_x * $dbu)}] [expr {round([quad_y $k] * $dbu)}] \
     [expr {round(($strip_x + $tx_strip_width) * $dbu)}] [expr {round(([quad_y $k] + $quad_height) * $dbu)}]
   # So does the quad's copy of the sequencer's rate register, which the quad takes
-  # into a synchronizer within one core_clk period.
+  # into a synchronizer within one core_clk period, and the gate of its scan clock.
   for {set bit [expr {$k * 3}]} {$bit < ($k + 1) * 3} {incr bit} {
     lappend members {*}[get_cells -quiet "u_rate_sequencer/ctl_rate\\\[$bit\\\]*"]
   }
+  set scan_gate [get_cells -quiet "g_quad_scan_clock\\\[$k\\\].u_gate/u_cell"]
+  if {[llength $scan_gate] != 1} {
+    error "floorplan: no scan clock gate for quad $k"
+  }
+  lappend members $scan_gate
   # The gate that selects each register's input joins it, so that the wires from the
   # first registers run to the strip and not the select back out of it.
   set selects {}
