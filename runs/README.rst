@@ -107,3 +107,30 @@ worst clock of ``high`` and ``low``; hold is at FF.
      -
      -
      -
+   * - 07_top_third_pass, rebuilt second pass
+     - top
+     - GDS
+     - -89.8 (``core_clk``)
+     - -5,198
+     - -344.9 (shift)
+     - 0
+     - 13
+     - 129,445 (core)
+   * - 07_top_third_pass
+     - top
+     - GDS
+     - -101.5 (``core_clk``)
+     - -15,901
+     - -88.8 (shift), -14.0 (``fabric_clk``)
+     - 0
+     - 12
+     - 129,665 (core)
+   * - 08_quad_signoff
+     - quad
+     - sign-off
+     - +30.5 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)

@@ -11,39 +11,36 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 <img src="runs/pictures/lsp_top_route.png" height="320" alt="top level routed, first pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
 **Not signed off.** No level has passed a whole sign-off run. The quad's
-routed layout meets setup and hold in the flow in every mode, and sign-off's
-timing everywhere but hold at three chain inputs in shift; the top's routed
-passes miss setup and hold.
+routed layout passes every check of its sign-off, in a whole run and a run of
+the checks that it had failed (runs/08). The top's third pass misses
+`core_clk` by 101.5 ps and shift hold by 88.8 ps.
 Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them. The quad's layout
-figures are from commit `f34ba1d` (skew, insertion and SLVT from `4a853d8`,
-which differs in one input's constraint), the top's from its second pass
-(runs/05).
-The RAM has a typical view only, so every top figure through a RAM is an
-estimate.
+Figures name the run record in `runs/` that made them. The quad's figures are
+from commit `660b3fe` (runs/08), the top's from its third pass at commit
+`2855314` (runs/07). The RAM has a typical view only, so every top figure
+through a RAM is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad cells (synthesized) | plan 60,000, at most 120,000 | 77,289 | sign-off record |
-| quad routed setup WNS, SS, high / low | 0 ps | +30.4 / +30.4 ps | runs/04 |
-| quad routed hold WNS, FF, high / low / shift | 0 ps | +7.1 / +7.1 / +7.1 ps (flow's timer) | runs/04 |
-| quad sign-off slack, 63 items over 3 modes and 3 corners | all pass | 60 pass; shift hold at three chain inputs -92.8 ps at SS | runs/04 |
-| quad router DRC, sign-off DRC | 0 | 0, pass | runs/04 |
-| quad skew per domain | at most 60 ps | 28.0 ps (`max_pclk`) | runs/04 |
-| quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 402 / 239 ps | runs/04 |
-| quad SLVT share | at most 35% | 15.1% (12.7% at `f34ba1d`) | runs/04 |
-| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | -135.2 / -1,731.0 ps (second pass) | runs/05 |
-| top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -79.6 / -811.1 ps (second pass) | runs/05 |
-| top router DRC | 0 | 12 | runs/05 |
-| `core_clk` skew across the levels | at most 120 ps | 69.6 ps | runs/05 |
+| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 77,289 / 89,347 | runs/08 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +30.5 ps, hold +7.9 ps, all 63 items | runs/08 |
+| quad router DRC, sign-off DRC and LVS | 0, pass | 0, pass, pass | runs/08 |
+| quad skew per domain, SS | at most 60 ps | 26.9 ps (`max_pclk`) | runs/08 |
+| quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 384.8 / 237.4 ps | runs/08 |
+| quad SLVT share | at most 35% | 10.7% | runs/08 |
+| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps (`core_clk` within -31 ps at placement) | -101.5 / +182.5 ps | runs/07 |
+| top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -14.0 / -88.8 ps | runs/07 |
+| top router DRC | 0 | 12 | runs/07 |
+| top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 69.9 / 39.5 ps | runs/07 |
+| top SLVT share | at most 35% | 12.8% | runs/07 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
 | rate change resume | at most 64 cycles | 46.7 | bench, workload run |
-| bench runs passing | 12 of 12 | 12 of 12 | bench of `21d9923` |
-| mutants caught, top / quad | at least 85% | pass, 4 survivors of 30 drawn (bench of `21d9923`) / 73% (earlier bench) | sign-off, signoff/pending |
+| bench runs passing | 12 of 12 | 12 of 12 | bench of `2855314` |
+| mutants caught, top / quad | at least 85% | pass, 4 survivors of 30 (bench of `21d9923`) / pass, 26 of 30 (bench of `2855314`) | sign-off |
 
 ## What is closed and what is open
 
@@ -54,34 +51,32 @@ Closed:
 * The whole RTL at full size, the reference model and the twelve-run bench,
   all of whose runs pass; line and branch coverage passes in sign-off.
 * The quad from RTL to GDS, its views written one corner a session from the
-  routed layout, with timing met everywhere and sign-off's DRC, LVS, grid,
-  IR drop, power, equivalence and crossings passing.
+  routed layout. Its sign-off passes slack in every mode and corner, DRC, LVS,
+  grid, equivalence, crossings, clocks, electrical rules, gate-level runs and
+  the constraint checks (runs/08).
 * Own checks, each seen to fail on a bad input: four-state reset simulation,
   floorplan and scan rules, scan shift through every chain of a final
   netlist, equivalence of each final netlist with the RTL, the layout rule
   check held against `signoff/pending`, flat timing, the clock tree and
   gating report, and the utilization and SLVT report.
+* The RTL is frozen at commit `b2f537f`: what the top still misses is left to
+  its clock tree and placement (runs/07).
 
 Open:
 
-* The top's first pass: the RX crossbar's reversal crossing (RAM to its first
-  register, about 260 um) and the TX crossbar's path to the quads' pins miss
-  `core_clk` by up to 154 ps. Both need a register stage or a different place
-  for the reversal in the RTL (runs/05). In shift the scan clock reaches the
-  fabric and core trees through test muxes of different depth, which leaves
-  shift hold at -811 ps and strings hold buffers on a scan hop that the
-  functional modes then time at the fabric clock. `fabric_clk` skew is 131 ps
-  against 60 ps.
-* The top's whole sign-off run passed the nine checks it reached and was
-  stopped by the machine running out of memory before timing, DRC, LVS,
-  power and IR drop (runs/05).
-* The quad's shift hold at three chain inputs (-92.8 ps at SS), which the
-  flow repairs at FF only.
-* The top's gate-level runs have not been judged with the corrected bench;
-  the quad's pass.
-* The quad's mutant score with the current bench has not been measured
-  (73% with the earlier one, `signoff/pending`).
-* The RTL freeze is not declared.
+* The top's `core_clk` setup (-101.5 ps): the AHB-Lite input registers are
+  clocked after the mean arrival at FF and before it at SS, so the hold
+  buffers at FF cost their setup at SS; the TX output registers and the RX
+  reversal registers cross the outline in one hop and miss by up to 101 and
+  66 ps (runs/07).
+* The top's hold: the feed-through's rank 1 at FF (-14.0 ps) and, in shift,
+  the quads' forwarded `pclk` outputs (-88.8 ps).
+* The top's 12 router violations, and its `core_clk` skew of 70 ps against
+  60 ps.
+* The flat timing check reads the top's shift constraints, which do not take
+  the quads' synchronizer first stages out of shift as the quad's own
+  constraints do, so it reports shift hold misses there (-126 ps) that the
+  quad's sign-off does not (runs/07).
 
 ## Running it
 
