@@ -793,14 +793,14 @@ by the figures of the placed designs, which are recorded in runs/.
      | channel                                                |
      | u_quad0 (lanes 0-3)   | ch | RAM x4 | ch | top logic    |  east: ll_* of lanes 0-3
      | channel, feed-through rank 1                           |
-     | u_quad1 (lanes 4-7)   | ch | RAM x4 | ch | top logic    |  core_clk, core_rst_n
+     | u_quad1 (lanes 4-7)   | ch | RAM x4 | ch | top logic    |  clocks, scan_mode, core_rst_n
      | channel, feed-through rank 2                           |
      | u_quad2 (lanes 8-11)  | ch | RAM x4 | ch | top logic    |
      | channel, feed-through rank 3                           |
      | u_quad3 (lanes 12-15) | ch | RAM x4 | ch | top logic    |  east: ahb_* at the south end
      | channel                                                |
      +--------------------------------------------------------+
-   west: pipe<k>_* beside quad k       south: fab_s_*, scan_*
+   west: pipe<k>_* beside quad k       south: fab_s_*, scan_in/out, scan_en
 
 Sizes
 ^^^^^
@@ -841,21 +841,26 @@ Pins
      - 633 per quad
      - 2,333 on M4 over 112 um
    * - east
-     - ``ll_*`` by lane slot, ``core_clk``, ``core_rst_n``; ``ahb_*`` at the south end
+     - ``ll_*`` by lane slot; ``core_clk``, ``fabric_clk``, ``scan_clk``, ``scan_mode`` and ``core_rst_n`` together at mid-height; ``ahb_*`` at the south end
      - about 1,730
      - 10,600 on M4 over 510 um
    * - north
-     - ``fab_n_*``, ``fabric_clk``, ``fabric_rst_n``, over the quad column
+     - ``fab_n_*``, ``fabric_rst_n``, over the quad column
      - 526
      - 1,515 on M7 over 97 um
    * - south
-     - ``fab_s_*`` over the quad column, ``scan_*`` east of it
+     - ``fab_s_*`` over the quad column, ``scan_in``, ``scan_out`` and ``scan_en`` east of it
      - 524 and 83
      - 1,515 on M7 over 97 um, and 1,220 over the rest
    * - quad east edge
      - ``lane_*``, ``ctl_*``, ``sts_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - about 510
      - 2,333 on M4 over 112 um
+
+The three clock pins and ``scan_mode`` stand together, so that in ``shift``
+the scan clock reaches the test muxes of both trees over a few microns. With
+``scan_clk`` on the south edge and ``fabric_clk`` on the north one, the scan
+clock reached the fabric registers 2.5 ns after the core registers (runs/07).
 
 The link-layer pins are ordered by lane slot. The bytes an x16 link gives to
 lane l leave at lane l's height, so the x16 crossbar runs east to west.

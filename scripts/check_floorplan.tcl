@@ -113,9 +113,11 @@ foreach bterm [$block getBTerms] {
   if {$level eq "lsp_quad"} {
     set want [expr {[string match pipe_* $name] ? "west" : "east"}]
   } else {
+    # The clock pins and scan_mode stand together beside core_clk, where the test
+    # muxes put scan_clk on both trees' roots.
     switch -glob $name {
       pipe* { set want west }
-      ll_* - ahb_* - core_* { set want east }
+      ll_* - ahb_* - core_* - fabric_clk - scan_clk - scan_mode { set want east }
       fab_n_* - fabric_* { set want north }
       default { set want south }
     }
