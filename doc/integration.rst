@@ -57,11 +57,11 @@ Floorplan and pins
    * - west
      - ``pipe<k>_*`` beside quad k, quad 0 at the north end; ``pipe<k>_max_pclk`` and ``pipe<k>_rst_n`` with them
    * - east
-     - ``ll_*``, ordered by lane slot from north to south; ``core_clk`` and ``core_rst_n`` at mid-height; ``ahb_*`` at the south end
+     - ``ll_*``, ordered by lane slot from north to south; ``core_clk``, ``fabric_clk``, ``scan_clk``, ``scan_mode`` and ``core_rst_n`` at mid-height; ``ahb_*`` at the south end
    * - north
-     - ``fab_n_*``, ``fabric_clk`` and ``fabric_rst_n``, over the quad column
+     - ``fab_n_*`` and ``fabric_rst_n``, over the quad column
    * - south
-     - ``fab_s_*`` over the quad column; ``scan_*`` east of it
+     - ``fab_s_*`` over the quad column; ``scan_in``, ``scan_out`` and ``scan_en`` east of it
 
 The outline is tall and about 175 by 510 um in the first cut. The placed size
 is recorded in runs/ and is the one to plan with. The block routes signals
