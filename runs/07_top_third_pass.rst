@@ -179,3 +179,54 @@ layout. It is listed as a weakness of that check.
 
 The rank registers' hold at FF (-14.0 ps in the last layout) is what the
 rank 1 input buffers left after the routed repair.
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/lsp_top.toml -j 4 --record`` on the last
+layout, with the machine to itself (the run before it had been stopped by
+running out of memory beside a run of the quad), took 1 hour 40 minutes::
+
+    PASS  lock, size, structure, design, crossings, placement, equiv, rtl,
+          coverage, power (8 of 8), grid, lvs, bench, parasitics, corners,
+          macros, routing, mutants (2 of 2), exceptions, clocks (21 of 21),
+          constrained, sdc (35 of 35), goals
+    FAIL  slack        48 of 63 items passed
+            setup/high/SS: -0.097839 ns, ahb_hwrite to u_ahb_regs/phase_read;
+            543 of 34514 endpoints miss
+            output_setup/high/SS: -0.009035 ns, ahb_hrdata[31]
+            output_hold/shift/SS: -0.089849 ns, pipe0_max_pclk to pipe0_pclk
+            hold/high/FF: -0.018926 ns, rank2_data[396] to rank2_data[431]/SI
+    FAIL  electrical   15 of 19 items passed
+            slew: u_quad2/pipe_tx_elec_idle[2] 0.3363 ns (at most 0.32), 6 pins
+            port_buffers: 2528 ports meet logic with no buffer or pad between
+    FAIL  ir           1 of 2 items passed
+            drop/VSS: 2.274 % (at most 2), 15.9 mV at clkbuf_5_2_0__12363_
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row lsp_top:drc
+    FAIL  levels       0 of 1 items passed
+            the quad's report says FAIL, and rtl/top/lsp_top.sv changed since
+    OPEN  gatesim      0 of 24 items passed
+
+This is the top's first whole run to reach every check. The clocks check
+passes, so the port registers lie within its bounds of the mean at every
+corner, and the layout's DRC and LVS pass. Sign-off reads setup at -97.8 ps
+where the flow read -101.5 ps. Its hold miss is a scan hop between two rank 2
+registers at FF (-18.9 ps), which the flow's report did not list.
+
+New misses, each now in ``signoff/pending``:
+
+* The PIPE and feed-through ports are wired straight to the quads' pins and
+  the rank registers, as the floorplan plans them, and sign-off asks for a
+  buffer at every port that switches. Six PIPE outputs also reach 0.336 ns of
+  slew, over the 0.32 ns limit, at the quads' own output pins.
+* VSS drops by 2.27% against the top's 2% share, at the clock buffers beside
+  the RAM column.
+* The gate-level runs fail from two of the three random starts on their first
+  check, ``pclk_change_ack`` at 1 at the first ``max_pclk`` edge after the
+  PIPE reset takes effect. The all-ones start passes, and so does the quad's
+  own gate-level check. This was not traced further.
+
+The router's own check still reports 12 violations that the sign-off deck,
+run on 266 of the 1,326 windows, did not find, so the ``drc`` row stays for
+the layout check.

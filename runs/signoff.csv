@@ -8,9 +8,29 @@ lsp_quad,bench_tx_lane_skew_ps,235
 lsp_quad,cell_area_um2,13044.7
 lsp_quad,core_area_um2,20111.3
 lsp_quad,die_area_um2,20369.7
-lsp_quad,hold_slack_ns,0.007577
+lsp_quad,hold_slack_ns,0.007917
 lsp_quad,period_ns,0.625
 lsp_quad,power_mw,45.2437
-lsp_quad,setup_slack_ns,0.025164
+lsp_quad,setup_slack_ns,0.030544
 lsp_quad,synth_cells,77289
 lsp_quad,wire_length_um,501966
+lsp_top,bench_rate_change_resume_cycles,46.7
+lsp_top,bench_rx_bytes_per_cycle,79.79
+lsp_top,bench_rx_latency_cycles,15.1
+lsp_top,bench_tx_bytes_per_cycle,79.8
+lsp_top,bench_tx_lane_skew_low_ps,235
+lsp_top,bench_tx_lane_skew_ps,235
+lsp_top,cell_area_um2,9417.98
+lsp_top,core_area_um2,129665
+lsp_top,die_area_um2,129698
+lsp_top,excepted_endpoints,40182
+lsp_top,exceptions,21
+lsp_top,hold_slack_ns,-0.089849
+lsp_top,max_delays_ns,17.4583
+lsp_top,multicycles,3
+lsp_top,period_ns,0.625
+lsp_top,power_mw,54.8492
+lsp_top,setup_slack_ns,-0.097839
+lsp_top,synth_cells,34428
+lsp_top,timed_endpoints,90786
+lsp_top,wire_length_um,1.31204e+06

@@ -11,9 +11,11 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 <img src="runs/pictures/lsp_top_route.png" height="320" alt="top level routed, first pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
 **Not signed off.** No level has passed a whole sign-off run. The quad's
-routed layout passes every check of its sign-off, in a whole run and a run of
-the checks that it had failed (runs/08). The top's third pass misses
-`core_clk` by 101.5 ps and shift hold by 88.8 ps.
+routed layout passes every check of its sign-off, in a whole run and runs of
+the checks that it had failed (runs/08); its next whole run is due. The top's
+whole sign-off run passes 23 checks, DRC, LVS, power, clocks and mutants among
+them, and fails slack (setup -97.8 ps), electrical rules, IR drop and its
+gate-level runs (runs/07).
 Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -31,9 +33,9 @@ through a RAM is an estimate.
 | quad skew per domain, SS | at most 60 ps | 26.9 ps (`max_pclk`) | runs/08 |
 | quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 384.8 / 237.4 ps | runs/08 |
 | quad SLVT share | at most 35% | 10.7% | runs/08 |
-| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps (`core_clk` within -31 ps at placement) | -101.5 / +182.5 ps | runs/07 |
+| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps (`core_clk` within -31 ps at placement) | -101.5 / +182.5 ps (sign-off: -97.8 ps) | runs/07 |
 | top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -14.0 / -88.8 ps | runs/07 |
-| top router DRC | 0 | 12 | runs/07 |
+| top router DRC, sign-off DRC and LVS | 0, pass | 12, pass, pass | runs/07 |
 | top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 69.9 / 39.5 ps | runs/07 |
 | top SLVT share | at most 35% | 12.8% | runs/07 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
@@ -71,8 +73,18 @@ Open:
   66 ps (runs/07).
 * The top's hold: the feed-through's rank 1 at FF (-14.0 ps) and, in shift,
   the quads' forwarded `pclk` outputs (-88.8 ps).
-* The top's 12 router violations, and its `core_clk` skew of 70 ps against
-  60 ps.
+* The top's 12 router violations, which sign-off's deck did not find on its
+  windows.
+* The top's `core_clk` skew, 69.9 ps in the flow's report against 60 ps;
+  sign-off's clock check passes.
+* The top's electrical rules: the PIPE and feed-through ports are wired
+  without port buffers, as planned, and six PIPE outputs reach 0.336 ns of
+  slew against 0.32 ns (runs/07).
+* The top's IR drop on VSS, 2.27% against its 2% share.
+* The top's gate-level runs fail from two of three random starts at the first
+  `pclk_change_ack` check after reset; the cause is not found.
+* A whole quad sign-off run with the last RTL, which also records the quad's
+  constraint figures in `runs/signoff.csv`.
 * The flat timing check reads the top's shift constraints, which do not take
   the quads' synchronizer first stages out of shift as the quad's own
   constraints do, so it reports shift hold misses there (-126 ps) that the
