@@ -58,7 +58,7 @@ First review
      - high
      - The clock generator has its own reset on ``max_pclk``, and the ``pclk`` reset is released after the mux has selected. A test mux sits at ``pipe_max_pclk``, and ``scan_mode`` forces the undivided branch.
      - four-state reset simulation from X; sign-off timing in ``shift`` with no unclocked register; scan shift simulation through every chain
-     - reset simulation passes (54 checks); scan shift passes on both routed levels; shift hold open at three quad chain inputs and in the top (runs/04, runs/05)
+     - reset simulation passes (54 checks); scan shift passes on both routed levels; the quad's sign-off passes shift timing (runs/08); at the top, shift hold at the forwarded ``pclk`` outputs is open (-89.8 ps, runs/07)
    * - R7
      - The TX drain ignored the gearbox residue. At 64 GT/s, 56 bits wait for a fourth word that never comes, the FIFO reads empty, and 7 bytes are lost or sent at the new rate.
      - medium
@@ -88,13 +88,13 @@ First review
      - medium
      - Sign-off takes the view's figure. The grid over the RAM column is sized for about 10 mW per RAM, idle RAMs are clock-gated, and the figures are marked as estimates.
      - sign-off ``power`` and ``ir`` at the top, with the RAM column's drop read from the voltage map and recorded
-     - open: the top has not had a sign-off run
+     - the top's sign-off passes ``power``; ``ir`` reads 2.27% on VSS against the top's 2% share, open (runs/07)
    * - R12
      - The drawing put a feed-through stage in all five channels, which gives five ``fabric_clk`` cycles port to port against four allowed.
      - medium
      - Three register ranks in the three channels between the quads, 124 um apart. The end segments fit in 433 ps.
      - ``+test=feedthrough`` counts cycles port to port; sign-off timing of both end segments in ``high`` and ``low`` at the slow corner
-     - ``feedthrough`` passes; ``fabric_clk`` timing of the top open (runs/05)
+     - ``feedthrough`` passes; ``fabric_clk`` setup of the top met (+182.5 ps), hold at FF open at -18.9 ps between rank 2 registers (runs/07)
 
 Figures that passed when recomputed: PIPE pins per quad against its west
 edge, link-layer and AHB-Lite pins against the east edge, feed-through
