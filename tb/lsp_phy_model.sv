@@ -115,8 +115,9 @@ module lsp_phy_model #(
   initial begin : clock_source
     int half;
     max_pclk = 1'b0;
-    #0.001;
-    if (clock_phase_ps > 1) #(real'(clock_phase_ps - 1) / 1000.0);
+    // The first edge comes after the resets fall at 1 ps, never with them.
+    #0.002;
+    if (clock_phase_ps > 2) #(real'(clock_phase_ps - 2) / 1000.0);
     clock_started = 1;
     forever begin
       max_pclk = 1'b1;

@@ -54,10 +54,14 @@ module lsp_tb;
   real  core_high = 0.313;
   real  core_low = 0.312;
 
-  // Every reset falls at time zero, ahead of any clock edge. The asynchronous
-  // assertion of the synchronizers then has an edge to act on, and the reset
-  // takes effect at the first clock edge as the interface defines.
+  // Every reset falls 1 ps after time zero, ahead of any clock edge. The
+  // asynchronous assertion of the synchronizers then has an edge to act on,
+  // and the reset takes effect at the first clock edge as the interface
+  // defines. A fall at time zero itself is no edge when the simulator starts
+  // the signal at a random value of 0, and the quads' RTL in a gate-level run
+  // of the top then left its synchronizers at their random start.
   initial begin
+    #0.001;
     core_rst_n = 0;
     fabric_rst_n = 0;
     pipe_rst_n = '0;
