@@ -22,6 +22,9 @@ set_timing_derate -late -net_delay 1.05
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The top's timing view read 336 ps at a PIPE output that met 320 ps here, so the
+# outputs keep a margin under the limit.
+set_max_transition 250 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
