@@ -54,3 +54,15 @@ proc hook_finish_route {file} {
 proc hook_extract_args {} {
   return {-allow_connection_faults -for_timing}
 }
+
+# The layout tool's repairs also buffer nets against crosstalk, which the sign-off
+# timing does not count. Where a level turns that off, neither the estimates nor the
+# repairs of later steps take it up again.
+proc hook_crosstalk_repair {enabled} {
+  if {!$enabled} {
+    set_signoff_parts -noise_cures 0
+  }
+  if {[info exists ::area_per_period]} {
+    set_opt_config -area_per_period $::area_per_period
+  }
+}
