@@ -446,5 +446,13 @@ vt-report-quad:
 vt-report-top:
 	$(call layout_figures,lsp_top,$(TOP_FINAL)/final.odb,$(CHECK_TOP_LEFS))
 
+# PORT BUFFERS
+# Top ports wired straight to a quad pin, followed into the quad's netlist, where
+# sign-off's view of the quad ends.
+.PHONY: port-buffers-top
+port-buffers-top:
+	@test -s $(TOP_FINAL)/final.v && test -s $(QUAD_FINAL)/final.v || { echo "port buffers: no final netlist"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_port_buffers.py --top $(TOP_FINAL)/final.v --block $(QUAD_FINAL)/final.v
+
 ci:
 	bash scripts/ci.sh

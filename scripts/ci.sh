@@ -67,6 +67,7 @@ step flat_timing_quad make flat-timing FLAT_LEVEL=quad
 step clock_report_quad make clock-report-quad
 step vt_report_quad make vt-report-quad
 step vt_report_top make vt-report-top
+step port_buffers_top make port-buffers-top
 step early_quad signoff_step signoff/lsp_quad.toml --early build/lsp_quad/3_place.def
 step early_top signoff_step signoff/lsp_top.toml --early build/lsp_top/3_place.def
 step floorplan_quad floorplan_check lsp_quad
