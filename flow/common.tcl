@@ -34,6 +34,8 @@ proc hook_check_wiring {} {
 proc hook_extract_args {} {
   return {}
 }
+proc hook_crosstalk_repair {enabled} {
+}
 # Mends the markers that the detailed route leaves; returns the count left.
 proc hook_finish_route {file} {
   return [hook_check_route $file]
@@ -61,6 +63,7 @@ proc load_stage {name {corner SS}} {
 
 proc load_constraints {mode} {
   read_sdc $::env(SDC_[string toupper $mode])
+  hook_crosstalk_repair [expr {[info exists ::crosstalk_repair] ? $::crosstalk_repair : 1}]
   source $::env(PLATFORM_DIR)/setRC.tcl
   # Clock nets are estimated on M5, where the trees will run.
   set_wire_rc -clock -layer M5

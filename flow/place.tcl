@@ -49,6 +49,39 @@ level_place_roots
 # GLOBAL PLACEMENT
 global_placement -timing_driven {*}$place_options -density $place_density -random_seed 1
 
+# PORT BUFFERS AT THEIR PINS
+# Global placement pulls a port's buffer towards its logic: one quad output buffer
+# stood 100 um from its pin, and the held net between them reached 311 ps of slew.
+# Where a level asks for it, each buffer is put beside its pin, legalized there and
+# kept.
+if {$buffer_ports && $port_buffers_at_pins} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min(([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2, [$core yMax] - $height))}]
+    $inst setLocation $x $y
+    lappend port_buffers $inst
+  }
+  detailed_placement
+  foreach inst $port_buffers {
+    $inst setPlacementStatus FIRM
+  }
+  puts "port buffers: [llength $port_buffers] placed beside their pins"
+}
+
 # SCAN CHAINS
 # Chains are stitched by location here, once the flops have their places.
 source flow/scan_chains.tcl

@@ -229,8 +229,9 @@ if {$level eq "lsp_top"} {
     if {![near [expr {$x0 - $qx1}] $channel 0.3]} {
       lappend problems [format "RAM %d %.2f um from its quad" $lane [expr {$x0 - $qx1}]]
     }
-    # The RAMs stand a whole number of M4 tracks apart, so a stack of four may
-    # pass its quad's height by 0.13 um into the channel.
+    # The RAMs stand a whole number of M4 tracks apart with the wide-metal spacing
+    # between them, so a stack of four may pass its quad's height by a fraction of a
+    # micron into the channels.
     if {$y0 < $qy0 - 0.2 || $y1 > $qy1 + 0.2} {
       lappend problems "RAM $lane outside quad $k's height"
     }

@@ -19,6 +19,7 @@ set place_density 0.70
 set place_options {-routability_driven}
 set place_padding_masters {AO331* AO332* AO333* OA331* OA332* OA333* AO222* OA222*}
 set buffer_ports 1
+set port_buffers_at_pins 1
 
 # CLOCK TREE
 set clock_root_cell BUFx16f_ASAP7_75t_L

@@ -50,18 +50,52 @@ foreach entry $ram_clock_pins {
 }
 puts "RAM clock pins: [llength $ram_clock_pins] taken off their gates for the tree, [llength $ram_gates] gates beside them"
 
+# TEST MUXES
+# The muxes at both roots stand in every clock path, and every picosecond of
+# insertion costs the port budgets a twentieth of it twice over, so they take the
+# fastest threshold voltage.
+foreach name {u_test_mux_core/u_cell u_test_mux_fabric/u_cell} {
+  set mux [$block findInst $name]
+  set master [[$mux getMaster] getName]
+  $mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $master _SL]]
+}
+
 # TREE
 # Each quad's core_clk pin is a sink with the quad's own insertion, from its timing
 # view, so the tree reaches it that much earlier than the top's registers. The tree
 # is built for balance alone: left to trade skew for setup, it clocked the port
 # registers up to 58 ps off the mean arrival that the port budgets count from, and
 # hold repair then filled their input paths with buffers.
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew -no_timing
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew -no_timing \
+  {*}$clock_tree_options
 
 foreach entry $ram_clock_pins {
   lassign $entry iterm net
   $iterm connect $net
 }
+
+# RAM READ CLOCKS
+# A RAM launches its read data through its clock gate, about 50 ps behind the
+# registers that take the data in the RX crossbar. Each read gate is therefore
+# clocked from the input of its leaf buffer, one level up the tree.
+set read_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {u_read_gate\\?/u_cell$} [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set leaf_net [$clock_iterm getNet]
+  foreach leaf_iterm [$leaf_net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf [$leaf_iterm getInst]
+      set parent_net [[$leaf findITerm A] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $parent_net
+      incr read_gates
+    }
+  }
+}
+puts "RAM read gates clocked one level up the tree: $read_gates"
 
 # The mux clock and the port budgets against the mean clock arrival exist only
 # once the tree is built, so the constraints are read again.

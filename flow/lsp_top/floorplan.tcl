@@ -64,13 +64,18 @@ dict for {k inst} $quads {
   place_macro -macro_name [$inst getName] -location [list $quad_x [quad_y $k]] -orientation R0
 }
 # The RAMs of a quad stand a whole number of M4 tracks apart, so that one shift puts
-# the pins of all four on tracks without overlap.
+# the pins of all four on tracks without overlap. Their M4 obstructions cover the
+# whole block, so the gap between two of them keeps the wide-metal spacing (72 nm);
+# the 32 nm of a one-track step broke it at every joint. The stack is centred on
+# its quad.
 lassign $track_grid(M4) track_offset track_pitch
-set ram_pitch [expr {ceil($slice / $track_pitch - 1e-6) * $track_pitch}]
+set ram_gap 0.072
+set ram_pitch [expr {ceil(($ram_height + $ram_gap) / $track_pitch - 1e-6) * $track_pitch}]
+set ram_overhang [expr {(($lanes_per_quad - 1) * $ram_pitch + $ram_height - $quad_height) / 2.0}]
 dict for {lane inst} $rams {
   set k [expr {$lane / $lanes_per_quad}]
   set i [expr {$lane % $lanes_per_quad}]
-  set y [expr {[quad_y $k] + ($lanes_per_quad - 1 - $i) * $ram_pitch}]
+  set y [expr {[quad_y $k] - $ram_overhang + ($lanes_per_quad - 1 - $i) * $ram_pitch}]
   place_macro -macro_name [$inst getName] -location [list $ram_x $y] -orientation MY
 }
 foreach inst [concat [dict values $quads] [dict values $rams]] {

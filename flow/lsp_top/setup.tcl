@@ -19,9 +19,15 @@ set south_pin_layer M5
 
 # PLACEMENT
 set place_density 0.62
+# Buffering against crosstalk cut the crossbar's long nets over the RAM column into
+# 10 um pieces of small buffers, 1.6 ns per mm where the best wire takes 0.32.
+set crosstalk_repair 0
+# Repairs may spend area on speed: the crossbar's long nets want large buffers.
+set area_per_period 10
 set place_options {}
 set place_padding_masters {}
 set buffer_ports 1
+set port_buffers_at_pins 0
 set macro_halo 2.0
 set rank_piece 20.0
 set rank_gap 4.0
@@ -32,9 +38,13 @@ set tx_strip_width 4.0
 set feed_ranks {{*rank1_*} {*rank2_*} {*rank3_*}}
 
 # CLOCK TREE
-set clock_root_cell BUFx16f_ASAP7_75t_L
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Port budgets count from the mean arrival with the 5% derates and no common-path
+# credit, so every 100 ps of insertion costs the AHB-Lite inputs 10 ps of setup at SS
+# and 10 ps of hold at FF. The tree is built of the fastest buffers.
+set clock_root_cell BUFx16f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 40
+set clock_tree_options {-sink_clustering_size 48 -sink_clustering_max_diameter 50 -distance_between_buffers 150}
 set hold_margin 10
 set insertion_exclude {}
 
@@ -116,6 +126,26 @@ proc level_place_setup {} {
   }
   set_dont_touch $pipe_nets
   puts "feed-through: [llength $nets] nets on M7 without repeaters, [llength $pipe_nets] PIPE nets held"
+
+  # Repair leaves the drivers of held nets as synthesis made them, and an INVx1
+  # drove a rank's wire over a quad with 640 ps of slew. Every smaller inverter or
+  # buffer that drives a held feed-through net takes the x3 size. The x4 size drew
+  # more hold buffers into the rank regions than they hold.
+  set sized 0
+  foreach net $nets {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind size library] && $size < 3} {
+        set strong [[ord::get_db] findMaster ${kind}x3_$library]
+        if {$strong ne "NULL" && [$strong getName] ne $master} {
+          $inst swapMaster $strong
+          incr sized
+        }
+      }
+    }
+  }
+  puts "feed-through: $sized drivers taken to the x3 size"
 }
 
 # CLOCK ROOTS
@@ -156,13 +186,32 @@ proc level_place_roots {} {
 # Rank 1 takes the north ports straight off their M7 wires, whose delay is not enough
 # for hold against the mean clock arrival. Hold repair may put a buffer at each of
 # these registers' inputs, where the wire ends in the channel.
+# The rank registers' own chain hops leave their QN nets for the next register's
+# SI a few microns away, and missed hold at FF with the net held; these nets are
+# opened too, so that a hold buffer can stand at the SI pin.
 proc level_hold_setup {} {
   set nets {}
   foreach port [get_ports -quiet fab_n_*] {
     lappend nets {*}[get_nets -quiet -of_objects $port]
   }
+  set hops 0
+  foreach pattern $::feed_ranks {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == SI"] {
+      set net [get_nets -quiet -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] && [string match *rank* [get_name [get_cells -of_objects $driver]]]} {
+        lappend nets $net
+        incr hops
+      }
+    }
+  }
   if {[llength $nets]} {
     unset_dont_touch $nets
   }
-  puts "feed-through inputs: [llength $nets] nets open to hold repair"
+  puts "feed-through: [llength $nets] nets open to hold repair, $hops of them scan hops between ranks"
+
+  # Hold buffers are taken from the SLVT buffers, whose delay grows least from FF
+  # to SS, so that each picosecond of hold at FF costs the least setup at SS. The
+  # AHB-Lite inputs need about 40 ps at FF within 165 ps of budget.
+  set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
 }
