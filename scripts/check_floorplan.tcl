@@ -217,7 +217,7 @@ if {$level eq "lsp_top"} {
   }
   rule quad_stack [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : "four quads on the west edge, 12 um channels"}]
 
-  # Each quad's RAMs abutted in a column one channel east of it, pins turned east.
+  # Each quad's RAMs stacked in a column one channel east of it, pins turned east.
   set problems {}
   dict for {lane inst} $rams {
     set k [expr {$lane / $lanes_per_quad}]
@@ -239,7 +239,7 @@ if {$level eq "lsp_top"} {
       lappend problems "RAM $lane turned [$inst getOrient]"
     }
   }
-  rule ram_column [expr {[dict size $rams] > 0 && [llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "16 RAMs abutted at their quads' heights, pins east"}]
+  rule ram_column [expr {[dict size $rams] > 0 && [llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "16 RAMs stacked at their quads' heights, pins east"}]
 
   # PIPE pins beside their own quad.
   set problems {}
