@@ -134,3 +134,21 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 20,111 (core)
+   * - 09_top_fourth_pass
+     - quad
+     - sign-off, SIGNOFF PASS
+     - +9.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 09_top_fourth_pass
+     - top
+     - GDS
+     - -67.8
+     - -2,514
+     - -6.4
+     - 0
+     - 0
+     - 129,884 (core)

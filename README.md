@@ -10,39 +10,40 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
 <img src="runs/pictures/lsp_top_route.png" height="320" alt="top level routed, first pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
-**Not signed off.** No level has passed a whole sign-off run. The quad's
-routed layout passes every check of its sign-off, in a whole run and runs of
-the checks that it had failed (runs/08); its next whole run is due. The top's
-whole sign-off run passes 23 checks, DRC, LVS, power, clocks and mutants among
-them, and fails slack (setup -97.8 ps), electrical rules, IR drop and its
-gate-level runs (runs/07).
-Every open item is listed below and in `signoff/pending`.
+**The quad is signed off; the top is not.** A whole sign-off run of the quad
+ends `SIGNOFF PASS` (runs/09). The top's layout meets setup everywhere but at
+the 48 AHB-Lite input registers (-67.8 ps), and its own checks pass; its last
+whole sign-off run is that of the third pass (runs/07). Every open item is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them. The quad's figures are
-from commit `660b3fe` (runs/08), the top's from its third pass at commit
-`2855314` (runs/07). The RAM has a typical view only, so every top figure
-through a RAM is an estimate.
+Figures name the run record in `runs/` that made them. Both levels' figures
+are from commit `50d6983` (runs/09); the flow rebuilds both layouts bit for bit
+from it. The RAM has a typical view only, so every top figure through a RAM,
+IR drop and power included, is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 77,289 / 89,347 | runs/08 |
-| quad sign-off slack, 3 modes, 3 corners | all pass | setup +30.5 ps, hold +7.9 ps, all 63 items | runs/08 |
-| quad router DRC, sign-off DRC and LVS | 0, pass | 0, pass, pass | runs/08 |
-| quad skew per domain, SS | at most 60 ps | 26.9 ps (`max_pclk`) | runs/08 |
-| quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 384.8 / 237.4 ps | runs/08 |
-| quad SLVT share | at most 35% | 10.7% | runs/08 |
-| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps (`core_clk` within -31 ps at placement) | -101.5 / +182.5 ps (sign-off: -97.8 ps) | runs/07 |
-| top routed hold WNS, FF, `fabric_clk` / shift | 0 ps | -14.0 / -88.8 ps | runs/07 |
-| top router DRC, sign-off DRC and LVS | 0, pass | 12, pass, pass | runs/07 |
-| top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 69.9 / 39.5 ps | runs/07 |
-| top SLVT share | at most 35% | 12.8% | runs/07 |
+| quad sign-off | SIGNOFF PASS | PASS, 26 checks | runs/09 |
+| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 77,289 / 89,929 | runs/09 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +9.1 ps, hold +12.4 ps, all 63 items | runs/09 |
+| quad skew per domain, SS | at most 60 ps | 21.5 ps (`max_pclk`) | runs/09 |
+| quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 385.5 / 233.4 ps | runs/09 |
+| quad IR drop, VDD / VSS | at most 1% | 0.40% / 0.42% | runs/09 |
+| quad SLVT share | at most 35% | 8.1% | runs/09 |
+| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | -67.8 (48 AHB-Lite endpoints) / +164.5 ps | runs/09 |
+| top routed hold WNS, FF, `core_clk` / `fabric_clk` / shift | 0 ps | -1.1 / -6.4 / -67.7 ps | runs/09 |
+| top router DRC | 0 | 0 | runs/09 |
+| top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 43.2 / 57.4 ps | runs/09 |
+| top insertion `core_clk`, SS | 650 ps | 373.3 ps | runs/09 |
+| top IR drop, VDD / VSS (sign-off, grid pins as sources) | at most 2% | 2.13% / 2.35% | runs/09 |
+| top SLVT share | at most 35% | 28.2% | runs/09 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
 | rate change resume | at most 64 cycles | 46.7 | bench, workload run |
-| bench runs passing | 12 of 12 | 12 of 12 | bench of `2855314` |
-| mutants caught, top / quad | at least 85% | pass, 4 survivors of 30 (bench of `21d9923`) / pass, 26 of 30 (bench of `2855314`) | sign-off |
+| bench runs passing | 12 of 12 | 12 of 12 | bench of `2b2a559` |
+| mutants caught, top / quad | at least 85% | pass (CI run of `8f0a543`) / 26 of 30 | sign-off |
 
 ## What is closed and what is open
 
@@ -51,44 +52,47 @@ Closed:
 * Specification, interface, review table with every finding's test, and
   integration notes in `doc/`.
 * The whole RTL at full size, the reference model and the twelve-run bench,
-  all of whose runs pass; line and branch coverage passes in sign-off.
+  all of whose runs pass, on RTL and on both levels' netlists from every
+  random start; line and branch coverage passes in sign-off.
 * The quad from RTL to GDS, its views written one corner a session from the
-  routed layout. Its sign-off passes slack in every mode and corner, DRC, LVS,
-  grid, equivalence, crossings, clocks, electrical rules, gate-level runs and
-  the constraint checks (runs/08).
+  routed layout, and signed off by a whole run (runs/09).
+* The top's layout to GDS with no router violation, equivalent to the RTL,
+  with every scan chain shifting, and meeting setup outside the AHB-Lite
+  inputs (runs/09).
 * Own checks, each seen to fail on a bad input: four-state reset simulation,
   floorplan and scan rules, scan shift through every chain of a final
   netlist, equivalence of each final netlist with the RTL, the layout rule
   check held against `signoff/pending`, flat timing, the clock tree and
-  gating report, and the utilization and SLVT report.
-* The RTL is frozen at commit `b2f537f`: what the top still misses is left to
-  its clock tree and placement (runs/07).
+  gating report, the utilization and SLVT report, and the port buffers behind
+  the top's PIPE ports.
+* The RTL is frozen at commit `b2f537f`.
 
 Open:
 
-* The top's `core_clk` setup (-101.5 ps): the AHB-Lite input registers are
-  clocked after the mean arrival at FF and before it at SS, so the hold
-  buffers at FF cost their setup at SS; the TX output registers and the RX
-  reversal registers cross the outline in one hop and miss by up to 101 and
-  66 ps (runs/07).
-* The top's hold: the feed-through's rank 1 at FF (-14.0 ps) and, in shift,
-  the quads' forwarded `pclk` outputs (-88.8 ps).
-* The top's 12 router violations, which sign-off's deck did not find on its
-  windows.
-* The top's `core_clk` skew, 69.9 ps in the flow's report against 60 ps;
-  sign-off's clock check passes.
-* The top's electrical rules: the PIPE and feed-through ports are wired
-  without port buffers, as planned, and six PIPE outputs reach 0.336 ns of
-  slew against 0.32 ns (runs/07).
-* The top's IR drop on VSS, 2.27% against its 2% share.
-* The top's gate-level runs fail from two of three random starts at the first
-  `pclk_change_ack` check after reset; the cause is not found.
-* A whole quad sign-off run with the last RTL, which also records the quad's
-  constraint figures in `runs/signoff.csv`.
+* The top's `core_clk` setup on the AHB-Lite inputs (-67.8 ps). Their 460 ps
+  budget counts from the mean clock arrival with the 5% derates and no
+  common-path credit, and hold against that arrival at FF takes buffers that
+  cost more than the budget leaves; a tree of about 300 ps of insertion would
+  be needed (runs/09).
+* The top's hold at FF: -6.4 ps at the feed-through's rank inputs and -1.1 ps
+  on `core_clk`, where the routed repair found no room in the rank regions.
+* The top's shift hold on the four forwarded `pclk` outputs (-67.7 ps): the
+  shift constraints apply `scan_clk` at the PHY clock ports without the
+  latency of the top's tree to the quads' `scan_clk` pins.
+* The top's IR drop, 2.13% on VDD and 2.35% on VSS against its 2% share,
+  highest beside the RAM column.
+* Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
+  PIPE ports wired straight to a quad pin as unbuffered. `make
+  port-buffers-top` stands in and passes; the item stays open as a `tool:`
+  row.
+* A whole sign-off run of the top's fourth pass.
+* The TX crossbar's first registers are placed freely, and their crossing of
+  the outline met timing in three layouts of this pass and missed by 83 and
+  110 ps in two others.
 * The flat timing check reads the top's shift constraints, which do not take
   the quads' synchronizer first stages out of shift as the quad's own
-  constraints do, so it reports shift hold misses there (-126 ps) that the
-  quad's sign-off does not (runs/07).
+  constraints do, so it reports shift hold misses there that the quad's
+  sign-off does not (runs/07).
 
 ## Running it
 
@@ -103,8 +107,9 @@ The test command, which CI runs, is:
 It runs the bench at both levels, the mutants and coverage through `signoff`,
 the four-state reset simulation, the flow through detailed routing, GDS and
 views at both levels, equivalence, the scan shift, the layout rule check, the
-quad's flat timing and clock report, the Vt report, `signoff run --early` on
-each placed DEF and the floorplan rules, and ends with a line
+quad's flat timing and clock report, the Vt report, the top's port buffers,
+`signoff run --early` on each placed DEF and the floorplan rules, and ends
+with a line
 `N passed, N failed`. A `signoff` verdict of OPEN or PARTIAL counts as passed,
 because every miss it reports is listed in `signoff/pending`. The top's first
 pass routes whatever its slack at global route (`ROUTE_START_SLACK`), and its
