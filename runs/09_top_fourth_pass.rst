@@ -203,3 +203,44 @@ Own checks on this layout
   quad pin, 2,420 meeting the quad's own port buffer, 112 inputs that the
   quad does not read. The case ``tests/cases/port_buffers`` fails on three
   ports, a register and an inverter at a quad pin and a clock into a flop.
+
+Top sign-off
+------------
+
+A whole ``signoff run signoff/lsp_top.toml -j 4 --record`` was started on this
+layout after the quad's pass, with the top fed at the plan's M9 bump points
+(40 um pitch, ``scripts/bump_points.py``). The lines below are those it had
+printed when this record was written::
+
+    PASS  lock, size, structure, design, equiv, rtl, coverage, bench (21 of 21),
+          crossings, lvs, grid, placement, macros, parasitics, corners, power,
+          gatesim (24 of 24), routing
+    OPEN  slack        54 of 63 items passed
+            setup/high/SS: -0.063091 ns, ahb_hwrite to u_ahb_regs/ahb_hreadyout;
+            48 of 34522 endpoints miss
+            setup/high/TT: -0.002113 ns, 2 endpoints
+            hold/high/FF: -0.000912 ns, scan_en to
+            u_deskew/g_lane[13].u_lane/entry_word[32]/SE; 3 endpoints
+            output_hold/shift/FF: -0.042575 ns, pipe0_max_pclk to pipe0_pclk
+    OPEN  electrical   15 of 19 items passed
+            slew/high/SS: u_quad0/scan_mode 0.3047 ns (at most 0.2822)
+            port_buffers: 2528 ports meet logic with no buffer or pad between
+    OPEN  ir           0 of 2 items passed
+            drop/VDD: 4.342 % (at most 2), 30.4 mV at u_quad2
+            drop/VSS: 4.0289 % (at most 2), 28.2 mV at u_quad2
+
+The AHB-Lite setup miss and the shift output hold are as the flow read them.
+The hold miss moved from the rank inputs (flow) to three ``scan_en`` paths
+of under a picosecond. The slew miss is the quad view's own limit at its
+``scan_mode`` pin, which the top's ``scan_mode`` net reaches through the
+flow's tree of buffers.
+
+Fed at bump points, the top's drop doubles against the run with the grid's
+pin shapes as sources (2.13% and 2.35%, beside the RAM column): the highest
+drop is now inside quad 2, whose current enters through the top's M6 straps.
+The grid above the quads needs more straps or a finer bump pitch before the
+IR item can close.
+
+DRC, clocks, the constraint checks, mutants and the level check had not
+reported when this record was written. If their lines are not here,
+the run did not finish in the session.

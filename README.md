@@ -12,8 +12,10 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
 **The quad is signed off; the top is not.** A whole sign-off run of the quad
 ends `SIGNOFF PASS` (runs/09). The top's layout meets setup everywhere but at
-the 48 AHB-Lite input registers (-67.8 ps), and its own checks pass; its last
-whole sign-off run is that of the third pass (runs/07). Every open item is
+the 48 AHB-Lite input registers (-63.1 ps in sign-off), and its own checks
+pass. Its whole sign-off run on this layout had reported 21 checks when this
+was written: LVS, routing, gate-level runs, power and the netlist checks pass,
+and slack, electrical rules and IR drop are open (runs/09). Every open item is
 listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -32,12 +34,12 @@ IR drop and power included, is an estimate.
 | quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 385.5 / 233.4 ps | runs/09 |
 | quad IR drop, VDD / VSS | at most 1% | 0.40% / 0.42% | runs/09 |
 | quad SLVT share | at most 35% | 8.1% | runs/09 |
-| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | -67.8 (48 AHB-Lite endpoints) / +164.5 ps | runs/09 |
+| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | -67.8 (sign-off -63.1, 48 AHB-Lite endpoints) / +164.5 ps | runs/09 |
 | top routed hold WNS, FF, `core_clk` / `fabric_clk` / shift | 0 ps | -1.1 / -6.4 / -67.7 ps | runs/09 |
 | top router DRC | 0 | 0 | runs/09 |
 | top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 43.2 / 57.4 ps | runs/09 |
 | top insertion `core_clk`, SS | 650 ps | 373.3 ps | runs/09 |
-| top IR drop, VDD / VSS (sign-off, grid pins as sources) | at most 2% | 2.13% / 2.35% | runs/09 |
+| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2% | 4.34% / 4.03% | runs/09 |
 | top SLVT share | at most 35% | 28.2% | runs/09 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
@@ -69,23 +71,28 @@ Closed:
 
 Open:
 
-* The top's `core_clk` setup on the AHB-Lite inputs (-67.8 ps). Their 460 ps
+* The top's `core_clk` setup on the AHB-Lite inputs (-63.1 ps). Their 460 ps
   budget counts from the mean clock arrival with the 5% derates and no
   common-path credit, and hold against that arrival at FF takes buffers that
   cost more than the budget leaves; a tree of about 300 ps of insertion would
   be needed (runs/09).
-* The top's hold at FF: -6.4 ps at the feed-through's rank inputs and -1.1 ps
-  on `core_clk`, where the routed repair found no room in the rank regions.
-* The top's shift hold on the four forwarded `pclk` outputs (-67.7 ps): the
+* The top's hold at FF: -0.9 ps in sign-off on three `scan_en` paths (the
+  flow reads -6.4 ps at the feed-through's rank inputs, where the routed
+  repair found no room in the rank regions).
+* The top's slew at quad 0's `scan_mode` pin, 0.305 ns against the 0.282 ns
+  of the quad's view.
+* The top's shift hold on the four forwarded `pclk` outputs (-42.6 ps): the
   shift constraints apply `scan_clk` at the PHY clock ports without the
   latency of the top's tree to the quads' `scan_clk` pins.
-* The top's IR drop, 2.13% on VDD and 2.35% on VSS against its 2% share,
-  highest beside the RAM column.
+* The top's IR drop, 4.34% on VDD and 4.03% on VSS against its 2% share when
+  fed at the plan's M9 bumps on a 40 um pitch, highest inside quad 2 (2.13%
+  and 2.35% with the grid's pin shapes as sources).
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
   row.
-* A whole sign-off run of the top's fourth pass.
+* The rest of the top's whole sign-off run on the fourth pass (DRC, clocks,
+  constraints, mutants, levels), unless runs/09 gives it.
 * The TX crossbar's first registers are placed freely, and their crossing of
   the outline met timing in three layouts of this pass and missed by 83 and
   110 ps in two others.
