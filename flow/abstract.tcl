@@ -1,8 +1,8 @@
 source flow/common.tcl
 
-# Views of the quad for the top: the LEF once, and the Liberty of one corner
-# in each session, because a session with several corners gives every view the slow
-# clock-to-output.
+# Views of a level: the LEF once, and the Liberty of one corner in each session,
+# because a session with several corners gives every view the slow clock-to-output.
+set level $::env(LEVEL)
 set corner $::env(CORNER)
 set stage $::env(ABSTRACT_STAGE)
 load_stage $stage $corner
@@ -23,7 +23,7 @@ if {$stage in {5_route final}} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name lsp_quad_$corner -cell_name lsp_quad $results/lsp_quad_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/lsp_quad.lef
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
 }
