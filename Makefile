@@ -454,5 +454,18 @@ port-buffers-top:
 	@test -s $(TOP_FINAL)/final.v && test -s $(QUAD_FINAL)/final.v || { echo "port buffers: no final netlist"; exit 1; }
 	@$(PYTHON_EXE) scripts/check_port_buffers.py --top $(TOP_FINAL)/final.v --block $(QUAD_FINAL)/final.v
 
+# BUILD
+# Both levels to GDS, with the quad's views, as CI and sign-off read them. The top's
+# first pass routes whatever its slack at global route; its misses stand in
+# signoff/pending.
+TOP_ROUTE_START_SLACK ?= -400
+
+.PHONY: build-quad build-top ci
+build-quad: final-quad gds-quad abstract-quad
+
+build-top: build-quad
+	@ROUTE_START_SLACK=$(TOP_ROUTE_START_SLACK) $(MAKE) --no-print-directory final-top gds-top
+
+# CI
 ci:
 	bash scripts/ci.sh

@@ -1,0 +1,2 @@
+plan fits 4 - true
+plan too_wide 5 fits true
