@@ -469,3 +469,29 @@ build-top: build-quad
 # CI
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# A whole run of each level, the quad first, since the top's levels check reads the
+# quad's report. The top runs whatever the quad's verdict, and the target fails unless
+# both end SIGNOFF PASS.
+SIGNOFF_JOBS ?= 4
+
+# $(call signoff_runs,log suffix,options)
+define signoff_runs
+	@mkdir -p build/signoff; status=0; \
+	for level in lsp_quad lsp_top; do \
+	  log=build/signoff/$${level}$1.log; SECONDS=0; \
+	  echo "sign-off of $$level, log in $$log"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $2 > $$log 2>&1; \
+	  verdict=$$(tail -n 1 $$log); \
+	  echo "sign-off of $$level: $$verdict ($$SECONDS s)"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; exit $$status
+endef
+
+.PHONY: signoff signoff-release
+signoff: build-quad build-top
+	$(call signoff_runs,,--record)
+
+signoff-release: build-quad build-top
+	$(call signoff_runs,_release,--release --record)
