@@ -495,3 +495,49 @@ signoff: build-quad build-top
 
 signoff-release: build-quad build-top
 	$(call signoff_runs,_release,--release --record)
+
+# HAND-OFF VIEWS
+# Each level's views from its routed layout in QUAD_FINAL or TOP_FINAL, written into
+# VIEWS_DIR/<level>: the GDS and netlist that the flow wrote, LEF and Liberty with one
+# corner a session, SPEF, and each mode's constraints written out by the timer. The
+# sessions read the layout through a link in VIEWS_DIR/work, so that nothing is
+# written beside it.
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := SS TT FF
+
+# $(call views,level,layout folder,macro LEFs,macro Liberty at SS)
+define views
+	@out=$(VIEWS_DIR)/$1; work=$(VIEWS_DIR)/work/$1; SECONDS=0; \
+	for file in final.odb final.v final.gds; do \
+	  test -s $2/$$file || { echo "views of $1: no $2/$$file"; exit 1; }; done; \
+	test $2/final.gds -nt $2/final.odb || { echo "views of $1: $2/final.gds is older than its layout"; exit 1; }; \
+	rm -rf $$out $$work; mkdir -p $$out $$work/logs; \
+	ln -s $(abspath $2/final.odb) $$work/final.odb; \
+	cp $2/final.gds $$out/$1.gds; cp $2/final.v $$out/$1.v; \
+	export LEVEL=$1 RESULTS=$$work LAYOUT=$2/final.odb MACRO_LEFS="$3" MACRO_LIBS_SS="$4" \
+	  MACRO_LIBS_TT="$(subst _SS,_TT,$4)" MACRO_LIBS_FF="$(subst _SS,_FF,$4)" \
+	  SDC_HIGH=$(call sdc_file,$1,high) ABSTRACT_STAGE=final; \
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(call timing_step,flow/abstract.tcl,$$work/logs/abstract_$$corner.log) || \
+	    { tail -20 $$work/logs/abstract_$$corner.log; echo "views of $1: Liberty at $$corner failed"; exit 1; }; \
+	  mv $$work/$1_$$corner.lib $$out/; done; \
+	mv $$work/$1.lef $$out/; \
+	SPEF_DIR=$$work SPEF_CORNERS="$(TIMING_CORNERS)" \
+	$(call timing_step,scripts/write_parasitics.tcl,$$work/logs/parasitics.log) || \
+	  { tail -20 $$work/logs/parasitics.log; echo "views of $1: extraction failed"; exit 1; }; \
+	for corner in $(TIMING_CORNERS); do mv $$work/final_$$corner.spef $$out/$1_$$corner.spef; done; \
+	for mode in high low shift; do \
+	  SDC_FILE=$(CONSTRAINTS)/$1_$$mode.sdc SDC_OUT=$$out/$1_$$mode.sdc \
+	  $(call timing_step,scripts/write_constraints.tcl,$$work/logs/constraints_$$mode.log) || \
+	    { tail -20 $$work/logs/constraints_$$mode.log; echo "views of $1: constraints of $$mode failed"; exit 1; }; done; \
+	echo "views of $1 in $$out: $$SECONDS s"; ls $$out
+endef
+
+.PHONY: views views-quad views-top
+views: views-quad views-top
+
+views-quad:
+	$(call views,lsp_quad,$(QUAD_FINAL),,)
+
+views-top:
+	$(call views,lsp_top,$(TOP_FINAL),$(CHECK_TOP_LEFS),$(RAM_LIB) $(QUAD_FINAL)/lsp_quad_SS.lib)
