@@ -122,6 +122,24 @@ because every miss it reports is listed in `signoff/pending`. The top's first
 pass routes whatever its slack at global route (`ROUTE_START_SLACK`), and its
 misses are listed.
 
+CI runs its steps side by side within 15 cores. The flow keeps its 8 threads,
+so that layouts repeat bit for bit, and each check starts once the stage it
+reads is built, so the quad's checks and the mutants run beside the top's
+flow. Each step's log is in `build/ci/`. A step that fails, crashes or is
+killed counts as failed, and so does every step that waits for it.
+
+A whole sign-off of both levels is run by `make signoff`. It builds both
+levels to GDS with the quad's views, then runs `signoff run -j 4 --record` on
+the quad and after it on the top, whose `levels` check reads the quad's
+report. Their output is kept in `build/signoff/lsp_quad.log` and
+`build/signoff/lsp_top.log`. The top runs whatever the quad's verdict, and the
+target fails unless both end `SIGNOFF PASS`. `make signoff-release` does the
+same with `--release`, into `*_release.log`. After it, `make views` writes
+each level's hand-off views from its routed layout into `build/views/<level>/`:
+GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at SS and FF, and
+the constraints of each mode as the timer applies them. The top's Liberty
+takes the RAM's typical view at every corner.
+
 Flow stages are make targets per level (`synth-quad`, `place-quad`,
 `clock-quad`, `route-quad`, `final-quad`, `gds-quad`, and the same for `top`);
 each writes `build/<level>/` and reruns only when the content of its inputs
