@@ -97,6 +97,43 @@ foreach inst [$block getInsts] {
 }
 puts "RAM read gates clocked one level up the tree: $read_gates"
 
+# AHB-LITE INPUT LEAF
+# The registers that take the AHB-Lite inputs stand together at their pins. They are
+# put on one leaf of their own, tapped further up the tree, so that they are clocked
+# a little before the mean arrival that their budget counts from: hold at FF then
+# needs fewer buffers, which cost about twice their delay again in setup at SS.
+set sinks {}
+set sum_x 0
+set sum_y 0
+foreach cell [ahb_input_registers] {
+  set inst [$block findInst [get_full_name $cell]]
+  lappend sinks [$inst findITerm CLK]
+  set box [$inst getBBox]
+  incr sum_x [$box xMin]
+  incr sum_y [$box yMin]
+}
+set tap [[lindex $sinks 0] getNet]
+for {set level 0} {$level < $ahb_leaf_levels} {incr level} {
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [[[$iterm getInst] findITerm A] getNet]
+      break
+    }
+  }
+}
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $ahb_leaf_cell] clkbuf_ahb_inputs]
+set leaf_net [odb::dbNet_create $block clknet_ahb_inputs]
+$leaf_net setSigType CLOCK
+[$leaf findITerm A] connect $tap
+[$leaf findITerm Y] connect $leaf_net
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $leaf_net
+}
+place_on_site $leaf [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]
+global_connect
+puts "AHB-Lite inputs: [llength $sinks] registers on a leaf tapped $ahb_leaf_levels levels up, at [$tap getName]"
+
 # The mux clock and the port budgets against the mean clock arrival exist only
 # once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1

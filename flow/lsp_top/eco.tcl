@@ -14,6 +14,11 @@ level_hold_setup
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+# The AHB-Lite input paths, left out above, are repaired to a margin of their own.
+if {$mode ne "shift"} {
+  unset_path_exceptions -hold -from [get_ports -filter "direction == input" ahb_*]
+  repair_timing -hold -hold_margin $ahb_hold_margin
+}
 join_fences
 detailed_placement
 check_placement -verbose

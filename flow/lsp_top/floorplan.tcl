@@ -39,15 +39,13 @@ set ram_height [microns [$ram_master getHeight]]
 set slice [expr {$quad_height / $lanes_per_quad}]
 
 # OUTLINE
-# The logic column takes the standard cells at the set utilization over the die height.
 set die_height [expr {$quad_count * $quad_height + ($quad_count + 1) * $channel}]
 set ram_x [expr {$quad_x + $quad_width + $channel}]
 set logic_x [expr {$ram_x + $ram_width + $channel}]
 set cell_area [standard_cell_area]
-set logic_width [expr {$cell_area / $logic_utilization / $die_height}]
-set die_width [expr {ceil(($logic_x + $logic_width) / $width_grid) * $width_grid}]
-puts [format "cell area %.1f um2 (flops at scan size), die %.3f x %.3f um, logic column %.1f um" \
-  $cell_area $die_width $die_height [expr {$die_width - $logic_x}]]
+set logic_width [expr {$die_width - $logic_x}]
+puts [format "cell area %.1f um2 (flops at scan size), die %.3f x %.3f um, logic column %.1f um at %.1f%%" \
+  $cell_area $die_width $die_height $logic_width [expr {100.0 * $cell_area / ($logic_width * $die_height)}]]
 set core_top [expr {floor($die_height / 0.27) * 0.27}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $core_top]
@@ -215,6 +213,56 @@ dict for {k inst} $quads {
     $group addInst [$block findInst [get_full_name $cell]]
   }
   puts "TX lane registers of quad $k: [llength $members] in the strip at x $strip_x, with [llength $selects] select gates"
+}
+
+# TX FIRST REGISTERS
+# The crossbar's first registers of logical lane l feed physical lane l and, under
+# reversal, lane 15 - l. Left free, the placer put them halfway between the two,
+# wherever the rest of the layout let it, and their crossing met in some layouts and
+# missed by up to 110 ps in others. Each lane's registers are held in the logic
+# column at the height of its lane slot, level with the link-layer pins they take
+# their bytes from, so that the straight path stays within the slot and the reversed
+# path runs once across the outline on a full cycle. The strip is narrow, since the
+# placer keeps every other cell out of it.
+set first_x [expr {($logic_x + $die_width - $tx_first_width) / 2}]
+for {set lane 0} {$lane < $link_lanes} {incr lane} {
+  set members {}
+  foreach field {stage1_byte stage1_k stage1_os stage1_count stage1_skp} {
+    lappend members {*}[get_cells -quiet "u_tx_crossbar/${field}\\\[$lane\\\]*"]
+  }
+  if {[llength $members] == 0} {
+    error "floorplan: no TX first registers for lane $lane"
+  }
+  set k [expr {$lane / $lanes_per_quad}]
+  set i [expr {$lane % $lanes_per_quad}]
+  set high [expr {[quad_y $k] + ($lanes_per_quad - $i) * $slice}]
+  set region [odb::dbRegion_create $block tx_first$lane]
+  odb::dbBox_create $region [expr {round($first_x * $dbu)}] [expr {round(($high - $slice) * $dbu)}] \
+    [expr {round(($first_x + $tx_first_width) * $dbu)}] [expr {round($high * $dbu)}]
+  set group [odb::dbGroup_create $region tx_first$lane]
+  foreach cell $members {
+    $group addInst [$block findInst [get_full_name $cell]]
+  }
+}
+puts "TX first registers: held at their lane slots"
+
+# SCAN MODE
+# Each quad takes scan_mode from a driver of its own, east of the RAM column at the
+# height of the quad's pin, on a net that no repair changes. Left to repair, the
+# net reached quad 0's pin with 305 ps of slew, over the 282 ps its view allows.
+dict for {k inst} $quads {
+  set iterm [$inst findITerm scan_mode]
+  set trunk [$iterm getNet]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $scan_mode_cell] scan_mode_quad$k]
+  set net [odb::dbNet_create $block scan_mode_quad$k]
+  $iterm disconnect
+  $iterm connect $net
+  [$driver findITerm A] connect $trunk
+  [$driver findITerm Y] connect $net
+  set pin_box [$iterm getBBox]
+  place_on_site $driver [expr {$strip_x + $tx_strip_width + 1.0}] [microns [$pin_box yMin]]
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
 }
 
 # TAPS

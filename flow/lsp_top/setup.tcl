@@ -7,8 +7,9 @@ set quad_count 4
 # the RAM column one channel east of them, the logic column east of the RAMs.
 set channel 12.0
 set quad_x 2.16
-set logic_utilization 0.30
-set width_grid 0.432
+# The outline is fixed at RTL freeze, the logic column then at 30% utilization:
+# 255.744 x 508 um, 129,918 um2 against the 130,000 um2 of the limits.
+set die_width 255.744
 
 # LAYERS
 set signal_layers M2-M7
@@ -30,8 +31,10 @@ set buffer_ports 1
 set port_buffers_at_pins 0
 set macro_halo 2.0
 set rank_piece 20.0
-set rank_gap 4.0
+set rank_gap 6.0
 set tx_strip_width 4.0
+set tx_first_width 8.0
+set scan_mode_cell BUFx4_ASAP7_75t_R
 
 # FEED-THROUGH
 # Registers of rank r sit in the channel between quads r-1 and r.
@@ -48,6 +51,14 @@ set clock_tree_options {-sink_clustering_size 48 -sink_clustering_max_diameter 5
 set hold_margin 10
 set insertion_exclude {}
 
+# AHB-LITE INPUTS
+# Their 460 ps budget counts from the mean clock arrival, with the derates over the
+# whole insertion and no common-path credit: about 33 ps of setup at SS and 21 ps of
+# hold at FF. Each picosecond of hold buffering at FF costs about two at SS.
+set ahb_leaf_levels 2
+set ahb_leaf_cell BUFx12f_ASAP7_75t_SL
+set ahb_hold_margin 0
+
 # ROUTING
 set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_start_slack -30
@@ -57,6 +68,10 @@ set routed_hold_margin 5
 # with a wider margin.
 set routed_shift_hold_margin 20
 set route_time_limit 3600
+# Routed ECO: delay buffers and their delay at FF in ps, smallest first.
+set eco_hold_margin 1.5
+set eco_hold_delays {BUFx2_ASAP7_75t_SL 8.0 BUFx2_ASAP7_75t_L 9.0 BUFx2_ASAP7_75t_R 11.0}
+set eco_hold_cells [dict keys $eco_hold_delays]
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # SCAN
@@ -182,6 +197,12 @@ proc level_place_roots {} {
   puts "clock roots: [llength $roots] cells beside the clock pins"
 }
 
+# Registers that take an AHB-Lite input, through logic or not.
+proc ahb_input_registers {} {
+  set inputs [get_ports -filter "direction == input" ahb_*]
+  return [get_cells -of_objects [get_fanout -from $inputs -endpoints_only -flat] -filter "is_sequential == true"]
+}
+
 # HOLD AT THE FEED-THROUGH INPUTS
 # Rank 1 takes the north ports straight off their M7 wires, whose delay is not enough
 # for hold against the mean clock arrival. Hold repair may put a buffer at each of
@@ -190,6 +211,12 @@ proc level_place_roots {} {
 # SI a few microns away, and missed hold at FF with the net held; these nets are
 # opened too, so that a hold buffer can stand at the SI pin.
 proc level_hold_setup {} {
+  # Hold on the AHB-Lite inputs is left out of the repairs with a margin: the tree
+  # stage repairs it apart to a margin of its own, and the routed ECO mends the rest.
+  if {$::env(MODE) ne "shift"} {
+    set_false_path -hold -from [get_ports -filter "direction == input" ahb_*]
+  }
+
   set nets {}
   foreach port [get_ports -quiet fab_n_*] {
     lappend nets {*}[get_nets -quiet -of_objects $port]
