@@ -7,6 +7,7 @@ module lsp_tb;
   typedef struct {
     symbol_t s;
     bit      first;                       // first symbol of a TX epoch
+    int      epoch;
   } tx_entry_t;
 
   typedef struct {
@@ -17,6 +18,7 @@ module lsp_tb;
   typedef struct {
     symbol_t s;
     bit      tag;
+    int      epoch;
   } rx_entry_t;
 
   localparam int RX_AHEAD = 40;           // symbols kept queued in each partner lane
@@ -531,6 +533,104 @@ module lsp_tb;
   real       resume_max = 0.0;
   bit        resume_measure = 0;
 
+  // RATE-CHANGE TRACE
+  // With +rate_trace each rate change prints its steps as the ports show them, and the run ends with the
+  // bytes of every finished epoch on each PIPE lane, counted where the bench queues and where it matches
+  // them. scripts/rate_trace.py reads these lines.
+  localparam int TRACE_SLOTS = 16;
+  bit         trace_on = 0;
+  int         trace_change = 0;
+  bit         trace_active = 0;           // from a request taken to its ll_ctl_done
+  bit         trace_resume_armed = 0;
+  bit         trace_restart_seen = 0;
+  int         trace_rx_epoch = 0;
+  int         trace_tx_rate [TRACE_SLOTS];
+  int         trace_rx_rate [TRACE_SLOTS];
+  longint     trace_tx_sent [TRACE_SLOTS][16];
+  longint     trace_tx_received [TRACE_SLOTS][16];
+  longint     trace_rx_sent [TRACE_SLOTS][16];
+  longint     trace_rx_received [TRACE_SLOTS][16];
+  real        trace_last_beat = 0.0;
+  real        trace_last_rx_beat = 0.0;
+  bit         trace_armed [4];
+  bit         trace_idle_seen [4];
+  bit         trace_rate_seen [4];
+  bit         trace_ok_seen [4];
+  bit         trace_switch_seen [4];
+  bit         trace_ack_seen [4];
+  bit         trace_status_seen [4];
+  bit         trace_ack_low_seen [4];
+  logic [2:0] trace_rate_before [4];
+  real        trace_last_word [4];
+  real        trace_rise [4];
+  real        trace_fall [4];
+  bit         trace_fast [4];             // the last pclk pulse came from the undivided branch
+
+  // Epochs past the last slot share it. Only runs with many resets get there.
+  function automatic int trace_slot(input int epoch);
+    return epoch < TRACE_SLOTS ? epoch : TRACE_SLOTS - 1;
+  endfunction
+
+  function automatic void trace_step(input string name, input real at, input int quad = -1);
+    if (!trace_on) return;
+    if (quad < 0) $display("TRACE step %0d %s %0.3f", trace_change, name, at);
+    else $display("TRACE step %0d %s %0.3f quad %0d", trace_change, name, at, quad);
+  endfunction
+
+  function automatic void trace_request();
+    if (!trace_on) return;
+    trace_change++;
+    trace_active = 1;
+    trace_restart_seen = 0;
+    for (int k = 0; k < 4; k++) begin
+      trace_armed[k] = 1;
+      trace_idle_seen[k] = 0;
+      trace_rate_seen[k] = 0;
+      trace_ok_seen[k] = 0;
+      trace_switch_seen[k] = 0;
+      trace_ack_seen[k] = 0;
+      trace_status_seen[k] = 0;
+      trace_ack_low_seen[k] = 0;
+      trace_rate_before[k] = pipe_rate[k];
+    end
+    $display("TRACE change %0d from %0d to %0d at %0.3f", trace_change, cur_rate, next_rate, edge_time);
+  endfunction
+
+  function automatic void trace_done();
+    if (!trace_active) return;
+    trace_step("done", edge_time);
+    trace_active = 0;
+    for (int k = 0; k < 4; k++) trace_armed[k] = 0;
+  endfunction
+
+  function automatic void trace_resume(input real beat);
+    real first;
+    real last;
+    if (!trace_resume_armed) return;
+    trace_resume_armed = 0;
+    first = 1.0e12;
+    last = -1.0;
+    for (int l = 0; l < rx_width; l++) begin
+      real t;
+      t = phy_rx_tag_time(physical_lane(l, rx_width, rx_rev));
+      if (t > 0.0 && t < first) first = t;
+      if (t > last) last = t;
+    end
+    if (last < 0.0) return;
+    $display("TRACE resume %0d eieos %0.3f latest %0.3f beat %0.3f cycles %0.1f", trace_change, first, last, beat,
+             (beat - first) / period_ns);
+  endfunction
+
+  function automatic void trace_bytes();
+    int last;
+    if (!trace_on) return;
+    last = tx_seed_count < trace_rx_epoch ? tx_seed_count : trace_rx_epoch;
+    for (int e = 1; e < last && e < TRACE_SLOTS - 1; e++)
+      for (int p = 0; p < 16; p++)
+        $display("TRACE bytes %0d rate %0d %0d lane %0d tx %0d %0d rx %0d %0d", e, trace_tx_rate[e], trace_rx_rate[e], p,
+                 trace_tx_sent[e][p], trace_tx_received[e][p], trace_rx_sent[e][p], trace_rx_received[e][p]);
+  endfunction
+
   // CONTROL HANDSHAKE
   int        ctl_taken_count = 0;
   int        done_count = 0;
@@ -632,11 +732,13 @@ module lsp_tb;
       if (beat_skp[j]) tx_skp_allowed[tx_epoch_bytes + j] = 1;
       for (int l = 0; l < tx_width; l++) begin
         p = physical_lane(l, tx_width, tx_rev);
-        exp_tx[p].push_back('{s: beat_sym[j][l], first: tx_first_pending && j == 0});
+        exp_tx[p].push_back('{s: beat_sym[j][l], first: tx_first_pending && j == 0, epoch: tx_seed_count});
         tx_pushed[p]++;
+        trace_tx_sent[trace_slot(tx_seed_count)][p]++;
       end
     end
     tx_first_pending = 0;
+    trace_last_beat = edge_time;
     tx_epoch_bytes += beat_count;
     tx_bytes_total += beat_count * tx_width;
     if (meas_on) meas_tx += beat_count * tx_width;
@@ -689,6 +791,7 @@ module lsp_tb;
     tx_width = width;
     tx_rev = rev;
     tx_seed_count++;
+    trace_tx_rate[trace_slot(tx_seed_count)] = rate;
     tx_gen = new(rate, width, seed * 1000 + tx_seed_count);
     os = eieos(rate);
     tx_gen.os_block(os);
@@ -755,6 +858,8 @@ module lsp_tb;
     if (!same_symbol(s, e.s))
       fail($sformatf("TX lane %0d byte %0d of the epoch: got %02h k %b os %b, expected %02h k %b os %b",
                      p, tx_consumed[p] - 1, s.data, s.k, s.os, e.s.data, e.s.k, e.s.os));
+    else
+      trace_tx_received[trace_slot(e.epoch)][p]++;
     tx_checked++;
   endfunction
 
@@ -893,6 +998,10 @@ module lsp_tb;
       for (int l = 0; l < 16; l++)
         if (exp_rx[l].size() != 0)
           fail($sformatf("RX logical lane %0d: %0d bytes sent before the change were never delivered", l, exp_rx[l].size()));
+    if (!truncated && trace_active) trace_step("rx_drain", trace_last_rx_beat);
+    trace_rx_epoch++;
+    trace_rx_rate[trace_slot(trace_rx_epoch)] = rate;
+    trace_resume_armed = trace_active;
     for (int l = 0; l < 16; l++) exp_rx[l].delete();
     for (int p = 0; p < 16; p++) tag_out[p] = 0;
     rx_rate = rate;
@@ -923,7 +1032,8 @@ module lsp_tb;
       p = physical_lane(l, rx_width, rx_rev);
       foreach (os[i]) begin
         phy_push_rx(p, os[i]);
-        exp_rx[l].push_back('{s: os[i], tag: 0});
+        exp_rx[l].push_back('{s: os[i], tag: 0, epoch: trace_rx_epoch});
+        trace_rx_sent[trace_slot(trace_rx_epoch)][p]++;
       end
     end
   endtask
@@ -990,7 +1100,8 @@ module lsp_tb;
           end
           if (rx_spare_lane >= 0 && p != rx_spare_lane && lanes[l].k && rx_spare_blocks % 125 == 0) rx_push_skp(p);
           phy_push_rx(p, lanes[l]);
-          exp_rx[l].push_back('{s: lanes[l], tag: tag});
+          exp_rx[l].push_back('{s: lanes[l], tag: tag, epoch: trace_rx_epoch});
+          trace_rx_sent[trace_slot(trace_rx_epoch)][p]++;
         end else if (rx_junk) begin
           phy_push_rx(p, junk[p]);
         end
@@ -1081,9 +1192,11 @@ module lsp_tb;
           lat_count++;
           tag_out[p] = 0;
         end
+        trace_rx_received[trace_slot(e.epoch)][physical_lane(l, rx_width, rx_rev)]++;
         rx_checked++;
       end
     rx_bytes_total += bytes;
+    trace_last_rx_beat = edge_time;
     if (meas_on) meas_rx += bytes;
   endfunction
 
@@ -1099,6 +1212,7 @@ module lsp_tb;
     idle_check_en = 0;
     in_change = 1;
     for (int k = 0; k < 4; k++) status_base[k] = status_count[k];
+    trace_request();
   endfunction
 
   // RX READY
@@ -1163,11 +1277,13 @@ module lsp_tb;
       if (prev_done) fail("ll_ctl_done high for more than one cycle");
       done_count++;
       in_change = 0;
+      trace_done();
     end
     prev_done = s_done;
     if (in_change && ll_ctl_valid && s_ctl_ready && !s_done && ctl_hold_check)
       fail("ll_ctl_ready high during a rate change, before ll_ctl_done");
     if (tx_switch_pending && !s_tx_ready) begin
+      if (trace_active) trace_step("tx_end", trace_last_beat);
       tx_switch_pending = 0;
       tx_new_epoch(tx_trunc_pending, next_rate, next_width, next_rev);
       tx_trunc_pending = 0;
@@ -1198,6 +1314,7 @@ module lsp_tb;
         if (t > 0.0 && t < first) first = t;
       end
       resume_pending = 0;
+      trace_resume(edge_time);
       if (first < 1.0e12) begin
         resume_last = (edge_time - first) / period_ns;
         if (resume_measure && resume_last > resume_max) resume_max = resume_last;
@@ -1396,6 +1513,72 @@ module lsp_tb;
       end
     end
   end
+
+  // RATE-CHANGE STEPS AT THE PIPE PINS
+  // The mux switch is the rise of the first pclk pulse of the other branch's width, 0.5 ns undivided and
+  // 1.0 ns divided. The flush ends at the first pclk edge with all four lanes of the quad in electrical idle.
+  for (genvar gk = 0; gk < 4; gk++) begin : g_trace
+    always @(posedge pclk[gk]) begin
+      if ((tx_data_valid[gk] & ~tx_elec_idle[gk]) != 4'h0) trace_last_word[gk] = $realtime;
+      else if (trace_armed[gk] && !trace_idle_seen[gk] && tx_elec_idle[gk] === 4'hF) begin
+        trace_idle_seen[gk] = 1;
+        trace_step("tx_last_word", trace_last_word[gk], gk);
+        trace_step("tx_idle", $realtime, gk);
+      end
+    end
+
+    always @(pipe_rate[gk])
+      if (trace_armed[gk] && !trace_rate_seen[gk] && pipe_rate[gk] !== trace_rate_before[gk]) begin
+        trace_rate_seen[gk] = 1;
+        trace_step("pipe_rate", $realtime, gk);
+      end
+
+    always @(change_ok[gk])
+      if (trace_armed[gk] && !trace_ok_seen[gk] && change_ok[gk] === 4'hF) begin
+        trace_ok_seen[gk] = 1;
+        trace_step("change_ok", $realtime, gk);
+      end
+
+    always @(pclk[gk]) begin
+      bit fast;
+      if (pclk[gk] === 1'b1) begin
+        trace_rise[gk] = $realtime;
+      end else if (pclk[gk] === 1'b0) begin
+        fast = $realtime - trace_rise[gk] < 0.75;
+        if (trace_armed[gk] && trace_ok_seen[gk] && !trace_switch_seen[gk] && fast != trace_fast[gk]) begin
+          trace_switch_seen[gk] = 1;
+          trace_step("pclk_stop", trace_fall[gk], gk);
+          trace_step("mux_switch", trace_rise[gk], gk);
+        end
+        trace_fast[gk] = fast;
+        trace_fall[gk] = $realtime;
+      end
+    end
+
+    always @(posedge change_ack[gk])
+      if (trace_armed[gk] && !trace_ack_seen[gk]) begin
+        trace_ack_seen[gk] = 1;
+        trace_step("change_ack", $realtime, gk);
+      end
+
+    always @(phy_status[gk])
+      if (trace_armed[gk] && !trace_status_seen[gk] && (|phy_status[gk]) === 1'b1) begin
+        trace_status_seen[gk] = 1;
+        trace_step("phy_status", $realtime, gk);
+      end
+
+    always @(negedge change_ack[gk])
+      if (trace_armed[gk] && trace_ack_seen[gk] && !trace_ack_low_seen[gk]) begin
+        trace_ack_low_seen[gk] = 1;
+        trace_step("ack_low", $realtime, gk);
+      end
+  end
+
+  always @(posedge ll_tx_ready)
+    if (trace_active && !trace_restart_seen) begin
+      trace_restart_seen = 1;
+      trace_step("tx_restart", $realtime);
+    end
 
   // HRDATA OUTSIDE READS
   // HRDATA is zero except in the cycle that ends the data phase of a read,
@@ -1937,6 +2120,7 @@ module lsp_tb;
   endtask
 
   task automatic finish_run(input bit need_tx, input bit need_rx);
+    trace_bytes();
     if (need_tx && tx_checked == 0) fail("no TX byte was compared");
     if (need_rx && rx_checked == 0) fail("no RX byte was compared");
     if (u_ahb.protocol_errors > 0) fail($sformatf("AHB: %s", u_ahb.last_error));
@@ -2782,6 +2966,7 @@ module lsp_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("bench_fault=%s", bench_fault));
+    trace_on = $test$plusargs("rate_trace");
     void'($urandom(seed));
     for (int p = 0; p < 16; p++) begin
       rx_skp_len[p] = 16;
@@ -2793,6 +2978,16 @@ module lsp_tb;
       trunc[p] = 0;
       pad_left[p] = 0;
     end
+    for (int e = 0; e < TRACE_SLOTS; e++) begin
+      trace_tx_rate[e] = 0;
+      trace_rx_rate[e] = 0;
+      for (int p = 0; p < 16; p++) begin
+        trace_tx_sent[e][p] = 0;
+        trace_tx_received[e][p] = 0;
+        trace_rx_sent[e][p] = 0;
+        trace_rx_received[e][p] = 0;
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       status_count[k] = 0;
       status_base[k] = 0;
@@ -2802,6 +2997,11 @@ module lsp_tb;
       rate_prev[k] = '0;
       pclk_last[k] = 0.0;
       hs_quiet[k] = 0;
+      trace_armed[k] = 0;
+      trace_last_word[k] = 0.0;
+      trace_rise[k] = 0.0;
+      trace_fall[k] = 0.0;
+      trace_fast[k] = 0;
     end
     tx_new_epoch(1, 0, 16, 0);
     $display("INFO run %s seed %0d core period %0.4f ns", test_name, seed, period_ns);
