@@ -454,5 +454,53 @@ port-buffers-top:
 	@test -s $(TOP_FINAL)/final.v && test -s $(QUAD_FINAL)/final.v || { echo "port buffers: no final netlist"; exit 1; }
 	@$(PYTHON_EXE) scripts/check_port_buffers.py --top $(TOP_FINAL)/final.v --block $(QUAD_FINAL)/final.v
 
+# RATE-CHANGE TRACE
+# The workload run with +rate_trace, on the RTL and on the final netlists as sign-off's
+# gate-level check flattens them, so that check must have run on the present layouts.
+# Levels: quad, the quad's netlist in each copy under the RTL top; top, the top's netlist
+# over RTL quads, as sign-off runs it; both, the two netlists together. The RTL runs from
+# X (start x), a netlist from each of RATE_STARTS, as in sign-off's gate-level check.
+# RATE_TRACE_CASE judges a saved trace instead, such as the cases in tests/cases/rate_trace.
+RATE_DIR ?= build/rate
+RATE_LEVELS ?= rtl quad top both
+RATE_STARTS ?= random1 random2 random3 ones
+RATE_GATESIM_QUAD ?= build/signoff/lsp_quad/gatesim/final
+RATE_GATESIM_TOP ?= build/signoff/lsp_top/gatesim/final
+RATE_PLUSARGS ?= +test=workload +seed=1 +period_ns=0.625 +rate_trace
+RATE_TRACE_CASE ?=
+
+rate_starts = $(if $(filter rtl,$1),x,$(RATE_STARTS))
+rate_runs = $(foreach level,$(RATE_LEVELS),$(foreach start,$(call rate_starts,$(level)),--run $(level)/$(start) $(RATE_DIR)/$(level)/$(start).log))
+
+# $(call rate_run,level,start)
+# A failed run goes on to the others, and the check then fails on its log.
+define rate_run
+	@SECONDS=0; $(call bench_sim_step,$(RATE_DIR)/$1/files.f,lsp_tb,$(RATE_DIR)/$1/$2.log,$(RATE_PLUSARGS),$(filter-out x,$2),lsp_top) && \
+	  echo "rate trace of $1 from $2: $$SECONDS s" || \
+	  echo "rate trace of $1 from $2: the simulation failed after $$SECONDS s, see $(RATE_DIR)/$1/$2.log"
+
+endef
+
+# $(call rate_level,level)
+define rate_level
+	@mkdir -p $(RATE_DIR)/$1
+	@$(PYTHON_EXE) scripts/rate_trace.py files --level $1 --out $(RATE_DIR)/$1 \
+	  --gatesim-quad $(RATE_GATESIM_QUAD) --gatesim-top $(RATE_GATESIM_TOP) \
+	  --layout-quad $(QUAD)/final.def --layout-top $(TOP)/final.def
+$(foreach start,$(call rate_starts,$1),$(call rate_run,$1,$(start)))
+endef
+
+.PHONY: rate-change-trace rate-trace-cases
+rate-change-trace:
+ifeq ($(RATE_TRACE_CASE),)
+	$(foreach level,$(RATE_LEVELS),$(call rate_level,$(level)))
+	@$(PYTHON_EXE) scripts/rate_trace.py check $(rate_runs) --out $(RATE_DIR)/rate_trace.txt
+else
+	@$(PYTHON_EXE) scripts/rate_trace.py check --run rtl/x $(RATE_TRACE_CASE)
+endif
+
+rate-trace-cases:
+	@PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/rate_trace/run_cases.sh
+
 ci:
 	bash scripts/ci.sh
