@@ -232,6 +232,23 @@ TOP_MACRO_LEFS := $(RAM_LEF) $(QUAD)/lsp_quad.lef
 TOP_MACRO_LIBS := $(RAM_LIB) $(QUAD)/lsp_quad_SS.lib
 $(eval $(call level_rules,lsp_top,top,$(TOP),$(TOP_RTL),lsp_quad fakeregfile_64x64,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(QUAD_VIEWS),$(QUAD)/final.gds))
 
+# PHY VIEW
+# The PIPE interface from the PHY's side in both functional modes and the place of every
+# PIPE pin, from the top's constraints and routed DEF, read back by the timer.
+PHY_VIEW_DEF ?= $(TOP)/final.def
+PHY_VIEW_DIR ?= build/views/phy
+PHY_VIEW_TIMER ?= sta
+phy_view = $(PYTHON_EXE) scripts/phy_view.py --constraints $(CONSTRAINTS) --level lsp_top --modes high low --lanes 4 \
+  --timer $(PHY_VIEW_TIMER) --liberty $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+.PHONY: phy-view phy-view-cases
+phy-view:
+	@$(phy_view) --def $(PHY_VIEW_DEF) --out $(PHY_VIEW_DIR)
+
+# The generator's own cases: a complete DEF and three faulty ones.
+phy-view-cases:
+	@PHY_VIEW="$(phy_view)" CASES_DIR=build/phy_view_cases bash tests/cases/phy_view/run_cases.sh
+
 # LAYOUT CHECKS
 # The saved stage of a level, checked for placement, supplies, routes and router
 # violations in one session, and timed in every mode at SS (setup) and FF (hold), each
