@@ -782,19 +782,20 @@ each release (``+test=resets``).
 Floorplan
 ---------
 
-The outline is tall, with the quads stacked on the west edge. Figures below
-are a first cut from the cell estimate and the RAM's LEF. They are replaced
-by the figures of the placed designs, which are recorded in runs/.
+The outline is tall, with the quads stacked on the west edge. The sizes
+below were first derived from the cell estimate and the RAM's LEF. The routed
+layouts of runs/09 now set them, and both outlines stand in the sign-off
+limits as goals.
 
 ::
 
-                north: fab_n_*, fabric_clk, fabric_rst_n
+                north: fab_n_*, fabric_rst_n
      +--------------------------------------------------------+
      | channel                                                |
      | u_quad0 (lanes 0-3)   | ch | RAM x4 | ch | top logic    |  east: ll_* of lanes 0-3
      | channel, feed-through rank 1                           |
-     | u_quad1 (lanes 4-7)   | ch | RAM x4 | ch | top logic    |  clocks, scan_mode, core_rst_n
-     | channel, feed-through rank 2                           |
+     | u_quad1 (lanes 4-7)   | ch | RAM x4 | ch | top logic    |
+     | channel, feed-through rank 2                           |  clocks, scan_mode, core_rst_n
      | u_quad2 (lanes 8-11)  | ch | RAM x4 | ch | top logic    |
      | channel, feed-through rank 3                           |
      | u_quad3 (lanes 12-15) | ch | RAM x4 | ch | top logic    |  east: ahb_* at the south end
@@ -806,25 +807,57 @@ Sizes
 ^^^^^
 
 * RAM: ``fakeregfile_64x64`` is 8.36 by 28 um, with its signal pins on M4
-  along one long edge. Four abutted RAMs stand 112 um tall (they have no pins
-  on their short edges). They are flipped so that their pins face the
-  top's logic column.
-* Quad: 60,000 cells at about 0.12 um2 each with scan, at 66% utilization,
-  need 10,900 um2. We make the quad as tall as its RAM stack, 112 um, so it
-  is 97 um wide. Each lane gets a 28 um slice, level with its own RAM. The
-  built quad has 77,000 synthesized cells and is sized for 60%, because at
-  66% its scramblers overflowed global routing (runs/04), so it is 182 um
-  wide.
+  along one long edge. Four RAMs stand at each quad's height (they have no
+  pins on their short edges), flipped so that their pins face the top's
+  logic column. Their M4 obstructions cover the whole RAM, so neighbours
+  keep 72 nm apart for the wide-metal spacing, rounded up to whole M4
+  tracks. The stack is 112.24 um tall and centred on its quad.
+* Quad: in the first cut, 60,000 cells at about 0.12 um2 each with scan, at
+  66% utilization, need 10,900 um2. We make the quad as tall as its RAM
+  stack, 112 um, so it was 97 um wide. Each lane gets a 28 um slice, level
+  with its own RAM. The built quad has 77,289 synthesized cells (runs/09).
+  Its floorplan places them at 60% of the core, because at 66% its
+  scramblers overflowed global routing (runs/04), which gives a die 181.872
+  um wide. The repairs fill that core to 66% once routed.
 * Channels: 12 um above, between and below the quads, and 12 um between the
   quad column and the RAM column and between the RAM column and the logic
-  column.
-* Outline: 4 x 112 + 5 x 12 = 508 um, rounded to 510 um tall, and about 175
-  um wide. The logic column is then about 46 um wide. The top's 35,000 cells
-  fill about 4,200 um2 of its 23,000 um2. Its width is set by the first
-  global route's congestion, not by cell area, because the top is
-  wire-bound.
-* A 12 um vertical channel gets rows too short for taps. It holds wires only,
-  or taps placed by the floorplan script.
+  column. The quad column starts 2.16 um from the west edge.
+* Outline: 4 x 112 + 5 x 12 = 508 um tall. The logic column takes the top's
+  own cells at 30% utilization over that height. Their 5,933 um2 at
+  synthesis (flops at their scan size) need 38.9 um, which becomes 39.35 um
+  once the die width is rounded up to the 0.432 um grid. The die is then
+  2.16 + 181.872 + 12 + 8.36 + 12 + 39.352 = 255.744 um wide. The low
+  utilization is deliberate, because the top is wire-bound and its width is
+  set by the crossbars' routing, not by cell area.
+* The tap script drops row pieces shorter than 14 um, such as those in the
+  12 um vertical channels, so those channels hold wires only.
+
+Outline goals
+^^^^^^^^^^^^^
+
+The outlines joined the sign-off limits at RTL freeze as goals on
+``die_area_um2``. Each goal follows from the requirement's 66% utilization
+of a quad and from the channels of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - derivation
+     - goal
+     - routed (runs/09)
+   * - ``lsp_quad``
+     - 13,317 um2 of routed cells at 66% need a core of 20,177 um2. At the core's height of 111.24 um (412 rows inside 0.27 um margins) that core is 181.4 um wide. With 0.54 um of margin on each side, the die is 182.5 by 112 um, or 20,436 um2.
+     - 20,450 um2
+     - 181.872 by 112.000 um, 20,370 um2, cells at 66.2% of its 20,111 um2 core
+   * - ``lsp_top``
+     - 508 um tall. A quad at its goal (182.5 um), the 2.16 um west margin, the RAM column with its two channels (32.36 um) and the 38.9 um logic column make 255.9 um.
+     - 130,000 um2
+     - 255.744 by 508.000 um, 129,918 um2
+
+The outline does not grow to close timing. A layout that misses timing is
+mended inside these outlines, by placement, buffering, the clock tree or the
+flow's settings, and a layout larger than its goal fails sign-off.
 
 Pins
 ^^^^
@@ -842,16 +875,16 @@ Pins
      - 2,333 on M4 over 112 um
    * - east
      - ``ll_*`` by lane slot; ``core_clk``, ``fabric_clk``, ``scan_clk``, ``scan_mode`` and ``core_rst_n`` together at mid-height; ``ahb_*`` at the south end
-     - about 1,730
-     - 10,600 on M4 over 510 um
+     - 1,731
+     - 10,583 on M4 over 508 um
    * - north
-     - ``fab_n_*``, ``fabric_rst_n``, over the quad column
-     - 526
-     - 1,515 on M7 over 97 um
+     - ``fab_n_*`` over the quad column, ``fabric_rst_n`` over the RAM column
+     - 524 and 1
+     - 2,841 on M7 over the 181.872 um quad column
    * - south
      - ``fab_s_*`` over the quad column, ``scan_in``, ``scan_out`` and ``scan_en`` east of it
-     - 524 and 83
-     - 1,515 on M7 over 97 um, and 1,220 over the rest
+     - 524 and 81
+     - 2,841 on M7 over the quad column, and 778 on M5 along the logic column
    * - quad east edge
      - ``lane_*``, ``ctl_*``, ``sts_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - about 510
@@ -873,7 +906,8 @@ Feed-through
 ^^^^^^^^^^^^
 
 The fabric channel (524 signals) runs on M7 over the quad column, which the
-quads leave free above M5: 524 of the 1,515 M7 tracks over 97 um. Its three
+quads leave free above M5: 524 of the 2,841 M7 tracks over the built quad's
+width. Each south pin stands directly below its north pin. Its three
 register ranks sit in the three channels between the quads, 124 um apart,
 so a word takes three ``fabric_clk`` cycles from port to port and is captured
 outside on the fourth. The end segments, from the north port to rank 1 and
@@ -891,30 +925,65 @@ each lane's pins at that lane's slice. ``pclk`` logic sits in a west band,
 ``core_clk`` logic in an east band, and the asynchronous FIFOs between them.
 Every quad output leaves a register and every input reaches a register
 through at most a few gates, so the quad's port budgets follow from the
-top's. The quad routes signals on M1 to M5 at 60% utilization. The top
-routes to M7.
+top's. The quad routes signals on M2 to M5 and the top on M2 to M7.
 
 Power
 -----
 
-The quad has M1 and M2 rails and M3 and M5 straps, with its supply pins on the
-M5 straps. The top has a mesh on M6 to M9. Its M6 straps cross the quads and
-join their M5 pins, and M5 straps over the RAM column reach the RAMs' M4
-supply pins. It is fed at points on M9 on a regular pitch (first cut 40 um),
-which are given to sign-off as the supply sources.
+The block has one supply pair, ``VDD`` and ``VSS``, on these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - quad
+     - top
+   * - M1, M2
+     - rails along every row
+     - rails along every row
+   * - M5
+     - straps 0.12 um wide on a 5.4 um pitch, which carry the quad's supply pins
+     - the same straps in the logic column, and straps on a 2.0 um pitch over the RAMs onto their M4 supply pins
+   * - M6
+     -
+     - straps 0.288 um wide on a 5.4 um pitch, which cross the quads and join their M5 pins
+   * - M7
+     -
+     - straps 0.544 um wide on a 10.8 um pitch
+   * - M8, M9
+     -
+     - straps 1.6 um wide on a 20 um pitch
+
+The plan also gave the quad M3 straps. Under the M5 straps they made the
+grid fill M4 along the whole length between them, which breaks the deck's
+limit on the width of vertical M4, so the quad has none.
+
+The top is fed at points on its M9 straps on a 40 um pitch, 84 for each rail
+in seven columns of twelve, which are given to sign-off as the supply
+sources. ``scripts/bump_points.py`` takes them from the routed DEF.
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add: 1.0% in the quad, from its M5 pins to its cells, and 2.0% in
-the top, from the M9 points to the quads' pins, the RAMs and its own cells.
+their drops add. The first cut gave 1.0% to the quad and 2.0% to the top. At
+RTL freeze the shares became 0.6% in the quad, from its M5 pins to its
+cells, and 2.4% in the top, from the M9 points to the quads' pins, the RAMs
+and its own cells. The routed quad drops 0.40% on ``VDD`` and 0.42% on
+``VSS`` (runs/09), so 0.6% leaves it a margin of 0.18%, and the rest goes
+to the top. The top dropped 4.34% on ``VDD`` and 4.03% on ``VSS``
+in its sign-off run of runs/09, highest inside quad 2, where the current
+enters through the top's M6 straps. That item is open.
 
 The requirement assumes 1.5 mW per RAM. The kit's RAM view charges about
 1.35 pJ on each edge of both clock pins, which gives 2 x 2 x 1.35 pJ x 1.6
 GHz = 8.6 mW per RAM with both ports clocked every cycle, or 138 mW for the
 sixteen. Sign-off takes the view's figure, which is the more pessimistic. We
 size the grid over the RAM column for 10 mW per RAM and gate the clocks of
-idle RAMs (inactive lanes, empty FIFOs). These figures rest on a typical-only
-view and are estimates. The measured power and the drop over the RAM column
-are recorded in runs/.
+idle RAMs (inactive lanes, empty FIFOs). These figures rest on a
+typical-only view and are estimates. Note that sign-off's power and drop
+come from the bench's workload, in which aligned lanes pass through the
+deskew's bypass registers and no RAM clock toggles. In the top's sign-off
+run of runs/09 the sixteen RAMs therefore drew their leakage alone, 2.1 mW
+in all, and the drop over the RAM column at full RAM traffic has not been
+measured.
 
 Scan
 ----
