@@ -673,8 +673,8 @@ def summary(rows, widths, lanes, layout):
         "====================",
         "",
         f"Written by ``scripts/phy_view.py`` (``make phy-view``) from the DEF of ``{layout['design']}``,",
-        f"whose pins section has the SHA-256 digest ``{layout['digest'][:16]}``. The full list of",
-        "pins with their positions is ``pipe_pins.csv`` beside the constraints of the PHY view.",
+        f"whose pins section has the SHA-256 digest ``{layout['digest'][:16]}``. The same target writes",
+        "every pin with its position into ``pipe_pins.csv`` in its output folder.",
         "",
     ]
     layers = sorted({r["layer"] for r in rows})
