@@ -1,19 +1,20 @@
 Integration
 ===========
 
-The lane striping datapath is delivered as one hard macro, ``lsp_top``, which
-contains four placed copies of the hardened quad ``lsp_quad`` and sixteen
-``fakeregfile_64x64`` RAMs. A port uses one instance per root port. The
-ports, formats and protocols are given in the interface specification, and
-the design, floorplan and clocking in the specification. These notes list
-what chip integration receives and what it must provide.
+The lane striping datapath is delivered as one hard macro, ``lsp_top``, of
+255.744 by 508.000 um (runs/09). It contains four placed copies of the
+hardened quad ``lsp_quad`` and sixteen ``fakeregfile_64x64`` RAMs, and a root
+port uses one instance. The ports, formats, protocols and registers are given
+in the interface specification, and the design, floorplan and clocking in the
+specification. These notes list what chip integration receives and what it
+must provide. Every figure names the run record or commit that made it. Figures
+that pass through a RAM rest on its typical-only view and are estimates.
 
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout, at both levels. The quad's
-views are needed only to re-time or re-verify the top. The chip reads the
-top's.
+Every view is built by make from a clean checkout. The chip reads the top's
+views. The quad's are needed only to re-time or re-verify the top.
 
 .. list-table::
    :header-rows: 1
@@ -22,70 +23,106 @@ top's.
      - ``lsp_quad``
      - ``lsp_top``
    * - GDS
-     - the quad alone
-     - merged with the quads and the RAM abstracts of the kit
+     - ``make gds-quad``
+     - ``make gds-top``, merged with the quads; the RAM's cell stays empty, because the kit has no RAM layout
    * - LEF
-     - abstract with pins on M4 (west and east edges) and supply pins on the M5 straps
-     - abstract with pins on its four edges and supply on the M9 mesh
+     - ``make abstract-quad``, with pins on M4 (west and east edges) and supply pins on the M5 straps
+     - no make target yet
    * - Liberty
-     - one per corner: slow (SS, 0.63 V, 100 C) and fast (FF); one view serves both functional modes
-     - one per corner, as for the quad
+     - ``make abstract-quad``, one file for each corner (SS, TT, FF); one view serves both functional modes
+     - no make target yet
    * - netlist
-     - final, with scan chains and lockup latches
-     - final, with the quads and RAMs as instances
+     - ``make final-quad``, with scan chains and lockup latches
+     - ``make final-top``, with the quads and RAMs as instances
    * - SPEF
-     - per corner, maximum RC at the slow corner and minimum RC at the fast one
-     - per corner, as for the quad
+     - ``make parasitics-quad``, at SS and FF
+     - ``make parasitics-top``, at SS and FF
    * - SDC
-     - per mode: ``high``, ``low``, ``shift``
-     - per mode: ``high``, ``low``, ``shift``
+     - ``constraints/lsp_quad_<mode>.sdc`` for ``high``, ``low`` and ``shift``
+     - ``constraints/lsp_top_<mode>.sdc`` for ``high``, ``low`` and ``shift``
+   * - PHY view
+     -
+     - ``make phy-view``, described under PHY interface
 
-The testbench's PHY model, which enforces the PIPE handshake order, is handed
-over with the views as the PHY view of the interface. The run records in runs/ give the measured
-timing, power, drop and areas. The Liberty views of the top rest in part on
-the RAM's typical-only view with a 10% derate, so its RAM paths at the slow
-and fast corners are estimates.
+The testbench's PHY model, which enforces the PIPE handshake order, goes
+with the views as the behavioural side of the PHY view. Until the top has a
+LEF, the chip must treat its whole outline as an obstruction on every layer
+(see What the chip must keep).
 
 Floorplan and pins
 ------------------
+
+The pins are placed in the routed DEF of runs/09 as follows. Positions are in
+um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - layer
+     - position
    * - west
-     - ``pipe<k>_*`` beside quad k, quad 0 at the north end; ``pipe<k>_max_pclk`` and ``pipe<k>_rst_n`` with them
+     - ``pipe<k>_*`` beside quad k, quad 0 at the north end
+     - M4
+     - y 12.6 to 495.4, in PIPE pins of the top
    * - east
-     - ``ll_*``, ordered by lane slot from north to south; ``core_clk``, ``fabric_clk``, ``scan_clk``, ``scan_mode`` and ``core_rst_n`` at mid-height; ``ahb_*`` at the south end
+     - ``ll_*``, by lane slot from north to south
+     - M4
+     - y 12.6 to 495.4
+   * - east
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``scan_clk``, ``scan_mode``
+     - M4
+     - y 248.6 to 259.4
+   * - east
+     - ``ahb_*``
+     - M4
+     - y 0.5 to 11.4
    * - north
-     - ``fab_n_*`` and ``fabric_rst_n``, over the quad column
+     - ``fab_n_*`` over the quad column
+     - M7
+     - x 3.3 to 182.9
+   * - north
+     - ``fabric_rst_n`` over the RAM column
+     - M7
+     - x 200.2
    * - south
-     - ``fab_s_*`` over the quad column; ``scan_in``, ``scan_out`` and ``scan_en`` east of it
+     - ``fab_s_*``, each below its ``fab_n_*`` pin
+     - M7
+     - x 3.3 to 182.9
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - x 217.6 to 254.5
 
-The outline is tall and about 175 by 510 um in the first cut. The placed size
-is recorded in runs/ and is the one to plan with. The block routes signals
-to M7, and its supply mesh takes M6 to M9 over the whole outline, so chip
-signals are routed around it.
+What the chip must keep
+^^^^^^^^^^^^^^^^^^^^^^^
 
-PHY interface conditions
-------------------------
+* No chip wire crosses the outline. The block routes signals on M2 to M7
+  over its whole area, the feed-through on M7 over the quad column included,
+  and its supply mesh takes M5 to M9 (M8 and M9 straps 1.6 um wide on a
+  20 um pitch cover the whole outline).
+* The block's rows reach its outline on every side, and its pins sit on the
+  die edge. Chip cells and macros keep a halo of at least 2 um, the halo the
+  top keeps around its own macros, and the chip's wires reach each pin on the
+  pin's own layer from outside.
+* The block's supply is joined only at its M9 straps (see Power).
+
+PHY interface
+-------------
 
 The PHY must provide:
 
 * PIPE with the PCLK-as-PHY-input option. The PHY drives ``pipe<k>_max_pclk``
   at 1.0 GHz for each quad and takes ``pipe<k>_pclk`` from the block, at 1.0
-  GHz for Gen5 and Gen6 and 500 MHz for Gen1 to Gen4.
+  GHz for Gen5 and Gen6 (``high``) and 500 MHz for Gen1 to Gen4 (``low``).
 * All four ``max_pclk`` inputs from one PLL: the same frequency, with any
   phase between them. Quads at different frequencies are not supported,
   because TX lanes in different quads would drift apart.
 * ``max_pclk`` within 600 ppm of 1.0 GHz, measured against ``core_clk``
   (1.6 GHz). The PHY's RX elastic buffer takes up the partner's offset, so
   RX data arrives at the rate of ``pclk``.
-* TX data sampled within the window the block guarantees (valid from 350 ps
-  before to 60 ps after the rising edge of ``pipe<k>_pclk`` at the pin), and
-  RX data valid no later than 350 ps after that edge in ``high`` and 700 ps
-  in ``low``.
+* The windows in the table below, at the block's pins.
 * The rate-change handshake in the order given in the interface
   specification: ``pipe_pclk_change_ok`` on each lane after the new rate is
   driven, a ``pipe_phy_status`` pulse on each lane after
@@ -93,10 +130,59 @@ The PHY must provide:
 * Blocks that begin at byte 0 of a PIPE word, and ``pipe_rx_valid`` low while
   a lane has no symbol or block lock.
 
+``make phy-view`` turns the top's constraints round into the PHY's side and
+writes them into ``build/views/phy`` with the place of every PIPE pin, taken
+from the routed DEF:
+
+* ``lsp_top_phy_high.sdc`` and ``lsp_top_phy_low.sdc``, in ps, with the
+  block's port names,
+* ``lsp_top_phy_ports.v``, the PHY's side of the ports, into which the timer
+  reads both files back as part of the target,
+* ``pipe_pins.csv``, the order, layer, position and size of each of the
+  2,532 PIPE pins. PIPE pins of the top lists them by quad and lane group.
+
+Each window is measured against the rising edge of ``pipe<k>_pclk`` at the
+block's pin, so the chip's wires between the PHY and the block come out of
+the PHY's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``high``
+     - ``low``
+   * - ``pipe<k>_max_pclk``, created at the PHY's output
+     - period 1,000 ps, uncertainty 30 ps for setup and 8 ps for hold
+     - as in ``high``
+   * - ``pipe<k>_pclk``, generated from ``pipe<k>_max_pclk``
+     - divided by 1, uncertainty 30 ps for setup and 8 ps for hold
+     - divided by 2, uncertainty 60 ps for setup and 8 ps for hold
+   * - RX, PHY outputs (``rx_*``, ``phy_status``, ``pclk_change_ok``), 316 for each quad
+     - change no sooner than 0 ps and settle within 350 ps after the edge: output delay 650 ps (max) and 0 ps (min)
+     - settle within 700 ps: output delay 1,300 ps (max) and 0 ps (min)
+   * - TX, PHY inputs (``tx_*``, ``rate``, ``width``, ``pclk_change_ack``), 314 for each quad
+     - valid from 350 ps before to 60 ps after the edge: input delay 650 ps (max) and 60 ps (min)
+     - input delay 1,650 ps (max) and 60 ps (min)
+   * - ``pipe<k>_rst_n``
+     - asynchronous, no timing to the PHY's clocks
+     - as in ``high``
+
+The block is timed with each PIPE input driven like ``BUFx4_ASAP7_75t_R``
+and with 10 fF at each PIPE output, PHY pin and wire together. The path from
+``pipe<k>_max_pclk`` to ``pipe<k>_pclk`` lies inside the block, so a timer
+reading the PHY's netlist finds no path between the two ports, warns, and
+starts ``pipe<k>_pclk`` at its pin, which is where every window is
+measured. The forwarded clock reaches the ``pipe<k>_pclk`` port at most
+324.2 ps after ``pipe<k>_max_pclk`` in ``high`` and 454.1 ps in ``low`` at
+SS, and 190.9 and 261.2 ps at FF (the flat clock report under Clocks). The
+top's PIPE nets run straight from each port to its quad's pin. In ``shift``
+the block does not use ``max_pclk``.
+
 The block guarantees TX lane-to-lane skew across quads of at most two
-``pclk`` periods (2 ns in ``high``, 4 ns in ``low``). The PHY's own TX skew
-adds to this, and the sum must stay within what the partner can deskew. On
-RX the block deskews up to the lane-to-lane skew allowance of the PCIe Base
+``pclk`` periods (2 ns in ``high``, 4 ns in ``low``). The bench measured 235
+ps with random quad phases (quad sign-off of runs/09). The PHY's own TX skew
+adds to this, and the sum must stay within what the partner can deskew. On RX
+the block deskews up to the lane-to-lane skew allowance of the PCIe Base
 Specification at each rate.
 
 Link-layer obligations
@@ -121,40 +207,97 @@ The link layer must:
 * Bring the link up again with a rate change request after
   ``ERROR.quad_reset``, because a PIPE reset returns that quad to Gen1.
 
-Clocks and resets
------------------
+Registers
+---------
+
+The AHB-Lite slave on ``core_clk`` and its seven registers (``ID``,
+``LINK``, ``SKP``, ``CONTROL``, ``STATUS``, ``ERROR``, ``STALL`` at offsets
+000h to 018h) are given in the interface specification, section AHB-Lite.
+Its ports are at the south end of the east edge.
+
+Clocks
+------
+
+All clock sources are asynchronous to each other. Each root has a test mux
+beside its pin that selects ``scan_clk`` when ``scan_mode`` is 1. The figures
+below come from the flat clock report (``make clock-report-top``), run for
+these notes on the routed layouts of runs/09 (commit ``50d6983``), at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - frequency
-     - notes
+     - pin
+     - inside the block, from the port
    * - ``core_clk``
-     - 1.6 GHz
-     - from the SoC PLL; the block's tree adds at most 650 ps from the port to every flop and RAM pin
+     - 1.6 GHz, from the SoC PLL
+     - east, mid-height
+     - the top's registers 330.1 to 373.3 ps (skew 43.2 ps), the quads' registers 364.9 to 391.8 ps (20.9 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
-     - the fabric's clock; the feed-through has three ranks, so a word is captured outside on the fourth edge
+     - east, mid-height
+     - 234.7 to 292.1 ps (skew 57.4 ps)
    * - ``pipe<k>_max_pclk``
-     - 1.0 GHz
-     - from the PHY; ``pclk`` insertion inside the block is at most 450 ps
+     - 1.0 GHz, from the PHY
+     - west, beside quad k
+     - ``pclk`` registers 239.5 to 256.6 ps in ``high`` and 369.4 to 386.4 ps in ``low`` (skew 16.7 ps)
    * - ``scan_clk``
      - 100 MHz
+     - east, mid-height
      - shift only
 
-All clock sources are asynchronous to each other. The port budgets that the
-chip must meet around the block are given in the interface specification
-and the sign-off constraints: 250 ps at ``ll_*``, 460 ps at ``ahb_*``, 375 ps
-at ``fab_*`` and the PIPE windows above, each as the time spent outside the
-block.
+The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
+``pclk``, 60 ps of skew within each domain of each level, and 120 ps for
+``core_clk`` across the levels. The top's tree reaches each quad's
+``core_clk`` pin early by that quad's own insertion, so that the quads'
+registers stand level with the top's. Across both levels the ``core_clk``
+registers spread over 61.7 ps at SS and 38.2 ps at FF.
 
-Each reset input (``core_rst_n``, ``fabric_rst_n``, ``pipe<k>_rst_n``) is
-asserted asynchronously, low, and released through a synchronizer inside the
-block. Each must be held low for at least 64 ns. They need no order among
-themselves, and any of them may be asserted alone. What each clears is given
-in the interface specification. Clocks must run while a reset is held, since
-the registers behind the synchronizers reset synchronously.
+The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
+from the mean arrival of the clock at the top's own registers, not from the
+clock port. The chip's registers on the other side of those ports must
+therefore be clocked level with that mean, which lies between 330.1 and
+373.3 ps after the ``core_clk`` port and between 234.7 and 292.1 ps after the
+``fabric_clk`` port at SS. Each budget is the time spent outside the block:
+250 ps at ``ll_*``, 460 ps at ``ahb_*`` and 375 ps at ``fab_*``.
+
+Resets
+------
+
+Each reset input is active low, asserted asynchronously and released
+through a two-flop synchronizer in its own domain. Each must be held low for
+at least 64 ns, while its clocks run, because the registers behind the
+synchronizers reset synchronously. They need no order among themselves, and
+any of them may be asserted alone. What each clears and which ports it holds
+are given in the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - pin
+   * - ``core_rst_n``
+     - the top's ``core_clk`` logic and every quad's ``core_clk`` side, and through the reset bridges both sides of every gearbox FIFO
+     - east, mid-height
+   * - ``pipe<k>_rst_n``
+     - quad k's clock generator and ``pclk`` side, and through the bridges both sides of its FIFOs
+     - west, quad k's shared group
+   * - ``fabric_rst_n``
+     - the feed-through's valid bits
+     - north, over the RAM column
+
+Feed-through
+------------
+
+The fabric's 512-bit read channel (524 signals with valid, last, ID and
+response) enters at ``fab_n_*`` and leaves at ``fab_s_*`` on ``fabric_clk``,
+through three register ranks in the channels between the quads. A word
+present at ``fab_n_*`` before a rising edge appears at ``fab_s_*`` after the
+third following edge, so it is captured outside on the fourth. There is no
+backpressure, and the signals pass unchanged. Each ``fab_s_*`` pin stands
+directly below its ``fab_n_*`` pin on M7.
 
 Scan
 ----
@@ -176,25 +319,70 @@ Scan
      - 1 while shifting
    * - ``scan_in``, ``scan_out``
      - 40 each
-     - chains 8k to 8k+7 are quad k's, 32 to 39 the top's
+     - one bit for each chain
 
-Shift is timed at 100 MHz with 3 ns at the scan ports. The chains are
-balanced within 10% and their lengths are recorded in runs/. Reset
-synchronizers, the clock generator's enable synchronizers and the RAMs are
-not on the chains. Only shift is timed as a test mode. Capture is not
-constrained by the block's views.
+The chains, as stitched in the routed netlists of runs/09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops per chain
+     - lockup latches
+   * - 8k to 8k+7, quad k
+     - 1,975 or 1,976
+     - 3 in each quad
+   * - 32 to 39, the top
+     - 1,297 or 1,298
+     - 14
+
+A full load takes 1,976 shift cycles, 19.8 us at 100 MHz. Each quad's
+``scan_clk`` pin is driven from the top's ``core_clk`` root, which carries
+``scan_clk`` when ``scan_mode`` is 1, through a clock gate that
+``scan_mode`` opens. The scan ports have 3 ns of budget around ``scan_clk``
+in ``shift``. Reset synchronizers, the clock generator's enable
+synchronizers, the synchronizers' first stages and the RAMs are not on the
+chains. Only shift is timed as a test mode. Capture is not constrained by
+the block's views.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains.
-The chip connects to the top's M9 mesh at the feed points, on a 40 um pitch
-in the first cut. Their final positions are in the top's LEF.
+The grid has M1 and M2 rails, M5 straps in each quad and in the top's logic
+column and RAM column, and the top's straps on M6 (5.4 um pitch), M7 (10.8
+um) and M8 and M9 (1.6 um wide on a 20 um pitch). The top's M6 straps join
+the quads' M5 supply pins.
 
-The static drop limit of 3% per rail applies from the M9 feed points to every
-cell, and is shared out as 2.0% in the top and 1.0% in each quad. The chip's
-own drop down to the feed points is outside this budget. The RAMs draw an
-estimated 8.6 mW each when both ports run every cycle, from the kit's
-typical-only view. The grid over the RAM column is sized for 10 mW each.
-The block's measured power on the workload and its drop map are recorded in
-runs/.
+Sign-off feeds the top at 84 points on each rail, on its M9 straps on a 40
+um pitch: ``VDD`` at x = 6.6 + 40n um and ``VSS`` at x = 4.0 + 40n um (n = 0
+to 6), each at y = 40 to 480 um in steps of 40 um. The chip's bumps or grid
+must join the M9 straps at these points or more densely.
+
+The static drop limit of 3% per rail applies from the feed points to every
+cell, and is shared out as 2.4% in the top and 0.6% in each quad. The chip's
+own drop down to the feed points is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - quad
+     - top
+     - run
+   * - drop on ``VDD`` / ``VSS``
+     - 0.399% / 0.424% (passes 0.6%)
+     - 4.342% / 4.029% (open against 2.4%)
+     - sign-off runs of runs/09
+   * - power on the workload, TT
+     - 44.9 mW
+     - 231.0 mW: 49.3 mW in the top's own cells, 2.1 mW in the RAMs and 44.9 mW in each quad
+     - sign-off runs of runs/09
+
+The top's figures are estimates. In the workload aligned lanes pass through
+the deskew's bypass registers and no RAM clock toggles, so the RAMs count
+with their leakage alone. With both ports clocked every cycle each RAM draws
+an estimated 8.6 mW (138 mW for the sixteen), which the grid over the RAM
+column is sized for at 10 mW each but which no sign-off run has loaded it
+with. The top's sign-off run printed no power total before it ended, so its
+figures are the sum of that run's power table by instance.
