@@ -97,46 +97,91 @@ foreach inst [$block getInsts] {
 }
 puts "RAM read gates clocked one level up the tree: $read_gates"
 
-# AHB-LITE INPUT LEAF
-# The registers that take the AHB-Lite inputs stand together at their pins. They are
-# put on one leaf of their own, tapped further up the tree, so that they are clocked
-# a little before the mean arrival that their budget counts from: hold at FF then
-# needs fewer buffers, which cost about twice their delay again in setup at SS.
+# The mux clock and the port budgets against the mean clock arrival exist only
+# once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_HIGH)
+set_propagated_clock [all_clocks]
+
+# AHB-LITE INPUTS
+# The registers that take the AHB-Lite inputs stand together at their pins. Their
+# paths from the port buffers take SLVT cells, the registers too, since the delay
+# that hold at FF needs costs least at SS in them and an SLVT flop sets up in half
+# the time. The cells are held, since hold repair would otherwise trade the flops
+# back to slower ones. The registers go on one leaf of their own, at the tap up
+# their branch that clocks them closest to ahb_lead before the mean arrival that
+# their budget counts from: hold at FF then needs fewer buffers.
+set fast 0
+set held {}
+foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -flat] {
+  if {[string first / [get_full_name $pin]] < 0} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*)_(L|R)$} $master -> base]} {
+    set faster [[ord::get_db] findMaster ${base}_SL]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      incr fast
+    }
+  }
+  lappend held $inst
+}
+puts "AHB-Lite inputs: $fast cells on their paths taken to SLVT"
+
 set sinks {}
+set clock_pins {}
 set sum_x 0
 set sum_y 0
 foreach cell [ahb_input_registers] {
   set inst [$block findInst [get_full_name $cell]]
   lappend sinks [$inst findITerm CLK]
+  lappend clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
   set box [$inst getBBox]
   incr sum_x [$box xMin]
   incr sum_y [$box yMin]
 }
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $ahb_leaf_cell] clkbuf_ahb_inputs]
+set leaf_net [odb::dbNet_create $block clknet_ahb_inputs]
+$leaf_net setSigType CLOCK
 set tap [[lindex $sinks 0] getNet]
-for {set level 0} {$level < $ahb_leaf_levels} {incr level} {
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $leaf_net
+}
+[$leaf findITerm Y] connect $leaf_net
+place_on_site $leaf [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]
+global_connect
+set best {}
+for {set level 1} {$level <= 4} {incr level} {
   foreach iterm [$tap getITerms] {
     if {[$iterm isOutputSignal]} {
       set tap [[[$iterm getInst] findITerm A] getNet]
       break
     }
   }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $tap
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk]
+  set total 0.0
+  foreach pin $clock_pins {
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  set lead [expr {$mean - $total / [llength $sinks]}]
+  puts [format "AHB-Lite inputs: tap %d levels up at %s, %.1f ps before the mean" $level [$tap getName] $lead]
+  if {$best eq "" || abs($lead - $ahb_lead) < abs([lindex $best 0] - $ahb_lead)} {
+    set best [list $lead $tap $level]
+  }
 }
-set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $ahb_leaf_cell] clkbuf_ahb_inputs]
-set leaf_net [odb::dbNet_create $block clknet_ahb_inputs]
-$leaf_net setSigType CLOCK
+lassign $best lead tap level
+[$leaf findITerm A] disconnect
 [$leaf findITerm A] connect $tap
-[$leaf findITerm Y] connect $leaf_net
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $leaf_net
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
-place_on_site $leaf [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]
-global_connect
-puts "AHB-Lite inputs: [llength $sinks] registers on a leaf tapped $ahb_leaf_levels levels up, at [$tap getName]"
-
-# The mux clock and the port budgets against the mean clock arrival exist only
-# once the tree is built, so the constraints are read again.
-set ::clock_tree_built 1
+puts [format "AHB-Lite inputs: %d registers on a leaf tapped %d levels up, %.1f ps before the mean" [llength $sinks] $level $lead]
 read_sdc $::env(SDC_HIGH)
 set_propagated_clock [all_clocks]
 

@@ -223,7 +223,9 @@ dict for {k inst} $quads {
 # column at the height of its lane slot, level with the link-layer pins they take
 # their bytes from, so that the straight path stays within the slot and the reversed
 # path runs once across the outline on a full cycle. The strip is narrow, since the
-# placer keeps every other cell out of it.
+# placer keeps every other cell out of it, and in the middle of the column: at its
+# east edge the count and SKP copies, which one register feeds to every lane, missed
+# by 180 ps.
 set first_x [expr {($logic_x + $die_width - $tx_first_width) / 2}]
 for {set lane 0} {$lane < $link_lanes} {incr lane} {
   set members {}

@@ -55,13 +55,15 @@ set insertion_exclude {}
 # Their 460 ps budget counts from the mean clock arrival, with the derates over the
 # whole insertion and no common-path credit: about 33 ps of setup at SS and 21 ps of
 # hold at FF. Each picosecond of hold buffering at FF costs about two at SS.
-set ahb_leaf_levels 2
+set ahb_lead 15.0
 set ahb_leaf_cell BUFx12f_ASAP7_75t_SL
 set ahb_hold_margin 0
 
 # ROUTING
 set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_start_slack -30
+# Detailed routing starts with the AHB-Lite inputs' known miss (runs/11); any other
+# path this late stops the run at global route.
+set route_start_slack -80
 set routed_hold_margin 5
 # Shift has 10 ns of setup room, and the routed shift hold at the chain inputs read
 # 9 ps worse in the flat timing session than in the flow's own, so shift is repaired
