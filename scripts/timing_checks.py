@@ -83,6 +83,41 @@ def emit(lines, out):
 
 # FLAT TIMING
 
+def endpoint_kind(pin):
+    return re.sub(r"\[\d+\]", "[*]", pin)
+
+
+def quad_exceptions(path, mode, quads):
+    """Pins of each exception that the quad's constraints give, by copy, and the copies that differ."""
+    rows = read_table(path / "quad_exceptions.tsv", ("quad", "mode", "exception", "pins"))
+    if not rows:
+        raise CheckError(f"{path}/quad_exceptions.tsv lists no exception")
+    counts = {}
+    for row in rows:
+        if row["mode"] != mode:
+            raise CheckError(f"{path}/quad_exceptions.tsv: mode {row['mode']} in a {mode} session")
+        pins = number(row["pins"], f"{path}/quad_exceptions.tsv {row['quad']} {row['exception']}")
+        counts.setdefault(row["exception"], {})[row["quad"]] = int(pins)
+    problems = []
+    for exception, pins in counts.items():
+        values = [pins.get(quad, 0) for quad in quads]
+        if min(values) == 0 or len(set(values)) > 1:
+            problems.append(f"{mode} exception {exception} differs between copies ("
+                            + ", ".join(f"{quad} {value}" for quad, value in zip(quads, values)) + ")")
+    return counts, problems
+
+
+def quad_case(path, mode, quads):
+    """Test pins of the copies whose case value is not the one the quad's constraints give."""
+    rows = read_table(path / "quad_case.tsv", ("quad", "pin", "expected", "found"))
+    found = {row["quad"] for row in rows}
+    missing = [quad for quad in quads if quad not in found]
+    if missing:
+        raise CheckError(f"{path}/quad_case.tsv: no test pin of {' '.join(missing)}")
+    return [f"{mode} {row['quad']}/{row['pin']} at {row['found']}, its own constraints give {row['expected']}"
+            for row in rows if row["found"] != row["expected"]]
+
+
 def flat(args):
     folder = Path(args.dir)
     lines = [f"flat timing of {folder.name}: setup at SS, hold at FF, slack in ps"]
@@ -92,11 +127,20 @@ def flat(args):
     lines.append(f"{'mode':6} {'group':14} {'setup wns':>10} {'tns':>10} {'ends':>5}"
                  f" {'hold wns':>10} {'tns':>10} {'ends':>5}")
     crossings = []
+    exceptions = {}
+    kinds = {}
     for mode in args.modes:
         results = {}
         for corner, check in zip(CORNERS, ("setup", "hold")):
             path, seconds = session(folder, mode, corner)
             times.append((mode, corner, seconds))
+            rows = read_table(path / "failing.tsv", ("slack_ps", "start_clock", "end_clock", "startpoint", "endpoint"))
+            for row in rows:
+                slack = number(row["slack_ps"], f"{path}/failing.tsv")
+                kind = kinds.setdefault((mode, check, endpoint_kind(row["endpoint"])), [0, slack, row])
+                kind[0] += 1
+                if slack < kind[1]:
+                    kind[1:] = [slack, row]
             rows = read_table(path / "slack.tsv", ("check", "group", "wns_ps", "tns_ps", "failing"))
             if not rows:
                 raise CheckError(f"{path}/slack.tsv lists no path group")
@@ -117,6 +161,9 @@ def flat(args):
                         raise CheckError(f"{path}/crossing.tsv: no path through {quad}")
                 for row in rows:
                     crossings.append((number(row["slack_ps"], f"{path}/crossing.tsv"), mode, check, row))
+                counts, problems = quad_exceptions(path, mode, args.quads)
+                exceptions[mode] = counts
+                failures += problems + quad_case(path, mode, args.quads)
         for group, checks in results.items():
             cells = []
             for check in ("setup", "hold"):
@@ -138,12 +185,31 @@ def flat(args):
                 for slack, _, _, row in chosen:
                     lines.append(f"{mode:6} {check:5} {slack:8.1f} {row['start_clock']}>{row['end_clock']}"
                                  f" {row['startpoint']} -> {row['endpoint']}")
+    if args.quads:
+        lines.append("")
+        lines.append("exceptions of the quad's own constraints, pins on each copy (" + " ".join(args.quads) + ")")
+        for mode in args.modes:
+            for exception, pins in exceptions.get(mode, {}).items():
+                lines.append(f"{mode:6} {exception:22} " + " ".join(f"{pins.get(quad, 0):7d}" for quad in args.quads))
+    lines.append("")
+    lines.append("failing endpoints by kind, worst first, bit and lane indices starred"
+                 " (clock-gating checks are judged by the clock report)")
+    if not kinds:
+        lines.append("none")
+    for mode in args.modes:
+        for check in ("setup", "hold"):
+            chosen = sorted(((key[2], value) for key, value in kinds.items() if key[:2] == (mode, check)),
+                            key=lambda item: item[1][1])
+            for kind, (count, slack, row) in chosen[: args.kinds]:
+                lines.append(f"{mode:6} {check:5} {slack:8.1f} {count:5d}  {row['startpoint']} -> {kind}")
+            if len(chosen) > args.kinds:
+                lines.append(f"{mode:6} {check:5} and {len(chosen) - args.kinds} more kinds")
     lines.append("")
     lines.append("session times: " + ", ".join(f"{mode} {corner} {seconds:.0f} s" for mode, corner, seconds in times))
     if failures:
-        lines.append(f"FAIL: {len(failures)} negative group(s): " + "; ".join(failures))
+        lines.append(f"FAIL: {len(failures)} failure(s): " + "; ".join(failures))
     else:
-        lines.append("PASS: no negative slack")
+        lines.append("PASS: no negative slack, and every copy constrained as the quad alone")
     emit(lines, args.out)
     return 1 if failures else 0
 
@@ -334,6 +400,7 @@ def main():
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--quads", nargs="*", default=[])
     command.add_argument("--paths", type=int, default=3)
+    command.add_argument("--kinds", type=int, default=12)
     command.add_argument("--note", action="append", default=[])
     command.add_argument("--out")
 

@@ -73,6 +73,23 @@ foreach extra [list $::env(TIMING_OVERLAY) $::env(TIMING_EXTRA)] {
 }
 report_clock_properties > $out/clocks.rpt
 
+# CASE ANALYSIS OF THE QUAD COPIES
+# The value that case analysis leaves on every load of a copy's test pin, beside
+# the value that the quad's own constraints give it.
+if {[info exists ::quad_case_expected]} {
+  set channel [open $out/quad_case.tsv w]
+  puts $channel "quad\tpin\texpected\tfound"
+  foreach {copy pin expected} $::quad_case_expected {
+    set found {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $copy/$pin] -filter {direction == input}] {
+      lappend found [sta::pin_sim_logic_value $load]
+    }
+    set found [lsort -unique $found]
+    puts $channel [join [list $copy $pin $expected [expr {[llength $found] ? [join $found ,] : "none"}]] \t]
+  }
+  close $channel
+}
+
 # SLACK BY PATH GROUP
 # Setup at the slow corner, hold at the fast one; each clock's group holds the
 # paths that it captures. Clock-gating checks are reported gate by gate below.
@@ -147,6 +164,24 @@ foreach quad $quad_copies {
     puts $channel [join [list $quad [format %.1f $slack] $start_clock $end_clock $startpoint $endpoint] \t]
   }
   report_checks -path_delay $delay -through $boundary -group_path_count 1 -digits 1 >> $out/crossing.rpt
+}
+close $channel
+
+# FAILING ENDPOINTS
+# Every failing endpoint, less the clock-gating checks, as above.
+set channel [open $out/failing.tsv w]
+puts $channel "slack_ps\tstart_clock\tend_clock\tstartpoint\tendpoint"
+foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  if {[dict exists $gate_cells [file dirname [get_full_name [get_property $path endpoint]]]]} {
+    continue
+  }
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  puts $channel [join [list [format %.1f [get_property $path slack]] \
+    [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
+    [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
 }
 close $channel
 
