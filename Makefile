@@ -343,7 +343,7 @@ VT_FIGURES ?=
 TIMING_CORNERS := SS FF
 QUAD_GATES := u_test_mux_core u_clkgen/u_test_mux u_clkgen/u_div_clock_gate u_clkgen/u_div_gate \
   u_clkgen/u_fast_gate u_clkgen/u_slow_gate u_clkgen/u_pclk_or
-TOP_GATES := u_test_mux_core u_test_mux_fabric u_deskew/g_lane[*].u_lane/u_storage/u_read_gate \
+TOP_GATES := u_test_mux_core u_test_mux_fabric g_quad_scan_clock[*].u_gate u_deskew/g_lane[*].u_lane/u_storage/u_read_gate \
   u_deskew/g_lane[*].u_lane/u_storage/u_write_gate $(addprefix u_quad*/,$(QUAD_GATES))
 QUAD_COPIES := u_quad0 u_quad1 u_quad2 u_quad3
 CHECK_TOP_LEFS = $(RAM_LEF) $(QUAD_FINAL)/lsp_quad.lef

@@ -290,9 +290,17 @@ def clocks(args):
             rows = read_table(path / "gating.tsv", ("gate", "pin", "clock", "setup_ps", "hold_ps", "driver"))
             if not rows:
                 raise CheckError(f"{path}/gating.tsv lists no gate")
+            listed = {row["gate"] for row in rows}
+            cells = read_table(path / "clock_cells.tsv", ("cell", "ref"))
+            if not cells:
+                raise CheckError(f"{path}/clock_cells.tsv lists no cell on a clock")
+            for cell in cells:
+                if cell["cell"].rsplit("/", 1)[0] not in listed:
+                    failures.append(f"{mode} {corner} {cell['cell']} ({cell['ref']}) passes a clock"
+                                    f" and is not in the gate list")
             for row in rows:
                 gate = row["gate"]
-                kind = re.sub(r"g_lane\[\d+\]", "g_lane[*]", re.sub(r"^u_quad\d+/", "u_quad*/", gate))
+                kind = re.sub(r"\[\d+\]", "[*]", re.sub(r"^u_quad\d+/", "u_quad*/", gate))
                 worst = gate_worst.setdefault((mode, corner, kind), [0, float("inf"), float("inf"), ""])
                 worst[0] += 1
                 if row["clock"] == "missing":

@@ -223,6 +223,25 @@ if {$mode ne "shift"} {
   }
   close $channel
 
+  # CELLS ON THE CLOCK NETWORK
+  # Every cell that passes a clock and is neither a buffer nor an inverter, so that
+  # a gate missing from the gate list shows.
+  set channel [open $out/clock_cells.tsv w]
+  puts $channel "cell\tref"
+  foreach instance [sta::network_leaf_instances] {
+    set ref [get_property $instance ref_name]
+    if {[regexp {^(BUF|INV|HB)} $ref]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $instance -filter {direction == output}] {
+      if {[sta::is_clock $pin]} {
+        puts $channel "[get_full_name $instance]\t$ref"
+        break
+      }
+    }
+  }
+  close $channel
+
   # CLOCK-GATING CHECKS
   # The worst setup and hold check that ends at each input of each gate cell.
   set channel [open $out/gating.tsv w]
