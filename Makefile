@@ -333,8 +333,9 @@ TOP_SPEF_DIR ?= $(TOP_FINAL)
 # TOP_STAGE=4_eco times the top's placed netlist with its own nets unextracted,
 # for trials before the top is routed.
 TOP_STAGE ?= final
-# FLAT_LEVEL=quad runs flat-timing on the quad alone.
+# FLAT_LEVEL=quad runs flat-timing on the quad alone, and FLAT_MODES narrows its modes.
 FLAT_LEVEL ?= top
+FLAT_MODES ?= high low shift
 # TIMING_EXTRA names constraints read last in every session, such as the failing
 # cases in tests/cases/timing; VT_FIGURES judges a figures file in place of the layout's.
 TIMING_EXTRA ?=
@@ -413,8 +414,8 @@ TOP_NOTES = $(EXTRA_NOTE) $(if $(filter final,$(TOP_STAGE)),,--note "top nets wi
 FLAT_DESIGN = $(if $(filter quad,$(FLAT_LEVEL)),lsp_quad,lsp_top)
 
 .PHONY: flat-timing clock-report-quad clock-report-top vt-report-quad vt-report-top
-flat-timing: $(foreach mode,high low shift,$(foreach corner,$(TIMING_CORNERS),timing-$(FLAT_LEVEL)-$(mode)-$(corner)))
-	@$(TIMING_REPORT) flat --dir $(CHECK_DIR)/timing/$(FLAT_DESIGN) --modes high low shift \
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),timing-$(FLAT_LEVEL)-$(mode)-$(corner)))
+	@$(TIMING_REPORT) flat --dir $(CHECK_DIR)/timing/$(FLAT_DESIGN) --modes $(FLAT_MODES) \
 	  $(if $(filter quad,$(FLAT_LEVEL)),,--quads $(QUAD_COPIES)) \
 	  $(if $(filter quad,$(FLAT_LEVEL)),$(EXTRA_NOTE),$(TOP_NOTES)) --out $(CHECK_DIR)/timing/$(FLAT_DESIGN)/flat_timing.txt
 
@@ -427,6 +428,13 @@ clock-report-top: $(foreach mode,high low,$(foreach corner,$(TIMING_CORNERS),tim
 	@$(TIMING_REPORT) clocks --dir $(CHECK_DIR)/timing/lsp_top --modes high low --quads $(QUAD_COPIES) \
 	  --exclude 'u_quad*/u_clkgen/divider_q*' \
 	  $(TOP_NOTES) --out $(CHECK_DIR)/timing/lsp_top/clock_report.txt
+
+# The flat timing and clock report's own cases, each seen to fail, in CASES_DIR.
+.PHONY: check-timing-cases
+check-timing-cases:
+	@CASES_DIR=$(or $(CASES_DIR),build/timing_cases) PYTHON_EXE=$(PYTHON_EXE) QUAD_FINAL=$(QUAD_FINAL) \
+	  TOP_FINAL=$(TOP_FINAL) QUAD_SPEF_DIR=$(QUAD_SPEF_DIR) TOP_SPEF_DIR=$(TOP_SPEF_DIR) \
+	  bash tests/cases/timing/run_cases.sh
 
 # $(call layout_figures,level,layout,macro LEFs)
 define layout_figures
