@@ -157,13 +157,16 @@ $(3)/5_route.odb: $(3)/5_route.sha
 	@$$(call $(2)_report,5_route,high,FF)
 
 $(3)/final.sha: FORCE $(3)/5_route.odb
-	$$(call stamp,$$@,$(3)/5_route.def flow/$(1)/setup.tcl flow/final.tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF) $(RCX_RULES))
+	$$(call stamp,$$@,$(3)/5_route.def flow/$(1)/setup.tcl flow/final.tcl $(wildcard flow/$(1)/final_eco.tcl) $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF) $(RCX_RULES))
 
-# Hold repair at the fast corner in each mode (shift too) and fill, then the timing of each mode at each corner.
+# Hold repair at the fast corner in each mode (shift too) and fill, then a level's own
+# ECO of the last hold misses where it has one, then the timing of each mode at each corner.
 $(3)/final.odb: $(3)/final.sha
 	@export MODE=high; $$(call $(2)_stage,final_high,flow/final.tcl)
 	@export MODE=shift; $$(call $(2)_stage,final_shift,flow/final.tcl)
 	@export MODE=low; $$(call $(2)_stage,final_low,flow/final.tcl)
+	@if [ -f flow/$(1)/final_eco.tcl ]; then export MODE=high; $$(call $(2)_stage,final_eco_high,flow/$(1)/final_eco.tcl); fi
+	@if [ -f flow/$(1)/final_eco.tcl ]; then export MODE=low; $$(call $(2)_stage,final_eco_low,flow/$(1)/final_eco.tcl); fi
 	@$$(call $(2)_report,final,high,SS)
 	@$$(call $(2)_report,final,low,SS)
 	@$$(call $(2)_report,final,high,FF)
@@ -231,6 +234,23 @@ abstract-quad: $(QUAD_VIEWS)
 TOP_MACRO_LEFS := $(RAM_LEF) $(QUAD)/lsp_quad.lef
 TOP_MACRO_LIBS := $(RAM_LIB) $(QUAD)/lsp_quad_SS.lib
 $(eval $(call level_rules,lsp_top,top,$(TOP),$(TOP_RTL),lsp_quad fakeregfile_64x64,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(QUAD_VIEWS),$(QUAD)/final.gds))
+
+# PHY VIEW
+# The PIPE interface from the PHY's side in both functional modes and the place of every
+# PIPE pin, from the top's constraints and routed DEF, read back by the timer.
+PHY_VIEW_DEF ?= $(TOP)/final.def
+PHY_VIEW_DIR ?= build/views/phy
+PHY_VIEW_TIMER ?= sta
+phy_view = $(PYTHON_EXE) scripts/phy_view.py --constraints $(CONSTRAINTS) --level lsp_top --modes high low --lanes 4 \
+  --timer $(PHY_VIEW_TIMER) --liberty $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+.PHONY: phy-view phy-view-cases
+phy-view:
+	@$(phy_view) --def $(PHY_VIEW_DEF) --out $(PHY_VIEW_DIR)
+
+# The generator's own cases: a complete DEF and three faulty ones.
+phy-view-cases:
+	@PHY_VIEW="$(phy_view)" CASES_DIR=build/phy_view_cases bash tests/cases/phy_view/run_cases.sh
 
 # LAYOUT CHECKS
 # The saved stage of a level, checked for placement, supplies, routes and router
@@ -333,8 +353,9 @@ TOP_SPEF_DIR ?= $(TOP_FINAL)
 # TOP_STAGE=4_eco times the top's placed netlist with its own nets unextracted,
 # for trials before the top is routed.
 TOP_STAGE ?= final
-# FLAT_LEVEL=quad runs flat-timing on the quad alone.
+# FLAT_LEVEL=quad runs flat-timing on the quad alone, and FLAT_MODES narrows its modes.
 FLAT_LEVEL ?= top
+FLAT_MODES ?= high low shift
 # TIMING_EXTRA names constraints read last in every session, such as the failing
 # cases in tests/cases/timing; VT_FIGURES judges a figures file in place of the layout's.
 TIMING_EXTRA ?=
@@ -343,7 +364,7 @@ VT_FIGURES ?=
 TIMING_CORNERS := SS FF
 QUAD_GATES := u_test_mux_core u_clkgen/u_test_mux u_clkgen/u_div_clock_gate u_clkgen/u_div_gate \
   u_clkgen/u_fast_gate u_clkgen/u_slow_gate u_clkgen/u_pclk_or
-TOP_GATES := u_test_mux_core u_test_mux_fabric u_deskew/g_lane[*].u_lane/u_storage/u_read_gate \
+TOP_GATES := u_test_mux_core u_test_mux_fabric g_quad_scan_clock[*].u_gate u_deskew/g_lane[*].u_lane/u_storage/u_read_gate \
   u_deskew/g_lane[*].u_lane/u_storage/u_write_gate $(addprefix u_quad*/,$(QUAD_GATES))
 QUAD_COPIES := u_quad0 u_quad1 u_quad2 u_quad3
 CHECK_TOP_LEFS = $(RAM_LEF) $(QUAD_FINAL)/lsp_quad.lef
@@ -413,8 +434,8 @@ TOP_NOTES = $(EXTRA_NOTE) $(if $(filter final,$(TOP_STAGE)),,--note "top nets wi
 FLAT_DESIGN = $(if $(filter quad,$(FLAT_LEVEL)),lsp_quad,lsp_top)
 
 .PHONY: flat-timing clock-report-quad clock-report-top vt-report-quad vt-report-top
-flat-timing: $(foreach mode,high low shift,$(foreach corner,$(TIMING_CORNERS),timing-$(FLAT_LEVEL)-$(mode)-$(corner)))
-	@$(TIMING_REPORT) flat --dir $(CHECK_DIR)/timing/$(FLAT_DESIGN) --modes high low shift \
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),timing-$(FLAT_LEVEL)-$(mode)-$(corner)))
+	@$(TIMING_REPORT) flat --dir $(CHECK_DIR)/timing/$(FLAT_DESIGN) --modes $(FLAT_MODES) \
 	  $(if $(filter quad,$(FLAT_LEVEL)),,--quads $(QUAD_COPIES)) \
 	  $(if $(filter quad,$(FLAT_LEVEL)),$(EXTRA_NOTE),$(TOP_NOTES)) --out $(CHECK_DIR)/timing/$(FLAT_DESIGN)/flat_timing.txt
 
@@ -427,6 +448,13 @@ clock-report-top: $(foreach mode,high low,$(foreach corner,$(TIMING_CORNERS),tim
 	@$(TIMING_REPORT) clocks --dir $(CHECK_DIR)/timing/lsp_top --modes high low --quads $(QUAD_COPIES) \
 	  --exclude 'u_quad*/u_clkgen/divider_q*' \
 	  $(TOP_NOTES) --out $(CHECK_DIR)/timing/lsp_top/clock_report.txt
+
+# The flat timing and clock report's own cases, each seen to fail, in CASES_DIR.
+.PHONY: check-timing-cases
+check-timing-cases:
+	@CASES_DIR=$(or $(CASES_DIR),build/timing_cases) PYTHON_EXE=$(PYTHON_EXE) QUAD_FINAL=$(QUAD_FINAL) \
+	  TOP_FINAL=$(TOP_FINAL) QUAD_SPEF_DIR=$(QUAD_SPEF_DIR) TOP_SPEF_DIR=$(TOP_SPEF_DIR) \
+	  bash tests/cases/timing/run_cases.sh
 
 # $(call layout_figures,level,layout,macro LEFs)
 define layout_figures
@@ -453,6 +481,54 @@ vt-report-top:
 port-buffers-top:
 	@test -s $(TOP_FINAL)/final.v && test -s $(QUAD_FINAL)/final.v || { echo "port buffers: no final netlist"; exit 1; }
 	@$(PYTHON_EXE) scripts/check_port_buffers.py --top $(TOP_FINAL)/final.v --block $(QUAD_FINAL)/final.v
+
+# RATE-CHANGE TRACE
+# The workload run with +rate_trace, on the RTL and on the final netlists as sign-off's
+# gate-level check flattens them, so that check must have run on the present layouts.
+# Levels: quad, the quad's netlist in each copy under the RTL top; top, the top's netlist
+# over RTL quads, as sign-off runs it; both, the two netlists together. The RTL runs from
+# X (start x), a netlist from each of RATE_STARTS, as in sign-off's gate-level check.
+# RATE_TRACE_CASE judges a saved trace instead, such as the cases in tests/cases/rate_trace.
+RATE_DIR ?= build/rate
+RATE_LEVELS ?= rtl quad top both
+RATE_STARTS ?= random1 random2 random3 ones
+RATE_GATESIM_QUAD ?= build/signoff/lsp_quad/gatesim/final
+RATE_GATESIM_TOP ?= build/signoff/lsp_top/gatesim/final
+RATE_PLUSARGS ?= +test=workload +seed=1 +period_ns=0.625 +rate_trace
+RATE_TRACE_CASE ?=
+
+rate_starts = $(if $(filter rtl,$1),x,$(RATE_STARTS))
+rate_runs = $(foreach level,$(RATE_LEVELS),$(foreach start,$(call rate_starts,$(level)),--run $(level)/$(start) $(RATE_DIR)/$(level)/$(start).log))
+
+# $(call rate_run,level,start)
+# A failed run goes on to the others, and the check then fails on its log.
+define rate_run
+	@SECONDS=0; $(call bench_sim_step,$(RATE_DIR)/$1/files.f,lsp_tb,$(RATE_DIR)/$1/$2.log,$(RATE_PLUSARGS),$(filter-out x,$2),lsp_top) && \
+	  echo "rate trace of $1 from $2: $$SECONDS s" || \
+	  echo "rate trace of $1 from $2: the simulation failed after $$SECONDS s, see $(RATE_DIR)/$1/$2.log"
+
+endef
+
+# $(call rate_level,level)
+define rate_level
+	@mkdir -p $(RATE_DIR)/$1
+	@$(PYTHON_EXE) scripts/rate_trace.py files --level $1 --out $(RATE_DIR)/$1 \
+	  --gatesim-quad $(RATE_GATESIM_QUAD) --gatesim-top $(RATE_GATESIM_TOP) \
+	  --layout-quad $(QUAD)/final.def --layout-top $(TOP)/final.def
+$(foreach start,$(call rate_starts,$1),$(call rate_run,$1,$(start)))
+endef
+
+.PHONY: rate-change-trace rate-trace-cases
+rate-change-trace:
+ifeq ($(RATE_TRACE_CASE),)
+	$(foreach level,$(RATE_LEVELS),$(call rate_level,$(level)))
+	@$(PYTHON_EXE) scripts/rate_trace.py check $(rate_runs) --out $(RATE_DIR)/rate_trace.txt
+else
+	@$(PYTHON_EXE) scripts/rate_trace.py check --run rtl/x $(RATE_TRACE_CASE)
+endif
+
+rate-trace-cases:
+	@PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/rate_trace/run_cases.sh
 
 # BUILD
 # Both levels to GDS, with the quad's views, as CI and sign-off read them. The top's
