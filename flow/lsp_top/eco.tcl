@@ -17,6 +17,8 @@ repair_timing -hold -hold_margin $hold_margin
 # The AHB-Lite input paths, left out above, are repaired to a margin of their own.
 if {$mode ne "shift"} {
   unset_path_exceptions -hold -from [get_ports -filter "direction == input" ahb_*]
+  unset_dont_use [get_lib_cells -quiet BUF*_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells -quiet BUF*_ASAP7_75t_L]
   repair_timing -hold -hold_margin $ahb_hold_margin
 }
 join_fences

@@ -215,39 +215,6 @@ dict for {k inst} $quads {
   puts "TX lane registers of quad $k: [llength $members] in the strip at x $strip_x, with [llength $selects] select gates"
 }
 
-# TX FIRST REGISTERS
-# The crossbar's first registers of logical lane l feed physical lane l and, under
-# reversal, lane 15 - l. Left free, the placer put them halfway between the two,
-# wherever the rest of the layout let it, and their crossing met in some layouts and
-# missed by up to 110 ps in others. Each lane's registers are held in the logic
-# column at the height of its lane slot, level with the link-layer pins they take
-# their bytes from, so that the straight path stays within the slot and the reversed
-# path runs once across the outline on a full cycle. The strip is narrow, since the
-# placer keeps every other cell out of it, and in the middle of the column: at its
-# east edge the count and SKP copies, which one register feeds to every lane, missed
-# by 180 ps.
-set first_x [expr {($logic_x + $die_width - $tx_first_width) / 2}]
-for {set lane 0} {$lane < $link_lanes} {incr lane} {
-  set members {}
-  foreach field {stage1_byte stage1_k stage1_os stage1_count stage1_skp} {
-    lappend members {*}[get_cells -quiet "u_tx_crossbar/${field}\\\[$lane\\\]*"]
-  }
-  if {[llength $members] == 0} {
-    error "floorplan: no TX first registers for lane $lane"
-  }
-  set k [expr {$lane / $lanes_per_quad}]
-  set i [expr {$lane % $lanes_per_quad}]
-  set high [expr {[quad_y $k] + ($lanes_per_quad - $i) * $slice}]
-  set region [odb::dbRegion_create $block tx_first$lane]
-  odb::dbBox_create $region [expr {round($first_x * $dbu)}] [expr {round(($high - $slice) * $dbu)}] \
-    [expr {round(($first_x + $tx_first_width) * $dbu)}] [expr {round($high * $dbu)}]
-  set group [odb::dbGroup_create $region tx_first$lane]
-  foreach cell $members {
-    $group addInst [$block findInst [get_full_name $cell]]
-  }
-}
-puts "TX first registers: held at their lane slots"
-
 # SCAN MODE
 # Each quad takes scan_mode from a driver of its own, east of the RAM column at the
 # height of the quad's pin, on a net that no repair changes. Left to repair, the

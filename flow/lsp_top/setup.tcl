@@ -33,7 +33,6 @@ set macro_halo 2.0
 set rank_piece 20.0
 set rank_gap 6.0
 set tx_strip_width 4.0
-set tx_first_width 8.0
 set scan_mode_cell BUFx4_ASAP7_75t_R
 
 # FEED-THROUGH
@@ -61,7 +60,7 @@ set ahb_hold_margin 0
 
 # ROUTING
 set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-# Detailed routing starts with the AHB-Lite inputs' known miss (runs/11); any other
+# Detailed routing starts with the AHB-Lite inputs' known miss (runs/13); any other
 # path this late stops the run at global route.
 set route_start_slack -80
 set routed_hold_margin 5
@@ -239,8 +238,8 @@ proc level_hold_setup {} {
   }
   puts "feed-through: [llength $nets] nets open to hold repair, $hops of them scan hops between ranks"
 
-  # Hold buffers are taken from the SLVT buffers, whose delay grows least from FF
-  # to SS, so that each picosecond of hold at FF costs the least setup at SS. The
-  # AHB-Lite inputs need about 40 ps at FF within 165 ps of budget.
-  set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
+  # Hold buffers are taken from the LVT buffers, whose delay grows little from FF
+  # to SS, and which leave the SLVT share to setup: with SLVT hold buffers the 9,400
+  # of one layout took the share to 34%. The AHB-Lite inputs' own pass takes SLVT.
+  set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_R}]
 }
