@@ -215,25 +215,6 @@ dict for {k inst} $quads {
   puts "TX lane registers of quad $k: [llength $members] in the strip at x $strip_x, with [llength $selects] select gates"
 }
 
-# SCAN MODE
-# Each quad takes scan_mode from a driver of its own, east of the RAM column at the
-# height of the quad's pin, on a net that no repair changes. Left to repair, the
-# net reached quad 0's pin with 305 ps of slew, over the 282 ps its view allows.
-dict for {k inst} $quads {
-  set iterm [$inst findITerm scan_mode]
-  set trunk [$iterm getNet]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $scan_mode_cell] scan_mode_quad$k]
-  set net [odb::dbNet_create $block scan_mode_quad$k]
-  $iterm disconnect
-  $iterm connect $net
-  [$driver findITerm A] connect $trunk
-  [$driver findITerm Y] connect $net
-  set pin_box [$iterm getBBox]
-  place_on_site $driver [expr {$strip_x + $tx_strip_width + 1.0}] [microns [$pin_box yMin]]
-  $driver setDoNotTouch 1
-  $net setDoNotTouch 1
-}
-
 # TAPS
 # Row pieces under 14 um, as in the strip between the quads and the RAMs, are dropped,
 # so that no cell lands out of a tap's reach.
@@ -271,6 +252,45 @@ add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offse
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 pdngen
+
+# SCAN MODE
+# Each quad takes scan_mode from a driver of its own, east of the RAM column at the
+# height of the quad's pin, on a net that no repair changes. Left to repair, the
+# net reached quad 0's pin with 305 ps of slew, over the 282 ps its view allows.
+# They are placed once the rows are cut and the grid is built: a fixed cell in a row
+# beforehand kept that row whole across the quads, with rails over them.
+dict for {k inst} $quads {
+  set iterm [$inst findITerm scan_mode]
+  set trunk [$iterm getNet]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $scan_mode_cell] scan_mode_quad$k]
+  set net [odb::dbNet_create $block scan_mode_quad$k]
+  $iterm disconnect
+  $iterm connect $net
+  [$driver findITerm A] connect $trunk
+  [$driver findITerm Y] connect $net
+  set pin_box [$iterm getBBox]
+  place_on_site $driver [expr {$strip_x + $tx_strip_width + 1.0}] [microns [$pin_box yMin]]
+  # Off any tap cell in the same row.
+  set moved 1
+  while {$moved} {
+    set moved 0
+    set box [$driver getBBox]
+    foreach other [$block getInsts] {
+      if {$other eq $driver || [$other getPlacementStatus] eq "NONE" || [[$other getMaster] isBlock]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+        $driver setLocation [$other_box xMax] [$box yMin]
+        set moved 1
+        break
+      }
+    }
+  }
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+global_connect
 
 report_cells 2_floorplan
 report_figures 2_floorplan
