@@ -1,11 +1,31 @@
+set quads {0 1 2 3}
+
 # SCAN CLOCK
-# Each quad's test mux puts scan_clk where pipe_max_pclk enters, which the
-# quad's view cannot show. The same clock is therefore applied at the PHY clock
-# ports, so that the views' PIPE arcs and pipe_pclk are timed on scan_clk.
-create_clock -name scan_clk -period 10000 \
-  [get_ports {scan_clk pipe0_max_pclk pipe1_max_pclk pipe2_max_pclk pipe3_max_pclk}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# SCAN CLOCK OF EACH QUAD
+# In shift the quad's test muxes put its scan_clk pin on both of its clock roots.
+# Its view is written in a functional mode and has no arc from that pin, so the
+# view's two clock pins get a clock of their own, on the edge of scan_clk and late
+# by what the top's tree gives the quad's scan_clk pin (set below).
+foreach quad $quads {
+  # The quad's core_clk pin, which the top's tree also reaches, see above.
+  create_clock -name quad_scan_clk$quad -period 10000 \
+    [list [get_ports pipe${quad}_max_pclk] [get_pins u_quad$quad/core_clk]]
+  set_clock_uncertainty -setup 300 [get_clocks quad_scan_clk$quad]
+  set_clock_uncertainty -hold 8 [get_clocks quad_scan_clk$quad]
+}
+
+# FORWARDED PCLK
+# In shift each quad forwards its scan clock undivided on pipe_pclk.
+foreach quad $quads {
+  create_generated_clock -name pclk_fwd$quad -source [get_ports pipe${quad}_max_pclk] \
+    -master_clock quad_scan_clk$quad -divide_by 1 [get_ports pipe${quad}_pclk]
+  set_clock_uncertainty -setup 300 [get_clocks pclk_fwd$quad]
+  set_clock_uncertainty -hold 8 [get_clocks pclk_fwd$quad]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -33,6 +53,23 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# LATENCY OF EACH QUAD'S SCAN CLOCK
+# The early and late arrival of the rising scan_clk at the quad's scan_clk pin
+# become the source latency of the quad's clock. The arrival is read once, as the
+# constraints are read, so a session must load its parasitics first: without them
+# it comes out about 100 ps short. Before the tree both are zero.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach quad $quads {
+    set scan_pin u_quad$quad/scan_clk
+    with_output_to_variable arrivals [list report_arrival -digits 6 [get_pins $scan_pin]]
+    if {![regexp {\(scan_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $arrivals -> early late]} {
+      error "no rising scan_clk arrival at $scan_pin: $arrivals"
+    }
+    set_clock_latency -source -min $early [get_clocks quad_scan_clk$quad]
+    set_clock_latency -source -max $late [get_clocks quad_scan_clk$quad]
+  }
+}
+
 # PORTS
 # The tester drives and samples every port 3 ns around scan_clk.
 set scan_outside [at_mean_arrival scan_clk]
@@ -45,8 +82,15 @@ foreach port [all_inputs -no_clocks] {
 }
 set_input_delay {*}$scan_outside -max 3000 $timed_inputs
 set_input_delay {*}$scan_outside -min 0 $timed_inputs
-set_output_delay {*}$scan_outside -max 3000 [all_outputs]
-set_output_delay {*}$scan_outside -min 0 [all_outputs]
+# The forwarded clocks are clocks here too, and get no output delay.
+set sampled_outputs {}
+foreach port [all_outputs] {
+  if {![string match pipe*_pclk [get_name $port]]} {
+    lappend sampled_outputs $port
+  }
+}
+set_output_delay {*}$scan_outside -max 3000 $sampled_outputs
+set_output_delay {*}$scan_outside -min 0 $sampled_outputs
 
 # RESETS
 # The resets stay released during shift and are asserted asynchronously. They are
@@ -74,3 +118,13 @@ set plain_flop_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_
 if {[llength $plain_flop_data]} {
   set_false_path -to $plain_flop_data
 }
+
+# QUAD FUNCTIONAL INPUTS
+set quad_functional_inputs [get_pins {u_quad*/ctl_* u_quad*/lane_tx_* u_quad*/pipe_rx_* u_quad*/pipe_phy_status* u_quad*/pipe_pclk_change_ok*}]
+
+# The view holds one arc for each input pin. Those of the functional inputs end
+# at scan flops' D pins and synchronizers' first stages, which the quad's own
+# shift constraints release for the reasons above. With the quad's clocks late by
+# the top's tree, they would otherwise ask for up to 230 ps of hold buffers on
+# every PIPE RX input.
+set_false_path -through $quad_functional_inputs
