@@ -10,6 +10,13 @@ foreach quad {0 1 2 3} {
     error "flat constraints: no clock generator in u_quad$quad"
   }
   if {$flat_mode eq "shift"} {
+    # FORWARDED PCLK IN SHIFT
+    # The top derives pclk_fwd from the quad's scan clock at the PHY port, which
+    # the quad's test mux cuts off when read flat. It is redefined from the pclk
+    # mux output, where scan_clk arrives through the quad's own scan_clk pin.
+    create_generated_clock -name pclk_fwd$quad -combinational -source [get_pins $clkgen/u_pclk_or/u_cell/Y] \
+      -master_clock scan_clk [get_ports pipe${quad}_pclk]
+    set_propagated_clock [get_clocks pclk_fwd$quad]
     continue
   }
 
