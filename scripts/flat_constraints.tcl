@@ -65,6 +65,14 @@ foreach quad {0 1 2 3} {
       # Asynchronous reset, as in the quad.
       set_false_path -hold -through $loads
     }
+
+    # FORWARDED PCLK IN SHIFT
+    # The top derives pclk_fwd from the quad's scan clock at the PHY port, which
+    # the quad's test mux cuts off when read flat. It is redefined from the pclk
+    # mux output, where scan_clk arrives through the quad's own scan_clk pin.
+    create_generated_clock -name pclk_fwd$quad -combinational -source [get_pins $clkgen/u_pclk_or/u_cell/Y] \
+      -master_clock scan_clk [get_ports pipe${quad}_pclk]
+    set_propagated_clock [get_clocks pclk_fwd$quad]
     continue
   }
 
