@@ -31,7 +31,7 @@ set buffer_ports 1
 set port_buffers_at_pins 0
 set macro_halo 2.0
 set rank_piece 20.0
-set rank_gap 6.0
+set rank_gap 4.0
 set tx_strip_width 4.0
 set scan_mode_cell BUFx4_ASAP7_75t_R
 
@@ -238,8 +238,14 @@ proc level_hold_setup {} {
   }
   puts "feed-through: [llength $nets] nets open to hold repair, $hops of them scan hops between ranks"
 
-  # Hold buffers are taken from the LVT buffers, whose delay grows little from FF
-  # to SS, and which leave the SLVT share to setup: with SLVT hold buffers the 9,400
-  # of one layout took the share to 34%. The AHB-Lite inputs' own pass takes SLVT.
-  set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_R}]
+  # Hold buffers behind the tree are taken from the LVT buffers, whose delay grows
+  # little from FF to SS, and which leave the SLVT share to setup: SLVT ones, 9,400
+  # in one layout, took the share to 34%. The AHB-Lite inputs' own pass takes SLVT.
+  # The routed repair takes SLVT, as before: with LVT its rounds were undone, and
+  # the undone rounds left 200 to 300 hold buffers overlapping their neighbours.
+  if {[string match final* $::env(STAGE)]} {
+    set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
+  } else {
+    set_dont_use [get_lib_cells -quiet {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_R}]
+  }
 }
