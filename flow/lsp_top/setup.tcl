@@ -60,9 +60,10 @@ set ahb_hold_margin 0
 
 # ROUTING
 set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-# Detailed routing starts with the AHB-Lite inputs' known miss (runs/13); any other
-# path this late stops the run at global route.
-set route_start_slack -80
+# Global route's estimate of the clock wires reads the tree 45 to 55 ps later than
+# the routed layout does, and with the AHB-Lite inputs' known miss (runs/13) the
+# worst slack there reached -117 ps in layouts that routed to -87 ps.
+set route_start_slack -150
 set routed_hold_margin 5
 # Shift has 10 ns of setup room, and the routed shift hold at the chain inputs read
 # 9 ps worse in the flat timing session than in the flow's own, so shift is repaired

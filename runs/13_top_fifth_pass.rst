@@ -1,0 +1,128 @@
+Top level, fifth pass
+=====================
+
+This pass worked through the fourth pass's misses at the top (runs/09) by
+class: setup on the AHB-Lite inputs, hold at FF, the slew at quad 0's
+``scan_mode`` pin and the placement of the TX crossbar's first registers. The
+grid and the shift constraints have records of their own. The quad was not
+laid out again; its whole sign-off run against the new limits (0.6% drop, the
+die area goal) is at the end.
+
+AHB-Lite inputs
+---------------
+
+The 48 registers that take the AHB-Lite inputs missed by -67.8 ps at SS in
+the fourth pass. Their budget of 460 ps counts from the mean clock arrival,
+and the input's arrival and the capture clock carry the 5% derates over the
+whole insertion with no common-path credit. At SS that costs about 33 ps of
+setup, and at FF hold against the same arrival needs about 50 ps of data
+delay, which hold buffers give at about twice their FF delay at SS. The
+fourth pass's path at SS, after the tree's hold repair::
+
+    ahb_hwdata[1] (in)                 3.3   811.7
+    input28/Y (BUFx2_ASAP7_75t_L)     24.2   835.9
+    hold27374/Y (BUFx4_ASAP7_75t_SL)  24.2   860.2
+    hold27375/Y (BUFx4_ASAP7_75t_SL)  25.1   885.3
+    hold27376/Y (BUFx4_ASAP7_75t_SL)  25.2   910.5
+    hold27377/Y (BUFx2_ASAP7_75t_SL)  18.4   928.9
+    library setup time (SDFHx1_R)    -16.3   (30.7 on phase_read)
+
+Hold at FF was met with 6 to 14 ps to spare, since each buffer adds 12.7 ps.
+Each attempt below was judged after the tree and its hold repair
+(``4_eco``), on the worst of the 48 endpoints at SS, with the failing path
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - worst / median slack, SS
+     - what limits it
+   * - fourth pass as it was
+     - -73.5 / -55 ps
+     - hold repaired to 10 ps of margin; 4 buffers a path
+   * - A. hold on these paths repaired apart, to no margin
+     - -62.1 ps
+     - buffers come in steps of 12.7 ps at FF, so 6 ps stay spare
+   * - B. the registers on a leaf of their own, tapped two levels up
+     - -65.6 ps
+     - 26 ps earlier at SS buys 15 ps of hold at FF, worth about 30 ps of
+       buffers: a net 4 to 8 ps
+   * - A and B together
+     - -55.6 / -35 ps
+     - the logic paths (``phase_read``, ``phase_write``,
+       ``ahb_hreadyout``) keep an AND5 and an RVT flop with 31 ps of setup
+   * - C. the registers 90 um from their pins, so that the wire gives the
+       hold delay (wire delay is the same at SS and FF)
+     - -72.6 ps
+     - the placer's BUFx2_R port buffer drives the 90 um in 74 ps at SS,
+       and the slow edge costs a 55 ps setup time
+   * - A and B, with the paths' cells and registers in SLVT and held, the
+       tap chosen by measured arrival (15 ps before the mean)
+     - -51.2 / -36 ps (fifth-pass placement)
+     - hold repair had traded the SLVT flops back to RVT until they were
+       held
+
+The held SLVT cone, the leaf at the measured tap and the apart repair are in
+the flow. What limits the rest is the derates over an insertion that the
+quads fix: the top's registers are clocked after the quads' own 237 ps of
+insertion plus the 84 ps to their pins, and every 100 ps of insertion costs
+about 10 ps of setup at SS and, through the hold buffers, another 20.
+
+Hold at FF
+----------
+
+The fourth pass left -1.1 ps on three ``scan_en`` paths into the deskew entry
+registers and -6.4 ps at a rank 1 input of the feed-through. Routed repair
+could not mend either: the scan enable tree is held, and the rank 1 input's
+capture clock arrives 55 ps after the mean at FF, at the end of the fabric
+tree's longest branch. The flow now has a scripted ECO on the routed
+database (``flow/lsp_top/final_eco.tcl``): for each pin still under 1.5 ps of
+hold at FF in ``high`` and then ``low``, a delay buffer sized to the miss is
+inserted at the pin, opening a held net where it has to, only the new
+buffers are placed, their nets are routed again, and fill follows.
+
+Wider gaps between the rank pieces (6 um for 4) were tried for room: the
+tree came out 25 ps later after clock tree synthesis in that placement, and
+the gaps are 4 um again. The ECO places its buffers outside the regions.
+
+Hold buffers behind the tree are now LVT. With SLVT ones, one layout of this
+pass took 9,400 of them and the SLVT share went to 34% at global route,
+against the 35% limit. The AHB-Lite inputs' own pass still takes SLVT, and so
+does the routed repair: with LVT buffers its rounds were undone ("what it won
+weighs less than what it lost"), and the undone rounds left 194 to 300 hold
+buffers overlapping their neighbours, so that the placement check after fill
+failed (``DPL-0033``) in three layouts.
+
+``scan_mode``
+-------------
+
+Each quad now takes ``scan_mode`` from a buffer of its own, placed at the
+floorplan east of the RAM column at the height of the quad's pin, on a net
+and cell held against repair (``scan_mode_quad0`` to ``3``).
+
+TX first registers
+------------------
+
+The first registers of logical lane l feed physical lanes l and 15 - l. They
+were held at their lane slot's height in an 8 um strip of the logic column
+(16 regions, one a lane):
+
+* In the middle of the column, the crossing met after the tree and at global
+  route in two layouts from different flow changes (the AHB-Lite leaf
+  tapped two levels up with SLVT hold buffers, and the tap chosen by arrival
+  with LVT hold buffers); their worst endpoints were the AHB-Lite inputs.
+* At the east edge of the column, the count and SKP copies, which one
+  register feeds to all 16 lanes, missed by -180.3 ps after the tree.
+* In the middle, the strips split the tree's sink clusters: path depth 6 to
+  12 against 5 to 11, and insertion 361 to 451 ps after hold repair against
+  328 to 373. The wires from the strips into the TX lane strips beside the
+  RAMs crowded one column of global-route cells (125 congested edges against
+  50), and detailed routing took 17 iterations where the fourth pass took 3.
+
+The strips are out of the flow again, and the TX first registers are placed
+freely. Their crossing met after the tree in every layout of this pass
+without the strips, where setup repair at the tree stage took the SLVT share
+to 36% in one of them. The risk of the fourth pass stands.
+
+RESULTS
