@@ -4,7 +4,9 @@ source flow/lsp_top/setup.tcl
 # The hold misses that routed repair leaves, on held nets or beside full regions,
 # are mended here on the routed database at the fast corner: a delay buffer at each
 # failing pin, placed beside it, and only the nets that changed routed again. One
-# session for each functional mode, high first and low on its result.
+# session for each functional mode, high first and low on its result, which then
+# fills and writes the netlist. This stands in for the low session of routed repair,
+# whose undone rounds left hold buffers overlapping their neighbours.
 set mode $::env(MODE)
 load_stage final FF
 set ::clock_tree_built 1
@@ -32,84 +34,93 @@ puts "routed ECO $mode: [llength $failing] hold endpoints under $eco_hold_margin
 # DELAY BUFFERS
 # Each takes the smallest cell whose delay at FF covers the miss and the margin; a
 # miss beyond the largest gets a chain of them.
-if {[llength $failing]} {
-  remove_fillers
-  global_route -start_incremental
-  foreach entry $failing {
-    lassign $entry pin_name slack
-    set needed [expr {$eco_hold_margin - $slack}]
-    set pin [get_pins $pin_name]
-    set net [get_nets -of_objects $pin]
-    unset_dont_touch $net
-    set iterm [$block findITerm $pin_name]
-    set pin_box [$iterm getBBox]
-    set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
-    while {$needed > 0} {
-      set cell [lindex $eco_hold_cells end]
-      foreach {candidate delay} $eco_hold_delays {
-        if {$delay >= $needed} {
-          set cell $candidate
-          break
-        }
-      }
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
-        -buffer_name eco_hold -net_name eco_hold
-      set needed [expr {$needed - [dict get $eco_hold_delays $cell]}]
-    }
-  }
-
-  # Only the new buffers move; everything else stays where routing left it.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [string first eco_hold [$inst getName]] != 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Every net on a new buffer is routed again.
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[string first eco_hold [$inst getName]] == 0} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
+global_route -start_incremental
+foreach entry $failing {
+  lassign $entry pin_name slack
+  set needed [expr {$eco_hold_margin - $slack}]
+  set pin [get_pins $pin_name]
+  unset_dont_touch [get_nets -of_objects $pin]
+  set pin_box [[$block findITerm $pin_name] getBBox]
+  set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+  while {$needed > 0} {
+    set cell [lindex $eco_hold_cells end]
+    foreach {candidate delay} $eco_hold_delays {
+      if {$delay >= $needed} {
+        set cell $candidate
+        break
       }
     }
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+      -buffer_name eco_hold -net_name eco_hold
+    set needed [expr {$needed - [dict get $eco_hold_delays $cell]}]
   }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+}
+
+# LEGALIZING
+# New buffers and any cell that overlaps another move; every net on a moved cell is
+# routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set nets {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/final_eco_${mode}_drc.rpt -verbose 1 {*}[hook_detailed_route_args]
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "routed ECO $mode: $moved cells placed or moved, [llength $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/final_eco_${mode}_drc.rpt -verbose 1 {*}[hook_detailed_route_args]
 
-  # FILL
+# FILL
+# Rows carry the implant of their cells' Vt, so each filler is taken in every Vt.
+if {$mode eq "low"} {
   set fillers {}
   foreach cell $fill_cells {
     lappend fillers [regsub {_[A-Z]+$} $cell {_*}]
   }
   filler_placement $fillers
   global_connect
-  check_placement -verbose
+}
+check_placement -verbose
+
+# Repair can leave a routed net with no pin on it, which a SPEF reader rejects.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
 }
 
 set violations [hook_check_route $reports/final_eco_${mode}_drc.rpt]
 set wiring_faults [hook_check_wiring]
 save_stage final
-write_verilog $results/final.v
+if {$mode eq "low"} {
+  write_verilog $results/final.v
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
-report_hold_summary final_eco_FF $mode
-record_figure final_eco "router violations $mode" $violations
-record_figure final_eco "wiring faults $mode" $wiring_faults
-record_figure final_eco "delay buffers $mode" [llength $failing]
+report_hold_summary final_FF $mode
+if {$mode eq "low"} {
+  report_cells final
+  report_figures final
+  record_figure final "router violations" $violations
+  record_figure final "wiring faults" $wiring_faults
+}
+record_figure final "ECO delay buffers $mode" [llength $failing]
