@@ -224,8 +224,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # POWER
-# M1 and M2 rails, M5 straps in the logic column and over the RAMs, M6 straps crossing
-# the quads onto their M5 pins, and a mesh on M7 to M9.
+# M1 and M2 rails, M5 straps in the logic column and over the RAMs, M6 and M7 straps,
+# and M8 and M9 meshes fed at the bumps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -236,8 +236,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+
+# M8 and M9 carry no signals, so each is half covered. With 1.6 um straps on a 20 um
+# pitch, M9 alone took 15 of the 30 mV between a bump and quad 2. M8's 4 um pitch
+# divides the quads' 124 um and the bumps' 40 um, so that a strap of each net passes
+# 1 um from the middle of every quad and from every row of bumps.
+set pin_box [[lindex [[$quad_master findMTerm VDD] getMPins] 0] getBBox]
+set pin_middle [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set mesh_offset [expr {round(fmod([quad_y 0] + $pin_middle + 1.0, 4.0) * $dbu) / double($dbu)}]
+add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 8.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -246,8 +254,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name quads -macro -cells lsp_quad -halo 0
+# Sign-off feeds each quad's current in at the middle of its M5 pins, which lie up to
+# 2.2 um of thin M5 from the core's nearest M6 strap, a different distance on each
+# quad. Over the quads, M6 keeps the core's pitch but is laid from each quad's own
+# origin, with a pair astride the middle of the pins. Twice the density there cut
+# another 0.15% of drop, and took 12% of M6's routing resource. The grid reaches the
+# die's west edge, since pdngen joined the pieces of the core's M6 left there to
+# M7 straps of its own.
+set quad_strap_offset [expr {round(fmod($pin_middle - (0.288 + 0.096) / 2, 5.4) * $dbu) / double($dbu)}]
+define_pdn_grid -name quads -macro -cells lsp_quad -halo [list $quad_x 0 0 0]
+add_pdn_stripe -grid quads -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $quad_strap_offset -starts_with POWER
 add_pdn_connect -grid quads -layers {M5 M6}
+add_pdn_connect -grid quads -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name rams -macro -cells fakeregfile_64x64 -halo 0
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.5
