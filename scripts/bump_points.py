@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Supply bump points on the top's M9 straps, printed as sign-off's [power] sources.
 
-The bumps of each rail stand on a square pitch. A rail's bump goes on every
-strap of that rail whose x is nearest a multiple of the pitch, at every multiple
-of the pitch in y that the strap covers.
+The bumps of each rail stand on a square pitch. A rail's columns start at its
+first strap from the west and follow on the pitch, each on the strap nearest
+its x, with a bump at every multiple of the pitch in y that the strap covers.
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -28,7 +29,7 @@ def straps(def_path, layer):
             start = re.match(r"^\s*- (\S+)", line)
             if start:
                 net = start.group(1)
-            shape = re.search(r"\b" + layer + r" (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            shape = re.search(r"\b" + layer + r" (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if shape and net:
                 x0, y0, x1, y1 = (int(v) / units for v in shape.groups()[1:])
                 if x0 == x1:
@@ -51,13 +52,15 @@ def main():
             print(f"bump points: no {args.layer} straps of {net} in {args.def_path}", file=sys.stderr)
             return 1
         chosen = {}
+        first = stripes[0][0]
         for x, low, high in stripes:
-            column = round(x / args.pitch)
-            if column not in chosen or abs(x - column * args.pitch) < abs(chosen[column][0] - column * args.pitch):
+            column = round((x - first) / args.pitch)
+            target = first + column * args.pitch
+            if column not in chosen or abs(x - target) < abs(chosen[column][0] - target):
                 chosen[column] = (x, low, high)
         points = []
         for x, low, high in sorted(chosen.values()):
-            row = int(low // args.pitch) + 1
+            row = max(1, math.ceil(low / args.pitch))
             while row * args.pitch <= high:
                 points.append(f'["{args.layer}", {x:.3f}, {row * args.pitch:.3f}]')
                 row += 1
