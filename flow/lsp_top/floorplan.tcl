@@ -258,7 +258,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 2.2 um of thin M5 from the core's nearest M6 strap, a different distance on each
 # quad. Over the quads, M6 keeps the core's pitch but is laid from each quad's own
 # origin, with a pair astride the middle of the pins. Twice the density there cut
-# another 0.15% of drop, and took 12% of M6's routing resource. The grid reaches the
+# another 0.16% of drop, and took 12% of M6's routing resource. The grid reaches the
 # die's west edge, since pdngen joined the pieces of the core's M6 left there to
 # M7 straps of its own.
 set quad_strap_offset [expr {round(fmod($pin_middle - (0.288 + 0.096) / 2, 5.4) * $dbu) / double($dbu)}]
