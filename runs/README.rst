@@ -152,3 +152,12 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 14_top_ir
+     - top
+     - routed, ``final`` stopped at its placement check; sign-off ``ir`` 1.67% / 1.72%
+     - -57.6
+     - -1,860
+     - -5.1 (before the routed hold repair)
+     - 0
+     - 0
+     - 129,884 (core)
