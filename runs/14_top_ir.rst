@@ -16,22 +16,11 @@ about 1 W/mm2 over the rest of the die.
 Where the drop builds
 ---------------------
 
-``flow/ir_picture.tcl`` runs a sign-off ``ir`` session again exactly as sign-off
-saved it (sources, cell powers and layer resistances included), draws the heat
-map of every layer and prints the worst drop on each layer over each quad. The
-fourth pass's maps come from the session of its whole sign-off run::
-
-    IR_DIR=<sign-off output>/ir IR_NET=VDD PICTURE_DIR=<folder> QT_QPA_PLATFORM=offscreen \
-      openroad -no_splash -no_init -exit flow/ir_picture.tcl
-
-.. image:: pictures/lsp_top_ir_m9_before.png
-   :height: 420
-
-.. image:: pictures/lsp_top_ir_m5_before.png
-   :height: 420
-
-The fourth pass's VDD maps on M9 and on M5, where the quads' pins are. The
-scale ends at 30.4 mV.
+The drop on each layer was read from sign-off's own ``ir`` session as it
+saved it in its output folder (sources, cell powers and layer resistances
+included), run again in OpenROAD for the voltage of every node, with heat maps
+of each layer. That script is not kept in the project, since it runs the
+check's own script, and so neither are its maps.
 
 Going down from the bumps to quad 2's pins, the worst drop on each layer over
 quad 2 was (mV, VDD / VSS):
@@ -248,14 +237,6 @@ such overlaps in other layouts too. ::
             drop/VDD: 1.6696 % (at most 2.4), 11.7 mV at u_quad3 (92.992, 67.89)
             drop/VSS: 1.7237 % (at most 2.4), 12.1 mV at u_quad3 (92.8, 67.89)
             fail pending/*: nothing fails under the pending row lsp_top:ir: remove the row
-
-.. image:: pictures/lsp_top_ir_m9_after.png
-   :height: 420
-
-.. image:: pictures/lsp_top_ir_m5_after.png
-   :height: 420
-
-The VDD maps on M9 and M5 with this grid. The scale ends at 11.7 mV.
 
 .. list-table::
    :header-rows: 1
