@@ -4,9 +4,9 @@ source flow/lsp_top/setup.tcl
 # The hold misses that routed repair leaves, on held nets or beside full regions,
 # are mended here on the routed database at the fast corner: a delay buffer at each
 # failing pin, placed beside it, and only the nets that changed routed again. One
-# session for each functional mode, high first and low on its result, which then
-# fills and writes the netlist. This stands in for the low session of routed repair,
-# whose undone rounds left hold buffers overlapping their neighbours.
+# session for each mode, high, then low, then shift, which fills and writes the
+# netlist. This stands in for the low session of routed repair, whose undone
+# rounds left hold buffers overlapping their neighbours.
 set mode $::env(MODE)
 load_stage final FF
 set ::clock_tree_built 1
@@ -91,7 +91,7 @@ detailed_route -output_drc $reports/final_eco_${mode}_drc.rpt -verbose 1 {*}[hoo
 
 # FILL
 # Rows carry the implant of their cells' Vt, so each filler is taken in every Vt.
-if {$mode eq "low"} {
+if {$mode eq "shift"} {
   set fillers {}
   foreach cell $fill_cells {
     lappend fillers [regsub {_[A-Z]+$} $cell {_*}]
@@ -111,13 +111,13 @@ foreach net [$block getNets] {
 set violations [hook_check_route $reports/final_eco_${mode}_drc.rpt]
 set wiring_faults [hook_check_wiring]
 save_stage final
-if {$mode eq "low"} {
+if {$mode eq "shift"} {
   write_verilog $results/final.v
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
 report_hold_summary final_FF $mode
-if {$mode eq "low"} {
+if {$mode eq "shift"} {
   report_cells final
   report_figures final
   record_figure final "router violations" $violations
