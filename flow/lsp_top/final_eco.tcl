@@ -21,13 +21,29 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[h
 # FAILING PINS
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# The AHB-Lite input registers take a margin of their own, since each picosecond of
+# hold there costs two of setup.
+set ahb_registers {}
+if {$mode ne "shift"} {
+  foreach cell [ahb_input_registers] {
+    dict set ahb_registers [get_full_name $cell] 1
+  }
+}
 set failing {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-  set pin_name [get_full_name [get_property $path endpoint]]
+  set pin [get_property $path endpoint]
+  set pin_name [get_full_name $pin]
   if {[string first / $pin_name] < 0} {
     continue
   }
-  lappend failing [list $pin_name [get_property $path slack]]
+  set margin $eco_hold_margin
+  if {[dict exists $ahb_registers [get_full_name [get_cells -of_objects $pin]]]} {
+    set margin $ahb_eco_margin
+  }
+  set slack [get_property $path slack]
+  if {$slack < $margin} {
+    lappend failing [list $pin_name $slack $margin]
+  }
 }
 puts "routed ECO $mode: [llength $failing] hold endpoints under $eco_hold_margin ps"
 
@@ -36,11 +52,16 @@ puts "routed ECO $mode: [llength $failing] hold endpoints under $eco_hold_margin
 # miss beyond the largest gets a chain of them.
 global_route -start_incremental
 foreach entry $failing {
-  lassign $entry pin_name slack
-  set needed [expr {$eco_hold_margin - $slack}]
+  lassign $entry pin_name slack margin
+  set needed [expr {$margin - $slack}]
   set pin [get_pins $pin_name]
   unset_dont_touch [get_nets -of_objects $pin]
-  set pin_box [[$block findITerm $pin_name] getBBox]
+  # A held register, such as an AHB-Lite input register, is let go for the insertion.
+  set iterm [$block findITerm $pin_name]
+  set load [$iterm getInst]
+  set held [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  set pin_box [$iterm getBBox]
   set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
   while {$needed > 0} {
     set cell [lindex $eco_hold_cells end]
@@ -54,6 +75,7 @@ foreach entry $failing {
       -buffer_name eco_hold -net_name eco_hold
     set needed [expr {$needed - [dict get $eco_hold_delays $cell]}]
   }
+  $load setDoNotTouch $held
 }
 
 # LEGALIZING

@@ -72,6 +72,7 @@ set routed_shift_hold_margin 20
 set route_time_limit 3600
 # Routed ECO: delay buffers and their delay at FF in ps, smallest first.
 set eco_hold_margin 3.0
+set ahb_eco_margin 1.0
 set eco_hold_delays {BUFx2_ASAP7_75t_SL 8.0 BUFx2_ASAP7_75t_L 9.0 BUFx2_ASAP7_75t_R 11.0}
 set eco_hold_cells [dict keys $eco_hold_delays]
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
