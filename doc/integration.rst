@@ -100,8 +100,8 @@ What the chip must keep
 
 * No chip wire crosses the outline. The block routes signals on M2 to M7
   over its whole area, the feed-through on M7 over the quad column included,
-  and its supply mesh takes M5 to M9 (M8 and M9 straps 1.6 um wide on a
-  20 um pitch cover the whole outline).
+  and its supply mesh takes M5 to M9 (M8 straps 1.0 um wide on a 4 um
+  pitch and M9 straps 2.0 um wide on an 8 um pitch cover the whole outline).
 * The block's rows reach its outline on every side, and its pins sit on the
   die edge. Chip cells and macros keep a halo of at least 2 um, the halo the
   top keeps around its own macros, and the chip's wires reach each pin on the
@@ -351,12 +351,13 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains.
 The grid has M1 and M2 rails, M5 straps in each quad and in the top's logic
 column and RAM column, and the top's straps on M6 (5.4 um pitch), M7 (10.8
-um) and M8 and M9 (1.6 um wide on a 20 um pitch). The top's M6 straps join
-the quads' M5 supply pins.
+um), M8 (1.0 um wide on a 4 um pitch) and M9 (2.0 um wide on an 8 um pitch).
+Over each quad the M6 straps are laid from the quad's own origin, with a pair
+astride the middle of its M5 supply pins, which they join (runs/14).
 
 Sign-off feeds the top at 84 points on each rail, on its M9 straps on a 40
-um pitch: ``VDD`` at x = 6.6 + 40n um and ``VSS`` at x = 4.0 + 40n um (n = 0
-to 6), each at y = 40 to 480 um in steps of 40 um. The chip's bumps or grid
+um pitch: ``VDD`` at x = 4 + 40n um and ``VSS`` at x = 1 + 40n um (n = 0 to
+6), each at y = 40 to 480 um in steps of 40 um (runs/14). The chip's bumps or grid
 must join the M9 straps at these points or more densely.
 
 The static drop limit of 3% per rail applies from the feed points to every
@@ -372,8 +373,8 @@ own drop down to the feed points is outside this budget.
      - run
    * - drop on ``VDD`` / ``VSS``
      - 0.399% / 0.424% (passes 0.6%)
-     - 4.342% / 4.029% (open against 2.4%)
-     - sign-off runs of runs/09
+     - 1.670% / 1.724% (passes 2.4%; runs/14)
+     - sign-off runs of runs/09 and runs/14
    * - power on the workload, TT
      - 44.9 mW
      - 231.0 mW: 49.3 mW in the top's own cells, 2.1 mW in the RAMs and 44.9 mW in each quad

@@ -946,13 +946,16 @@ The block has one supply pair, ``VDD`` and ``VSS``, on these layers:
      - the same straps in the logic column, and straps on a 2.0 um pitch over the RAMs onto their M4 supply pins
    * - M6
      -
-     - straps 0.288 um wide on a 5.4 um pitch, which cross the quads and join their M5 pins
+     - straps 0.288 um wide on a 5.4 um pitch; over each quad laid from its origin, with a pair astride the middle of its M5 pins, which they join
    * - M7
      -
      - straps 0.544 um wide on a 10.8 um pitch
-   * - M8, M9
+   * - M8
      -
-     - straps 1.6 um wide on a 20 um pitch
+     - straps 1.0 um wide on a 4 um pitch, which divides the quads' 124 um and the feed points' 40 um
+   * - M9
+     -
+     - straps 2.0 um wide on an 8 um pitch
 
 The plan also gave the quad M3 straps. Under the M5 straps they made the
 grid fill M4 along the whole length between them, which breaks the deck's
@@ -968,9 +971,11 @@ RTL freeze the shares became 0.6% in the quad, from its M5 pins to its
 cells, and 2.4% in the top, from the M9 points to the quads' pins, the RAMs
 and its own cells. The routed quad drops 0.40% on ``VDD`` and 0.42% on
 ``VSS`` (runs/09), so 0.6% leaves it a margin of 0.18%, and the rest goes
-to the top. The top dropped 4.34% on ``VDD`` and 4.03% on ``VSS``
-in its sign-off run of runs/09, highest inside quad 2, where the current
-enters through the top's M6 straps. That item is open.
+to the top. The top dropped 4.34% on ``VDD`` and 4.03% on ``VSS`` in its
+sign-off run of runs/09, half of it on the thin M9 straps between the feed
+points and much of the rest on the quads' M5 pins. With M8 and M9 half
+covered and the M6 straps aligned over each quad's pins it drops 1.67% and
+1.72% (runs/14). M8 and M9 carry no signals.
 
 The requirement assumes 1.5 mW per RAM. The kit's RAM view charges about
 1.35 pJ on each edge of both clock pins, which gives 2 x 2 x 1.35 pJ x 1.6

@@ -125,4 +125,69 @@ freely. Their crossing met after the tree in every layout of this pass
 without the strips, where setup repair at the tree stage took the SLVT share
 to 36% in one of them. The risk of the fourth pass stands.
 
-RESULTS
+Routed ECO
+----------
+
+The ECO first ran on its own after the routed repair's low session, which
+failed the placement check after fill in four layouts of this pass: its
+rounds were undone (``what it won weighs less than what it lost``) and left
+3 to 300 hold buffers overlapping their neighbours. The ECO now runs in
+``high``, ``low`` and ``shift`` in place of that session, legalizes, routes
+every net on a moved cell again, and the last session fills and writes the
+netlist. On the layout of this pass it inserted 43 delay buffers in ``high``
+and 12 in ``low``, moved 213, 133 and 42 cells and routed 426, 281 and 90 nets
+again, with no router violation left. A held load, such as an AHB-Lite input
+register, is let go for the insertion; those registers take a margin of 1 ps,
+the rest 3 ps.
+
+Two misses remain at FF that the ECO does not reach (flow figures): a rank 1
+input of the feed-through at -4.4 ps in ``low``, and three chain inputs of
+quad 0 at -8.0 ps in shift. The shift constraints read each quad's clock
+latency from the arrival at its ``scan_clk`` pin once, as they are read, and
+the ECO session reads them before extracting, so it sees those paths about
+100 ps too easy. Both are left for the next pass.
+
+Layout of this pass
+-------------------
+
+The layout of commit ``78575f4`` (this record's flow and the grid of runs/14),
+flow reports at SS for setup and FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass
+     - fifth pass
+   * - ``core_clk`` setup WNS / TNS, routed before the ECO
+     - -67.8 / -2,514 ps
+     - -37.4 / -983 ps, AHB-Lite inputs alone
+   * - ``core_clk`` setup WNS / TNS, final
+     - -67.8 / -2,514 ps
+     - -52.9 / -1,200 ps, AHB-Lite inputs alone
+   * - ``fabric_clk`` setup WNS, final
+     - +164.5 ps
+     - +129.4 ps
+   * - hold WNS at FF, ``high`` / ``low`` / shift
+     - -6.4 / -6.4 / -67.7 ps
+     - +0.1 / -4.4 / -8.0 ps
+   * - insertion and skew, ``core_clk``, SS
+     - 330.1 to 373.3, 43.2 ps
+     - 349.8 to 404.9, 55.1 ps
+   * - skew, ``fabric_clk``, SS
+     - 57.4 ps
+     - 50.0 ps
+   * - standard cells, SLVT share
+     - 51,678, 28.2%
+     - 52,275, 24.8%
+   * - router violations
+     - 0
+     - 0
+
+The ECO's hold buffers on the AHB-Lite inputs took 15 ps of their setup
+between the routed layout and the final one. The layouts of this pass
+differed by up to 50 ps of ``core_clk`` insertion after clock tree synthesis
+(11 to 13 levels) with small changes to the floorplan, and the AHB-Lite
+inputs moved with it: -87.4 ps routed in one layout, -37.4 in this one.
+
+SIGNOFF

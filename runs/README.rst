@@ -152,6 +152,60 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 10_rate_change
+     - both, netlists
+     - simulation, 12 of 13 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11_flat_timing
+     - flat, layouts of 09
+     - flat timing, shift hold -145.9 ps at 16 chain inputs
+     - -64.3
+     -
+     - -145.9 (shift)
+     -
+     -
+     -
+   * - 12_clock_gating
+     - both, layouts of 09
+     - clock report, every gate passes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 13_top_fifth_pass (strips)
+     - top
+     - routed; ``final`` stopped at its placement check
+     - -49.2 (routed)
+     - -1,029
+     - not reached
+     - 0
+     - 41
+     - 129,884 (core)
+   * - 13_top_fifth_pass (one layout)
+     - top
+     - global route, stopped at -103.2 ps; routed later to -87.4
+     - -87.4 (routed)
+     - -6,346
+     - not reached
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 13_top_fifth_pass
+     - top
+     - GDS
+     - -52.9
+     - -1,200
+     - -8.0 (shift), -4.4 (low)
+     - 0
+     - 0
+     - 129,884 (core)
    * - 14_top_ir
      - top
      - routed, ``final`` stopped at its placement check; sign-off ``ir`` 1.67% / 1.72%

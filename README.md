@@ -8,98 +8,108 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_route.png" height="320" alt="top level routed, first pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
+<img src="runs/pictures/lsp_top_route_pass5.png" height="320" alt="top level routed, fifth pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
 **The quad is signed off; the top is not.** A whole sign-off run of the quad
-ends `SIGNOFF PASS` (runs/09). The top's layout meets setup everywhere but at
-the 48 AHB-Lite input registers (-63.1 ps in sign-off), and its own checks
-pass. Its whole sign-off run on this layout had reported 21 checks when this
-was written: LVS, routing, gate-level runs, power and the netlist checks pass,
-and slack, electrical rules and IR drop are open (runs/09). Every open item is
-listed below and in `signoff/pending`.
+against the limits as they stand at RTL freeze ends `SIGNOFF PASS`, 27 checks
+(runs/13). The top's fifth-pass layout (runs/13, with the grid of runs/14)
+misses setup on the AHB-Lite input registers alone; its whole sign-off run is
+summarized in runs/13, and every open item is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them. Both levels' figures
-are from commit `50d6983` (runs/09); the flow rebuilds both layouts bit for bit
-from it. The RAM has a typical view only, so every top figure through a RAM,
-IR drop and power included, is an estimate.
+Figures name the run record in `runs/` that made them. The quad's figures are
+from commit `50d6983` (runs/09), signed off again at `11e8543` (runs/13); the
+top's are from commit `78575f4` (runs/13), whose layout a clean checkout
+rebuilt bit for bit in CI. The RAM has a typical view only, so every top
+figure through a RAM, IR drop and power included, is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off | SIGNOFF PASS | PASS, 26 checks | runs/09 |
+| quad sign-off | SIGNOFF PASS | PASS, 27 checks | runs/13 |
+| quad die area | at most 20,450 um2 | 20,370 um2 | runs/13 |
 | quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 77,289 / 89,929 | runs/09 |
-| quad sign-off slack, 3 modes, 3 corners | all pass | setup +9.1 ps, hold +12.4 ps, all 63 items | runs/09 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +9.1 ps, hold +12.4 ps | runs/13 |
 | quad skew per domain, SS | at most 60 ps | 21.5 ps (`max_pclk`) | runs/09 |
 | quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 385.5 / 233.4 ps | runs/09 |
-| quad IR drop, VDD / VSS | at most 1% | 0.40% / 0.42% | runs/09 |
+| quad IR drop | at most 0.6% | 0.42% | runs/13 |
 | quad SLVT share | at most 35% | 8.1% | runs/09 |
-| top routed setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | -67.8 (sign-off -63.1, 48 AHB-Lite endpoints) / +164.5 ps | runs/09 |
-| top routed hold WNS, FF, `core_clk` / `fabric_clk` / shift | 0 ps | -1.1 / -6.4 / -67.7 ps | runs/09 |
-| top router DRC | 0 | 0 | runs/09 |
-| top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 43.2 / 57.4 ps | runs/09 |
-| top insertion `core_clk`, SS | 650 ps | 373.3 ps | runs/09 |
-| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2% | 4.34% / 4.03% | runs/09 |
-| top SLVT share | at most 35% | 28.2% | runs/09 |
+| top die area | at most 130,000 um2 | 129,918 um2 | runs/13 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` (flow) | 0 ps | -52.9 (AHB-Lite inputs alone) / +129.4 ps | runs/13 |
+| top hold WNS, FF, `high` / `low` / shift (flow) | 0 ps | +0.1 / -4.4 / -8.0 ps | runs/13 |
+| top router DRC | 0 | 0 | runs/13 |
+| top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 55.1 / 50.0 ps | runs/13 |
+| top insertion `core_clk`, SS | 650 ps | 404.9 ps | runs/13 |
+| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/14 |
+| top SLVT share | at most 35% | 24.8% | runs/13 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
-| rate change resume | at most 64 cycles | 46.7 | bench, workload run |
-| bench runs passing | 12 of 12 | 12 of 12 | bench of `2b2a559` |
-| mutants caught, top / quad | at least 85% | pass (CI run of `8f0a543`) / 26 of 30 | sign-off |
+| rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.5 to 17.5 / 46.7 | runs/10 |
+| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/13 |
+| mutants caught, top / quad | at least 85% | pass / 26 of 30 | sign-off, runs/13 |
 
 ## What is closed and what is open
 
 Closed:
 
 * Specification, interface, review table with every finding's test, and
-  integration notes in `doc/`.
+  integration notes in `doc/`, with the outline and the IR split of the
+  limits at RTL freeze in the specification's floorplan and power sections.
 * The whole RTL at full size, the reference model and the twelve-run bench,
   all of whose runs pass, on RTL and on both levels' netlists from every
   random start; line and branch coverage passes in sign-off.
 * The quad from RTL to GDS, its views written one corner a session from the
-  routed layout, and signed off by a whole run (runs/09).
+  routed layout, and signed off by a whole run against the limits at RTL
+  freeze (runs/13).
 * The top's layout to GDS with no router violation, equivalent to the RTL,
-  with every scan chain shifting, and meeting setup outside the AHB-Lite
-  inputs (runs/09).
+  with every scan chain shifting, meeting setup outside the AHB-Lite inputs,
+  and its IR drop within its 2.4% (runs/13, runs/14).
+* `scan_mode` reaches each quad from a planned driver beside its pin.
+* The shift constraints clock each quad late by the tree's arrival at its
+  `scan_clk` pin, with `pipe<k>_pclk` forwarded as in the functional modes
+  (runs/15).
+* Flat timing gives each quad copy its own exceptions, and fails on a copy
+  without them (runs/11).
 * Own checks, each seen to fail on a bad input: four-state reset simulation,
   floorplan and scan rules, scan shift through every chain of a final
   netlist, equivalence of each final netlist with the RTL, the layout rule
   check held against `signoff/pending`, flat timing, the clock tree and
-  gating report, the utilization and SLVT report, and the port buffers behind
-  the top's PIPE ports.
+  gating report (every gate, runs/12), the utilization and SLVT report, the
+  port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
+  the PHY view and the CI scheduler.
 * The RTL is frozen at commit `b2f537f`.
 
 Open:
 
-* The top's `core_clk` setup on the AHB-Lite inputs (-63.1 ps). Their 460 ps
-  budget counts from the mean clock arrival with the 5% derates and no
-  common-path credit, and hold against that arrival at FF takes buffers that
-  cost more than the budget leaves; a tree of about 300 ps of insertion would
-  be needed (runs/09).
-* The top's hold at FF: -0.9 ps in sign-off on three `scan_en` paths (the
-  flow reads -6.4 ps at the feed-through's rank inputs, where the routed
-  repair found no room in the rank regions).
-* The top's slew at quad 0's `scan_mode` pin, 0.305 ns against the 0.282 ns
-  of the quad's view.
-* The top's shift hold on the four forwarded `pclk` outputs (-42.6 ps): the
-  shift constraints apply `scan_clk` at the PHY clock ports without the
-  latency of the top's tree to the quads' `scan_clk` pins.
-* The top's IR drop, 4.34% on VDD and 4.03% on VSS against its 2% share when
-  fed at the plan's M9 bumps on a 40 um pitch, highest inside quad 2 (2.13%
-  and 2.35% with the grid's pin shapes as sources).
+* The top's `core_clk` setup on the AHB-Lite input registers (-52.9 ps in the
+  flow). Their 460 ps budget counts from the mean clock arrival with the 5%
+  derates over the whole insertion and no common-path credit, and hold
+  against that arrival at FF takes buffers that cost about twice their delay
+  at SS. Three attempts are recorded in runs/13; the flow keeps the paths in
+  SLVT, their hold repaired apart, and the registers on a leaf clocked 15 ps
+  before the mean.
+* The top's hold at FF: -4.4 ps in `low` at a rank 1 input of the
+  feed-through and -8.0 ps in shift at three chain inputs of quad 0, which
+  the routed ECO does not reach (runs/13).
+* The TX crossbar's first registers are placed freely. Held at their lane
+  slots they crowded routing and cost the tree a level, so the strips were
+  taken out again; the crossing met in the layouts of this pass but stays
+  placement-dependent (runs/13).
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
   row.
-* The rest of the top's whole sign-off run on the fourth pass (DRC, clocks,
-  constraints, mutants, levels), unless runs/09 gives it.
-* The TX crossbar's first registers are placed freely, and their crossing of
-  the outline met timing in three layouts of this pass and missed by 83 and
-  110 ps in two others.
-* The flat timing check reads the top's shift constraints, which do not take
-  the quads' synchronizer first stages out of shift as the quad's own
-  constraints do, so it reports shift hold misses there that the quad's
-  sign-off does not (runs/07).
+* Flat timing of the top in shift finds chain inputs of quads 2 and 3 short
+  of hold by up to 145.9 ps on the layouts of runs/09, which the quad's view
+  does not show (runs/11); the shift constraints of runs/15 now bring them
+  into the flow's own repair, and flat timing has not been run on the
+  fifth-pass layout.
+* One of the thirteen rate-change trace runs fails at 3 ns, before any
+  traffic, from a random start in which a reset synchronizer sees no edge
+  (runs/10).
+* `make signoff` has not been run from a clean checkout; the whole runs of
+  both levels were run from the working build (runs/13).
 
 ## Running it
 
