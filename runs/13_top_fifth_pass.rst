@@ -99,7 +99,7 @@ failed (``DPL-0033``) in three layouts.
 
 Each quad now takes ``scan_mode`` from a buffer of its own, placed at the
 floorplan east of the RAM column at the height of the quad's pin, on a net
-and cell held against repair (``scan_mode_quad0`` to ``3``).
+and cell held against repair (``scan_mode_driver0`` to ``3``, nets ``scan_mode_quad0`` to ``3``).
 
 TX first registers
 ------------------

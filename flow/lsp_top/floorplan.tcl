@@ -276,11 +276,12 @@ pdngen
 # height of the quad's pin, on a net that no repair changes. Left to repair, the
 # net reached quad 0's pin with 305 ps of slew, over the 282 ps its view allows.
 # They are placed once the rows are cut and the grid is built: a fixed cell in a row
-# beforehand kept that row whole across the quads, with rails over them.
+# beforehand kept that row whole across the quads, with rails over them. A driver
+# and its net take different names, which a netlist reader needs.
 dict for {k inst} $quads {
   set iterm [$inst findITerm scan_mode]
   set trunk [$iterm getNet]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $scan_mode_cell] scan_mode_quad$k]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $scan_mode_cell] scan_mode_driver$k]
   set net [odb::dbNet_create $block scan_mode_quad$k]
   $iterm disconnect
   $iterm connect $net
