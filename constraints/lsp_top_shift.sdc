@@ -106,19 +106,19 @@ set_false_path -hold -from [get_ports $reset_names]
 # With scan_en at 1 a scan flop's next state is SI alone: the Liberty gives
 # IQN = !D & !SE | !D & !SI | SE & !SI, which is !SI for SE = 1. Functional paths
 # into D are therefore never captured in shift, where every clock is scan_clk and
-# the trees of the top's clocks differ by their own insertion. Paths from the
-# quads' clocks stay timed, since a crossing between clocks keeps a bound, and
-# they meet it by most of the scan period.
+# the trees of the top's clocks differ by their own insertion. Their hold check
+# is dropped. Setup stays timed on the scan period, which bounds the paths from
+# the quads' own clocks as a crossing between clocks must be bounded.
 set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ SDFH*}] -filter {lib_pin_name == D}]
 if {[llength $scan_flop_data]} {
-  set_false_path -from [get_clocks scan_clk] -to $scan_flop_data
+  set_false_path -hold -to $scan_flop_data
 }
 
 # The synchronizers' first stages are plain flops off the chains, so nothing they
 # take in shift is shifted out or reaches a chain.
 set plain_flop_data [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ DFFHQN*}] -filter {lib_pin_name == D}]
 if {[llength $plain_flop_data]} {
-  set_false_path -from [get_clocks scan_clk] -to $plain_flop_data
+  set_false_path -hold -to $plain_flop_data
 }
 
 # QUAD FUNCTIONAL INPUTS
@@ -128,8 +128,7 @@ set quad_functional_inputs [get_pins {u_quad*/ctl_* u_quad*/lane_tx_* u_quad*/pi
 # at scan flops' D pins and synchronizers' first stages, which the quad's own
 # shift constraints release for the reasons above. With the quad's clocks late by
 # the top's tree, their hold checks would otherwise ask for up to 230 ps of
-# buffers on every PIPE RX input. Setup stays timed on the scan period, as these
-# paths cross between clocks.
+# buffers on every PIPE RX input. Setup stays timed on the scan period, as above.
 set_false_path -hold -through $quad_functional_inputs
 
 # PHY INPUTS
