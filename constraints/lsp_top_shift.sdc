@@ -131,10 +131,10 @@ set quad_functional_inputs [get_pins {u_quad*/ctl_* u_quad*/lane_tx_* u_quad*/pi
 # buffers on every PIPE RX input. Setup stays timed on the scan period, as above.
 set_false_path -hold -through $quad_functional_inputs
 
-# PHY INPUTS
-# In shift the quads' PIPE inputs reach only scan flops' D pins and synchronizers'
-# first stages, which nothing captures or shifts out, so the PHY's ports are taken
-# as asynchronous here and held to the scan period.
-set phy_inputs [get_ports -filter "direction == input" {pipe*_rx_* pipe*_phy_status* pipe*_pclk_change_ok*}]
-set_max_delay -ignore_clock_latency 10000 -from $phy_inputs
-set_false_path -hold -from $phy_inputs
+# FUNCTIONAL INPUTS
+# In shift the functional inputs, the PHY's among them, reach only scan flops' D
+# pins and synchronizers' first stages, which nothing captures or shifts out, so
+# they are taken as asynchronous here and held to the scan period.
+set functional_inputs [get_ports -filter "direction == input" {pipe*_rx_* pipe*_phy_status* pipe*_pclk_change_ok* ll_* fab_n_* ahb_*}]
+set_max_delay -ignore_clock_latency 10000 -from $functional_inputs
+set_false_path -hold -from $functional_inputs
