@@ -215,3 +215,12 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 15_shift_forwarded_clock
+     - top
+     - sign-off slack on the fifth pass, shift constraints
+     - -46.3 (sign-off)
+     - -898 (sign-off)
+     - -113.4 (shift, sign-off)
+     -
+     -
+     -

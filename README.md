@@ -100,11 +100,11 @@ Open:
   PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
   row.
-* Flat timing of the top in shift finds chain inputs of quads 2 and 3 short
-  of hold by up to 145.9 ps on the layouts of runs/09, which the quad's view
-  does not show (runs/11); the shift constraints of runs/15 now bring them
-  into the flow's own repair, and flat timing has not been run on the
-  fifth-pass layout.
+* The top's shift hold from `scan_in` into the first flops of the chains of
+  quads 2 and 3: -113.4 ps at FF and -156.4 ps at SS in sign-off on 16 paths,
+  and -161.1 ps in flat timing on 22, quad 1's included (runs/15). The routed
+  ECO reads the shift constraints before its parasitics, so it takes the
+  quads' scan clock about 100 ps early and does not repair these paths.
 * One of the thirteen rate-change trace runs fails at 3 ns, before any
   traffic, from a random start in which a reset synchronizer sees no edge
   (runs/10).
