@@ -101,6 +101,25 @@ Each quad now takes ``scan_mode`` from a buffer of its own, placed at the
 floorplan east of the RAM column at the height of the quad's pin, on a net
 and cell held against repair (``scan_mode_driver0`` to ``3``, nets ``scan_mode_quad0`` to ``3``).
 
+Shift constraints
+-----------------
+
+In shift each quad's test muxes put its ``scan_clk`` pin on both of its clock
+roots, which the quad's view, written in a functional mode, cannot show. The
+shift constraints now give each quad's clock pins a clock of their own
+(``quad_scan_clk<k>``), late by the arrival of ``scan_clk`` at the quad's
+``scan_clk`` pin, read when the constraints are read, and forward
+``pipe<k>_pclk`` from it as in the functional modes, with no output delay.
+The fourth pass's output hold on the four ``pipe<k>_pclk`` outputs (-42.6 ps
+at FF) is gone. Paths into scan flops' D pins and synchronizers' first stages
+are released from ``scan_clk`` only, the quads' functional inputs for hold
+only, and the PHY's PIPE inputs are asynchronous in shift with a bound of the
+scan period: the early sign-off had failed on crossings without a bound and
+then on ports with their hold cut. The first steps of this came from a
+separate study of the timer's refusal of a generated clock on the PHY clock
+ports (STA-1062): the quad's view has no arc from its ``scan_clk`` pin, so no
+path joins that master to the port.
+
 TX first registers
 ------------------
 
@@ -150,8 +169,9 @@ the ECO session reads them before extracting, so it sees those paths about
 Layout of this pass
 -------------------
 
-The layout of commit ``78575f4`` (this record's flow and the grid of runs/14),
-flow reports at SS for setup and FF for hold:
+The layout of commit ``3e63f86`` (this record's flow and the grid of runs/14),
+which a clean checkout rebuilt bit for bit in CI (both levels' final DEF
+equal); flow reports at SS for setup and FF for hold:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +190,7 @@ flow reports at SS for setup and FF for hold:
      - +129.4 ps
    * - hold WNS at FF, ``high`` / ``low`` / shift
      - -6.4 / -6.4 / -67.7 ps
-     - +0.1 / -4.4 / -8.0 ps
+     - -5.4 / -4.4 / -8.0 ps
    * - insertion and skew, ``core_clk``, SS
      - 330.1 to 373.3, 43.2 ps
      - 349.8 to 404.9, 55.1 ps
@@ -190,4 +210,52 @@ differed by up to 50 ps of ``core_clk`` insertion after clock tree synthesis
 (11 to 13 levels) with small changes to the floorplan, and the AHB-Lite
 inputs moved with it: -87.4 ps routed in one layout, -37.4 in this one.
 
-SIGNOFF
+Sign-off
+--------
+
+The quad's whole run against the limits at RTL freeze (0.6% drop, the die
+area goal), on its layout of runs/09::
+
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.39871 % (at most 0.6); drop/VSS: 0.42443 % (at most 0.6)
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS lsp_quad: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's run on this layout was not a whole one: the first whole run
+stopped at once, since sign-off's netlist reader refused a cell named like a
+net (``scan_mode_quad0``, renamed since), and the early sign-off of CI then
+failed the shift constraints twice (crossings without a bound, then ports
+with hold cut), which commits ``f7ff69b`` and ``3e63f86`` mend. What time was
+left served a run of the layout, timing and electrical checks, with ``drc``,
+``gatesim``, ``bench``, ``coverage`` and ``mutants`` left out; the bench and
+the mutants passed in CI on this commit, the RTL being frozen::
+
+    signoff run signoff/lsp_top.toml -j 8 --only constrained,exceptions,sdc,slack,electrical,ir,clocks,levels,
+        equiv,rtl,structure,crossings,power,parasitics,corners,routing,grid,placement,macros,size,design,lvs
+    PASS  equiv, rtl, structure, crossings, grid, placement, power, macros, lvs, routing, parasitics, corners
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row lsp_top:ir: remove the row
+    FAIL  electrical   18 of 20 items passed
+            fail pending/slew/*: nothing fails under the pending row lsp_top:electrical:slew/*: remove the row
+            fail port_buffers: 2569 ports meet logic with no buffer or pad between
+    FAIL  slack        56 of 64 items passed
+            fail pending/output_hold/*: nothing fails under the pending row lsp_top:slack:output_hold/*: remove the row
+            fail setup/high/SS: -0.046319 ns, ahb_hwrite to u_ahb_regs/phase_read; 48 of 34516 endpoints miss
+            fail hold/high/FF: -0.006932 ns, ahb_haddr[7] to u_ahb_regs/phase_index[5]; 64 of 32888 endpoints miss
+            fail hold/shift/SS: -0.15644 ns, scan_in[30] to u_quad3/scan_in[6]; 14 of 12496 endpoints miss
+            fail hold/shift/FF: -0.1134 ns, scan_in[31] to u_quad3/scan_in[7]; 16 of 12496 endpoints miss
+
+The IR drop is 1.67% on ``VDD`` and 1.72% on ``VSS`` on this layout, the
+slew at quad 0's ``scan_mode`` pin passes, and the forwarded clocks' shift
+output hold is gone, so their three rows leave ``signoff/pending``. Setup on
+the AHB-Lite inputs improved from -63.1 to -46.3 ps. The 64 hold endpoints at
+FF are 42 AHB-Lite input registers, which the ECO held to 1 ps in the flow's
+extraction, and 22 TX crossbar and skid registers that the flow read at +1.4
+ps or better. The shift misses are new: the shift constraints read each
+quad's clock latency from the arrival at its ``scan_clk`` pin once, as they
+are read, and the flow's shift sessions read them before extracting, so
+their hold repair saw the quads' clocks about 100 ps early. The port-buffer
+rule now also counts 41 ``fab_n_data`` inputs that reach a rank 1 register
+on their held M7 wire with no buffer, as the feed-through is planned; in the
+fourth pass a hold buffer stood at each of them. The clock, constraint,
+exception and level checks had not reported when this was written.

@@ -199,13 +199,22 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 129,884 (core)
    * - 13_top_fifth_pass
      - top
-     - GDS
-     - -52.9
-     - -1,200
-     - -8.0 (shift), -4.4 (low)
+     - GDS; sign-off of the timing, electrical and layout checks
+     - -46.3 (sign-off; flow -52.9)
+     - -898 (sign-off)
+     - -6.9 (sign-off), -156.4 (shift, SS)
      - 0
      - 0
      - 129,884 (core)
+   * - 13_top_fifth_pass
+     - quad
+     - sign-off against the limits at RTL freeze, SIGNOFF PASS
+     - +9.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)
    * - 14_top_ir
      - top
      - routed, ``final`` stopped at its placement check; sign-off ``ir`` 1.67% / 1.72%
