@@ -258,4 +258,7 @@ their hold repair saw the quads' clocks about 100 ps early. The port-buffer
 rule now also counts 41 ``fab_n_data`` inputs that reach a rank 1 register
 on their held M7 wire with no buffer, as the feed-through is planned; in the
 fourth pass a hold buffer stood at each of them. The clock, constraint,
-exception and level checks had not reported when this was written.
+exception, sdc and level checks passed later in the same run, which ended
+``SIGNOFF FAIL lsp_top: 19 passed; failed: ir, slack, electrical``: the three
+failed checks fail on the rows above that had nothing left under them, and
+on the misses that ``signoff/pending`` now lists.

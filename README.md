@@ -100,9 +100,10 @@ Open:
 * Sign-off's port-buffer rule also counts 41 `fab_n_data` inputs that reach
   a rank 1 register on their held M7 wire with no buffer, as the
   feed-through is planned (runs/13).
-* The top's whole sign-off run on the fifth pass: DRC, gate-level runs,
-  bench, coverage, mutants, clocks, constraints, exceptions and levels were
-  not reported on this layout by sign-off (bench and mutants pass in CI).
+* The top's sign-off run on the fifth pass was not whole: DRC, gate-level
+  runs, bench, coverage and mutants were left out (bench and mutants pass in
+  CI); its 22 other checks ran, and all pass but slack, electrical rules and
+  the stale IR row (runs/13).
 * The TX crossbar's first registers are placed freely. Held at their lane
   slots they crowded routing and cost the tree a level, so the strips were
   taken out again; the crossing met in the layouts of this pass but stays
