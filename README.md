@@ -13,8 +13,11 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 **The quad is signed off; the top is not.** A whole sign-off run of the quad
 against the limits as they stand at RTL freeze ends `SIGNOFF PASS`, 27 checks
 (runs/13). The top's fifth-pass layout (runs/13, with the grid of runs/14)
-misses setup on the AHB-Lite input registers alone; its whole sign-off run is
-summarized in runs/13, and every open item is listed below and in
+misses setup on the AHB-Lite input registers alone (-46.3 ps in sign-off) and
+hold at FF by up to 6.9 ps, and by up to 156 ps on the scan inputs of quad 3
+in shift; its IR drop, slews and the forwarded clocks now pass. The top's
+sign-off run on this layout covered the timing, electrical and layout checks
+but was not whole (runs/13). Every open item is listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -36,12 +39,12 @@ figure through a RAM, IR drop and power included, is an estimate.
 | quad IR drop | at most 0.6% | 0.42% | runs/13 |
 | quad SLVT share | at most 35% | 8.1% | runs/09 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/13 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` (flow) | 0 ps | -52.9 (AHB-Lite inputs alone) / +129.4 ps | runs/13 |
-| top hold WNS, FF, `high` / `low` / shift (flow) | 0 ps | +0.1 / -4.4 / -8.0 ps | runs/13 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -46.3 (flow -52.9, AHB-Lite inputs alone) / flow +129.4 ps | runs/13 |
+| top hold WNS, FF, functional / shift | 0 ps | sign-off -6.9 / -113.4 ps (flow -5.4 / -8.0) | runs/13 |
 | top router DRC | 0 | 0 | runs/13 |
 | top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 55.1 / 50.0 ps | runs/13 |
 | top insertion `core_clk`, SS | 650 ps | 404.9 ps | runs/13 |
-| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/14 |
+| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/13, runs/14 |
 | top SLVT share | at most 35% | 24.8% | runs/13 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
@@ -68,7 +71,7 @@ Closed:
 * `scan_mode` reaches each quad from a planned driver beside its pin.
 * The shift constraints clock each quad late by the tree's arrival at its
   `scan_clk` pin, with `pipe<k>_pclk` forwarded as in the functional modes
-  (runs/15).
+  (runs/13).
 * Flat timing gives each quad copy its own exceptions, and fails on a copy
   without them (runs/11).
 * Own checks, each seen to fail on a bad input: four-state reset simulation,
@@ -89,9 +92,18 @@ Open:
   at SS. Three attempts are recorded in runs/13; the flow keeps the paths in
   SLVT, their hold repaired apart, and the registers on a leaf clocked 15 ps
   before the mean.
-* The top's hold at FF: -4.4 ps in `low` at a rank 1 input of the
-  feed-through and -8.0 ps in shift at three chain inputs of quad 0, which
-  the routed ECO does not reach (runs/13).
+* The top's hold: -6.9 ps at FF on 64 endpoints in sign-off (42 AHB-Lite
+  input registers that the routed ECO held to 1 ps in the flow's extraction,
+  and 22 TX crossbar and skid registers), and -156 ps at SS in shift on the
+  scan inputs of quad 3, which the flow's shift sessions see about 100 ps too
+  easy because they read the constraints before extracting (runs/13).
+* Sign-off's port-buffer rule also counts 41 `fab_n_data` inputs that reach
+  a rank 1 register on their held M7 wire with no buffer, as the
+  feed-through is planned (runs/13).
+* The top's sign-off run on the fifth pass was not whole: DRC, gate-level
+  runs, bench, coverage and mutants were left out (bench and mutants pass in
+  CI); its 22 other checks ran, and all pass but slack, electrical rules and
+  the stale IR row (runs/13).
 * The TX crossbar's first registers are placed freely. Held at their lane
   slots they crowded routing and cost the tree a level, so the strips were
   taken out again; the crossing met in the layouts of this pass but stays
