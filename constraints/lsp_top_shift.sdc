@@ -55,19 +55,25 @@ source /opt/signoff/sdc.tcl
 
 # LATENCY OF EACH QUAD'S SCAN CLOCK
 # The early and late arrival of the rising scan_clk at the quad's scan_clk pin
-# become the source latency of the quad's clock. The arrival is read once, as the
-# constraints are read, so a session must load its parasitics first: without them
-# it comes out about 100 ps short. Before the tree both are zero.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  foreach quad $quads {
+# become the source latency of the quad's clock. The arrival is read when this
+# procedure runs, so it counts only the parasitics loaded by then: a layout session
+# that reads these constraints before its parasitics runs it again after them, as
+# without them the arrival comes out about 100 ps short. Before the tree both are
+# zero.
+proc set_quad_scan_clock_latency {} {
+  foreach clock [get_clocks quad_scan_clk*] {
+    set quad [string range [get_name $clock] [string length quad_scan_clk] end]
     set scan_pin u_quad$quad/scan_clk
     with_output_to_variable arrivals [list report_arrival -digits 6 [get_pins $scan_pin]]
     if {![regexp {\(scan_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $arrivals -> early late]} {
       error "no rising scan_clk arrival at $scan_pin: $arrivals"
     }
-    set_clock_latency -source -min $early [get_clocks quad_scan_clk$quad]
-    set_clock_latency -source -max $late [get_clocks quad_scan_clk$quad]
+    set_clock_latency -source -min $early $clock
+    set_clock_latency -source -max $late $clock
   }
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_quad_scan_clock_latency
 }
 
 # PORTS

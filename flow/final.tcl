@@ -16,6 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
+# Constraints that read the tree's clock arrivals read them again with the parasitics.
+if {[llength [info procs set_quad_scan_clock_latency]]} {
+  set_quad_scan_clock_latency
+}
 hook_repair_routed_timing hold [expr {$mode eq "shift" ? $routed_shift_hold_margin : $routed_hold_margin}]
 
 # FILL
@@ -48,6 +52,10 @@ if {$mode eq "low"} {
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
+# Constraints that read the tree's clock arrivals read them again with the parasitics.
+if {[llength [info procs set_quad_scan_clock_latency]]} {
+  set_quad_scan_clock_latency
+}
 report_hold_summary final_FF $mode
 if {$mode eq "low"} {
   report_cells final

@@ -22,6 +22,10 @@ switch $stage {
     estimate_parasitics -placement
   }
 }
+# Constraints that read the tree's clock arrivals read them again with the parasitics.
+if {[llength [info procs set_quad_scan_clock_latency]]} {
+  set_quad_scan_clock_latency
+}
 
 if {$corner eq "FF"} {
   report_hold_summary ${stage}_FF $mode

@@ -13,6 +13,10 @@ level_place_setup
 level_hold_setup
 
 estimate_parasitics -placement
+# Constraints that read the tree's clock arrivals read them again with the parasitics.
+if {[llength [info procs set_quad_scan_clock_latency]]} {
+  set_quad_scan_clock_latency
+}
 repair_timing -hold -hold_margin $hold_margin
 # The AHB-Lite input paths, left out above, are repaired to a margin of their own.
 if {$mode ne "shift"} {
@@ -26,6 +30,10 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+# Constraints that read the tree's clock arrivals read them again with the parasitics.
+if {[llength [info procs set_quad_scan_clock_latency]]} {
+  set_quad_scan_clock_latency
+}
 set file $reports/4_eco_${mode}_hold.rpt
 report_worst_slack -min -digits 1 > $file
 report_tns -min -digits 1 >> $file

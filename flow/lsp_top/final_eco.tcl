@@ -17,6 +17,10 @@ level_place_setup
 set_routing_layers -signal $signal_layers -clock $clock_layers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
+# Constraints that read the tree's clock arrivals read them again with the parasitics.
+if {[llength [info procs set_quad_scan_clock_latency]]} {
+  set_quad_scan_clock_latency
+}
 
 # FAILING PINS
 set block [ord::get_db_block]
@@ -29,23 +33,32 @@ if {$mode ne "shift"} {
     dict set ahb_registers [get_full_name $cell] 1
   }
 }
+set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin]
+if {$mode eq "shift"} {
+  lappend paths {*}[find_timing_paths -path_delay min -to [get_pins u_quad*/scan_in*] -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $quad_scan_in_eco_margin]
+}
 set failing {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+set seen {}
+foreach path $paths {
   set pin [get_property $path endpoint]
   set pin_name [get_full_name $pin]
-  if {[string first / $pin_name] < 0} {
+  if {[string first / $pin_name] < 0 || [dict exists $seen $pin_name]} {
     continue
   }
+  dict set seen $pin_name 1
   set margin $eco_hold_margin
   if {[dict exists $ahb_registers [get_full_name [get_cells -of_objects $pin]]]} {
     set margin $ahb_eco_margin
+  } elseif {$mode eq "shift" && [string match {u_quad*/scan_in*} $pin_name]} {
+    set margin $quad_scan_in_eco_margin
   }
   set slack [get_property $path slack]
   if {$slack < $margin} {
     lappend failing [list $pin_name $slack $margin]
   }
 }
-puts "routed ECO $mode: [llength $failing] hold endpoints under $eco_hold_margin ps"
+puts "routed ECO $mode: [llength $failing] hold endpoints under their margin"
 
 # DELAY BUFFERS
 # Each takes the smallest cell whose delay at FF covers the miss and the margin; a
@@ -138,6 +151,10 @@ if {$mode eq "shift"} {
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
+# Constraints that read the tree's clock arrivals read them again with the parasitics.
+if {[llength [info procs set_quad_scan_clock_latency]]} {
+  set_quad_scan_clock_latency
+}
 report_hold_summary final_FF $mode
 if {$mode eq "shift"} {
   report_cells final

@@ -38,6 +38,8 @@ set scan_mode_cell BUFx4_ASAP7_75t_R
 # FEED-THROUGH
 # Registers of rank r sit in the channel between quads r-1 and r.
 set feed_ranks {{*rank1_*} {*rank2_*} {*rank3_*}}
+# The port buffer of each north feed-through input, at its rank 1 register.
+set feed_port_buffer BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 # Port budgets count from the mean arrival with the 5% derates and no common-path
@@ -71,8 +73,18 @@ set routed_hold_margin 5
 set routed_shift_hold_margin 20
 set route_time_limit 3600
 # Routed ECO: delay buffers and their delay at FF in ps, smallest first.
-set eco_hold_margin 3.0
-set ahb_eco_margin 1.0
+# Sign-off's parasitics put the long clock wires later than the flow's own
+# extraction with the same totals of resistance and capacitance: on the fifth pass
+# each of sign-off's hold figures at FF was 0 to 8.9 ps below the flow's, on the
+# AHB-Lite inputs and the TX crossbar's scan enables most. Every endpoint is held
+# to 10 ps here, the AHB-Lite inputs too, though each picosecond there costs about
+# two of their setup at SS, since a hold miss fails at any clock rate.
+set eco_hold_margin 10.0
+set ahb_eco_margin 10.0
+# In shift the quads' views time their chain inputs against the latency of their
+# functional clocks, as they have no arc from scan_clk; flat timing reads those
+# inputs 40 to 50 ps worse (runs/15). The routed ECO gives them that much more.
+set quad_scan_in_eco_margin 55.0
 set eco_hold_delays {BUFx2_ASAP7_75t_SL 8.0 BUFx2_ASAP7_75t_L 9.0 BUFx2_ASAP7_75t_R 11.0}
 set eco_hold_cells [dict keys $eco_hold_delays]
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -135,6 +147,36 @@ proc feed_through_nets {} {
 # The feed-through is wired on M7 over the quads with no repeaters, which could only
 # stand in the channels. PIPE nets run straight from each port to its quad's pin.
 proc level_place_setup {} {
+  # PORT BUFFERS OF THE FEED-THROUGH
+  # The port buffers go in ahead of placement, where they leave the held nets
+  # alone. A north input that reaches a rank 1 register straight gets its buffer
+  # here, in that register's rank group, so that it stands at the register, where
+  # the M7 wire ends. Hold repair has put buffers at only some of these inputs;
+  # 41 had none in the fifth pass.
+  if {$::env(STAGE) eq "3_place"} {
+    set block [ord::get_db_block]
+    set inserted 0
+    foreach port [get_ports -filter "direction == input" fab_n_*] {
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set register [$block findInst [get_full_name [get_cells -of_objects $loads]]]
+      if {[[$register getMaster] isSequential] == 0} {
+        continue
+      }
+      insert_buffer -buffer_cell $::feed_port_buffer -load_pins $loads \
+        -buffer_name feed_port_buffer -net_name feed_port
+      set driver [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction == output"]
+      set buffer [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {[$register getGroup] ne "NULL"} {
+        [$register getGroup] addInst $buffer
+      }
+      incr inserted
+    }
+    puts "feed-through: $inserted port buffers at rank 1 registers"
+  }
+
   set nets [feed_through_nets]
   set_dont_touch $nets
   hook_route_layers $nets M7
