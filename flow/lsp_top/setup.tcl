@@ -83,8 +83,9 @@ set eco_hold_margin 10.0
 set ahb_eco_margin 10.0
 # In shift the quads' views time their chain inputs against the latency of their
 # functional clocks, as they have no arc from scan_clk; flat timing reads those
-# inputs 40 to 50 ps worse (runs/15). The routed ECO gives them that much more.
-set quad_scan_in_eco_margin 55.0
+# inputs 40 to 63 ps worse (runs/15, runs/16). The routed ECO gives them that much
+# more, and some room.
+set quad_scan_in_eco_margin 75.0
 set eco_hold_delays {BUFx2_ASAP7_75t_SL 8.0 BUFx2_ASAP7_75t_L 9.0 BUFx2_ASAP7_75t_R 11.0}
 set eco_hold_cells [dict keys $eco_hold_delays]
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
