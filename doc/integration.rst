@@ -297,7 +297,8 @@ through three register ranks in the channels between the quads. A word
 present at ``fab_n_*`` before a rising edge appears at ``fab_s_*`` after the
 third following edge, so it is captured outside on the fourth. There is no
 backpressure, and the signals pass unchanged. Each ``fab_s_*`` pin stands
-directly below its ``fab_n_*`` pin on M7.
+directly below its ``fab_n_*`` pin on M7. Each ``fab_n_*`` input meets a port
+buffer beside its rank 1 register, where its M7 wire ends (runs/16).
 
 Scan
 ----

@@ -233,3 +233,30 @@ worst clock of ``high`` and ``low``; hold is at FF.
      -
      -
      -
+   * - 16_top_sixth_pass (layout A)
+     - top
+     - GDS; sign-off of slack and electrical rules
+     - -64.6 (sign-off; flow -69.1)
+     - -1,716 (sign-off)
+     - +6.6 (sign-off; shift passes)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 16_top_sixth_pass (layout B, release 1.0)
+     - top
+     - GDS; whole sign-off run
+     - -64.3 (sign-off; flow -69.1)
+     - -1,699 (sign-off)
+     - +4.2 (sign-off), +12.4 (shift)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 16_top_sixth_pass
+     - quad
+     - sign-off with the release bars, SIGNOFF PASS
+     - +9.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)

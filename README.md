@@ -8,29 +8,31 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_route_pass5.png" height="320" alt="top level routed, fifth pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
+<img src="runs/pictures/lsp_top_route_pass6.png" height="320" alt="top level routed, sixth pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
-**The quad is signed off; the top is not.** A whole sign-off run of the quad
-against the limits as they stand at RTL freeze ends `SIGNOFF PASS`, 27 checks
-(runs/13). The top's fifth-pass layout (runs/13, with the grid of runs/14)
-misses setup on the AHB-Lite input registers alone (-46.3 ps in sign-off) and
-hold at FF by up to 6.9 ps, and by up to 156 ps on the scan inputs of quad 3
-in shift; its IR drop, slews and the forwarded clocks now pass. The top's
-sign-off run on this layout covered the timing, electrical and layout checks
-but was not whole (runs/13). Every open item is listed below and in
-`signoff/pending`.
+**Release 1.0. The quad is signed off; the top is not.** The quad's sign-off
+with the release bars (`signoff run --release`) ends `SIGNOFF PASS`, 28
+checks (runs/16). The top's sixth-pass layout (runs/16) meets hold at every
+corner in all three modes, and its IR drop, DRC, LVS, power, bench,
+gate-level runs and mutants pass; it misses setup on the 48 AHB-Lite input
+registers alone (-64.3 ps at SS in sign-off) and the slew limit at one
+feed-through register (326.3 ps against 320 ps). Its whole sign-off run on
+this layout ends `SIGNOFF FAIL`: 27 checks pass, slack is open on the
+AHB-Lite row, and the electrical rules fail on the slew pin, which was not
+yet listed (runs/16).
+Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them. The quad's figures are
-from commit `50d6983` (runs/09), signed off again at `11e8543` (runs/13); the
-top's are from commit `78575f4` (runs/13), whose layout a clean checkout
-rebuilt bit for bit in CI. The RAM has a typical view only, so every top
+Figures name the run record in `runs/` that made them. The quad's layout is
+that of commit `50d6983` (runs/09), signed off again at `11e8543` (runs/13)
+and with the release bars in runs/16; the top's figures are from commit
+`e84f678` (runs/16, layout B). The RAM has a typical view only, so every top
 figure through a RAM, IR drop and power included, is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off | SIGNOFF PASS | PASS, 27 checks | runs/13 |
+| quad sign-off, release bars | SIGNOFF PASS | PASS, 28 checks | runs/16 |
 | quad die area | at most 20,450 um2 | 20,370 um2 | runs/13 |
 | quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 77,289 / 89,929 | runs/09 |
 | quad sign-off slack, 3 modes, 3 corners | all pass | setup +9.1 ps, hold +12.4 ps | runs/13 |
@@ -38,19 +40,20 @@ figure through a RAM, IR drop and power included, is an estimate.
 | quad insertion `pclk` (low) / `core_clk`, SS | 450 / 650 ps | 385.5 / 233.4 ps | runs/09 |
 | quad IR drop | at most 0.6% | 0.42% | runs/13 |
 | quad SLVT share | at most 35% | 8.1% | runs/09 |
-| top die area | at most 130,000 um2 | 129,918 um2 | runs/13 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -46.3 (flow -52.9, AHB-Lite inputs alone) / flow +129.4 ps | runs/13 |
-| top hold WNS, FF, functional / shift | 0 ps | sign-off -6.9 / -113.4 ps (flow -5.4 / -8.0) | runs/13 |
-| top router DRC | 0 | 0 | runs/13 |
-| top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 55.1 / 50.0 ps | runs/13 |
-| top insertion `core_clk`, SS | 650 ps | 404.9 ps | runs/13 |
-| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/13, runs/14 |
-| top SLVT share | at most 35% | 24.8% | runs/13 |
+| top die area | at most 130,000 um2 | 129,918 um2 | runs/16 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -64.3 (flow -69.1, AHB-Lite inputs alone; -5.8 at TT) / flow +67.7 ps | runs/16 |
+| top hold WNS, FF, functional / shift | 0 ps | sign-off +4.2 / +12.4 ps (flow +10.0 / +5.5) | runs/16 |
+| top router DRC / sign-off DRC | 0 | 0 / pass | runs/16 |
+| top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 54.8 / 34.8 ps | runs/16 |
+| top insertion `core_clk`, SS | 650 ps | 399.9 ps | runs/16 |
+| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/14, runs/16 |
+| top slew at SS (sign-off) | at most 320 ps | 326.3 ps on one feed-through pin | runs/16 |
+| top SLVT share | at most 35% | 27.8% | runs/16 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
 | rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.5 to 17.5 / 46.7 | runs/10 |
-| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/13 |
-| mutants caught, top / quad | at least 85% | pass / 26 of 30 | sign-off, runs/13 |
+| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/16 |
+| mutants caught, top / quad | at least 85% | pass / 26 of 30 | sign-off, runs/16 / runs/13 |
 
 ## What is closed and what is open
 
@@ -66,12 +69,18 @@ Closed:
   routed layout, and signed off by a whole run against the limits at RTL
   freeze (runs/13).
 * The top's layout to GDS with no router violation, equivalent to the RTL,
-  with every scan chain shifting, meeting setup outside the AHB-Lite inputs,
-  and its IR drop within its 2.4% (runs/13, runs/14).
+  with every scan chain shifting, meeting hold at every corner in all three
+  modes and setup outside the AHB-Lite inputs, with its IR drop within its
+  2.4% and sign-off's DRC passing (runs/14, runs/16).
+* The flow's shift sessions read each quad's scan clock latency after their
+  parasitics, and the routed ECO holds the quads' chain inputs to 75 ps in
+  shift; flat timing in shift passes at SS and FF (runs/16).
+* Each north feed-through input has a port buffer at its rank 1 register
+  (runs/16).
 * `scan_mode` reaches each quad from a planned driver beside its pin.
 * The shift constraints clock each quad late by the tree's arrival at its
   `scan_clk` pin, with `pipe<k>_pclk` forwarded as in the functional modes
-  (runs/13).
+  (runs/13, runs/15).
 * Flat timing gives each quad copy its own exceptions, and fails on a copy
   without them (runs/11).
 * Own checks, each seen to fail on a bad input: four-state reset simulation,
@@ -85,43 +94,36 @@ Closed:
 
 Open:
 
-* The top's `core_clk` setup on the AHB-Lite input registers (-52.9 ps in the
-  flow). Their 460 ps budget counts from the mean clock arrival with the 5%
-  derates over the whole insertion and no common-path credit, and hold
-  against that arrival at FF takes buffers that cost about twice their delay
-  at SS. Three attempts are recorded in runs/13; the flow keeps the paths in
-  SLVT, their hold repaired apart, and the registers on a leaf clocked 15 ps
-  before the mean.
-* The top's hold: -6.9 ps at FF on 64 endpoints in sign-off (42 AHB-Lite
-  input registers that the routed ECO held to 1 ps in the flow's extraction,
-  and 22 TX crossbar and skid registers), and -156 ps at SS in shift on the
-  scan inputs of quad 3, which the flow's shift sessions see about 100 ps too
-  easy because they read the constraints before extracting (runs/13).
-* Sign-off's port-buffer rule also counts 41 `fab_n_data` inputs that reach
-  a rank 1 register on their held M7 wire with no buffer, as the
-  feed-through is planned (runs/13).
-* The top's sign-off run on the fifth pass was not whole: DRC, gate-level
-  runs, bench, coverage and mutants were left out (bench and mutants pass in
-  CI); its 22 other checks ran, and all pass but slack, electrical rules and
-  the stale IR row (runs/13).
-* The TX crossbar's first registers are placed freely. Held at their lane
-  slots they crowded routing and cost the tree a level, so the strips were
-  taken out again; the crossing met in the layouts of this pass but stays
-  placement-dependent (runs/13).
+* The top's `core_clk` setup on the 48 AHB-Lite input registers: -64.3 ps at
+  SS and -5.8 ps at TT in sign-off (-69.1 ps in the flow). Their 460 ps
+  budget counts from the mean clock arrival with the 5% derates over the
+  whole insertion and no common-path credit, and hold against that arrival
+  at FF takes buffers that cost about twice their delay at SS; this pass
+  holds them to 10 ps at FF, since sign-off's parasitics read hold up to
+  8.9 ps worse than the flow's, which cost about 18 ps of their setup. Three
+  attempts are recorded in runs/13.
+* The slew at one feed-through register's input, 326.3 ps at SS against
+  320 ps, on a held M7 wire without repeaters that the routed ECO routed
+  22 um longer; the flow reads long wires' slew about 11% under sign-off and
+  gives held nets no margin (runs/16).
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
-  PIPE ports wired straight to a quad pin as unbuffered. `make
+  2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
   row.
-* The top's shift hold from `scan_in` into the first flops of the chains of
-  quads 2 and 3: -113.4 ps at FF and -156.4 ps at SS in sign-off on 16 paths,
-  and -161.1 ps in flat timing on 22, quad 1's included (runs/15). The routed
-  ECO reads the shift constraints before its parasitics, so it takes the
-  quads' scan clock about 100 ps early and does not repair these paths.
+* The TX crossbar's first registers are placed freely. Held at their lane
+  slots they crowded routing and cost the tree a level, so the strips were
+  taken out again; the crossing met in the layouts of the fifth and sixth
+  passes, from different flow changes, but stays placement-dependent
+  (runs/13, runs/16).
+* Detailed routing of the top took 26 minutes in this pass against 2 in the
+  fifth, at a crowded spot at the east end of the channel between quads 1
+  and 2 (runs/16); CI takes longer by as much.
 * One of the thirteen rate-change trace runs fails at 3 ns, before any
   traffic, from a random start in which a reset synchronizer sees no edge
   (runs/10).
-* `make signoff` has not been run from a clean checkout; the whole runs of
-  both levels were run from the working build (runs/13).
+* `make signoff` has not been run from a clean checkout of the release
+  commit; the release runs were run from the working build, whose layouts
+  a clean checkout rebuilt in CI (runs/16).
 
 ## Running it
 
