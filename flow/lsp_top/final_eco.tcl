@@ -64,6 +64,38 @@ puts "routed ECO $mode: [llength $failing] hold endpoints under their margin"
 # Each takes the smallest cell whose delay at FF covers the miss and the margin; a
 # miss beyond the largest gets a chain of them.
 global_route -start_incremental
+
+# DRIVERS OF LONG HELD WIRES
+# Repair leaves the held feed-through nets alone, and sign-off read the slew at
+# the end of the longest of them 11% above the flow's extraction: 326.3 ps on a
+# 220 um wire from an INVx5, against a limit of 320 (runs/16). In the first
+# session each inverter or buffer that drives more than 180 um of routed held
+# feed-through wire takes the x8 size, and its nets are routed again below; the
+# later sessions mend any hold that this takes.
+set long_held_wire 180.0
+set resized {}
+if {$mode eq "high"} {
+  foreach net [feed_through_nets] {
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+      error "routed ECO: no net [get_full_name $net] in the database"
+    }
+    set wire [$db_net getWire]
+    if {$wire eq "NULL" || [$wire getLength] < $long_held_wire * $dbu} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind size library] && $size < 8} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}x8_$library]
+        lappend resized $inst
+      }
+    }
+  }
+}
+puts "routed ECO $mode: [llength $resized] drivers of long held wires taken to the x8 size"
+
 foreach entry $failing {
   lassign $entry pin_name slack margin
   set needed [expr {$margin - $slack}]
@@ -103,7 +135,8 @@ set nets {}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]
+      && [lsearch -exact $resized $inst] < 0} {
     continue
   }
   incr moved
