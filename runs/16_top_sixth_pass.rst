@@ -247,6 +247,20 @@ wire. The run took 74 minutes on 10 cores. The slew pin, which the run found
 first, is now in ``signoff/pending``; every other miss was listed there
 before the run.
 
+Layout C: the long held wires' drivers
+--------------------------------------
+
+From layout B's routed database, with its earlier stages unchanged (the flow
+repeats them bit for bit), the routed ECO now takes each inverter or buffer
+that drives more than 180 um of routed held feed-through wire to the x8 size
+in its first session, and routes its nets again (commit ``4124ad9``). Four
+drivers were resized. Flow figures of layout C: worst held-wire slew at SS
+266.1 ps (294.6 in B), setup -68.6 ps on the AHB-Lite inputs alone, hold at
+FF +10.0 ps in ``high`` and ``low`` and +5.3 ps in shift, the quads' chain
+inputs at +77.1 ps and more, router violations 0; flat timing in shift
+passes at SS and FF, and ``make port-buffers-top`` passes as on B. Its whole
+sign-off run is under way at this commit; its figures are not yet in.
+
 Release 1.0
 -----------
 

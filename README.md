@@ -20,7 +20,9 @@ feed-through register (326.3 ps against 320 ps). Its whole sign-off run on
 this layout ends `SIGNOFF FAIL`: 27 checks pass, slack is open on the
 AHB-Lite row, and the electrical rules fail on the slew pin, which was not
 yet listed (runs/16).
-Every open item is listed below and in `signoff/pending`.
+Layout C (commit `4124ad9`, runs/16) resizes the drivers of the longest held
+feed-through wires for that slew; its whole sign-off run had not finished at
+this commit. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
