@@ -4,13 +4,15 @@ Top level, sixth pass
 This pass took on the fifth pass's open rows (runs/13, runs/15): hold at FF,
 the shift hold at the quads' chain inputs, and the port-buffer rule on the
 north feed-through inputs. The quad was not laid out again, and its layout
-is that of its sign-off in runs/13. Two layouts were made, both from a clean
-top build folder with the quad's results held; they are equal up to the
-routed ECO and differ only in its shift margin:
+is that of its sign-off in runs/13. Three layouts were made, equal up to the
+routed ECO (the flow repeats its stages bit for bit):
 
 * layout A, commit ``c09bf16``: chain inputs held to 55 ps in shift;
-* layout B, commit ``e84f678``: chain inputs held to 75 ps; the signed
-  layout of this record.
+* layout B, commit ``e84f678``: chain inputs held to 75 ps; whole sign-off
+  run, one slew pin over its limit;
+* layout C, commit ``4124ad9``: B with the drivers of the longest held
+  feed-through wires resized; whole sign-off run ``SIGNOFF OPEN``, every
+  miss listed; the layout of release 1.0.
 
 Shift hold at the quads' chain inputs
 -------------------------------------
@@ -143,10 +145,10 @@ shift ECO's routing took this wire again and made it 220.5 um long against
 under Hold at FF; the flow's next worst held feed-through pin reads 258.1 ps.
 With the driver an INVx8 the flow reads 267.7 ps there (tried on a copy of
 layout B, not in the flow). Repair does not touch held nets, so their slew
-has no margin of its own in the flow. Next step, not taken in this pass:
-size the drivers of held feed-through nets for a slew margin of about 12% in
-the flow's extraction, and keep the routed ECO from taking held wires again.
-The pin is listed in ``signoff/pending``.
+has no margin of its own in the flow. The drivers of the longest held wires are sized up in layout C below;
+keeping the routed ECO from routing held wires again was not tried.
+The pin was listed in ``signoff/pending`` after B's run; layout C below
+takes this step, and the row left again.
 
 Routing
 -------
@@ -243,9 +245,8 @@ Its figures (``runs/signoff.csv``): hold at FF +4.2 ps in ``high`` and
 IR drop 1.67% / 1.72%, DRC 0 outside the rules that stock blocks break,
 power 231.8 mW (181.7 mW of it the RAMs' and quads' own figures), mutants
 86.7% caught, line and branch coverage 99.2% and 98.5%, 1,257,651 um of
-wire. The run took 74 minutes on 10 cores. The slew pin, which the run found
-first, is now in ``signoff/pending``; every other miss was listed there
-before the run.
+wire. The run took 74 minutes on 10 cores. The slew pin was the one miss not listed in
+``signoff/pending`` before the run.
 
 Layout C: the long held wires' drivers
 --------------------------------------
@@ -258,21 +259,38 @@ drivers were resized. Flow figures of layout C: worst held-wire slew at SS
 266.1 ps (294.6 in B), setup -68.6 ps on the AHB-Lite inputs alone, hold at
 FF +10.0 ps in ``high`` and ``low`` and +5.3 ps in shift, the quads' chain
 inputs at +77.1 ps and more, router violations 0; flat timing in shift
-passes at SS and FF, and ``make port-buffers-top`` passes as on B. Its whole
-sign-off run is under way at this commit; its figures are not yet in.
+passes at SS and FF, and ``make port-buffers-top`` passes as on B.
+
+Whole run on layout C, from the working build, whose layouts a clean
+checkout of commit ``b263a96`` rebuilt in CI::
+
+    signoff run signoff/lsp_top.toml -j 12 --record
+    OPEN  electrical   18 of 19 items passed
+            fail port_buffers: 2528 ports meet logic with no buffer or pad between [open: tool: ...]
+    OPEN  slack        59 of 63 items passed
+            fail setup/high/SS: -0.063555 ns, ahb_hwrite to u_ahb_regs/phase_read; 48 of 34516 endpoints miss
+            fail setup/high/TT: -0.005132 ns, the same path; 1 endpoint
+            (low as high)
+    SIGNOFF OPEN lsp_top (not signed off): 27 passed; open: slack, electrical;
+          not applicable: frozen, antenna, rebuilt, faults, record
+
+The slew limit passes, with 302.4 ps at the worst pin (``_55711_/A``); hold
+at FF is +4.2 ps, at an output to the PHY, and +12.1 ps in shift. The run took
+64 minutes on 12 cores. Every item that fails is in ``signoff/pending``: the
+AHB-Lite setup and the port-buffer rule at the quads' abstracts.
 
 Release 1.0
 -----------
 
 Release 1.0 is this pass: the quad as signed off in runs/13, and the top's
-layout B. The quad's sign-off with the release bars, on its build that a
+layout C. The quad's sign-off with the release bars, on its build that a
 clean checkout rebuilt bit for bit::
 
     signoff run signoff/lsp_quad.toml --release -j 4
     SIGNOFF PASS lsp_quad: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The top was not run with the release bars, as it has open items; its whole
-run above stands for it. ``make signoff`` was not run from a clean checkout
+run on layout C stands for it. ``make signoff`` was not run from a clean checkout
 of the release commit: the runs above were made from the working build,
 and CI's clean checkout rebuilt both levels' layouts equal to it.
 

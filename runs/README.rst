@@ -242,12 +242,21 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
-   * - 16_top_sixth_pass (layout B, release 1.0)
+   * - 16_top_sixth_pass (layout B)
      - top
-     - GDS; whole sign-off run
+     - GDS; whole sign-off run, SIGNOFF FAIL on one slew pin
      - -64.3 (sign-off; flow -69.1)
      - -1,699 (sign-off)
      - +4.2 (sign-off), +12.4 (shift)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 16_top_sixth_pass (layout C, release 1.0)
+     - top
+     - GDS; whole sign-off run, SIGNOFF OPEN
+     - -63.6 (sign-off; flow -68.6)
+     - -1,690 (sign-off)
+     - +4.2 (sign-off), +12.1 (shift)
      - 0
      - 0
      - 129,884 (core)

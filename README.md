@@ -12,24 +12,20 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
 **Release 1.0. The quad is signed off; the top is not.** The quad's sign-off
 with the release bars (`signoff run --release`) ends `SIGNOFF PASS`, 28
-checks (runs/16). The top's sixth-pass layout (runs/16) meets hold at every
-corner in all three modes, and its IR drop, DRC, LVS, power, bench,
-gate-level runs and mutants pass; it misses setup on the 48 AHB-Lite input
-registers alone (-64.3 ps at SS in sign-off) and the slew limit at one
-feed-through register (326.3 ps against 320 ps). Its whole sign-off run on
-this layout ends `SIGNOFF FAIL`: 27 checks pass, slack is open on the
-AHB-Lite row, and the electrical rules fail on the slew pin, which was not
-yet listed (runs/16).
-Layout C (commit `4124ad9`, runs/16) resizes the drivers of the longest held
-feed-through wires for that slew; its whole sign-off run had not finished at
-this commit. Every open item is listed below and in `signoff/pending`.
+checks (runs/16). The top's release layout (layout C of runs/16) ends its
+whole sign-off run `SIGNOFF OPEN`: 27 checks pass, among them DRC, LVS, IR
+drop, power, bench, gate-level runs, mutants, clocks, constraints and
+exceptions, and hold passes at every corner in all three modes. It misses
+setup on the 48 AHB-Lite input registers alone (-63.6 ps at SS, -5.1 ps at
+TT), and sign-off's port-buffer rule counts the PIPE ports at the quads'
+abstracts (a `tool:` row). Both are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` that made them. The quad's layout is
 that of commit `50d6983` (runs/09), signed off again at `11e8543` (runs/13)
 and with the release bars in runs/16; the top's figures are from commit
-`e84f678` (runs/16, layout B). The RAM has a typical view only, so every top
+`4124ad9` (runs/16, layout C). The RAM has a typical view only, so every top
 figure through a RAM, IR drop and power included, is an estimate.
 
 | target | limit | measured | where |
@@ -43,13 +39,14 @@ figure through a RAM, IR drop and power included, is an estimate.
 | quad IR drop | at most 0.6% | 0.42% | runs/13 |
 | quad SLVT share | at most 35% | 8.1% | runs/09 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/16 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -64.3 (flow -69.1, AHB-Lite inputs alone; -5.8 at TT) / flow +67.7 ps | runs/16 |
-| top hold WNS, FF, functional / shift | 0 ps | sign-off +4.2 / +12.4 ps (flow +10.0 / +5.5) | runs/16 |
+| top sign-off | SIGNOFF PASS | OPEN, 27 checks pass | runs/16 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -63.6 (flow -68.6, AHB-Lite inputs alone; -5.1 at TT) / flow +61.7 ps | runs/16 |
+| top hold WNS, FF, functional / shift | 0 ps | sign-off +4.2 / +12.1 ps (flow +10.0 / +5.3) | runs/16 |
 | top router DRC / sign-off DRC | 0 | 0 / pass | runs/16 |
 | top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 54.8 / 34.8 ps | runs/16 |
 | top insertion `core_clk`, SS | 650 ps | 399.9 ps | runs/16 |
 | top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/14, runs/16 |
-| top slew at SS (sign-off) | at most 320 ps | 326.3 ps on one feed-through pin | runs/16 |
+| top slew at SS (sign-off) | at most 320 ps | 302.4 ps | runs/16 |
 | top SLVT share | at most 35% | 27.8% | runs/16 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
@@ -77,8 +74,9 @@ Closed:
 * The flow's shift sessions read each quad's scan clock latency after their
   parasitics, and the routed ECO holds the quads' chain inputs to 75 ps in
   shift; flat timing in shift passes at SS and FF (runs/16).
-* Each north feed-through input has a port buffer at its rank 1 register
-  (runs/16).
+* Each north feed-through input has a port buffer at its rank 1 register,
+  and the drivers of the longest held feed-through wires are sized for the
+  slew that sign-off reads there (runs/16).
 * `scan_mode` reaches each quad from a planned driver beside its pin.
 * The shift constraints clock each quad late by the tree's arrival at its
   `scan_clk` pin, with `pipe<k>_pclk` forwarded as in the functional modes
@@ -96,18 +94,14 @@ Closed:
 
 Open:
 
-* The top's `core_clk` setup on the 48 AHB-Lite input registers: -64.3 ps at
-  SS and -5.8 ps at TT in sign-off (-69.1 ps in the flow). Their 460 ps
+* The top's `core_clk` setup on the 48 AHB-Lite input registers: -63.6 ps at
+  SS and -5.1 ps at TT in sign-off (-68.6 ps in the flow). Their 460 ps
   budget counts from the mean clock arrival with the 5% derates over the
   whole insertion and no common-path credit, and hold against that arrival
   at FF takes buffers that cost about twice their delay at SS; this pass
   holds them to 10 ps at FF, since sign-off's parasitics read hold up to
   8.9 ps worse than the flow's, which cost about 18 ps of their setup. Three
   attempts are recorded in runs/13.
-* The slew at one feed-through register's input, 326.3 ps at SS against
-  320 ps, on a held M7 wire without repeaters that the routed ECO routed
-  22 um longer; the flow reads long wires' slew about 11% under sign-off and
-  gives held nets no margin (runs/16).
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
