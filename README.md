@@ -113,7 +113,8 @@ Open:
   (runs/13, runs/16).
 * Detailed routing of the top took 26 minutes in this pass against 2 in the
   fifth, at a crowded spot at the east end of the channel between quads 1
-  and 2 (runs/16); CI takes longer by as much.
+  and 2 (runs/16). A clean checkout of `b263a96` passed CI, 24 steps, in
+  89 minutes on 8 cores beside a sign-off run, against the aim of 30.
 * One of the thirteen rate-change trace runs fails at 3 ns, before any
   traffic, from a random start in which a reset synchronizer sees no edge
   (runs/10).
