@@ -38,6 +38,28 @@ proc hook_check_wiring {} {
   return [check_wiring]
 }
 
+# The nets with a wiring fault, from the listing that check_wiring prints: one line
+# a fault, its kind, the net, the layer and the place, then the tool's own count.
+proc hook_wiring_fault_nets {} {
+  with_output_to_variable listing {
+    set count [check_wiring -verbose]
+  }
+  set nets {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {^\s*(.*\S)\s+(\S+)\s+([MV][0-9]+)\s+\(} $line -> kind net layer]} {
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    } elseif {[string trim $line] ne "" && ![regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} {
+      error "wiring check: unread line: $line"
+    }
+  }
+  if {$count > 0 && [llength $nets] == 0} {
+    error "wiring check: $count faults, but no net in its listing"
+  }
+  return $nets
+}
+
 # Routing that does not converge is stopped, with its violations left for the report.
 proc hook_detailed_route_args {} {
   return [list -droute_time_limit $::route_time_limit]
