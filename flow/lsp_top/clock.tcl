@@ -108,8 +108,8 @@ set_propagated_clock [all_clocks]
 # paths from the port buffers take SLVT cells, the registers too, since the delay
 # that hold at FF needs costs least at SS in them and an SLVT flop sets up in half
 # the time. The cells are held, since hold repair would otherwise trade the flops
-# back to slower ones. The registers go on leaves of their own, each at the tap up
-# their branch that clocks them closest to its lead before the mean arrival that
+# back to slower ones. The registers go on one leaf of their own, at the tap up
+# their branch that clocks them closest to ahb_lead before the mean arrival that
 # their budget counts from: hold at FF then needs fewer buffers.
 set fast 0
 set held {}
@@ -130,95 +130,58 @@ foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -fl
 }
 puts "AHB-Lite inputs: $fast cells on their paths taken to SLVT"
 
-# The registers whose D comes from a port through buffers alone have no logic to
-# give them hold delay, and every picosecond of it that a buffer gives at FF costs
-# about two at SS. Clocked a picosecond earlier, such a register loses one of setup
-# at SS and needs about 0.7 less of hold delay at FF, so they take a leaf of their
-# own, tapped further up the tree (ahb_direct_lead), where hold at FF is met with
-# no buffer. The decode registers behind the AND gate have hold delay in their
-# logic and keep ahb_lead.
-proc ahb_is_direct {cell} {
-  set d [get_pins -of_objects $cell -filter "name == D"]
-  foreach inst [get_fanin -to $d -flat -only_cells] {
-    # The ports count as the top cell, which has no name.
-    if {[get_full_name $inst] in [list "" [get_full_name $cell]]} continue
-    if {![regexp {^(BUF|INV|HB)} [get_property $inst ref_name]]} {
-      return 0
-    }
-  }
-  return 1
+set sinks {}
+set clock_pins {}
+set sum_x 0
+set sum_y 0
+foreach cell [ahb_input_registers] {
+  set inst [$block findInst [get_full_name $cell]]
+  lappend sinks [$inst findITerm CLK]
+  lappend clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
+  set box [$inst getBBox]
+  incr sum_x [$box xMin]
+  incr sum_y [$box yMin]
 }
-proc ahb_leaf {name cells target} {
-  if {[llength $cells] == 0} {
-    puts "AHB-Lite inputs: no register for leaf $name"
-    return
-  }
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set sinks {}
-  set clock_pins {}
-  set sum_x 0
-  set sum_y 0
-  foreach cell $cells {
-    set inst [$block findInst [get_full_name $cell]]
-    lappend sinks [$inst findITerm CLK]
-    lappend clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
-    set box [$inst getBBox]
-    incr sum_x [$box xMin]
-    incr sum_y [$box yMin]
-  }
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::ahb_leaf_cell] clkbuf_$name]
-  set leaf_net [odb::dbNet_create $block clknet_$name]
-  $leaf_net setSigType CLOCK
-  set tap [[lindex $sinks 0] getNet]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $leaf_net
-  }
-  [$leaf findITerm Y] connect $leaf_net
-  place_on_site $leaf [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]
-  global_connect
-  set best {}
-  for {set level 1} {$level <= 5} {incr level} {
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tap [[[$iterm getInst] findITerm A] getNet]
-        break
-      }
-    }
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $tap
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival core_clk]
-    set total 0.0
-    foreach pin $clock_pins {
-      set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    }
-    set lead [expr {$mean - $total / [llength $sinks]}]
-    puts [format "AHB-Lite inputs, %s: tap %d levels up at %s, %.1f ps before the mean" $name $level [$tap getName] $lead]
-    if {$best eq "" || abs($lead - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $lead $tap $level]
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $ahb_leaf_cell] clkbuf_ahb_inputs]
+set leaf_net [odb::dbNet_create $block clknet_ahb_inputs]
+$leaf_net setSigType CLOCK
+set tap [[lindex $sinks 0] getNet]
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $leaf_net
+}
+[$leaf findITerm Y] connect $leaf_net
+place_on_site $leaf [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]
+global_connect
+set best {}
+for {set level 1} {$level <= 4} {incr level} {
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [[[$iterm getInst] findITerm A] getNet]
+      break
     }
   }
-  lassign $best lead tap level
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $tap
-  puts [format "AHB-Lite inputs: %d registers on leaf %s tapped %d levels up, %.1f ps before the mean" [llength $sinks] $name $level $lead]
-}
-set direct {}
-set decode {}
-foreach cell [ahb_input_registers] {
-  if {[ahb_is_direct $cell]} {
-    lappend direct $cell
-  } else {
-    lappend decode $cell
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk]
+  set total 0.0
+  foreach pin $clock_pins {
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  set lead [expr {$mean - $total / [llength $sinks]}]
+  puts [format "AHB-Lite inputs: tap %d levels up at %s, %.1f ps before the mean" $level [$tap getName] $lead]
+  if {$best eq "" || abs($lead - $ahb_lead) < abs([lindex $best 0] - $ahb_lead)} {
+    set best [list $lead $tap $level]
   }
 }
-ahb_leaf ahb_inputs $decode $ahb_lead
-ahb_leaf ahb_direct $direct $ahb_direct_lead
+lassign $best lead tap level
+[$leaf findITerm A] disconnect
+[$leaf findITerm A] connect $tap
 foreach inst $held {
   $inst setDoNotTouch 1
 }
+puts [format "AHB-Lite inputs: %d registers on a leaf tapped %d levels up, %.1f ps before the mean" [llength $sinks] $level $lead]
 read_sdc $::env(SDC_HIGH)
 set_propagated_clock [all_clocks]
 

@@ -56,10 +56,7 @@ set insertion_exclude {}
 # Their 460 ps budget counts from the mean clock arrival, with the derates over the
 # whole insertion and no common-path credit: about 33 ps of setup at SS and 21 ps of
 # hold at FF. Each picosecond of hold buffering at FF costs about two at SS.
-# Leads before the mean arrival, as the tree stage measures them: the decode
-# registers' leaf, and the leaf of those whose D comes straight from a port.
 set ahb_lead 15.0
-set ahb_direct_lead 62.0
 set ahb_leaf_cell BUFx12f_ASAP7_75t_SL
 set ahb_hold_margin 0
 
