@@ -43,25 +43,7 @@ set seen {}
 foreach path $paths {
   set pin [get_property $path endpoint]
   set pin_name [get_full_name $pin]
-  # An output port takes its delay at the input of the one-input cell that drives
-  # it, since the port's own net may be a long held feed-through wire: in shift the
-  # fabric tree's registers launch to the south ports about 100 ps before the core
-  # tree's mean arrival, which their hold counts from.
-  if {[string first / $pin_name] < 0} {
-    set port [get_ports -quiet $pin_name]
-    if {![llength $port] || [get_property $port direction] ne "output"} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-    set inputs [get_pins -quiet -of_objects [get_cells -quiet -of_objects $driver] -filter "direction == input"]
-    if {[llength $driver] != 1 || [llength $inputs] != 1} {
-      puts "routed ECO $mode: output $pin_name under its margin, but not driven by a one-input cell"
-      continue
-    }
-    set pin $inputs
-    set pin_name [get_full_name $pin]
-  }
-  if {[dict exists $seen $pin_name]} {
+  if {[string first / $pin_name] < 0 || [dict exists $seen $pin_name]} {
     continue
   }
   dict set seen $pin_name 1
@@ -176,7 +158,9 @@ global_route -end_incremental
 detailed_route -output_drc $reports/final_eco_${mode}_drc.rpt -verbose 1 {*}[hook_detailed_route_args]
 
 # A net that the router leaves with a ring or an open, which it does not count as a
-# violation, is routed again; one rerouted net in a crowded channel had a ring.
+# violation, is routed again: in one layout the shift session's reroute left a ring
+# on a scan enable net in the crowded spot at the east end of the channel between
+# quads 1 and 2.
 for {set round 1} {$round <= 2} {incr round} {
   set faulty [hook_wiring_fault_nets]
   if {[llength $faulty] == 0} {
