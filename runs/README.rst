@@ -269,3 +269,48 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 20,111 (core)
+   * - 17_release_and_ahb_study (direct leaf, tree stage)
+     - top
+     - tree and its hold repair
+     - -30.0 (flow; -3.1 on the 45 direct registers)
+     - -77.9
+     - not timed at FF
+     -
+     -
+     - 129,884 (core)
+   * - 17_release_and_ahb_study (direct leaf, routed)
+     - top
+     - GDS; one wiring fault
+     - -42.9 (flow)
+     - -158.2
+     - +10.1 (flow), -11.3 (shift)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 17_release_and_ahb_study (direct leaf, output-port ECO)
+     - top
+     - GDS; sign-off of slack and electrical rules
+     - -44.3 (sign-off; flow -42.9)
+     - -285.7 (sign-off)
+     - -4.8 (sign-off, 279 endpoints)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 17_release_and_ahb_study (release 1.0, clean checkout)
+     - top
+     - make signoff from a clean checkout, SIGNOFF OPEN
+     - -63.6 (sign-off; flow -68.6)
+     - -1,690 (sign-off)
+     - +4.2 (sign-off), +12.1 (shift)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 17_release_and_ahb_study (release 1.0, clean checkout)
+     - quad
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +9.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)

@@ -10,27 +10,34 @@ east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
 <img src="runs/pictures/lsp_top_route_pass6.png" height="320" alt="top level routed, sixth pass"> <img src="runs/pictures/lsp_quad_route.png" height="220" alt="quad routed">
 
-**Release 1.0. The quad is signed off; the top is not.** The quad's sign-off
-with the release bars (`signoff run --release`) ends `SIGNOFF PASS`, 28
-checks (runs/16). The top's release layout (layout C of runs/16) ends its
-whole sign-off run `SIGNOFF OPEN`: 27 checks pass, among them DRC, LVS, IR
-drop, power, bench, gate-level runs, mutants, clocks, constraints and
-exceptions, and hold passes at every corner in all three modes. It misses
-setup on the 48 AHB-Lite input registers alone (-63.6 ps at SS, -5.1 ps at
-TT), and sign-off's port-buffer rule counts the PIPE ports at the quads'
-abstracts (a `tool:` row). Both are listed below and in `signoff/pending`.
+**Release 1.0. The quad is signed off; the top is not.** `make signoff` from
+a clean checkout of commit `f9565b3`, the release commit, rebuilt both levels
+bit for bit and ran both whole sign-offs (runs/17): the quad ends `SIGNOFF
+PASS` (26 checks pass; the lock check has nothing to compare in a bare
+clone), and the top ends `SIGNOFF OPEN` (26 checks pass, among them DRC,
+LVS, IR drop, power, bench, gate-level runs, mutants, clocks, constraints and
+exceptions; hold passes at every corner in all three modes). The
+quad's sign-off with the release bars (`signoff run --release`) ends
+`SIGNOFF PASS`, 28 checks, on the same layout (runs/16). The top misses setup
+on the 48 AHB-Lite input registers alone (-63.6 ps at SS, -5.1 ps at TT), and
+sign-off's port-buffer rule counts the PIPE ports at the quads' abstracts (a
+`tool:` row). Both are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` that made them. The quad's layout is
-that of commit `50d6983` (runs/09), signed off again at `11e8543` (runs/13)
-and with the release bars in runs/16; the top's figures are from commit
-`4124ad9` (runs/16, layout C). The RAM has a typical view only, so every top
-figure through a RAM, IR drop and power included, is an estimate.
+that of commit `50d6983` (runs/09), signed off again at `11e8543` (runs/13),
+with the release bars in runs/16, and from a clean checkout of `f9565b3` in
+runs/17; the top's layout is layout C of commit `4124ad9` (runs/16), which a
+clean checkout of `f9565b3` rebuilt bit for bit and signed off in runs/17.
+Sign-off figures below are from that run unless another record is named. The
+RAM has a typical view only, so every top figure through a RAM, IR drop and
+power included, is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
 | quad sign-off, release bars | SIGNOFF PASS | PASS, 28 checks | runs/16 |
+| quad sign-off, clean checkout | SIGNOFF PASS | PASS, 26 checks | runs/17 |
 | quad die area | at most 20,450 um2 | 20,370 um2 | runs/13 |
 | quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 77,289 / 89,929 | runs/09 |
 | quad sign-off slack, 3 modes, 3 corners | all pass | setup +9.1 ps, hold +12.4 ps | runs/13 |
@@ -39,19 +46,19 @@ figure through a RAM, IR drop and power included, is an estimate.
 | quad IR drop | at most 0.6% | 0.42% | runs/13 |
 | quad SLVT share | at most 35% | 8.1% | runs/09 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/16 |
-| top sign-off | SIGNOFF PASS | OPEN, 27 checks pass | runs/16 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -63.6 (flow -68.6, AHB-Lite inputs alone; -5.1 at TT) / flow +61.7 ps | runs/16 |
-| top hold WNS, FF, functional / shift | 0 ps | sign-off +4.2 / +12.1 ps (flow +10.0 / +5.3) | runs/16 |
-| top router DRC / sign-off DRC | 0 | 0 / pass | runs/16 |
+| top sign-off | SIGNOFF PASS | OPEN, 26 checks pass (27 with the lock check, runs/16) | runs/17 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -63.6 (flow -68.6, AHB-Lite inputs alone; -5.1 at TT) / flow +61.7 ps | runs/17, runs/16 |
+| top hold WNS, FF, functional / shift | 0 ps | sign-off +4.2 / +12.1 ps (flow +10.0 / +5.3) | runs/17, runs/16 |
+| top router DRC / sign-off DRC | 0 | 0 / pass | runs/17 |
 | top skew, `core_clk` / `fabric_clk`, SS | at most 60 ps | 54.8 / 34.8 ps | runs/16 |
 | top insertion `core_clk`, SS | 650 ps | 399.9 ps | runs/16 |
-| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/14, runs/16 |
+| top IR drop, VDD / VSS (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.67% / 1.72% | runs/14, runs/16, runs/17 |
 | top slew at SS (sign-off) | at most 320 ps | 302.4 ps | runs/16 |
 | top SLVT share | at most 35% | 27.8% | runs/16 |
 | RX latency | at most 16 cycles | 15.10 | bench, latency run |
 | RX and TX bytes per cycle | at least 79 | 79.79 and 79.80 | bench, workload run |
 | rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.5 to 17.5 / 46.7 | runs/10 |
-| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/16 |
+| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/17 |
 | mutants caught, top / quad | at least 85% | pass / 26 of 30 | sign-off, runs/16 / runs/13 |
 
 ## What is closed and what is open
@@ -78,6 +85,13 @@ Closed:
   and the drivers of the longest held feed-through wires are sized for the
   slew that sign-off reads there (runs/16).
 * `scan_mode` reaches each quad from a planned driver beside its pin.
+* `make signoff` from a clean checkout of the release commit rebuilds both
+  levels bit for bit and runs both whole sign-offs; `make views phy-view`
+  then writes every hand-off view and the PHY view from that checkout
+  (runs/17).
+* Each session of the routed ECO routes again any net that the wiring check
+  finds with a ring or an open, which the router does not count as a
+  violation (runs/17).
 * The shift constraints clock each quad late by the tree's arrival at its
   `scan_clk` pin, with `pipe<k>_pclk` forwarded as in the functional modes
   (runs/13, runs/15).
@@ -100,8 +114,14 @@ Open:
   whole insertion and no common-path credit, and hold against that arrival
   at FF takes buffers that cost about twice their delay at SS; this pass
   holds them to 10 ps at FF, since sign-off's parasitics read hold up to
-  8.9 ps worse than the flow's, which cost about 18 ps of their setup. Three
-  attempts are recorded in runs/13.
+  8.9 ps worse than the flow's, which cost about 18 ps of their setup. Four
+  attempts are recorded in runs/13 and runs/17. The fourth put the 45
+  registers fed straight from a port on a leaf of their own, 63 ps before the
+  mean arrival: the flow met them (-4.4 ps at worst, -42.9 ps on the three
+  decode registers), but sign-off holds port registers within 31.25 ps of the
+  mean, the specification holds a domain's skew to 60 ps (the flow read
+  116.1 ps), and 279 link-layer inputs under the leaf's tap missed hold at
+  FF in sign-off, so it was taken back out.
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
@@ -111,16 +131,14 @@ Open:
   taken out again; the crossing met in the layouts of the fifth and sixth
   passes, from different flow changes, but stays placement-dependent
   (runs/13, runs/16).
-* Detailed routing of the top took 26 minutes in this pass against 2 in the
-  fifth, at a crowded spot at the east end of the channel between quads 1
-  and 2 (runs/16). A clean checkout of `b263a96` passed CI, 24 steps, in
-  89 minutes on 8 cores beside a sign-off run, against the aim of 30.
+* CI takes about 52 minutes (a clean checkout of `7a63e18` in CI) against
+  the aim of 30. Its path is the flow: in runs/17's clean build the quad took
+  3 minutes and the top 39, 18 of them in detailed routing at a crowded spot
+  over the east end of the feed-through's rank 2 region, between quads 1 and
+  2, and 13 in the routed ECO (runs/16, runs/17).
 * One of the thirteen rate-change trace runs fails at 3 ns, before any
   traffic, from a random start in which a reset synchronizer sees no edge
   (runs/10).
-* `make signoff` has not been run from a clean checkout of the release
-  commit; the release runs were run from the working build, whose layouts
-  a clean checkout rebuilt in CI (runs/16).
 
 ## Running it
 
