@@ -51,7 +51,8 @@ The attempt put the 45 direct registers on a leaf of their own
 (``clkbuf_ahb_direct``), tapped four levels up the tree, 62.8 ps before the
 mean arrival as the tree stage measures it, and kept the decode registers on
 the leaf at ``ahb_lead``. Judged at the tree stage with its hold repair, on
-layout C's placement (flow, SS, worst / median of the 48):
+layout C's placement (flow, SS, worst / median of the 60 worst endpoints in
+the AHB-Lite registers):
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +68,8 @@ layout C's placement (flow, SS, worst / median of the 48):
      - 3 endpoints, 148 buffers
    * - the same, decode leaf one level higher (30.9 ps before)
      - -66.3 / -19.8 ps
-     - 48 endpoints, 283 buffers: three on each decode path, one on
-       ``write_data[3]``
+     - 48 endpoints, 283 buffers: three on ``ahb_hreadyout``'s path, one
+       on ``write_data[3]``
 
 The second trial shows how near the hold edge these paths sit: with the
 decode leaf moved, every AHB-Lite endpoint came under hold before the
@@ -82,7 +83,7 @@ FF. The first was laid out (commit ``53cee58``) and routed with the flow's
    * - figure
      - layout C
      - direct leaf
-   * - ``core_clk`` setup WNS / TNS, global route
+   * - ``core_clk`` setup WNS, global route
      - -58.6 ps
      - -37.5 ps
    * - ``core_clk`` setup WNS / TNS, routed
@@ -142,9 +143,12 @@ Why it was taken back out (commit ``60e700a``):
 * The leaf's wire hangs on ``clknet_5_0_0`` and slows the rest of that net's
   subtree: ``clkbuf_6_1__f__12363_`` takes 37.2 ps at FF in the flow where
   layout C's took 21.3. In sign-off, which reads long clock wires later than
-  the flow (runs/13, runs/16), 279 link-layer input registers under that
-  subtree then miss hold at FF by up to 4.8 ps, against +4.2 ps at worst on
-  layout C. In shift the subtree holds the mean-arrival register that the
+  the flow (runs/13, runs/16), 279 input registers then miss hold at FF by
+  up to 4.8 ps, against +4.2 ps at worst on layout C: 277 take the link
+  layer's TX inputs into the skid buffer (``u_tx_skid``), 2 take
+  ``ahb_htrans``. The worst, ``u_tx_skid/skid_data[620]``, is clocked
+  through ``clkbuf_6_1__f__12363_`` (39.2 ps at FF in sign-off); the others'
+  clock paths were not read one by one. In shift the subtree holds the mean-arrival register that the
   outputs' hold counts from, which moved 15.5 ps later, and the south
   feed-through outputs ``fab_s_data[220]`` and ``[257]`` missed by 11.3 and
   6.7 ps in the flow, since the routed ECO left output ports alone. The

@@ -120,8 +120,8 @@ Open:
   mean arrival: the flow met them (-4.4 ps at worst, -42.9 ps on the three
   decode registers), but sign-off holds port registers within 31.25 ps of the
   mean, the specification holds a domain's skew to 60 ps (the flow read
-  116.1 ps), and 279 link-layer inputs under the leaf's tap missed hold at
-  FF in sign-off, so it was taken back out.
+  116.1 ps), and 279 inputs, 277 of them the link layer's TX inputs, missed
+  hold at FF in sign-off, so it was taken back out.
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
