@@ -244,9 +244,26 @@ level's GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at SS and FF
 and the three modes' constraints, and the PHY view (2,532 PIPE pins, read
 back by the timer with 0 faults), in 185 s.
 
-The quad's sign-off with the release bars was not run again from the clean
-checkout; its run in runs/16 was made on a build whose final DEF equals this
-one.
+The quad's sign-off with the release bars was run in the same clean
+checkout after the top's run; see below.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of ``45c52da`` (the release commit with
+this record), with an empty home folder and 15 cores, passed its 24 steps in
+61 minutes, with the quad's release run below beside it; both levels' final
+DEF files equal layout C and the quad of runs/13. The top's flow step took
+53 of them.
+
+The quad with the release bars, in the clean checkout of ``f9565b3`` after
+``make signoff``, on 6 cores beside the CI run above::
+
+    signoff run signoff/lsp_quad.toml --release -j 6 --out build/signoff/release_quad
+    SIGNOFF PASS lsp_quad: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+It took 70 minutes. The top was not run with the release bars, since it has
+open items; its run above stands for it.
 
 What was not run or checked
 ---------------------------

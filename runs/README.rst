@@ -307,7 +307,7 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 129,884 (core)
    * - 17_release_and_ahb_study (release 1.0, clean checkout)
      - quad
-     - make signoff from a clean checkout, SIGNOFF PASS
+     - make signoff, then the release bars, from a clean checkout: SIGNOFF PASS
      - +9.1 (sign-off)
      - 0
      - +12.4 (sign-off)

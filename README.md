@@ -16,9 +16,9 @@ bit for bit and ran both whole sign-offs (runs/17): the quad ends `SIGNOFF
 PASS` (26 checks pass; the lock check has nothing to compare in a bare
 clone), and the top ends `SIGNOFF OPEN` (26 checks pass, among them DRC,
 LVS, IR drop, power, bench, gate-level runs, mutants, clocks, constraints and
-exceptions; hold passes at every corner in all three modes). The
-quad's sign-off with the release bars (`signoff run --release`) ends
-`SIGNOFF PASS`, 28 checks, on the same layout (runs/16). The top misses setup
+exceptions; hold passes at every corner in all three modes). The quad's
+sign-off with the release bars (`signoff run --release`) in that checkout
+ends `SIGNOFF PASS`, 27 checks (runs/17). The top misses setup
 on the 48 AHB-Lite input registers alone (-63.6 ps at SS, -5.1 ps at TT), and
 sign-off's port-buffer rule counts the PIPE ports at the quads' abstracts (a
 `tool:` row). Both are listed below and in `signoff/pending`.
@@ -36,7 +36,7 @@ power included, is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off, release bars | SIGNOFF PASS | PASS, 28 checks | runs/16 |
+| quad sign-off, release bars, clean checkout | SIGNOFF PASS | PASS, 27 checks | runs/17 |
 | quad sign-off, clean checkout | SIGNOFF PASS | PASS, 26 checks | runs/17 |
 | quad die area | at most 20,450 um2 | 20,370 um2 | runs/13 |
 | quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 77,289 / 89,929 | runs/09 |
@@ -131,8 +131,8 @@ Open:
   taken out again; the crossing met in the layouts of the fifth and sixth
   passes, from different flow changes, but stays placement-dependent
   (runs/13, runs/16).
-* CI takes about 52 minutes (a clean checkout of `7a63e18` in CI) against
-  the aim of 30. Its path is the flow: in runs/17's clean build the quad took
+* CI takes about 52 minutes (a clean checkout of `7a63e18` in CI; 61 for
+  `45c52da` beside a sign-off run, runs/17) against the aim of 30. Its path is the flow: in runs/17's clean build the quad took
   3 minutes and the top 39, 18 of them in detailed routing at a crowded spot
   over the east end of the feed-through's rank 2 region, between quads 1 and
   2, and 13 in the routed ECO (runs/16, runs/17).
