@@ -37,13 +37,34 @@ set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_pa
 if {$mode eq "shift"} {
   lappend paths {*}[find_timing_paths -path_delay min -to [get_pins u_quad*/scan_in*] -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $quad_scan_in_eco_margin]
+  lappend paths {*}[find_timing_paths -path_delay min -from [get_ports scan_in*] -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $scan_in_eco_margin]
 }
 set failing {}
 set seen {}
 foreach path $paths {
   set pin [get_property $path endpoint]
   set pin_name [get_full_name $pin]
-  if {[string first / $pin_name] < 0 || [dict exists $seen $pin_name]} {
+  # An output port takes its delay at the input of the one-input cell that drives
+  # it, since the port's own net may be a long held feed-through wire: in shift the
+  # fabric tree's registers launch to the south ports about 100 ps before the core
+  # tree's mean arrival, which their hold counts from, and with the ranks in their
+  # bits' columns the wires to the south ports lost their runs along the channel.
+  if {[string first / $pin_name] < 0} {
+    set port [get_ports -quiet $pin_name]
+    if {![llength $port] || [get_property $port direction] ne "output"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set inputs [get_pins -quiet -of_objects [get_cells -quiet -of_objects $driver] -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $inputs] != 1} {
+      puts "routed ECO $mode: output $pin_name under its margin, but not driven by a one-input cell"
+      continue
+    }
+    set pin $inputs
+    set pin_name [get_full_name $pin]
+  }
+  if {[dict exists $seen $pin_name]} {
     continue
   }
   dict set seen $pin_name 1
@@ -52,6 +73,8 @@ foreach path $paths {
     set margin $ahb_eco_margin
   } elseif {$mode eq "shift" && [string match {u_quad*/scan_in*} $pin_name]} {
     set margin $quad_scan_in_eco_margin
+  } elseif {$mode eq "shift" && [string match {scan_in*} [get_full_name [get_property $path startpoint]]]} {
+    set margin $scan_in_eco_margin
   }
   set slack [get_property $path slack]
   if {$slack < $margin} {
@@ -89,6 +112,11 @@ if {$mode eq "high"} {
       set master [[$inst getMaster] getName]
       if {[regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind size library] && $size < 8} {
         $inst swapMaster [[ord::get_db] findMaster ${kind}x8_$library]
+        # A driver held in its feed-through column is let go, so that legalizing
+        # can find room for its larger size.
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+          $inst setPlacementStatus PLACED
+        }
         lappend resized $inst
       }
     }

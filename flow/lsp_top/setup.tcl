@@ -67,10 +67,12 @@ set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # worst slack there reached -117 ps in layouts that routed to -87 ps.
 set route_start_slack -150
 set routed_hold_margin 5
-# Shift has 10 ns of setup room, and the routed shift hold at the chain inputs read
-# 9 ps worse in the flat timing session than in the flow's own, so shift is repaired
-# with a wider margin.
-set routed_shift_hold_margin 20
+# Shift is repaired to the margin of the functional modes. The chain inputs of the
+# quads, which flat timing reads worse than the flow does, take their own margin
+# in the routed ECO below. With the feed-through in its columns, a margin of 20 ps
+# found 3,355 endpoints under it in shift and took 8,121 hold buffers; at 5 ps the
+# session finds 297 and takes 1,617.
+set routed_shift_hold_margin 5
 set route_time_limit 3600
 # Routed ECO: delay buffers and their delay at FF in ps, smallest first.
 # Sign-off's parasitics put the long clock wires later than the flow's own
@@ -86,6 +88,10 @@ set ahb_eco_margin 10.0
 # inputs 40 to 63 ps worse (runs/15, runs/16). The routed ECO gives them that much
 # more, and some room.
 set quad_scan_in_eco_margin 75.0
+# The top's own chain heads, the registers that take a scan_in port: sign-off read
+# the five worst 12.9 ps below the flow (runs/18; scan_in[36] to an AHB-Lite
+# register's scan input, -1.7 ps against the flow's +11.2), so they take 25 ps.
+set scan_in_eco_margin 25.0
 set eco_hold_delays {BUFx2_ASAP7_75t_SL 8.0 BUFx2_ASAP7_75t_L 9.0 BUFx2_ASAP7_75t_R 11.0}
 set eco_hold_cells [dict keys $eco_hold_delays]
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -143,6 +149,190 @@ proc feed_through_nets {} {
     }
   }
   return [lsort -unique $nets]
+}
+
+# FEED-THROUGH COLUMNS
+# Each bit's rank registers stand in their channels straight below the bit's north
+# port, which stands above its south port, so that the held M7 wires between them
+# run straight down over the quads. Left to the placer, the ranks gathered at both
+# ends of the channels, up to 100 um from their bits' ports: the wires then ran
+# along the channels to their ends, and at the east end of the channel between
+# quads 1 and 2 the router took 9 rounds and most of its 18 minutes. Each register
+# stands with the inverter or buffer that its QN drives, and in rank 1 with its
+# port buffer, side by side on the free sites nearest its port's x in one of its
+# region's rows, the rows taken in turn. With the registers alone in place, the
+# placer put their inverters up to 90 um away, and a register's QN wire reached
+# 504 ps of slew at SS. They stay where they are put (FIRM), and the placer places
+# the rest about them.
+proc place_feed_through_columns {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set placed 0
+  set worst 0
+  foreach rank {1 2 3} {
+    set region [$block findRegion feed_rank$rank]
+    set group [$block findGroup feed_rank$rank]
+    if {$region eq "NULL" || $group eq "NULL"} {
+      error "feed-through columns: no region of rank $rank"
+    }
+    set pieces {}
+    set y_low {}
+    set y_high {}
+    foreach box [$region getBoundaries] {
+      lappend pieces [list [$box xMin] [$box xMax]]
+      set y_low [expr {$y_low eq "" ? [$box yMin] : min($y_low, [$box yMin])}]
+      set y_high [expr {$y_high eq "" ? [$box yMax] : max($y_high, [$box yMax])}]
+    }
+    set pieces [lsort -integer -index 0 $pieces]
+    # Rows of the channel, and the sites that cells (taps) already hold in them.
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+        dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+      }
+    }
+    if {[dict size $rows] == 0} {
+      error "feed-through columns: no row in the channel of rank $rank"
+    }
+    set taken {}
+    foreach y [dict keys $rows] {
+      dict set taken $y {}
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[dict exists $taken [$box yMin]]} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+    # Each register by the x of its north port, with the cells it stands with, west
+    # to east: its port buffer, itself, the cell its QN drives.
+    set clusters {}
+    foreach inst [$group getInsts] {
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      # The database escapes the brackets of a bus bit.
+      set name [string map [list "\\" ""] [$inst getName]]
+      if {![regexp "rank${rank}_(\[a-z\]+)(\\\[(\[0-9\]+)\\\])?" $name -> field - bit]} {
+        error "feed-through columns: cannot read the bit of [$inst getName]"
+      }
+      set port [expr {$bit eq "" ? "fab_n_$field" : "fab_n_${field}\[$bit\]"}]
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} {
+        error "feed-through columns: no port $port for [$inst getName]"
+      }
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      set cells {}
+      set driver [feed_through_neighbour [$inst findITerm D] input]
+      if {$driver ne "" && [$driver getGroup] eq $group} {
+        lappend cells $driver
+      }
+      lappend cells $inst
+      set load [feed_through_neighbour [$inst findITerm QN] output]
+      if {$load ne ""} {
+        lappend cells $load
+      }
+      lappend clusters [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $cells]
+    }
+    set row_list [lsort -integer [dict keys $rows]]
+    set turn 0
+    foreach entry [lsort -integer -index 0 $clusters] {
+      lassign $entry target cells
+      set width 0
+      foreach cell $cells {
+        incr width [[$cell getMaster] getWidth]
+      }
+      set best {}
+      # Rows in turn from this register's, so that neighbouring bits share no row.
+      for {set step 0} {$step < [llength $row_list]} {incr step} {
+        set y [lindex $row_list [expr {($turn + $step) % [llength $row_list]}]]
+        lassign [dict get $rows $y] row_x_low row_x_high site orient
+        foreach piece $pieces {
+          lassign $piece piece_low piece_high
+          set low [expr {max($piece_low, $row_x_low)}]
+          set high [expr {min($piece_high, $row_x_high) - $width}]
+          if {$high < $low} {
+            continue
+          }
+          # The site nearest the target in this piece, then outwards to a free one.
+          set x [expr {max($low, min($target - $width / 2, $high))}]
+          set x [expr {$row_x_low + (($x - $row_x_low) / $site) * $site}]
+          if {$x < $low} {
+            set x [expr {$x + $site}]
+          }
+          foreach direction {1 -1} {
+            for {set candidate $x} {$candidate >= $low && $candidate <= $high} {incr candidate [expr {$direction * $site}]} {
+              set free 1
+              foreach span [dict get $taken $y] {
+                if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                  set free 0
+                  break
+                }
+              }
+              if {$free} {
+                set distance [expr {abs($candidate + $width / 2 - $target)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                  set best [list $distance $candidate $y $orient]
+                }
+                break
+              }
+            }
+          }
+        }
+        if {$best ne "" && [lindex $best 0] <= $width} {
+          break
+        }
+      }
+      if {$best eq ""} {
+        error "feed-through columns: no free site for the cells of [[lindex $cells 0] getName]"
+      }
+      lassign $best distance x y orient
+      foreach cell $cells {
+        $cell setOrient $orient
+        $cell setLocation $x $y
+        $cell setPlacementStatus FIRM
+        set x [expr {$x + [[$cell getMaster] getWidth]}]
+        incr placed
+      }
+      dict lappend taken $y [list [expr {$x - $width}] $x]
+      set worst [expr {max($worst, $distance)}]
+      incr turn
+    }
+  }
+  puts [format "feed-through columns: %d cells below their ports, the farthest %.2f um off" \
+    $placed [expr {$worst / double($dbu)}]]
+}
+
+# The one-input cell on the other side of a register's pin: the driver of its D
+# (direction input) or the only load of its QN besides the register's own scan
+# input (direction output); empty if there is none.
+proc feed_through_neighbour {iterm direction} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set found {}
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq [$iterm getInst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {($direction eq "input" && [$other isOutputSignal]) || ($direction eq "output" && [$other isInputSignal])} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    return ""
+  }
+  set inst [lindex $found 0]
+  if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
 }
 
 # The feed-through is wired on M7 over the quads with no repeaters, which could only
@@ -207,6 +397,9 @@ proc level_place_setup {} {
     }
   }
   puts "feed-through: $sized drivers taken to the x3 size"
+  if {$::env(STAGE) eq "3_place"} {
+    place_feed_through_columns
+  }
 }
 
 # CLOCK ROOTS
