@@ -56,12 +56,17 @@ export SC_LEFS="$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $
 
 project_plan() {
   # FLOW AT FULL SIZE
-  # The flow's threads are pinned, so that layouts repeat bit for bit. The steps on
-  # other lines share the 7 cores left beside it, and all 15 once it ends.
+  # The flow's threads are pinned at 8, so that layouts repeat bit for bit. The
+  # steps on other lines share the cores left beside it, and all 15 once it ends.
+  # The top's early sign-off, whose checks run one to a core for about 22 minutes,
+  # is the longest step once the top routes in minutes: it starts as soon as the
+  # top is placed, ahead of the top's flow, which then runs its 8 threads on the 5
+  # cores or more that are free.
   plan place_quad 8 - make place-quad NUM_THREADS=8
   plan flow_quad 8 place_quad make build-quad route-picture-quad NUM_THREADS=8
   plan place_top 8 flow_quad make place-top NUM_THREADS=8
-  plan flow_top 8 place_top make build-top route-picture-top NUM_THREADS=8
+  plan early_top 3 place_top signoff_step signoff/lsp_top.toml --early build/lsp_top/3_place.def -j 3
+  plan flow_top 5-8 place_top make build-top route-picture-top NUM_THREADS=8
 
   # FUNCTION AND EARLY SIGN-OFF
   plan mutants_top 4 - signoff_step signoff/lsp_top.toml --only mutants,coverage -j 4 --out build/signoff/mutants_top
@@ -72,7 +77,6 @@ project_plan() {
   plan early_quad 3-8 place_quad signoff_step signoff/lsp_quad.toml --early build/lsp_quad/3_place.def -j %cores%
   plan bench_top 2 - signoff_step signoff/lsp_top.toml --only lock,design,bench -j 2 --out build/signoff/bench_top
   plan floorplan_top 1 place_top floorplan_check lsp_top
-  plan early_top 3-8 place_top signoff_step signoff/lsp_top.toml --early build/lsp_top/3_place.def -j %cores%
 
   # CHECKS OF THE ROUTED LEVELS
   # Equivalence leaves the flow's stamps to the flow steps (make -o), because two makes
