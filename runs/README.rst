@@ -314,3 +314,39 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 20,111 (core)
+   * - 18_feed_through_columns (layout D)
+     - top
+     - GDS; sign-off of slack and electrical rules
+     - -63.5 (sign-off; flow -76.3)
+     - -1,642 (sign-off)
+     - +0.3 (sign-off)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 18_feed_through_columns (TX first-register strips, not taken)
+     - top
+     - GDS
+     - -68.1 (flow; 2 RX endpoints -4.7 and -2.2)
+     - -1,599 (flow)
+     - +10.0 (flow)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 18_feed_through_columns (release 1.1, clean checkout)
+     - top
+     - make signoff from a clean checkout, SIGNOFF OPEN
+     - -63.5 (sign-off; flow -76.3)
+     - -1,642 (sign-off)
+     - +0.3 (sign-off), +9.5 (shift)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 18_feed_through_columns (release 1.1, clean checkout)
+     - quad
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +9.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)

@@ -24,17 +24,17 @@ lsp_top,bench_rx_latency_cycles,15.1
 lsp_top,bench_tx_bytes_per_cycle,79.8
 lsp_top,bench_tx_lane_skew_low_ps,235
 lsp_top,bench_tx_lane_skew_ps,235
-lsp_top,cell_area_um2,7851.67
+lsp_top,cell_area_um2,7667.8
 lsp_top,core_area_um2,129885
 lsp_top,die_area_um2,129918
-lsp_top,excepted_endpoints,49432
+lsp_top,excepted_endpoints,49424
 lsp_top,exceptions,24
-lsp_top,hold_slack_ns,0.004248
+lsp_top,hold_slack_ns,0.000274
 lsp_top,max_delays_ns,17.4583
 lsp_top,multicycles,3
 lsp_top,period_ns,0.625
-lsp_top,power_mw,231.79
-lsp_top,setup_slack_ns,-0.063555
+lsp_top,power_mw,229.296
+lsp_top,setup_slack_ns,-0.063468
 lsp_top,synth_cells,34538
-lsp_top,timed_endpoints,101280
-lsp_top,wire_length_um,1.25776e+06
+lsp_top,timed_endpoints,101274
+lsp_top,wire_length_um,1.16924e+06
