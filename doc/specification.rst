@@ -353,7 +353,9 @@ two lanes can frame on consecutive sets while one is in flight.
 The deskew counts core cycles from the edge at which the first active lane
 takes its marked word. If every active lane has taken its own within W
 cycles, it releases as before. Otherwise it discards every lane's words,
-lowers ``ctl_rx_frame`` for a hold-off and searches again. At 8b/10b the
+lowers ``ctl_rx_frame`` for a hold-off and searches again. It begins a
+search with the same hold-off when a marked word reached it while the search
+was stopped, between the end of the RX drain and step 5. At 8b/10b the
 window closes only once a lane past its mark has taken a COM. Lanes cannot be
 one set apart before a later set has begun, so a lone EIEOS still aligns
 lanes skewed beyond W.
@@ -610,9 +612,8 @@ are given in the interface specification. We implement them as follows.
 
 The deskew discards RX words from the end of the RX drain in step 3 until
 step 5. A lane that regains lock and frames in that time has its mark
-dropped and marks nothing more until a retry. If every active lane does so,
-no retry comes, and the start waits until the link layer requests another
-change. The RX
+dropped, so the deskew then begins its search with a retry, and every lane
+frames again on the next framing ordered set. The RX
 crossbar clears its stage and output slots at the same point, so a word left
 from the old link is never delivered with the new width's byte count. No
 byte is lost, because both directions are empty before ``pclk`` changes.

@@ -54,6 +54,7 @@ module lsp_deskew
   logic [LINK_LANES-1:0] head_valid;
   logic [LINK_LANES-1:0] found;
   logic [LINK_LANES-1:0] com_seen;
+  logic [LINK_LANES-1:0] mark_waiting;
   logic [LINK_LANES-1:0] arrival;
   logic [LINK_LANES-1:0] lane_empty;
   logic [LINK_LANES-1:0] at_front;
@@ -81,6 +82,9 @@ module lsp_deskew
   logic       expire;
   logic [7:0] retry_left;
   logic [2:0] retry_number;
+  logic       run_before;
+  logic       mark_lost;      // a lane framed while the search was stopped, and its mark was dropped
+  logic       search_again;
 
   always_ff @(posedge clk) begin
     low_rate <= is_8b10b(rate);
@@ -111,6 +115,24 @@ module lsp_deskew
 
   assign expire = any_found & !every_found & (window_count == window) & (any_com | !low_rate);
 
+  // A lane that regains lock during a rate change frames on the partner's first ordered set at the new rate,
+  // which can arrive before the search starts. Its mark is then dropped, so the search begins with a retry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_before <= 1'b0;
+      mark_lost <= 1'b0;
+    end else begin
+      run_before <= run;
+      if (run) begin
+        mark_lost <= 1'b0;
+      end else if (|mark_waiting) begin
+        mark_lost <= 1'b1;
+      end
+    end
+  end
+
+  assign search_again = expire | (run & !run_before & mark_lost);
+
   // A hold-off runs to its end even if the search stops, so the quads always see the low level.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +141,7 @@ module lsp_deskew
     end else if (!frame) begin
       frame <= retry_left == 8'd1;
       retry_left <= retry_left - 8'd1;
-    end else if (expire) begin
+    end else if (search_again) begin
       frame <= 1'b0;
       retry_left <= RETRY_CYCLES + 8'(retry_number) * RETRY_STEP;
     end
@@ -128,7 +150,7 @@ module lsp_deskew
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       retry_number <= 3'd0;
-    end else if (frame && expire) begin
+    end else if (frame && search_again) begin
       retry_number <= retry_number + 3'd1;
     end
   end
@@ -159,6 +181,7 @@ module lsp_deskew
       .head_word   (head_words[WIDTH * p +: WIDTH]),
       .found       (found[p]),
       .com_seen    (com_seen[p]),
+      .mark_waiting (mark_waiting[p]),
       .arrival     (arrival[p]),
       .empty       (lane_empty[p])
     );

@@ -18,6 +18,7 @@ module lsp_deskew_lane
   output logic [WIDTH-1:0] head_word,
   output logic             found,
   output logic             com_seen,       // a word taken since the mark holds a COM
+  output logic             mark_waiting,   // a marked word stands in the entry register
   output logic             arrival,
   output logic             empty
 );
@@ -63,6 +64,7 @@ module lsp_deskew_lane
   // Every lane reads the drop decision of an index from the ring, where it was written a few indices before
   // the leading lane can reach it. The bit for the next index is fetched one arrival ahead.
   assign accept = entry_valid & active & !clear & (found | (search & entry_word[53]));
+  assign mark_waiting = entry_valid & active & entry_word[53];
   assign drop = accept & marked;
   assign store = accept & !drop;
   assign arrival_next = arrival_index + 7'd1;
