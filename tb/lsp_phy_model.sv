@@ -193,6 +193,7 @@ module lsp_phy_model #(
   int rate_changes_done;
   logic [3:0] change_ok_next;
   logic [3:0] phy_status_next;
+  bit rx_early;                         // RX resumes with phy_status, before the ack falls
 
   function automatic int rate_changes();
     return rate_changes_done;
@@ -292,6 +293,7 @@ module lsp_phy_model #(
           hs_state = HS_STATUS;
           phy_status_next = 4'hF;
           change_ok_next = 4'h0;
+          if (rx_early) rx_new_rate(sampled_rate(), 1);
         end
       end
       HS_STATUS: begin
@@ -304,7 +306,7 @@ module lsp_phy_model #(
           lock_rate = sampled_rate();
           lock_period = pclk_period_ps(lock_rate);
           rate_changes_done++;
-          rx_new_rate(sampled_rate(), 1);
+          if (!rx_early) rx_new_rate(sampled_rate(), 1);
         end
       end
     endcase
@@ -399,6 +401,10 @@ module lsp_phy_model #(
       rx_hold[lane] = 0;
   endtask
 
+  task automatic set_rx_early(bit on);
+    rx_early = on;
+  endtask
+
   // Starts the lanes again at the rate in force, as at the end of a change that left it alone.
   task automatic rx_restart();
     rx_new_rate(rx_rate, 1);
@@ -433,7 +439,7 @@ module lsp_phy_model #(
       rx_lane_state(lane);
       if (after_change) rx_hold[lane] = 0;
     end
-    if (after_change) rx_resume_wait = RX_RESUME_DELAY;
+    if (after_change) rx_resume_wait = rx_early ? 0 : RX_RESUME_DELAY;
   endtask
 
   // RX FEED
