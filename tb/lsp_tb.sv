@@ -373,6 +373,13 @@ module lsp_tb;
     endcase
   endtask
 
+  task automatic phy_set_rx_early(input bit on);
+    u_phy0.set_rx_early(on);
+    u_phy1.set_rx_early(on);
+    u_phy2.set_rx_early(on);
+    u_phy3.set_rx_early(on);
+  endtask
+
   task automatic phy_reset_model(input int k);
     case (k)
       0: u_phy0.reset_model();
@@ -500,6 +507,7 @@ module lsp_tb;
   bit        rx_stop_late = 0;          // the partner keeps sending after a request is taken
   bit        rx_train = 0;              // the partner sends EIEOS back to back
   bit        rx_train_tag = 0;
+  bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
   bit        rx_tag_eios = 0;
   bit        rx_stopped = 0;
   bit        rx_trunc_pending = 0;
@@ -1055,6 +1063,23 @@ module lsp_tb;
     rx_stop_req = 0;
     rx_stopped = 0;
     rx_run = 1;
+  endtask
+
+  // EARLY OPENING AT 128B/130B
+  // The partner's first EIEOS at the new rate is queued once its PHY has agreed to the change, and the PHY
+  // sends it with phy_status, ahead of the TX restart. The 32 TS1 of training follow. Its next EIEOS opens
+  // the epoch that the bench checks, so the lanes must align there.
+  task automatic rx_push_early(input int rate, input int width, input bit rev);
+    symbol_t os[$];
+    os = eieos(rate);
+    repeat (32) os = {os, ts1(rate)};
+    rx_configure(rate, width, rev);
+    for (int l = 0; l < width; l++) begin
+      int p;
+      p = physical_lane(l, width, rev);
+      phy_tag_rx(p);
+      foreach (os[i]) phy_push_rx(p, os[i]);
+    end
   endtask
 
   task automatic rx_push_eios();
@@ -1835,14 +1860,50 @@ module lsp_tb;
     if (!status_due[3]) u_phy3.rx_restart();
   endtask
 
+  // Every quad whose rate moves shows pclk_change_ok. Its PHY has then sent the old stream up to the EIOS
+  // and holds RX until the change ends.
+  function automatic bit change_ok_all();
+    bit any;
+    any = 0;
+    for (int k = 0; k < 4; k++)
+      if (status_due[k]) begin
+        any = 1;
+        if (change_ok[k] !== 4'hF) return 0;
+      end
+    return any;
+  endfunction
+
+  task automatic wait_change_ok(input string what, output bit ok);
+    int waited;
+    ok = 1;
+    waited = 0;
+    while (!change_ok_all()) begin
+      tick(1);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: pclk_change_ok not seen on every quad whose rate moves", what));
+        ok = 0;
+        return;
+      end
+    end
+  endtask
+
   // Completes a change whose request has been taken.
   task automatic do_complete_change(input int start_done, input string what);
     int done_rate;
     int done_width;
     bit done_rev;
     bit ok;
+    if (rx_early_eieos) begin
+      phy_set_rx_early(1);
+      wait_change_ok(what, ok);
+      if (!ok) return;
+      rx_push_early(next_rate, next_width, next_rev);
+    end
     wait_quads_changed(what, ok);
     if (!ok) return;
+    if (rx_early_eieos && (phy_rx_tag_time(physical_lane(0, next_width, next_rev)) < 0.0 || tx_restarted))
+      fail($sformatf("%s: the first EIEOS did not reach the PIPE pins before ll_tx_ready returned", what));
     start_rx_epoch(next_rate, next_width, next_rev, rx_trunc_pending);
     rx_trunc_pending = 0;
 
@@ -1862,6 +1923,7 @@ module lsp_tb;
     if (!in_change && !tx_switch_pending) tx_end_check();
     tx_odd_mode = 0;
     idle_check_en = 1;
+    phy_set_rx_early(0);
   endtask
 
   task automatic ctl_request(input int rate);
@@ -2503,6 +2565,12 @@ module lsp_tb;
     change_rate(2, 1);
     traffic(150);
     change_rate(5, 1);
+    traffic(150);
+
+    // the partner's first EIEOS at Gen5 comes before TX restarts
+    rx_early_eieos = 1;
+    change_rate(4, 1);
+    rx_early_eieos = 0;
     traffic(150);
     final_flush();
     expect_error(5'd0, "rates");
