@@ -215,6 +215,32 @@ dict for {k inst} $quads {
   puts "TX lane registers of quad $k: [llength $members] in the strip at x $strip_x, with [llength $selects] select gates"
 }
 
+# TX CROSSBAR FIRST REGISTERS
+# The first register of logical lane l drives lane l's output register beside quad
+# l / 4, and with reversal lane 15 - l's beside quad 3 - l / 4. The two lie on either
+# side of the outline's middle, as far from it as each other. Left free, the placer
+# put each lane's first registers near its own quad, so that the reversed path ran
+# the whole column: up to 390 um, and -50.1 ps at SS in a layout whose only change
+# was a small one to the deskew. Held in a band across the middle of the logic
+# column, every path from a first register to either output register is at most
+# half the column long. Its inputs come from the skid buffer, whose bytes stand at
+# their lane slots, and are no longer than that either. The band stops short of the
+# east edge, where the clock and control pins stand.
+set first_members [get_cells -quiet "u_tx_crossbar/stage1_*"]
+if {[llength $first_members] == 0} {
+  error "floorplan: no first register of the TX crossbar"
+}
+set first_y [expr {$die_height / 2.0 - $tx_first_height / 2.0}]
+set region [odb::dbRegion_create $block tx_first]
+odb::dbBox_create $region [expr {round($strip_x * $dbu)}] [expr {round($first_y * $dbu)}] \
+  [expr {round(($die_width - $tx_first_east_gap) * $dbu)}] [expr {round(($first_y + $tx_first_height) * $dbu)}]
+set group [odb::dbGroup_create $region tx_first]
+foreach cell $first_members {
+  $group addInst [$block findInst [get_full_name $cell]]
+}
+puts [format "TX crossbar first registers: %d in the band at y %.1f to %.1f" [llength $first_members] $first_y \
+  [expr {$first_y + $tx_first_height}]]
+
 # TAPS
 # Row pieces under 14 um, as in the strip between the quads and the RAMs, are dropped,
 # so that no cell lands out of a tap's reach.

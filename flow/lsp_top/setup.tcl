@@ -33,6 +33,10 @@ set macro_halo 2.0
 set rank_piece 20.0
 set rank_gap 4.0
 set tx_strip_width 4.0
+# The band of the TX crossbar's first registers across the middle of the logic
+# column: 897 registers of about 0.37 um2, under half of its area.
+set tx_first_height 18.0
+set tx_first_east_gap 10.0
 set scan_mode_cell BUFx4_ASAP7_75t_R
 
 # FEED-THROUGH
