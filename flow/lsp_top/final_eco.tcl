@@ -153,11 +153,15 @@ foreach entry $failing {
 
 # LEGALIZING
 # New buffers and any cell that overlaps another move; every net on a moved cell is
-# routed again.
+# routed again. A buffer inserted inside a region joins its group first: left out,
+# the legalizer pushed it to the region's ends, and the shift session's chain on a
+# rank 3 output ran from x 26 to x 70 um and up to y 250 um, 120 um from its pin,
+# which cost that output 171 ps of setup in high.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+join_fences
 detailed_placement
 set nets {}
 set moved 0
