@@ -147,6 +147,6 @@ the specification.
      - passes: ``workload``
    * - 6
      - A gap in ``ll_tx_valid`` had no defined result and could leave the quads' lanes skewed against each other.
-     - Fixed. The link layer keeps ``ll_tx_valid`` high while the link is up. An underrun sets ``ERROR.tx_underrun``, and TX restarts in all quads together.
+     - Fixed. The link layer keeps ``ll_tx_valid`` high from the moment ``ll_tx_ready`` returns after reset, a rate change or a TX restart. An underrun sets ``ERROR.tx_underrun``, and TX restarts in all quads together.
      - ``+test=underrun``
      - passes: ``underrun``

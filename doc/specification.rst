@@ -302,9 +302,10 @@ phases (``+test=skew``).
 TX underrun
 ^^^^^^^^^^^
 
-The link layer keeps ``ll_tx_valid`` high while the link is up (idle symbols
-or NOP flits when it has nothing to send). If a TX FIFO still runs empty while
-the link is up and ``ctl_tx_drain`` is low, that lane sends electrical idle
+The link layer keeps ``ll_tx_valid`` high from the moment ``ll_tx_ready``
+returns after reset, a rate change or a TX restart (idle symbols or NOP flits
+when it has nothing to send). If a TX FIFO still runs empty after TX has
+started and ``ctl_tx_drain`` is low, that lane sends electrical idle
 and its quad pulses ``sts_tx_underrun``. The top sets ``ERROR.tx_underrun``
 and restarts TX in all four quads together. It drops ``ll_tx_ready``, lowers
 ``ctl_tx_start`` (every FIFO is emptied and every lane idles), then raises it
