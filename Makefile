@@ -303,7 +303,7 @@ $(eval $(call layout_check_rules,lsp_top,top,$(TOP)))
 check-layout-cases:
 	@CHECK_RESULTS=$(or $(CHECK_RESULTS),$(QUAD)) CASES_DIR=$(or $(CASES_DIR),build/layout_cases) \
 	  CONSTRAINTS=$(CONSTRAINTS) TOP_CHECK_RESULTS=$(or $(TOP_CHECK_RESULTS),$(TOP)) \
-	  TOP_CHECK_STAGE=$(or $(TOP_CHECK_STAGE),final) QUAD_VIEWS=$(or $(QUAD_VIEWS),$(QUAD)) \
+	  TOP_CHECK_STAGE=$(or $(TOP_CHECK_STAGE),final) QUAD_VIEWS=$(or $(CASES_QUAD_VIEWS),$(QUAD)) \
 	  PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/layout/run_cases.sh
 
 # OWN CHECKS

@@ -102,9 +102,54 @@ if {$part eq "physical"} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend problems outside_core
     }
-    # Blocks stand on the routing tracks, where place_macro puts their pins, so
-    # only standard cells are held to the rows and sites.
-    if {![[$inst getMaster] isBlock]} {
+    # A block's grid is the routing tracks, where place_macro puts it: its origin
+    # on the track pitch of its pins' layers in both directions, so that the grids
+    # laid from the origin over it meet its supply pins, and every signal pin's
+    # middle on a track of its layer, across the layer's direction. A standard
+    # cell is held to the rows and sites.
+    if {[[$inst getMaster] isBlock]} {
+      set off_track 0
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set pitch_grid 0
+      foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [info exists ::track_grid([$layer getName])]} {
+              set pitch_grid [expr {max($pitch_grid, round([lindex $::track_grid([$layer getName]) 1] * $dbu))}]
+            }
+          }
+        }
+      }
+      lassign [$inst getLocation] origin_x origin_y
+      if {$pitch_grid > 0 && ($origin_x % $pitch_grid != 0 || $origin_y % $pitch_grid != 0)} {
+        lappend problems "off_site:origin off the $pitch_grid nm grid of its pins' tracks"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set mpins [$mterm getMPins]
+        if {[$mterm getSigType] in {POWER GROUND} || [llength $mpins] == 0} {
+          continue
+        }
+        set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+        if {![info exists ::track_grid([$layer getName])]} {
+          continue
+        }
+        lassign $::track_grid([$layer getName]) offset pitch
+        set pin_box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set middle [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        } else {
+          set middle [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        }
+        if {($middle - round($offset * $dbu)) % round($pitch * $dbu) != 0} {
+          incr off_track
+        }
+      }
+      if {$off_track} {
+        lappend problems "off_site:$off_track signal pins off their layer's tracks"
+      }
+    } else {
       if {([$box xMin] - $row_x) % $site_width != 0} {
         lappend problems off_site
       }
