@@ -50,8 +50,8 @@ with the views as the behavioural side of the PHY view.
 Floorplan and pins
 ------------------
 
-The pins are placed in the routed DEF of runs/09 as follows. Positions are in
-um from the south-west corner.
+The pins are placed as follows in the routed DEF of layout F (runs/20), where
+they have stood since runs/09. Positions are in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +172,14 @@ and with 10 fF at each PIPE output, PHY pin and wire together. The path from
 reading the PHY's netlist finds no path between the two ports, warns, and
 starts ``pipe<k>_pclk`` at its pin, which is where every window is
 measured. The forwarded clock reaches the ``pipe<k>_pclk`` port at most
-324.2 ps after ``pipe<k>_max_pclk`` in ``high`` and 454.1 ps in ``low`` at
-SS, and 190.9 and 261.2 ps at FF (the flat clock report under Clocks). The
+354.4 ps after ``pipe<k>_max_pclk`` in ``high`` and 483.8 ps in ``low`` at
+SS, and 212.3 and 282.1 ps at FF (the flat clock report under Clocks). The
 top's PIPE nets run straight from each port to its quad's pin. In ``shift``
 the block does not use ``max_pclk``.
 
 The block guarantees TX lane-to-lane skew across quads of at most two
 ``pclk`` periods (2 ns in ``high``, 4 ns in ``low``). The bench measured 235
-ps with random quad phases (quad sign-off of runs/09). The PHY's own TX skew
+ps with random quad phases (bench of runs/20). The PHY's own TX skew
 adds to this, and the sum must stay within what the partner can deskew. On RX
 the block deskews up to the lane-to-lane skew allowance of the PCIe Base
 Specification at each rate.
@@ -221,7 +221,7 @@ Clocks
 All clock sources are asynchronous to each other. Each root has a test mux
 beside its pin that selects ``scan_clk`` when ``scan_mode`` is 1. The figures
 below come from the flat clock report (``make clock-report-top``), run for
-these notes on the routed layouts of runs/09 (commit ``50d6983``), at SS.
+these notes on the routed layouts of layout F (runs/20), at SS.
 
 .. list-table::
    :header-rows: 1
@@ -233,15 +233,15 @@ these notes on the routed layouts of runs/09 (commit ``50d6983``), at SS.
    * - ``core_clk``
      - 1.6 GHz, from the SoC PLL
      - east, mid-height
-     - the top's registers 330.1 to 373.3 ps (skew 43.2 ps), the quads' registers 364.9 to 391.8 ps (20.9 ps within each quad)
+     - the top's registers and RAM read clocks 374.9 to 442.5 ps (skew 67.5 ps), the quads' registers 409.0 to 443.1 ps (17.7 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
      - east, mid-height
-     - 234.7 to 292.1 ps (skew 57.4 ps)
+     - 245.6 to 269.6 ps (skew 23.9 ps)
    * - ``pipe<k>_max_pclk``
      - 1.0 GHz, from the PHY
      - west, beside quad k
-     - ``pclk`` registers 239.5 to 256.6 ps in ``high`` and 369.4 to 386.4 ps in ``low`` (skew 16.7 ps)
+     - ``pclk`` registers 262.5 to 282.7 ps in ``high`` and 391.9 to 412.2 ps in ``low`` (skew 20.0 ps)
    * - ``scan_clk``
      - 100 MHz
      - east, mid-height
@@ -252,13 +252,15 @@ The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
 ``core_clk`` across the levels. The top's tree reaches each quad's
 ``core_clk`` pin early by that quad's own insertion, so that the quads'
 registers stand level with the top's. Across both levels the ``core_clk``
-registers spread over 61.7 ps at SS and 38.2 ps at FF.
+registers spread over 68.1 ps at SS and 49.6 ps at FF. The top's own ``core_clk``
+sinks spread over 67.5 ps at SS, over the 60 ps, because the RAMs' read clock
+pins stand behind their gates.
 
 The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
 from the mean arrival of the clock at the top's own registers, not from the
 clock port. The chip's registers on the other side of those ports must
-therefore be clocked level with that mean, which lies between 330.1 and
-373.3 ps after the ``core_clk`` port and between 234.7 and 292.1 ps after the
+therefore be clocked level with that mean, which lies between 374.9 and
+442.5 ps after the ``core_clk`` port and between 245.6 and 269.6 ps after the
 ``fabric_clk`` port at SS. Each budget is the time spent outside the block:
 250 ps at ``ll_*``, 460 ps at ``ahb_*`` and 375 ps at ``fab_*``.
 
@@ -322,7 +324,7 @@ Scan
      - 40 each
      - one bit for each chain
 
-The chains, as stitched in the routed netlists of runs/09:
+The chains, as stitched in the routed netlists of layout F (runs/20):
 
 .. list-table::
    :header-rows: 1
@@ -331,13 +333,13 @@ The chains, as stitched in the routed netlists of runs/09:
      - flops per chain
      - lockup latches
    * - 8k to 8k+7, quad k
-     - 1,975 or 1,976
+     - 1,982 or 1,983
      - 3 in each quad
    * - 32 to 39, the top
-     - 1,297 or 1,298
-     - 14
+     - 1,303 or 1,304
+     - 18
 
-A full load takes 1,976 shift cycles, 19.8 us at 100 MHz. Each quad's
+A full load takes 1,983 shift cycles, 19.8 us at 100 MHz. Each quad's
 ``scan_clk`` pin is driven from the top's ``core_clk`` root, which carries
 ``scan_clk`` when ``scan_mode`` is 1, through a clock gate that
 ``scan_mode`` opens. The scan ports have 3 ns of budget around ``scan_clk``
