@@ -224,15 +224,16 @@ dict for {k inst} $quads {
 # was a small one to the deskew. Held in a band across the middle of the logic
 # column, every path from a first register to either output register is at most
 # half the column long. Its inputs come from the skid buffer, whose bytes stand at
-# their lane slots, and are no longer than that either. The band stops short of the
-# east edge, where the clock and control pins stand.
+# their lane slots, and are no longer than that either. The band begins east of the
+# TX lane strips, since a placement check gives a cell in two regions to neither,
+# and stops short of the east edge, where the clock and control pins stand.
 set first_members [get_cells -quiet "u_tx_crossbar/stage1_*"]
 if {[llength $first_members] == 0} {
   error "floorplan: no first register of the TX crossbar"
 }
 set first_y [expr {$die_height / 2.0 - $tx_first_height / 2.0}]
 set region [odb::dbRegion_create $block tx_first]
-odb::dbBox_create $region [expr {round($strip_x * $dbu)}] [expr {round($first_y * $dbu)}] \
+odb::dbBox_create $region [expr {round(($strip_x + $tx_strip_width) * $dbu)}] [expr {round($first_y * $dbu)}] \
   [expr {round(($die_width - $tx_first_east_gap) * $dbu)}] [expr {round(($first_y + $tx_first_height) * $dbu)}]
 set group [odb::dbGroup_create $region tx_first]
 foreach cell $first_members {
