@@ -185,6 +185,48 @@ puts [format "AHB-Lite inputs: %d registers on a leaf tapped %d levels up, %.1f 
 read_sdc $::env(SDC_HIGH)
 set_propagated_clock [all_clocks]
 
+# SCAN CLOCK OF THE FABRIC TREE
+# In shift both roots take scan_clk, and the budgets of every port count from the
+# mean arrival over both trees, which the core tree's registers set. The fabric
+# tree is the shallower, and in one layout its registers launched to the south
+# feed-through outputs 110 ps before that mean at SS, where hold repair put up to
+# five buffers on each output and took 186 ps of its setup in high. Delay buffers
+# on the fabric test mux's scan_clk input, which no functional clock passes, bring
+# the fabric tree to within shift_fabric_lead of the mean.
+estimate_parasitics -placement
+proc mean_below {clock root} {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  list [llength $pins] [expr {$total / [llength $pins] - [get_property [get_pins $root] arrival_max_rise]}]
+}
+lassign [mean_below core_clk u_test_mux_core/u_cell/Y] core_count core_mean
+lassign [mean_below fabric_clk u_test_mux_fabric/u_cell/Y] fabric_count fabric_mean
+set shift_mean [expr {($core_count * $core_mean + $fabric_count * $fabric_mean) / double($core_count + $fabric_count)}]
+set shift_lead [expr {$shift_mean - $fabric_mean}]
+set delays [expr {max(0, int(round(($shift_lead - $shift_fabric_lead) / $shift_delay_ps)))}]
+set mux [$block findInst u_test_mux_fabric/u_cell]
+lassign [$mux getLocation] mux_x mux_y
+for {set i 0} {$i < $delays} {incr i} {
+  set scan_net [get_nets -of_objects [get_pins u_test_mux_fabric/u_cell/A1]]
+  unset_dont_touch $scan_net
+  insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins u_test_mux_fabric/u_cell/A1] \
+    -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
+    -buffer_name shift_delay -net_name shift_delay
+  set driver [[[$mux findITerm A1] getNet] getITerms]
+  foreach iterm $driver {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  set_dont_touch $scan_net
+}
+puts [format "scan clock of the fabric tree: %.1f ps before the shift mean below the muxes at SS, %d delay buffers" \
+  $shift_lead $delays]
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup

@@ -34,7 +34,7 @@ set rank_piece 20.0
 set rank_gap 4.0
 set tx_strip_width 4.0
 # The band of the TX crossbar's first registers across the middle of the logic
-# column: 897 registers of about 0.37 um2, under half of its area.
+# column: 897 registers of about 0.37 um2, about half of its area.
 set tx_first_height 18.0
 set tx_first_east_gap 10.0
 set scan_mode_cell BUFx4_ASAP7_75t_R
@@ -54,6 +54,11 @@ set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 set clock_max_skew 40
 set clock_tree_options {-sink_clustering_size 48 -sink_clustering_max_diameter 50 -distance_between_buffers 150}
 set hold_margin 10
+# Delay buffers on the fabric test mux's scan_clk input, each about 20 ps at SS with
+# the next as its load, leave the fabric tree this far before the shift mean.
+set shift_delay_cell BUFx4_ASAP7_75t_R
+set shift_delay_ps 20.0
+set shift_fabric_lead 30.0
 set insertion_exclude {}
 
 # AHB-LITE INPUTS
@@ -404,6 +409,7 @@ proc level_place_setup {} {
   if {$::env(STAGE) eq "3_place"} {
     place_feed_through_columns
   }
+
 }
 
 # CLOCK ROOTS
