@@ -14,9 +14,9 @@ proc hook_global_route_args {} {
 proc hook_detailed_route_args {} {
   return {}
 }
-# Timing repair on the routed design (setup or hold): without the layout tool's own
+# Timing repair on the routed design (setup or hold) to a margin: without the layout tool's own
 # command the routed stage is only timed.
-proc hook_repair_routed_timing {kind hold_margin} {
+proc hook_repair_routed_timing {kind margin} {
 }
 # Router violations left on the design, by the last report of the detailed route.
 proc hook_check_route {file} {

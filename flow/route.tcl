@@ -34,7 +34,7 @@ if {$antenna_count > 0} {
 # Setup at the slow corner here; hold follows at the fast corner in a session of its own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}[hook_extract_args]
-hook_repair_routed_timing setup 0
+hook_repair_routed_timing setup [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 0}]
 
 set violations [hook_check_route $reports/5_route_drc.rpt]
 set wiring_faults [hook_check_wiring]

@@ -75,6 +75,10 @@ set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # the routed layout does, and with the AHB-Lite inputs' known miss (runs/13) the
 # worst slack there reached -117 ps in layouts that routed to -87 ps.
 set route_start_slack -150
+# Routed setup repair keeps 10 ps in hand, since sign-off reads the long wires
+# about 4% slower than the flow's extraction (runs/16): one layout left a TX
+# crossbar path behind an INVx1 with 209 ps of slew at +3.7 ps.
+set routed_setup_margin 10
 set routed_hold_margin 5
 # Shift is repaired to the margin of the functional modes. The chain inputs of the
 # quads, which flat timing reads worse than the flow does, take their own margin
