@@ -14,13 +14,13 @@ proc hook_route_layers {nets layers} {
 
 # Repair on extracted parasitics, routing the changed nets again. The slow-corner
 # session repairs setup and the limits, the fast-corner session hold.
-proc hook_repair_routed_timing {kind hold_margin} {
+proc hook_repair_routed_timing {kind margin} {
   set extract [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults]
   if {$kind eq "setup"} {
-    repair_routed_timing -skip_hold -extract_args $extract -design_args [hook_repair_design_args] \
+    repair_routed_timing -skip_hold -setup_margin $margin -extract_args $extract -design_args [hook_repair_design_args] \
       -route_args [hook_detailed_route_args]
   } else {
-    repair_routed_timing -skip_design -hold_margin $hold_margin -extract_args $extract \
+    repair_routed_timing -skip_design -hold_margin $margin -extract_args $extract \
       -route_args [hook_detailed_route_args]
   }
 }
