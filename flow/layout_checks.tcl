@@ -72,6 +72,53 @@ if {$part eq "physical"} {
   if {[catch {check_placement -verbose -report_file_name $placement_file} message]} {
     lappend items [list check_placement [one_line $message]]
   }
+
+  # Regions must not overlap, since a placement check gives a site in two regions
+  # to neither, and every member of a group stands inside its own region alone.
+  set regions {}
+  foreach region [$block getRegions] {
+    lappend regions [list [$region getName] $region [$region getBoundaries]]
+  }
+  foreach entry $regions {
+    lassign $entry name region boxes
+    foreach other $regions {
+      lassign $other other_name other_region other_boxes
+      if {$other_name eq $name} {
+        continue
+      }
+      foreach box $boxes {
+        foreach other_box $other_boxes {
+          if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+              [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend items [list region $name "overlaps $other_name at ([microns [$box xMin]], [microns [$box yMin]]) um"]
+          }
+        }
+      }
+    }
+  }
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set outside 0
+    foreach inst [$group getInsts] {
+      set cell_box [$inst getBBox]
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {[$cell_box xMin] >= [$box xMin] && [$cell_box xMax] <= [$box xMax] &&
+            [$cell_box yMin] >= [$box yMin] && [$cell_box yMax] <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+    if {$outside} {
+      lappend items [list region [$region getName] "$outside members outside it"]
+    }
+  }
   add_section placement $items
 
   # MACROS

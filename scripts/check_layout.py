@@ -149,6 +149,10 @@ def judge_physical(path, sections, findings, reports, failed):
     require(sections, PHYSICAL_SECTIONS, path)
 
     for line_number, fields in sections["placement"][1]:
+        if fields[0] == "region":
+            _, region, detail = fields_of(line_number, fields, 3, path)
+            findings.add(f"placement/region/{region}", detail)
+            continue
         fields_of(line_number, fields, 2, path)
         if fields[0] != "check_placement":
             raise ReportError(f"{path}:{line_number}: unread placement line")

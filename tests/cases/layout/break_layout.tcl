@@ -166,6 +166,36 @@ switch $::env(CASE) {
     foreach inst [list $second $fourth $shifted] {
       $inst setPlacementStatus $status($inst)
     }
+
+    # REGIONS
+    # The first region, in name order, grows over a corner of the second, and one of
+    # the second's members moves out of it by its own width.
+    set regions [lsort -index 0 [lmap region [$block getRegions] {list [$region getName] $region}]]
+    if {[llength $regions] < 2} {
+      error "break_layout: the macros case needs two regions, the stage has [llength $regions]"
+    }
+    lassign [lindex $regions 0] first_name first_region
+    lassign [lindex $regions 1] second_name second_region
+    set corner [lindex [$second_region getBoundaries] 0]
+    odb::dbBox_create $first_region [$corner xMin] [$corner yMin] [expr {[$corner xMin] + 2000}] [expr {[$corner yMin] + 2000}]
+    expect placement/region/$first_name "overlaps $second_name"
+    set member ""
+    foreach group [$block getGroups] {
+      if {[$group getRegion] eq $second_region && [llength [$group getInsts]]} {
+        set member [lindex [$group getInsts] 0]
+      }
+    }
+    if {$member eq ""} {
+      error "break_layout: region $second_name has no member"
+    }
+    set box [$second_region getBoundaries]
+    set right [lindex [lsort -integer [lmap part $box {$part xMax}]] end]
+    lassign [$member getLocation] x y
+    set member_status [$member getPlacementStatus]
+    $member setPlacementStatus PLACED
+    $member setLocation [expr {$right + 1000}] $y
+    $member setPlacementStatus $member_status
+    expect placement/region/$second_name "outside it"
   }
   default {
     error "break_layout: unknown case $::env(CASE)"

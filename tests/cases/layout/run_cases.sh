@@ -171,10 +171,10 @@ if [ -f "$top_results/$top_stage.odb" ]; then
   if "$make_command" --no-print-directory layout-case-top "${top[@]}" CHECK_RESULTS="$top_results" CASE=macros \
       CASE_DIR="$out/macros" > "$out/macros.out" 2>&1; then
     check check-layout-top "$out/macros_check" "${top[@]}" CHECK_RESULTS="$out/macros" CHECK_PENDING="$out/top_control.pending"
-    verdict "macros: overlap, off the site grid, unplaced, outside the core, turned" \
+    verdict "macros and regions: overlap, off the site grid, unplaced, outside the core, turned, region overlap, member outside" \
       "$(expect_misses "$out/macros_check/reports/layout_check_findings.txt" "$out/macros/expected.txt" lsp_top)"
   else
-    verdict "macros: overlap, off the site grid, unplaced, outside the core, turned" "faults not planted, see $out/macros.out"
+    verdict "macros and regions: overlap, off the site grid, unplaced, outside the core, turned, region overlap, member outside" "faults not planted, see $out/macros.out"
   fi
 else
   echo "SKIP  macros: no $top_results/$top_stage.odb (set TOP_CHECK_RESULTS and TOP_CHECK_STAGE)"
