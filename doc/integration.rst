@@ -172,8 +172,8 @@ and with 10 fF at each PIPE output, PHY pin and wire together. The path from
 reading the PHY's netlist finds no path between the two ports, warns, and
 starts ``pipe<k>_pclk`` at its pin, which is where every window is
 measured. The forwarded clock reaches the ``pipe<k>_pclk`` port at most
-354.4 ps after ``pipe<k>_max_pclk`` in ``high`` and 483.8 ps in ``low`` at
-SS, and 212.3 and 282.1 ps at FF (the flat clock report under Clocks). The
+354.3 ps after ``pipe<k>_max_pclk`` in ``high`` and 483.7 ps in ``low`` at
+SS, and 212.3 and 282.0 ps at FF (the flat clock report under Clocks). The
 top's PIPE nets run straight from each port to its quad's pin. In ``shift``
 the block does not use ``max_pclk``.
 
@@ -233,11 +233,11 @@ these notes on the routed layouts of layout F (runs/20), at SS.
    * - ``core_clk``
      - 1.6 GHz, from the SoC PLL
      - east, mid-height
-     - the top's registers and RAM read clocks 374.9 to 442.5 ps (skew 67.5 ps), the quads' registers 409.0 to 443.1 ps (17.7 ps within each quad)
+     - the top's registers and RAM read clocks 368.5 to 433.0 ps (skew 64.4 ps), the quads' registers 387.3 to 408.1 ps (17.7 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
      - east, mid-height
-     - 245.6 to 269.6 ps (skew 23.9 ps)
+     - 263.1 to 285.5 ps (skew 22.4 ps)
    * - ``pipe<k>_max_pclk``
      - 1.0 GHz, from the PHY
      - west, beside quad k
@@ -252,15 +252,15 @@ The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
 ``core_clk`` across the levels. The top's tree reaches each quad's
 ``core_clk`` pin early by that quad's own insertion, so that the quads'
 registers stand level with the top's. Across both levels the ``core_clk``
-registers spread over 68.1 ps at SS and 49.6 ps at FF. The top's own ``core_clk``
-sinks spread over 67.5 ps at SS, over the 60 ps, because the RAMs' read clock
+registers spread over 64.4 ps at SS and 42.0 ps at FF. The top's own ``core_clk``
+sinks spread over 64.4 ps at SS, over the 60 ps, because the RAMs' read clock
 pins stand behind their gates.
 
 The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
 from the mean arrival of the clock at the top's own registers, not from the
 clock port. The chip's registers on the other side of those ports must
-therefore be clocked level with that mean, which lies between 374.9 and
-442.5 ps after the ``core_clk`` port and between 245.6 and 269.6 ps after the
+therefore be clocked level with that mean, which lies between 368.5 and
+433.0 ps after the ``core_clk`` port and between 263.1 and 285.5 ps after the
 ``fabric_clk`` port at SS. Each budget is the time spent outside the block:
 250 ps at ``ll_*``, 460 ps at ``ahb_*`` and 375 ps at ``fab_*``.
 
@@ -337,7 +337,7 @@ The chains, as stitched in the routed netlists of layout F (runs/20):
      - 3 in each quad
    * - 32 to 39, the top
      - 1,303 or 1,304
-     - 18
+     - 22
 
 A full load takes 1,983 shift cycles, 19.8 us at 100 MHz. Each quad's
 ``scan_clk`` pin is driven from the top's ``core_clk`` root, which carries
