@@ -219,7 +219,10 @@ Clocks
 ------
 
 All clock sources are asynchronous to each other. Each root has a test mux
-beside its pin that selects ``scan_clk`` when ``scan_mode`` is 1. The figures
+beside its pin that selects ``scan_clk`` when ``scan_mode`` is 1. On the
+fabric root ``scan_clk`` passes two delay buffers ahead of the mux, which no
+functional clock passes, so that in shift the fabric tree stands near the
+mean arrival of both trees, from which the ports' shift budgets count. The figures
 below come from the flat clock report (``make clock-report-top``), run for
 these notes on the routed layouts of layout F (runs/20), at SS.
 
