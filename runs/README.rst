@@ -395,3 +395,48 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 20_layout_f (band over the TX lane strips)
+     - top
+     - GDS; sign-off placement failed
+     - -70.3 (flow; TX crossbar +41.0, after the ECO fix)
+     - -2,218.5 (flow)
+     - +10.0 / +8.0 (flow, shift)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 20_layout_f (band east of the strips)
+     - top
+     - GDS
+     - -63.6 (flow; TX crossbar +3.7, fabric_clk +2.4)
+     - -2,193.1 (flow)
+     - +10.0 / +6.9 (flow, shift)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 20_layout_f (TX crossbar timed 30 ps early in repair, not taken)
+     - top
+     - GDS
+     - -74.3 (flow; TX crossbar -18.1)
+     - not read
+     - +6.6 (flow)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 20_layout_f (layout F, clean checkout)
+     - quad
+     - signoff run from a clean checkout, SIGNOFF OPEN (mutants)
+     - +21.8 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 20_layout_f (layout F, clean checkout)
+     - top
+     - signoff run from a clean checkout, SIGNOFF FAIL (levels: quad GDS written again)
+     - -69.8 (sign-off; flow -72.4)
+     - -2,608 (sign-off)
+     - +3.0 (sign-off), +8.9 (shift)
+     - 0
+     - 0
+     - 129,884 (core)

@@ -24,17 +24,17 @@ lsp_top,bench_rx_latency_cycles,14.9
 lsp_top,bench_tx_bytes_per_cycle,79.87
 lsp_top,bench_tx_lane_skew_low_ps,235
 lsp_top,bench_tx_lane_skew_ps,235
-lsp_top,cell_area_um2,7843.88
+lsp_top,cell_area_um2,8106.42
 lsp_top,core_area_um2,129885
 lsp_top,die_area_um2,129918
-lsp_top,excepted_endpoints,49562
+lsp_top,excepted_endpoints,49632
 lsp_top,exceptions,24
 lsp_top,hold_slack_ns,0.00303
 lsp_top,max_delays_ns,17.4583
 lsp_top,multicycles,3
 lsp_top,period_ns,0.625
-lsp_top,power_mw,262.956
-lsp_top,setup_slack_ns,-0.064713
-lsp_top,synth_cells,34890
-lsp_top,timed_endpoints,101642
-lsp_top,wire_length_um,1.19832e+06
+lsp_top,power_mw,79.3232
+lsp_top,setup_slack_ns,-0.069832
+lsp_top,synth_cells,35041
+lsp_top,timed_endpoints,101706
+lsp_top,wire_length_um,1.27251e+06

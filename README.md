@@ -8,65 +8,65 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_route_layout_e.png" height="320" alt="top level routed, layout E"> <img src="runs/pictures/lsp_quad_route_layout_e.png" height="220" alt="quad routed, layout E">
+<img src="runs/pictures/lsp_top_route_layout_f.png" height="320" alt="top level routed, layout F"> <img src="runs/pictures/lsp_quad_route_layout_e.png" height="220" alt="quad routed, layout E and F">
 
-**Layout E. Neither level is signed off.** Layout E carries the mends of eight
-defects at the block's ports (rate-change control, realignment after a core
-reset, the RX drain, training-set scrambling and 2.5 GT/s bring-up), each
-shown by a check in the bench that fails on the RTL before it (runs/19). `make
-signoff` from a clean checkout of commit `ff02158` rebuilt both levels and ran
-both whole sign-offs (runs/19). The quad ends `SIGNOFF OPEN`: 25 checks pass,
-among them slack (setup +21.8 ps, hold +9.3 ps), IR drop, DRC, LVS, bench,
-gate-level runs, coverage and crossings, and the mutants check catches 25 of
-30 where 26 are needed; the five survivors are out of reach of any input. The
-top ends `SIGNOFF FAIL`: 24 checks pass, among them DRC, LVS, IR drop with 1.5
-mW in each RAM, power, bench, mutants, coverage, clocks, constraints and
-exceptions; hold passes at every corner in all three modes. It misses setup on
-the 48 AHB-Lite input registers alone, counts the PIPE ports at the quads'
-abstracts as unbuffered (a `tool:` row), and its levels check reads the quad's
-OPEN verdict. Its gate-level runs failed on the new rate-hold assertions in
-the quad, which fired at time zero from random starts, before any reset.
-Commit `a7cd751` holds them off until reset has acted; both synthesized
-netlists and both final DEF files are unchanged by it, and on it the
-gate-level runs pass at both levels (24 of 24 each), with bench, coverage,
-equivalence, the RTL check, crossings and structure. Every miss is listed
-below and in `signoff/pending`. The previous layouts (release 1.1, commit
-`22adb08`, runs/18) hold none of the mends.
+**Layout F. Neither level is signed off.** Layout F carries the mends of
+eight defects at the block's ports (runs/19) and of a ninth, a start that
+waited for a link-layer request when every lane had framed before step 5 of a
+rate change (runs/20). Each has a check in the bench that fails on the RTL
+before its mend. Only the top was laid out again; the quad's final DEF is
+layout E's, byte for byte. The TX crossbar's first registers now stand in a
+band across the middle of the logic column, so that no reversal path is
+longer than half the column. Sign-off was run from a clean checkout (runs/20):
+the quad's whole run ends `SIGNOFF OPEN` (25 checks pass; mutants 25 of 30
+where 26 are needed, the five survivors out of reach of any input). The top's
+whole run at commit `ad7f5dc` ends `SIGNOFF FAIL`: 25 checks pass, among them
+DRC, LVS, placement, IR drop, power, bench, gate-level runs, mutants,
+coverage, clocks, constraints and exceptions, and hold at every corner in all
+three modes. It misses setup on the AHB-Lite inputs alone, counts the PIPE
+ports at the quads' abstracts as unbuffered (a `tool:` row), and fails its
+levels check, because the quad's GDS had been written again (same DEF, a new
+file) after the quad's whole run. A second whole run of the quad on that GDS
+ends `SIGNOFF OPEN` as the first, and the top's levels check then reads its
+OPEN verdict (`--only levels`). Every miss is listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them. Both levels' layouts
-are layout E of commit `ff02158`, which a clean checkout and CI's clean
-checkout rebuilt bit for bit; sign-off figures are from the run in runs/19
-unless another record is named. The RAM has a typical view only, so every
-top figure through a RAM, IR drop and power included, is an estimate.
+Figures name the run record in `runs/` that made them. The quad's layout is
+layout E (runs/19) and the top's is layout F (runs/20), both of commit
+`ad7f5dc`, which a clean checkout and CI's clean checkout rebuilt bit for bit;
+sign-off figures are from the runs of runs/20 unless another record is named.
+The RAM has a typical view only, so every top figure through a RAM, IR drop
+and power included, is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; mutants 25 of 30 | runs/19 |
+| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; mutants 25 of 30 | runs/20 |
 | quad die area | at most 20,450 um2 | 20,370 um2 | runs/19 |
 | quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 79,158 / 91,101 | runs/19 |
-| quad sign-off slack, 3 modes, 3 corners | all pass | setup +21.8 ps, hold +9.3 ps | runs/19 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +21.8 ps, hold +9.3 ps | runs/20 |
 | quad skew per domain, SS (flow) | at most 60 ps | 23.4 ps (`max_pclk`) | runs/19 |
 | quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 411.1 / 243.1 ps | runs/19 |
-| quad IR drop | at most 0.6% | 0.36% | runs/19 |
+| quad IR drop | at most 0.6% | 0.36% | runs/20 |
 | quad SLVT share | at most 35% | 12.2% | runs/19 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/18 |
-| top sign-off | SIGNOFF PASS | FAIL on the gate-level runs (passing 24 of 24 on `a7cd751`); 24 checks pass; open slack, port buffers, levels | runs/19 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -64.7 (flow -65.4, AHB-Lite inputs alone; -4.6 at TT) / flow +188.2 ps | runs/19 |
-| top hold WNS, FF, functional / shift | 0 ps | sign-off +3.0 / +9.6 ps (flow +8.8 / +10.0) | runs/19 |
-| top router DRC / sign-off DRC | 0 | 0 / pass | runs/19 |
-| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | **66.8** / 27.6 ps | runs/19 |
-| top insertion `core_clk`, SS (flow) | 650 ps | 407.0 ps | runs/19 |
-| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.75% / 1.80% | runs/19 |
-| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 258.9 ps of 320 ps (`_38523_/Y`) | runs/19 |
-| top SLVT share | at most 35% | 25.2% | runs/19 |
-| RX latency | at most 16 cycles | 14.9 | bench, latency run, runs/19 |
-| RX and TX bytes per cycle | at least 79 | 79.83 and 79.87 | bench, workload run, runs/19 |
-| rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.3 / 47.1 (RTL) | runs/19 |
-| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/19 |
-| mutants caught, top / quad | at least 85% | 26 of 30 / 25 of 30 | sign-off, runs/19 |
-| CI on a clean clone, 15 cores | aim of 30 minutes | 21.7 minutes, 24 of 24 steps (commit `9b955f5`) | runs/19 |
+| top sign-off | SIGNOFF PASS | FAIL on levels (the quad's GDS written again after its run); 25 checks pass; open slack, port buffers | runs/20 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -69.8 (flow -72.4, AHB-Lite inputs alone; -10.3 at TT) / flow +155.7 ps | runs/20 |
+| top hold WNS, FF, functional / shift | 0 ps | sign-off +3.0 / +8.9 ps (flow +8.4 / +8.5) | runs/20 |
+| top router DRC / sign-off DRC | 0 | 0 / pass | runs/20 |
+| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | **64.4** / 22.4 ps | runs/20 |
+| top insertion `core_clk`, SS (flow) | 650 ps | 433.0 ps | runs/20 |
+| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.57% / 1.54% | runs/20 |
+| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 299.2 ps of 320 ps (`remap15852/B1`) | runs/20 |
+| top SLVT share | at most 35% | 28.2% | runs/20 |
+| TX crossbar reversal paths, SS (flow) | 0 ps | +53.1 ps | runs/20 |
+| RX latency | at most 16 cycles | 14.9 | bench, latency run, runs/20 |
+| RX and TX bytes per cycle | at least 79 | 79.83 and 79.87 | bench, workload run, runs/20 |
+| rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.3 / 47.1 (RTL), up to 18.1 / 47.3 (top netlist) | runs/20 |
+| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/20 |
+| mutants caught, top / quad | at least 85% | 26 of 30 / 25 of 30 | sign-off, runs/20 |
+| CI on a clean clone | aim of 30 minutes | 36.1 minutes on 8 cores beside a sign-off run, 24 of 24 steps (commit `78d941a`) | runs/20 |
 
 ## What is closed and what is open
 
@@ -88,18 +88,41 @@ Closed:
   EIOS has arrived and discards what is left; ordered sets are scrambled by
   the PCIe Base Specification's rules; at 2.5 GT/s the lanes frame on TS1
   and TS2 as well as on EIEOS.
+* A lane that frames on the partner's first set at a new rate before the
+  search starts in step 5 makes the deskew begin its search with a retry, so
+  the start no longer waits for a link-layer request when every lane has done
+  so; the rates run shows it with a change whose opening EIEOS leaves the PHY
+  with `phy_status` (runs/20).
+* The TX crossbar's first registers stand in an 18 um band across the middle
+  of the logic column, so that every path to either of their output registers,
+  reversed or not, is at most half the column long; the crossing meets by
+  53.1 ps in the flow on layout F, where it had met or missed by placement in
+  layouts C to E (runs/20).
+* In shift the fabric tree is brought near the mean arrival of both trees by
+  delay buffers on its test mux's `scan_clk` input, so that hold repair no
+  longer costs the south feed-through outputs their setup in high; the
+  functional modes are unchanged (runs/20).
+* The top's routed setup repair keeps 10 ps in hand for the long wires that
+  sign-off reads slower than the flow (runs/20).
+* The alignment window swept at every rate: Gen1 and Gen2 in runs/19, Gen3 to
+  Gen6 with 17,280 core resets in runs/20, each aligned, with one retry at
+  most.
+* The layout check holds blocks to the grid of their pins' tracks, and
+  reports overlapping regions and members outside their region; its own
+  cases pass 18 of 18 (runs/20).
+* `make views` and `make phy-view` built every hand-off view and the PHY view
+  from layout F (runs/20).
 * The quad from RTL to GDS at its outline of RTL freeze, its views written
-  one corner a session from the routed layout (runs/19).
+  one corner a session from the routed layout (runs/19, unchanged in runs/20).
 * The top's layout to GDS with no router violation, equivalent to the RTL,
   with every scan chain shifting, meeting hold at every corner in all three
-  modes and setup outside the AHB-Lite inputs, with sign-off's DRC passing
-  (runs/19).
+  modes and setup outside the AHB-Lite inputs, with sign-off's DRC and
+  placement checks passing (runs/20).
 * The top's IR drop is taken with 1.5 mW in each RAM, the requirements'
   assumption, added by sign-off's power table to the workload's (runs/19).
 * Each row of `signoff/pending` is keyed by the sign-off items that fail,
   and the layout check passes a slack finding under a row only within the
   row's bound of endpoints and worst slack (runs/19).
-* CI takes 21.7 minutes on a clean clone, within the aim of 30 (runs/19).
 * The feed-through's rank registers stand in their bits' columns with their
   inverters and port buffers, so that its held M7 wires run straight over the
   quads (runs/18).
@@ -127,7 +150,7 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
-* The RTL is frozen at commit `a7cd751`.
+* The RTL is frozen at commit `6432568`.
 
 Open:
 
@@ -136,10 +159,12 @@ Open:
   reason is in `signoff/pending`); the one added by this layout is the RX
   descrambler's mask for a byte after two bytes that hold the LFSR, which
   only SKP ordered sets do, and those never reach the RX descrambler
-  (runs/19). The quad is therefore not signed off.
-* The top's `core_clk` setup on the 48 AHB-Lite input registers: -64.7 ps at
-  SS, and -4.6 ps at TT on three of them, in sign-off (-65.4 ps in the flow;
-  layout D read -63.5 and -1.7 ps). Their 460 ps budget counts from the mean
+  (runs/19, the same in runs/20). The quad is therefore not signed off.
+* The top's `core_clk` setup on the 48 AHB-Lite input registers: -69.8 ps at
+  SS, and -10.3 ps at TT on 28 of them, in sign-off (-72.4 ps in the flow;
+  layout E read -64.7 and -4.6 ps, layout D -63.5 and -1.7 ps). The band of
+  the TX crossbar's first registers made the `core_clk` tree reach the
+  registers about 27 ps later, which costs these inputs about 7 ps. Their 460 ps budget counts from the mean
   clock arrival with the 5% derates over the whole insertion and no
   common-path credit, and hold against that arrival at FF takes buffers that
   cost about twice their delay at SS; the routed ECO holds them to 10 ps at
@@ -148,33 +173,31 @@ Open:
   their own 63 ps before the mean, met them in the flow but broke sign-off's
   31.25 ps port-skew bar and the specification's 60 ps skew, and missed hold
   on 279 inputs at FF.
-* The top's `core_clk` skew in the flow, 66.8 ps against 60 ps: the RAMs'
-  read clock pins behind their gates arrive up to 22.6 ps after the latest
-  register (runs/19).
-* After a rate change, a lane that frames before step 5 loses its mark, and
-  if every lane does, the start waits until the link layer requests another
-  change. A probe shows it; a mend passed the bench but its layout missed
-  setup on the TX crossbar by 50.1 ps, so it was taken back out (runs/19).
-* The TX crossbar's first and lane registers are placed freely, and their
-  reversal paths across the quads' height meet or miss by placement: met in
-  layouts C, D and E, missed by 50.1 ps in the layout with the mend above
-  (runs/13, runs/16, runs/18, runs/19).
+* The top's `core_clk` skew in the flow, 64.4 ps against 60 ps: the RAMs'
+  read clock pins behind their gates arrive up to 15.2 ps after the latest
+  register (runs/20).
+* The top's whole sign-off run fails its levels check: the quad's GDS was
+  written again after the quad's whole run, from the same DEF, and a new GDS
+  file is a new layout to that check. The quad's second whole run on that GDS
+  ends OPEN, and the levels check then reads OPEN, as the quad's mutants leave
+  it (runs/20).
+* The top's power in sign-off, 79.3 mW, counts its own cells and the RAMs
+  only, since the quads' whole run did not judge that GDS; with the quads'
+  46.7 mW each (runs/20) the block draws about 266 mW.
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
   row.
 * The alignment window's margins at 2.5 and 5 GT/s are thin (about 10 and 7
-  core cycles), framing sets closer than 3, 6, 10 and 20 blocks at Gen3 to
-  Gen6 are not told apart, and the window was swept at Gen1 and Gen2 only
-  (runs/19).
-* One of the thirteen rate-change trace runs fails at 3 ns, before any
-  traffic, from a random start in which a reset synchronizer sees no edge
-  (runs/10); the trace was run again on layout E's RTL only (16.3 and 47.1
-  cycles, no byte lost).
-* The layout check's own case of a quad moved off its site grid fails: the
-  check holds only standard cells to the sites, since blocks stand on the
-  routing tracks, so a block off the grid goes unreported.
-* `make views` and `make phy-view` were not run on layout E.
+  core cycles), and framing sets closer than 3, 6, 10 and 20 blocks at Gen3 to
+  Gen6 are not told apart (runs/19). The sweeps ran in a scratch copy of the
+  bench, with the partner's framing sets 33 blocks apart at Gen3 to Gen6 and
+  no PPM offset (runs/20).
+* One of the rate-change trace runs fails at 3 ns, before any traffic, from a
+  random start in which a reset synchronizer sees no edge (runs/10); on
+  layout F the RTL and the top's netlist from four starts were traced again,
+  and the start random3 failed so (runs/20). The quad's netlist was not
+  traced, since its sign-off netlist predated the rebuilt quad files.
 
 ## Running it
 
