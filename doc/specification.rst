@@ -1022,6 +1022,14 @@ the logic column and over the RAM column on M5 and M7. Under x16 reversal
 about 1,400 signals cross vertically, against about 2,800 M5 and M7 tracks
 over the RAM and logic columns (first cut).
 
+The TX crossbar's output registers stand beside their quad, in a 4 um strip
+east of the quad's RAMs. Its first register of logical lane l feeds the
+output registers of lanes l and 15 - l, which lie on either side of the
+outline's middle at the same distance, so the 897 first registers stand in
+an 18 um band across the middle of the logic column. No path from a first
+register to an output register, reversed or not, is then longer than half
+the column, about 230 um (runs/20).
+
 Feed-through
 ^^^^^^^^^^^^
 

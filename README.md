@@ -164,9 +164,9 @@ Open:
   SS, and -10.3 ps at TT on 28 of them, in sign-off (-72.4 ps in the flow;
   layout E read -64.7 and -4.6 ps, layout D -63.5 and -1.7 ps). The band of
   the TX crossbar's first registers made the `core_clk` tree reach the
-  registers about 27 ps later, which costs these inputs about 7 ps. Their 460 ps budget counts from the mean
-  clock arrival with the 5% derates over the whole insertion and no
-  common-path credit, and hold against that arrival at FF takes buffers that
+  registers about 27 ps later, which cost these inputs about 7 ps. Their
+  460 ps budget counts from the mean clock arrival with the 5% derates over
+  the whole insertion and no common-path credit, and hold against that arrival at FF takes buffers that
   cost about twice their delay at SS; the routed ECO holds them to 10 ps at
   FF, since sign-off's parasitics read hold up to 10 ps worse than the flow's.
   Four attempts are recorded in runs/13 and runs/17; the fourth, a leaf of
