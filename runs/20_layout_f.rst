@@ -351,7 +351,9 @@ alone (64.4 ps against 60); the integration notes take its figures.
 
 CI with an empty home folder on a clean clone of ``78d941a`` passed 24 of 24
 steps in 2,167 s on 8 cores, beside the top's sign-off, and built both final
-DEF files byte-equal to those signed off.
+DEF files byte-equal to those signed off. A clean clone of ``6097bed``, the
+commit of this record, passed 24 of 24 in 1,502 s on 15 cores with both
+final DEF files equal again; the commits after it change only documents.
 
 Not run or open
 ---------------

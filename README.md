@@ -66,7 +66,7 @@ and power included, is an estimate.
 | rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.3 / 47.1 (RTL), up to 18.1 / 47.3 (top netlist) | runs/20 |
 | bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/20 |
 | mutants caught, top / quad | at least 85% | 26 of 30 / 25 of 30 | sign-off, runs/20 |
-| CI on a clean clone | aim of 30 minutes | 36.1 minutes on 8 cores beside a sign-off run, 24 of 24 steps (commit `78d941a`) | runs/20 |
+| CI on a clean clone, 15 cores | aim of 30 minutes | 25.0 minutes, 24 of 24 steps (commit `6097bed`) | runs/20 |
 
 ## What is closed and what is open
 
@@ -150,6 +150,8 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
+* CI takes 25.0 minutes on a clean clone with 15 cores, within the aim of 30
+  (runs/20).
 * The RTL is frozen at commit `6432568`.
 
 Open:
