@@ -47,6 +47,7 @@ module lsp_quad
   input  logic                      ctl_tx_start,
   input  logic                      ctl_tx_drain,
   input  logic                      ctl_rx_frame,
+  input  logic                      ctl_rx_rearm,
   output logic [2:0]                sts_rate,
   output logic                      sts_rate_done,
   output logic                      sts_pipe_ready,
@@ -161,6 +162,7 @@ module lsp_quad
   logic               rate_go_q;
   logic               tx_start_q;
   logic               rx_frame_q;
+  logic               rx_rearm_q;
 
   always_ff @(posedge core_root) begin
     if (!core_root_rst_n) begin
@@ -169,12 +171,14 @@ module lsp_quad
       rate_go_q <= 1'b0;
       tx_start_q <= 1'b0;
       rx_frame_q <= 1'b0;
+      rx_rearm_q <= 1'b0;
     end else begin
       lane_active_q <= ctl_lane_active;
       lane_number_q <= ctl_lane_number;
       rate_go_q <= ctl_rate_go;
       tx_start_q <= ctl_tx_start;
       rx_frame_q <= ctl_rx_frame;
+      rx_rearm_q <= ctl_rx_rearm;
     end
   end
 
@@ -196,6 +200,27 @@ module lsp_quad
     .d   (rx_frame_q),
     .q   (pclk_rx_frame)
   );
+
+  // The top toggles the re-arm at the end of every RX drain. A toggle crosses whole into any pclk.
+  logic pclk_rx_rearm_level;
+  logic pclk_rx_rearm_seen;
+  logic pclk_rx_rearm;
+
+  lsp_sync u_rx_rearm_sync (
+    .clk (pclk),
+    .d   (rx_rearm_q),
+    .q   (pclk_rx_rearm_level)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      pclk_rx_rearm_seen <= 1'b0;
+    end else begin
+      pclk_rx_rearm_seen <= pclk_rx_rearm_level;
+    end
+  end
+
+  assign pclk_rx_rearm = pclk_rx_rearm_level ^ pclk_rx_rearm_seen;
 
   lsp_sync u_tx_start_sync (
     .clk (pclk),
@@ -257,6 +282,7 @@ module lsp_quad
       .pclk_rate           (pclk_rate),
       .pclk_lane_active    (pclk_lane_active[lane]),
       .pclk_frame          (pclk_rx_frame),
+      .pclk_rearm          (pclk_rx_rearm),
       .pipe_rx_data        (pipe_rx_data[64 * lane +: 64]),
       .pipe_rx_datak       (pipe_rx_datak[8 * lane +: 8]),
       .pipe_rx_valid       (pipe_rx_valid[lane]),

@@ -8,6 +8,7 @@ module lsp_rx_align
   input  logic [2:0]  rate,
   input  logic        lane_active,
   input  logic        frame,            // framing allowed, low while the top holds it off
+  input  logic        rearm,            // frame again on the next set, as after lock
   input  logic [63:0] pipe_rx_data,
   input  logic        pipe_rx_datak,    // K flag of byte 0, the only one at 8b/10b
   input  logic        pipe_rx_valid,
@@ -56,6 +57,7 @@ module lsp_rx_align
   logic [3:0] os_left;                  // units still to come in an EIEOS, TS1, TS2 or EIOS
   logic       os_is_eios;
   logic       framed;                   // words framed since lock was gained or framing was allowed
+  logic       os_whole;                 // the set in progress began while framing was allowed
   logic       frame_open;               // 128b/130b: a framing EIEOS ended and no other block has begun
 
   logic       low_rate;
@@ -105,6 +107,7 @@ module lsp_rx_align
   logic       os_is_eios_next;
   logic       framed_next;
   logic       frame_open_next;
+  logic       os_whole_next;
 
   assign os_last = os_left == 4'd1;
 
@@ -116,11 +119,14 @@ module lsp_rx_align
   // and TS2 frame as well as EIEOS, since a PCIe 1.x partner sends no EIEOS.
   // At 128b/130b an EIEOS followed straight by another one does not close
   // the framing, so every lane frames on the last EIEOS of a run.
+  // A set frames only if framing was allowed from its first symbol on,
+  // because the core side drops entries while framing is held off, and a
+  // set without its COM or block start would leave the descrambler unset.
   logic end_here;
   logic frame_ends;
 
   assign end_here = os_last && !marker && !(low_rate ? com_held : rx_start_block);
-  assign frame_ends = end_here && !os_is_eios && !framed && frame;
+  assign frame_ends = end_here && !os_is_eios && !framed && frame && os_whole;
 
   always_comb begin
     write = 1'b0;
@@ -131,6 +137,7 @@ module lsp_rx_align
     os_is_eios_next = os_is_eios;
     framed_next = framed;
     frame_open_next = frame_open;
+    os_whole_next = os_whole;
     if (take && low_rate) begin
       if (com_held && symbol_skp) begin
         write = 1'b1;
@@ -143,6 +150,9 @@ module lsp_rx_align
         com_held_next = symbol_com;
         in_skp_next = 1'b0;
         os_left_next = 4'd0;
+        if (symbol_com) begin
+          os_whole_next = 1'b1;
+        end
         if (symbol_eie || symbol_ts) begin
           os_left_next = 4'd14;
           os_is_eios_next = 1'b0;
@@ -156,6 +166,7 @@ module lsp_rx_align
       end else if (symbol_com) begin
         com_held_next = 1'b1;
         in_skp_next = 1'b0;
+        os_whole_next = 1'b1;
       end else begin
         write = 1'b1;
         in_skp_next = 1'b0;
@@ -177,6 +188,7 @@ module lsp_rx_align
         if (block_eieos || block_eios) begin
           os_left_next = block_words_left;
           os_is_eios_next = block_eios;
+          os_whole_next = 1'b1;
         end
       end else if (!in_skp) begin
         write = 1'b1;
@@ -195,9 +207,12 @@ module lsp_rx_align
       in_skp_next = 1'b0;
       os_left_next = 4'd0;
     end
-    if (!lane_up || !frame) begin
+    if (!lane_up || !frame || rearm) begin
       framed_next = 1'b0;
       frame_open_next = 1'b0;
+    end
+    if (!lane_up || !frame) begin
+      os_whole_next = 1'b0;
     end
   end
 
@@ -209,6 +224,7 @@ module lsp_rx_align
       os_is_eios <= 1'b0;
       framed <= 1'b0;
       frame_open <= 1'b0;
+      os_whole <= 1'b0;
     end else begin
       com_held <= com_held_next;
       in_skp <= in_skp_next;
@@ -216,6 +232,7 @@ module lsp_rx_align
       os_is_eios <= os_is_eios_next;
       framed <= framed_next;
       frame_open <= frame_open_next;
+      os_whole <= os_whole_next;
     end
   end
 

@@ -113,6 +113,107 @@ module lsp_tx_lane
     .out_side        (scrambled_skp)
   );
 
+  // DC BALANCE
+  // At 128b/130b the lane counts ones less zeros over the TS1 and TS2 bits it sends and puts DC Balance
+  // Symbols in symbols 14 and 15 by the Base Specification's rule. They replace scrambled bytes and are not
+  // scrambled. The count starts again while TX is stopped, which is when the lane is in electrical idle, and
+  // at an EIEOS that follows a data block.
+  localparam logic signed [9:0] BALANCE_LIMIT = 10'sd255;
+
+  logic                   balance_on;
+  logic signed [9:0]      balance;
+  logic                   ts_open;          // byte 0 of the next word is inside a TS1 or TS2
+  logic [3:0]             ts_symbol;        // its symbol number
+  logic                   data_last;        // the last block begun is a data block
+  logic [1:0]             fix;              // DC Balance Symbols of the set in progress: 0 none, 1 in 15, 2 in 14 and 15
+  logic                   fix_ones;         // they reduce ones
+  logic signed [9:0]      balance_next;
+  logic                   ts_open_next;
+  logic [3:0]             ts_symbol_next;
+  logic                   data_last_next;
+  logic [1:0]             fix_next;
+  logic                   fix_ones_next;
+  logic [39:0]            balanced_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      balance_on <= 1'b0;
+    end else begin
+      balance_on <= !is_8b10b(core_rate) && (core_rate != RATE_GEN6);
+    end
+  end
+
+  always_comb begin
+    balance_next = balance;
+    ts_open_next = ts_open;
+    ts_symbol_next = ts_symbol;
+    data_last_next = data_last;
+    fix_next = fix;
+    fix_ones_next = fix_ones;
+    balanced_data = scrambled_data;
+    for (int j = 0; j < WORD_BYTES; j++) begin
+      logic [7:0] symbol;
+      logic       present;
+      symbol = scrambled_data[8*j +: 8];
+      present = scrambled_valid && (scrambled_count > 3'(j));
+      if (present && scrambled_k[j]) begin
+        ts_open_next = scrambled_os[j] && ((symbol == OS_TS1) || (symbol == OS_TS2));
+        ts_symbol_next = 4'd0;
+        if (scrambled_os[j] && (symbol == OS_EIEOS) && data_last_next) begin
+          balance_next = 10'sd0;
+        end
+        data_last_next = !scrambled_os[j];
+      end
+      if (present && ts_open_next && balance_on) begin
+        if ((ts_symbol_next == 4'd14) && (fix_next == 2'd2)) begin
+          symbol = fix_ones_next ? 8'h20 : 8'hDF;
+        end
+        if ((ts_symbol_next == 4'd15) && (fix_next != 2'd0)) begin
+          symbol = fix_ones_next ? 8'h08 : 8'hF7;
+        end
+        balance_next = 10'(int'(balance_next) + 2 * $countones(symbol) - 8);
+        if (ts_symbol_next == 4'd11) begin
+          fix_ones_next = balance_next > 10'sd0;
+          if ((balance_next > 10'sd31) || (balance_next < -10'sd31)) begin
+            fix_next = 2'd2;
+          end else if ((balance_next > 10'sd15) || (balance_next < -10'sd15)) begin
+            fix_next = 2'd1;
+          end else begin
+            fix_next = 2'd0;
+          end
+        end
+      end
+      if (present && ts_open_next) begin
+        ts_open_next = ts_symbol_next != 4'd15;
+        ts_symbol_next = ts_symbol_next + 4'd1;
+      end
+      balanced_data[8*j +: 8] = symbol;
+    end
+    if (balance_next > BALANCE_LIMIT) begin
+      balance_next = BALANCE_LIMIT;
+    end else if (balance_next < -BALANCE_LIMIT) begin
+      balance_next = -BALANCE_LIMIT;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !start_q) begin
+      balance <= 10'sd0;
+      ts_open <= 1'b0;
+      ts_symbol <= 4'd0;
+      data_last <= 1'b0;
+      fix <= 2'd0;
+      fix_ones <= 1'b0;
+    end else begin
+      balance <= balance_next;
+      ts_open <= ts_open_next;
+      ts_symbol <= ts_symbol_next;
+      data_last <= data_last_next;
+      fix <= fix_next;
+      fix_ones <= fix_ones_next;
+    end
+  end
+
   // FIFO RESETS
   // Holding the write side in reset while tx_start is low empties both FIFOs
   // through the bridge, and the read side follows the lane's active bit.
@@ -168,7 +269,7 @@ module lsp_tx_lane
 
   // A word holds at most one block start, because blocks are 16 bytes, so
   // the os flag of that byte stands for the word.
-  assign entry = {scrambled_skp, scrambled_count, |(scrambled_os & scrambled_k), scrambled_k, scrambled_data};
+  assign entry = {scrambled_skp, scrambled_count, |(scrambled_os & scrambled_k), scrambled_k, balanced_data};
   assign write_a = scrambled_valid && !write_turn_q;
   assign write_b = scrambled_valid && write_turn_q;
 

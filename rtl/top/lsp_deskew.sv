@@ -6,6 +6,7 @@ module lsp_deskew
   input  logic                         rst_n,
   input  logic                         test_enable,
   input  logic                         run,
+  input  logic                         inputs_ended, // no word can arrive before the change
   input  logic [2:0]                   rate,
   input  logic [LINK_LANES-1:0]        lane_active,
   input  logic [LINK_LANES-1:0]        lane_valid,
@@ -22,6 +23,7 @@ module lsp_deskew
   output logic                         released,
   output logic                         frame,        // lanes may frame; low while a search is taken again
   output logic                         empty,
+  output logic                         starved,      // an active lane holds no word
   output logic [6:0]                   stall_left,
   output logic                         drop_error
 );
@@ -71,6 +73,8 @@ module lsp_deskew
   logic                  drop_active;    // overrun waiting for the next index
   logic                  front_dropped;
   logic [63:0]           drop_ring;      // drop decision of each of the last 64 indices
+  logic [6:0]            idle_stalls;    // cycles with ready low once no word can arrive
+  logic [7:0]            stall_used;
 
   // WINDOW AND RETRY
   logic       any_found;
@@ -113,7 +117,8 @@ module lsp_deskew
     end
   end
 
-  assign expire = any_found & !every_found & (window_count == window) & (any_com | !low_rate);
+  // A window that ends in the cycle in which the last lane's mark is taken lets the release stand.
+  assign expire = any_found & !every_found & !all_found & (window_count == window) & (any_com | !low_rate);
 
   // A lane that regains lock during a rate change frames on the partner's first ordered set at the new rate,
   // which can arrive before the search starts. Its mark is then dropped, so the search begins with a retry.
@@ -202,6 +207,7 @@ module lsp_deskew
   end
 
   assign empty = &(lane_empty | ~lane_active);
+  assign starved = |(lane_empty & lane_active);
 
   // FRONT
   // The lanes report each arrival through a register, and the front is followed here from those reports, so
@@ -266,14 +272,26 @@ module lsp_deskew
 
   assign backlog = front_count - pop_count;
 
+  // Once no word can arrive before a change, each cycle with ready low uses the allowance as an arrival
+  // would, so the link layer must take the words left and the drain can end.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || !inputs_ended) begin
+      idle_stalls <= 7'd0;
+    end else if (!rx_ready && !front_arrival && (idle_stalls != STALL_CAPACITY)) begin
+      idle_stalls <= idle_stalls + 7'd1;
+    end
+  end
+
+  assign stall_used = {1'b0, backlog} + {1'b0, idle_stalls};
+
   // The count runs from the first EIEOS word on, so it is already valid in the cycle the deskew releases.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       stall_left <= 7'd0;
-    end else if (backlog >= STALL_CAPACITY) begin
+    end else if (stall_used >= {1'b0, STALL_CAPACITY}) begin
       stall_left <= 7'd0;
     end else begin
-      stall_left <= STALL_CAPACITY - backlog;
+      stall_left <= STALL_CAPACITY - stall_used[6:0];
     end
   end
 

@@ -27,6 +27,7 @@ module lsp_rate_sequencer
   input  logic                    tx_ready_next,
   input  logic                    rx_released,
   input  logic                    rx_path_empty,
+  input  logic                    rx_path_starved,  // nothing beyond the deskew, and an active lane in it empty
   output logic [QUADS*3-1:0]      ctl_rate,       // one copy for each quad, held beside it
   output logic                    ctl_rate_go,
   output logic [LINK_LANES-1:0]   ctl_lane_active,
@@ -39,6 +40,8 @@ module lsp_rate_sequencer
   output logic                    tx_flush,
   output logic                    tx_go,
   output logic                    rx_run,
+  output logic                    ctl_rx_rearm,     // toggles at the end of every RX drain
+  output logic                    rx_inputs_ended,
   output logic                    busy,
   output logic [QUADS-1:0]        quad_pipe_ready,
   output logic                    error_tx_underrun,
@@ -136,7 +139,9 @@ module lsp_rate_sequencer
   assign quad_pipe_ready = pipe_ready_now;
   assign all_tx_idle = &tx_idle;
   assign rx_eios_all = &(rx_eios | ~ctl_lane_active);
-  assign rx_drained = rx_eios_all & (&rx_idle) & rx_path_empty;
+  // With every EIOS in and the quads idle, no word can reach an empty deskew lane any more, and the words
+  // still held on the other lanes can never leave in order.
+  assign rx_drained = rx_eios_all & (&rx_idle) & (rx_path_empty | rx_path_starved);
   assign restart_done = (wait_count >= SETTLE_CYCLES) && all_tx_idle && tx_path_empty;
   assign error_tx_underrun = underrun;
   assign error_quad_reset = quad_reset && (state != BOOT);
@@ -202,11 +207,14 @@ module lsp_rate_sequencer
       ctl_tx_drain <= 1'b0;
       tx_run <= 1'b0;
       rx_run <= 1'b0;
+      ctl_rx_rearm <= 1'b0;
+      rx_inputs_ended <= 1'b0;
       ll_ctl_done <= 1'b0;
       ll_ctl_link_up <= 1'b0;
       ll_ctl_rate_now <= RATE_GEN1;
     end else begin
       ll_ctl_done <= 1'b0;
+      rx_inputs_ended <= (state == DRAIN_RX) && rx_eios_all && (&rx_idle);
       wait_count <= wait_count + 13'd1;
       if (ll_ctl_ready) begin
         rate_request <= request_rate;
@@ -317,9 +325,9 @@ module lsp_rate_sequencer
             end
           end
 
-          // Step 3: wait for EIOS on every active lane and for every word before it to leave. The time-out is for a
-          // missing EIOS alone, since the link layer may hold the words before it for as long as its allowance
-          // lasts. Whatever is still in the RX path when the drain ends is discarded.
+          // Step 3: wait for EIOS on every active lane and for every word before it that can still leave. The
+          // time-out is for a missing EIOS alone, since the stall allowance runs out once every EIOS is in.
+          // Whatever is still in the RX path when the drain ends is discarded.
           DRAIN_RX: begin
             if (rx_drained) begin
               quiet_count <= quiet_count + 3'd1;
@@ -331,6 +339,7 @@ module lsp_rate_sequencer
               state <= RATE_SET;
               wait_count <= 13'd0;
               rx_run <= 1'b0;
+              ctl_rx_rearm <= !ctl_rx_rearm;
               ctl_rate <= {QUADS{rate_request}};
             end
           end

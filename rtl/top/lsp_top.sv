@@ -172,6 +172,7 @@ module lsp_top
   logic                        ctl_tx_start;
   logic                        ctl_tx_drain;
   logic                        ctl_rx_frame;
+  logic                        ctl_rx_rearm;
   logic [QUADS*3-1:0]          sts_rate;
   logic [QUADS-1:0]            sts_rate_done;
   logic [QUADS-1:0]            sts_pipe_ready;
@@ -216,6 +217,8 @@ module lsp_top
   logic [LINK_LANES*55-1:0]    rx_head_words;
   logic                        rx_released;
   logic                        rx_deskew_empty;
+  logic                        rx_deskew_starved;
+  logic                        rx_inputs_ended;
   logic                        rx_crossbar_empty;
   logic                        rx_drop_error;
   logic                        rx_align_error;
@@ -304,6 +307,7 @@ module lsp_top
     .ctl_tx_start           (ctl_tx_start),
     .ctl_tx_drain           (ctl_tx_drain),
     .ctl_rx_frame           (ctl_rx_frame),
+    .ctl_rx_rearm           (ctl_rx_rearm),
     .sts_rate               (sts_rate[2:0]),
     .sts_rate_done          (sts_rate_done[0]),
     .sts_pipe_ready         (sts_pipe_ready[0]),
@@ -363,6 +367,7 @@ module lsp_top
     .ctl_tx_start           (ctl_tx_start),
     .ctl_tx_drain           (ctl_tx_drain),
     .ctl_rx_frame           (ctl_rx_frame),
+    .ctl_rx_rearm           (ctl_rx_rearm),
     .sts_rate               (sts_rate[5:3]),
     .sts_rate_done          (sts_rate_done[1]),
     .sts_pipe_ready         (sts_pipe_ready[1]),
@@ -422,6 +427,7 @@ module lsp_top
     .ctl_tx_start           (ctl_tx_start),
     .ctl_tx_drain           (ctl_tx_drain),
     .ctl_rx_frame           (ctl_rx_frame),
+    .ctl_rx_rearm           (ctl_rx_rearm),
     .sts_rate               (sts_rate[8:6]),
     .sts_rate_done          (sts_rate_done[2]),
     .sts_pipe_ready         (sts_pipe_ready[2]),
@@ -481,6 +487,7 @@ module lsp_top
     .ctl_tx_start           (ctl_tx_start),
     .ctl_tx_drain           (ctl_tx_drain),
     .ctl_rx_frame           (ctl_rx_frame),
+    .ctl_rx_rearm           (ctl_rx_rearm),
     .sts_rate               (sts_rate[11:9]),
     .sts_rate_done          (sts_rate_done[3]),
     .sts_pipe_ready         (sts_pipe_ready[3]),
@@ -562,6 +569,7 @@ module lsp_top
     .rst_n       (core_rst_sync_n),
     .test_enable (scan_en),
     .run         (rx_run),
+    .inputs_ended (rx_inputs_ended),
     .rate        (ll_ctl_rate_now),
     .lane_active (ctl_lane_active),
     .lane_valid  (lane_rx_valid),
@@ -578,6 +586,7 @@ module lsp_top
     .released    (rx_released),
     .frame       (ctl_rx_frame),
     .empty       (rx_deskew_empty),
+    .starved     (rx_deskew_starved),
     .stall_left  (ll_rx_stall_left),
     .drop_error  (rx_drop_error)
   );
@@ -628,6 +637,7 @@ module lsp_top
     .tx_ready_next   (tx_ready_next),
     .rx_released     (rx_released),
     .rx_path_empty   (rx_deskew_empty & rx_crossbar_empty),
+    .rx_path_starved (rx_deskew_starved & rx_crossbar_empty),
     .ctl_rate        (ctl_rate),
     .ctl_rate_go     (ctl_rate_go),
     .ctl_lane_active (ctl_lane_active),
@@ -640,6 +650,8 @@ module lsp_top
     .tx_flush        (tx_flush),
     .tx_go           (tx_go),
     .rx_run          (rx_run),
+    .ctl_rx_rearm    (ctl_rx_rearm),
+    .rx_inputs_ended (rx_inputs_ended),
     .busy            (busy),
     .quad_pipe_ready (quad_pipe_ready),
     .error_tx_underrun (error_tx_underrun),
