@@ -200,11 +200,15 @@ At 128b/130b and in flit mode:
   ordered set.
 * The LFSR is set to the lane's seed at the first byte after an EIEOS.
 
-Symbols 14 and 15 of TS1 and TS2 are always scrambled, on TX and RX. The
-link layer never sees the scrambled lane and cannot track its DC balance, so
-it sends the TS identifier there, which the Base Specification scrambles. A
-partner's DC-balance symbols therefore reach ``ll_rx`` altered, and the link
-layer must identify a training set by symbols 0 to 13.
+At 128b/130b each TX lane keeps the running DC balance of the TS1 and TS2
+bits it sends and replaces symbols 14 and 15 with DC Balance Symbols by the
+Base Specification's rule. The balance is cleared while TX is stopped, which
+is when the lanes are in electrical idle, and by an EIEOS that follows a data
+block. The link layer sends the TS identifier in symbols 14 and 15 as usual.
+In flit mode both symbols are scrambled like the others. RX descrambles
+symbols 14 and 15 in every case, so a partner's DC Balance Symbols reach
+``ll_rx`` altered, and the link layer must identify a training set by
+symbols 0 to 13.
 
 Link-layer buses
 ----------------
@@ -352,7 +356,10 @@ back.
 ``ll_rx_ready`` may be low for as long as ``ll_rx_stall_left`` is above zero.
 The count falls by one in each cycle with ready low and a word arriving, and
 recovers as the backlog drains, so short stalls that follow each other are
-allowed only while it lasts. From an empty, aligned deskew it is at least 48
+allowed only while it lasts. In the RX drain of a rate change, once every
+active lane's EIOS has arrived, it falls by one in each cycle with ready low
+whether a word arrives or not, so the link layer must then take the words
+left before the EIOS. From an empty, aligned deskew it is at least 48
 at every rate. When it is zero and ready is still low, the next word arriving
 on every active lane is dropped, so the lanes stay aligned, and
 ``ERROR.rx_drop`` is set.
@@ -504,12 +511,16 @@ The whole change, run by the sequencer in the top:
    idle.
 #. RX drains: the sequencer waits until every active lane has received an
    EIOS and every word before it has been delivered on ``ll_rx``. Once every
-   EIOS has arrived there is no time-out, since the link layer may stall as
-   long as ``ll_rx_stall_left`` allows. If an active lane has no EIOS within
-   4,096 cycles of the end of the TX drain, or the link was down, it goes on
-   at once. Words still in the RX path at the end of this step are discarded,
-   and ``ll_rx_valid`` falls if it was high, so no word of the old link leaves
-   after the change.
+   EIOS has arrived there is no time-out, since the stall allowance then runs
+   out. If the lanes are out of step, for example after a lane lost lock or
+   an RX FIFO overflowed, the words after the last complete beat can never
+   leave in order, and the drain ends once a lane has none left. If an active
+   lane has no EIOS within 4,096 cycles of the end of the TX drain, or the
+   link was down, it goes on at once. Words still in the RX path at the end of
+   this step are discarded, and ``ll_rx_valid`` falls if it was high, so no
+   word of the old link leaves after the change. Every lane then frames again
+   on the next framing ordered set, also where the rate and lock stay as they
+   are.
 #. All four quads change rate as above.
 #. TX restarts at the new rate (``ll_tx_ready`` returns), and the deskew
    discards RX words until every active lane has passed its framing ordered
@@ -858,6 +869,10 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
      - in
      - 1
      - level: lanes may frame; low for at least 64 cycles while the deskew searches again, and meanwhile every RX word is dropped
+   * - ``ctl_rx_rearm``
+     - in
+     - 1
+     - toggle: every lane frames again on the next framing ordered set
    * - ``sts_rate``
      - out
      - 3

@@ -248,7 +248,7 @@ TX mirrors RX without the RAM:
    * - scrambler
      - quad
      - ``core_clk``
-     - per-byte LFSR, reset at a tagged SKP position at 8b/10b
+     - per-byte LFSR, reset at a tagged SKP position at 8b/10b, then the DC Balance Symbols of TS1 and TS2 at 128b/130b
    * - TX FIFO
      - quad
      - ``core_clk`` to ``pclk``
@@ -345,16 +345,22 @@ Alignment window
 ^^^^^^^^^^^^^^^^
 
 A lane's framing ordered set is the first EIEOS, or at 8b/10b also TS1 or
-TS2, to end after the lane gained lock or after ``ctl_rx_frame`` rose. At
-128b/130b an EIEOS followed straight by another does not count, so a run of
-them frames on its last. Lanes become ready at different times, because lock,
-the lane mask and ``ctl_rx_frame`` each pass a synchronizer in their quad, so
-two lanes can frame on consecutive sets while one is in flight.
+TS2, to end after the lane gained lock, after ``ctl_rx_frame`` rose or after
+the sequencer toggled ``ctl_rx_rearm`` at the end of the RX drain. The set
+must also have begun with ``ctl_rx_frame`` high, because the gearbox drops
+every entry while framing is held off, and a set without its COM or its
+first byte would leave the descrambler unset. At 128b/130b an EIEOS followed
+straight by another does not count, so a run of them frames on its last.
+Lanes become ready at different times, because lock, the lane mask,
+``ctl_rx_frame`` and ``ctl_rx_rearm`` each pass a synchronizer in their
+quad, so two lanes can frame on consecutive sets while one is in flight.
 
 The deskew counts core cycles from the edge at which the first active lane
 takes its marked word. If every active lane has taken its own within W
 cycles, it releases as before. Otherwise it discards every lane's words,
-lowers ``ctl_rx_frame`` for a hold-off and searches again. It begins a
+lowers ``ctl_rx_frame`` for a hold-off and searches again. A mark taken in
+the cycle in which the window ends still counts, so a search ends in a
+release or in a retry, never both. It begins a
 search with the same hold-off when a marked word reached it while the search
 was stopped, between the end of the RX drain and step 5. At 8b/10b the
 window closes only once a lane past its mark has taken a COM. Lanes cannot be
@@ -514,7 +520,11 @@ pointer-synchronizer jitter is added, 3 in all. This gives the interface
 specification's figure of at least 48 at every rate.
 
 The count falls by one in each cycle in which ready is low and a word
-arrives, and rises again as the backlog drains. At 64 GT/s the RAMs drain
+arrives, and rises again as the backlog drains. In the RX drain, once the
+sequencer has seen every EIOS and idle quads, no word can arrive any more,
+and each cycle with ready low counts as if one did. Otherwise a link layer
+that stalls while the count is above zero would wait for the drain, and the
+drain for the link layer. At 64 GT/s the RAMs drain
 only as fast as the removed SKP ordered sets and the PPM offset allow. With
 8-byte sets every 375 blocks and ``pclk`` 600 ppm fast that is about one word
 in 1,400 cycles.
@@ -592,7 +602,11 @@ are given in the interface specification. We implement them as follows.
    of a partial word at the end of the EIOS, so the last word before the
    EIOS is delivered rather than held. Once every active lane has its EIOS
    the wait has no time-out. If a lane has none within 4,096 cycles, or the
-   link is down, it goes on at once.
+   link is down, it goes on at once. Lanes that are out of step after a lost
+   lock, an overflow or a count mismatch leave words on the lanes ahead that
+   can never pop, so once the quads are idle an empty active deskew lane and
+   an empty crossbar end the drain as an empty path does. The sequencer then
+   toggles ``ctl_rx_rearm``.
 #. The sequencer loads ``ctl_rate``, from one register copy for each quad
    placed beside it, as the RX drain ends and raises ``ctl_rate_go`` three
    cycles later, so the rate is stable at every quad before the go can be
@@ -612,9 +626,11 @@ are given in the interface specification. We implement them as follows.
    deskew releases RX, ``ll_ctl_link_up`` rises and ``ll_ctl_done`` pulses.
 
 The deskew discards RX words from the end of the RX drain in step 3 until
-step 5. A lane that regains lock and frames in that time has its mark
-dropped, so the deskew then begins its search with a retry, and every lane
-frames again on the next framing ordered set. The RX
+step 5. The toggle of ``ctl_rx_rearm`` makes every lane frame again, so a
+lane that keeps its lock through a change to the rate in force still marks a
+set for the search. A lane that frames before step 5 has its mark dropped,
+so the deskew then begins its search with a retry, and every lane frames
+again on the next framing ordered set. The RX
 crossbar clears its stage and output slots at the same point, so a word left
 from the old link is never delivered with the new width's byte count. No
 byte is lost, because both directions are empty before ``pclk`` changes.
