@@ -116,79 +116,156 @@ module lsp_tx_lane
   // DC BALANCE
   // At 128b/130b the lane counts ones less zeros over the TS1 and TS2 bits it sends and puts DC Balance
   // Symbols in symbols 14 and 15 by the Base Specification's rule. They replace scrambled bytes and are not
-  // scrambled. The count starts again while TX is stopped, which is when the lane is in electrical idle, and
-  // at an EIEOS that follows a data block.
+  // scrambled. The count is cleared while TX is stopped, which is when the lane is in electrical idle, and at
+  // an EIEOS that follows a data block. The ones of each byte are counted in a stage of their own, so that the
+  // decision at symbol 11 and the symbols it picks fit in one cycle after it.
   localparam logic signed [9:0] BALANCE_LIMIT = 10'sd255;
 
   logic                   balance_on;
-  logic signed [9:0]      balance;
+  logic                   staged_valid;
+  logic [39:0]            staged_data;
+  logic [4:0]             staged_k;
+  logic [4:0]             staged_os;
+  logic [2:0]             staged_count;
+  logic [2:0]             staged_skp;
+  logic [4:0][3:0]        staged_ones;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      balance_on <= 1'b0;
+      staged_valid <= 1'b0;
+      staged_k <= '0;
+      staged_os <= '0;
+      staged_count <= '0;
+    end else begin
+      balance_on <= !is_8b10b(core_rate) && (core_rate != RATE_GEN6);
+      staged_valid <= scrambled_valid;
+      staged_k <= scrambled_k;
+      staged_os <= scrambled_os;
+      staged_count <= scrambled_count;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    staged_data <= scrambled_data;
+    staged_skp <= scrambled_skp;
+    for (int j = 0; j < WORD_BYTES; j++) begin
+      staged_ones[j] <= 4'($countones(scrambled_data[8*j +: 8]));
+    end
+  end
+
   logic                   ts_open;          // byte 0 of the next word is inside a TS1 or TS2
   logic [3:0]             ts_symbol;        // its symbol number
   logic                   data_last;        // the last block begun is a data block
   logic [1:0]             fix;              // DC Balance Symbols of the set in progress: 0 none, 1 in 15, 2 in 14 and 15
   logic                   fix_ones;         // they reduce ones
-  logic signed [9:0]      balance_next;
+  logic signed [9:0]      balance;
   logic                   ts_open_next;
   logic [3:0]             ts_symbol_next;
   logic                   data_last_next;
-  logic [1:0]             fix_next;
-  logic                   fix_ones_next;
+  logic                   clear_balance;
+  logic [4:0]             in_ts;
+  logic [4:0][3:0]        number;
+  logic [4:0][4:0]        weight;           // ones less zeros of a byte, -8 to 8
+  logic signed [9:0]      start_balance;
+  logic signed [9:0]      at_eleven;
+  logic signed [9:0]      with_all;
+  logic                   eleven_here;
+  logic [1:0]             fix_now;
+  logic                   fix_ones_now;
+  logic [4:0]             replace_14;
+  logic [4:0]             replace_15;
+  logic signed [9:0]      correction;
+  logic signed [9:0]      balance_next;
   logic [39:0]            balanced_data;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      balance_on <= 1'b0;
-    end else begin
-      balance_on <= !is_8b10b(core_rate) && (core_rate != RATE_GEN6);
-    end
-  end
-
   always_comb begin
-    balance_next = balance;
-    ts_open_next = ts_open;
-    ts_symbol_next = ts_symbol;
-    data_last_next = data_last;
-    fix_next = fix;
-    fix_ones_next = fix_ones;
-    balanced_data = scrambled_data;
+    logic       open;
+    logic [3:0] symbol_number;
+    logic       last_data;
+    open = ts_open;
+    symbol_number = ts_symbol;
+    last_data = data_last;
+    clear_balance = 1'b0;
     for (int j = 0; j < WORD_BYTES; j++) begin
       logic [7:0] symbol;
       logic       present;
-      symbol = scrambled_data[8*j +: 8];
-      present = scrambled_valid && (scrambled_count > 3'(j));
-      if (present && scrambled_k[j]) begin
-        ts_open_next = scrambled_os[j] && ((symbol == OS_TS1) || (symbol == OS_TS2));
-        ts_symbol_next = 4'd0;
-        if (scrambled_os[j] && (symbol == OS_EIEOS) && data_last_next) begin
-          balance_next = 10'sd0;
+      symbol = staged_data[8*j +: 8];
+      present = staged_valid && (staged_count > 3'(j));
+      if (present && staged_k[j]) begin
+        open = staged_os[j] && ((symbol == OS_TS1) || (symbol == OS_TS2));
+        symbol_number = 4'd0;
+        if (staged_os[j] && (symbol == OS_EIEOS) && last_data) begin
+          clear_balance = 1'b1;
         end
-        data_last_next = !scrambled_os[j];
+        last_data = !staged_os[j];
       end
-      if (present && ts_open_next && balance_on) begin
-        if ((ts_symbol_next == 4'd14) && (fix_next == 2'd2)) begin
-          symbol = fix_ones_next ? 8'h20 : 8'hDF;
-        end
-        if ((ts_symbol_next == 4'd15) && (fix_next != 2'd0)) begin
-          symbol = fix_ones_next ? 8'h08 : 8'hF7;
-        end
-        balance_next = 10'(int'(balance_next) + 2 * $countones(symbol) - 8);
-        if (ts_symbol_next == 4'd11) begin
-          fix_ones_next = balance_next > 10'sd0;
-          if ((balance_next > 10'sd31) || (balance_next < -10'sd31)) begin
-            fix_next = 2'd2;
-          end else if ((balance_next > 10'sd15) || (balance_next < -10'sd15)) begin
-            fix_next = 2'd1;
-          end else begin
-            fix_next = 2'd0;
-          end
-        end
+      in_ts[j] = present && open && balance_on;
+      number[j] = symbol_number;
+      weight[j] = in_ts[j] ? 5'({staged_ones[j], 1'b0} - 5'd8) : 5'd0;
+      if (present && open) begin
+        open = symbol_number != 4'd15;
+        symbol_number = symbol_number + 4'd1;
       end
-      if (present && ts_open_next) begin
-        ts_open_next = ts_symbol_next != 4'd15;
-        ts_symbol_next = ts_symbol_next + 4'd1;
-      end
-      balanced_data[8*j +: 8] = symbol;
     end
+    ts_open_next = open;
+    ts_symbol_next = symbol_number;
+    data_last_next = last_data;
+  end
+
+  // SUMS OVER THE WORD
+  // A set spans at least four words, so an EIEOS that clears the balance has no TS byte before it in its word.
+  logic [4:0][4:0] weight_to_eleven;
+
+  always_comb begin
+    eleven_here = 1'b0;
+    for (int j = 0; j < WORD_BYTES; j++) begin
+      weight_to_eleven[j] = (number[j] <= 4'd11) ? weight[j] : 5'd0;
+      if (in_ts[j] && (number[j] == 4'd11)) begin
+        eleven_here = 1'b1;
+      end
+    end
+    start_balance = clear_balance ? 10'sd0 : balance;
+    at_eleven = start_balance
+              + ((10'(signed'(weight_to_eleven[0])) + 10'(signed'(weight_to_eleven[1])))
+              + (10'(signed'(weight_to_eleven[2])) + 10'(signed'(weight_to_eleven[3])))
+              + 10'(signed'(weight_to_eleven[4])));
+    with_all = start_balance
+             + ((10'(signed'(weight[0])) + 10'(signed'(weight[1])))
+             + (10'(signed'(weight[2])) + 10'(signed'(weight[3])))
+             + 10'(signed'(weight[4])));
+  end
+
+  // DECISION AND SYMBOLS
+  always_comb begin
+    fix_now = fix;
+    fix_ones_now = fix_ones;
+    if (eleven_here) begin
+      fix_ones_now = at_eleven > 10'sd0;
+      if ((at_eleven > 10'sd31) || (at_eleven < -10'sd31)) begin
+        fix_now = 2'd2;
+      end else if ((at_eleven > 10'sd15) || (at_eleven < -10'sd15)) begin
+        fix_now = 2'd1;
+      end else begin
+        fix_now = 2'd0;
+      end
+    end
+    correction = 10'sd0;
+    balanced_data = staged_data;
+    for (int j = 0; j < WORD_BYTES; j++) begin
+      replace_14[j] = in_ts[j] && (number[j] == 4'd14) && (fix_now == 2'd2);
+      replace_15[j] = in_ts[j] && (number[j] == 4'd15) && (fix_now != 2'd0);
+      if (replace_14[j]) begin
+        balanced_data[8*j +: 8] = fix_ones_now ? 8'h20 : 8'hDF;
+      end
+      if (replace_15[j]) begin
+        balanced_data[8*j +: 8] = fix_ones_now ? 8'h08 : 8'hF7;
+      end
+      if (replace_14[j] || replace_15[j]) begin
+        correction = correction + (fix_ones_now ? -10'sd6 : 10'sd6) - 10'(signed'(weight[j]));
+      end
+    end
+    balance_next = with_all + correction;
     if (balance_next > BALANCE_LIMIT) begin
       balance_next = BALANCE_LIMIT;
     end else if (balance_next < -BALANCE_LIMIT) begin
@@ -209,8 +286,8 @@ module lsp_tx_lane
       ts_open <= ts_open_next;
       ts_symbol <= ts_symbol_next;
       data_last <= data_last_next;
-      fix <= fix_next;
-      fix_ones <= fix_ones_next;
+      fix <= fix_now;
+      fix_ones <= fix_ones_now;
     end
   end
 
@@ -269,14 +346,14 @@ module lsp_tx_lane
 
   // A word holds at most one block start, because blocks are 16 bytes, so
   // the os flag of that byte stands for the word.
-  assign entry = {scrambled_skp, scrambled_count, |(scrambled_os & scrambled_k), scrambled_k, balanced_data};
-  assign write_a = scrambled_valid && !write_turn_q;
-  assign write_b = scrambled_valid && write_turn_q;
+  assign entry = {staged_skp, staged_count, |(staged_os & staged_k), staged_k, balanced_data};
+  assign write_a = staged_valid && !write_turn_q;
+  assign write_b = staged_valid && write_turn_q;
 
   always_ff @(posedge core_clk) begin
     if (!wr_fifo_rst_n) begin
       write_turn_q <= 1'b0;
-    end else if (scrambled_valid) begin
+    end else if (staged_valid) begin
       write_turn_q <= !write_turn_q;
     end
   end
@@ -326,7 +403,8 @@ module lsp_tx_lane
   logic                 underrun_seen_q;
   logic                 underrun_q;
 
-  assign occupancy = {1'b0, wr_level_a} + {1'b0, wr_level_b} + (LEVEL_WIDTH + 1)'(in_valid_q) + (LEVEL_WIDTH + 1)'(scrambled_valid);
+  assign occupancy = {1'b0, wr_level_a} + {1'b0, wr_level_b} + (LEVEL_WIDTH + 1)'(in_valid_q) + (LEVEL_WIDTH + 1)'(scrambled_valid) +
+                     (LEVEL_WIDTH + 1)'(staged_valid);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -336,7 +414,7 @@ module lsp_tx_lane
       underrun_q <= 1'b0;
     end else begin
       room_q <= wr_fifo_rst_n && !full_a && !full_b && (occupancy <= ROOM_LIMIT);
-      idle_q <= !in_valid_q && !scrambled_valid && (wr_level_a == '0) && (wr_level_b == '0) && pclk_idle;
+      idle_q <= !in_valid_q && !scrambled_valid && !staged_valid && (wr_level_a == '0) && (wr_level_b == '0) && pclk_idle;
       underrun_seen_q <= pclk_underrun;
       underrun_q <= pclk_underrun && !underrun_seen_q;
     end
