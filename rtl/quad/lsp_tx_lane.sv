@@ -117,67 +117,31 @@ module lsp_tx_lane
   // At 128b/130b the lane counts ones less zeros over the TS1 and TS2 bits it sends and puts DC Balance
   // Symbols in symbols 14 and 15 by the Base Specification's rule. They replace scrambled bytes and are not
   // scrambled. The count is cleared while TX is stopped, which is when the lane is in electrical idle, and at
-  // an EIEOS that follows a data block. The ones of each byte are counted in a stage of their own, so that the
-  // decision at symbol 11 and the symbols it picks fit in one cycle after it.
+  // an EIEOS that follows a data block. Positions, sums and the four possible corrections of a word are worked
+  // out in a stage of their own, so that the decision at symbol 11 and the symbols it picks fit in the next.
   localparam logic signed [9:0] BALANCE_LIMIT = 10'sd255;
 
-  logic                   balance_on;
-  logic                   staged_valid;
-  logic [39:0]            staged_data;
-  logic [4:0]             staged_k;
-  logic [4:0]             staged_os;
-  logic [2:0]             staged_count;
-  logic [2:0]             staged_skp;
-  logic [4:0][3:0]        staged_ones;
+  logic balance_on;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       balance_on <= 1'b0;
-      staged_valid <= 1'b0;
-      staged_k <= '0;
-      staged_os <= '0;
-      staged_count <= '0;
     end else begin
       balance_on <= !is_8b10b(core_rate) && (core_rate != RATE_GEN6);
-      staged_valid <= scrambled_valid;
-      staged_k <= scrambled_k;
-      staged_os <= scrambled_os;
-      staged_count <= scrambled_count;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    staged_data <= scrambled_data;
-    staged_skp <= scrambled_skp;
-    for (int j = 0; j < WORD_BYTES; j++) begin
-      staged_ones[j] <= 4'($countones(scrambled_data[8*j +: 8]));
-    end
-  end
-
+  // POSITIONS IN THE SET
   logic                   ts_open;          // byte 0 of the next word is inside a TS1 or TS2
   logic [3:0]             ts_symbol;        // its symbol number
   logic                   data_last;        // the last block begun is a data block
-  logic [1:0]             fix;              // DC Balance Symbols of the set in progress: 0 none, 1 in 15, 2 in 14 and 15
-  logic                   fix_ones;         // they reduce ones
-  logic signed [9:0]      balance;
   logic                   ts_open_next;
   logic [3:0]             ts_symbol_next;
   logic                   data_last_next;
-  logic                   clear_balance;
+  logic                   clear_here;       // an EIEOS after a data block begins in the word
   logic [4:0]             in_ts;
   logic [4:0][3:0]        number;
-  logic [4:0][4:0]        weight;           // ones less zeros of a byte, -8 to 8
-  logic signed [9:0]      start_balance;
-  logic signed [9:0]      at_eleven;
-  logic signed [9:0]      with_all;
-  logic                   eleven_here;
-  logic [1:0]             fix_now;
-  logic                   fix_ones_now;
-  logic [4:0]             replace_14;
-  logic [4:0]             replace_15;
-  logic signed [9:0]      correction;
-  logic signed [9:0]      balance_next;
-  logic [39:0]            balanced_data;
+  logic [4:0][4:0]        weight;           // ones less zeros of a TS byte, -8 to 8
 
   always_comb begin
     logic       open;
@@ -186,23 +150,23 @@ module lsp_tx_lane
     open = ts_open;
     symbol_number = ts_symbol;
     last_data = data_last;
-    clear_balance = 1'b0;
+    clear_here = 1'b0;
     for (int j = 0; j < WORD_BYTES; j++) begin
       logic [7:0] symbol;
       logic       present;
-      symbol = staged_data[8*j +: 8];
-      present = staged_valid && (staged_count > 3'(j));
-      if (present && staged_k[j]) begin
-        open = staged_os[j] && ((symbol == OS_TS1) || (symbol == OS_TS2));
+      symbol = scrambled_data[8*j +: 8];
+      present = scrambled_valid && (scrambled_count > 3'(j));
+      if (present && scrambled_k[j]) begin
+        open = scrambled_os[j] && ((symbol == OS_TS1) || (symbol == OS_TS2));
         symbol_number = 4'd0;
-        if (staged_os[j] && (symbol == OS_EIEOS) && last_data) begin
-          clear_balance = 1'b1;
+        if (scrambled_os[j] && (symbol == OS_EIEOS) && last_data) begin
+          clear_here = 1'b1;
         end
-        last_data = !staged_os[j];
+        last_data = !scrambled_os[j];
       end
       in_ts[j] = present && open && balance_on;
       number[j] = symbol_number;
-      weight[j] = in_ts[j] ? 5'({staged_ones[j], 1'b0} - 5'd8) : 5'd0;
+      weight[j] = in_ts[j] ? 5'({3'($countones(symbol)), 1'b0} - 5'd8) : 5'd0;
       if (present && open) begin
         open = symbol_number != 4'd15;
         symbol_number = symbol_number + 4'd1;
@@ -213,34 +177,131 @@ module lsp_tx_lane
     data_last_next = last_data;
   end
 
-  // SUMS OVER THE WORD
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !start_q) begin
+      ts_open <= 1'b0;
+      ts_symbol <= 4'd0;
+      data_last <= 1'b0;
+    end else begin
+      ts_open <= ts_open_next;
+      ts_symbol <= ts_symbol_next;
+      data_last <= data_last_next;
+    end
+  end
+
+  // SUMS AND CORRECTIONS
   // A set spans at least four words, so an EIEOS that clears the balance has no TS byte before it in its word.
-  logic [4:0][4:0] weight_to_eleven;
+  logic                   eleven_here;
+  logic [4:0]             at_14;
+  logic [4:0]             at_15;
+  logic signed [6:0]      sum_to_eleven;
+  logic signed [6:0]      sum_all;
+  logic signed [5:0]      weight_14;
+  logic signed [5:0]      weight_15;
+  logic signed [6:0]      fix_two_ones;     // correction when both symbols reduce ones
+  logic signed [6:0]      fix_two_zeros;
+  logic signed [6:0]      fix_one_ones;     // correction when symbol 15 alone reduces ones
+  logic signed [6:0]      fix_one_zeros;
 
   always_comb begin
+    logic signed [6:0] part [WORD_BYTES];
+    logic signed [6:0] all [WORD_BYTES];
     eleven_here = 1'b0;
+    weight_14 = 6'sd0;
+    weight_15 = 6'sd0;
     for (int j = 0; j < WORD_BYTES; j++) begin
-      weight_to_eleven[j] = (number[j] <= 4'd11) ? weight[j] : 5'd0;
+      all[j] = 7'(signed'(weight[j]));
+      part[j] = (number[j] <= 4'd11) ? all[j] : 7'sd0;
+      at_14[j] = in_ts[j] && (number[j] == 4'd14);
+      at_15[j] = in_ts[j] && (number[j] == 4'd15);
       if (in_ts[j] && (number[j] == 4'd11)) begin
         eleven_here = 1'b1;
       end
+      if (at_14[j]) begin
+        weight_14 = 6'(signed'(weight[j]));
+      end
+      if (at_15[j]) begin
+        weight_15 = 6'(signed'(weight[j]));
+      end
     end
-    start_balance = clear_balance ? 10'sd0 : balance;
-    at_eleven = start_balance
-              + ((10'(signed'(weight_to_eleven[0])) + 10'(signed'(weight_to_eleven[1])))
-              + (10'(signed'(weight_to_eleven[2])) + 10'(signed'(weight_to_eleven[3])))
-              + 10'(signed'(weight_to_eleven[4])));
-    with_all = start_balance
-             + ((10'(signed'(weight[0])) + 10'(signed'(weight[1])))
-             + (10'(signed'(weight[2])) + 10'(signed'(weight[3])))
-             + 10'(signed'(weight[4])));
+    sum_to_eleven = (part[0] + part[1]) + (part[2] + part[3]) + part[4];
+    sum_all = (all[0] + all[1]) + (all[2] + all[3]) + all[4];
+    fix_one_ones = (|at_15) ? -7'sd6 - 7'(weight_15) : 7'sd0;
+    fix_one_zeros = (|at_15) ? 7'sd6 - 7'(weight_15) : 7'sd0;
+    fix_two_ones = fix_one_ones + ((|at_14) ? -7'sd6 - 7'(weight_14) : 7'sd0);
+    fix_two_zeros = fix_one_zeros + ((|at_14) ? 7'sd6 - 7'(weight_14) : 7'sd0);
+  end
+
+  // BALANCE STAGE
+  logic                   staged_valid;
+  logic [39:0]            staged_data;
+  logic [4:0]             staged_k;
+  logic [4:0]             staged_os;
+  logic [2:0]             staged_count;
+  logic [2:0]             staged_skp;
+  logic                   staged_clear;
+  logic                   staged_eleven;
+  logic [4:0]             staged_14;
+  logic [4:0]             staged_15;
+  logic signed [6:0]      staged_to_eleven;
+  logic signed [6:0]      staged_all;
+  logic signed [6:0]      staged_two_ones;
+  logic signed [6:0]      staged_two_zeros;
+  logic signed [6:0]      staged_one_ones;
+  logic signed [6:0]      staged_one_zeros;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      staged_valid <= 1'b0;
+      staged_k <= '0;
+      staged_os <= '0;
+      staged_count <= '0;
+      staged_clear <= 1'b0;
+      staged_eleven <= 1'b0;
+      staged_14 <= '0;
+      staged_15 <= '0;
+    end else begin
+      staged_valid <= scrambled_valid;
+      staged_k <= scrambled_k;
+      staged_os <= scrambled_os;
+      staged_count <= scrambled_count;
+      staged_clear <= clear_here;
+      staged_eleven <= eleven_here;
+      staged_14 <= at_14;
+      staged_15 <= at_15;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    staged_data <= scrambled_data;
+    staged_skp <= scrambled_skp;
+    staged_to_eleven <= sum_to_eleven;
+    staged_all <= sum_all;
+    staged_two_ones <= fix_two_ones;
+    staged_two_zeros <= fix_two_zeros;
+    staged_one_ones <= fix_one_ones;
+    staged_one_zeros <= fix_one_zeros;
   end
 
   // DECISION AND SYMBOLS
+  logic [1:0]             fix;              // DC Balance Symbols of the set in progress: 0 none, 1 in 15, 2 in 14 and 15
+  logic                   fix_ones;         // they reduce ones
+  logic signed [9:0]      balance;
+  logic signed [9:0]      start_balance;
+  logic signed [9:0]      at_eleven;
+  logic [1:0]             fix_now;
+  logic                   fix_ones_now;
+  logic signed [9:0]      correction;
+  logic signed [9:0]      balance_sum;
+  logic signed [9:0]      balance_next;
+  logic [39:0]            balanced_data;
+
   always_comb begin
+    start_balance = staged_clear ? 10'sd0 : balance;
+    at_eleven = start_balance + 10'(staged_to_eleven);
     fix_now = fix;
     fix_ones_now = fix_ones;
-    if (eleven_here) begin
+    if (staged_eleven) begin
       fix_ones_now = at_eleven > 10'sd0;
       if ((at_eleven > 10'sd31) || (at_eleven < -10'sd31)) begin
         fix_now = 2'd2;
@@ -250,42 +311,38 @@ module lsp_tx_lane
         fix_now = 2'd0;
       end
     end
-    correction = 10'sd0;
-    balanced_data = staged_data;
-    for (int j = 0; j < WORD_BYTES; j++) begin
-      replace_14[j] = in_ts[j] && (number[j] == 4'd14) && (fix_now == 2'd2);
-      replace_15[j] = in_ts[j] && (number[j] == 4'd15) && (fix_now != 2'd0);
-      if (replace_14[j]) begin
-        balanced_data[8*j +: 8] = fix_ones_now ? 8'h20 : 8'hDF;
-      end
-      if (replace_15[j]) begin
-        balanced_data[8*j +: 8] = fix_ones_now ? 8'h08 : 8'hF7;
-      end
-      if (replace_14[j] || replace_15[j]) begin
-        correction = correction + (fix_ones_now ? -10'sd6 : 10'sd6) - 10'(signed'(weight[j]));
-      end
-    end
-    balance_next = with_all + correction;
+    case ({fix_now, fix_ones_now})
+      3'b101: correction = 10'(staged_one_ones);
+      3'b100: correction = 10'(staged_one_zeros);
+      3'b011: correction = 10'(staged_two_ones);
+      3'b010: correction = 10'(staged_two_zeros);
+      default: correction = 10'sd0;
+    endcase
+    balance_sum = start_balance + 10'(staged_all);
+    balance_next = balance_sum + correction;
     if (balance_next > BALANCE_LIMIT) begin
       balance_next = BALANCE_LIMIT;
     end else if (balance_next < -BALANCE_LIMIT) begin
       balance_next = -BALANCE_LIMIT;
+    end
+    balanced_data = staged_data;
+    for (int j = 0; j < WORD_BYTES; j++) begin
+      if (staged_14[j] && (fix_now == 2'd2)) begin
+        balanced_data[8*j +: 8] = fix_ones_now ? 8'h20 : 8'hDF;
+      end
+      if (staged_15[j] && (fix_now != 2'd0)) begin
+        balanced_data[8*j +: 8] = fix_ones_now ? 8'h08 : 8'hF7;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !start_q) begin
       balance <= 10'sd0;
-      ts_open <= 1'b0;
-      ts_symbol <= 4'd0;
-      data_last <= 1'b0;
       fix <= 2'd0;
       fix_ones <= 1'b0;
     end else begin
       balance <= balance_next;
-      ts_open <= ts_open_next;
-      ts_symbol <= ts_symbol_next;
-      data_last <= data_last_next;
       fix <= fix_now;
       fix_ones <= fix_ones_now;
     end
