@@ -922,6 +922,36 @@ module lsp_phy_model #(
       tx_byte_128b(lane, data[8*i +: 8], i == 0 && start === 1'b1, sync === 2'b01);
   endtask
 
+  // LOCK CONTROL
+  // With the lock kept, pipe_rx_valid stays high on every lane while the lane
+  // sends nothing, as with a partner that retrains without a change of speed.
+  // A lane told to lose lock holds pipe_rx_valid low for at least the given
+  // number of pclk cycles and regains it on a word that begins a block (any
+  // word at 8b/10b), and the words it would have sent meanwhile are lost.
+  bit rx_lock_kept;
+  bit rx_unlocked [4];
+  int rx_unlock_left [4];
+
+  task automatic keep_rx_lock(bit on);
+    rx_lock_kept = on;
+  endtask
+
+  task automatic drop_rx_lock(int lane, int cycles);
+    rx_unlock_left[lane] = cycles;
+    rx_unlocked[lane] = 1;
+  endtask
+
+  task automatic rx_lock_apply(int lane, inout rx_word_t w);
+    if (rx_unlocked[lane]) begin
+      if (rx_unlock_left[lane] > 0) rx_unlock_left[lane]--;
+      if (rx_unlock_left[lane] == 0 && w.valid && w.data_valid && (is_8b10b(rx_rate) || w.start))
+        rx_unlocked[lane] = 0;
+      else
+        w = idle_word();
+    end
+    if (rx_lock_kept) w.valid = 1'b1;
+  endtask
+
   // RESET
   task automatic reset_model();
     rx_rate = sampled_rate();
@@ -1049,6 +1079,7 @@ module lsp_phy_model #(
           rx_sent_count[lane] += longint'(out[lane].plain);
           if (out[lane].tag) rx_tag_at[lane] = edge_time;
         end
+        rx_lock_apply(lane, out[lane]);
       end
       rx_write = (rx_write + 1) % DELAY_DEPTH;
       if (rx_resume_wait > 0) rx_resume_wait--;

@@ -389,6 +389,22 @@ module lsp_tb;
     endcase
   endtask
 
+  task automatic phy_drop_rx_lock(input int p, input int cycles);
+    case (p / 4)
+      0: u_phy0.drop_rx_lock(p % 4, cycles);
+      1: u_phy1.drop_rx_lock(p % 4, cycles);
+      2: u_phy2.drop_rx_lock(p % 4, cycles);
+      default: u_phy3.drop_rx_lock(p % 4, cycles);
+    endcase
+  endtask
+
+  task automatic phy_keep_rx_lock(input bit on);
+    u_phy0.keep_rx_lock(on);
+    u_phy1.keep_rx_lock(on);
+    u_phy2.keep_rx_lock(on);
+    u_phy3.keep_rx_lock(on);
+  endtask
+
   // CONFIGURATION IN FORCE
   int  cur_rate = 0;
   int  cur_width = 16;
