@@ -2507,6 +2507,24 @@ module lsp_tb;
     rx_skew[late] = most;
   endfunction
 
+  // END OF THE RX DRAIN
+  // Once every active lane has had its EIOS, the drain needs at most the
+  // stall allowance (127 cycles) and the stored beats (67) before the quads
+  // change. With the TX drain and the handshake that is well under 1,000
+  // cycles, so the quads must have changed rate 3,000 cycles after the
+  // request.
+  localparam int DRAIN_BOUND = 3000;
+
+  task automatic wait_drain_end(input string what, output bit ok);
+    logic [31:0] status;
+    while (!quads_changed() && cycle - request_cycle < DRAIN_BOUND) tick(1);
+    ok = quads_changed();
+    if (ok) return;
+    reg_read(REG_STATUS, status);
+    fail($sformatf("%s: quads not changed %0d cycles after the request (STATUS %08h, ll_rx_stall_left %0d, ll_rx_valid %b, ll_rx_ready %b)",
+                   what, cycle - request_cycle, status, ll_rx_stall_left, ll_rx_valid, ll_rx_ready));
+  endtask
+
   // RUNS
   task automatic run_workload();
     real tx_rate_figure;
@@ -2615,6 +2633,48 @@ module lsp_tb;
     finish_run(1, 1);
   endtask
 
+  // LANE LOSING LOCK BEFORE A CHANGE
+  // One lane's PHY loses lock in mid-stream and regains it on a block start.
+  // The words it missed are lost, so the other lanes stay ahead of it in the
+  // deskew and ll_rx data is undefined until the next change. That change,
+  // after the partner's EIOS on every lane, must still end and realign the
+  // lanes.
+  task automatic lock_loss_then_change(input int lane, input int cycles, input int rate);
+    logic [31:0] error;
+    string what;
+    int start_done;
+    int waited;
+    bit ok;
+    what = $sformatf("change to rate %0d after lane %0d lost lock for %0d pclk cycles", rate, lane, cycles);
+    $display("INFO %0t: %s", $realtime, what);
+    stall_watch = 0;
+    rx_check_off = 1;
+    phy_drop_rx_lock(lane, cycles);
+    traffic(1000);
+    reg_read(REG_ERROR, error);
+    $display("INFO ERROR %02h after lane %0d lost lock", error[4:0], lane);
+
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    tick(2);
+    start_done = done_count;
+    ctl_request(rate);
+    wait_drain_end(what, ok);
+    if (!ok) return;
+    rx_check_off = 0;
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    $display("INFO %s: ll_ctl_done %0d cycles after the request", what, cycle - request_cycle);
+    traffic(300);
+    clear_errors();
+    expect_error(5'd0, $sformatf("ERROR after the %s", what));
+    stall_watch = 1;
+  endtask
+
   task automatic run_skew();
     for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), 0);
     rx_skp_interval = 40;
@@ -2636,7 +2696,7 @@ module lsp_tb;
     measure_tx_skew(4);
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 * (1 + (p + seed) % 3);
     set_rx_skew_spread(40);
-    change_rate(5, 0);
+    lock_loss_then_change((3 + seed) % 16, 50, 5);
     traffic(800);
     measure_tx_skew(4);
     $display("FIGURE tx_lane_skew_ps %0.0f", tx_skew_max_high);
@@ -2662,9 +2722,10 @@ module lsp_tb;
     traffic(cycles);
     expect_error(5'd0, "ppm at Gen6");
     // Each lane of a quad reports its own drops, so the two runs overflow
-    // lanes at different places in their quads.
-    rx_overflow_one_lane(ppm > 0 ? 8 : 5);
-    configure(3, 16, 0);
+    // lanes at different places in their quads. One run ends the trial with
+    // a core reset, the other with a change to Gen4.
+    rx_overflow_one_lane(ppm > 0 ? 8 : 5, ppm > 0 ? -1 : 3);
+    if (ppm > 0) configure(3, 16, 0);
     traffic(1200);
     final_flush();
     expect_error(5'd0, "ppm");
@@ -2677,11 +2738,15 @@ module lsp_tb;
   // blocks into every lane but one, which then alone overflows and must set
   // ERROR.rx_fifo_overflow. TX gets a short SKP interval to keep up. RX
   // checks pause, because the lanes no longer agree, and a core reset ends
-  // the trial.
-  task automatic rx_overflow_one_lane(input int lane);
+  // the trial, or a change to the given rate (-1 for the reset). The lanes
+  // that kept their words stand ahead in the deskew at that change's drain,
+  // which must end all the same.
+  task automatic rx_overflow_one_lane(input int lane, input int rate);
     logic [31:0] error;
     real low;
     int waited;
+    int start_done;
+    bit ok;
     rx_check_off = 1;
     reg_write(REG_SKP, {16'd512, 16'd64});
     for (int k = 0; k < 4; k++) phy_set_rx_skp(k, 0, 16, 16, 16, 16);
@@ -2709,6 +2774,20 @@ module lsp_tb;
     while (!rx_stopped && waited < 2000) begin
       tick(1);
       waited++;
+    end
+    if (rate >= 0) begin
+      tick(2);
+      start_done = done_count;
+      ctl_request(rate);
+      wait_drain_end($sformatf("change to rate %0d after the RX overflow", rate), ok);
+      if (!ok) return;
+      rx_check_off = 0;
+      rx_trunc_pending = 1;
+      complete_change(start_done, $sformatf("change to rate %0d after the RX overflow", rate));
+      traffic(200);
+      clear_errors();
+      expect_error(5'd0, "after the RX overflow and a change");
+      return;
     end
     while (rx_pending_most() > 0 && waited < 4000) begin
       tick(1);
