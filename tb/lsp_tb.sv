@@ -3018,6 +3018,37 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // RX DRAIN WITH THE ALLOWANCE KEPT TO THE LETTER
+  // After the partner's EIOS the link layer requests a change and keeps
+  // ll_rx_ready low in every cycle in which ll_rx_stall_left is above zero,
+  // for as long as the drain lasts. The change must still end, and every
+  // word before the EIOS must leave on ll_rx.
+  task automatic drain_stall_kept(input int rate);
+    string what;
+    int start_done;
+    int waited;
+    bit ok;
+    what = $sformatf("change from rate %0d to %0d with ll_rx_ready low while ll_rx_stall_left is above zero", cur_rate, rate);
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    tick(2);
+    start_done = done_count;
+    ready_hold_until = cycle + 1000000;
+    ready_mode = READY_HOLD;
+    ctl_request(rate);
+    wait_drain_end(what, ok);
+    ready_mode = READY_ON;
+    if (!ok) return;
+    $display("INFO %s: quads changed %0d cycles after the request", what, cycle - request_cycle);
+    complete_change(start_done, what);
+    traffic(150);
+  endtask
+
   // RX DRAIN WITH A LATE EIOS
   // The partner keeps sending after the request and ends its stream with an
   // EIOS that reaches the pins close to the 4,096-cycle time-out of the RX
@@ -3102,6 +3133,9 @@ module lsp_tb;
     ready_mode = READY_ON;
     traffic(200);
     expect_error(5'd0, "repeated short stalls");
+
+    // RX drains with the allowance kept to the letter, from Gen6, Gen3, Gen4 and Gen5 in turn
+    for (int r = 2; r <= 5; r++) drain_stall_kept(r);
 
     // RX drain with ready held low, then with the partner's EIOS at the drain's time-out from lanes
     // skewed by up to 5 ns
