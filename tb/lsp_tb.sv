@@ -521,6 +521,7 @@ module lsp_tb;
   bit        rx_run = 0;
   bit        rx_stop_req = 0;
   bit        rx_stop_late = 0;          // the partner keeps sending after a request is taken
+  bit        rx_stop_quiet = 0;         // the partner ends its stream with no EIOS
   bit        rx_train = 0;              // the partner sends EIEOS back to back
   bit        rx_train_tag = 0;
   bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
@@ -1158,7 +1159,7 @@ module lsp_tb;
       if (rx_os_mix) rx_mix_os(lanes);
       if (rx_spare_lane >= 0 && lanes[0].k) rx_spare_blocks++;
       if (rx_stop_req && rx_gen.skp_ok()) begin
-        rx_push_eios();
+        if (!rx_stop_quiet) rx_push_eios();
         rx_run = 0;
         rx_stopped = 1;
         return;
@@ -2611,6 +2612,68 @@ module lsp_tb;
     finish_run(1, 1);
   endtask
 
+  // RATE IN FORCE WITH THE PARTNER'S LANES LOCKED
+  // The link layer requests the rate in force to take a new width. The
+  // partner's PHY keeps pipe_rx_valid high on every lane through the change,
+  // as with a partner that retrains without a change of speed, so no lane
+  // regains lock and no quad runs a handshake. Every lane must frame again
+  // on the EIEOS that the partner sends once TX has restarted.
+  //
+  // Without a second width the partner ends its stream with no EIOS, and the
+  // drain ends on its time-out. With one, the partner sends its EIOS, and the
+  // request is held and taken again in step 5 with the second width, so the
+  // partner's EIEOS follows that change alone.
+  task automatic same_rate_locked(input int width, input int step5_width);
+    string what;
+    int start_done;
+    int taken;
+    int waited;
+    what = step5_width > 0 ? $sformatf("rate %0d requested again in step 5 of a change to it, x%0d to x%0d, lanes kept locked",
+                                       cur_rate, width, step5_width)
+                           : $sformatf("rate %0d requested with x%0d, lanes kept locked and no EIOS", cur_rate, width);
+    $display("INFO %0t: %s", $realtime, what);
+    phy_keep_rx_lock(1);
+    rx_stop_quiet = step5_width == 0;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    rx_trunc_pending = step5_width == 0;
+    set_link(width, 0);
+    tick(2);
+
+    start_done = done_count;
+    taken = ctl_taken_count;
+    ll_ctl_rate = 3'(cur_rate);
+    ll_ctl_valid = 1;
+    waited = 0;
+    while (ctl_taken_count == taken && waited < 5000) begin
+      tick(1);
+      waited++;
+    end
+    if (ctl_taken_count == taken) fail($sformatf("%s: request not taken", what));
+    if (step5_width > 0) begin
+      set_link(step5_width, 0);
+      waited = 0;
+      while (ctl_taken_count == taken + 1 && waited < 8000) begin
+        tick(1);
+        waited++;
+      end
+      if (ctl_taken_count == taken + 1) fail($sformatf("%s: request held through the first change not taken", what));
+      if (s_link_up) fail($sformatf("%s: second request taken with the link up", what));
+    end
+    ll_ctl_valid = 0;
+    complete_change(start_done, what);
+    phy_keep_rx_lock(0);
+    $display("INFO %s: ll_ctl_done %0d cycles after the last request", what, cycle - request_cycle);
+    if (done_count != start_done + 1) fail($sformatf("%s: %0d ll_ctl_done pulses, expected one", what, done_count - start_done));
+    traffic(150);
+  endtask
+
   task automatic run_widths();
     int widths [10] = '{1, 1, 2, 2, 4, 4, 8, 8, 16, 16};
     int rates [10] = '{5, 4, 3, 5, 1, 5, 4, 5, 2, 5};
@@ -2628,6 +2691,8 @@ module lsp_tb;
       change_rate(rates[i], 0);
       traffic(rates[i] <= 2 ? 900 : 450);
     end
+    same_rate_locked(8, 0);
+    same_rate_locked(8, 4);
     final_flush();
     expect_error(5'd0, "widths");
     finish_run(1, 1);
