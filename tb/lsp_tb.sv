@@ -389,6 +389,22 @@ module lsp_tb;
     endcase
   endtask
 
+  task automatic phy_drop_rx_lock(input int p, input int cycles);
+    case (p / 4)
+      0: u_phy0.drop_rx_lock(p % 4, cycles);
+      1: u_phy1.drop_rx_lock(p % 4, cycles);
+      2: u_phy2.drop_rx_lock(p % 4, cycles);
+      default: u_phy3.drop_rx_lock(p % 4, cycles);
+    endcase
+  endtask
+
+  task automatic phy_keep_rx_lock(input bit on);
+    u_phy0.keep_rx_lock(on);
+    u_phy1.keep_rx_lock(on);
+    u_phy2.keep_rx_lock(on);
+    u_phy3.keep_rx_lock(on);
+  endtask
+
   // CONFIGURATION IN FORCE
   int  cur_rate = 0;
   int  cur_width = 16;
@@ -505,6 +521,7 @@ module lsp_tb;
   bit        rx_run = 0;
   bit        rx_stop_req = 0;
   bit        rx_stop_late = 0;          // the partner keeps sending after a request is taken
+  bit        rx_stop_quiet = 0;         // the partner ends its stream with no EIOS
   bit        rx_train = 0;              // the partner sends EIEOS back to back
   bit        rx_train_tag = 0;
   bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
@@ -1142,7 +1159,7 @@ module lsp_tb;
       if (rx_os_mix) rx_mix_os(lanes);
       if (rx_spare_lane >= 0 && lanes[0].k) rx_spare_blocks++;
       if (rx_stop_req && rx_gen.skp_ok()) begin
-        rx_push_eios();
+        if (!rx_stop_quiet) rx_push_eios();
         rx_run = 0;
         rx_stopped = 1;
         return;
@@ -2491,6 +2508,24 @@ module lsp_tb;
     rx_skew[late] = most;
   endfunction
 
+  // END OF THE RX DRAIN
+  // Once every active lane has had its EIOS, the drain needs at most the
+  // stall allowance (127 cycles) and the stored beats (67) before the quads
+  // change. With the TX drain and the handshake that is well under 1,000
+  // cycles, so the quads must have changed rate 3,000 cycles after the
+  // request.
+  localparam int DRAIN_BOUND = 3000;
+
+  task automatic wait_drain_end(input string what, output bit ok);
+    logic [31:0] status;
+    while (!quads_changed() && cycle - request_cycle < DRAIN_BOUND) tick(1);
+    ok = quads_changed();
+    if (ok) return;
+    reg_read(REG_STATUS, status);
+    fail($sformatf("%s: quads not changed %0d cycles after the request (STATUS %08h, ll_rx_stall_left %0d, ll_rx_valid %b, ll_rx_ready %b)",
+                   what, cycle - request_cycle, status, ll_rx_stall_left, ll_rx_valid, ll_rx_ready));
+  endtask
+
   // RUNS
   task automatic run_workload();
     real tx_rate_figure;
@@ -2577,6 +2612,68 @@ module lsp_tb;
     finish_run(1, 1);
   endtask
 
+  // RATE IN FORCE WITH THE PARTNER'S LANES LOCKED
+  // The link layer requests the rate in force to take a new width. The
+  // partner's PHY keeps pipe_rx_valid high on every lane through the change,
+  // as with a partner that retrains without a change of speed, so no lane
+  // regains lock and no quad runs a handshake. Every lane must frame again
+  // on the EIEOS that the partner sends once TX has restarted.
+  //
+  // Without a second width the partner ends its stream with no EIOS, and the
+  // drain ends on its time-out. With one, the partner sends its EIOS, and the
+  // request is held and taken again in step 5 with the second width, so the
+  // partner's EIEOS follows that change alone.
+  task automatic same_rate_locked(input int width, input int step5_width);
+    string what;
+    int start_done;
+    int taken;
+    int waited;
+    what = step5_width > 0 ? $sformatf("rate %0d requested again in step 5 of a change to it, x%0d to x%0d, lanes kept locked",
+                                       cur_rate, width, step5_width)
+                           : $sformatf("rate %0d requested with x%0d, lanes kept locked and no EIOS", cur_rate, width);
+    $display("INFO %0t: %s", $realtime, what);
+    phy_keep_rx_lock(1);
+    rx_stop_quiet = step5_width == 0;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    rx_trunc_pending = step5_width == 0;
+    set_link(width, 0);
+    tick(2);
+
+    start_done = done_count;
+    taken = ctl_taken_count;
+    ll_ctl_rate = 3'(cur_rate);
+    ll_ctl_valid = 1;
+    waited = 0;
+    while (ctl_taken_count == taken && waited < 5000) begin
+      tick(1);
+      waited++;
+    end
+    if (ctl_taken_count == taken) fail($sformatf("%s: request not taken", what));
+    if (step5_width > 0) begin
+      set_link(step5_width, 0);
+      waited = 0;
+      while (ctl_taken_count == taken + 1 && waited < 8000) begin
+        tick(1);
+        waited++;
+      end
+      if (ctl_taken_count == taken + 1) fail($sformatf("%s: request held through the first change not taken", what));
+      if (s_link_up) fail($sformatf("%s: second request taken with the link up", what));
+    end
+    ll_ctl_valid = 0;
+    complete_change(start_done, what);
+    phy_keep_rx_lock(0);
+    $display("INFO %s: ll_ctl_done %0d cycles after the last request", what, cycle - request_cycle);
+    if (done_count != start_done + 1) fail($sformatf("%s: %0d ll_ctl_done pulses, expected one", what, done_count - start_done));
+    traffic(150);
+  endtask
+
   task automatic run_widths();
     int widths [10] = '{1, 1, 2, 2, 4, 4, 8, 8, 16, 16};
     int rates [10] = '{5, 4, 3, 5, 1, 5, 4, 5, 2, 5};
@@ -2594,9 +2691,53 @@ module lsp_tb;
       change_rate(rates[i], 0);
       traffic(rates[i] <= 2 ? 900 : 450);
     end
+    same_rate_locked(8, 0);
+    same_rate_locked(8, 4);
     final_flush();
     expect_error(5'd0, "widths");
     finish_run(1, 1);
+  endtask
+
+  // LANE LOSING LOCK BEFORE A CHANGE
+  // One lane's PHY loses lock in mid-stream and regains it on a block start.
+  // The words it missed are lost, so the other lanes stay ahead of it in the
+  // deskew and ll_rx data is undefined until the next change. That change,
+  // after the partner's EIOS on every lane, must still end and realign the
+  // lanes.
+  task automatic lock_loss_then_change(input int lane, input int cycles, input int rate);
+    logic [31:0] error;
+    string what;
+    int start_done;
+    int waited;
+    bit ok;
+    what = $sformatf("change to rate %0d after lane %0d lost lock for %0d pclk cycles", rate, lane, cycles);
+    $display("INFO %0t: %s", $realtime, what);
+    stall_watch = 0;
+    rx_check_off = 1;
+    phy_drop_rx_lock(lane, cycles);
+    traffic(1000);
+    reg_read(REG_ERROR, error);
+    $display("INFO ERROR %02h after lane %0d lost lock", error[4:0], lane);
+
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    tick(2);
+    start_done = done_count;
+    ctl_request(rate);
+    wait_drain_end(what, ok);
+    if (!ok) return;
+    rx_check_off = 0;
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    $display("INFO %s: ll_ctl_done %0d cycles after the request", what, cycle - request_cycle);
+    traffic(300);
+    clear_errors();
+    expect_error(5'd0, $sformatf("ERROR after the %s", what));
+    stall_watch = 1;
   endtask
 
   task automatic run_skew();
@@ -2620,7 +2761,7 @@ module lsp_tb;
     measure_tx_skew(4);
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 * (1 + (p + seed) % 3);
     set_rx_skew_spread(40);
-    change_rate(5, 0);
+    lock_loss_then_change((3 + seed) % 16, 50, 5);
     traffic(800);
     measure_tx_skew(4);
     $display("FIGURE tx_lane_skew_ps %0.0f", tx_skew_max_high);
@@ -2646,9 +2787,10 @@ module lsp_tb;
     traffic(cycles);
     expect_error(5'd0, "ppm at Gen6");
     // Each lane of a quad reports its own drops, so the two runs overflow
-    // lanes at different places in their quads.
-    rx_overflow_one_lane(ppm > 0 ? 8 : 5);
-    configure(3, 16, 0);
+    // lanes at different places in their quads. One run ends the trial with
+    // a core reset, the other with a change to Gen4.
+    rx_overflow_one_lane(ppm > 0 ? 8 : 5, ppm > 0 ? -1 : 3);
+    if (ppm > 0) configure(3, 16, 0);
     traffic(1200);
     final_flush();
     expect_error(5'd0, "ppm");
@@ -2661,11 +2803,15 @@ module lsp_tb;
   // blocks into every lane but one, which then alone overflows and must set
   // ERROR.rx_fifo_overflow. TX gets a short SKP interval to keep up. RX
   // checks pause, because the lanes no longer agree, and a core reset ends
-  // the trial.
-  task automatic rx_overflow_one_lane(input int lane);
+  // the trial, or a change to the given rate (-1 for the reset). The lanes
+  // that kept their words stand ahead in the deskew at that change's drain,
+  // which must end all the same.
+  task automatic rx_overflow_one_lane(input int lane, input int rate);
     logic [31:0] error;
     real low;
     int waited;
+    int start_done;
+    bit ok;
     rx_check_off = 1;
     reg_write(REG_SKP, {16'd512, 16'd64});
     for (int k = 0; k < 4; k++) phy_set_rx_skp(k, 0, 16, 16, 16, 16);
@@ -2693,6 +2839,20 @@ module lsp_tb;
     while (!rx_stopped && waited < 2000) begin
       tick(1);
       waited++;
+    end
+    if (rate >= 0) begin
+      tick(2);
+      start_done = done_count;
+      ctl_request(rate);
+      wait_drain_end($sformatf("change to rate %0d after the RX overflow", rate), ok);
+      if (!ok) return;
+      rx_check_off = 0;
+      rx_trunc_pending = 1;
+      complete_change(start_done, $sformatf("change to rate %0d after the RX overflow", rate));
+      traffic(200);
+      clear_errors();
+      expect_error(5'd0, "after the RX overflow and a change");
+      return;
     end
     while (rx_pending_most() > 0 && waited < 4000) begin
       tick(1);
@@ -2923,6 +3083,37 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // RX DRAIN WITH THE ALLOWANCE KEPT TO THE LETTER
+  // After the partner's EIOS the link layer requests a change and keeps
+  // ll_rx_ready low in every cycle in which ll_rx_stall_left is above zero,
+  // for as long as the drain lasts. The change must still end, and every
+  // word before the EIOS must leave on ll_rx.
+  task automatic drain_stall_kept(input int rate);
+    string what;
+    int start_done;
+    int waited;
+    bit ok;
+    what = $sformatf("change from rate %0d to %0d with ll_rx_ready low while ll_rx_stall_left is above zero", cur_rate, rate);
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    tick(2);
+    start_done = done_count;
+    ready_hold_until = cycle + 1000000;
+    ready_mode = READY_HOLD;
+    ctl_request(rate);
+    wait_drain_end(what, ok);
+    ready_mode = READY_ON;
+    if (!ok) return;
+    $display("INFO %s: quads changed %0d cycles after the request", what, cycle - request_cycle);
+    complete_change(start_done, what);
+    traffic(150);
+  endtask
+
   // RX DRAIN WITH A LATE EIOS
   // The partner keeps sending after the request and ends its stream with an
   // EIOS that reaches the pins close to the 4,096-cycle time-out of the RX
@@ -3007,6 +3198,9 @@ module lsp_tb;
     ready_mode = READY_ON;
     traffic(200);
     expect_error(5'd0, "repeated short stalls");
+
+    // RX drains with the allowance kept to the letter, from Gen6, Gen3, Gen4 and Gen5 in turn
+    for (int r = 2; r <= 5; r++) drain_stall_kept(r);
 
     // RX drain with ready held low, then with the partner's EIOS at the drain's time-out from lanes
     // skewed by up to 5 ns
