@@ -312,10 +312,10 @@ module lsp_tx_lane
       end
     end
     case ({fix_now, fix_ones_now})
-      3'b101: correction = 10'(staged_one_ones);
-      3'b100: correction = 10'(staged_one_zeros);
-      3'b011: correction = 10'(staged_two_ones);
-      3'b010: correction = 10'(staged_two_zeros);
+      3'b011: correction = 10'(staged_one_ones);
+      3'b010: correction = 10'(staged_one_zeros);
+      3'b101: correction = 10'(staged_two_ones);
+      3'b100: correction = 10'(staged_two_zeros);
       default: correction = 10'sd0;
     endcase
     balance_sum = start_balance + 10'(staged_all);
