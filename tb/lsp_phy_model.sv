@@ -715,7 +715,66 @@ module lsp_phy_model #(
     return -1.0;
   endfunction
 
+  // TX DC BALANCE OF TS1 AND TS2
+  // At 8, 16 and 32 GT/s the running balance counts the bits of every TS1 and TS2 symbol as they leave on
+  // the pins, DC Balance Symbols included. It restarts with the lane state when the lane leaves electrical
+  // idle, and at an EIEOS whose last block before it, SKP ordered sets aside, carried data.
+  int tx_balance [4];                   // ones minus zeros
+  bit tx_after_data [4];
+  bit tx_block_ts [4];
+  logic [7:0] tx_ts_id [4];
+  int tx_dc_symbols [4];                // 2: symbols 14 and 15, 1: symbol 15 alone
+  bit tx_dc_fewer_ones [4];
+  int tx_balance_11 [4];
+  int tx_dc_checked;
+
+  function automatic int tx_dc_count();
+    return tx_dc_checked;
+  endfunction
+
+  function automatic logic [7:0] dc_balance_symbol(int pos, bit fewer_ones);
+    if (pos == 14) return fewer_ones ? 8'h20 : 8'hDF;
+    return fewer_ones ? 8'h08 : 8'hF7;
+  endfunction
+
+  task automatic tx_ts_start(int lane, logic [7:0] data, bit sync_os);
+    if (sync_os && data == BLOCK_EIEOS && tx_after_data[lane]) tx_balance[lane] = 0;
+    tx_after_data[lane] = !sync_os;
+    tx_block_ts[lane] = sync_os && data inside {BLOCK_TS1, BLOCK_TS2} && tx_rate >= 2 && tx_rate <= 4;
+    tx_ts_id[lane] = (data == BLOCK_TS1) ? TS1_ID : TS2_ID;
+    tx_dc_symbols[lane] = 0;
+  endtask
+
+  // Returns 1 for a DC Balance Symbol in its place, which bypassed the scrambler.
+  function automatic bit tx_ts_byte(int lane, int pos, logic [7:0] data);
+    bit dc;
+    logic [7:0] due;
+    dc = 0;
+    if (!tx_block_ts[lane] || pos > 15) return 0;
+    if ((pos == 15 && tx_dc_symbols[lane] >= 1) || (pos == 14 && tx_dc_symbols[lane] == 2)) begin
+      due = dc_balance_symbol(pos, tx_dc_fewer_ones[lane]);
+      tx_dc_checked++;
+      if (data == due) dc = 1;
+      else if (checks_on)
+        report($sformatf("TX lane %0d: TS%0d symbol %0d is %02hh where DC Balance Symbol %02hh is due, balance %0d after symbol 11",
+                         lane, tx_ts_id[lane] == TS1_ID ? 1 : 2, pos, data, due, tx_balance_11[lane]));
+    end
+    tx_balance[lane] += 2 * $countones(data) - 8;
+    if (pos == 11) begin
+      int size;
+      size = tx_balance[lane] < 0 ? -tx_balance[lane] : tx_balance[lane];
+      tx_dc_symbols[lane] = size > 31 ? 2 : size > 15 ? 1 : 0;
+      tx_dc_fewer_ones[lane] = tx_balance[lane] > 0;
+      tx_balance_11[lane] = tx_balance[lane];
+    end
+    return dc;
+  endfunction
+
   task automatic tx_lane_state(int lane);
+    tx_balance[lane] = 0;
+    tx_after_data[lane] = 0;
+    tx_block_ts[lane] = 0;
+    tx_dc_symbols[lane] = 0;
     tx_scrambler[lane] = new(tx_rate, tx_logical[lane]);
     tx_com_state[lane] = 0;
     tx_skp_symbols[lane] = 0;
@@ -799,6 +858,7 @@ module lsp_phy_model #(
 
   task automatic tx_byte_128b(int lane, logic [7:0] data, bit first, bit sync_os);
     int pos;
+    bit dc;
     if (first) begin
       tx_block_pos[lane] = 0;
       tx_block_skp[lane] = sync_os && data == BLOCK_SKP;
@@ -819,7 +879,12 @@ module lsp_phy_model #(
       end
       return;
     end
+
+    // a DC Balance Symbol stands for the identifier that the link layer sent
+    if (first) tx_ts_start(lane, data, sync_os);
+    dc = tx_ts_byte(lane, pos, data);
     tx_emit(lane, sym(data, first, first && sync_os));
+    if (dc) tx_plain[lane][tx_plain[lane].size() - 1].data = tx_ts_id[lane];
   endtask
 
   task automatic tx_lane(int lane);

@@ -2549,6 +2549,7 @@ module lsp_tb;
   endtask
 
   task automatic run_rates();
+    int dc_due;
     set_rx_skp_all(48, 3);
     ts_open = 1;
     open_with_training(tx_gen, 0);
@@ -2573,6 +2574,9 @@ module lsp_tb;
     rx_early_eieos = 0;
     traffic(150);
     final_flush();
+    dc_due = u_phy0.tx_dc_count() + u_phy1.tx_dc_count() + u_phy2.tx_dc_count() + u_phy3.tx_dc_count();
+    $display("INFO TX DC Balance Symbols due and checked: %0d", dc_due);
+    if (dc_due == 0) fail("no TX training set called for a DC Balance Symbol at 8, 16 or 32 GT/s");
     expect_error(5'd0, "rates");
     finish_run(1, 1);
   endtask
