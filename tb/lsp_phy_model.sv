@@ -344,6 +344,7 @@ module lsp_phy_model #(
   int rx_write;
   int rx_skew [4];
   int rx_skew_symbols [4];
+  int rx_delay_cycles [4];              // pclk cycles on top of the skew in symbols
   int rx_idle_run [4];
   bit rx_order_reported;
 
@@ -392,6 +393,10 @@ module lsp_phy_model #(
 
   task automatic set_rx_skew(int lane, int symbols);
     rx_skew_symbols[lane] = symbols;
+  endtask
+
+  task automatic set_rx_delay(int lane, int cycles);
+    rx_delay_cycles[lane] = cycles;
   endtask
 
   // Lets the lanes send again after an EIOS without a rate change.
@@ -610,7 +615,7 @@ module lsp_phy_model #(
     int cycles;
     bit changed;
     if (rx_line[lane].size() != 0 || !rx_at_boundary[lane]) return;
-    cycles = skew_cycles(rx_skew_symbols[lane]);
+    cycles = skew_cycles(rx_skew_symbols[lane]) + rx_delay_cycles[lane];
     if (cycles > DELAY_DEPTH - 1) cycles = DELAY_DEPTH - 1;
     if (rx_idle_run[lane] <= rx_skew[lane] || rx_idle_run[lane] <= cycles) return;
     rx_skew[lane] = cycles;
@@ -1005,7 +1010,7 @@ module lsp_phy_model #(
       rx_skp_early[lane] = 0;
       rx_sent_count[lane] = 0;
       rx_idle_run[lane] = DELAY_DEPTH;
-      rx_skew[lane] = skew_cycles(rx_skew_symbols[lane]);
+      rx_skew[lane] = skew_cycles(rx_skew_symbols[lane]) + rx_delay_cycles[lane];
       if (rx_skew[lane] > DELAY_DEPTH - 1) rx_skew[lane] = DELAY_DEPTH - 1;
       /* verilator unroll_disable */
       for (int i = 0; i < DELAY_DEPTH; i++)

@@ -337,6 +337,15 @@ module lsp_tb;
     endcase
   endtask
 
+  task automatic phy_set_rx_delay(input int p, input int cycles);
+    case (p / 4)
+      0: u_phy0.set_rx_delay(p % 4, cycles);
+      1: u_phy1.set_rx_delay(p % 4, cycles);
+      2: u_phy2.set_rx_delay(p % 4, cycles);
+      default: u_phy3.set_rx_delay(p % 4, cycles);
+    endcase
+  endtask
+
   task automatic phy_lead_rx_skp(input int p, input int set);
     case (p / 4)
       0: u_phy0.lead_rx_skp(p % 4, set);
@@ -507,6 +516,8 @@ module lsp_tb;
   bit        rx_stop_late = 0;          // the partner keeps sending after a request is taken
   bit        rx_train = 0;              // the partner sends EIEOS back to back
   bit        rx_train_tag = 0;
+  int        rx_open_skp [16];          // 8b/10b: SKP symbols of a set right after the opening EIEOS, 0 for none
+  string     rx_open_search = "";       // names a start found from the data, which may follow a later set
   bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
   bit        rx_tag_eios = 0;
   bit        rx_stopped = 0;
@@ -1055,8 +1066,13 @@ module lsp_tb;
         p = physical_lane(l, width, rev);
         phy_tag_rx(p);
         foreach (os[i]) phy_push_rx(p, os[i]);
+        if (rx_open_skp[p] > 0 && is_8b10b(rate)) begin
+          phy_push_rx(p, sym(COM, 1'b1, 1'b0));
+          repeat (rx_open_skp[p]) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
+        end
       end
       if (ts_open) open_with_training(rx_gen, rate);
+      if (rx_open_search != "") sync_start(rx_open_search);
     end
     resume_pending = 1;
     rx_sym_count = 0;
@@ -2603,12 +2619,64 @@ module lsp_tb;
     finish_run(1, 1);
   endtask
 
+  // LATE LANES AT THE WINDOW'S EXPIRY
+  // At Gen1 lanes 8 to 15 receive 16 ns and a given number of pclk cycles late, and the partner's EIEOS
+  // that opens the new stream is followed straight away by a SKP ordered set of one SKP on lanes 0 to 7 and
+  // of more on lanes 8 to 15, as elastic buffers leave it. The late lanes then take their marked words about
+  // as many cycles after the early ones as the alignment window lasts. The search may end in a release or
+  // in a retry that aligns the lanes on one of the training sets that follow, so the start is found from
+  // the data. From there every beat must follow the one before it, and the link must stay up.
+  task automatic late_lanes_at_expiry(input int delay, input int long_skp);
+    int kept_skew [16];
+    int kept_interval;
+    longint checked;
+    string what;
+    what = $sformatf("Gen1 with lanes 8 to 15 late by 4 symbols and %0d pclk cycles, SKP sets of 1 and %0d after the EIEOS",
+                     delay, long_skp);
+    $display("INFO %0t: %s", $realtime, what);
+    kept_skew = rx_skew;
+    kept_interval = rx_skp_interval;
+    rx_skp_interval = 400;
+    for (int p = 0; p < 16; p++) begin
+      rx_skew[p] = p < 8 ? 0 : 4;
+      rx_open_skp[p] = p < 8 ? 1 : long_skp;
+      phy_set_rx_delay(p, p < 8 ? 0 : delay);
+    end
+    ts_open = 1;
+    rx_open_search = what;
+    change_rate(0, 0);
+    checked = rx_checked;
+    ts_open = 0;
+    rx_open_search = "";
+    for (int p = 0; p < 16; p++) begin
+      rx_open_skp[p] = 0;
+      phy_set_rx_delay(p, 0);
+    end
+    rx_skew = kept_skew;
+    rx_skp_interval = kept_interval;
+    for (int n = 0; n < 200; n++) begin
+      tick(1);
+      if (!s_link_up) begin
+        fail($sformatf("%s: ll_ctl_link_up fell %0d cycles after ll_ctl_done", what, n + 31));
+        return;
+      end
+    end
+    wait_rx_start(what);
+    if (rx_checked - checked < 16 * 16)
+      fail($sformatf("%s: only %0d RX bytes in the 230 cycles after ll_ctl_done", what, rx_checked - checked));
+  endtask
+
   task automatic run_skew();
     for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), 0);
     rx_skp_interval = 40;
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 1 + (p + seed) % 5;
     set_rx_skew_spread(4);
     bring_up();
+
+    // Gen1: the late lanes' marks in the cycle of the window's expiry, and a retry that ends in a training set
+    late_lanes_at_expiry(2, 4);
+    late_lanes_at_expiry(3, 4);
+
     stall_watch = 1;
     reg_write(REG_SKP, {16'd64, 16'd48});
     change_rate(1, 0);
