@@ -516,6 +516,7 @@ module lsp_tb;
   bit        rx_stop_late = 0;          // the partner keeps sending after a request is taken
   bit        rx_train = 0;              // the partner sends EIEOS back to back
   bit        rx_train_tag = 0;
+  bit        rx_train_ts = 0;           // TS1 and TS2 go before each of those EIEOS
   int        rx_open_skp [16];          // 8b/10b: SKP symbols of a set right after the opening EIEOS, 0 for none
   string     rx_open_search = "";       // names a start found from the data, which may follow a later set
   bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
@@ -1149,9 +1150,15 @@ module lsp_tb;
     iterations = 0;
     while ((rx_spare_lane >= 0 ? phy_rx_pending(rx_spare_lane) : rx_pending_most()) < RX_AHEAD && iterations < 16) begin
       iterations++;
-      if (rx_train && !rx_gen.os_pending()) rx_gen.os_block(eieos(rx_rate));
+      if (rx_train && !rx_gen.os_pending()) begin
+        if (rx_train_ts) begin
+          rx_gen.os_block(ts1(rx_rate));
+          rx_gen.os_block(ts2(rx_rate));
+        end
+        rx_gen.os_block(eieos(rx_rate));
+      end
       rx_gen.next_symbol_time(lanes);
-      if (rx_train_tag && lanes[0].k && lanes[0].data == COM) begin
+      if (rx_train_tag && lanes[0].k && (lanes[0].data == COM || lanes[0].os)) begin
         phy_tag_rx(physical_lane(0, rx_width, rx_rev));
         rx_train_tag = 0;
       end
@@ -2185,6 +2192,67 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // CORE RESET WITH THE PARTNER TRAINING
+  // The partner sends TS1, TS2 and EIEOS without pause through a core reset, and the release is placed at a
+  // given time after the start of a TS1 on logical lane 0. The deskew's first search expires on lanes that
+  // framed one set apart, and the retry's hold-off then ends somewhere in a set. The partner ends its
+  // training a given time after the release, so data follows straight after the EIEOS that the lanes frame
+  // on after the retry. Every lane must frame on a set that it received whole, so the data after it must
+  // match the partner's on every lane at one position of its stream.
+  task automatic core_reset_training(input real phase, input real stop);
+    real release_time;
+    real period;
+    int start_done;
+    int waited;
+    string what;
+    what = $sformatf("core reset at rate %0d with the partner training, release %0.0f ns after a TS1, training for %0.0f ns more",
+                     cur_rate, phase, stop);
+    $display("INFO %0t: %s", $realtime, what);
+    period = 48.0 * (is_8b10b(cur_rate) ? 10.0 : 8.0) / rate_gts(cur_rate);
+    rx_train = 1;
+    rx_train_ts = 1;
+    rx_train_tag = 1;
+    waited = 0;
+    while ((rx_train_tag || phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) < 0.0) && waited < 500) begin
+      tick(1);
+      waited++;
+    end
+    if (rx_train_tag || phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) < 0.0) begin
+      fail($sformatf("%s: no TS1 left the PHY", what));
+      return;
+    end
+    release_time = phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) + phase;
+    while (release_time < $realtime + 70.0) release_time += period;
+    #(release_time - 64.0 - $realtime);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    tx_new_epoch(1, cur_rate, 16, 0);
+    link_width_reg = 16;
+    link_rev_reg = 0;
+    skp_reg_set(32'h1720049C, tx_epoch_bytes);
+    idle_check_en = 0;
+    in_change = 0;
+    start_done = done_count;
+    release_at(release_time);
+    sync_start(what);
+    core_rst_n = 1;
+    waited = 0;
+    while (done_count == start_done && waited < 4000) begin
+      tick(1);
+      waited++;
+      if ($realtime > release_time + stop) rx_train = 0;
+    end
+    if (done_count == start_done) fail($sformatf("%s: no ll_ctl_done within %0d cycles", what, waited));
+    rx_train = 0;
+    rx_train_ts = 0;
+    tick(1);
+    if (s_rate_now != cur_rate) fail($sformatf("%s: ll_ctl_rate_now %0d, the rate %0d must be kept", what, s_rate_now, cur_rate));
+    cur_width = 16;
+    cur_rev = 0;
+    idle_check_en = 1;
+    wait_rx_start(what);
+  endtask
+
   // START AFTER A CORE RESET WITH THE PARTNER SILENT
   // A partner whose link went down retrains from Gen1 and sends nothing at
   // the kept rate, so the link layer must be able to request Gen1 while the
@@ -2683,6 +2751,17 @@ module lsp_tb;
     traffic(1000);
     measure_tx_skew(4);
     rx_count_mismatch(1 + seed % 15);
+
+    // Gen2: core reset with the partner training, quads 2 and 3 receiving 8 ns late and SKP sets alike
+    stall_watch = 0;
+    for (int p = 0; p < 16; p++) begin
+      rx_skp_len[p] = 3;
+      rx_skew[p] = p < 8 ? 0 : 4;
+    end
+    change_rate(1, 0);
+    for (int i = 0; i < 3; i++) core_reset_training(60.0 + 3.0 * i, 32.0);
+    reg_write(REG_SKP, {16'd64, 16'd48});
+    stall_watch = 1;
 
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 + 4 * ((p + seed) % 5);
     set_rx_skew_spread(20);
