@@ -337,6 +337,15 @@ module lsp_tb;
     endcase
   endtask
 
+  task automatic phy_set_rx_delay(input int p, input int cycles);
+    case (p / 4)
+      0: u_phy0.set_rx_delay(p % 4, cycles);
+      1: u_phy1.set_rx_delay(p % 4, cycles);
+      2: u_phy2.set_rx_delay(p % 4, cycles);
+      default: u_phy3.set_rx_delay(p % 4, cycles);
+    endcase
+  endtask
+
   task automatic phy_lead_rx_skp(input int p, input int set);
     case (p / 4)
       0: u_phy0.lead_rx_skp(p % 4, set);
@@ -524,6 +533,9 @@ module lsp_tb;
   bit        rx_stop_quiet = 0;         // the partner ends its stream with no EIOS
   bit        rx_train = 0;              // the partner sends EIEOS back to back
   bit        rx_train_tag = 0;
+  bit        rx_train_ts = 0;           // TS1 and TS2 go before each of those EIEOS
+  int        rx_open_skp [16];          // 8b/10b: SKP symbols of a set right after the opening EIEOS, 0 for none
+  string     rx_open_search = "";       // names a start found from the data, which may follow a later set
   bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
   bit        rx_tag_eios = 0;
   bit        rx_stopped = 0;
@@ -1072,8 +1084,13 @@ module lsp_tb;
         p = physical_lane(l, width, rev);
         phy_tag_rx(p);
         foreach (os[i]) phy_push_rx(p, os[i]);
+        if (rx_open_skp[p] > 0 && is_8b10b(rate)) begin
+          phy_push_rx(p, sym(COM, 1'b1, 1'b0));
+          repeat (rx_open_skp[p]) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
+        end
       end
       if (ts_open) open_with_training(rx_gen, rate);
+      if (rx_open_search != "") sync_start(rx_open_search);
     end
     resume_pending = 1;
     rx_sym_count = 0;
@@ -1150,9 +1167,15 @@ module lsp_tb;
     iterations = 0;
     while ((rx_spare_lane >= 0 ? phy_rx_pending(rx_spare_lane) : rx_pending_most()) < RX_AHEAD && iterations < 16) begin
       iterations++;
-      if (rx_train && !rx_gen.os_pending()) rx_gen.os_block(eieos(rx_rate));
+      if (rx_train && !rx_gen.os_pending()) begin
+        if (rx_train_ts) begin
+          rx_gen.os_block(ts1(rx_rate));
+          rx_gen.os_block(ts2(rx_rate));
+        end
+        rx_gen.os_block(eieos(rx_rate));
+      end
       rx_gen.next_symbol_time(lanes);
-      if (rx_train_tag && lanes[0].k && lanes[0].data == COM) begin
+      if (rx_train_tag && lanes[0].k && (lanes[0].data == COM || lanes[0].os)) begin
         phy_tag_rx(physical_lane(0, rx_width, rx_rev));
         rx_train_tag = 0;
       end
@@ -2186,6 +2209,67 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // CORE RESET WITH THE PARTNER TRAINING
+  // The partner sends TS1, TS2 and EIEOS without pause through a core reset, and the release is placed at a
+  // given time after the start of a TS1 on logical lane 0. The deskew's first search expires on lanes that
+  // framed one set apart, and the retry's hold-off then ends somewhere in a set. The partner ends its
+  // training a given time after the release, so data follows straight after the EIEOS that the lanes frame
+  // on after the retry. Every lane must frame on a set that it received whole, so the data after it must
+  // match the partner's on every lane at one position of its stream.
+  task automatic core_reset_training(input real phase, input real stop);
+    real release_time;
+    real period;
+    int start_done;
+    int waited;
+    string what;
+    what = $sformatf("core reset at rate %0d with the partner training, release %0.0f ns after a TS1, training for %0.0f ns more",
+                     cur_rate, phase, stop);
+    $display("INFO %0t: %s", $realtime, what);
+    period = 48.0 * (is_8b10b(cur_rate) ? 10.0 : 8.0) / rate_gts(cur_rate);
+    rx_train = 1;
+    rx_train_ts = 1;
+    rx_train_tag = 1;
+    waited = 0;
+    while ((rx_train_tag || phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) < 0.0) && waited < 500) begin
+      tick(1);
+      waited++;
+    end
+    if (rx_train_tag || phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) < 0.0) begin
+      fail($sformatf("%s: no TS1 left the PHY", what));
+      return;
+    end
+    release_time = phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) + phase;
+    while (release_time < $realtime + 70.0) release_time += period;
+    #(release_time - 64.0 - $realtime);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    tx_new_epoch(1, cur_rate, 16, 0);
+    link_width_reg = 16;
+    link_rev_reg = 0;
+    skp_reg_set(32'h1720049C, tx_epoch_bytes);
+    idle_check_en = 0;
+    in_change = 0;
+    start_done = done_count;
+    release_at(release_time);
+    sync_start(what);
+    core_rst_n = 1;
+    waited = 0;
+    while (done_count == start_done && waited < 4000) begin
+      tick(1);
+      waited++;
+      if ($realtime > release_time + stop) rx_train = 0;
+    end
+    if (done_count == start_done) fail($sformatf("%s: no ll_ctl_done within %0d cycles", what, waited));
+    rx_train = 0;
+    rx_train_ts = 0;
+    tick(1);
+    if (s_rate_now != cur_rate) fail($sformatf("%s: ll_ctl_rate_now %0d, the rate %0d must be kept", what, s_rate_now, cur_rate));
+    cur_width = 16;
+    cur_rev = 0;
+    idle_check_en = 1;
+    wait_rx_start(what);
+  endtask
+
   // START AFTER A CORE RESET WITH THE PARTNER SILENT
   // A partner whose link went down retrains from Gen1 and sends nothing at
   // the kept rate, so the link layer must be able to request Gen1 while the
@@ -2584,6 +2668,7 @@ module lsp_tb;
   endtask
 
   task automatic run_rates();
+    int dc_due;
     set_rx_skp_all(48, 3);
     ts_open = 1;
     open_with_training(tx_gen, 0);
@@ -2608,6 +2693,9 @@ module lsp_tb;
     rx_early_eieos = 0;
     traffic(150);
     final_flush();
+    dc_due = u_phy0.tx_dc_count() + u_phy1.tx_dc_count() + u_phy2.tx_dc_count() + u_phy3.tx_dc_count();
+    $display("INFO TX DC Balance Symbols due and checked: %0d", dc_due);
+    if (dc_due == 0) fail("no TX training set called for a DC Balance Symbol at 8, 16 or 32 GT/s");
     expect_error(5'd0, "rates");
     finish_run(1, 1);
   endtask
@@ -2740,18 +2828,81 @@ module lsp_tb;
     stall_watch = 1;
   endtask
 
+  // LATE LANES AT THE WINDOW'S EXPIRY
+  // At Gen1 lanes 8 to 15 receive 16 ns and a given number of pclk cycles late, and the partner's EIEOS
+  // that opens the new stream is followed straight away by a SKP ordered set of one SKP on lanes 0 to 7 and
+  // of more on lanes 8 to 15, as elastic buffers leave it. The late lanes then take their marked words about
+  // as many cycles after the early ones as the alignment window lasts. The search may end in a release or
+  // in a retry that aligns the lanes on one of the training sets that follow, so the start is found from
+  // the data. From there every beat must follow the one before it, and the link must stay up.
+  task automatic late_lanes_at_expiry(input int delay, input int long_skp);
+    int kept_skew [16];
+    int kept_interval;
+    longint checked;
+    string what;
+    what = $sformatf("Gen1 with lanes 8 to 15 late by 4 symbols and %0d pclk cycles, SKP sets of 1 and %0d after the EIEOS",
+                     delay, long_skp);
+    $display("INFO %0t: %s", $realtime, what);
+    kept_skew = rx_skew;
+    kept_interval = rx_skp_interval;
+    rx_skp_interval = 400;
+    for (int p = 0; p < 16; p++) begin
+      rx_skew[p] = p < 8 ? 0 : 4;
+      rx_open_skp[p] = p < 8 ? 1 : long_skp;
+      phy_set_rx_delay(p, p < 8 ? 0 : delay);
+    end
+    ts_open = 1;
+    rx_open_search = what;
+    change_rate(0, 0);
+    checked = rx_checked;
+    ts_open = 0;
+    rx_open_search = "";
+    for (int p = 0; p < 16; p++) begin
+      rx_open_skp[p] = 0;
+      phy_set_rx_delay(p, 0);
+    end
+    rx_skew = kept_skew;
+    rx_skp_interval = kept_interval;
+    for (int n = 0; n < 200; n++) begin
+      tick(1);
+      if (!s_link_up) begin
+        fail($sformatf("%s: ll_ctl_link_up fell %0d cycles after ll_ctl_done", what, n + 31));
+        return;
+      end
+    end
+    wait_rx_start(what);
+    if (rx_checked - checked < 16 * 16)
+      fail($sformatf("%s: only %0d RX bytes in the 230 cycles after ll_ctl_done", what, rx_checked - checked));
+  endtask
+
   task automatic run_skew();
     for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), 0);
     rx_skp_interval = 40;
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 1 + (p + seed) % 5;
     set_rx_skew_spread(4);
     bring_up();
+
+    // Gen1: the late lanes' marks in the cycle of the window's expiry, and a retry that ends in a training set
+    late_lanes_at_expiry(2, 4);
+    late_lanes_at_expiry(3, 4);
+
     stall_watch = 1;
     reg_write(REG_SKP, {16'd64, 16'd48});
     change_rate(1, 0);
     traffic(1000);
     measure_tx_skew(4);
     rx_count_mismatch(1 + seed % 15);
+
+    // Gen2: core reset with the partner training, quads 2 and 3 receiving 8 ns late and SKP sets alike
+    stall_watch = 0;
+    for (int p = 0; p < 16; p++) begin
+      rx_skp_len[p] = 3;
+      rx_skew[p] = p < 8 ? 0 : 4;
+    end
+    change_rate(1, 0);
+    for (int i = 0; i < 3; i++) core_reset_training(60.0 + 3.0 * i, 32.0);
+    reg_write(REG_SKP, {16'd64, 16'd48});
+    stall_watch = 1;
 
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 8 + 4 * ((p + seed) % 5);
     set_rx_skew_spread(20);
