@@ -166,7 +166,7 @@ module lsp_tx_lane
       end
       in_ts[j] = present && open && balance_on;
       number[j] = symbol_number;
-      weight[j] = in_ts[j] ? 5'({3'($countones(symbol)), 1'b0} - 5'd8) : 5'd0;
+      weight[j] = in_ts[j] ? 5'({4'($countones(symbol)), 1'b0} - 5'd8) : 5'd0;
       if (present && open) begin
         open = symbol_number != 4'd15;
         symbol_number = symbol_number + 4'd1;
