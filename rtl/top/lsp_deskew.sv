@@ -207,7 +207,16 @@ module lsp_deskew
   end
 
   assign empty = &(lane_empty | ~lane_active);
-  assign starved = |(lane_empty & lane_active);
+
+  // The lanes span the outline, so their empty flags are gathered through a register. The sequencer reads the
+  // flag only once no word can arrive, so the cycle's lag changes nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starved <= 1'b0;
+    end else begin
+      starved <= |(lane_empty & lane_active);
+    end
+  end
 
   // FRONT
   // The lanes report each arrival through a register, and the front is followed here from those reports, so
