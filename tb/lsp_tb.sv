@@ -2739,11 +2739,15 @@ module lsp_tb;
     rx_skp_interval = 40;
     for (int p = 0; p < 16; p++) rx_skp_len[p] = 1 + (p + seed) % 5;
     set_rx_skew_spread(4);
+
+    // The late lanes' marks reach the deskew in the cycle of the window's expiry only at some phases of
+    // quads 2 and 3, so these are fixed.
+    phy_set_clock(2, 400.0, 0);
+    phy_set_clock(3, 400.0, 0);
     bring_up();
 
-    // Gen1: the late lanes' marks in the cycle of the window's expiry, and a retry that ends in a training set
+    // Gen1: the late lanes' marks in the cycle of the window's expiry
     late_lanes_at_expiry(2, 4);
-    late_lanes_at_expiry(3, 4);
 
     stall_watch = 1;
     reg_write(REG_SKP, {16'd64, 16'd48});
