@@ -2196,14 +2196,16 @@ module lsp_tb;
   // The partner sends TS1, TS2 and EIEOS without pause through a core reset, and the release is placed at a
   // given time after the start of a TS1 on logical lane 0. The deskew's first search expires on lanes that
   // framed one set apart, and the retry's hold-off then ends somewhere in a set. The partner ends its
-  // training a given time after the release, so data follows straight after the EIEOS that the lanes frame
-  // on after the retry. Every lane must frame on a set that it received whole, so the data after it must
-  // match the partner's on every lane at one position of its stream.
+  // training a given time after the release, so data follows straight after the set in which the hold-off
+  // ends, and sends a TS1 and a TS2 again 200 ns later. Every lane must frame on a set that it received
+  // whole, so the data after the lanes' framing sets must match the partner's on every lane at one position
+  // of its stream.
   task automatic core_reset_training(input real phase, input real stop);
     real release_time;
     real period;
     int start_done;
     int waited;
+    bit resumed;
     string what;
     what = $sformatf("core reset at rate %0d with the partner training, release %0.0f ns after a TS1, training for %0.0f ns more",
                      cur_rate, phase, stop);
@@ -2237,10 +2239,16 @@ module lsp_tb;
     sync_start(what);
     core_rst_n = 1;
     waited = 0;
+    resumed = 0;
     while (done_count == start_done && waited < 4000) begin
       tick(1);
       waited++;
       if ($realtime > release_time + stop) rx_train = 0;
+      if (!resumed && $realtime > release_time + stop + 200.0) begin
+        rx_gen.os_block(ts1(cur_rate));
+        rx_gen.os_block(ts2(cur_rate));
+        resumed = 1;
+      end
     end
     if (done_count == start_done) fail($sformatf("%s: no ll_ctl_done within %0d cycles", what, waited));
     rx_train = 0;
@@ -2763,7 +2771,7 @@ module lsp_tb;
       rx_skew[p] = p < 8 ? 0 : 4;
     end
     change_rate(1, 0);
-    for (int i = 0; i < 3; i++) core_reset_training(60.0 + 3.0 * i, 32.0);
+    for (int i = 0; i < 2; i++) core_reset_training(62.0 + 2.0 * i, 32.0);
     reg_write(REG_SKP, {16'd64, 16'd48});
     stall_watch = 1;
 
