@@ -50,7 +50,7 @@ with the views as the behavioural side of the PHY view.
 Floorplan and pins
 ------------------
 
-The pins are placed as follows in the routed DEF of layout F (runs/20), where
+The pins are placed as follows in the routed DEF of layout G (runs/21), where
 they have stood since runs/09. Positions are in um from the south-west corner.
 
 .. list-table::
@@ -172,14 +172,14 @@ and with 10 fF at each PIPE output, PHY pin and wire together. The path from
 reading the PHY's netlist finds no path between the two ports, warns, and
 starts ``pipe<k>_pclk`` at its pin, which is where every window is
 measured. The forwarded clock reaches the ``pipe<k>_pclk`` port at most
-354.3 ps after ``pipe<k>_max_pclk`` in ``high`` and 483.7 ps in ``low`` at
-SS, and 212.3 and 282.0 ps at FF (the flat clock report under Clocks). The
+353.7 ps after ``pipe<k>_max_pclk`` in ``high`` and 480.4 ps in ``low`` at
+SS, and 209.2 and 277.6 ps at FF (the flat clock report under Clocks). The
 top's PIPE nets run straight from each port to its quad's pin. In ``shift``
 the block does not use ``max_pclk``.
 
 The block guarantees TX lane-to-lane skew across quads of at most two
-``pclk`` periods (2 ns in ``high``, 4 ns in ``low``). The bench measured 235
-ps with random quad phases (bench of runs/20). The PHY's own TX skew
+``pclk`` periods (2 ns in ``high``, 4 ns in ``low``). The bench measured 871
+ps with the quad phases of its skew run (bench of runs/21). The PHY's own TX skew
 adds to this, and the sum must stay within what the partner can deskew. On RX
 the block deskews up to the lane-to-lane skew allowance of the PCIe Base
 Specification at each rate.
@@ -224,7 +224,7 @@ fabric root ``scan_clk`` passes two delay buffers ahead of the mux, which no
 functional clock passes, so that in shift the fabric tree stands near the
 mean arrival of both trees, from which the ports' shift budgets count. The figures
 below come from the flat clock report (``make clock-report-top``), run for
-these notes on the routed layouts of layout F (runs/20), at SS.
+these notes on the routed layouts of layout G (runs/21), at SS.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +236,15 @@ these notes on the routed layouts of layout F (runs/20), at SS.
    * - ``core_clk``
      - 1.6 GHz, from the SoC PLL
      - east, mid-height
-     - the top's registers and RAM read clocks 368.5 to 433.0 ps (skew 64.4 ps), the quads' registers 387.3 to 408.1 ps (17.7 ps within each quad)
+     - the top's registers and RAM read clocks 365.4 to 428.8 ps (skew 63.4 ps), the quads' registers 424.6 to 458.2 ps (19.4 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
      - east, mid-height
-     - 263.1 to 285.5 ps (skew 22.4 ps)
+     - 247.9 to 268.6 ps (skew 20.7 ps)
    * - ``pipe<k>_max_pclk``
      - 1.0 GHz, from the PHY
      - west, beside quad k
-     - ``pclk`` registers 262.5 to 282.7 ps in ``high`` and 391.9 to 412.2 ps in ``low`` (skew 20.0 ps)
+     - ``pclk`` registers 257.5 to 282.1 ps in ``high`` and 384.3 to 408.8 ps in ``low`` (skew 24.2 ps)
    * - ``scan_clk``
      - 100 MHz
      - east, mid-height
@@ -253,11 +253,12 @@ these notes on the routed layouts of layout F (runs/20), at SS.
 The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
 ``pclk``, 60 ps of skew within each domain of each level, and 120 ps for
 ``core_clk`` across the levels. The top's tree reaches each quad's
-``core_clk`` pin early by that quad's own insertion, so that the quads'
-registers stand level with the top's. Across both levels the ``core_clk``
-registers spread over 64.4 ps at SS and 42.0 ps at FF. The top's own ``core_clk``
-sinks spread over 64.4 ps at SS, over the 60 ps, because the RAMs' read clock
-pins stand behind their gates.
+``core_clk`` pin early by about that quad's own insertion, so that the
+quads' registers stand near the top's. Across both levels the ``core_clk``
+registers spread over 92.8 ps at SS and 55.6 ps at FF. The top's own
+``core_clk`` sinks spread over 63.4 ps at SS, over the 60 ps, because the
+RAMs' read clock pins stand behind their gates. Its registers alone spread
+over 47.0 ps (365.4 to 412.4 ps).
 
 The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
 from the mean arrival of the clock at the top's own registers, not from the
@@ -327,7 +328,7 @@ Scan
      - 40 each
      - one bit for each chain
 
-The chains, as stitched in the routed netlists of layout F (runs/20):
+The chains, as stitched in the routed netlists of layout G (runs/21):
 
 .. list-table::
    :header-rows: 1
@@ -336,13 +337,13 @@ The chains, as stitched in the routed netlists of layout F (runs/20):
      - flops per chain
      - lockup latches
    * - 8k to 8k+7, quad k
-     - 1,982 or 1,983
+     - 2,048 or 2,049
      - 3 in each quad
    * - 32 to 39, the top
-     - 1,303 or 1,304
-     - 22
+     - 1,304 or 1,305
+     - 12
 
-A full load takes 1,983 shift cycles, 19.8 us at 100 MHz. Each quad's
+A full load takes 2,049 shift cycles, 20.5 us at 100 MHz. Each quad's
 ``scan_clk`` pin is driven from the top's ``core_clk`` root, which carries
 ``scan_clk`` when ``scan_mode`` is 1, through a clock gate that
 ``scan_mode`` opens. The scan ports have 3 ns of budget around ``scan_clk``

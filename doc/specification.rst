@@ -248,7 +248,11 @@ TX mirrors RX without the RAM:
    * - scrambler
      - quad
      - ``core_clk``
-     - per-byte LFSR, reset at a tagged SKP position at 8b/10b, then the DC Balance Symbols of TS1 and TS2 at 128b/130b
+     - per-byte LFSR, reset at a tagged SKP position at 8b/10b
+   * - DC balance
+     - quad
+     - ``core_clk``
+     - at 128b/130b, positions and sums of the TS1 and TS2 bytes in one stage, the running balance and the DC Balance Symbols in symbols 14 and 15 in the next
    * - TX FIFO
      - quad
      - ``core_clk`` to ``pclk``
