@@ -483,6 +483,8 @@ module lsp_tb;
   bit        tx_random_count = 0;
   bit        tx_os_mix = 0;           // data blocks turned into ordered-set blocks lane by lane
   bit        ts_open = 0;             // every epoch opens with training sets after its EIEOS
+  int        ts_open_ts1 = 2;         // TS1 and TS2 in that opening
+  int        ts_open_ts2 = 2;
   int        tx_os_blocks = 0;
   bit        tx_switch_pending = 0;
   longint    request_cycle = -1;          // cycle whose edge took the last rate-change request
@@ -799,10 +801,8 @@ module lsp_tb;
   // these four sets are scrambled into no DC-balance value on any lane, so
   // a receiver that passes those values plain descrambles them all.
   function automatic void open_with_training(input stream_gen gen, input int rate);
-    gen.os_block(ts1(rate));
-    gen.os_block(ts1(rate));
-    gen.os_block(ts2(rate));
-    gen.os_block(ts2(rate));
+    for (int n = 0; n < ts_open_ts1; n++) gen.os_block(ts1(rate));
+    for (int n = 0; n < ts_open_ts2; n++) gen.os_block(ts2(rate));
     if (!is_8b10b(rate)) gen.os_block(sds(rate));
   endfunction
 
@@ -2685,7 +2685,12 @@ module lsp_tb;
     for (int r = 0; r <= 5; r++) begin
       if (r == 1) reg_write(REG_SKP, {16'd40, 16'd10});
       if (r == 2) reg_write(REG_SKP, {16'd64, 16'd48});
+      // a long training at 16 GT/s runs the TX DC balance through many sets
+      ts_open_ts1 = r == 3 ? 24 : 2;
+      ts_open_ts2 = r == 3 ? 8 : 2;
       change_rate(r, r >= 2);
+      ts_open_ts1 = 2;
+      ts_open_ts2 = 2;
       traffic(r <= 1 ? 1400 : 700);
     end
 
