@@ -123,6 +123,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_HIGH)
 set_propagated_clock [all_clocks]
 
+# The core test mux's select inverter drives only its mux, which the tree
+# builder moved to the root of core_clk. Left where the placer put it, by the
+# scan_mode pin 95 um away, it gave 343 ps of slew at the mux.
+set mux_cell [$block findInst u_test_mux_core/u_cell]
+set mux_inverter [$block findInst u_test_mux_core/u_inv]
+$mux_inverter setPlacementStatus PLACED
+$mux_inverter setLocation {*}[$mux_cell getLocation]
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup
