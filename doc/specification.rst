@@ -437,7 +437,11 @@ At 8b/10b TS and EIEOS may follow each other directly, so S is one set, and W
 sits midway. The margin is about 10 cycles on each side at Gen1 (1.5
 symbols) and 7 at Gen2 (2 symbols). SKP ordered sets right after the framing
 set whose lengths differ between lanes by more than that can be taken for a
-mismatch and cost retries. At 128b/130b the partner sends an EIEOS every 32
+mismatch and cost retries. Where the difference and the link skew together
+take the spread of lanes on one set past W, lanes one set apart fall inside
+it, and the deskew either retries without end or releases them one set
+apart. At Gen1 with 18 ns of skew a difference of three SKP symbols does so
+(the skew run's case at the window's expiry, runs/21). At 128b/130b the partner sends an EIEOS every 32
 TS1 or TS2 in training. One W serves every rate there, and it needs framing
 sets at least 3, 6, 10 and 20 blocks apart from Gen3 to Gen6. A partner that
 sends EIEOS runs closer together than that can leave lanes one run apart

@@ -100,6 +100,12 @@ reason = "the framing enable from the top's deskew is a level, high in operation
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["rx_rearm_q"]
+to = ["u_rx_rearm_sync.stage1"]
+reason = "the re-arm from the top's sequencer is a toggle, once at the end of each RX drain, which stays put for at least the rest of the rate change"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["ctl_rate"]
 to = ["u_rate.u_rate_sync.stage1"]
 reason = "the top loads the rate at least two core cycles before the go request and holds it until the quad's done returns, and the quad reads it one max_pclk cycle after the synchronized go"
