@@ -258,11 +258,13 @@ phy-view-cases:
 # The saved stage of a level, checked for placement, supplies, routes and router
 # violations in one session, and timed in every mode at SS (setup) and FF (hold), each
 # in a session of its own; then every miss not listed in signoff/pending fails.
+# flow/layout_pending adds the rows for findings of the flow's own extraction that
+# sign-off passes, which signoff/pending may not hold.
 # CHECK_RESULTS is the folder the stage is read from, CHECK_DIR the one that gets
 # reports/ and logs/; both default to the level's build folder.
 CHECK_MODES := high low shift
 CHECK_STAGE ?= final
-CHECK_PENDING ?= signoff/pending
+CHECK_PENDING ?= signoff/pending flow/layout_pending
 
 # $(1) level, $(2) short name, $(3) build folder
 define layout_check_rules
@@ -282,8 +284,9 @@ check-layout-$(2):
 	@mkdir -p $$($(2)_check_dir)/reports $$($(2)_check_dir)/logs
 	@$$(call $(2)_check,physical,physical,SS)
 	@$$(foreach corner,SS FF,$$(foreach mode,$$(CHECK_MODES),$$(call $(2)_check,timing,$$(mode),$$(corner));))
+	@cat $$(CHECK_PENDING) > $$($(2)_check_dir)/reports/layout_check_pending
 	@$$(PYTHON_EXE) scripts/check_layout.py --level $(1) --reports $$($(2)_check_dir)/reports \
-	  --pending $$(CHECK_PENDING) --modes "$$(CHECK_MODES)"
+	  --pending $$($(2)_check_dir)/reports/layout_check_pending --modes "$$(CHECK_MODES)"
 
 # A copy of the stage with the faults of CASE planted, in CASE_DIR, for the check's own cases.
 layout-case-$(2):
