@@ -172,8 +172,8 @@ and with 10 fF at each PIPE output, PHY pin and wire together. The path from
 reading the PHY's netlist finds no path between the two ports, warns, and
 starts ``pipe<k>_pclk`` at its pin, which is where every window is
 measured. The forwarded clock reaches the ``pipe<k>_pclk`` port at most
-353.7 ps after ``pipe<k>_max_pclk`` in ``high`` and 480.4 ps in ``low`` at
-SS, and 209.2 and 277.6 ps at FF (the flat clock report under Clocks). The
+352.6 ps after ``pipe<k>_max_pclk`` in ``high`` and 480.1 ps in ``low`` at
+SS, and 208.4 and 277.3 ps at FF (the flat clock report under Clocks). The
 top's PIPE nets run straight from each port to its quad's pin. In ``shift``
 the block does not use ``max_pclk``.
 
@@ -236,15 +236,15 @@ these notes on the routed layouts of layout G (runs/21), at SS.
    * - ``core_clk``
      - 1.6 GHz, from the SoC PLL
      - east, mid-height
-     - the top's registers and RAM read clocks 365.4 to 428.8 ps (skew 63.4 ps), the quads' registers 424.6 to 458.2 ps (19.4 ps within each quad)
+     - the top's registers and RAM read clocks 364.2 to 426.1 ps (skew 61.9 ps), the quads' registers 400.3 to 430.6 ps (19.7 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
      - east, mid-height
-     - 247.9 to 268.6 ps (skew 20.7 ps)
+     - 252.4 to 273.0 ps (skew 20.6 ps)
    * - ``pipe<k>_max_pclk``
      - 1.0 GHz, from the PHY
      - west, beside quad k
-     - ``pclk`` registers 257.5 to 282.1 ps in ``high`` and 384.3 to 408.8 ps in ``low`` (skew 24.2 ps)
+     - ``pclk`` registers 257.9 to 281.4 ps in ``high`` and 385.4 to 408.9 ps in ``low`` (skew 23.2 ps)
    * - ``scan_clk``
      - 100 MHz
      - east, mid-height
@@ -254,11 +254,11 @@ The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
 ``pclk``, 60 ps of skew within each domain of each level, and 120 ps for
 ``core_clk`` across the levels. The top's tree reaches each quad's
 ``core_clk`` pin early by about that quad's own insertion, so that the
-quads' registers stand near the top's. Across both levels the ``core_clk``
-registers spread over 92.8 ps at SS and 55.6 ps at FF. The top's own
-``core_clk`` sinks spread over 63.4 ps at SS, over the 60 ps, because the
+quads' registers stand level with the top's. Across both levels the ``core_clk``
+registers spread over 66.3 ps at SS and 34.6 ps at FF. The top's own
+``core_clk`` sinks spread over 61.9 ps at SS, over the 60 ps, because the
 RAMs' read clock pins stand behind their gates. Its registers alone spread
-over 47.0 ps (365.4 to 412.4 ps).
+over 48.2 ps (364.2 to 412.4 ps).
 
 The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
 from the mean arrival of the clock at the top's own registers, not from the
@@ -341,7 +341,7 @@ The chains, as stitched in the routed netlists of layout G (runs/21):
      - 3 in each quad
    * - 32 to 39, the top
      - 1,304 or 1,305
-     - 12
+     - 16
 
 A full load takes 2,049 shift cycles, 20.5 us at 100 MHz. Each quad's
 ``scan_clk`` pin is driven from the top's ``core_clk`` root, which carries
@@ -379,13 +379,13 @@ own drop down to the feed points is outside this budget.
      - top
      - run
    * - drop on ``VDD`` / ``VSS``
-     - 0.36% at worst (passes 0.6%)
-     - 1.75% / 1.80% with 1.5 mW in each RAM (passes 2.4%)
-     - sign-off runs of runs/19
+     - 0.40% / 0.37% (passes 0.6%)
+     - 1.85% / 1.91% with 1.5 mW in each RAM (passes 2.4%)
+     - sign-off runs of layout G, runs/21
    * - power on the workload, TT
-     - 46.7 mW
-     - 263.0 mW: 50.2 mW in the top's own cells, 26.1 mW in the RAMs with 1.5 mW added to each, and 46.7 mW in each quad
-     - sign-off runs of runs/19
+     - 49.5 mW
+     - 276.1 mW: 52.1 mW in the top's own cells, 26.1 mW in the RAMs with 1.5 mW added to each, and 49.5 mW in each quad
+     - sign-off runs of layout G, runs/21
 
 The top's figures are estimates. In the workload aligned lanes pass through
 the deskew's bypass registers and no RAM clock toggles, so sign-off adds the
