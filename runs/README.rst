@@ -440,3 +440,39 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 21_layout_g (first layout of the new RTL)
+     - quad
+     - global route, stopped
+     - -256.7 (DC balance in one cycle)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 20,111 (core)
+   * - 21_layout_g (first sign-off, ``dd94c37``, stopped)
+     - quad
+     - signoff run from a clean checkout, FAIL (crossings, slew, gate-level runs, mutants)
+     - passed (not recorded)
+     - 0
+     - passed (not recorded)
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 21_layout_g (layout G, clean checkout of ``13b63f1``)
+     - quad
+     - signoff run from a clean checkout, SIGNOFF OPEN (gate-level runs)
+     - +15.3 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 21_layout_g (layout G, clean checkout of ``13b63f1``)
+     - top
+     - signoff run from a clean checkout, SIGNOFF OPEN
+     - -72.7 (sign-off; flow -74.8)
+     - -3,132 (sign-off)
+     - +0.0 (sign-off)
+     - 0
+     - 0
+     - 129,884 (core)

@@ -8,65 +8,64 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_route_layout_f.png" height="320" alt="top level routed, layout F"> <img src="runs/pictures/lsp_quad_route_layout_e.png" height="220" alt="quad routed, layout E and F">
+<img src="runs/pictures/lsp_top_route_layout_g.png" height="320" alt="top level routed, layout G"> <img src="runs/pictures/lsp_quad_route_layout_g.png" height="220" alt="quad routed, layout G">
 
-**Layout F. Neither level is signed off.** Layout F carries the mends of
-eight defects at the block's ports (runs/19) and of a ninth, a start that
-waited for a link-layer request when every lane had framed before step 5 of a
-rate change (runs/20). Each has a check in the bench that fails on the RTL
-before its mend. Only the top was laid out again; the quad's final DEF is
-layout E's, byte for byte. The TX crossbar's first registers now stand in a
-band across the middle of the logic column, so that no reversal path is
-longer than half the column. Sign-off was run from a clean checkout (runs/20):
-the quad's whole run ends `SIGNOFF OPEN` (25 checks pass; mutants 25 of 30
-where 26 are needed, the five survivors out of reach of any input). The top's
-whole run at commit `ad7f5dc` ends `SIGNOFF FAIL`: 25 checks pass, among them
-DRC, LVS, placement, IR drop, power, bench, gate-level runs, mutants,
-coverage, clocks, constraints and exceptions, and hold at every corner in all
-three modes. It misses setup on the AHB-Lite inputs alone, counts the PIPE
-ports at the quads' abstracts as unbuffered (a `tool:` row), and fails its
-levels check, because the quad's GDS had been written again (same DEF, a new
-file) after the quad's whole run. A second whole run of the quad on that GDS
-ends `SIGNOFF OPEN` as the first, and the top's levels check then reads its
-OPEN verdict (`--only levels`). Every miss is listed below
-and in `signoff/pending`.
+**Layout G. Neither level is signed off.** Layout G carries the mends of six
+more defects at the block's ports (runs/21): two hangs of the RX drain, a
+change to the rate in force that never ended, two faults of the alignment
+window and its retry, and TX training sets without the DC Balance Symbols of
+the Base Specification. Each has a check in the bench that fails on layout
+F's RTL. Both levels were laid out again and signed off from a clean checkout
+of commit `13b63f1`, which rebuilt both final DEF files bit for bit (runs/21).
+The quad's whole run ends `SIGNOFF OPEN`: 25 checks pass, mutants now 26 of
+30, and it is open only on its gate-level runs. The top's whole run ends
+`SIGNOFF OPEN`: 24 checks pass, among them DRC, LVS, placement, IR drop,
+power, bench, mutants, coverage, clocks, constraints and exceptions, and hold
+at every corner in all three modes; its levels check reads the quad's OPEN
+verdict. At both levels the gate-level runs fail the skew run's case at
+2.5 GT/s with lanes 8 to 15 late and SKP sets of different lengths after the
+framing set, from some random starts: the alignment window cannot tell lanes
+one set apart there, a limit of the design that the bench found and that is
+listed, not mended. The top also misses setup on the AHB-Lite inputs alone
+and counts the PIPE ports at the quads' abstracts as unbuffered (a `tool:`
+row). Every miss is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them. The quad's layout is
-layout E (runs/19) and the top's is layout F (runs/20), both of commit
-`ad7f5dc`, which a clean checkout and CI's clean checkout rebuilt bit for bit;
-sign-off figures are from the runs of runs/20 unless another record is named.
-The RAM has a typical view only, so every top figure through a RAM, IR drop
-and power included, is an estimate.
+Figures name the run record in `runs/` that made them. Both levels are layout
+G of commit `13b63f1` (runs/21); the commits after it change the pending
+list's wording, the layout check's own rows and documents, not the design or
+the layout. The RAM has a typical view only, so every top figure through a
+RAM, IR drop and power included, is an estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; mutants 25 of 30 | runs/20 |
-| quad die area | at most 20,450 um2 | 20,370 um2 | runs/19 |
-| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 79,158 / 91,101 | runs/19 |
-| quad sign-off slack, 3 modes, 3 corners | all pass | setup +21.8 ps, hold +9.3 ps | runs/20 |
-| quad skew per domain, SS (flow) | at most 60 ps | 23.4 ps (`max_pclk`) | runs/19 |
-| quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 411.1 / 243.1 ps | runs/19 |
-| quad IR drop | at most 0.6% | 0.36% | runs/20 |
-| quad SLVT share | at most 35% | 12.2% | runs/19 |
+| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; gate-level runs open | runs/21 |
+| quad die area | at most 20,450 um2 | 20,370 um2 | runs/21 |
+| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 81,782 / 94,838 | runs/21 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +15.3 ps, hold +7.5 ps | runs/21 |
+| quad skew per domain, SS (flow) | at most 60 ps | 23.3 ps (`max_pclk`) | runs/21 |
+| quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 407.8 / 259.5 ps | runs/21 |
+| quad IR drop | at most 0.6% | 0.40% | runs/21 |
+| quad SLVT share | at most 35% | 20.0% | runs/21 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/18 |
-| top sign-off | SIGNOFF PASS | FAIL on levels (the quad's GDS written again after its run); 25 checks pass; open slack, port buffers | runs/20 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -69.8 (flow -72.4, AHB-Lite inputs alone; -10.3 at TT) / flow +155.7 ps | runs/20 |
-| top hold WNS, FF, functional / shift | 0 ps | sign-off +3.0 / +8.9 ps (flow +8.4 / +8.5) | runs/20 |
-| top router DRC / sign-off DRC | 0 | 0 / pass | runs/20 |
-| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | **64.4** / 22.4 ps | runs/20 |
-| top insertion `core_clk`, SS (flow) | 650 ps | 433.0 ps | runs/20 |
-| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.57% / 1.54% | runs/20 |
-| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 299.2 ps of 320 ps (`remap15852/B1`) | runs/20 |
-| top SLVT share | at most 35% | 28.2% | runs/20 |
-| TX crossbar reversal paths, SS (flow) | 0 ps | +53.1 ps | runs/20 |
-| RX latency | at most 16 cycles | 14.9 | bench, latency run, runs/20 |
-| RX and TX bytes per cycle | at least 79 | 79.83 and 79.87 | bench, workload run, runs/20 |
-| rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.3 / 47.1 (RTL), up to 18.1 / 47.3 (top netlist) | runs/20 |
-| bench runs passing | 12 of 12 | 12 of 12 | sign-off, runs/20 |
-| mutants caught, top / quad | at least 85% | 26 of 30 / 25 of 30 | sign-off, runs/20 |
-| CI on a clean clone, 15 cores | aim of 30 minutes | 25.0 minutes, 24 of 24 steps (commit `6097bed`) | runs/20 |
+| top sign-off | SIGNOFF PASS | OPEN, 24 checks pass; open slack (AHB-Lite setup), gate-level runs, port buffers (`tool:`), levels (the quad is open) | runs/21 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -72.7 (flow -74.8, AHB-Lite inputs alone; -8.1 at TT on 9) / flow +199.2 ps | runs/21 |
+| top hold WNS, FF, functional / shift | 0 ps | sign-off +0.0 (on `pipe<k>_tx_data[179]`) / +7.3 ps (flow -1.0 on one PIPE output of each quad, +7.7 elsewhere / +6.3) | runs/21 |
+| top router DRC / sign-off DRC | 0 | 0 / pass | runs/21 |
+| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | **61.9** / 20.6 ps | runs/21 |
+| top insertion `core_clk`, SS (flow) | 650 ps | 426.1 ps | runs/21 |
+| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.85% / 1.91% | runs/21 |
+| block power on the workload, TT (sign-off) | none set | 276.1 mW, with each quad's 49.5 mW from its own run | runs/21 |
+| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 272.4 ps of 320 ps (`_60205_/A`) | runs/21 |
+| top SLVT share | at most 35% | 27.2% | runs/21 |
+| TX crossbar reversal paths, SS (flow) | 0 ps | +37.0 ps | runs/21 |
+| RX latency | at most 16 cycles | 15.1 | bench, latency run, runs/21 |
+| RX and TX bytes per cycle | at least 79 | 79.83 and 79.77 | bench, workload run, runs/21 |
+| rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.5 / 47.3 (RTL) | bench, workload run, runs/21 |
+| bench runs passing | 12 of 12 | 12 of 12 (RTL); skew run fails at gate level from some starts | sign-off, runs/21 |
+| mutants caught, top / quad | at least 85% | 27 of 30 / 26 of 30 | sign-off, runs/21 |
+| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 33.1 minutes on 8 cores beside the top's sign-off (commit `4496352`); 25.0 minutes on 15 cores in runs/20 | runs/21 |
 
 ## What is closed and what is open
 
@@ -93,6 +92,15 @@ Closed:
   the start no longer waits for a link-layer request when every lane has done
   so; the rates run shows it with a change whose opening EIEOS leaves the PHY
   with `phy_status` (runs/20).
+* Six more defects at the ports mended, each with a check in the bench that
+  fails on layout F's RTL (runs/21): the RX drain ends when lanes are out of
+  step after a lost lock or an overflow, discarding the words that can no
+  longer leave in order; once every EIOS is in, the stall allowance runs
+  out, so a link layer that stalls as allowed must take the rest; every lane
+  frames again after the RX drain, so a change to the rate in force with
+  locked lanes ends; a lane frames only on a set it took whole; the window's
+  expiry yields to a release in the same cycle; TX sends the DC Balance
+  Symbols of TS1 and TS2 at 128b/130b.
 * The TX crossbar's first registers stand in an 18 um band across the middle
   of the logic column, so that every path to either of their output registers,
   reversed or not, is at most half the column long; the crossing meets by
@@ -111,13 +119,13 @@ Closed:
   reports overlapping regions and members outside their region; its own
   cases pass 18 of 18 (runs/20).
 * `make views` and `make phy-view` built every hand-off view and the PHY view
-  from layout F (runs/20).
+  from layout G (runs/21).
 * The quad from RTL to GDS at its outline of RTL freeze, its views written
-  one corner a session from the routed layout (runs/19, unchanged in runs/20).
+  one corner a session from the routed layout (runs/21).
 * The top's layout to GDS with no router violation, equivalent to the RTL,
   with every scan chain shifting, meeting hold at every corner in all three
   modes and setup outside the AHB-Lite inputs, with sign-off's DRC and
-  placement checks passing (runs/20).
+  placement checks passing (runs/21).
 * The top's IR drop is taken with 1.5 mW in each RAM, the requirements'
   assumption, added by sign-off's power table to the workload's (runs/19).
 * Each row of `signoff/pending` is keyed by the sign-off items that fail,
@@ -150,42 +158,39 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
-* CI takes 25.0 minutes on a clean clone with 15 cores, within the aim of 30
-  (runs/20).
-* The RTL is frozen at commit `6432568`.
+* CI on a clean clone: 24 of 24 steps in 33.1 minutes on 8 cores beside the top's sign-off (commit `4496352`); 25.0 minutes on 15 cores in runs/20 (runs/21).
+* The RTL is frozen at commit `0afa9b4`.
 
 Open:
 
-* The quad's mutants: 25 of 30 caught where the limit asks 26. The five
-  survivors change no port in any run, and no input reaches them (each
-  reason is in `signoff/pending`); the one added by this layout is the RX
-  descrambler's mask for a byte after two bytes that hold the LFSR, which
-  only SKP ordered sets do, and those never reach the RX descrambler
-  (runs/19, the same in runs/20). The quad is therefore not signed off.
-* The top's `core_clk` setup on the 48 AHB-Lite input registers: -69.8 ps at
-  SS, and -10.3 ps at TT on 28 of them, in sign-off (-72.4 ps in the flow;
-  layout E read -64.7 and -4.6 ps, layout D -63.5 and -1.7 ps). The band of
-  the TX crossbar's first registers made the `core_clk` tree reach the
-  registers about 27 ps later, which cost these inputs about 7 ps. Their
-  460 ps budget counts from the mean clock arrival with the 5% derates over
-  the whole insertion and no common-path credit, and hold against that arrival at FF takes buffers that
+* The alignment window at 2.5 GT/s with SKP ordered sets of different
+  lengths right after the framing set. With lanes 8 to 15 about 18 ns late
+  and one SKP on lanes 0 to 7 against four on lanes 8 to 15, lanes on one set
+  take their marks about 59 cycles apart, more than W (50), and lanes one set
+  apart about 44, so the window cannot tell them apart. The skew run's case
+  passes on the RTL, whose timing releases on one set, but at gate level
+  from some random starts the search retries without end, and on a first
+  layout of the same RTL it released lanes one set apart (runs/21). The mend
+  would time each lane's mark before the SKP set; it was not made. The gate-
+  level runs of both levels are open on this case alone.
+* The top's `core_clk` setup on the 48 AHB-Lite input registers:
+  -72.7 ps at SS on 48, and -8.1 ps at TT on 9 of them, in sign-off (-74.8 ps in the flow;
+  layout F read -69.8 and -10.3 ps). Their 460 ps budget counts from the
+  mean clock arrival with the 5% derates over the whole insertion and no
+  common-path credit, and hold against that arrival at FF takes buffers that
   cost about twice their delay at SS; the routed ECO holds them to 10 ps at
-  FF, since sign-off's parasitics read hold up to 10 ps worse than the flow's.
-  Four attempts are recorded in runs/13 and runs/17; the fourth, a leaf of
-  their own 63 ps before the mean, met them in the flow but broke sign-off's
-  31.25 ps port-skew bar and the specification's 60 ps skew, and missed hold
-  on 279 inputs at FF.
-* The top's `core_clk` skew in the flow, 64.4 ps against 60 ps: the RAMs'
-  read clock pins behind their gates arrive up to 15.2 ps after the latest
-  register (runs/20).
-* The top's whole sign-off run fails its levels check: the quad's GDS was
-  written again after the quad's whole run, from the same DEF, and a new GDS
-  file is a new layout to that check. The quad's second whole run on that GDS
-  ends OPEN, and the levels check then reads OPEN, as the quad's mutants leave
-  it (runs/20).
-* The top's power in sign-off, 79.3 mW, counts its own cells and the RAMs
-  only, since the quads' whole run did not judge that GDS; with the quads'
-  46.7 mW each (runs/20) the block draws about 266 mW.
+  FF. Four attempts are recorded in runs/13 and runs/17; the fourth, a leaf
+  of their own 63 ps before the mean, met them in the flow but broke
+  sign-off's 31.25 ps port-skew bar and the specification's 60 ps skew, and
+  missed hold on 279 inputs at FF.
+* The top's `core_clk` skew in the flow, 61.9 ps against 60 ps: the RAMs'
+  read clock pins behind their gates arrive up to 13.7 ps after the latest
+  register (runs/21).
+* Hold at FF on one TX data output of each quad against the forwarded
+  clock: -1.0 ps in the flow's extraction, +0.0 ps and met in sign-off's. The
+  quad holds its PIPE outputs to 10 ps at its own ports, and the top's wires
+  to its ports take that margin; the layout check lists it from
+  `flow/layout_pending` (runs/21).
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
@@ -195,11 +200,20 @@ Open:
   Gen6 are not told apart (runs/19). The sweeps ran in a scratch copy of the
   bench, with the partner's framing sets 33 blocks apart at Gen3 to Gen6 and
   no PPM offset (runs/20).
+* The bench's checks of the new defects are narrow in places (runs/21): a
+  lane that loses lock comes back on a block start only; the drain after
+  SKP sets of different lengths on one lane is not run; the change to the
+  rate in force keeps the lanes locked with nothing sent rather than with
+  training sets; a set that loses its head in a retry is shown at 5 GT/s
+  only, not at 2.5 GT/s with a TS1 nor at 128b/130b; and the DC balance's
+  reset at an EIEOS after a data block is never reached. Both alignment
+  cases sit in narrow timing windows.
+* The bench's twelve runs take about 40 to 48 s together on a loaded
+  machine, over the 40 s that sign-off asks for its gate-level and mutant
+  repeats.
 * One of the rate-change trace runs fails at 3 ns, before any traffic, from a
-  random start in which a reset synchronizer sees no edge (runs/10); on
-  layout F the RTL and the top's netlist from four starts were traced again,
-  and the start random3 failed so (runs/20). The quad's netlist was not
-  traced, since its sign-off netlist predated the rebuilt quad files.
+  random start in which a reset synchronizer sees no edge (runs/10); the
+  trace was not run again on layout G.
 
 ## Running it
 
