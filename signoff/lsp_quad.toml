@@ -100,9 +100,9 @@ reason = "the framing enable from the top's deskew is a level, high in operation
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rx_rearm_q"]
+from = ["ctl_rx_rearm"]
 to = ["u_rx_rearm_sync.stage1"]
-reason = "the re-arm from the top's sequencer is a toggle, once at the end of each RX drain, which stays put for at least the rest of the rate change"
+reason = "the re-arm from the top's sequencer is a toggle, once each time RX runs again, which stays put until the next rate change or core reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -136,8 +136,8 @@ reason = "toggle of a pulse synchronizer, pulses at least three destination cycl
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_tx_lane.drain_q", "g_lane[*].u_tx_lane.u_gearbox.idle_q", "g_lane[*].u_tx_lane.u_gearbox.underrun_q",
-        "lane_active_q", "u_rate.done_q", "u_rate.rate_q"]
-reason = "levels that hold for many cycles of both clocks: drain and idle flags, the lane mask and the rate"
+        "lane_active_q", "u_rate.done_q", "u_rate.rate_q", "u_rate.settled_q"]
+reason = "levels that hold for many cycles of both clocks: drain and idle flags, the lane mask, the rate and the rate controller's settled flag"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -39,6 +39,7 @@ module lsp_quad
   output logic [LANES*5-1:0]        lane_rx_os,
   output logic [LANES*3-1:0]        lane_rx_count,
   output logic [LANES-1:0]          lane_rx_eieos,
+  output logic [LANES-1:0]          lane_rx_frame_end,
   output logic [LANES-1:0]          lane_rx_skp,
   input  logic [2:0]                ctl_rate,
   input  logic                      ctl_rate_go,
@@ -121,6 +122,7 @@ module lsp_quad
   // RATE CONTROL
   logic [2:0] pclk_rate;
   logic [2:0] core_rate;
+  logic       rate_settled;
 
   lsp_quad_rate u_rate (
     .max_pclk             (max_pclk),
@@ -138,7 +140,8 @@ module lsp_quad
     .select_fast          (select_fast),
     .pclk_rate            (pclk_rate),
     .core_rate            (core_rate),
-    .core_rate_done       (sts_rate_done)
+    .core_rate_done       (sts_rate_done),
+    .core_rate_settled    (rate_settled)
   );
 
   assign sts_rate = core_rate;
@@ -159,28 +162,34 @@ module lsp_quad
   // CORE CONTROL REGISTERS
   logic [LANES-1:0]   lane_active_q;
   logic [LANES*4-1:0] lane_number_q;
-  logic               rate_go_q;
   logic               tx_start_q;
   logic               rx_frame_q;
   logic               rx_rearm_q;
+  logic               rx_rearm_seen;
 
   always_ff @(posedge core_root) begin
     if (!core_root_rst_n) begin
       lane_active_q <= '0;
       lane_number_q <= '0;
-      rate_go_q <= 1'b0;
       tx_start_q <= 1'b0;
       rx_frame_q <= 1'b0;
       rx_rearm_q <= 1'b0;
+      rx_rearm_seen <= 1'b0;
     end else begin
       lane_active_q <= ctl_lane_active;
       lane_number_q <= ctl_lane_number;
-      rate_go_q <= ctl_rate_go;
       tx_start_q <= ctl_tx_start;
       rx_frame_q <= ctl_rx_frame;
       rx_rearm_q <= ctl_rx_rearm;
+      rx_rearm_seen <= rx_rearm_q;
     end
   end
+
+  // The top toggles the re-arm whenever RX runs again. Each side keeps the
+  // count of re-arms modulo 2, and the FIFO entries carry the pclk side's.
+  logic core_rx_rearm;
+
+  assign core_rx_rearm = rx_rearm_q ^ rx_rearm_seen;
 
   // PCLK CONTROL
   logic [LANES-1:0] pclk_lane_active;
@@ -201,14 +210,16 @@ module lsp_quad
     .q   (pclk_rx_frame)
   );
 
-  // The top toggles the re-arm at the end of every RX drain. A toggle crosses whole into any pclk.
+  // A toggle crosses whole into any pclk. It is taken straight from the top,
+  // like the TX start that moves with it, so the aligners are re-armed before
+  // the PHY sees TX restart, and still after rx_rearm_q here has moved.
   logic pclk_rx_rearm_level;
   logic pclk_rx_rearm_seen;
   logic pclk_rx_rearm;
 
   lsp_sync u_rx_rearm_sync (
     .clk (pclk),
-    .d   (rx_rearm_q),
+    .d   (ctl_rx_rearm),
     .q   (pclk_rx_rearm_level)
   );
 
@@ -283,6 +294,7 @@ module lsp_quad
       .pclk_lane_active    (pclk_lane_active[lane]),
       .pclk_frame          (pclk_rx_frame),
       .pclk_rearm          (pclk_rx_rearm),
+      .pclk_epoch          (pclk_rx_rearm_level),
       .pipe_rx_data        (pipe_rx_data[64 * lane +: 64]),
       .pipe_rx_datak       (pipe_rx_datak[8 * lane +: 8]),
       .pipe_rx_valid       (pipe_rx_valid[lane]),
@@ -294,13 +306,15 @@ module lsp_quad
       .core_rate           (core_rate),
       .lane_number         (lane_number_q[4 * lane +: 4]),
       .core_frame          (rx_frame_q),
-      .eios_clear          (rate_go_q),
+      .core_epoch          (rx_rearm_q),
+      .core_rearm          (core_rx_rearm),
       .word_valid          (lane_rx_valid[lane]),
       .word_data           (lane_rx_data[40 * lane +: 40]),
       .word_k              (lane_rx_k[5 * lane +: 5]),
       .word_os             (lane_rx_os[5 * lane +: 5]),
       .word_count          (lane_rx_count[3 * lane +: 3]),
       .word_frame          (lane_rx_eieos[lane]),
+      .word_frame_end      (lane_rx_frame_end[lane]),
       .word_skp            (lane_rx_skp[lane]),
       .eios_seen           (rx_eios_seen[lane]),
       .idle                (rx_idle[lane]),
@@ -336,11 +350,23 @@ module lsp_quad
     end
   end
 
+  // A quad that is changing back to its rate after a withdrawn go reports
+  // itself not ready, so the start after a core reset waits for it.
+  logic pclk_ready;
+
   lsp_sync u_pipe_ready_sync (
     .clk (core_root),
     .d   (pclk_rst_n),
-    .q   (sts_pipe_ready)
+    .q   (pclk_ready)
   );
+
+  always_ff @(posedge core_root) begin
+    if (!core_root_rst_n) begin
+      sts_pipe_ready <= 1'b0;
+    end else begin
+      sts_pipe_ready <= pclk_ready && rate_settled;
+    end
+  end
 
   assign sts_tx_room = tx_room_q;
   assign sts_tx_idle = tx_idle_q;

@@ -19,7 +19,8 @@ module lsp_quad_rate
   output logic             select_fast,
   output logic [2:0]       pclk_rate,
   output logic [2:0]       core_rate,
-  output logic             core_rate_done
+  output logic             core_rate_done,
+  output logic             core_rate_settled // no change back after a withdrawn go pending
 );
 
   typedef enum logic [2:0] {
@@ -28,11 +29,16 @@ module lsp_quad_rate
     WAIT_OK,
     SWITCH,
     ACK,
-    DONE
+    DONE,
+    REVERT
   } state_t;
 
   state_t           state_q;
   logic [2:0]       rate_q;
+  logic [2:0]       kept_rate_q;          // rate before the change in progress
+  logic             withdrawn_q;          // go fell before the change was done
+  logic             reverting_q;
+  logic             settled_q;
   logic [1:0]       width_q;
   logic             select_fast_q;
   logic             ack_q;
@@ -82,6 +88,10 @@ module lsp_quad_rate
     if (!clkgen_rst_n) begin
       state_q <= IDLE;
       rate_q <= RATE_GEN1;
+      kept_rate_q <= RATE_GEN1;
+      withdrawn_q <= 1'b0;
+      reverting_q <= 1'b0;
+      settled_q <= 1'b1;
       width_q <= pipe_width_code(RATE_GEN1);
       select_fast_q <= 1'b0;
       ack_q <= 1'b0;
@@ -89,6 +99,10 @@ module lsp_quad_rate
       done_q <= 1'b0;
       wait_count_q <= 4'd0;
     end else begin
+      settled_q <= !withdrawn_q && !reverting_q;
+      if (!request_go && !reverting_q && ((state_q == WAIT_OK) || (state_q == SWITCH) || (state_q == ACK))) begin
+        withdrawn_q <= 1'b1;
+      end
       case (state_q)
         IDLE: begin
           if (request_go) begin
@@ -100,11 +114,18 @@ module lsp_quad_rate
         // stage and shows at request_rate at most one edge after request_go rises.
         // A PHY raises PclkChangeOk only after Rate has moved, so the rate in force completes without the
         // handshake and the mux stays.
+        // A core reset can end go within a cycle of its rise, and the quads'
+        // synchronizers then disagree on it. A go already gone here is
+        // dropped, and a change whose go falls later is completed with the PHY
+        // and then undone, so every quad keeps its rate.
         LOAD: begin
-          if (request_clamped == rate_q) begin
+          if (!request_go) begin
+            state_q <= IDLE;
+          end else if (request_clamped == rate_q) begin
             done_q <= 1'b1;
             state_q <= DONE;
           end else begin
+            kept_rate_q <= rate_q;
             rate_q <= request_clamped;
             width_q <= pipe_width_code(request_clamped);
             arm_q <= 1'b1;
@@ -129,8 +150,28 @@ module lsp_quad_rate
           if (&status_seen) begin
             ack_q <= 1'b0;
             arm_q <= 1'b0;
-            done_q <= 1'b1;
-            state_q <= DONE;
+            wait_count_q <= 4'd0;
+            if (reverting_q) begin
+              reverting_q <= 1'b0;
+              state_q <= IDLE;
+            end else if (withdrawn_q || !request_go) begin
+              withdrawn_q <= 1'b0;
+              reverting_q <= 1'b1;
+              state_q <= REVERT;
+            end else begin
+              done_q <= 1'b1;
+              state_q <= DONE;
+            end
+          end
+        end
+        // The status flags clear while arm is low, before the second handshake.
+        REVERT: begin
+          wait_count_q <= wait_count_q + 4'd1;
+          if (wait_count_q == 4'd15) begin
+            rate_q <= kept_rate_q;
+            width_q <= pipe_width_code(kept_rate_q);
+            arm_q <= 1'b1;
+            state_q <= WAIT_OK;
           end
         end
         DONE: begin
@@ -202,6 +243,12 @@ module lsp_quad_rate
     .clk (core_clk),
     .d   (done_q),
     .q   (core_rate_done)
+  );
+
+  lsp_sync u_settled_sync (
+    .clk (core_clk),
+    .d   (settled_q),
+    .q   (core_rate_settled)
   );
 
 endmodule

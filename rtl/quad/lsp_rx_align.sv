@@ -8,7 +8,7 @@ module lsp_rx_align
   input  logic [2:0]  rate,
   input  logic        lane_active,
   input  logic        frame,            // framing allowed, low while the top holds it off
-  input  logic        rearm,            // frame again on the next set, as after lock
+  input  logic        rearm,            // frame again on the next set received whole, as after lock
   input  logic [63:0] pipe_rx_data,
   input  logic        pipe_rx_datak,    // K flag of byte 0, the only one at 8b/10b
   input  logic        pipe_rx_valid,
@@ -52,6 +52,7 @@ module lsp_rx_align
   end
 
   // ALIGNER STATE
+  logic [2:0] rate_seen;                // rate of the symbols the state below describes
   logic       com_held;                 // 8b/10b: a COM waits for the next symbol
   logic       in_skp;                   // inside a SKP ordered set being removed
   logic [3:0] os_left;                  // units still to come in an EIEOS, TS1, TS2 or EIOS
@@ -75,7 +76,10 @@ module lsp_rx_align
   logic       block_eios;
   logic [3:0] block_words_left;         // words of a 16-byte block after its first
 
+  logic       rate_moved;
+
   assign low_rate = is_8b10b(rate);
+  assign rate_moved = rate != rate_seen;
   assign lane_up = lane_active && rx_valid;
   assign take = lane_up && rx_data_valid;
   assign symbol = rx_data[7:0];
@@ -122,11 +126,19 @@ module lsp_rx_align
   // A set frames only if framing was allowed from its first symbol on,
   // because the core side drops entries while framing is held off, and a
   // set without its COM or block start would leave the descrambler unset.
+  // A re-arm clears the framing state ahead of the symbol taken with it, so
+  // a set that starts in that cycle is whole and one that ends there is not.
   logic end_here;
   logic frame_ends;
+  logic framed_now;
+  logic frame_open_now;
+  logic os_whole_now;
 
+  assign framed_now = framed && !rearm;
+  assign frame_open_now = frame_open && !rearm;
+  assign os_whole_now = os_whole && !rearm;
   assign end_here = os_last && !marker && !(low_rate ? com_held : rx_start_block);
-  assign frame_ends = end_here && !os_is_eios && !framed && frame && os_whole;
+  assign frame_ends = end_here && !os_is_eios && !framed_now && frame && os_whole_now && !rate_moved;
 
   always_comb begin
     write = 1'b0;
@@ -135,9 +147,9 @@ module lsp_rx_align
     in_skp_next = in_skp;
     os_left_next = os_left;
     os_is_eios_next = os_is_eios;
-    framed_next = framed;
-    frame_open_next = frame_open;
-    os_whole_next = os_whole;
+    framed_next = framed_now;
+    frame_open_next = frame_open_now;
+    os_whole_next = os_whole_now;
     if (take && low_rate) begin
       if (com_held && symbol_skp) begin
         write = 1'b1;
@@ -182,7 +194,7 @@ module lsp_rx_align
         in_skp_next = block_skp;
         os_left_next = 4'd0;
         frame_open_next = 1'b0;
-        if (frame_open && !block_eieos) begin
+        if (frame_open_now && !block_eieos) begin
           framed_next = 1'b1;
         end
         if (block_eieos || block_eios) begin
@@ -201,23 +213,23 @@ module lsp_rx_align
       framed_next = low_rate;
       frame_open_next = !low_rate;
     end
-    // Loss of lock drops a held COM and any partial ordered set.
-    if (!lane_up) begin
+    // Loss of lock and a change of rate drop a held COM and any partial
+    // ordered set, since the symbols that follow belong to another stream.
+    if (!lane_up || rate_moved) begin
       com_held_next = 1'b0;
       in_skp_next = 1'b0;
       os_left_next = 4'd0;
     end
-    if (!lane_up || !frame || rearm) begin
+    if (!lane_up || !frame || rate_moved) begin
       framed_next = 1'b0;
       frame_open_next = 1'b0;
-    end
-    if (!lane_up || !frame) begin
       os_whole_next = 1'b0;
     end
   end
 
   always_ff @(posedge pclk) begin
     if (!fifo_rst_n) begin
+      rate_seen <= RATE_GEN1;
       com_held <= 1'b0;
       in_skp <= 1'b0;
       os_left <= '0;
@@ -226,6 +238,7 @@ module lsp_rx_align
       frame_open <= 1'b0;
       os_whole <= 1'b0;
     end else begin
+      rate_seen <= rate;
       com_held <= com_held_next;
       in_skp <= in_skp_next;
       os_left <= os_left_next;

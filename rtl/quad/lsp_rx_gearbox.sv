@@ -5,6 +5,8 @@ module lsp_rx_gearbox
   input  logic        clk,
   input  logic        rst_n,
   input  logic        discard,          // drop every entry and emit nothing
+  input  logic        rearm,            // drop the framing marks held or due
+  input  logic        epoch,
   input  logic        head_valid,       // FIFO not empty
   input  logic [63:0] head_data,
   input  logic [1:0]  head_k,
@@ -13,6 +15,7 @@ module lsp_rx_gearbox
   input  logic        head_skp,         // marker without bytes for a removed SKP set
   input  logic        head_frame_end,
   input  logic        head_eios_end,
+  input  logic        head_epoch,
   output logic        pop,
   output logic        word_valid,
   output logic [39:0] word_data,
@@ -21,6 +24,7 @@ module lsp_rx_gearbox
   output logic [2:0]  word_count,
   output logic        word_skp,         // byte 0 follows a removed SKP ordered set
   output logic        word_frame,       // byte 0 follows the framing ordered set
+  output logic        word_frame_end,   // the word ends the framing ordered set
   output logic        word_eios_end,    // the word ends an EIOS
   output logic        empty             // no byte held in the buffer or the word register
 );
@@ -41,6 +45,9 @@ module lsp_rx_gearbox
 
   // HEAD ENTRY
   logic [3:0] head_bytes;
+  logic       head_framing;             // frame end written since the last re-arm
+
+  assign head_framing = head_frame_end && (head_epoch == epoch);
 
   always_comb begin
     case (head_size)
@@ -77,7 +84,7 @@ module lsp_rx_gearbox
   assign take_entry = !discard && head_valid && !head_skp && !hold_full && !hold_end;
   assign pop = discard ? head_valid : (take_marker || take_entry);
   assign total = {1'b0, hold_count} + (take_entry ? head_bytes : 4'd0);
-  assign head_end = head_frame_end || head_eios_end;
+  assign head_end = head_framing || head_eios_end;
   assign emit_five = total >= 4'd5;
   assign emit_rest = !emit_five && (hold_count != 3'd0) && (hold_end || take_marker || (take_entry && head_end));
   assign emit = !discard && (emit_five || emit_rest);
@@ -91,7 +98,7 @@ module lsp_rx_gearbox
       ends_eios = hold_eios_end;
     end
     if (take_entry && (total <= 4'd5)) begin
-      ends_frame = head_frame_end;
+      ends_frame = head_framing;
       ends_eios = head_eios_end;
     end
   end
@@ -153,14 +160,16 @@ module lsp_rx_gearbox
         hold_os[m] <= emit_five ? span_os[m+5] : span_os[m];
       end
       hold_count <= residue[2:0];
-      hold_frame_end <= (residue != 4'd0) && (take_entry ? head_frame_end : hold_frame_end);
+      hold_frame_end <= (residue != 4'd0) && !rearm && (take_entry ? head_framing : hold_frame_end);
       hold_eios_end <= (residue != 4'd0) && (take_entry ? head_eios_end : hold_eios_end);
       if (take_marker) begin
         after_skp <= 1'b1;
       end else if (emit) begin
         after_skp <= 1'b0;
       end
-      if (emit) begin
+      if (rearm) begin
+        after_frame <= 1'b0;
+      end else if (emit) begin
         after_frame <= ends_frame;
       end
     end
@@ -176,6 +185,7 @@ module lsp_rx_gearbox
       word_count <= '0;
       word_skp <= 1'b0;
       word_frame <= 1'b0;
+      word_frame_end <= 1'b0;
       word_eios_end <= 1'b0;
     end else begin
       word_valid <= emit;
@@ -186,7 +196,8 @@ module lsp_rx_gearbox
       end
       word_count <= emit_five ? 3'd5 : total[2:0];
       word_skp <= after_skp;
-      word_frame <= after_frame && !starts_eieos;
+      word_frame <= after_frame && !starts_eieos && !rearm;
+      word_frame_end <= emit && ends_frame && !rearm;
       word_eios_end <= emit && ends_eios;
     end
   end

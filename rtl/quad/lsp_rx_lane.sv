@@ -8,6 +8,7 @@ module lsp_rx_lane
   input  logic        pclk_lane_active,
   input  logic        pclk_frame,
   input  logic        pclk_rearm,
+  input  logic        pclk_epoch,       // re-arms seen on pclk, modulo 2
   input  logic [63:0] pipe_rx_data,
   input  logic [7:0]  pipe_rx_datak,
   input  logic        pipe_rx_valid,
@@ -19,22 +20,24 @@ module lsp_rx_lane
   input  logic [2:0]  core_rate,
   input  logic [3:0]  lane_number,
   input  logic        core_frame,
-  input  logic        eios_clear,
+  input  logic        core_epoch,       // re-arms taken on core_clk, modulo 2
+  input  logic        core_rearm,
   output logic        word_valid,
   output logic [39:0] word_data,
   output logic [4:0]  word_k,
   output logic [4:0]  word_os,
   output logic [2:0]  word_count,
   output logic        word_frame,
+  output logic        word_frame_end,
   output logic        word_skp,
   output logic        eios_seen,
   output logic        idle,
   output logic        overflow
 );
 
-  // FIFO entry: data, K flags of bytes 0 and 1, OS flag of byte 0, size code
-  // and the three stream marks.
-  localparam int ENTRY_WIDTH = 64 + 2 + 1 + 2 + 3;
+  // FIFO entry: data, K flags of bytes 0 and 1, OS flag of byte 0, size code,
+  // the three stream marks and the re-arm count it was written under.
+  localparam int ENTRY_WIDTH = 64 + 2 + 1 + 2 + 3 + 1;
 
   // Sixteen entries cover the pointer round trip (about five entries at
   // 64 GT/s), the gearbox residue and the drift between SKP ordered sets.
@@ -96,7 +99,7 @@ module lsp_rx_lane
   logic                     fifo_empty;
   logic [FIFO_DEPTH_LOG2:0] fifo_rd_level;
 
-  assign fifo_wr_data = {entry_eios_end, entry_frame_end, entry_skp, entry_size, entry_os, entry_k, entry_data};
+  assign fifo_wr_data = {pclk_epoch, entry_eios_end, entry_frame_end, entry_skp, entry_size, entry_os, entry_k, entry_data};
 
   lsp_async_fifo #(
     .WIDTH      (ENTRY_WIDTH),
@@ -146,6 +149,8 @@ module lsp_rx_lane
   // While the top holds framing off, the gearbox drops every entry, so no
   // word framed before the hold-off reaches the deskew after it and the FIFO
   // starts the next search empty.
+  // A re-arm reaches this side before the aligner, so a frame end written
+  // under the previous count was framed before the re-arm and is ignored.
   logic        gear_valid;
   logic [39:0] gear_data;
   logic [4:0]  gear_k;
@@ -153,6 +158,7 @@ module lsp_rx_lane
   logic [2:0]  gear_count;
   logic        gear_skp;
   logic        gear_frame;
+  logic        gear_frame_end;
   logic        gear_eios_end;
   logic        gear_empty;
 
@@ -160,6 +166,8 @@ module lsp_rx_lane
     .clk            (core_clk),
     .rst_n          (rd_fifo_rst_n),
     .discard        (!core_frame),
+    .rearm          (core_rearm),
+    .epoch          (core_epoch),
     .head_valid     (!fifo_empty),
     .head_data      (fifo_rd_data[63:0]),
     .head_k         (fifo_rd_data[65:64]),
@@ -168,6 +176,7 @@ module lsp_rx_lane
     .head_skp       (fifo_rd_data[69]),
     .head_frame_end (fifo_rd_data[70]),
     .head_eios_end  (fifo_rd_data[71]),
+    .head_epoch     (fifo_rd_data[72]),
     .pop            (fifo_rd_en),
     .word_valid     (gear_valid),
     .word_data      (gear_data),
@@ -176,6 +185,7 @@ module lsp_rx_lane
     .word_count     (gear_count),
     .word_skp       (gear_skp),
     .word_frame     (gear_frame),
+    .word_frame_end (gear_frame_end),
     .word_eios_end  (gear_eios_end),
     .empty          (gear_empty)
   );
@@ -184,12 +194,12 @@ module lsp_rx_lane
   // At 8b/10b the word after a removed SKP set restarts the LFSR, because
   // that set began with a COM.
   logic [4:0] reset_before;
-  logic [1:0] marks;
+  logic [2:0] marks;
 
   assign reset_before = {4'b0000, gear_skp && is_8b10b(core_rate)};
 
   lsp_scrambler #(
-    .SIDE_WIDTH (2)
+    .SIDE_WIDTH (3)
   ) u_descrambler (
     .clk             (core_clk),
     .rst_n           (rd_fifo_rst_n),
@@ -201,7 +211,7 @@ module lsp_rx_lane
     .in_os           (gear_os),
     .in_count        (gear_count),
     .in_reset_before (reset_before),
-    .in_side         ({gear_frame, gear_skp}),
+    .in_side         ({gear_frame_end, gear_frame, gear_skp}),
     .out_valid       (word_valid),
     .out_data        (word_data),
     .out_k           (word_k),
@@ -212,13 +222,24 @@ module lsp_rx_lane
 
   assign word_skp = marks[0];
   assign word_frame = marks[1];
+  assign word_frame_end = marks[2];
 
   // STATUS
+  // An EIOS counts for the drain only once it follows the lane's framing set,
+  // since only from there on is it part of the stream the deskew delivers.
+  // One that came earlier belongs to a stream the search has dropped.
+  logic marked;
+  logic restart;
+
+  assign restart = core_rearm || !core_frame;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      marked <= 1'b0;
       eios_seen <= 1'b0;
     end else begin
-      eios_seen <= !eios_clear && (eios_seen || (gear_valid && gear_eios_end));
+      marked <= !restart && (marked || (gear_valid && gear_frame));
+      eios_seen <= !restart && (eios_seen || (gear_valid && gear_eios_end && (marked || gear_frame)));
     end
   end
 

@@ -119,7 +119,7 @@ module lsp_tx_lane
   // scrambled. The count is cleared while TX is stopped, which is when the lane is in electrical idle, and at
   // an EIEOS that follows a data block. Positions, sums and the four possible corrections of a word are worked
   // out in a stage of their own, so that the decision at symbol 11 and the symbols it picks fit in the next.
-  localparam logic signed [9:0] BALANCE_LIMIT = 10'sd255;
+  localparam logic signed [10:0] BALANCE_LIMIT = 11'sd511;
 
   logic balance_on;
 
@@ -286,39 +286,39 @@ module lsp_tx_lane
   // DECISION AND SYMBOLS
   logic [1:0]             fix;              // DC Balance Symbols of the set in progress: 0 none, 1 in 15, 2 in 14 and 15
   logic                   fix_ones;         // they reduce ones
-  logic signed [9:0]      balance;
-  logic signed [9:0]      start_balance;
-  logic signed [9:0]      at_eleven;
+  logic signed [10:0]      balance;
+  logic signed [10:0]      start_balance;
+  logic signed [10:0]      at_eleven;
   logic [1:0]             fix_now;
   logic                   fix_ones_now;
-  logic signed [9:0]      correction;
-  logic signed [9:0]      balance_sum;
-  logic signed [9:0]      balance_next;
+  logic signed [10:0]      correction;
+  logic signed [10:0]      balance_sum;
+  logic signed [10:0]      balance_next;
   logic [39:0]            balanced_data;
 
   always_comb begin
-    start_balance = staged_clear ? 10'sd0 : balance;
-    at_eleven = start_balance + 10'(staged_to_eleven);
+    start_balance = staged_clear ? 11'sd0 : balance;
+    at_eleven = start_balance + 11'(staged_to_eleven);
     fix_now = fix;
     fix_ones_now = fix_ones;
     if (staged_eleven) begin
-      fix_ones_now = at_eleven > 10'sd0;
-      if ((at_eleven > 10'sd31) || (at_eleven < -10'sd31)) begin
+      fix_ones_now = at_eleven > 11'sd0;
+      if ((at_eleven > 11'sd31) || (at_eleven < -11'sd31)) begin
         fix_now = 2'd2;
-      end else if ((at_eleven > 10'sd15) || (at_eleven < -10'sd15)) begin
+      end else if ((at_eleven > 11'sd15) || (at_eleven < -11'sd15)) begin
         fix_now = 2'd1;
       end else begin
         fix_now = 2'd0;
       end
     end
     case ({fix_now, fix_ones_now})
-      3'b011: correction = 10'(staged_one_ones);
-      3'b010: correction = 10'(staged_one_zeros);
-      3'b101: correction = 10'(staged_two_ones);
-      3'b100: correction = 10'(staged_two_zeros);
-      default: correction = 10'sd0;
+      3'b011: correction = 11'(staged_one_ones);
+      3'b010: correction = 11'(staged_one_zeros);
+      3'b101: correction = 11'(staged_two_ones);
+      3'b100: correction = 11'(staged_two_zeros);
+      default: correction = 11'sd0;
     endcase
-    balance_sum = start_balance + 10'(staged_all);
+    balance_sum = start_balance + 11'(staged_all);
     balance_next = balance_sum + correction;
     if (balance_next > BALANCE_LIMIT) begin
       balance_next = BALANCE_LIMIT;
@@ -338,7 +338,7 @@ module lsp_tx_lane
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !start_q) begin
-      balance <= 10'sd0;
+      balance <= 11'sd0;
       fix <= 2'd0;
       fix_ones <= 1'b0;
     end else begin

@@ -15,6 +15,7 @@ module lsp_deskew
   input  logic [LINK_LANES*5-1:0]      lane_os,
   input  logic [LINK_LANES*3-1:0]      lane_count,
   input  logic [LINK_LANES-1:0]        lane_eieos,
+  input  logic [LINK_LANES-1:0]        lane_frame_end,
   input  logic [LINK_LANES-1:0]        lane_skp,
   input  logic                         accept,
   input  logic                         rx_ready,
@@ -31,17 +32,26 @@ module lsp_deskew
   localparam int WIDTH = 55;
   localparam logic [6:0] DECISION_LEAD = 7'd3;    // indices decided ahead of the front that the centre has seen
 
+  // When RX runs again the quads are re-armed, and a word marked before the re-arm reached a quad's gearbox
+  // can still be in the descrambler, the quad output or the entry register for four cycles. The search
+  // starts after them. A set received whole after the re-arm takes at least nine cycles to get here: two
+  // pclk edges of synchronizer, two words of the shortest set, the FIFO pointer's synchronizer and the
+  // gearbox, descrambler and entry registers.
+  localparam logic [3:0] REARM_CYCLES = 4'd6;
+
   // A lane holds 64 words, 63 in the RAM and one in its head register, because a full RAM would be read and
   // written at the same address in one cycle. Five more words arrive on the leading lane after the count
   // reaches zero and before the first drop: two while the arrival is counted, one in the count register, one
   // in the drop register and one in the ring write.
   localparam logic [6:0] STALL_CAPACITY = 7'd59;
 
-  // Every active lane must find its marked word within a window of cycles from the first one. The window lies
+  // Every active lane must end its framing set within a window of cycles from the first one. The window lies
   // between the largest spread of lanes that framed on the same ordered set and the smallest spread of lanes
-  // one framing ordered set apart, as derived in the specification (deskew). At 8b/10b it closes only
-  // once a lane that found its mark has also taken a COM, because lanes cannot have framed on different sets
-  // before a later set has begun, and a lane skewed beyond the window still aligns on a lone EIEOS.
+  // one framing ordered set apart, as derived in the specification (deskew). The end of the set is timed, not
+  // the marked word after it, so a SKP ordered set between the two adds nothing to the spread. At 8b/10b the
+  // window closes only once a lane that found its mark has also taken a COM, because lanes cannot have framed
+  // on different sets before a later set has begun, and a lane skewed beyond the window still aligns on a
+  // lone EIEOS.
   localparam logic [6:0] WINDOW_GEN1 = 7'd50;
   localparam logic [6:0] WINDOW_GEN2 = 7'd24;
   localparam logic [6:0] WINDOW_128B = 7'd48;
@@ -55,14 +65,15 @@ module lsp_deskew
   logic                  clear;
   logic [LINK_LANES-1:0] head_valid;
   logic [LINK_LANES-1:0] found;
+  logic [LINK_LANES-1:0] ended;
   logic [LINK_LANES-1:0] com_seen;
-  logic [LINK_LANES-1:0] mark_waiting;
   logic [LINK_LANES-1:0] arrival;
   logic [LINK_LANES-1:0] lane_empty;
   logic [LINK_LANES-1:0] at_front;
   logic [6:0]            behind [LINK_LANES];  // arrivals that each lane lags the front by
   logic                  all_heads;
   logic                  all_found;
+  logic                  all_ended;
   logic                  front_arrival;
   logic [6:0]            front_index;    // next index on the leading lane, as seen through the arrival registers
   logic [6:0]            decide_index;   // next index to receive a drop decision
@@ -77,8 +88,8 @@ module lsp_deskew
   logic [7:0]            stall_used;
 
   // WINDOW AND RETRY
-  logic       any_found;
-  logic       every_found;
+  logic       any_ended;
+  logic       every_ended;
   logic       any_com;
   logic       low_rate;
   logic [6:0] window;
@@ -86,9 +97,8 @@ module lsp_deskew
   logic       expire;
   logic [7:0] retry_left;
   logic [2:0] retry_number;
-  logic       run_before;
-  logic       mark_lost;      // a lane framed while the search was stopped, and its mark was dropped
-  logic       search_again;
+  logic [3:0] run_age;
+  logic       search;
 
   always_ff @(posedge clk) begin
     low_rate <= is_8b10b(rate);
@@ -101,15 +111,15 @@ module lsp_deskew
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      any_found <= 1'b0;
-      every_found <= 1'b0;
+      any_ended <= 1'b0;
+      every_ended <= 1'b0;
       any_com <= 1'b0;
       window_count <= 7'd0;
     end else begin
-      any_found <= |(found & lane_active);
-      every_found <= &(found | ~lane_active);
+      any_ended <= |(ended & lane_active);
+      every_ended <= &(ended | ~lane_active);
       any_com <= |(com_seen & lane_active);
-      if (!any_found || every_found) begin
+      if (!any_ended || every_ended) begin
         window_count <= 7'd0;
       end else if (window_count != window) begin
         window_count <= window_count + 7'd1;
@@ -117,26 +127,18 @@ module lsp_deskew
     end
   end
 
-  // A window that ends in the cycle in which the last lane's mark is taken lets the release stand.
-  assign expire = any_found & !every_found & !all_found & (window_count == window) & (any_com | !low_rate);
+  // A window that ends in the cycle in which the last lane's set end is taken lets the search stand.
+  assign expire = any_ended & !every_ended & !all_ended & (window_count == window) & (any_com | !low_rate);
 
-  // A lane that regains lock during a rate change frames on the partner's first ordered set at the new rate,
-  // which can arrive before the search starts. Its mark is then dropped, so the search begins with a retry.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      run_before <= 1'b0;
-      mark_lost <= 1'b0;
-    end else begin
-      run_before <= run;
-      if (run) begin
-        mark_lost <= 1'b0;
-      end else if (|mark_waiting) begin
-        mark_lost <= 1'b1;
-      end
+    if (!rst_n || !run) begin
+      run_age <= 4'd0;
+    end else if (run_age != REARM_CYCLES) begin
+      run_age <= run_age + 4'd1;
     end
   end
 
-  assign search_again = expire | (run & !run_before & mark_lost);
+  assign search = run & (run_age == REARM_CYCLES);
 
   // A hold-off runs to its end even if the search stops, so the quads always see the low level.
   always_ff @(posedge clk) begin
@@ -146,7 +148,7 @@ module lsp_deskew
     end else if (!frame) begin
       frame <= retry_left == 8'd1;
       retry_left <= retry_left - 8'd1;
-    end else if (search_again) begin
+    end else if (expire) begin
       frame <= 1'b0;
       retry_left <= RETRY_CYCLES + 8'(retry_number) * RETRY_STEP;
     end
@@ -155,7 +157,7 @@ module lsp_deskew
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       retry_number <= 3'd0;
-    end else if (frame && search_again) begin
+    end else if (frame && expire) begin
       retry_number <= retry_number + 3'd1;
     end
   end
@@ -176,17 +178,18 @@ module lsp_deskew
       .rst_n       (rst_n),
       .test_enable (test_enable),
       .clear       (clear),
-      .search      (run),
+      .search      (search),
       .active      (lane_active[p]),
       .in_valid    (lane_valid[p]),
       .in_word     (word),
+      .in_frame_end (lane_frame_end[p]),
       .pop         (pop),
       .drop_ring   (drop_ring),
       .head_valid  (head_valid[p]),
       .head_word   (head_words[WIDTH * p +: WIDTH]),
       .found       (found[p]),
+      .ended       (ended[p]),
       .com_seen    (com_seen[p]),
-      .mark_waiting (mark_waiting[p]),
       .arrival     (arrival[p]),
       .empty       (lane_empty[p])
     );
@@ -195,6 +198,7 @@ module lsp_deskew
   // RELEASE AND POP
   assign all_heads = &(head_valid | ~lane_active);
   assign all_found = &(found | ~lane_active);
+  assign all_ended = &(ended | ~lane_active);
   // Pop does not wait for the released register, so aligned lanes start in their bypass registers and stay there.
   assign pop = all_found & all_heads & accept & (lane_active != '0) & !clear;
 

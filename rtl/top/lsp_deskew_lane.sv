@@ -12,19 +12,21 @@ module lsp_deskew_lane
   input  logic             active,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_word,
+  input  logic             in_frame_end,   // the word ends the framing ordered set
   input  logic             pop,
   input  logic [63:0]      drop_ring,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_word,
   output logic             found,
+  output logic             ended,          // the framing ordered set has ended
   output logic             com_seen,       // a word taken since the mark holds a COM
-  output logic             mark_waiting,   // a marked word stands in the entry register
   output logic             arrival,
   output logic             empty
 );
 
   logic             entry_valid;
   logic [WIDTH-1:0] entry_word;
+  logic             entry_frame_end;
   logic [6:0]       arrival_index;  // arrivals counted from the EIEOS word, dropped ones included
   logic [6:0]       arrival_next;
   logic             marked;         // drop decision for the word at arrival_index
@@ -58,13 +60,14 @@ module lsp_deskew_lane
 
   always_ff @(posedge clk) begin
     entry_word <= in_word;
+    entry_frame_end <= in_frame_end;
   end
 
   // ARRIVALS
   // Every lane reads the drop decision of an index from the ring, where it was written a few indices before
   // the leading lane can reach it. The bit for the next index is fetched one arrival ahead.
-  assign accept = entry_valid & active & !clear & (found | (search & entry_word[53]));
-  assign mark_waiting = entry_valid & active & entry_word[53];
+  // The marked word counts only after the end of its set was seen in the search.
+  assign accept = entry_valid & active & !clear & (found | (search & ended & entry_word[53]));
   assign drop = accept & marked;
   assign store = accept & !drop;
   assign arrival_next = arrival_index + 7'd1;
@@ -86,6 +89,14 @@ module lsp_deskew_lane
       arrival <= 1'b0;
     end else begin
       arrival <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      ended <= 1'b0;
+    end else if (entry_valid & active & search & entry_frame_end) begin
+      ended <= 1'b1;
     end
   end
 

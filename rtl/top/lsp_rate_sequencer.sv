@@ -40,7 +40,7 @@ module lsp_rate_sequencer
   output logic                    tx_flush,
   output logic                    tx_go,
   output logic                    rx_run,
-  output logic                    ctl_rx_rearm,     // toggles at the end of every RX drain
+  output logic                    ctl_rx_rearm,     // toggles whenever RX runs again
   output logic                    rx_inputs_ended,
   output logic                    busy,
   output logic [QUADS-1:0]        quad_pipe_ready,
@@ -249,6 +249,7 @@ module lsp_rate_sequencer
               ctl_tx_start <= 1'b1;
               tx_run <= 1'b1;
               rx_run <= 1'b1;
+              ctl_rx_rearm <= !ctl_rx_rearm;
             end
           end
 
@@ -339,7 +340,6 @@ module lsp_rate_sequencer
               state <= RATE_SET;
               wait_count <= 13'd0;
               rx_run <= 1'b0;
-              ctl_rx_rearm <= !ctl_rx_rearm;
               ctl_rate <= {QUADS{rate_request}};
             end
           end
@@ -374,6 +374,7 @@ module lsp_rate_sequencer
               ctl_tx_start <= 1'b1;
               tx_run <= 1'b1;
               rx_run <= 1'b1;
+              ctl_rx_rearm <= !ctl_rx_rearm;
             end
           end
 

@@ -163,6 +163,7 @@ module lsp_top
   logic [LINK_LANES*5-1:0]     lane_rx_os;
   logic [LINK_LANES*3-1:0]     lane_rx_count;
   logic [LINK_LANES-1:0]       lane_rx_eieos;
+  logic [LINK_LANES-1:0]       lane_rx_frame_end;
   logic [LINK_LANES-1:0]       lane_rx_skp;
 
   logic [QUADS*3-1:0]          ctl_rate;
@@ -299,6 +300,7 @@ module lsp_top
     .lane_rx_os             (lane_rx_os[19:0]),
     .lane_rx_count          (lane_rx_count[11:0]),
     .lane_rx_eieos          (lane_rx_eieos[3:0]),
+    .lane_rx_frame_end      (lane_rx_frame_end[3:0]),
     .lane_rx_skp            (lane_rx_skp[3:0]),
     .ctl_rate               (ctl_rate[2:0]),
     .ctl_rate_go            (ctl_rate_go),
@@ -359,6 +361,7 @@ module lsp_top
     .lane_rx_os             (lane_rx_os[39:20]),
     .lane_rx_count          (lane_rx_count[23:12]),
     .lane_rx_eieos          (lane_rx_eieos[7:4]),
+    .lane_rx_frame_end      (lane_rx_frame_end[7:4]),
     .lane_rx_skp            (lane_rx_skp[7:4]),
     .ctl_rate               (ctl_rate[5:3]),
     .ctl_rate_go            (ctl_rate_go),
@@ -419,6 +422,7 @@ module lsp_top
     .lane_rx_os             (lane_rx_os[59:40]),
     .lane_rx_count          (lane_rx_count[35:24]),
     .lane_rx_eieos          (lane_rx_eieos[11:8]),
+    .lane_rx_frame_end      (lane_rx_frame_end[11:8]),
     .lane_rx_skp            (lane_rx_skp[11:8]),
     .ctl_rate               (ctl_rate[8:6]),
     .ctl_rate_go            (ctl_rate_go),
@@ -479,6 +483,7 @@ module lsp_top
     .lane_rx_os             (lane_rx_os[79:60]),
     .lane_rx_count          (lane_rx_count[47:36]),
     .lane_rx_eieos          (lane_rx_eieos[15:12]),
+    .lane_rx_frame_end      (lane_rx_frame_end[15:12]),
     .lane_rx_skp            (lane_rx_skp[15:12]),
     .ctl_rate               (ctl_rate[11:9]),
     .ctl_rate_go            (ctl_rate_go),
@@ -578,6 +583,7 @@ module lsp_top
     .lane_os     (lane_rx_os),
     .lane_count  (lane_rx_count),
     .lane_eieos  (lane_rx_eieos),
+    .lane_frame_end (lane_rx_frame_end),
     .lane_skp    (lane_rx_skp),
     .accept      (rx_accept),
     .rx_ready    (ll_rx_ready),
