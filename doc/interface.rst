@@ -140,11 +140,16 @@ by the rules below. A 128b/130b SKP ordered set that the block transmits is
 16 bytes: twelve AAh, E1h and three 00h. An 8b/10b SKP ordered set that it
 transmits is COM and three SKP.
 
-A lane's framing ordered set is the first set that frames, as above, to end
-after the lane gained lock (``pipe_rx_valid`` rising), became active or left
-a reset, or after the deskew started a new search. At 128b/130b an EIEOS
-followed straight by another does not count, so a run of EIEOS frames on its
-last. The lanes are aligned on the word after their framing ordered sets.
+A lane's framing ordered set is the first set that frames, as above, and
+that the lane received whole at the rate in force after it gained lock
+(``pipe_rx_valid`` rising), became active, left a reset, or after RX ran
+again (the start after a core reset and step 5 of a rate change) or the
+deskew started a new search. A set begun before any of these never frames.
+At 128b/130b an EIEOS followed straight by another does not count, so a run of
+EIEOS frames on its last. The lanes are aligned on the word after their
+framing ordered sets. The deskew checks that they framed on the same set by
+the time each lane's framing set ended, so SKP ordered sets after it, of
+whatever length, do not count against the lane-to-lane skew.
 
 Scramblers
 ----------
@@ -514,15 +519,17 @@ The whole change, run by the sequencer in the top:
    EIOS has arrived there is no time-out, since the stall allowance then runs
    out. If the lanes are out of step, for example after a lane lost lock or
    an RX FIFO overflowed, the words after the last complete beat can never
-   leave in order, and the drain ends once a lane has none left. If an active
-   lane has no EIOS within 4,096 cycles of the end of the TX drain, or the
-   link was down, it goes on at once. Words still in the RX path at the end of
-   this step are discarded, and ``ll_rx_valid`` falls if it was high, so no
-   word of the old link leaves after the change. Every lane then frames again
-   on the next framing ordered set, also where the rate and lock stay as they
-   are.
+   leave in order, and the drain ends once a lane has none left. An EIOS
+   counts only once it follows the lane's framing ordered set, since only
+   from there on is it part of the stream delivered on ``ll_rx``. If an
+   active lane has no EIOS within 4,096 cycles of the end of the TX drain, or
+   the link was down, it goes on at once. Words still in the RX path at the
+   end of this step are discarded, and ``ll_rx_valid`` falls if it was high,
+   so no word of the old link leaves after the change.
 #. All four quads change rate as above.
-#. TX restarts at the new rate (``ll_tx_ready`` returns), and the deskew
+#. TX restarts at the new rate (``ll_tx_ready`` returns), and every lane
+   frames again on the next framing ordered set that it receives whole from
+   here on, also where the rate and lock stay as they are. The deskew
    discards RX words until every active lane has passed its framing ordered
    set. If the lanes framed on different sets, it discards their words and
    searches again. Once they agree it releases RX, ``ll_ctl_link_up`` rises
@@ -723,7 +730,7 @@ gearbox FIFOs' reset bridges at the slowest ``pclk``.
    * - ``core_rst_n``
      - the top's ``core_clk`` logic, every quad's ``core_clk`` side, and through the reset bridges both sides of every gearbox FIFO; registers to their reset values
      - ``ll_tx_ready``, ``ll_ctl_ready``, ``ll_rx_valid`` low; AHB writes ignored and reads zero with ``ahb_hreadyout`` high; TX in electrical idle
-     - the sequencer reads the rate from the quads, starts TX and aligns on the next framing ordered set; the rate is kept, and a rate change request is taken once TX runs
+     - the sequencer reads the rate from the quads, starts TX and aligns on the next framing ordered set; the rate is kept, and a rate change request is taken once TX runs. A quad that had begun a rate change which the reset cut short completes its PHY handshake and changes back before the start, so every quad keeps one rate
    * - ``pipe<k>_rst_n``
      - quad k's clock generator, its ``pclk`` side and through the reset bridges both sides of its FIFOs; its rate returns to Gen1
      - quad k's TX in electrical idle, its RX ignored
@@ -837,6 +844,10 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
      - out
      - 4
      - the word's first byte follows the lane's framing ordered set
+   * - ``lane_rx_frame_end``
+     - out
+     - 4
+     - the word ends the lane's framing ordered set
    * - ``lane_rx_skp``
      - out
      - 4
@@ -872,7 +883,7 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
    * - ``ctl_rx_rearm``
      - in
      - 1
-     - toggle: every lane frames again on the next framing ordered set
+     - toggle when RX runs again: every lane frames again on the next framing ordered set it receives whole, marks made before are dropped and the EIOS flags clear
    * - ``sts_rate``
      - out
      - 3
@@ -884,7 +895,7 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
    * - ``sts_pipe_ready``
      - out
      - 1
-     - the PIPE side is out of reset
+     - the PIPE side is out of reset, and no change back after a go that fell early is under way
    * - ``sts_tx_room``
      - out
      - 1
@@ -900,7 +911,7 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
    * - ``sts_rx_eios``
      - out
      - 4
-     - lane has received an EIOS since ``ctl_rate_go`` last fell
+     - lane has received an EIOS after its framing ordered set since ``ctl_rx_rearm`` last toggled
    * - ``sts_tx_underrun``
      - out
      - 1

@@ -122,7 +122,8 @@ descrambler resets its LFSR there (8b/10b) or simply carries on (128b/130b
 and flit), as the transmitter did. The same mark reaches the top as
 ``lane_rx_skp``. Every EIEOS seeds the LFSR at the first byte after it. The
 lane's framing ordered set (see Deskew) marks the first byte after it for the
-deskew (``lane_rx_eieos``).
+deskew (``lane_rx_eieos``), and the word that ends it (``lane_rx_frame_end``),
+which the alignment window times.
 
 The gearbox emits a partial word, with its byte count, in three places: ahead
 of a removed SKP ordered set, at the end of the framing ordered set and at the
@@ -337,7 +338,8 @@ byte count and the EIEOS and SKP marks. The other bits are tied and not read.
   latency budget.
 * After reset or a rate change the deskew discards words on each lane until
   its marked word, the first after the lane's framing ordered set, and
-  checks that every lane framed on the same set (see Alignment window).
+  checks from the ends of those sets that every lane framed on the same set
+  (see Alignment window).
 * Once aligned, it checks the marks and byte counts of every pop. If the EIEOS
   or SKP marks or the counts of the popped words disagree, it sets
   ``ERROR.rx_align`` and carries on.
@@ -349,27 +351,43 @@ Alignment window
 ^^^^^^^^^^^^^^^^
 
 A lane's framing ordered set is the first EIEOS, or at 8b/10b also TS1 or
-TS2, to end after the lane gained lock, after ``ctl_rx_frame`` rose or after
-the sequencer toggled ``ctl_rx_rearm`` at the end of the RX drain. The set
-must also have begun with ``ctl_rx_frame`` high, because the gearbox drops
-every entry while framing is held off, and a set without its COM or its
-first byte would leave the descrambler unset. At 128b/130b an EIEOS followed
-straight by another does not count, so a run of them frames on its last.
-Lanes become ready at different times, because lock, the lane mask,
-``ctl_rx_frame`` and ``ctl_rx_rearm`` each pass a synchronizer in their
-quad, so two lanes can frame on consecutive sets while one is in flight.
+TS2, that the lane received whole after it gained lock, after
+``ctl_rx_frame`` rose or after the sequencer toggled ``ctl_rx_rearm``, which
+it does whenever RX runs again (the start after reset and step 5 of a rate
+change). The aligner drops a set in progress when framing is held off, at a
+re-arm and when its rate input changes, because the gearbox drops every
+entry while framing is held off, a set without its COM or its first byte
+would leave the descrambler unset, and a set begun before the re-arm belongs
+to a stream that the search must not take. A set that begins in the cycle of
+the re-arm is whole. At 128b/130b an EIEOS followed straight by another does
+not count, so a run of them frames on its last. Lanes become ready at
+different times, because lock, the lane mask, ``ctl_rx_frame`` and
+``ctl_rx_rearm`` each pass a synchronizer in their quad, so two lanes can
+frame on consecutive sets while one is in flight.
+
+The re-arm reaches the quad's ``core_clk`` side one cycle after RX runs,
+before its ``pclk`` side, which takes it straight from the top like the TX
+start. Each RX FIFO entry carries the number of re-arms, modulo 2, that the
+``pclk`` side had seen when it wrote the entry. The gearbox ignores a frame
+end written under the previous count and drops a mark it holds, so only the
+words that left the gearbox before the toggle reached it can still carry an
+old mark. They are through the descrambler, the quad output and the deskew's
+entry register four cycles after RX runs, and the deskew starts its search
+six cycles after RX runs. A set received whole after the re-arm takes at
+least nine cycles to arrive: two ``pclk`` edges of synchronizer, two words of
+a 16-byte set at 64 GT/s, the pointer synchronizer and the gearbox,
+descrambler and entry registers.
 
 The deskew counts core cycles from the edge at which the first active lane
-takes its marked word. If every active lane has taken its own within W
-cycles, it releases as before. Otherwise it discards every lane's words,
-lowers ``ctl_rx_frame`` for a hold-off and searches again. A mark taken in
-the cycle in which the window ends still counts, so a search ends in a
-release or in a retry, never both. It begins a
-search with the same hold-off when a marked word reached it while the search
-was stopped, between the end of the RX drain and step 5. At 8b/10b the
-window closes only once a lane past its mark has taken a COM. Lanes cannot be
-one set apart before a later set has begun, so a lone EIEOS still aligns
-lanes skewed beyond W.
+takes the word that ends its framing set. If every active lane has taken its
+own within W cycles, the search stands, and each lane starts on its marked
+word, the one after the set. Otherwise it discards every lane's words, lowers
+``ctl_rx_frame`` for a hold-off and searches again. A set end taken in the
+cycle in which the window ends still counts, so a search ends in a release or
+in a retry, never both. A marked word counts only on a lane whose set end
+the search has taken. At 8b/10b the window closes only once a lane past its
+mark has taken a COM. Lanes cannot be one set apart before a later set has
+begun, so a lone EIEOS still aligns lanes skewed beyond W.
 
 W must exceed the largest spread L of lanes that framed on the same set and
 stay two cycles below S - L, the smallest spread of lanes one set apart,
@@ -435,13 +453,12 @@ synchronizer.
 
 At 8b/10b TS and EIEOS may follow each other directly, so S is one set, and W
 sits midway. The margin is about 10 cycles on each side at Gen1 (1.5
-symbols) and 7 at Gen2 (2 symbols). SKP ordered sets right after the framing
-set whose lengths differ between lanes by more than that can be taken for a
-mismatch and cost retries. Where the difference and the link skew together
-take the spread of lanes on one set past W, lanes one set apart fall inside
-it, and the deskew either retries without end or releases them one set
-apart. At Gen1 with 18 ns of skew a difference of three SKP symbols does so
-(the skew run's case at the window's expiry, runs/21). At 128b/130b the partner sends an EIEOS every 32
+symbols) and 7 at Gen2 (2 symbols). Since the window times the end of each
+framing set, a SKP ordered set between it and the marked word adds nothing
+to the spread, whatever its length on each lane. A SKP ordered set that the
+PHYs' elastic buffers deliver with different lengths before the framing set
+shifts the later stream of each lane, and that shift counts as link skew.
+At 128b/130b the partner sends an EIEOS every 32
 TS1 or TS2 in training. One W serves every rate there, and it needs framing
 sets at least 3, 6, 10 and 20 blocks apart from Gen3 to Gen6. A partner that
 sends EIEOS runs closer together than that can leave lanes one run apart
@@ -613,8 +630,10 @@ are given in the interface specification. We implement them as follows.
    link is down, it goes on at once. Lanes that are out of step after a lost
    lock, an overflow or a count mismatch leave words on the lanes ahead that
    can never pop, so once the quads are idle an empty active deskew lane and
-   an empty crossbar end the drain as an empty path does. The sequencer then
-   toggles ``ctl_rx_rearm``.
+   an empty crossbar end the drain as an empty path does. A quad counts a
+   lane's EIOS only once it follows the lane's framing ordered set, so an
+   EIOS that arrived after an earlier drain, or before the link came up, is
+   not taken for this one, and each re-arm clears the flags.
 #. The sequencer loads ``ctl_rate``, from one register copy for each quad
    placed beside it, as the RX drain ends and raises ``ctl_rate_go`` three
    cycles later, so the rate is stable at every quad before the go can be
@@ -629,16 +648,17 @@ are given in the interface specification. We implement them as follows.
    runs on ``max_pclk``, because ``pclk`` stops for a few nanoseconds during
    the switch. The quad then raises ``sts_rate_done``.
 #. When every quad shows ``sts_rate_done``, the sequencer lowers
-   ``ctl_rate_go`` and restarts TX through the four-word release. Once every
-   active lane has taken its marked word within the alignment window, the
-   deskew releases RX, ``ll_ctl_link_up`` rises and ``ll_ctl_done`` pulses.
+   ``ctl_rate_go``, then toggles ``ctl_rx_rearm`` and restarts TX through the
+   four-word release. Once every active lane has ended its framing set within
+   the alignment window and taken its marked word, the deskew releases RX,
+   ``ll_ctl_link_up`` rises and ``ll_ctl_done`` pulses.
 
 The deskew discards RX words from the end of the RX drain in step 3 until
-step 5. The toggle of ``ctl_rx_rearm`` makes every lane frame again, so a
-lane that keeps its lock through a change to the rate in force still marks a
-set for the search. A lane that frames before step 5 has its mark dropped,
-so the deskew then begins its search with a retry, and every lane frames
-again on the next framing ordered set. The RX
+step 5. The toggle of ``ctl_rx_rearm`` at step 5 makes every lane frame
+again on a set received whole after it, so a lane that keeps its lock
+through a change to the rate in force still marks a set for the search, and
+no set of the old stream or the old rate reaches the search. A lane that
+framed before step 5 frames again on the next set. The RX
 crossbar clears its stage and output slots at the same point, so a word left
 from the old link is never delivered with the new width's byte count. No
 byte is lost, because both directions are empty before ``pclk`` changes.
@@ -840,7 +860,12 @@ accepts a transfer while the logic behind it is in reset.
   and, through the bridges, both sides of every gearbox FIFO. TX idles. The
   rate and the mux select survive, and after release the sequencer reads the
   rate back from ``sts_rate`` instead of assuming Gen1, then starts TX and
-  aligns on the next framing ordered set. A rate change request is taken while
+  aligns on the next framing ordered set. A core reset can cut
+  ``ctl_rate_go`` short, and the quads' synchronizers may then disagree on
+  it. A quad that finds go gone when it reads the rate drops the change. One
+  whose go falls later completes its PHY handshake, then changes back to the
+  rate it had, with ``sts_pipe_ready`` low meanwhile, so the start after the
+  reset waits for it and every quad keeps one rate. A rate change request is taken while
   it waits, so the link layer can follow a partner that retrains at another
   rate.
 * ``pipe<k>_rst_n`` alone clears quad k's clock generator and ``pclk`` side
