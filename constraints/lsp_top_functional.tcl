@@ -155,7 +155,7 @@ foreach quad $quads {
 }
 
 # CROSSINGS INTO THE QUADS
-# ctl_rate_go, ctl_rate and ctl_tx_start leave the top's core_clk registers and
+# ctl_rate_go, ctl_rate, ctl_tx_start and ctl_rx_rearm leave the top's core_clk registers and
 # enter synchronizers on each quad's PHY clocks, which the quad's view times
 # against pipe_max_pclk. The two clocks come from different PLLs, so each
 # crossing is bounded to the smaller period (625 ps) and its hold check is
