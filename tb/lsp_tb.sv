@@ -2305,6 +2305,102 @@ module lsp_tb;
     complete_change(start_done, "Gen1 requested during the start after a core reset");
   endtask
 
+  // CORE RESET AS THE QUADS TAKE A NEW RATE
+  // The link layer asks for Gen2 with the partner's EIOS sent, and the core reset acts a given number of
+  // cycles after the later of TX idle at the pins and the last beat of the old stream on ll_rx, which is
+  // where the RX drain can end. Around those edges the quads are ordered to change rate, and the reset cuts
+  // that order short, so some quads may catch it and others not. When TX starts again every quad must show
+  // one pipe_rate with no handshake under way, ll_ctl_rate_now must report it, and the link must come up at
+  // the kept rate with clean data.
+  task automatic core_reset_at_rate_go(input int offset);
+    real start;
+    longint drained;
+    int start_done;
+    int waited;
+    string what;
+    string rates;
+    what = $sformatf("core reset %0d cycles after the RX drain of a change from rate %0d to 1", offset, cur_rate);
+    $display("INFO %0t: %s", $realtime, what);
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) begin
+      fail($sformatf("%s: RX stream did not reach a block boundary", what));
+      return;
+    end
+    tick(2);
+    ctl_request(1);
+
+    // reference edge
+    waited = 0;
+    while ((tx_idle_cycle < 0 || exp_rx[0].size() != 0) && waited < 3000) begin
+      tick(1);
+      waited++;
+    end
+    if (tx_idle_cycle < 0 || exp_rx[0].size() != 0) begin
+      fail($sformatf("%s: TX idle or the partner's EIOS on ll_rx not seen within %0d cycles", what, waited));
+      return;
+    end
+    drained = cycle;
+    while (cycle < drained + offset - 1) tick(1);
+
+    // reset acting at the edge of cycle drained + offset
+    @(negedge core_clk);
+    start = $realtime;
+    core_rst_n = 0;
+    rx_run = 0;
+    rx_trunc_pending = 1;
+    tx_new_epoch(1, cur_rate, 16, 0);
+    link_width_reg = 16;
+    link_rev_reg = 0;
+    skp_reg_set(32'h1720049C, tx_epoch_bytes);
+    idle_check_en = 0;
+    in_change = 0;
+    start_done = done_count;
+    release_at(start + 64.0);
+    core_rst_n = 1;
+
+    // one rate in every quad once TX runs
+    waited = 0;
+    while (s_tx_ready !== 1'b1 && waited < 4000) begin
+      tick(1);
+      waited++;
+    end
+    if (s_tx_ready !== 1'b1) begin
+      fail($sformatf("%s: ll_tx_ready not back within %0d cycles of the release", what, waited));
+      return;
+    end
+    rates = $sformatf("pipe_rate %0d %0d %0d %0d, pclk_change_ack %b%b%b%b, ll_ctl_rate_now %0d",
+                      pipe_rate[0], pipe_rate[1], pipe_rate[2], pipe_rate[3],
+                      change_ack[3], change_ack[2], change_ack[1], change_ack[0], s_rate_now);
+    if (pipe_rate[1] !== pipe_rate[0] || pipe_rate[2] !== pipe_rate[0] || pipe_rate[3] !== pipe_rate[0] ||
+        {change_ack[0], change_ack[1], change_ack[2], change_ack[3]} !== 4'h0 ||
+        {change_ok[0], change_ok[1], change_ok[2], change_ok[3]} !== 16'h0)
+      fail($sformatf("%s: quads not at one rate when TX started (%s)", what, rates));
+    else if (s_rate_now !== pipe_rate[0])
+      fail($sformatf("%s: ll_ctl_rate_now differs from the quads' rate (%s)", what, rates));
+    else if (s_rate_now != cur_rate)
+      fail($sformatf("%s: rate %0d after the reset, the rate %0d must be kept", what, s_rate_now, cur_rate));
+
+    // link up with clean data
+    u_phy0.rx_restart();
+    u_phy1.rx_restart();
+    u_phy2.rx_restart();
+    u_phy3.rx_restart();
+    start_rx_epoch(cur_rate, 16, 0, 1);
+    rx_trunc_pending = 0;
+    wait_until_done(start_done, 4000, what);
+    tick(1);
+    if (!s_link_up) fail($sformatf("%s: ll_ctl_link_up low after ll_ctl_done", what));
+    cur_width = 16;
+    cur_rev = 0;
+    idle_check_en = 1;
+    traffic(60);
+  endtask
+
   bit control_when_down = 0;
   int control_down_writes = 0;
 
@@ -3092,6 +3188,8 @@ module lsp_tb;
   task automatic run_resets();
     int rates [2] = '{5, 2};
     set_rx_skp_all(512, 16);
+    // quads a quarter of max_pclk apart, so that a one-cycle order on core_clk reaches some quads and not others
+    for (int k = 0; k < 4; k++) phy_set_clock(k, 250.0 * k, 0);
     u_fabric.start(60);
     bring_up();
     skp_test_value = 32'h0400_0200;
@@ -3212,6 +3310,12 @@ module lsp_tb;
     pipe_reset_during_eieos(3, 0, 95.0);
     clear_errors();
     traffic(200);
+
+    // core reset swept over the edges around the quads' order to change rate, which comes 12 or 13 cycles
+    // after the RX drain can end, on the way from Gen4 to Gen2
+    configure(3, 16, 0);
+    traffic(100);
+    for (int d = 11; d < 17; d++) core_reset_at_rate_go(d);
     final_flush();
     expect_error(5'd0, "resets");
     if (u_fabric.words_checked == 0) fail("no feed-through word compared");
