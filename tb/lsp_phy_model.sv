@@ -722,8 +722,9 @@ module lsp_phy_model #(
 
   // TX DC BALANCE OF TS1 AND TS2
   // At 8, 16 and 32 GT/s the running balance counts the bits of every TS1 and TS2 symbol as they leave on
-  // the pins, DC Balance Symbols included. It restarts with the lane state when the lane leaves electrical
-  // idle, and at an EIEOS whose last block before it, SKP ordered sets aside, carried data.
+  // the pins, DC Balance Symbols included, and saturates bit by bit at 511 either way. It restarts with the
+  // lane state when the lane leaves electrical idle, and at an EIEOS whose last block before it, SKP
+  // ordered sets aside, carried data.
   int tx_balance [4];                   // ones minus zeros
   bit tx_after_data [4];
   bit tx_block_ts [4];
@@ -732,9 +733,20 @@ module lsp_phy_model #(
   bit tx_dc_fewer_ones [4];
   int tx_balance_11 [4];
   int tx_dc_checked;
+  int tx_balance_peak;                  // largest balance of any lane since the last read
+
+  // The Base Specification asks for a balance of at least 511 either way, with saturation.
+  localparam int BALANCE_LIMIT = 511;
 
   function automatic int tx_dc_count();
     return tx_dc_checked;
+  endfunction
+
+  function automatic int tx_balance_most();
+    int most;
+    most = tx_balance_peak;
+    tx_balance_peak = 0;
+    return most;
   endfunction
 
   function automatic logic [7:0] dc_balance_symbol(int pos, bit fewer_ones);
@@ -764,7 +776,13 @@ module lsp_phy_model #(
         report($sformatf("TX lane %0d: TS%0d symbol %0d is %02hh where DC Balance Symbol %02hh is due, balance %0d after symbol 11",
                          lane, tx_ts_id[lane] == TS1_ID ? 1 : 2, pos, data, due, tx_balance_11[lane]));
     end
-    tx_balance[lane] += 2 * $countones(data) - 8;
+    for (int b = 0; b < 8; b++) begin
+      tx_balance[lane] += data[b] ? 1 : -1;
+      if (tx_balance[lane] > BALANCE_LIMIT) tx_balance[lane] = BALANCE_LIMIT;
+      if (tx_balance[lane] < -BALANCE_LIMIT) tx_balance[lane] = -BALANCE_LIMIT;
+    end
+    if (tx_balance[lane] > tx_balance_peak) tx_balance_peak = tx_balance[lane];
+    if (-tx_balance[lane] > tx_balance_peak) tx_balance_peak = -tx_balance[lane];
     if (pos == 11) begin
       int size;
       size = tx_balance[lane] < 0 ? -tx_balance[lane] : tx_balance[lane];

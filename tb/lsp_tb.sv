@@ -743,6 +743,31 @@ module lsp_tb;
         lanes[l].os = 1'b1;
   endfunction
 
+  // TX DC BALANCE SWING
+  // Ten TS1 sets after an EIEOS whose symbols 1 to 13 leave the scrambler as FFh in the first five sets and
+  // as 00h in the last five. Each lane's bytes are the wanted output XOR its own scrambling stream, which
+  // starts at the lane's seed after the EIEOS.
+  int             swing_sets = 0;         // sets still to shape, 0 when off
+  int             swing_pos = 0;
+  scrambler_model swing_scrambler [16];
+
+  function automatic void tx_swing_symbol(ref lanes_t lanes);
+    if (swing_pos == 0 && swing_sets == 10) begin
+      if (!(lanes[0].k && lanes[0].os && lanes[0].data == BLOCK_TS1)) return;
+      for (int l = 0; l < tx_width; l++) swing_scrambler[l] = new(tx_rate, l);
+    end
+    for (int l = 0; l < tx_width; l++) begin
+      symbol_t key;
+      key = swing_scrambler[l].step(swing_pos == 0 ? lanes[l] : sym(8'h00, 1'b0, 1'b0), 1'b0);
+      if (swing_pos >= 1 && swing_pos <= 13) lanes[l].data = key.data ^ (swing_sets > 5 ? 8'hFF : 8'h00);
+    end
+    swing_pos++;
+    if (swing_pos == 16) begin
+      swing_pos = 0;
+      swing_sets--;
+    end
+  endfunction
+
   function automatic void tx_make_beat();
     lanes_t lanes;
     int c;
@@ -756,6 +781,7 @@ module lsp_tb;
     for (int j = 0; j < c; j++) begin
       tx_gen.next_symbol_time(lanes);
       if (tx_os_mix) tx_mix_os(lanes);
+      if (swing_sets > 0) tx_swing_symbol(lanes);
       beat_skp[j] = tx_gen.skp_ok();
       ll_tx_skp_ok[j] = beat_skp[j];
       for (int l = 0; l < 16; l++) beat_sym[j][l] = lanes[l];
@@ -2790,8 +2816,9 @@ module lsp_tb;
       traffic(r <= 1 ? 1400 : 700);
     end
 
-    // every bit of the rate code flips, 101 to 010 and back
+    // every bit of the rate code flips, 101 to 010 and back, with a DC balance swing at Gen3 on the way
     change_rate(2, 1);
+    tx_balance_swing();
     traffic(150);
     change_rate(5, 1);
     traffic(150);
@@ -2807,6 +2834,53 @@ module lsp_tb;
     if (dc_due == 0) fail("no TX training set called for a DC Balance Symbol at 8, 16 or 32 GT/s");
     expect_error(5'd0, "rates");
     finish_run(1, 1);
+  endtask
+
+  // The running balance of every lane rises to 460 and falls back to zero, and the PHY model checks each
+  // DC Balance Symbol on the way.
+  task automatic tx_balance_swing();
+    int dc_before;
+    int waited;
+    int most;
+    int peaks [4];
+    int faults;
+    longint target;
+    $display("INFO %0t: TX DC balance swing to 460 at rate %0d", $realtime, tx_rate);
+    faults = u_phy0.error_count() + u_phy1.error_count() + u_phy2.error_count() + u_phy3.error_count();
+    dc_before = u_phy0.tx_dc_count() + u_phy1.tx_dc_count() + u_phy2.tx_dc_count() + u_phy3.tx_dc_count();
+    void'(u_phy0.tx_balance_most());
+    void'(u_phy1.tx_balance_most());
+    void'(u_phy2.tx_balance_most());
+    void'(u_phy3.tx_balance_most());
+    tx_gen.os_block(eieos(tx_rate));
+    repeat (10) tx_gen.os_block(ts1(tx_rate));
+    swing_pos = 0;
+    swing_sets = 10;
+    waited = 0;
+    while (swing_sets > 0 && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if (swing_sets > 0) fail($sformatf("DC balance swing: %0d TS1 sets not offered within %0d cycles", swing_sets, waited));
+    swing_sets = 0;
+
+    // every shaped set through the PHY model on lane 0
+    tick(1);
+    target = tx_pushed[0] + 16;
+    waited = 0;
+    while (tx_consumed[0] < target && waited < 1000) begin
+      tick(1);
+      waited++;
+    end
+    most = 0;
+    peaks = '{u_phy0.tx_balance_most(), u_phy1.tx_balance_most(), u_phy2.tx_balance_most(), u_phy3.tx_balance_most()};
+    foreach (peaks[k]) if (peaks[k] > most) most = peaks[k];
+    if (most < 400)
+      fail($sformatf("DC balance swing: the balance reached only %0d at the pins", most));
+    if (u_phy0.tx_dc_count() + u_phy1.tx_dc_count() + u_phy2.tx_dc_count() + u_phy3.tx_dc_count() - dc_before < 16 * 10)
+      fail("DC balance swing: fewer DC Balance Symbols due than one for each set on every lane");
+    if (u_phy0.error_count() + u_phy1.error_count() + u_phy2.error_count() + u_phy3.error_count() > faults)
+      fail("DC balance swing: the PHY model reported a fault in the TS1 sets, see above");
   endtask
 
   // RATE IN FORCE WITH THE PARTNER'S LANES LOCKED
