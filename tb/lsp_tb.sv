@@ -3080,8 +3080,11 @@ module lsp_tb;
     measure_tx_skew(4);
     rx_count_mismatch(1 + seed % 15);
 
-    // Gen2: core reset with the partner training, quads 2 and 3 receiving 8 ns late and SKP sets alike
+    // Gen2 to Gen1: lanes 8 to 15 late by 18 ns, SKP sets of 1 and 5 after the EIEOS
     stall_watch = 0;
+    late_lanes_at_expiry(1, 5);
+
+    // Gen2: core reset with the partner training, quads 2 and 3 receiving 8 ns late and SKP sets alike
     for (int p = 0; p < 16; p++) begin
       rx_skp_len[p] = 3;
       rx_skew[p] = p < 8 ? 0 : 4;
