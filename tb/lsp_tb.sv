@@ -3321,6 +3321,109 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // EIOS AFTER THE RX DRAIN
+  // At Gen3 the link layer requests the rate in force, and the partner ends its stream with no EIOS, so the
+  // RX drain ends on its time-out. The partner's EIOS then arrives ten cycles after TX restarts, in step 5,
+  // before the EIEOS on which the link comes up, so it counts for no drain. In the next change, to Gen4,
+  // the partner goes on sending for 600 cycles after TX idle and ends with no EIOS. The RX drain must then
+  // wait 4,096 cycles from the end of the TX drain before the quads change, and deliver every word the
+  // partner sent except the partial word that only an EIOS would flush (up to 4 bytes a lane).
+  localparam int RX_DRAIN_TIMEOUT = 4096;
+
+  task automatic eios_after_drain();
+    string what;
+    symbol_t os[$];
+    int start_done;
+    int waited;
+    longint idle_cycle;
+    logic [2:0] rate_before;
+    what = "Gen3 requested at Gen3 with no EIOS, the partner's EIOS ten cycles after TX restarts";
+    $display("INFO %0t: %s", $realtime, what);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    rx_trunc_pending = 1;
+    tick(2);
+    start_done = done_count;
+    ctl_request(cur_rate);
+    waited = 0;
+    while (!tx_restarted && waited < 8000) begin
+      tick(1);
+      waited++;
+    end
+    if (!tx_restarted) begin
+      fail($sformatf("%s: TX did not restart within %0d cycles of the request", what, waited));
+      return;
+    end
+
+    // late EIOS
+    tick(10);
+    os = eios(rx_rate);
+    for (int l = 0; l < rx_width; l++) begin
+      int p;
+      p = physical_lane(l, rx_width, rx_rev);
+      phy_tag_rx(p);
+      foreach (os[i]) phy_push_rx(p, os[i]);
+    end
+    waited = 0;
+    while (phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) < 0.0 && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    tick(40);
+    complete_change(start_done, what);
+    traffic(200);
+
+    // change with no EIOS after it
+    what = "Gen4 requested with no EIOS after a change whose EIOS came in its step 5";
+    $display("INFO %0t: %s", $realtime, what);
+    rate_before = pipe_rate[0];
+    rx_stop_late = 1;
+    start_done = done_count;
+    ctl_request(3);
+    waited = 0;
+    while (tx_idle_cycle < 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (tx_idle_cycle < 0) begin
+      fail($sformatf("%s: TX never reached electrical idle after the request", what));
+      return;
+    end
+    idle_cycle = tx_idle_cycle;
+    while (cycle < idle_cycle + 600) tick(1);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    rx_stop_late = 0;
+    while (rx_run && !rx_stopped) tick(1);
+    rx_stop_quiet = 0;
+    while (pipe_rate[0] === rate_before && cycle - idle_cycle <= RX_DRAIN_TIMEOUT + 200) tick(1);
+    if (pipe_rate[0] === rate_before) begin
+      fail($sformatf("%s: quads not changed %0d cycles after TX idle, the RX drain's time-out is %0d cycles",
+                     what, cycle - idle_cycle, RX_DRAIN_TIMEOUT));
+      return;
+    end
+    $display("INFO %s: quads changed rate %0d cycles after TX idle", what, cycle - idle_cycle);
+    if (cycle - idle_cycle < RX_DRAIN_TIMEOUT)
+      fail($sformatf("%s: quads changed rate %0d cycles after TX idle, before the RX drain's time-out of %0d cycles",
+                     what, cycle - idle_cycle, RX_DRAIN_TIMEOUT));
+    for (int l = 0; l < rx_width; l++)
+      if (exp_rx[l].size() > 4) begin
+        fail($sformatf("%s: %0d bytes of logical lane %0d sent before the change were discarded by the RX drain",
+                       what, exp_rx[l].size(), l));
+        break;
+      end
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    traffic(60);
+  endtask
+
   task automatic run_stall();
     int stall_start;
     set_rx_skp_all(1024, 16);
@@ -3377,6 +3480,11 @@ module lsp_tb;
     for (int p = 0; p < 16; p++) rx_skew[p] = 0;
     drain_late_eios(3, 16, 4096 - 28);
     expect_error(5'd0, "RX drains across width changes");
+
+    // an EIOS that arrives in step 5 of a change ended by its time-out
+    configure(2, 16, 0);
+    eios_after_drain();
+    expect_error(5'd0, "EIOS after the RX drain");
     final_flush();
     finish_run(1, 1);
   endtask
