@@ -194,6 +194,7 @@ module lsp_phy_model #(
   logic [3:0] change_ok_next;
   logic [3:0] phy_status_next;
   bit rx_early;                         // RX resumes with phy_status, before the ack falls
+  bit rx_cut;                           // the old stream ends where the handshake ends
 
   function automatic int rate_changes();
     return rate_changes_done;
@@ -306,6 +307,7 @@ module lsp_phy_model #(
           lock_rate = sampled_rate();
           lock_period = pclk_period_ps(lock_rate);
           rate_changes_done++;
+          if (rx_cut) rx_drop_queued();
           if (!rx_early) rx_new_rate(sampled_rate(), 1);
         end
       end
@@ -408,6 +410,20 @@ module lsp_phy_model #(
 
   task automatic set_rx_early(bit on);
     rx_early = on;
+  endtask
+
+  // With the cut on, whatever the partner queued at the old rate is dropped as the handshake ends, so the
+  // old stream runs up to the end of the change and the new one starts clean.
+  task automatic set_rx_cut(bit on);
+    rx_cut = on;
+  endtask
+
+  task automatic rx_drop_queued();
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_plain[lane].delete();
+      rx_line[lane].delete();
+    end
   endtask
 
   // Starts the lanes again at the rate in force, as at the end of a change that left it alone.
