@@ -414,6 +414,13 @@ module lsp_tb;
     u_phy3.keep_rx_lock(on);
   endtask
 
+  task automatic phy_set_rx_cut(input bit on);
+    u_phy0.set_rx_cut(on);
+    u_phy1.set_rx_cut(on);
+    u_phy2.set_rx_cut(on);
+    u_phy3.set_rx_cut(on);
+  endtask
+
   // CONFIGURATION IN FORCE
   int  cur_rate = 0;
   int  cur_width = 16;
@@ -485,6 +492,7 @@ module lsp_tb;
   bit        ts_open = 0;             // every epoch opens with training sets after its EIEOS
   int        ts_open_ts1 = 2;         // TS1 and TS2 in that opening
   int        ts_open_ts2 = 2;
+  int        ts_open_runs = 0;        // further runs of those TS1 that each end with an EIEOS
   int        tx_os_blocks = 0;
   bit        tx_switch_pending = 0;
   longint    request_cycle = -1;          // cycle whose edge took the last rate-change request
@@ -801,6 +809,10 @@ module lsp_tb;
   // these four sets are scrambled into no DC-balance value on any lane, so
   // a receiver that passes those values plain descrambles them all.
   function automatic void open_with_training(input stream_gen gen, input int rate);
+    repeat (ts_open_runs) begin
+      for (int n = 0; n < ts_open_ts1; n++) gen.os_block(ts1(rate));
+      gen.os_block(eieos(rate));
+    end
     for (int n = 0; n < ts_open_ts1; n++) gen.os_block(ts1(rate));
     for (int n = 0; n < ts_open_ts2; n++) gen.os_block(ts2(rate));
     if (!is_8b10b(rate)) gen.os_block(sds(rate));
@@ -2775,6 +2787,83 @@ module lsp_tb;
     traffic(150);
   endtask
 
+  // OLD SETS AROUND THE RE-ARM
+  // The partner's old stream runs on until each quad's handshake ends, and the PHY drops what is left of it
+  // there. A lane that frames on a set whose last bytes arrive just before that point has only part of its
+  // next word when the stream stops, and that word must never reach the search of step 5 as a mark.
+  // Every lane must start on one set of the partner's stream at the new rate.
+
+  // The partner opens the new rate with an EIEOS, 16 TS1, another EIEOS and 16 TS1 more before TS2 and SDS,
+  // so a search that retries still finds an EIEOS. The start is found from the data.
+  task automatic open_new_rate(input int start_done, input string what);
+    ts_open = 1;
+    ts_open_ts1 = 16;
+    ts_open_runs = 1;
+    rx_open_search = what;
+    complete_change(start_done, what);
+    ts_open = 0;
+    ts_open_ts1 = 2;
+    ts_open_runs = 0;
+    rx_open_search = "";
+    phy_set_rx_cut(0);
+    clear_errors();
+    wait_rx_start(what);
+  endtask
+
+  // A PIPE reset of quad 2 takes a Gen3 x16 link down, and the link layer requests Gen5. The partner has
+  // ended its data at a block boundary, and sends an EIEOS and an EIOS on the lanes of quads 0, 1 and 3 a
+  // given number of cycles after the request is taken, while the drain goes on at once and the quads
+  // change rate. Quad 2 is at Gen1 after its reset and receives nothing.
+  task automatic old_sets_link_down(input int offset);
+    string what;
+    symbol_t os[$];
+    real start;
+    int start_done;
+    int taken;
+    int waited;
+    what = $sformatf("pipe2 reset at Gen3, Gen5 requested, the partner's EIEOS and EIOS %0d cycles after the request", offset);
+    $display("INFO %0t: %s", $realtime, what);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    @(posedge core_clk);
+    #0.15;
+    start = $realtime;
+    pipe_rst_n[2] = 0;
+    rx_trunc_pending = 1;
+    tx_trunc_pending = 1;
+    idle_check_en = 0;
+    release_at(start + 64.0);
+    pipe_rst_n[2] = 1;
+    phy_reset_model(2);
+    for (int p = 8; p < 12; p++) tx_popped[p] = 0;
+    start_done = done_count;
+    taken = ctl_taken_count;
+    ll_ctl_rate = 3'd4;
+    ll_ctl_valid = 1;
+    while (ctl_taken_count == taken && $realtime - start < 20000.0) tick(1);
+    ll_ctl_valid = 0;
+    if (ctl_taken_count == taken) begin
+      fail($sformatf("%s: request not taken", what));
+      return;
+    end
+    while (cycle < request_cycle + offset) tick(1);
+    os = eieos(2);
+    phy_set_rx_cut(1);
+    for (int p = 0; p < 16; p++)
+      if (p / 4 != 2) foreach (os[i]) phy_push_rx(p, os[i]);
+    os = eios(2);
+    for (int p = 0; p < 16; p++)
+      if (p / 4 != 2) foreach (os[i]) phy_push_rx(p, os[i]);
+    open_new_rate(start_done, what);
+  endtask
+
   task automatic run_widths();
     int widths [10] = '{1, 1, 2, 2, 4, 4, 8, 8, 16, 16};
     int rates [10] = '{5, 4, 3, 5, 1, 5, 4, 5, 2, 5};
@@ -2794,6 +2883,14 @@ module lsp_tb;
     end
     same_rate_locked(8, 0);
     same_rate_locked(8, 4);
+
+    // old sets at the re-arm with the link down, placed around the end of the quads' handshakes
+    configure(2, 16, 0);
+    for (int d = 66; d <= 68; d++) begin
+      traffic(100);
+      old_sets_link_down(d);
+      if (d < 68) configure(2, 16, 0);
+    end
     final_flush();
     expect_error(5'd0, "widths");
     finish_run(1, 1);
