@@ -421,6 +421,8 @@ module lsp_phy_model #(
   task automatic rx_drop_queued();
     /* verilator unroll_disable */
     for (int lane = 0; lane < 4; lane++) begin
+      rx_pushed[lane] -= rx_plain[lane].size();
+      foreach (rx_line[lane][i]) rx_pushed[lane] -= longint'(rx_line[lane][i].plain);
       rx_plain[lane].delete();
       rx_line[lane].delete();
     end
