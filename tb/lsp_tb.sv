@@ -2787,6 +2787,8 @@ module lsp_tb;
     traffic(150);
   endtask
 
+  localparam int RX_DRAIN_TIMEOUT = 4096;      // cycles from TX idle that the RX drain waits for an EIOS
+
   // OLD SETS AROUND THE RE-ARM
   // The partner's old stream runs on until each quad's handshake ends, and the PHY drops what is left of it
   // there. A lane that frames on a set whose last bytes arrive just before that point has only part of its
@@ -2808,6 +2810,71 @@ module lsp_tb;
     phy_set_rx_cut(0);
     clear_errors();
     wait_rx_start(what);
+  endtask
+
+  function automatic bit quad_switched(input int k);
+    return status_count[k] != status_base[k] && change_ack[k] === 1'b0;
+  endfunction
+
+  // Gen1 to Gen4 with lanes kept locked and no EIOS from the partner, which sends no data from the request
+  // on and starts TS1, TS2 and EIEOS without pause a given time after TX idle, until its quad has switched.
+  // A SKP ordered set of 1 to 4 SKP symbols, as elastic buffers leave it, leads the training on each lane,
+  // so lanes of a quad meet the switch at different points of a set. The RX drain ends on its time-out.
+  task automatic old_sets_at_timeout(input real start);
+    string what;
+    symbol_t os[$];
+    int start_done;
+    int kind;
+    int waited;
+    what = $sformatf("Gen4 requested at Gen1 with no EIOS, the partner training from %0.1f ns after TX idle", start);
+    $display("INFO %0t: %s", $realtime, what);
+    phy_keep_rx_lock(1);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    rx_trunc_pending = 1;
+    tick(2);
+    start_done = done_count;
+    ctl_request(3);
+    waited = 0;
+    while (tx_idle_cycle < 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (tx_idle_cycle < 0) begin
+      fail($sformatf("%s: TX never reached electrical idle after the request", what));
+      return;
+    end
+    // training, not queued for the RX check
+    release_at(tx_idle_time + start);
+    rx_check_off = 1;
+    phy_set_rx_cut(1);
+    for (int p = 0; p < 16; p++) begin
+      phy_push_rx(p, sym(COM, 1'b1, 1'b0));
+      repeat (1 + p % 4) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
+    end
+    kind = 0;
+    waited = 0;
+    while (!quads_changed() && waited < 2 * RX_DRAIN_TIMEOUT) begin
+      while (phy_rx_pending(0) < 24) begin
+        os = kind % 3 == 0 ? ts1(0) : kind % 3 == 1 ? ts2(0) : eieos(0);
+        for (int p = 0; p < 16; p++)
+          if (!quad_switched(p / 4)) foreach (os[i]) phy_push_rx(p, os[i]);
+        kind++;
+        if (quad_switched(0)) break;
+      end
+      tick(1);
+      waited++;
+    end
+    rx_check_off = 0;
+    open_new_rate(start_done, what);
+    phy_keep_rx_lock(0);
   endtask
 
   // A PIPE reset of quad 2 takes a Gen3 x16 link down, and the link layer requests Gen5. The partner has
@@ -2883,6 +2950,12 @@ module lsp_tb;
     end
     same_rate_locked(8, 0);
     same_rate_locked(8, 4);
+
+    // old sets at the re-arm after a time-out, with the partner's sets placed so that a lane of each quad
+    // frames on the last whole set before the switch
+    configure(0, 16, 0);
+    traffic(200);
+    old_sets_at_timeout(2400.0);
 
     // old sets at the re-arm with the link down, placed around the end of the quads' handshakes
     configure(2, 16, 0);
@@ -3425,8 +3498,6 @@ module lsp_tb;
   // the partner goes on sending for 600 cycles after TX idle and ends with no EIOS. The RX drain must then
   // wait 4,096 cycles from the end of the TX drain before the quads change, and deliver every word the
   // partner sent except the partial word that only an EIOS would flush (up to 4 bytes a lane).
-  localparam int RX_DRAIN_TIMEOUT = 4096;
-
   task automatic eios_after_drain();
     string what;
     symbol_t os[$];
