@@ -414,6 +414,13 @@ module lsp_tb;
     u_phy3.keep_rx_lock(on);
   endtask
 
+  task automatic phy_set_rx_cut(input bit on);
+    u_phy0.set_rx_cut(on);
+    u_phy1.set_rx_cut(on);
+    u_phy2.set_rx_cut(on);
+    u_phy3.set_rx_cut(on);
+  endtask
+
   // CONFIGURATION IN FORCE
   int  cur_rate = 0;
   int  cur_width = 16;
@@ -485,6 +492,7 @@ module lsp_tb;
   bit        ts_open = 0;             // every epoch opens with training sets after its EIEOS
   int        ts_open_ts1 = 2;         // TS1 and TS2 in that opening
   int        ts_open_ts2 = 2;
+  int        ts_open_runs = 0;        // further runs of those TS1 that each end with an EIEOS
   int        tx_os_blocks = 0;
   bit        tx_switch_pending = 0;
   longint    request_cycle = -1;          // cycle whose edge took the last rate-change request
@@ -827,6 +835,10 @@ module lsp_tb;
   // these four sets are scrambled into no DC-balance value on any lane, so
   // a receiver that passes those values plain descrambles them all.
   function automatic void open_with_training(input stream_gen gen, input int rate);
+    repeat (ts_open_runs) begin
+      for (int n = 0; n < ts_open_ts1; n++) gen.os_block(ts1(rate));
+      gen.os_block(eieos(rate));
+    end
     for (int n = 0; n < ts_open_ts1; n++) gen.os_block(ts1(rate));
     for (int n = 0; n < ts_open_ts2; n++) gen.os_block(ts2(rate));
     if (!is_8b10b(rate)) gen.os_block(sds(rate));
@@ -2945,6 +2957,150 @@ module lsp_tb;
     traffic(150);
   endtask
 
+  localparam int RX_DRAIN_TIMEOUT = 4096;      // cycles from TX idle that the RX drain waits for an EIOS
+
+  // OLD SETS AROUND THE RE-ARM
+  // The partner's old stream runs on until each quad's handshake ends, and the PHY drops what is left of it
+  // there. A lane that frames on a set whose last bytes arrive just before that point has only part of its
+  // next word when the stream stops, and that word must never reach the search of step 5 as a mark.
+  // Every lane must start on one set of the partner's stream at the new rate.
+
+  // The partner opens the new rate with an EIEOS, 16 TS1, another EIEOS and 16 TS1 more before TS2 and SDS,
+  // so a search that retries still finds an EIEOS. The start is found from the data.
+  task automatic open_new_rate(input int start_done, input string what);
+    ts_open = 1;
+    ts_open_ts1 = 16;
+    ts_open_runs = 1;
+    rx_open_search = what;
+    complete_change(start_done, what);
+    ts_open = 0;
+    ts_open_ts1 = 2;
+    ts_open_runs = 0;
+    rx_open_search = "";
+    phy_set_rx_cut(0);
+    clear_errors();
+    wait_rx_start(what);
+  endtask
+
+  function automatic bit quad_switched(input int k);
+    return status_count[k] != status_base[k] && change_ack[k] === 1'b0;
+  endfunction
+
+  // Gen1 to Gen4 with lanes kept locked and no EIOS from the partner, which sends no data from the request
+  // on and starts TS1, TS2 and EIEOS without pause a given time after TX idle, until its quad has switched.
+  // A SKP ordered set of 1 to 4 SKP symbols, as elastic buffers leave it, leads the training on each lane,
+  // so lanes of a quad meet the switch at different points of a set. The RX drain ends on its time-out.
+  task automatic old_sets_at_timeout(input real start);
+    string what;
+    symbol_t os[$];
+    int start_done;
+    int kind;
+    int waited;
+    what = $sformatf("Gen4 requested at Gen1 with no EIOS, the partner training from %0.1f ns after TX idle", start);
+    $display("INFO %0t: %s", $realtime, what);
+    phy_keep_rx_lock(1);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    rx_trunc_pending = 1;
+    tick(2);
+    start_done = done_count;
+    ctl_request(3);
+    waited = 0;
+    while (tx_idle_cycle < 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (tx_idle_cycle < 0) begin
+      fail($sformatf("%s: TX never reached electrical idle after the request", what));
+      return;
+    end
+    // training, not queued for the RX check
+    release_at(tx_idle_time + start);
+    rx_check_off = 1;
+    phy_set_rx_cut(1);
+    for (int p = 0; p < 16; p++) begin
+      phy_push_rx(p, sym(COM, 1'b1, 1'b0));
+      repeat (1 + p % 4) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
+    end
+    kind = 0;
+    waited = 0;
+    while (!quads_changed() && waited < 2 * RX_DRAIN_TIMEOUT) begin
+      while (phy_rx_pending(0) < 24) begin
+        os = kind % 3 == 0 ? ts1(0) : kind % 3 == 1 ? ts2(0) : eieos(0);
+        for (int p = 0; p < 16; p++)
+          if (!quad_switched(p / 4)) foreach (os[i]) phy_push_rx(p, os[i]);
+        kind++;
+        if (quad_switched(0)) break;
+      end
+      tick(1);
+      waited++;
+    end
+    rx_check_off = 0;
+    open_new_rate(start_done, what);
+    phy_keep_rx_lock(0);
+  endtask
+
+  // A PIPE reset of quad 2 takes a Gen3 x16 link down, and the link layer requests Gen5. The partner has
+  // ended its data at a block boundary, and sends an EIEOS and an EIOS on the lanes of quads 0, 1 and 3 a
+  // given number of cycles after the request is taken, while the drain goes on at once and the quads
+  // change rate. Quad 2 is at Gen1 after its reset and receives nothing.
+  task automatic old_sets_link_down(input int offset);
+    string what;
+    symbol_t os[$];
+    real start;
+    int start_done;
+    int taken;
+    int waited;
+    what = $sformatf("pipe2 reset at Gen3, Gen5 requested, the partner's EIEOS and EIOS %0d cycles after the request", offset);
+    $display("INFO %0t: %s", $realtime, what);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    @(posedge core_clk);
+    #0.15;
+    start = $realtime;
+    pipe_rst_n[2] = 0;
+    rx_trunc_pending = 1;
+    tx_trunc_pending = 1;
+    idle_check_en = 0;
+    release_at(start + 64.0);
+    pipe_rst_n[2] = 1;
+    phy_reset_model(2);
+    for (int p = 8; p < 12; p++) tx_popped[p] = 0;
+    start_done = done_count;
+    taken = ctl_taken_count;
+    ll_ctl_rate = 3'd4;
+    ll_ctl_valid = 1;
+    while (ctl_taken_count == taken && $realtime - start < 20000.0) tick(1);
+    ll_ctl_valid = 0;
+    if (ctl_taken_count == taken) begin
+      fail($sformatf("%s: request not taken", what));
+      return;
+    end
+    while (cycle < request_cycle + offset) tick(1);
+    os = eieos(2);
+    phy_set_rx_cut(1);
+    for (int p = 0; p < 16; p++)
+      if (p / 4 != 2) foreach (os[i]) phy_push_rx(p, os[i]);
+    os = eios(2);
+    for (int p = 0; p < 16; p++)
+      if (p / 4 != 2) foreach (os[i]) phy_push_rx(p, os[i]);
+    open_new_rate(start_done, what);
+  endtask
+
   task automatic run_widths();
     int widths [10] = '{1, 1, 2, 2, 4, 4, 8, 8, 16, 16};
     int rates [10] = '{5, 4, 3, 5, 1, 5, 4, 5, 2, 5};
@@ -2964,6 +3120,20 @@ module lsp_tb;
     end
     same_rate_locked(8, 0);
     same_rate_locked(8, 4);
+
+    // old sets at the re-arm after a time-out, with the partner's sets placed so that a lane of each quad
+    // frames on the last whole set before the switch
+    configure(0, 16, 0);
+    traffic(200);
+    old_sets_at_timeout(2400.0);
+
+    // old sets at the re-arm with the link down, placed around the end of the quads' handshakes
+    configure(2, 16, 0);
+    for (int d = 66; d <= 68; d++) begin
+      traffic(100);
+      old_sets_link_down(d);
+      if (d < 68) configure(2, 16, 0);
+    end
     final_flush();
     expect_error(5'd0, "widths");
     finish_run(1, 1);
@@ -3502,6 +3672,107 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // EIOS AFTER THE RX DRAIN
+  // At Gen3 the link layer requests the rate in force, and the partner ends its stream with no EIOS, so the
+  // RX drain ends on its time-out. The partner's EIOS then arrives ten cycles after TX restarts, in step 5,
+  // before the EIEOS on which the link comes up, so it counts for no drain. In the next change, to Gen4,
+  // the partner goes on sending for 600 cycles after TX idle and ends with no EIOS. The RX drain must then
+  // wait 4,096 cycles from the end of the TX drain before the quads change, and deliver every word the
+  // partner sent except the partial word that only an EIOS would flush (up to 4 bytes a lane).
+  task automatic eios_after_drain();
+    string what;
+    symbol_t os[$];
+    int start_done;
+    int waited;
+    longint idle_cycle;
+    logic [2:0] rate_before;
+    what = "Gen3 requested at Gen3 with no EIOS, the partner's EIOS ten cycles after TX restarts";
+    $display("INFO %0t: %s", $realtime, what);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail("RX stream did not reach a block boundary");
+    rx_stop_quiet = 0;
+    rx_trunc_pending = 1;
+    tick(2);
+    start_done = done_count;
+    ctl_request(cur_rate);
+    waited = 0;
+    while (!tx_restarted && waited < 8000) begin
+      tick(1);
+      waited++;
+    end
+    if (!tx_restarted) begin
+      fail($sformatf("%s: TX did not restart within %0d cycles of the request", what, waited));
+      return;
+    end
+
+    // late EIOS
+    tick(10);
+    os = eios(rx_rate);
+    for (int l = 0; l < rx_width; l++) begin
+      int p;
+      p = physical_lane(l, rx_width, rx_rev);
+      phy_tag_rx(p);
+      foreach (os[i]) phy_push_rx(p, os[i]);
+    end
+    waited = 0;
+    while (phy_rx_tag_time(physical_lane(0, rx_width, rx_rev)) < 0.0 && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    tick(40);
+    complete_change(start_done, what);
+    traffic(200);
+
+    // change with no EIOS after it
+    what = "Gen4 requested with no EIOS after a change whose EIOS came in its step 5";
+    $display("INFO %0t: %s", $realtime, what);
+    rate_before = pipe_rate[0];
+    rx_stop_late = 1;
+    start_done = done_count;
+    ctl_request(3);
+    waited = 0;
+    while (tx_idle_cycle < 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (tx_idle_cycle < 0) begin
+      fail($sformatf("%s: TX never reached electrical idle after the request", what));
+      return;
+    end
+    idle_cycle = tx_idle_cycle;
+    while (cycle < idle_cycle + 600) tick(1);
+    rx_stop_quiet = 1;
+    rx_stop_req = 1;
+    rx_stop_late = 0;
+    while (rx_run && !rx_stopped) tick(1);
+    rx_stop_quiet = 0;
+    while (pipe_rate[0] === rate_before && cycle - idle_cycle <= RX_DRAIN_TIMEOUT + 200) tick(1);
+    if (pipe_rate[0] === rate_before) begin
+      fail($sformatf("%s: quads not changed %0d cycles after TX idle, the RX drain's time-out is %0d cycles",
+                     what, cycle - idle_cycle, RX_DRAIN_TIMEOUT));
+      return;
+    end
+    $display("INFO %s: quads changed rate %0d cycles after TX idle", what, cycle - idle_cycle);
+    if (cycle - idle_cycle < RX_DRAIN_TIMEOUT)
+      fail($sformatf("%s: quads changed rate %0d cycles after TX idle, before the RX drain's time-out of %0d cycles",
+                     what, cycle - idle_cycle, RX_DRAIN_TIMEOUT));
+    for (int l = 0; l < rx_width; l++)
+      if (exp_rx[l].size() > 4) begin
+        fail($sformatf("%s: %0d bytes of logical lane %0d sent before the change were discarded by the RX drain",
+                       what, exp_rx[l].size(), l));
+        break;
+      end
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    traffic(60);
+  endtask
+
   task automatic run_stall();
     int stall_start;
     set_rx_skp_all(1024, 16);
@@ -3558,6 +3829,11 @@ module lsp_tb;
     for (int p = 0; p < 16; p++) rx_skew[p] = 0;
     drain_late_eios(3, 16, 4096 - 28);
     expect_error(5'd0, "RX drains across width changes");
+
+    // an EIOS that arrives in step 5 of a change ended by its time-out
+    configure(2, 16, 0);
+    eios_after_drain();
+    expect_error(5'd0, "EIOS after the RX drain");
     final_flush();
     finish_run(1, 1);
   endtask
