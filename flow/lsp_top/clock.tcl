@@ -14,10 +14,13 @@ level_place_setup
 # register tree.
 # Each RAM clock pin loads its gate with 25 fF. An ICGx1 placed among its enable
 # logic drove it with a 730 ps slew and made the RAM read path 300 ps late, so the
-# gate is sized up and moved beside the pin on the RAM's west edge.
+# gate is sized up and moved beside the pin on the RAM's west edge. With an ICGx4
+# the read clocks of six RAMs came up to 14 ps after the latest register and took
+# the tree's skew to 61.9 ps. The x6.67 gate, one row high like the x4, drives the
+# pin 12 to 15 ps sooner.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set ram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set ram_gate_master [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_SL]
 set ram_clock_pins {}
 set ram_gates {}
 foreach inst [$block getInsts] {
