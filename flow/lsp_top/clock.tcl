@@ -110,11 +110,14 @@ set_propagated_clock [all_clocks]
 # The registers that take the AHB-Lite inputs stand together at their pins. Their
 # paths from the port buffers take SLVT cells, the registers too, since the delay
 # that hold at FF needs costs least at SS in them and an SLVT flop sets up in half
-# the time. The cells are held, since hold repair would otherwise trade the flops
-# back to slower ones. The registers go on one leaf of their own, at the tap up
+# the time. Their gates take the x2 size: an AND5x1 there took 35 ps at SS against
+# 11 at FF, where the hold buffers that make up for its FF delay take twice theirs.
+# The cells are held, since hold repair would otherwise trade the flops back to
+# slower ones. The registers go on one leaf of their own, at the tap up
 # their branch that clocks them closest to ahb_lead before the mean arrival that
 # their budget counts from: hold at FF then needs fewer buffers.
 set fast 0
+set sized 0
 set held {}
 foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -flat] {
   if {[string first / [get_full_name $pin]] < 0} {
@@ -129,9 +132,17 @@ foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -fl
       incr fast
     }
   }
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isSequential] && [regexp {^(AND|OR|NAND|NOR|INV)([0-9]*)x1_(.*)$} $master -> kind inputs library]} {
+    set stronger [[ord::get_db] findMaster ${kind}${inputs}x2_$library]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      incr sized
+    }
+  }
   lappend held $inst
 }
-puts "AHB-Lite inputs: $fast cells on their paths taken to SLVT"
+puts "AHB-Lite inputs: $fast cells on their paths taken to SLVT, $sized gates to the x2 size"
 
 set sinks {}
 set clock_pins {}
