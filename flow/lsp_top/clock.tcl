@@ -110,14 +110,11 @@ set_propagated_clock [all_clocks]
 # The registers that take the AHB-Lite inputs stand together at their pins. Their
 # paths from the port buffers take SLVT cells, the registers too, since the delay
 # that hold at FF needs costs least at SS in them and an SLVT flop sets up in half
-# the time. Their gates take the x2 size: an AND5x1 there took 35 ps at SS against
-# 11 at FF, where the hold buffers that make up for its FF delay take twice theirs.
-# The cells are held, since hold repair would otherwise trade the flops back to
-# slower ones. The registers go on one leaf of their own, at the tap up
+# the time. The cells are held, since hold repair would otherwise trade the flops
+# back to slower ones. The registers go on one leaf of their own, at the tap up
 # their branch that clocks them closest to ahb_lead before the mean arrival that
 # their budget counts from: hold at FF then needs fewer buffers.
 set fast 0
-set sized 0
 set held {}
 foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -flat] {
   if {[string first / [get_full_name $pin]] < 0} {
@@ -132,17 +129,9 @@ foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -fl
       incr fast
     }
   }
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isSequential] && [regexp {^(AND|OR|NAND|NOR|INV)([0-9]*)x1_(.*)$} $master -> kind inputs library]} {
-    set stronger [[ord::get_db] findMaster ${kind}${inputs}x2_$library]
-    if {$stronger ne "NULL"} {
-      $inst swapMaster $stronger
-      incr sized
-    }
-  }
   lappend held $inst
 }
-puts "AHB-Lite inputs: $fast cells on their paths taken to SLVT, $sized gates to the x2 size"
+puts "AHB-Lite inputs: $fast cells on their paths taken to SLVT"
 
 set sinks {}
 set clock_pins {}
@@ -156,7 +145,7 @@ foreach cell [ahb_input_registers] {
   incr sum_x [$box xMin]
   incr sum_y [$box yMin]
 }
-set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $ahb_leaf_cell] clkbuf_ahb_inputs]
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $ahb_leaf_cells 0]] clkbuf_ahb_inputs]
 set leaf_net [odb::dbNet_create $block clknet_ahb_inputs]
 $leaf_net setSigType CLOCK
 set tap [[lindex $sinks 0] getNet]
@@ -192,10 +181,52 @@ for {set level 1} {$level <= 4} {incr level} {
 lassign $best lead tap level
 [$leaf findITerm A] disconnect
 [$leaf findITerm A] connect $tap
+
+# The leaf is the tree's earliest sink, so it sets the skew against the latest one.
+# Its cell is the fastest that keeps that span within ahb_skew_cap at this stage's
+# estimate, which the routed tree has read up to 8 ps wider.
+set others {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq "lsp_quad" || [lsearch -exact $clock_pins $pin] >= 0} {
+    continue
+  }
+  lappend others $pin
+}
+proc ahb_span {clock_pins others} {
+  set latest -1e9
+  foreach pin $others {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  set earliest 1e9
+  foreach pin $clock_pins {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  expr {$latest - $earliest}
+}
+foreach cell $ahb_leaf_cells {
+  $leaf swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+  set span [ahb_span $clock_pins $others]
+  puts [format "AHB-Lite inputs: leaf %s, %.1f ps from the latest sink" $cell $span]
+  if {$span <= $ahb_skew_cap} {
+    break
+  }
+}
+set mean [mean_clock_arrival core_clk]
+set total 0.0
+foreach pin $clock_pins {
+  set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+set lead [expr {$mean - $total / [llength $sinks]}]
 foreach inst $held {
   $inst setDoNotTouch 1
 }
-puts [format "AHB-Lite inputs: %d registers on a leaf tapped %d levels up, %.1f ps before the mean" [llength $sinks] $level $lead]
+puts [format "AHB-Lite inputs: %d registers on a %s leaf tapped %d levels up, %.1f ps before the mean" \
+  [llength $sinks] $cell $level $lead]
 read_sdc $::env(SDC_HIGH)
 set_propagated_clock [all_clocks]
 
