@@ -3467,7 +3467,7 @@ module lsp_tb;
         else $display("INFO %0t: pipe%0d reset at rate %0d", $realtime, k, cur_rate);
         pipe_reset_pulse(k, rates[r]);
         control_when_down = 0;
-        reg_expect(REG_ERROR, 32'h10, 32'h10, $sformatf("ERROR.quad_reset after pipe%0d reset", k));
+        reg_expect(REG_ERROR, 32'h1F, 32'h10, $sformatf("ERROR.quad_reset after pipe%0d reset", k));
         clear_errors();
         expect_error(5'd0, "ERROR after clearing quad_reset");
         traffic(250);
@@ -3555,6 +3555,7 @@ module lsp_tb;
     // PIPE reset of quad 3 while its RX FIFOs still hold the opening EIEOS
     $display("INFO %0t: pipe3 reset during the EIEOS at rate 0", $realtime);
     pipe_reset_during_eieos(3, 0, 95.0);
+    reg_expect(REG_ERROR, 32'h1F, 32'h10, "ERROR after the pipe3 reset during the EIEOS");
     clear_errors();
     traffic(200);
 
