@@ -66,8 +66,8 @@ set insertion_exclude {}
 # whole insertion and no common-path credit: about 33 ps of setup at SS and 21 ps of
 # hold at FF. Each picosecond of hold buffering at FF costs about two at SS.
 set ahb_lead 15.0
-set ahb_leaf_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-set ahb_skew_cap 48.0
+set ahb_leaf_cells {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set ahb_skew_cap 50.0
 set ahb_hold_margin 0
 
 # ROUTING
