@@ -50,7 +50,7 @@ with the views as the behavioural side of the PHY view.
 Floorplan and pins
 ------------------
 
-The pins are placed as follows in the routed DEF of layout G (runs/21), where
+The pins are placed as follows in the routed DEF of layout H (runs/22), where
 they have stood since runs/09. Positions are in um from the south-west corner.
 
 .. list-table::
@@ -172,8 +172,8 @@ and with 10 fF at each PIPE output, PHY pin and wire together. The path from
 reading the PHY's netlist finds no path between the two ports, warns, and
 starts ``pipe<k>_pclk`` at its pin, which is where every window is
 measured. The forwarded clock reaches the ``pipe<k>_pclk`` port at most
-352.6 ps after ``pipe<k>_max_pclk`` in ``high`` and 480.1 ps in ``low`` at
-SS, and 208.4 and 277.3 ps at FF (the flat clock report under Clocks). The
+331.7 ps after ``pipe<k>_max_pclk`` in ``high`` and 459.0 ps in ``low`` at
+SS, and 190.5 and 259.4 ps at FF (the flat clock report under Clocks). The
 top's PIPE nets run straight from each port to its quad's pin. In ``shift``
 the block does not use ``max_pclk``.
 
@@ -224,7 +224,7 @@ fabric root ``scan_clk`` passes two delay buffers ahead of the mux, which no
 functional clock passes, so that in shift the fabric tree stands near the
 mean arrival of both trees, from which the ports' shift budgets count. The figures
 below come from the flat clock report (``make clock-report-top``), run for
-these notes on the routed layouts of layout G (runs/21), at SS.
+these notes on the routed layouts of layout H (runs/22), at SS.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +236,15 @@ these notes on the routed layouts of layout G (runs/21), at SS.
    * - ``core_clk``
      - 1.6 GHz, from the SoC PLL
      - east, mid-height
-     - the top's registers and RAM read clocks 364.2 to 426.1 ps (skew 61.9 ps), the quads' registers 400.3 to 430.6 ps (19.7 ps within each quad)
+     - the top's registers and RAM read clocks 351.3 to 401.3 ps (skew 50.1 ps), the quads' registers 381.4 to 413.7 ps (22.9 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
      - east, mid-height
-     - 252.4 to 273.0 ps (skew 20.6 ps)
+     - 257.9 to 280.3 ps (skew 22.3 ps)
    * - ``pipe<k>_max_pclk``
      - 1.0 GHz, from the PHY
      - west, beside quad k
-     - ``pclk`` registers 257.9 to 281.4 ps in ``high`` and 385.4 to 408.9 ps in ``low`` (skew 23.2 ps)
+     - ``pclk`` registers 248.3 to 258.7 ps in ``high`` and 375.6 to 385.8 ps in ``low`` (skew 10.1 ps)
    * - ``scan_clk``
      - 100 MHz
      - east, mid-height
@@ -255,16 +255,16 @@ The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
 ``core_clk`` across the levels. The top's tree reaches each quad's
 ``core_clk`` pin early by about that quad's own insertion, so that the
 quads' registers stand level with the top's. Across both levels the ``core_clk``
-registers spread over 66.3 ps at SS and 34.6 ps at FF. The top's own
-``core_clk`` sinks spread over 61.9 ps at SS, over the 60 ps, because the
-RAMs' read clock pins stand behind their gates. Its registers alone spread
-over 48.2 ps (364.2 to 412.4 ps).
+registers spread over 62.4 ps at SS and 35.1 ps at FF. The top's own
+``core_clk`` sinks, the RAMs' read clock pins behind their gates included,
+spread over 50.1 ps at SS. The earliest are the AHB-Lite input registers, on
+a leaf of their own 21.3 ps before the mean arrival.
 
 The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
 from the mean arrival of the clock at the top's own registers, not from the
 clock port. The chip's registers on the other side of those ports must
-therefore be clocked level with that mean, which lies between 368.5 and
-433.0 ps after the ``core_clk`` port and between 263.1 and 285.5 ps after the
+therefore be clocked level with that mean, which lies between 351.3 and
+401.3 ps after the ``core_clk`` port and between 257.9 and 280.3 ps after the
 ``fabric_clk`` port at SS. Each budget is the time spent outside the block:
 250 ps at ``ll_*``, 460 ps at ``ahb_*`` and 375 ps at ``fab_*``.
 
@@ -328,7 +328,7 @@ Scan
      - 40 each
      - one bit for each chain
 
-The chains, as stitched in the routed netlists of layout G (runs/21):
+The chains, as stitched in the routed netlists of layout H (runs/22):
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +337,11 @@ The chains, as stitched in the routed netlists of layout G (runs/21):
      - flops per chain
      - lockup latches
    * - 8k to 8k+7, quad k
-     - 2,048 or 2,049
+     - 2,061 or 2,062
      - 3 in each quad
    * - 32 to 39, the top
-     - 1,304 or 1,305
-     - 16
+     - 1,309 or 1,310
+     - 22
 
 A full load takes 2,049 shift cycles, 20.5 us at 100 MHz. Each quad's
 ``scan_clk`` pin is driven from the top's ``core_clk`` root, which carries

@@ -2,7 +2,7 @@ PIPE pins of the top
 ====================
 
 Written by ``scripts/phy_view.py`` (``make phy-view``) from the DEF of ``lsp_top``,
-whose pins section has the SHA-256 digest ``a82876cfa513068c``. The same target writes
+whose pins section has the SHA-256 digest ``35789dd684723aed``. The same target writes
 every pin with its position into ``pipe_pins.csv`` in its output folder.
 
 Every PIPE pin is a 0.084 by 0.024 um shape on M4 at the west edge (x = 0.000 um).
