@@ -178,8 +178,8 @@ top's PIPE nets run straight from each port to its quad's pin. In ``shift``
 the block does not use ``max_pclk``.
 
 The block guarantees TX lane-to-lane skew across quads of at most two
-``pclk`` periods (2 ns in ``high``, 4 ns in ``low``). The bench measured 871
-ps with the quad phases of its skew run (bench of runs/21). The PHY's own TX skew
+``pclk`` periods (2 ns in ``high``, 4 ns in ``low``). The bench measured 765
+ps with the quad phases of its skew run (bench of runs/22). The PHY's own TX skew
 adds to this, and the sum must stay within what the partner can deskew. On RX
 the block deskews up to the lane-to-lane skew allowance of the PCIe Base
 Specification at each rate.
@@ -379,13 +379,13 @@ own drop down to the feed points is outside this budget.
      - top
      - run
    * - drop on ``VDD`` / ``VSS``
-     - 0.40% / 0.37% (passes 0.6%)
-     - 1.85% / 1.91% with 1.5 mW in each RAM (passes 2.4%)
-     - sign-off runs of layout G, runs/21
+     - 0.39% / 0.41% (passes 0.6%)
+     - 1.79% / 1.84% with 1.5 mW in each RAM (passes 2.4%)
+     - sign-off runs of layout H, runs/22
    * - power on the workload, TT
-     - 49.5 mW
-     - 276.1 mW: 52.1 mW in the top's own cells, 26.1 mW in the RAMs with 1.5 mW added to each, and 49.5 mW in each quad
-     - sign-off runs of layout G, runs/21
+     - 47.8 mW
+     - 267.4 mW: 50.1 mW in the top's own cells, 26.0 mW in the RAMs with 1.5 mW added to each, and 47.8 mW in each quad
+     - sign-off runs of layout H, runs/22
 
 The top's figures are estimates. In the workload aligned lanes pass through
 the deskew's bypass registers and no RAM clock toggles, so sign-off adds the

@@ -476,3 +476,48 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 22_layout_h (first layout of the new RTL, layout G's clock stage)
+     - top
+     - routed, slack check only
+     - -52.9 (sign-off; flow -54.2), -0.2 at TT
+     - -1,616 (sign-off)
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 22_layout_h (ICGx6p67 read gates, x2 AHB-Lite gates)
+     - top
+     - routed, slack check only
+     - -66.6 (sign-off; flow -62.1), -8.1 at TT
+     - -2,190 (sign-off)
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 22_layout_h (BUFx8 AHB-Lite leaf)
+     - top
+     - routed, slack check only
+     - -55.3 (sign-off; flow -52.2), -2.4 at TT
+     - -1,229 (sign-off)
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 22_layout_h (layout H, clean checkout of ``08d0077``)
+     - quad
+     - signoff run from a clean checkout, SIGNOFF OPEN (mutants)
+     - +18.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 22_layout_h (layout H, clean checkout of ``08d0077``)
+     - top
+     - signoff run from a clean checkout, SIGNOFF OPEN
+     - -49.1 (sign-off; flow -44.5), met at TT
+     - -1,251 (sign-off)
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 129,884 (core)

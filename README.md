@@ -8,64 +8,58 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_route_layout_g.png" height="320" alt="top level routed, layout G"> <img src="runs/pictures/lsp_quad_route_layout_g.png" height="220" alt="quad routed, layout G">
+<img src="runs/pictures/lsp_top_route_layout_h.png" height="320" alt="top level routed, layout H"> <img src="runs/pictures/lsp_quad_route_layout_h.png" height="220" alt="quad routed, layout H">
 
-**Layout G. Neither level is signed off.** Layout G carries the mends of six
-more defects at the block's ports (runs/21): two hangs of the RX drain, a
-change to the rate in force that never ended, two faults of the alignment
-window and its retry, and TX training sets without the DC Balance Symbols of
-the Base Specification. Each has a check in the bench that fails on layout
-F's RTL. Both levels were laid out again and signed off from a clean checkout
-of commit `13b63f1`, which rebuilt both final DEF files bit for bit (runs/21).
-The quad's whole run ends `SIGNOFF OPEN`: 25 checks pass, mutants now 26 of
-30, and it is open only on its gate-level runs. The top's whole run ends
-`SIGNOFF OPEN`: 24 checks pass, among them DRC, LVS, placement, IR drop,
-power, bench, mutants, coverage, clocks, constraints and exceptions, and hold
-at every corner in all three modes; its levels check reads the quad's OPEN
-verdict. At both levels the gate-level runs fail the skew run's case at
-2.5 GT/s with lanes 8 to 15 late and SKP sets of different lengths after the
-framing set, from some random starts: the alignment window cannot tell lanes
-one set apart there, a limit of the design that the bench found and that is
-listed, not mended. The top also misses setup on the AHB-Lite inputs alone
-and counts the PIPE ports at the quads' abstracts as unbuffered (a `tool:`
-row). Every miss is listed below and in `signoff/pending`.
+**Layout H. Neither level is signed off.** Layout H carries the mends of five
+more defects at the block's ports (runs/22): lanes that aligned on sets of the
+old stream or the old rate after the re-arm, an EIOS that counted for the next
+drain, a core reset that left one quad at another rate, lanes released one
+set apart at 2.5 GT/s, and a TX DC balance cut at 255. Each has a check in the
+bench that fails on layout G's RTL. The top's clock stage was changed too: its
+`core_clk` skew is back within 60 ps and the AHB-Lite inputs' setup is back
+past layout D's figures. Both levels were laid out again and signed off from a
+clean checkout of commit `08d0077`, which rebuilt both final DEF files bit for
+bit (runs/22). The quad's whole run ends `SIGNOFF OPEN`: 25 checks pass,
+gate-level runs included, and it is open only on mutants, 25 of 30 caught
+against 26, whose five survivors could not be shown at the block's ports. The
+top's whole run ends `SIGNOFF OPEN`: 25 checks pass, among them DRC, LVS, placement, IR drop, power, bench, gate-level runs, mutants, coverage, clocks (port skew 26.5 ps of 31.25 on `core_clk`), constraints and exceptions, and hold at every corner in all three modes. It is open on the AHB-Lite inputs' setup at SS alone (-49.1 ps), on the port-buffer rule at the quads' abstracts (a `tool:` row), and on levels, which reads the quad's OPEN verdict. Every miss is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` that made them. Both levels are layout
-G of commit `13b63f1` (runs/21); the commits after it change the pending
-list's wording, the layout check's own rows and documents, not the design or
-the layout. The RAM has a typical view only, so every top figure through a
-RAM, IR drop and power included, is an estimate.
+H of commit `08d0077` (runs/22); the commits after it change documents and
+the run record, not the design or the layout. The RAM has a typical view
+only, so every top figure through a RAM, IR drop and power included, is an
+estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; gate-level runs open | runs/21 |
-| quad die area | at most 20,450 um2 | 20,370 um2 | runs/21 |
-| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 81,782 / 94,838 | runs/21 |
-| quad sign-off slack, 3 modes, 3 corners | all pass | setup +15.3 ps, hold +7.5 ps | runs/21 |
-| quad skew per domain, SS (flow) | at most 60 ps | 23.3 ps (`max_pclk`) | runs/21 |
-| quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 407.8 / 259.5 ps | runs/21 |
-| quad IR drop | at most 0.6% | 0.40% | runs/21 |
-| quad SLVT share | at most 35% | 20.0% | runs/21 |
+| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; mutants open | runs/22 |
+| quad die area | at most 20,450 um2 | 20,370 um2 | runs/22 |
+| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 81,069 / 93,957 | runs/22 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +18.0 ps, hold +7.5 ps | runs/22 |
+| quad skew per domain, SS (flow) | at most 60 ps | 23.6 ps (`max_pclk`) | runs/22 |
+| quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 385.1 / 241.7 ps | runs/22 |
+| quad IR drop, VDD / VSS | at most 0.6% | 0.39% / 0.41% | runs/22 |
+| quad SLVT share | at most 35% | 13.9% | runs/22 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/18 |
-| top sign-off | SIGNOFF PASS | OPEN, 24 checks pass; open slack (AHB-Lite setup), gate-level runs, port buffers (`tool:`), levels (the quad is open) | runs/21 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -72.7 (flow -74.8, AHB-Lite inputs alone; -8.1 at TT on 9) / flow +199.2 ps | runs/21 |
-| top hold WNS, FF, functional / shift | 0 ps | sign-off +0.0 (on `pipe<k>_tx_data[179]`) / +7.3 ps (flow -1.0 on one PIPE output of each quad, +7.7 elsewhere / +6.3) | runs/21 |
-| top router DRC / sign-off DRC | 0 | 0 / pass | runs/21 |
-| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | **61.9** / 20.6 ps | runs/21 |
-| top insertion `core_clk`, SS (flow) | 650 ps | 426.1 ps | runs/21 |
-| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.85% / 1.91% | runs/21 |
-| block power on the workload, TT (sign-off) | none set | 276.1 mW, with each quad's 49.5 mW from its own run | runs/21 |
-| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 272.4 ps of 320 ps (`_60205_/A`) | runs/21 |
-| top SLVT share | at most 35% | 27.2% | runs/21 |
-| TX crossbar reversal paths, SS (flow) | 0 ps | +37.0 ps | runs/21 |
-| RX latency | at most 16 cycles | 15.1 | bench, latency run, runs/21 |
-| RX and TX bytes per cycle | at least 79 | 79.83 and 79.77 | bench, workload run, runs/21 |
-| rate change resume, 8 to 64 / 64 to 8 GT/s | at most 64 cycles | 16.5 / 47.3 (RTL) | bench, workload run, runs/21 |
-| bench runs passing | 12 of 12 | 12 of 12 (RTL); skew run fails at gate level from some starts | sign-off, runs/21 |
-| mutants caught, top / quad | at least 85% | 27 of 30 / 26 of 30 | sign-off, runs/21 |
-| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 33.1 minutes on 8 cores beside the top's sign-off (commit `4496352`); 25.0 minutes on 15 cores in runs/20 | runs/21 |
+| top sign-off | SIGNOFF PASS | OPEN, 25 checks pass; open slack (AHB-Lite setup at SS), port buffers (`tool:`), levels (the quad is open) | runs/22 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -49.1 ps (flow -44.5, AHB-Lite inputs alone; met at TT) / flow +99.5 ps | runs/22 |
+| top hold WNS, FF, functional / shift | 0 ps | sign-off +4.9 ps, worst of all three modes / flow +7.3 ps in shift | runs/22 |
+| top router DRC / sign-off DRC | 0 | 0 / pass | runs/22 |
+| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | 50.1 / 22.3 ps | runs/22 |
+| top insertion `core_clk`, SS (flow) | 650 ps | 401.3 ps | runs/22 |
+| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.79% / 1.84% | runs/22 |
+| block power on the workload, TT (sign-off) | none set | 267.4 mW: 50.1 mW in the top's own cells, 26.0 mW in the RAMs with 1.5 mW added to each, and 47.8 mW in each quad from its own run | runs/22 |
+| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 289.4 ps of 320 ps (`remap30556/A2`) | runs/22 |
+| top SLVT share | at most 35% | 23.9% | runs/22 |
+| RX latency | at most 16 cycles | 15.1 | bench, latency run, runs/22 |
+| RX and TX bytes per cycle | at least 79 | 79.83 and 79.77 | bench, workload run, runs/22 |
+| rate change resume, 64 to 8 GT/s | at most 64 cycles | 47.3 (RTL) | bench, workload run, runs/22 |
+| bench runs passing | 12 of 12 | 12 of 12, on the RTL and on both levels' netlists | sign-off, runs/22 |
+| mutants caught, top / quad | at least 85% | 27 of 30 / **25 of 30** | sign-off, runs/22 |
+| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 46.0 minutes on 8 cores beside the quad's sign-off (commit `c8ae5a1`); 25.0 minutes on 15 cores in runs/20 | runs/22 |
 
 ## What is closed and what is open
 
@@ -87,50 +81,57 @@ Closed:
   EIOS has arrived and discards what is left; ordered sets are scrambled by
   the PCIe Base Specification's rules; at 2.5 GT/s the lanes frame on TS1
   and TS2 as well as on EIEOS.
-* A lane that frames on the partner's first set at a new rate before the
-  search starts in step 5 makes the deskew begin its search with a retry, so
-  the start no longer waits for a link-layer request when every lane has done
-  so; the rates run shows it with a change whose opening EIEOS leaves the PHY
-  with `phy_status` (runs/20).
 * Six more defects at the ports mended, each with a check in the bench that
   fails on layout F's RTL (runs/21): the RX drain ends when lanes are out of
   step after a lost lock or an overflow, discarding the words that can no
   longer leave in order; once every EIOS is in, the stall allowance runs
-  out, so a link layer that stalls as allowed must take the rest; every lane
-  frames again after the RX drain, so a change to the rate in force with
-  locked lanes ends; a lane frames only on a set it took whole; the window's
-  expiry yields to a release in the same cycle; TX sends the DC Balance
-  Symbols of TS1 and TS2 at 128b/130b.
+  out, so a link layer that stalls as allowed must take the rest; a change to
+  the rate in force with locked lanes ends; a lane frames only on a set it
+  took whole; the window's expiry yields to a release in the same cycle; TX
+  sends the DC Balance Symbols of TS1 and TS2 at 128b/130b.
+* Five more defects at the ports mended, each with a check in the bench that
+  fails on layout G's RTL (runs/22): the re-arm now comes when RX runs again
+  and every mark made before it is dropped, so lanes align only on a set
+  received whole at the new rate after step 5 began; an EIOS counts for a
+  drain only once it follows the lane's framing set; a quad whose go a core
+  reset cuts short changes back, so every quad keeps one rate; the alignment
+  window times the word that ends each framing set, so SKP sets after it no
+  longer count, and at 2.5 GT/s with 18 ns of skew and SKP sets of one and
+  five SKP lanes start on one set, at RTL and at gate level; the TX DC balance
+  runs to 511 either way.
+* The top's `core_clk` skew: 50.1 ps at SS in the flow (61.9 ps on layout G).
+  The RAM read gates are ICGx6p67, and the AHB-Lite inputs' own leaf takes the
+  fastest buffer that keeps the tree within bounds (runs/22).
+* The AHB-Lite inputs' setup is back past layout D's figures (-63.5 ps at SS
+  and -1.7 ps at TT in sign-off): -49.1 ps at SS, met at TT (runs/22).
 * The TX crossbar's first registers stand in an 18 um band across the middle
-  of the logic column, so that every path to either of their output registers,
-  reversed or not, is at most half the column long; the crossing meets by
-  53.1 ps in the flow on layout F, where it had met or missed by placement in
-  layouts C to E (runs/20).
+  of the logic column, so that every path to either of their output
+  registers, reversed or not, is at most half the column long (runs/20).
 * In shift the fabric tree is brought near the mean arrival of both trees by
   delay buffers on its test mux's `scan_clk` input, so that hold repair no
-  longer costs the south feed-through outputs their setup in high; the
-  functional modes are unchanged (runs/20).
+  longer costs the south feed-through outputs their setup in high (runs/20).
 * The top's routed setup repair keeps 10 ps in hand for the long wires that
   sign-off reads slower than the flow (runs/20).
 * The alignment window swept at every rate: Gen1 and Gen2 in runs/19, Gen3 to
   Gen6 with 17,280 core resets in runs/20, each aligned, with one retry at
-  most.
+  most (the window then timed the marked word; not swept again on layout H).
 * The layout check holds blocks to the grid of their pins' tracks, and
   reports overlapping regions and members outside their region; its own
-  cases pass 18 of 18 (runs/20).
+  cases pass (runs/20).
 * `make views` and `make phy-view` built every hand-off view and the PHY view
-  from layout G (runs/21).
+  from layout H (runs/22).
 * The quad from RTL to GDS at its outline of RTL freeze, its views written
-  one corner a session from the routed layout (runs/21).
+  one corner a session from the routed layout (runs/22).
 * The top's layout to GDS with no router violation, equivalent to the RTL,
   with every scan chain shifting, meeting hold at every corner in all three
   modes and setup outside the AHB-Lite inputs, with sign-off's DRC and
-  placement checks passing (runs/21).
+  placement checks passing (runs/22).
 * The top's IR drop is taken with 1.5 mW in each RAM, the requirements'
   assumption, added by sign-off's power table to the workload's (runs/19).
 * Each row of `signoff/pending` is keyed by the sign-off items that fail,
   and the layout check passes a slack finding under a row only within the
-  row's bound of endpoints and worst slack (runs/19).
+  row's bound of endpoints and worst slack (runs/19); flow-only findings
+  stand in `flow/layout_pending` (runs/21).
 * The feed-through's rank registers stand in their bits' columns with their
   inverters and port buffers, so that its held M7 wires run straight over the
   quads (runs/18).
@@ -142,7 +143,7 @@ Closed:
   slew that sign-off reads there (runs/16).
 * `scan_mode` reaches each quad from a planned driver beside its pin.
 * `make signoff` from a clean checkout rebuilds both levels bit for bit and
-  runs both whole sign-offs (runs/19).
+  runs both whole sign-offs (runs/22).
 * Each session of the routed ECO routes again any net that the wiring check
   finds with a ring or an open, which the router does not count as a
   violation (runs/17).
@@ -158,62 +159,56 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
-* CI on a clean clone: 24 of 24 steps in 33.1 minutes on 8 cores beside the top's sign-off (commit `4496352`); 25.0 minutes on 15 cores in runs/20 (runs/21).
-* The RTL is frozen at commit `0afa9b4`.
+* CI on a clean clone: 24 of 24 steps in 46.0 minutes on 8 cores beside the
+  quad's sign-off (commit `c8ae5a1`, both final DEF files byte-equal to the
+  signed-off ones); 25.0 minutes on 15 cores in runs/20 (runs/22).
+* The RTL is frozen at commit `d082cab`.
 
 Open:
 
-* The alignment window at 2.5 GT/s with SKP ordered sets of different
-  lengths right after the framing set. With lanes 8 to 15 about 18 ns late
-  and one SKP on lanes 0 to 7 against four on lanes 8 to 15, lanes on one set
-  take their marks about 59 cycles apart, more than W (50), and lanes one set
-  apart about 44, so the window cannot tell them apart. The skew run's case
-  passes on the RTL, whose timing releases on one set, but at gate level
-  from some random starts the search retries without end, and on a first
-  layout of the same RTL it released lanes one set apart (runs/21). The mend
-  would time each lane's mark before the SKP set; it was not made. The gate-
-  level runs of both levels are open on this case alone.
-* The top's `core_clk` setup on the 48 AHB-Lite input registers:
-  -72.7 ps at SS on 48, and -8.1 ps at TT on 9 of them, in sign-off (-74.8 ps in the flow;
-  layout F read -69.8 and -10.3 ps). Their 460 ps budget counts from the
-  mean clock arrival with the 5% derates over the whole insertion and no
-  common-path credit, and hold against that arrival at FF takes buffers that
-  cost about twice their delay at SS; the routed ECO holds them to 10 ps at
-  FF. Four attempts are recorded in runs/13 and runs/17; the fourth, a leaf
-  of their own 63 ps before the mean, met them in the flow but broke
-  sign-off's 31.25 ps port-skew bar and the specification's 60 ps skew, and
-  missed hold on 279 inputs at FF.
-* The top's `core_clk` skew in the flow, 61.9 ps against 60 ps: the RAMs'
-  read clock pins behind their gates arrive up to 13.7 ps after the latest
-  register (runs/21).
-* Hold at FF on one TX data output of each quad against the forwarded
-  clock: -1.0 ps in the flow's extraction, +0.0 ps and met in sign-off's. The
-  quad holds its PIPE outputs to 10 ps at its own ports, and the top's wires
-  to its ports take that margin; the layout check lists it from
-  `flow/layout_pending` (runs/21).
+* The top's `core_clk` setup on the 48 AHB-Lite input registers at SS:
+  -49.1 ps in sign-off (-44.5 ps in the flow; met at TT). Their 460 ps
+  budget counts from the mean clock arrival with the 5% derates over the
+  whole insertion and no common-path credit, and hold against that arrival
+  at FF takes buffers that cost about twice their delay at SS. Their leaf
+  stands as far before the mean as the 60 ps skew limit allows (runs/22);
+  earlier attempts are in runs/13 and runs/17.
+* The flow's extraction reads 27 AHB-Lite outputs at up to -21.7 ps at SS,
+  which sign-off's meets; the layout check lists them from
+  `flow/layout_pending` (runs/22).
+* The quad's mutants: 25 of 30 caught against the bar of 26. Each survivor
+  was traced: a descrambler mask that needs SKP bytes in the RX stream, the
+  TX gearbox's placement of a word with no bytes, the reset value of one
+  lane-active bit, bit 4 of a TX FIFO level that the room limit never lets
+  the FIFO reach, and lane 3's RX FIFO read side kept out of a PIPE reset,
+  whose stale words are never popped (a lane several words behind the others
+  was not tried). None was shown at the ports, and the design and the draw
+  were not changed (runs/22).
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
-  row.
-* The alignment window's margins at 2.5 and 5 GT/s are thin (about 10 and 7
-  core cycles), and framing sets closer than 3, 6, 10 and 20 blocks at Gen3 to
-  Gen6 are not told apart (runs/19). The sweeps ran in a scratch copy of the
-  bench, with the partner's framing sets 33 blocks apart at Gen3 to Gen6 and
-  no PPM offset (runs/20).
-* The bench's checks of the new defects are narrow in places (runs/21): a
-  lane that loses lock comes back on a block start only; the drain after
-  SKP sets of different lengths on one lane is not run; the change to the
-  rate in force keeps the lanes locked with nothing sent rather than with
-  training sets; a set that loses its head in a retry is shown at 5 GT/s
-  only, not at 2.5 GT/s with a TS1 nor at 128b/130b; and the DC balance's
-  reset at an EIEOS after a data block is never reached. Both alignment
-  cases sit in narrow timing windows.
-* The bench's twelve runs take about 40 to 48 s together on a loaded
+  row, tried again with signoff 1.6d on layout H.
+* The new checks are narrow in places (runs/22): the stale-mark case of the
+  re-arm fails on layout G's RTL at one placement of the partner's training
+  (a 4 ns window) and the link-down case at two of three; the core-reset
+  sweep takes fixed offsets from the ports, which an RTL change of more than
+  two cycles would move off the go; the window's case at 2.5 GT/s runs at one
+  placement; the DC balance's swing stays below 511, so saturation itself is
+  not reached; the link-down variant of the late EIOS is not run. A mutant
+  of the gearbox's re-arm count compare survives in the top's control draw,
+  so no check shows a frame end written before a re-arm being taken.
+* The window holds for skew measured at the framing set's end; SKP ordered
+  sets that the PHYs' elastic buffers deliver with different lengths before
+  the framing set shift a lane's stream and count as skew. The margins at
+  2.5 and 5 GT/s are thin (about 10 and 7 core cycles), and framing sets
+  closer than 3, 6, 10 and 20 blocks at Gen3 to Gen6 are not told apart
+  (runs/19).
+* The bench's twelve runs take about 42 to 44 s together on a loaded
   machine, over the 40 s that sign-off asks for its gate-level and mutant
-  repeats.
+  repeats; two 4,096-cycle drains of the EIOS check cost most of the new time.
 * One of the rate-change trace runs fails at 3 ns, before any traffic, from a
   random start in which a reset synchronizer sees no edge (runs/10); the
-  trace was not run again on layout G.
+  trace was not run again on layout H.
 
 ## Running it
 
