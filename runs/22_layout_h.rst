@@ -273,7 +273,9 @@ CI
 CI with an empty home folder on a clean clone of ``c8ae5a1`` (main with the
 pending lists and documents of layout H, the design and layout of
 ``08d0077``) passed 24 of 24 steps in 2,757 s on 8 cores beside the quad's
-sign-off, and built both final DEF files byte-equal to those signed off.
+sign-off, and built both final DEF files byte-equal to those signed off. On
+a clean clone of ``c9f9167`` (this record's commit) it passed 24 of 24 in
+1,570 s on 15 cores, with the same DEF files.
 
 Not run or open
 ---------------

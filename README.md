@@ -59,7 +59,7 @@ estimate.
 | rate change resume, 64 to 8 GT/s | at most 64 cycles | 47.3 (RTL) | bench, workload run, runs/22 |
 | bench runs passing | 12 of 12 | 12 of 12, on the RTL and on both levels' netlists | sign-off, runs/22 |
 | mutants caught, top / quad | at least 85% | 27 of 30 / **25 of 30** | sign-off, runs/22 |
-| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 46.0 minutes on 8 cores beside the quad's sign-off (commit `c8ae5a1`); 25.0 minutes on 15 cores in runs/20 | runs/22 |
+| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 26.2 minutes on 15 cores (commit `c9f9167`); 46.0 minutes on 8 cores beside the quad's sign-off (`c8ae5a1`) | runs/22 |
 
 ## What is closed and what is open
 
@@ -159,9 +159,10 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
-* CI on a clean clone: 24 of 24 steps in 46.0 minutes on 8 cores beside the
-  quad's sign-off (commit `c8ae5a1`, both final DEF files byte-equal to the
-  signed-off ones); 25.0 minutes on 15 cores in runs/20 (runs/22).
+* CI on a clean clone: 24 of 24 steps in 26.2 minutes on 15 cores (commit
+  `c9f9167`) and in 46.0 minutes on 8 cores beside the quad's sign-off
+  (`c8ae5a1`), both building final DEF files byte-equal to the signed-off
+  ones (runs/22).
 * The RTL is frozen at commit `d082cab`.
 
 Open:
