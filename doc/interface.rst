@@ -209,7 +209,8 @@ At 128b/130b each TX lane keeps the running DC balance of the TS1 and TS2
 bits it sends and replaces symbols 14 and 15 with DC Balance Symbols by the
 Base Specification's rule. The balance is cleared while TX is stopped, which
 is when the lanes are in electrical idle, and by an EIEOS that follows a data
-block. The link layer sends the TS identifier in symbols 14 and 15 as usual.
+block, also where the block inserted a SKP ordered set between them. The link
+layer sends the TS identifier in symbols 14 and 15 as usual.
 In flit mode both symbols are scrambled like the others. RX descrambles
 symbols 14 and 15 in every case, so a partner's DC Balance Symbols reach
 ``ll_rx`` altered, and the link layer must identify a training set by
