@@ -157,11 +157,12 @@ $(3)/5_route.odb: $(3)/5_route.sha
 	@$$(call $(2)_report,5_route,high,FF)
 
 $(3)/final.sha: FORCE $(3)/5_route.odb
-	$$(call stamp,$$@,$(3)/5_route.def flow/$(1)/setup.tcl flow/final.tcl $(wildcard flow/$(1)/final_eco.tcl) $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF) $(RCX_RULES))
+	$$(call stamp,$$@,$(3)/5_route.def flow/$(1)/setup.tcl flow/final.tcl $(wildcard flow/$(1)/final_eco.tcl) $(wildcard flow/$(1)/final_tune.tcl) $(FLOW_COMMON) $(call sdc_files,$(1)) $(6) $(7) $(subst _SS,_FF,$(7)),$(FLOW_SETTINGS) $(LIB_FILES_FF) $(RCX_RULES))
 
 # Hold repair at the fast corner in each mode (shift too) and fill, then the timing of
 # each mode at each corner. A level with an ECO of its own runs it in high, low and
 # shift in place of the low session: it mends the last hold misses, legalizes and fills.
+# A level with a tuning script of its own runs it last, on the filled layout.
 $(3)/final.odb: $(3)/final.sha
 	@export MODE=high; $$(call $(2)_stage,final_high,flow/final.tcl)
 	@export MODE=shift; $$(call $(2)_stage,final_shift,flow/final.tcl)
@@ -169,6 +170,7 @@ $(3)/final.odb: $(3)/final.sha
 	@if [ -f flow/$(1)/final_eco.tcl ]; then export MODE=high; $$(call $(2)_stage,final_eco_high,flow/$(1)/final_eco.tcl); fi
 	@if [ -f flow/$(1)/final_eco.tcl ]; then export MODE=low; $$(call $(2)_stage,final_eco_low,flow/$(1)/final_eco.tcl); fi
 	@if [ -f flow/$(1)/final_eco.tcl ]; then export MODE=shift; $$(call $(2)_stage,final_eco_shift,flow/$(1)/final_eco.tcl); fi
+	@if [ -f flow/$(1)/final_tune.tcl ]; then export MODE=high; $$(call $(2)_stage,final_tune,flow/$(1)/final_tune.tcl); fi
 	@$$(call $(2)_report,final,high,SS)
 	@$$(call $(2)_report,final,low,SS)
 	@$$(call $(2)_report,final,high,FF)

@@ -111,9 +111,7 @@ set_propagated_clock [all_clocks]
 # paths from the port buffers take SLVT cells, the registers too, since the delay
 # that hold at FF needs costs least at SS in them and an SLVT flop sets up in half
 # the time. The cells are held, since hold repair would otherwise trade the flops
-# back to slower ones. The registers go on one leaf of their own, at the tap up
-# their branch that clocks them closest to ahb_lead before the mean arrival that
-# their budget counts from: hold at FF then needs fewer buffers.
+# back to slower ones.
 set fast 0
 set held {}
 foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -flat] {
@@ -133,6 +131,13 @@ foreach pin [get_fanout -from [get_ports -filter "direction == input" ahb_*] -fl
 }
 puts "AHB-Lite inputs: $fast cells on their paths taken to SLVT"
 
+# The registers go on a leaf of their own, driven through the buffers of
+# ahb_clock_chain from the net ahb_tap_levels up their branch of the tree. Hold at
+# FF and setup at SS both count from the mean arrival, and hold buffers cost about
+# twice their FF delay at SS, so the registers gain where their clock is early at
+# FF and not at SS. The tree's wires are as slow at FF as at SS, and RVT buffers
+# are about twice as fast at FF: tapped above the branch's last wires, a chain of
+# them clocks the registers near the mean at SS and before it at FF.
 set sinks {}
 set clock_pins {}
 set sum_x 0
@@ -145,77 +150,58 @@ foreach cell [ahb_input_registers] {
   incr sum_x [$box xMin]
   incr sum_y [$box yMin]
 }
-set leaf [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $ahb_leaf_cells 0]] clkbuf_ahb_inputs]
+set leaf_x [expr {$sum_x / [llength $sinks] / double($dbu)}]
+set leaf_y [expr {$sum_y / [llength $sinks] / double($dbu)}]
+set tap [[lindex $sinks 0] getNet]
+for {set level 1} {$level <= $ahb_tap_levels} {incr level} {
+  set driver ""
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "AHB-Lite inputs: the tree has fewer than $ahb_tap_levels levels above their leaf"
+  }
+  set tap [[$driver findITerm A] getNet]
+}
+# The chain starts beside the tap's driver, so that the tap's other sinks see one
+# more input pin and not the wire to the registers, and its buffers stand evenly
+# along the way to the leaf.
+set tap_driver ""
+foreach iterm [$tap getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tap_driver [$iterm getInst]
+  }
+}
+set box [$tap_driver getBBox]
+set chain_x [expr {[$box xMax] / double($dbu) + 1.0}]
+set chain_y [expr {[$box yMin] / double($dbu)}]
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $ahb_leaf_cell] clkbuf_ahb_inputs]
 set leaf_net [odb::dbNet_create $block clknet_ahb_inputs]
 $leaf_net setSigType CLOCK
-set tap [[lindex $sinks 0] getNet]
 foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $leaf_net
 }
 [$leaf findITerm Y] connect $leaf_net
-place_on_site $leaf [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]
+place_on_site $leaf $leaf_x $leaf_y
+set source $tap
+set step 0
+foreach cell $ahb_clock_chain {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_ahb_chain_$step]
+  set net [odb::dbNet_create $block clknet_ahb_chain_$step]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set along [expr {double($step) / [llength $ahb_clock_chain]}]
+  place_on_site $buffer [expr {$chain_x + $along * ($leaf_x - $chain_x)}] [expr {$chain_y + $along * ($leaf_y - $chain_y)}]
+  set source $net
+  incr step
+}
+[$leaf findITerm A] connect $source
 global_connect
-set best {}
-for {set level 1} {$level <= 4} {incr level} {
-  foreach iterm [$tap getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tap [[[$iterm getInst] findITerm A] getNet]
-      break
-    }
-  }
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect $tap
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival core_clk]
-  set total 0.0
-  foreach pin $clock_pins {
-    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-  }
-  set lead [expr {$mean - $total / [llength $sinks]}]
-  puts [format "AHB-Lite inputs: tap %d levels up at %s, %.1f ps before the mean" $level [$tap getName] $lead]
-  if {$best eq "" || abs($lead - $ahb_lead) < abs([lindex $best 0] - $ahb_lead)} {
-    set best [list $lead $tap $level]
-  }
-}
-lassign $best lead tap level
-[$leaf findITerm A] disconnect
-[$leaf findITerm A] connect $tap
-
-# The leaf is the tree's earliest sink, so it sets the skew against the latest one.
-# Its cell is the fastest that keeps that span within ahb_skew_cap at this stage's
-# estimate, which the routed tree has read up to 8 ps wider.
-set others {}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] eq "lsp_quad" || [lsearch -exact $clock_pins $pin] >= 0} {
-    continue
-  }
-  lappend others $pin
-}
-proc ahb_span {clock_pins others} {
-  set latest -1e9
-  foreach pin $others {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival < 1e6} {
-      set latest [expr {max($latest, $arrival)}]
-    }
-  }
-  set earliest 1e9
-  foreach pin $clock_pins {
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-  }
-  expr {$latest - $earliest}
-}
-foreach cell $ahb_leaf_cells {
-  $leaf swapMaster [[ord::get_db] findMaster $cell]
-  estimate_parasitics -placement
-  set span [ahb_span $clock_pins $others]
-  puts [format "AHB-Lite inputs: leaf %s, %.1f ps from the latest sink" $cell $span]
-  if {$span <= $ahb_skew_cap} {
-    break
-  }
-}
+estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk]
 set total 0.0
 foreach pin $clock_pins {
@@ -225,8 +211,8 @@ set lead [expr {$mean - $total / [llength $sinks]}]
 foreach inst $held {
   $inst setDoNotTouch 1
 }
-puts [format "AHB-Lite inputs: %d registers on a %s leaf tapped %d levels up, %.1f ps before the mean" \
-  [llength $sinks] $cell $level $lead]
+puts [format "AHB-Lite inputs: %d registers on a %s leaf after %d chain buffers from %s, %d levels up, %.1f ps before the mean" \
+  [llength $sinks] $ahb_leaf_cell [llength $ahb_clock_chain] [$tap getName] $ahb_tap_levels $lead]
 read_sdc $::env(SDC_HIGH)
 set_propagated_clock [all_clocks]
 

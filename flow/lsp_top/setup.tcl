@@ -63,11 +63,20 @@ set insertion_exclude {}
 
 # AHB-LITE INPUTS
 # Their 460 ps budget counts from the mean clock arrival, with the derates over the
-# whole insertion and no common-path credit: about 33 ps of setup at SS and 21 ps of
-# hold at FF. Each picosecond of hold buffering at FF costs about two at SS.
-set ahb_lead 15.0
-set ahb_leaf_cells {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-set ahb_skew_cap 50.0
+# whole insertion and no common-path credit. The tree's long wires are as slow at
+# FF as at SS, while its buffers are about 1.5 times faster at FF: on layout H the
+# registers' leaf, last of a wire-heavy branch, stood 26.5 ps before the mean at SS
+# and only 15.4 ps before it at FF, where their hold counts, and each picosecond of
+# hold buffering at FF costs about two of setup at SS. Their leaf is now driven
+# through two RVT buffers, evenly spaced, from the net five levels above the tree's
+# leaf buffer. Of 96 leaves estimated on layout H's tree at SS, TT and FF (taps one
+# to three levels higher, one or two RVT or LVT buffers, leaves of SLVT, LVT and
+# RVT), this one scored best on setup lead at SS less 2.3 times the lead at FF,
+# with the registers within 20 ps of the mean at SS and its slew at TT under 30 ps
+# (runs/23).
+set ahb_tap_levels 5
+set ahb_clock_chain {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set ahb_leaf_cell BUFx12_ASAP7_75t_SL
 set ahb_hold_margin 0
 
 # ROUTING
