@@ -50,7 +50,7 @@ with the views as the behavioural side of the PHY view.
 Floorplan and pins
 ------------------
 
-The pins are placed as follows in the routed DEF of layout H (runs/22), where
+The pins are placed as follows in the routed DEF of layout I (runs/23), where
 they have stood since runs/09. Positions are in um from the south-west corner.
 
 .. list-table::
@@ -224,7 +224,7 @@ fabric root ``scan_clk`` passes two delay buffers ahead of the mux, which no
 functional clock passes, so that in shift the fabric tree stands near the
 mean arrival of both trees, from which the ports' shift budgets count. The figures
 below come from the flat clock report (``make clock-report-top``), run for
-these notes on the routed layouts of layout H (runs/22), at SS.
+these notes on the routed layouts of layout I (runs/23), at SS.
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +236,11 @@ these notes on the routed layouts of layout H (runs/22), at SS.
    * - ``core_clk``
      - 1.6 GHz, from the SoC PLL
      - east, mid-height
-     - the top's registers and RAM read clocks 351.3 to 401.3 ps (skew 50.1 ps), the quads' registers 381.4 to 413.7 ps (22.9 ps within each quad)
+     - the top's registers and RAM read clocks 366.2 to 399.7 ps (skew 33.5 ps), the quads' registers 381.3 to 412.3 ps (22.9 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
      - east, mid-height
-     - 257.9 to 280.3 ps (skew 22.3 ps)
+     - 258.0 to 279.3 ps (skew 21.2 ps)
    * - ``pipe<k>_max_pclk``
      - 1.0 GHz, from the PHY
      - west, beside quad k
@@ -255,16 +255,17 @@ The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
 ``core_clk`` across the levels. The top's tree reaches each quad's
 ``core_clk`` pin early by about that quad's own insertion, so that the
 quads' registers stand level with the top's. Across both levels the ``core_clk``
-registers spread over 62.4 ps at SS and 35.1 ps at FF. The top's own
+registers spread over 46.2 ps at SS and 46.3 ps at FF. The top's own
 ``core_clk`` sinks, the RAMs' read clock pins behind their gates included,
-spread over 50.1 ps at SS. The earliest are the AHB-Lite input registers, on
-a leaf of their own 21.3 ps before the mean arrival.
+spread over 33.5 ps at SS. The AHB-Lite input registers stand on a leaf of
+their own, driven through two RVT buffers from high up the tree, near the
+mean arrival at SS and before it at FF.
 
 The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
 from the mean arrival of the clock at the top's own registers, not from the
 clock port. The chip's registers on the other side of those ports must
-therefore be clocked level with that mean, which lies between 351.3 and
-401.3 ps after the ``core_clk`` port and between 257.9 and 280.3 ps after the
+therefore be clocked level with that mean, which lies between 366.2 and
+399.7 ps after the ``core_clk`` port and between 258.0 and 279.3 ps after the
 ``fabric_clk`` port at SS. Each budget is the time spent outside the block:
 250 ps at ``ll_*``, 460 ps at ``ahb_*`` and 375 ps at ``fab_*``.
 
@@ -328,7 +329,7 @@ Scan
      - 40 each
      - one bit for each chain
 
-The chains, as stitched in the routed netlists of layout H (runs/22):
+The chains, as stitched in the routed netlists of layout I (runs/23):
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +382,11 @@ own drop down to the feed points is outside this budget.
    * - drop on ``VDD`` / ``VSS``
      - 0.39% / 0.41% (passes 0.6%)
      - 1.79% / 1.84% with 1.5 mW in each RAM (passes 2.4%)
-     - sign-off runs of layout H, runs/22
+     - sign-off runs of layout I, runs/23
    * - power on the workload, TT
      - 47.8 mW
-     - 267.4 mW: 50.1 mW in the top's own cells, 26.0 mW in the RAMs with 1.5 mW added to each, and 47.8 mW in each quad
-     - sign-off runs of layout H, runs/22
+     - 267.9 mW: 50.7 mW in the top's own cells, 26.0 mW in the RAMs with 1.5 mW added to each, and 47.8 mW in each quad
+     - sign-off runs of layout I, runs/23
 
 The top's figures are estimates. In the workload aligned lanes pass through
 the deskew's bypass registers and no RAM clock toggles, so sign-off adds the

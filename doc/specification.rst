@@ -1147,12 +1147,12 @@ their drops add. The first cut gave 1.0% to the quad and 2.0% to the top. At
 RTL freeze the shares became 0.6% in the quad, from its M5 pins to its
 cells, and 2.4% in the top, from the M9 points to the quads' pins, the RAMs
 and its own cells. The routed quad drops 0.39% on ``VDD`` and 0.41% on
-``VSS`` (layout H, runs/22), so 0.6% leaves it a margin of 0.2%, and the
+``VSS`` (layouts H and I, runs/23), so 0.6% leaves it a margin of 0.2%, and the
 rest goes to the top. The top dropped 4.34% on ``VDD`` and 4.03% on ``VSS`` in its
 sign-off run of runs/09, half of it on the thin M9 straps between the feed
 points and much of the rest on the quads' M5 pins. With M8 and M9 half
 covered and the M6 straps aligned over each quad's pins it drops 1.79% and
-1.84% with 1.5 mW in each RAM (layout H, runs/22). M8 and M9 carry no signals.
+1.84% with 1.5 mW in each RAM (layout I, runs/23). M8 and M9 carry no signals.
 
 The requirement assumes 1.5 mW per RAM. The kit's RAM view charges about
 1.35 pJ on each edge of both clock pins, which gives 2 x 2 x 1.35 pJ x 1.6

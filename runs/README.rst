@@ -521,3 +521,30 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 23_layout_i (AHB-Lite leaf behind two RVT buffers, before the routed tuning)
+     - top
+     - routed, slack check only
+     - -20.4 (sign-off; flow -26.0)
+     - -112 (sign-off)
+     - +10.0 (flow); -4.8 at SS (sign-off)
+     - 0
+     - 0
+     - 129,884 (core)
+   * - 23_layout_i (layout I, clean checkout of ``242d3fb``)
+     - quad
+     - signoff run from a clean checkout, SIGNOFF OPEN (mutants)
+     - +18.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 23_layout_i (layout I, clean checkout of ``242d3fb``)
+     - top
+     - signoff run from a clean checkout, SIGNOFF OPEN
+     - -25.5 (sign-off; flow -28.8), +9.6 at TT
+     - -70 (sign-off)
+     - +6.3 (sign-off); +2.8 at SS
+     - 0
+     - 0
+     - 129,884 (core)

@@ -8,58 +8,65 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_route_layout_h.png" height="320" alt="top level routed, layout H"> <img src="runs/pictures/lsp_quad_route_layout_h.png" height="220" alt="quad routed, layout H">
+<img src="runs/pictures/lsp_top_route_layout_i.png" height="320" alt="top level routed, layout I"> <img src="runs/pictures/lsp_quad_route_layout_h.png" height="220" alt="quad routed, layout H">
 
-**Layout H. Neither level is signed off.** Layout H carries the mends of five
-more defects at the block's ports (runs/22): lanes that aligned on sets of the
-old stream or the old rate after the re-arm, an EIOS that counted for the next
-drain, a core reset that left one quad at another rate, lanes released one
-set apart at 2.5 GT/s, and a TX DC balance cut at 255. Each has a check in the
-bench that fails on layout G's RTL. The top's clock stage was changed too: its
-`core_clk` skew is back within 60 ps and the AHB-Lite inputs' setup is back
-past layout D's figures. Both levels were laid out again and signed off from a
-clean checkout of commit `08d0077`, which rebuilt both final DEF files bit for
-bit (runs/22). The quad's whole run ends `SIGNOFF OPEN`: 25 checks pass,
-gate-level runs included, and it is open only on mutants, 25 of 30 caught
-against 26, whose five survivors could not be shown at the block's ports. The
-top's whole run ends `SIGNOFF OPEN`: 25 checks pass, among them DRC, LVS, placement, IR drop, power, bench, gate-level runs, mutants, coverage, clocks (port skew 26.5 ps of 31.25 on `core_clk`), constraints and exceptions, and hold at every corner in all three modes. It is open on the AHB-Lite inputs' setup at SS alone (-49.1 ps), on the port-buffer rule at the quads' abstracts (a `tool:` row), and on levels, which reads the quad's OPEN verdict. Every miss is
-listed below and in `signoff/pending`.
+**Layout I. Neither level is signed off.** Layout I is layout H (runs/22)
+with the top laid out again: the AHB-Lite input registers' leaf is now driven
+through two RVT buffers from high up the tree, so that they are clocked near
+the mean arrival at SS and before it at FF, and a last routed stage gives
+their hold buffers the threshold voltage that sets each register in its
+narrow window at SS (runs/23). Sign-off's AHB-Lite setup miss at SS fell
+from 48 registers at up to -49.1 ps to the three that take the bus's inputs
+through an AND gate, at up to -25.5 ps; the top's `core_clk` skew fell from
+50.1 to 33.5 ps. The RTL and the quad are unchanged. `make signoff` ran from a
+clean checkout of commit `242d3fb`, which rebuilt both final DEF files bit for
+bit. The quad's whole run ends `SIGNOFF OPEN`: 25 checks pass, gate-level
+runs included, and it is open only on mutants, 25 of 30 caught against 26,
+whose five survivors could not be shown at the block's ports. The top's whole
+run, run again alone after a first one beside CI whose timing audit ran out
+of time, ends `SIGNOFF OPEN`: 25 checks pass, among them DRC, LVS, placement, IR
+drop, power, bench, gate-level runs, mutants, coverage, clocks, constraints
+and exceptions, and hold at every corner in all three modes. It is open on
+the three AHB-Lite registers' setup at SS (-25.5 ps), on the port-buffer rule
+at the quads' abstracts (a `tool:` row), and on levels, which reads the
+quad's OPEN verdict. Every miss is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` that made them. Both levels are layout
-H of commit `08d0077` (runs/22); the commits after it change documents and
-the run record, not the design or the layout. The RAM has a typical view
+I of commit `242d3fb` (runs/23), whose quad is layout H's, bit for bit; the
+commits after it change documents, the run record and the top's sign-off
+patience, not the design or the layout. The RAM has a typical view
 only, so every top figure through a RAM, IR drop and power included, is an
 estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; mutants open | runs/22 |
+| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; mutants open | runs/23 |
 | quad die area | at most 20,450 um2 | 20,370 um2 | runs/22 |
 | quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 81,069 / 93,957 | runs/22 |
-| quad sign-off slack, 3 modes, 3 corners | all pass | setup +18.0 ps, hold +7.5 ps | runs/22 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +18.0 ps, hold +7.5 ps | runs/23 |
 | quad skew per domain, SS (flow) | at most 60 ps | 23.6 ps (`max_pclk`) | runs/22 |
 | quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 385.1 / 241.7 ps | runs/22 |
-| quad IR drop, VDD / VSS | at most 0.6% | 0.39% / 0.41% | runs/22 |
+| quad IR drop, VDD / VSS | at most 0.6% | 0.39% / 0.41% | runs/23 |
 | quad SLVT share | at most 35% | 13.9% | runs/22 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/18 |
-| top sign-off | SIGNOFF PASS | OPEN, 25 checks pass; open slack (AHB-Lite setup at SS), port buffers (`tool:`), levels (the quad is open) | runs/22 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -49.1 ps (flow -44.5, AHB-Lite inputs alone; met at TT) / flow +99.5 ps | runs/22 |
-| top hold WNS, FF, functional / shift | 0 ps | sign-off +4.9 ps, worst of all three modes / flow +7.3 ps in shift | runs/22 |
-| top router DRC / sign-off DRC | 0 | 0 / pass | runs/22 |
-| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | 50.1 / 22.3 ps | runs/22 |
-| top insertion `core_clk`, SS (flow) | 650 ps | 401.3 ps | runs/22 |
-| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.79% / 1.84% | runs/22 |
-| block power on the workload, TT (sign-off) | none set | 267.4 mW: 50.1 mW in the top's own cells, 26.0 mW in the RAMs with 1.5 mW added to each, and 47.8 mW in each quad from its own run | runs/22 |
-| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 289.4 ps of 320 ps (`remap30556/A2`) | runs/22 |
-| top SLVT share | at most 35% | 23.9% | runs/22 |
+| top sign-off | SIGNOFF PASS | OPEN, 25 checks pass; open slack (three AHB-Lite registers' setup at SS), port buffers (`tool:`), levels (the quad is open) | runs/23 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -25.5 ps (flow -28.8, three AHB-Lite input registers alone; +9.6 ps at TT) / flow +155.5 ps | runs/23 |
+| top hold WNS, every corner, all three modes | 0 ps | sign-off +2.8 ps (AHB-Lite inputs at SS); +6.3 ps at FF | runs/23 |
+| top router DRC / sign-off DRC | 0 | 0 / pass | runs/23 |
+| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | 33.5 / 21.2 ps | runs/23 |
+| top insertion `core_clk`, SS (flow) | 650 ps | 399.7 ps | runs/23 |
+| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.79% / 1.84% | runs/23 |
+| block power on the workload, TT (sign-off) | none set | 267.9 mW: 50.7 mW in the top's own cells, 26.0 mW in the RAMs with 1.5 mW added to each, and 47.8 mW in each quad from its own run | runs/23 |
+| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 282.7 ps of 320 ps (`_42136_/B2`) | runs/23 |
+| top SLVT share | at most 35% | 25.1% | runs/23 |
 | RX latency | at most 16 cycles | 15.1 | bench, latency run, runs/22 |
 | RX and TX bytes per cycle | at least 79 | 79.83 and 79.77 | bench, workload run, runs/22 |
 | rate change resume, 64 to 8 GT/s | at most 64 cycles | 47.3 (RTL) | bench, workload run, runs/22 |
-| bench runs passing | 12 of 12 | 12 of 12, on the RTL and on both levels' netlists | sign-off, runs/22 |
-| mutants caught, top / quad | at least 85% | 27 of 30 / **25 of 30** | sign-off, runs/22 |
-| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 26.2 minutes on 15 cores (commit `c9f9167`); 46.0 minutes on 8 cores beside the quad's sign-off (`c8ae5a1`) | runs/22 |
+| bench runs passing | 12 of 12 | 12 of 12, on the RTL and on both levels' netlists | sign-off, runs/23 |
+| mutants caught, top / quad | at least 85% | 27 of 30 / **25 of 30** | sign-off, runs/23 |
+| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 39.9 minutes on 11 cores beside the sign-off (commit `242d3fb`) | runs/23 |
 
 ## What is closed and what is open
 
@@ -99,11 +106,14 @@ Closed:
   longer count, and at 2.5 GT/s with 18 ns of skew and SKP sets of one and
   five SKP lanes start on one set, at RTL and at gate level; the TX DC balance
   runs to 511 either way.
-* The top's `core_clk` skew: 50.1 ps at SS in the flow (61.9 ps on layout G).
-  The RAM read gates are ICGx6p67, and the AHB-Lite inputs' own leaf takes the
-  fastest buffer that keeps the tree within bounds (runs/22).
-* The AHB-Lite inputs' setup is back past layout D's figures (-63.5 ps at SS
-  and -1.7 ps at TT in sign-off): -49.1 ps at SS, met at TT (runs/22).
+* The top's `core_clk` skew: 33.5 ps at SS in the flow (50.1 ps on layout H,
+  61.9 ps on layout G). The RAM read gates are ICGx6p67 (runs/22).
+* Setup at SS of 45 of the 48 AHB-Lite input registers, each within a window
+  of 6 to 9 ps between setup and hold that the derates on both clock paths
+  leave at SS: their leaf is driven through two RVT buffers from five levels
+  above the tree's leaf buffer, near the mean arrival at SS and before it at
+  FF, and the threshold voltages of their hold buffers are chosen at SS on
+  the routed layout (runs/23). Layout H missed on all 48, by up to 49.1 ps.
 * The TX crossbar's first registers stand in an 18 um band across the middle
   of the logic column, so that every path to either of their output
   registers, reversed or not, is at most half the column long (runs/20).
@@ -119,13 +129,13 @@ Closed:
   reports overlapping regions and members outside their region; its own
   cases pass (runs/20).
 * `make views` and `make phy-view` built every hand-off view and the PHY view
-  from layout H (runs/22).
+  from layout H (runs/22); not run on layout I.
 * The quad from RTL to GDS at its outline of RTL freeze, its views written
   one corner a session from the routed layout (runs/22).
 * The top's layout to GDS with no router violation, equivalent to the RTL,
   with every scan chain shifting, meeting hold at every corner in all three
-  modes and setup outside the AHB-Lite inputs, with sign-off's DRC and
-  placement checks passing (runs/22).
+  modes and setup outside three AHB-Lite input registers, with sign-off's DRC
+  and placement checks passing (runs/23).
 * The top's IR drop is taken with 1.5 mW in each RAM, the requirements'
   assumption, added by sign-off's power table to the workload's (runs/19).
 * Each row of `signoff/pending` is keyed by the sign-off items that fail,
@@ -143,7 +153,7 @@ Closed:
   slew that sign-off reads there (runs/16).
 * `scan_mode` reaches each quad from a planned driver beside its pin.
 * `make signoff` from a clean checkout rebuilds both levels bit for bit and
-  runs both whole sign-offs (runs/22).
+  runs both whole sign-offs (runs/23).
 * Each session of the routed ECO routes again any net that the wiring check
   finds with a ring or an open, which the router does not count as a
   violation (runs/17).
@@ -159,24 +169,28 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
-* CI on a clean clone: 24 of 24 steps in 26.2 minutes on 15 cores (commit
-  `c9f9167`) and in 46.0 minutes on 8 cores beside the quad's sign-off
-  (`c8ae5a1`), both building final DEF files byte-equal to the signed-off
-  ones (runs/22).
+* CI on a clean clone: 24 of 24 steps in 39.9 minutes on 11 cores beside
+  the sign-off (commit `242d3fb`), building final DEF files byte-equal to the
+  signed-off ones (runs/23).
 * The RTL is frozen at commit `d082cab`.
 
 Open:
 
-* The top's `core_clk` setup on the 48 AHB-Lite input registers at SS:
-  -49.1 ps in sign-off (-44.5 ps in the flow; met at TT). Their 460 ps
-  budget counts from the mean clock arrival with the 5% derates over the
-  whole insertion and no common-path credit, and hold against that arrival
-  at FF takes buffers that cost about twice their delay at SS. Their leaf
-  stands as far before the mean as the 60 ps skew limit allows (runs/22);
-  earlier attempts are in runs/13 and runs/17.
-* The flow's extraction reads 27 AHB-Lite outputs at up to -21.7 ps at SS,
-  which sign-off's meets; the layout check lists them from
-  `flow/layout_pending` (runs/22).
+* The top's `core_clk` setup at SS on three AHB-Lite input registers,
+  `phase_read`, `phase_write` and `ahb_hreadyout`: -25.5 ps in sign-off
+  (-28.8 ps in the flow; met at TT). They take two to five of the bus's
+  inputs through an AND5 gate, whose slowest input arrives 25 to 31 ps after
+  its fastest at SS, more than the 6 to 9 ps window between setup and hold
+  that the 460 ps budget leaves there (runs/23). An RTL that registers the
+  bus's inputs before any gate was not tried; `ahb_hreadyout` also drives its
+  output port, which sign-off meets by 1.2 ps at SS. Earlier attempts are in
+  runs/13, runs/17 and runs/22.
+* The flow's extraction reads the `ahb_hreadyout` output at -26.0 ps and
+  seven more AHB-Lite input registers at up to -0.8 ps at SS, which sign-off
+  meets at +1.2 ps and +1.7 ps or more; the layout check lists them from
+  `flow/layout_pending` (runs/23). The AHB-Lite margins at SS are thin, and
+  the routed tuning scores with sign-off's offsets from the flow measured on
+  one layout.
 * The quad's mutants: 25 of 30 caught against the bar of 26. Each survivor
   was traced: a descrambler mask that needs SKP bytes in the RX stream, the
   TX gearbox's placement of a word with no bytes, the reset value of one
@@ -188,7 +202,7 @@ Open:
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
-  row, tried again with signoff 1.6d on layout H.
+  row, tried again with signoff 1.6d on layouts H and I.
 * The new checks are narrow in places (runs/22): the stale-mark case of the
   re-arm fails on layout G's RTL at one placement of the partner's training
   (a 4 ns window) and the link-down case at two of three; the core-reset
@@ -209,7 +223,7 @@ Open:
   repeats; two 4,096-cycle drains of the EIOS check cost most of the new time.
 * One of the rate-change trace runs fails at 3 ns, before any traffic, from a
   random start in which a reset synchronizer sees no edge (runs/10); the
-  trace was not run again on layout H.
+  trace was not run again on layouts H and I.
 
 ## Running it
 
