@@ -59,7 +59,7 @@ module lsp_phy_model #(
     logic [3:0] plain;
   } rx_word_t;
 
-  typedef enum int {HS_IDLE, HS_DELAY, HS_OK, HS_STATUS, HS_ACK_LOW} handshake_t;
+  typedef enum int {HS_IDLE, HS_DELAY, HS_OK, HS_ACKED, HS_STATUS, HS_ACK_LOW} handshake_t;
 
   // ERRORS
   int errors;
@@ -195,9 +195,21 @@ module lsp_phy_model #(
   logic [3:0] phy_status_next;
   bit rx_early;                         // RX resumes with phy_status, before the ack falls
   bit rx_cut;                           // the old stream ends where the handshake ends
+  real ok_late_ns;                      // at least this long from a moved rate to pclk_change_ok
+  real status_late_ns;                  // and from pclk_change_ack to phy_status
+  real hs_since;
 
   function automatic int rate_changes();
     return rate_changes_done;
+  endfunction
+
+  task automatic set_handshake_delay(real ok_ns, real status_ns);
+    ok_late_ns = ok_ns;
+    status_late_ns = status_ns;
+  endtask
+
+  function automatic bit handshake_idle();
+    return hs_state == HS_IDLE;
   endfunction
 
   function automatic bit period_near(real period, real expected);
@@ -227,7 +239,7 @@ module lsp_phy_model #(
       end
     end
 
-    if (hs_state == HS_STATUS || hs_state == HS_ACK_LOW) begin
+    if (hs_state == HS_ACKED || hs_state == HS_STATUS || hs_state == HS_ACK_LOW) begin
       if (checks_on && !period_near(period_ps, expected))
         report($sformatf("pclk period %0.1f ps after pclk_change_ack, rate %0d needs %0d ps",
                          period_ps, sampled_rate(), expected));
@@ -277,10 +289,11 @@ module lsp_phy_model #(
           if (rate_moved) begin
             hs_state = HS_DELAY;
             hs_count = OK_DELAY;
+            hs_since = edge_time;
           end
         end else begin
-          hs_count--;
-          if (hs_count == 0) begin
+          if (hs_count > 0) hs_count--;
+          if (hs_count == 0 && edge_time - hs_since >= ok_late_ns) begin
             hs_state = HS_OK;
             change_ok_next = 4'hF;
           end
@@ -291,6 +304,23 @@ module lsp_phy_model #(
           if (checks_on && !period_near(period_ps, pclk_period_ps(sampled_rate())))
             report($sformatf("pclk period %0.1f ps at pclk_change_ack, rate %0d needs %0d ps",
                              period_ps, sampled_rate(), pclk_period_ps(sampled_rate())));
+          if (status_late_ns > 0.0) begin
+            hs_state = HS_ACKED;
+            hs_since = edge_time;
+          end else begin
+            hs_state = HS_STATUS;
+            phy_status_next = 4'hF;
+            change_ok_next = 4'h0;
+            if (rx_early) rx_new_rate(sampled_rate(), 1);
+          end
+        end
+      end
+      // A quad whose PIPE side is reset here drops its ack without phy_status, and the bench resets the model.
+      HS_ACKED: begin
+        if (!ack) begin
+          hs_state = HS_IDLE;
+          change_ok_next = 4'h0;
+        end else if (edge_time - hs_since >= status_late_ns) begin
           hs_state = HS_STATUS;
           phy_status_next = 4'hF;
           change_ok_next = 4'h0;
@@ -1163,7 +1193,7 @@ module lsp_phy_model #(
         tx_lane(lane);
 
       // follow a rate code that moved without a handshake (PIPE reset) once RX is quiet
-      if (hs_state != HS_STATUS && hs_state != HS_ACK_LOW && sampled_rate() != rx_rate) begin
+      if (hs_state != HS_ACKED && hs_state != HS_STATUS && hs_state != HS_ACK_LOW && sampled_rate() != rx_rate) begin
         bit quiet;
         quiet = 1;
         /* verilator unroll_disable */
