@@ -2439,6 +2439,162 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // LATE PHY HANDSHAKES
+  // pclk_change_ok comes 145, 170, 185 and 190 ns after the new rate on quads 2, 1, 3 and 0, and phy_status
+  // 60 ns after each ack, so every quad waits for phy_status from 206 ns on and they end in that order.
+  task automatic phy_stagger(input bit on);
+    u_phy0.set_handshake_delay(on ? 190.0 : 0.0, on ? 60.0 : 0.0);
+    u_phy1.set_handshake_delay(on ? 170.0 : 0.0, on ? 60.0 : 0.0);
+    u_phy2.set_handshake_delay(on ? 145.0 : 0.0, on ? 60.0 : 0.0);
+    u_phy3.set_handshake_delay(on ? 185.0 : 0.0, on ? 60.0 : 0.0);
+  endtask
+
+  // ONE RATE WHILE TX RUNS
+  bit    one_rate_watch = 0;
+  bit    one_rate_failed = 0;
+  int    one_rate_checks = 0;
+  string one_rate_what = "";
+
+  always @(negedge core_clk)
+    if (one_rate_watch && !one_rate_failed && core_rst_n === 1'b1) begin
+      bit runs;
+      runs = ll_tx_ready === 1'b1 || ll_ctl_link_up === 1'b1;
+      for (int k = 0; k < 4; k++) if (tx_elec_idle[k] !== 4'hF) runs = 1;
+      if (runs) begin
+        one_rate_checks++;
+        if (pipe_rate[1] !== pipe_rate[0] || pipe_rate[2] !== pipe_rate[0] || pipe_rate[3] !== pipe_rate[0] ||
+            {change_ack[0], change_ack[1], change_ack[2], change_ack[3]} !== 4'h0 ||
+            {change_ok[0], change_ok[1], change_ok[2], change_ok[3]} !== 16'h0 || ll_ctl_rate_now !== pipe_rate[0]) begin
+          one_rate_failed = 1;
+          fail($sformatf("%s: TX runs with pipe_rate %0d %0d %0d %0d on quads 0 to 3, pclk_change_ack %b%b%b%b and ll_ctl_rate_now %0d (ll_tx_ready %b, ll_ctl_link_up %b)",
+                         one_rate_what, pipe_rate[0], pipe_rate[1], pipe_rate[2], pipe_rate[3],
+                         change_ack[3], change_ack[2], change_ack[1], change_ack[0], ll_ctl_rate_now, ll_tx_ready, ll_ctl_link_up));
+        end
+      end
+    end
+
+  // CORE RESET IN THE QUADS' HANDSHAKES
+  // With the PHYs late as above, the link layer asks for a new rate with the partner's EIOS sent, and a core
+  // reset of the minimum length acts at a given point: 0 while every quad waits for phy_status, 1 just after
+  // the first quad ends its handshake, 2 just after the second. Each quad may finish its handshake and change
+  // back, and the block may run a change of its own before TX starts, so either rate may come out. Whenever
+  // TX runs or the link is up after the reset, every quad must show that one rate with no handshake under
+  // way and ll_ctl_rate_now must report it, and the link must come up there with clean data. The link layer
+  // follows ll_ctl_rate_now for its TX stream until ll_tx_ready rises.
+  task automatic core_reset_in_handshakes(input int rate, input int point);
+    real start;
+    int start_done;
+    int waited;
+    int ended;
+    int kept;
+    int started;
+    bit all_acked;
+    bit tx_back;
+    bit acked [4];
+    bit quad_ended [4];
+    string where;
+    string what;
+    kept = cur_rate;
+    where = point == 0 ? "while every quad waits for phy_status" :
+            point == 1 ? "just after the first quad ends its handshake" : "just after the second quad ends its handshake";
+    what = $sformatf("core reset %s in a change from rate %0d to %0d", where, kept, rate);
+    $display("INFO %0t: %s", $realtime, what);
+    phy_stagger(1);
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) begin
+      fail($sformatf("%s: RX stream did not reach a block boundary", what));
+      return;
+    end
+    tick(2);
+    ctl_request(rate);
+
+    // point in the handshakes
+    for (int k = 0; k < 4; k++) begin
+      acked[k] = 0;
+      quad_ended[k] = 0;
+    end
+    ended = 0;
+    waited = 0;
+    do begin
+      tick(1);
+      waited++;
+      all_acked = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (change_ack[k] === 1'b1) acked[k] = 1;
+        else if (acked[k] && !quad_ended[k]) begin
+          quad_ended[k] = 1;
+          ended++;
+        end
+        if (change_ack[k] !== 1'b1) all_acked = 0;
+      end
+    end while (!(point == 0 ? all_acked && ended == 0 : ended >= point) && waited < 4000);
+    if (!(point == 0 ? all_acked && ended == 0 : ended >= point)) begin
+      fail($sformatf("%s: bench: the point was never reached (%0d of 4 handshakes ended)", what, ended));
+      return;
+    end
+
+    // reset acting at the next edge
+    @(negedge core_clk);
+    start = $realtime;
+    core_rst_n = 0;
+    one_rate_what = what;
+    one_rate_failed = 0;
+    one_rate_watch = 1;
+    rx_run = 0;
+    rx_trunc_pending = 1;
+    tx_new_epoch(1, kept, 16, 0);
+    link_width_reg = 16;
+    link_rev_reg = 0;
+    skp_reg_set(32'h1720049C, tx_epoch_bytes);
+    idle_check_en = 0;
+    in_change = 0;
+    start_done = done_count;
+    release_at(start + 64.0);
+    core_rst_n = 1;
+
+    // TX stream at the rate reported until TX runs
+    waited = 0;
+    while (s_tx_ready !== 1'b1 && waited < 8000) begin
+      tick(1);
+      waited++;
+      if (ll_tx_ready === 1'b0 && ll_ctl_rate_now !== 3'(tx_rate)) tx_new_epoch(1, int'(ll_ctl_rate_now), 16, 0);
+    end
+    tx_back = s_tx_ready === 1'b1;
+    started = int'(s_rate_now);
+    if (!tx_back) begin
+      fail($sformatf("%s: ll_tx_ready not back within %0d cycles of the release", what, waited));
+      return;
+    end
+    if (started != kept && started != rate)
+      fail($sformatf("%s: TX started at rate %0d, neither the rate %0d kept nor the %0d requested", what, started, kept, rate));
+
+    // link up at that rate with clean data
+    u_phy0.rx_restart();
+    u_phy1.rx_restart();
+    u_phy2.rx_restart();
+    u_phy3.rx_restart();
+    start_rx_epoch(started, 16, 0, 1);
+    rx_trunc_pending = 0;
+    wait_until_done(start_done, 6000, what);
+    tick(1);
+    if (s_rate_now != started)
+      fail($sformatf("%s: ll_ctl_rate_now %0d at ll_ctl_done, TX started at rate %0d", what, s_rate_now, started));
+    if (!s_link_up) fail($sformatf("%s: ll_ctl_link_up low after ll_ctl_done", what));
+    cur_rate = started;
+    cur_width = 16;
+    cur_rev = 0;
+    idle_check_en = 1;
+    expect_status_up(what);
+    traffic(60);
+    one_rate_watch = 0;
+    phy_stagger(0);
+  endtask
+
   bit control_when_down = 0;
   int control_down_writes = 0;
 
@@ -3564,12 +3720,26 @@ module lsp_tb;
     configure(3, 16, 0);
     traffic(100);
     for (int d = 11; d < 17; d++) core_reset_at_rate_go(d);
+
+    // core reset at three points of the handshakes with the PHYs late, from Gen4 to Gen3 and from Gen2 to Gen4
+    begin
+      int from_rates [2] = '{3, 1};
+      int to_rates [2] = '{2, 3};
+      foreach (from_rates[i])
+        for (int point = 0; point < 3; point++) begin
+          if (cur_rate != from_rates[i]) configure(from_rates[i], 16, 0);
+          traffic(100);
+          core_reset_in_handshakes(to_rates[i], point);
+        end
+    end
     final_flush();
     expect_error(5'd0, "resets");
     if (u_fabric.words_checked == 0) fail("no feed-through word compared");
     if (u_fabric.edge_words < 3) fail($sformatf("the word at the third edge after a fabric reset release was compared after %0d of 3 releases", u_fabric.edge_words));
     if (core_held_checks < 100) fail($sformatf("ports checked in core reset in only %0d cycles", core_held_checks));
     if (control_down_writes != 2) fail($sformatf("CONTROL written while the link was down %0d times, expected 2", control_down_writes));
+    $display("INFO one rate checked in %0d cycles with TX running after the core resets in the handshakes", one_rate_checks);
+    if (one_rate_checks == 0) fail("no cycle with TX running after a core reset in the handshakes was checked");
     finish_run(1, 1);
   endtask
 
@@ -4021,6 +4191,7 @@ module lsp_tb;
     expect_error(5'd0, "ERROR after W1C");
     ahb_write(REG_ERROR, 32'h0);
     expect_error(5'd0, "ERROR after writing zero");
+
     final_flush();
     finish_run(1, 1);
   endtask
