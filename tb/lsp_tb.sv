@@ -2449,6 +2449,10 @@ module lsp_tb;
     u_phy3.set_handshake_delay(on ? 185.0 : 0.0, on ? 60.0 : 0.0);
   endtask
 
+  function automatic bit phy_handshakes_idle();
+    return u_phy0.handshake_idle() && u_phy1.handshake_idle() && u_phy2.handshake_idle() && u_phy3.handshake_idle();
+  endfunction
+
   // ONE RATE WHILE TX RUNS
   bit    one_rate_watch = 0;
   bit    one_rate_failed = 0;
@@ -2473,6 +2477,56 @@ module lsp_tb;
       end
     end
 
+  // STATUS POLLED THROUGH A CHANGE
+  // Bit 8 + k of STATUS must follow pipe<k>_rst_n whatever change or change back is under way. A read is
+  // judged only where no edge of that reset, and no core reset, lies within STATUS_LAG_NS before its end: the
+  // PIPE side leaves reset at most 14 ns after the release, and its flag then passes a synchronizer and three
+  // registers on core_clk.
+  localparam real STATUS_LAG_NS = 20.0;
+
+  bit    status_poll = 0;
+  bit    status_poll_busy = 0;
+  bit    status_poll_failed = 0;
+  int    status_polls = 0;
+  string status_poll_what = "";
+  real   pipe_rst_edge [4] = '{0.0, 0.0, 0.0, 0.0};
+  real   core_rst_edge = 0.0;
+
+  for (genvar gk = 0; gk < 4; gk++) begin : g_pipe_edge
+    always @(pipe_rst_n[gk]) pipe_rst_edge[gk] = $realtime;
+  end
+
+  always @(core_rst_n) core_rst_edge = $realtime;
+
+  initial forever begin
+    logic [31:0] status;
+    wait (status_poll);
+    status_poll_busy = 1;
+    u_ahb.read(REG_STATUS, status, 3'd2);
+    status_poll_busy = 0;
+    if (core_rst_n === 1'b1 && $realtime - core_rst_edge >= STATUS_LAG_NS) begin
+      status_polls++;
+      for (int k = 0; k < 4; k++)
+        if (!status_poll_failed && $realtime - pipe_rst_edge[k] >= STATUS_LAG_NS && status[8 + k] !== pipe_rst_n[k]) begin
+          status_poll_failed = 1;
+          fail($sformatf("%s: STATUS read %08h with pipe_rst_n %b%b%b%b (quads 3 to 0), bit %0d must show quad %0d's PIPE side %s reset",
+                         status_poll_what, status, pipe_rst_n[3], pipe_rst_n[2], pipe_rst_n[1], pipe_rst_n[0], 8 + k, k,
+                         pipe_rst_n[k] ? "out of" : "in"));
+        end
+    end
+  end
+
+  task automatic status_poll_start(input string what);
+    status_poll_what = what;
+    status_poll_failed = 0;
+    status_poll = 1;
+  endtask
+
+  task automatic status_poll_stop();
+    status_poll = 0;
+    wait (!status_poll_busy);
+  endtask
+
   // CORE RESET IN THE QUADS' HANDSHAKES
   // With the PHYs late as above, the link layer asks for a new rate with the partner's EIOS sent, and a core
   // reset of the minimum length acts at a given point: 0 while every quad waits for phy_status, 1 just after
@@ -2481,7 +2535,7 @@ module lsp_tb;
   // TX runs or the link is up after the reset, every quad must show that one rate with no handshake under
   // way and ll_ctl_rate_now must report it, and the link must come up there with clean data. The link layer
   // follows ll_ctl_rate_now for its TX stream until ll_tx_ready rises.
-  task automatic core_reset_in_handshakes(input int rate, input int point);
+  task automatic core_reset_in_handshakes(input int rate, input int point, input bit poll);
     real start;
     int start_done;
     int waited;
@@ -2500,6 +2554,7 @@ module lsp_tb;
     what = $sformatf("core reset %s in a change from rate %0d to %0d", where, kept, rate);
     $display("INFO %0t: %s", $realtime, what);
     phy_stagger(1);
+    if (poll) status_poll_start(what);
     rx_stop_req = 1;
     waited = 0;
     while (rx_run && !rx_stopped && waited < 2000) begin
@@ -2539,6 +2594,7 @@ module lsp_tb;
     end
 
     // reset acting at the next edge
+    if (poll) status_poll_stop();
     @(negedge core_clk);
     start = $realtime;
     core_rst_n = 0;
@@ -2556,6 +2612,10 @@ module lsp_tb;
     start_done = done_count;
     release_at(start + 64.0);
     core_rst_n = 1;
+    if (poll) begin
+      first_access_edge();
+      status_poll_start(what);
+    end
 
     // TX stream at the rate reported until TX runs
     waited = 0;
@@ -2566,6 +2626,7 @@ module lsp_tb;
     end
     tx_back = s_tx_ready === 1'b1;
     started = int'(s_rate_now);
+    if (poll) status_poll_stop();
     if (!tx_back) begin
       fail($sformatf("%s: ll_tx_ready not back within %0d cycles of the release", what, waited));
       return;
@@ -2593,6 +2654,83 @@ module lsp_tb;
     traffic(60);
     one_rate_watch = 0;
     phy_stagger(0);
+  endtask
+
+  // PIPE RESET IN THE QUADS' HANDSHAKES
+  // With the PHYs late as above, the link layer asks for a new rate and quad k's PIPE side is reset for a
+  // given time from the first pclk_change_ok, so the change ends while the other quads are in their
+  // handshakes. The link layer asks again once ll_ctl_ready is back and no PHY has had a handshake under way
+  // for 100 ns, longer than the pause between a quad's handshake and its change back, so that the quads whose
+  // rate moves are known at the request. The PHYs answer that change at once, because the partner starts its
+  // stream when the last quad's handshake ends and a quad that ended long before would take its EIEOS ahead
+  // of step 5. STATUS is read without pause from before the first request until the link is up again.
+  task automatic pipe_reset_in_handshakes(input int k, input int rate, input real length);
+    real start;
+    int start_done;
+    int waited;
+    int quiet;
+    string what;
+    what = $sformatf("pipe%0d reset for %0.0f ns in the handshakes of a change from rate %0d to %0d", k, length, cur_rate, rate);
+    $display("INFO %0t: %s", $realtime, what);
+    phy_stagger(1);
+    status_poll_start(what);
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) begin
+      fail($sformatf("%s: RX stream did not reach a block boundary", what));
+      return;
+    end
+    tick(2);
+    start_done = done_count;
+    ctl_request(rate);
+    waited = 0;
+    while ({change_ok[0], change_ok[1], change_ok[2], change_ok[3]} === 16'h0 && waited < 4000) begin
+      tick(1);
+      waited++;
+    end
+    if ({change_ok[0], change_ok[1], change_ok[2], change_ok[3]} === 16'h0) begin
+      fail($sformatf("%s: no pclk_change_ok within %0d cycles of the request", what, waited));
+      return;
+    end
+
+    @(posedge core_clk);
+    #0.15;
+    start = $realtime;
+    pipe_rst_n[k] = 0;
+    rx_run = 0;
+    rx_trunc_pending = 1;
+    tx_trunc_pending = 1;
+    idle_check_en = 0;
+    in_change = 0;
+    release_at(start + length);
+    pipe_rst_n[k] = 1;
+    phy_reset_model(k);
+    for (int i = 0; i < 4; i++) tx_popped[4*k+i] = 0;
+
+    // the link layer's next request
+    waited = 0;
+    quiet = 0;
+    while ((s_ctl_ready !== 1'b1 || quiet < 160) && waited < 8000) begin
+      tick(1);
+      waited++;
+      quiet = phy_handshakes_idle() ? quiet + 1 : 0;
+    end
+    if (s_ctl_ready !== 1'b1 || quiet < 160) begin
+      fail($sformatf("%s: ll_ctl_ready not back with the handshakes ended within %0d cycles", what, waited));
+      return;
+    end
+    if (done_count != start_done) fail($sformatf("%s: ll_ctl_done for the change that the PIPE reset ended", what));
+    phy_stagger(0);
+    ctl_request(rate);
+    complete_change(start_done, what);
+    status_poll_stop();
+    reg_expect(REG_ERROR, 32'h1F, 32'h10, $sformatf("ERROR after the %s", what));
+    clear_errors();
+    traffic(100);
   endtask
 
   bit control_when_down = 0;
@@ -3729,7 +3867,7 @@ module lsp_tb;
         for (int point = 0; point < 3; point++) begin
           if (cur_rate != from_rates[i]) configure(from_rates[i], 16, 0);
           traffic(100);
-          core_reset_in_handshakes(to_rates[i], point);
+          core_reset_in_handshakes(to_rates[i], point, 0);
         end
     end
     final_flush();
@@ -4192,6 +4330,15 @@ module lsp_tb;
     ahb_write(REG_ERROR, 32'h0);
     expect_error(5'd0, "ERROR after writing zero");
 
+    // STATUS through a PIPE reset and a core reset in the handshakes of a change from Gen2 to Gen4
+    configure(1, 16, 0);
+    traffic(100);
+    pipe_reset_in_handshakes(2, 3, 114.0);
+    configure(1, 16, 0);
+    traffic(100);
+    core_reset_in_handshakes(3, 0, 1);
+    $display("INFO STATUS judged in %0d reads through the handshakes", status_polls);
+    if (status_polls < 100) fail($sformatf("STATUS judged in only %0d reads through the handshakes", status_polls));
     final_flush();
     finish_run(1, 1);
   endtask
