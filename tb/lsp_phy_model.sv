@@ -194,6 +194,7 @@ module lsp_phy_model #(
   logic [3:0] change_ok_next;
   logic [3:0] phy_status_next;
   bit rx_early;                         // RX resumes with phy_status, before the ack falls
+  int rx_resume_cycles = RX_RESUME_DELAY;
   bit rx_cut;                           // the old stream ends where the handshake ends
 
   function automatic int rate_changes();
@@ -412,6 +413,11 @@ module lsp_phy_model #(
     rx_early = on;
   endtask
 
+  // pclk cycles from the end of a change to the first RX word, RX_RESUME_DELAY for -1
+  task automatic set_rx_resume(int cycles);
+    rx_resume_cycles = cycles < 0 ? RX_RESUME_DELAY : cycles;
+  endtask
+
   // With the cut on, whatever the partner queued at the old rate is dropped as the handshake ends, so the
   // old stream runs up to the end of the change and the new one starts clean.
   task automatic set_rx_cut(bit on);
@@ -462,7 +468,7 @@ module lsp_phy_model #(
       rx_lane_state(lane);
       if (after_change) rx_hold[lane] = 0;
     end
-    if (after_change) rx_resume_wait = rx_early ? 0 : RX_RESUME_DELAY;
+    if (after_change) rx_resume_wait = rx_early ? 0 : rx_resume_cycles;
   endtask
 
   // RX FEED

@@ -389,6 +389,13 @@ module lsp_tb;
     u_phy3.set_rx_early(on);
   endtask
 
+  task automatic phy_set_rx_resume(input int cycles);
+    u_phy0.set_rx_resume(cycles);
+    u_phy1.set_rx_resume(cycles);
+    u_phy2.set_rx_resume(cycles);
+    u_phy3.set_rx_resume(cycles);
+  endtask
+
   task automatic phy_reset_model(input int k);
     case (k)
       0: u_phy0.reset_model();
@@ -493,6 +500,7 @@ module lsp_tb;
   int        ts_open_ts1 = 2;         // TS1 and TS2 in that opening
   int        ts_open_ts2 = 2;
   int        ts_open_runs = 0;        // further runs of those TS1 that each end with an EIEOS
+  int        rx_open_ts1 = 0;         // RX alone: TS1 and an EIEOS ahead of that opening, 0 for none
   int        tx_os_blocks = 0;
   bit        tx_switch_pending = 0;
   longint    request_cycle = -1;          // cycle whose edge took the last rate-change request
@@ -588,6 +596,9 @@ module lsp_tb;
   real       resume_last = 0.0;
   real       resume_max = 0.0;
   bit        resume_measure = 0;
+  bit        resume_bound = 0;          // valid data must resume within RESUME_LIMIT of the first EIEOS
+  real       resume_bound_worst = 0.0;
+  localparam real RESUME_LIMIT = 64.0;
 
   // RATE-CHANGE TRACE
   // With +rate_trace each rate change prints its steps as the ports show them, and the run ends with the
@@ -1127,6 +1138,10 @@ module lsp_tb;
           repeat (rx_open_skp[p]) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
         end
       end
+      if (rx_open_ts1 > 0) begin
+        for (int n = 0; n < rx_open_ts1; n++) rx_gen.os_block(ts1(rate));
+        rx_gen.os_block(eieos(rate));
+      end
       if (ts_open) open_with_training(rx_gen, rate);
       if (rx_open_search != "") sync_start(rx_open_search);
     end
@@ -1561,6 +1576,10 @@ module lsp_tb;
       if (first < 1.0e12) begin
         resume_last = (edge_time - first) / period_ns;
         if (resume_measure && resume_last > resume_max) resume_max = resume_last;
+        if (resume_bound && resume_last > resume_bound_worst) resume_bound_worst = resume_last;
+        if (resume_bound && resume_last > RESUME_LIMIT)
+          fail($sformatf("valid RX data resumed %0.1f cycles after the first EIEOS at rate %0d reached the pins, limit %0.0f",
+                         resume_last, rx_rate, RESUME_LIMIT));
       end
     end
     if (s_rx_valid && ll_rx_ready && !rx_check_off) rx_check_beat();
@@ -1609,6 +1628,7 @@ module lsp_tb;
   // Inactive lanes idle, data valid pattern of the rate, handshake order and
   // pclk period, per quad.
   real  ok_all_time [4];
+  real  ack_fall_time [4];
   bit   ack_prev [4];
   logic [3:0] status_seen [4];
   logic [2:0] rate_prev [4];
@@ -1629,6 +1649,8 @@ module lsp_tb;
       if (change_ok[gk] == 4'hF) ok_all_time[gk] = $realtime;
 
     always @(posedge phy_status[gk][0]) status_count[gk]++;
+
+    always @(negedge change_ack[gk]) ack_fall_time[gk] = $realtime;
 
     always @(phy_status[gk]) status_seen[gk] |= phy_status[gk];
 
@@ -1902,6 +1924,16 @@ module lsp_tb;
     reg_write(REG_LINK, link_value(width, rev));
   endtask
 
+  real rx_open_after_ack = -1.0;          // ns from the last pclk_change_ack fall to the partner's new stream
+
+  function automatic real last_ack_fall();
+    real latest;
+    latest = 0.0;
+    for (int k = 0; k < 4; k++)
+      if (status_due[k] && ack_fall_time[k] > latest) latest = ack_fall_time[k];
+    return latest;
+  endfunction
+
   // The partner starts its new stream once every quad whose rate moves has
   // ended its handshake, or once TX restarts where no quad's rate moves. A
   // quad that keeps its rate has no handshake, so its PHY is told to start
@@ -1931,7 +1963,11 @@ module lsp_tb;
         return;
       end
     end
-    tick(4);
+    if (rx_open_after_ack >= 0.0) begin
+      while ($realtime < last_ack_fall() + rx_open_after_ack) tick(1);
+    end else begin
+      tick(4);
+    end
     if (!status_due[0]) u_phy0.rx_restart();
     if (!status_due[1]) u_phy1.rx_restart();
     if (!status_due[2]) u_phy2.rx_restart();
@@ -2835,6 +2871,9 @@ module lsp_tb;
     change_rate(5, 1);
     traffic(150);
 
+    // the partner's first EIEOS right after the handshakes, Gen6 to Gen3 and back
+    resume_after_handshakes();
+
     // the partner's first EIEOS at Gen5 comes before TX restarts
     rx_early_eieos = 1;
     change_rate(4, 1);
@@ -2846,6 +2885,47 @@ module lsp_tb;
     if (dc_due == 0) fail("no TX training set called for a DC Balance Symbol at 8, 16 or 32 GT/s");
     expect_error(5'd0, "rates");
     finish_run(1, 1);
+  endtask
+
+  // RESUME WITH THE FIRST EIEOS RIGHT AFTER THE HANDSHAKES
+  // A partner sends its first EIEOS at the new rate as soon as it has changed rate, so the EIEOS can reach
+  // the pins right after the last pclk_change_ack falls, around the re-arm of step 5. Here the PHYs return
+  // RX one pclk after their handshake, and the partner's first EIEOS leaves a given time after the last
+  // ack fall, swept over 25 ns, with lanes skewed within the allowance. TS1 sets follow with another EIEOS
+  // after 32 of them at Gen6, and after 8 at Gen3, which keeps the case short and still puts that EIEOS
+  // 144 ns after the first. Valid data must resume within 64 cycles of the first EIEOS, counted as in the
+  // workload run, and no byte may be lost.
+  task automatic resume_after_handshakes();
+    real offsets [5] = '{0.0, 6.0, 12.0, 18.0, 25.0};
+    real worst_offset;
+    worst_offset = 0.0;
+    resume_bound_worst = 0.0;
+    foreach (offsets[i])
+      for (int n = 0; n < 2; n++) begin
+        int rate;
+        real first;
+        rate = cur_rate == 5 ? 2 : 5;
+        set_rx_skew_spread(rate == 5 ? 40 : 6);
+        phy_set_rx_resume(1);
+        rx_open_after_ack = offsets[i];
+        rx_open_ts1 = rate == 5 ? 32 : 8;
+        resume_bound = 1;
+        change_rate(rate, 1);
+        resume_bound = 0;
+        rx_open_after_ack = -1.0;
+        rx_open_ts1 = 0;
+        phy_set_rx_resume(-1);
+        first = 1.0e12;
+        for (int p = 0; p < 16; p++)
+          if (phy_rx_tag_time(p) > 0.0 && phy_rx_tag_time(p) < first) first = phy_rx_tag_time(p);
+        $display("INFO resume at rate %0d, first EIEOS %0.1f ns after the last pclk_change_ack fall: %0.1f cycles",
+                 rate, first - last_ack_fall(), resume_last);
+        if (resume_last >= resume_bound_worst) worst_offset = first - last_ack_fall();
+        traffic(40);
+      end
+    for (int p = 0; p < 16; p++) rx_skew[p] = 0;
+    $display("INFO resume with the first EIEOS right after the handshakes: worst %0.1f cycles, its EIEOS %0.1f ns after the last ack fall",
+             resume_bound_worst, worst_offset);
   endtask
 
   // The running balance of every lane rises to 460 and falls back to zero, and the PHY model checks each
