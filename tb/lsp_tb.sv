@@ -553,6 +553,9 @@ module lsp_tb;
   bit        rx_train_tag = 0;
   bit        rx_train_ts = 0;           // TS1 and TS2 go before each of those EIEOS
   int        rx_open_skp [16];          // 8b/10b: SKP symbols of a set right after the opening EIEOS, 0 for none
+  int        rx_open_unlock = -1;       // pclk cycles from the opening without lock, -1 to keep it
+  int        rx_os_skp [16][$];         // 8b/10b: SKP symbols of a set put ahead of each next ordered set, 0 for none
+  int        rx_tag_skp_left = 0;       // rx_os_skp entries left on physical lane 0 when rx_train_tag was taken
   string     rx_open_search = "";       // names a start found from the data, which may follow a later set
   bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
   bit        rx_tag_eios = 0;
@@ -1131,6 +1134,7 @@ module lsp_tb;
       for (int l = 0; l < width; l++) begin
         int p;
         p = physical_lane(l, width, rev);
+        if (rx_open_unlock >= 0) phy_drop_rx_lock(p, rx_open_unlock);
         phy_tag_rx(p);
         foreach (os[i]) phy_push_rx(p, os[i]);
         if (rx_open_skp[p] > 0 && is_8b10b(rate)) begin
@@ -1228,9 +1232,18 @@ module lsp_tb;
         rx_gen.os_block(eieos(rx_rate));
       end
       rx_gen.next_symbol_time(lanes);
+      if (is_8b10b(rx_rate) && lanes[0].k && lanes[0].data == COM)
+        for (int p = 0; p < 16; p++)
+          if (lane_active(p, rx_width, rx_rev) && rx_os_skp[p].size() > 0) begin
+            int length;
+            length = rx_os_skp[p].pop_front();
+            if (length > 0) phy_push_rx(p, sym(COM, 1'b1, 1'b0));
+            repeat (length) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
+          end
       if (rx_train_tag && lanes[0].k && (lanes[0].data == COM || lanes[0].os)) begin
         phy_tag_rx(physical_lane(0, rx_width, rx_rev));
         rx_train_tag = 0;
+        rx_tag_skp_left = rx_os_skp[0].size();
       end
       if (rx_os_mix) rx_mix_os(lanes);
       if (rx_spare_lane >= 0 && lanes[0].k) rx_spare_blocks++;
@@ -3308,6 +3321,157 @@ module lsp_tb;
       fail($sformatf("%s: only %0d RX bytes in the 230 cycles after ll_ctl_done", what, rx_checked - checked));
   endtask
 
+  // SKP SETS OF DIFFERENT LENGTHS AROUND THE FRAMING SET
+  // Lanes 8 to 15 receive late by the link skew of the rate, 18 ns at Gen1 and 8 ns at Gen2, and the
+  // partner puts a SKP ordered set before every other training set. The PHYs deliver one as COM and one
+  // SKP on lanes 0 to 7 and five on lanes 8 to 15, the next the other way round. The late lanes so fall
+  // four symbols further behind for two sets and then catch up, which keeps their shift since lock within
+  // four symbols, and a framing set has the SKP set of different lengths either just before it or one set
+  // earlier. A change from Gen2 to Gen1 has its opening EIEOS right after the handshakes, where it meets the
+  // re-arm, and a SKP set of 1 and 5 after the EIEOS alone. The search then starts at points swept over a
+  // set at core resets during Gen1 training, and at changes to Gen2 whose lanes gain lock later and later
+  // into the partner's opening. Every lane must start on the same set, so the start found from the data
+  // must be one position of the partner's stream, and the link must come up.
+  int skp_shift_step = 0;                 // place of the next set in the four
+
+  function automatic int skp_shift_length(input int p, input int step);
+    int early [4] = '{1, 0, 5, 0};
+    if (early[step % 4] == 0) return 0;
+    return p >= 8 ? 6 - early[step % 4] : early[step % 4];
+  endfunction
+
+  task automatic skp_shift_lanes(input bit on);
+    for (int p = 0; p < 16; p++) begin
+      rx_skew[p] = on && p >= 8 ? 4 : 0;
+      rx_skp_len[p] = 3;
+      rx_open_skp[p] = on ? skp_shift_length(p, 0) : 0;
+      rx_os_skp[p].delete();
+    end
+  endtask
+
+  function automatic void skp_shift_queue(input int sets);
+    for (int p = 0; p < 16; p++) begin
+      rx_os_skp[p].delete();
+      for (int n = 0; n < sets; n++) rx_os_skp[p].push_back(skp_shift_length(p, skp_shift_step + n));
+    end
+  endfunction
+
+  function automatic void skp_shift_used(input int sets);
+    skp_shift_step = (skp_shift_step + sets - rx_os_skp[0].size()) % 4;
+    for (int p = 0; p < 16; p++) rx_os_skp[p].delete();
+  endfunction
+
+  // The partner's opening is an EIEOS, four TS1 and two TS2, with SKP sets among them when sets is 6.
+  task automatic skp_shift_change(input int rate, input int unlock, input int sets);
+    string what;
+    string where;
+    string start;
+    where = "among the training sets";
+    if (sets == 0) where = "after the EIEOS";
+    start = $sformatf("lock %0d pclk cycles into the opening", unlock);
+    if (unlock < 0) start = "the EIEOS right after the handshakes";
+    what = $sformatf("Gen%0d to Gen%0d with lanes 8 to 15 late by %0d ns and SKP sets of 1 and 5 %s, %s", cur_rate + 1,
+                     rate + 1, rate == 0 ? 18 : 8, where, start);
+    $display("INFO %0t: %s", $realtime, what);
+    for (int p = 8; p < 16; p++) phy_set_rx_delay(p, rate == 0 ? 1 : 0);
+    skp_shift_step = 1;
+    skp_shift_queue(sets);
+    phy_set_rx_resume(1);
+    rx_open_after_ack = 0.0;
+    rx_open_unlock = unlock;
+    ts_open = 1;
+    ts_open_ts1 = 4;
+    rx_open_search = what;
+    change_rate(rate, 0);
+    ts_open = 0;
+    ts_open_ts1 = 2;
+    rx_open_search = "";
+    rx_open_unlock = -1;
+    rx_open_after_ack = -1.0;
+    phy_set_rx_resume(-1);
+    wait_rx_start(what);
+    skp_shift_used(sets);
+  endtask
+
+  // The partner trains with TS1, TS2 and EIEOS through a core reset, and stops 150 ns after the release.
+  // The release is placed a given time after the start of a set on logical lane 0 that the late lanes
+  // reach unshifted and that comes before a SKP set of 1 and 5, so every SKP set that shifts the late
+  // lanes comes after the release.
+  task automatic skp_shift_core_reset(input real phase);
+    real release_time;
+    int start_done;
+    int waited;
+    int step;
+    bit resumed;
+    string what;
+    what = $sformatf("core reset at Gen1 with lanes 8 to 15 late by 18 ns and SKP sets of 1 and 5 among the training sets, release %0.0f ns into a set",
+                     phase);
+    $display("INFO %0t: %s", $realtime, what);
+    skp_shift_queue(24);
+    rx_train = 1;
+    rx_train_ts = 1;
+    rx_train_tag = 1;
+    waited = 0;
+    while ((rx_train_tag || phy_rx_tag_time(0) < 0.0) && waited < 500) begin
+      tick(1);
+      waited++;
+    end
+    if (rx_train_tag || phy_rx_tag_time(0) < 0.0) begin
+      fail($sformatf("%s: no set left the PHY", what));
+      return;
+    end
+    release_time = phy_rx_tag_time(0) + phase;
+    for (step = skp_shift_step + 23 - rx_tag_skp_left; step % 4 != 3; step++)
+      release_time += 64.0 + (skp_shift_length(0, step + 1) > 0 ? 4.0 * (1 + skp_shift_length(0, step + 1)) : 0.0);
+    while (release_time < $realtime + 70.0) release_time += 288.0;
+    #(release_time - 64.0 - $realtime);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    tx_new_epoch(1, cur_rate, 16, 0);
+    link_width_reg = 16;
+    link_rev_reg = 0;
+    skp_reg_set(32'h1720049C, tx_epoch_bytes);
+    idle_check_en = 0;
+    in_change = 0;
+    start_done = done_count;
+    release_at(release_time);
+    sync_start(what);
+    core_rst_n = 1;
+    waited = 0;
+    resumed = 0;
+    while (done_count == start_done && waited < 4000) begin
+      tick(1);
+      waited++;
+      if ($realtime > release_time + 150.0) rx_train = 0;
+      if (!resumed && $realtime > release_time + 350.0) begin
+        rx_gen.os_block(ts1(cur_rate));
+        rx_gen.os_block(ts2(cur_rate));
+        resumed = 1;
+      end
+    end
+    if (done_count == start_done) fail($sformatf("%s: no ll_ctl_done within %0d cycles", what, waited));
+    rx_train = 0;
+    rx_train_ts = 0;
+    tick(1);
+    idle_check_en = 1;
+    wait_rx_start(what);
+    skp_shift_used(24);
+  endtask
+
+  int skp_shift_interval = 0;
+
+  task automatic skp_shift_begin();
+    skp_shift_interval = rx_skp_interval;
+    rx_skp_interval = 0;
+    skp_shift_lanes(1);
+  endtask
+
+  task automatic skp_shift_end();
+    skp_shift_lanes(0);
+    for (int p = 8; p < 16; p++) phy_set_rx_delay(p, 0);
+    rx_skp_interval = skp_shift_interval;
+  endtask
+
   task automatic run_skew();
     for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), 0);
     rx_skp_interval = 40;
@@ -3334,6 +3498,14 @@ module lsp_tb;
     stall_watch = 0;
     late_lanes_at_expiry(1, 5);
 
+    // SKP sets of 1 and 5 around the framing set: Gen1 to Gen2 with lock at the opening, Gen2 to Gen1 with
+    // the EIEOS right after the handshakes, core resets at Gen1
+    skp_shift_begin();
+    skp_shift_change(1, 0, 6);
+    skp_shift_change(0, -1, 0);
+    for (int i = 0; i < 3; i++) skp_shift_core_reset(32.0 * i);
+    skp_shift_end();
+
     // Gen2: core reset with the partner training, quads 2 and 3 receiving 8 ns late and SKP sets alike
     for (int p = 0; p < 16; p++) begin
       rx_skp_len[p] = 3;
@@ -3341,6 +3513,11 @@ module lsp_tb;
     end
     change_rate(1, 0);
     for (int i = 0; i < 2; i++) core_reset_training(62.0 + 2.0 * i, 32.0);
+
+    // SKP sets of 1 and 5 around the framing set: Gen2 to Gen2 with lock later into the opening
+    skp_shift_begin();
+    for (int c = 1; c < 3; c++) skp_shift_change(1, 12 * c, 6);
+    skp_shift_end();
     reg_write(REG_SKP, {16'd64, 16'd48});
     stall_watch = 1;
 
