@@ -4031,6 +4031,110 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // EIOS BEFORE A RELOCK
+  // The partner ends its stream with an EIOS, which every lane takes after its framing set, stays in
+  // electrical idle for 250 ns and starts a new stream at the same rate, so every lane loses lock and frames
+  // again in mid-stream. RX data are undefined from there to the next change, and the EIOS of the old stream
+  // must not count for that change's drain.
+  task automatic partner_relock(input string what);
+    int waited;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail($sformatf("%s: RX stream did not reach a block boundary", what));
+    waited = 0;
+    while (exp_rx[0].size() != 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (exp_rx[0].size() != 0) fail($sformatf("%s: the partner's EIOS did not leave on ll_rx", what));
+    rx_check_off = 1;
+    #250.0;
+    tick(1);
+    u_phy0.rx_restart();
+    u_phy1.rx_restart();
+    u_phy2.rx_restart();
+    u_phy3.rx_restart();
+    start_rx_epoch(cur_rate, cur_width, cur_rev, 1);
+    traffic(200);
+  endtask
+
+  // The partner sends its EIOS on the new stream before the link layer requests a change, so the RX drain
+  // ends on it, well before its time-out.
+  task automatic eios_after_relock(input int rate);
+    string what;
+    int start_done;
+    bit ok;
+    what = $sformatf("change from rate %0d to %0d after a relock, the partner's EIOS on the new stream", cur_rate, rate);
+    $display("INFO %0t: %s", $realtime, what);
+    partner_relock(what);
+    rx_stop_req = 1;
+    while (rx_run && !rx_stopped) tick(1);
+    tick(2);
+    start_done = done_count;
+    ctl_request(rate);
+    wait_drain_end(what, ok);
+    if (!ok) return;
+    $display("INFO %s: quads changed %0d cycles after TX idle", what, cycle - tx_idle_cycle);
+    rx_check_off = 0;
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    clear_errors();
+    traffic(60);
+  endtask
+
+  // The partner sends no EIOS on the new stream and goes on sending after the request, so the RX drain must
+  // wait for its time-out, 4,096 cycles from TX idle, before the quads change. The partner's old stream is
+  // cut where each quad's handshake ends, and the link must come up at the new rate.
+  task automatic no_eios_after_relock(input int rate);
+    string what;
+    int start_done;
+    int waited;
+    logic [2:0] rate_before;
+    what = $sformatf("change from rate %0d to %0d after a relock, no EIOS on the new stream", cur_rate, rate);
+    $display("INFO %0t: %s", $realtime, what);
+    partner_relock(what);
+    rate_before = pipe_rate[0];
+    rx_stop_late = 1;
+    start_done = done_count;
+    ctl_request(rate);
+    waited = 0;
+    while (tx_idle_cycle < 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (tx_idle_cycle < 0) begin
+      fail($sformatf("%s: TX never reached electrical idle after the request", what));
+      return;
+    end
+    while (pipe_rate[0] === rate_before && pipe_rate[1] === rate_before && pipe_rate[2] === rate_before &&
+           pipe_rate[3] === rate_before && cycle - tx_idle_cycle <= RX_DRAIN_TIMEOUT + 400) tick(1);
+    if (pipe_rate[0] === rate_before && pipe_rate[1] === rate_before && pipe_rate[2] === rate_before &&
+        pipe_rate[3] === rate_before) begin
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      fail($sformatf("%s: quads not changed %0d cycles after TX idle, the RX drain's time-out is %0d cycles (STATUS %08h, ll_ctl_ready %b)",
+                     what, cycle - tx_idle_cycle, RX_DRAIN_TIMEOUT, status, ll_ctl_ready));
+      return;
+    end
+    $display("INFO %s: quads changed rate %0d cycles after TX idle", what, cycle - tx_idle_cycle);
+    if (cycle - tx_idle_cycle < RX_DRAIN_TIMEOUT)
+      fail($sformatf("%s: quads changed rate %0d cycles after TX idle, before the RX drain's time-out of %0d cycles",
+                     what, cycle - tx_idle_cycle, RX_DRAIN_TIMEOUT));
+    rx_run = 0;
+    rx_stop_late = 0;
+    phy_set_rx_cut(1);
+    rx_check_off = 0;
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    phy_set_rx_cut(0);
+    clear_errors();
+    traffic(60);
+  endtask
+
   task automatic run_stall();
     int stall_start;
     set_rx_skp_all(1024, 16);
@@ -4092,6 +4196,11 @@ module lsp_tb;
     configure(2, 16, 0);
     eios_after_drain();
     expect_error(5'd0, "EIOS after the RX drain");
+
+    // an EIOS before the lanes relock on a new stream, with and without the partner's EIOS on that stream
+    eios_after_relock(2);
+    no_eios_after_relock(1);
+    expect_error(5'd0, "changes after a relock");
     final_flush();
     finish_run(1, 1);
   endtask
