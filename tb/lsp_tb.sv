@@ -389,6 +389,13 @@ module lsp_tb;
     u_phy3.set_rx_early(on);
   endtask
 
+  task automatic phy_set_rx_resume(input int cycles);
+    u_phy0.set_rx_resume(cycles);
+    u_phy1.set_rx_resume(cycles);
+    u_phy2.set_rx_resume(cycles);
+    u_phy3.set_rx_resume(cycles);
+  endtask
+
   task automatic phy_reset_model(input int k);
     case (k)
       0: u_phy0.reset_model();
@@ -493,6 +500,7 @@ module lsp_tb;
   int        ts_open_ts1 = 2;         // TS1 and TS2 in that opening
   int        ts_open_ts2 = 2;
   int        ts_open_runs = 0;        // further runs of those TS1 that each end with an EIEOS
+  int        rx_open_ts1 = 0;         // RX alone: TS1 and an EIEOS ahead of that opening, 0 for none
   int        tx_os_blocks = 0;
   bit        tx_switch_pending = 0;
   longint    request_cycle = -1;          // cycle whose edge took the last rate-change request
@@ -545,6 +553,9 @@ module lsp_tb;
   bit        rx_train_tag = 0;
   bit        rx_train_ts = 0;           // TS1 and TS2 go before each of those EIEOS
   int        rx_open_skp [16];          // 8b/10b: SKP symbols of a set right after the opening EIEOS, 0 for none
+  int        rx_open_unlock = -1;       // pclk cycles from the opening without lock, -1 to keep it
+  int        rx_os_skp [16][$];         // 8b/10b: SKP symbols of a set put ahead of each next ordered set, 0 for none
+  int        rx_tag_skp_left = 0;       // rx_os_skp entries left on physical lane 0 when rx_train_tag was taken
   string     rx_open_search = "";       // names a start found from the data, which may follow a later set
   bit        rx_early_eieos = 0;        // the partner opens the new rate with phy_status, before TX restarts
   bit        rx_tag_eios = 0;
@@ -588,6 +599,9 @@ module lsp_tb;
   real       resume_last = 0.0;
   real       resume_max = 0.0;
   bit        resume_measure = 0;
+  bit        resume_bound = 0;          // valid data must resume within RESUME_LIMIT of the first EIEOS
+  real       resume_bound_worst = 0.0;
+  localparam real RESUME_LIMIT = 64.0;
 
   // RATE-CHANGE TRACE
   // With +rate_trace each rate change prints its steps as the ports show them, and the run ends with the
@@ -1120,12 +1134,17 @@ module lsp_tb;
       for (int l = 0; l < width; l++) begin
         int p;
         p = physical_lane(l, width, rev);
+        if (rx_open_unlock >= 0) phy_drop_rx_lock(p, rx_open_unlock);
         phy_tag_rx(p);
         foreach (os[i]) phy_push_rx(p, os[i]);
         if (rx_open_skp[p] > 0 && is_8b10b(rate)) begin
           phy_push_rx(p, sym(COM, 1'b1, 1'b0));
           repeat (rx_open_skp[p]) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
         end
+      end
+      if (rx_open_ts1 > 0) begin
+        for (int n = 0; n < rx_open_ts1; n++) rx_gen.os_block(ts1(rate));
+        rx_gen.os_block(eieos(rate));
       end
       if (ts_open) open_with_training(rx_gen, rate);
       if (rx_open_search != "") sync_start(rx_open_search);
@@ -1213,9 +1232,18 @@ module lsp_tb;
         rx_gen.os_block(eieos(rx_rate));
       end
       rx_gen.next_symbol_time(lanes);
+      if (is_8b10b(rx_rate) && lanes[0].k && lanes[0].data == COM)
+        for (int p = 0; p < 16; p++)
+          if (lane_active(p, rx_width, rx_rev) && rx_os_skp[p].size() > 0) begin
+            int length;
+            length = rx_os_skp[p].pop_front();
+            if (length > 0) phy_push_rx(p, sym(COM, 1'b1, 1'b0));
+            repeat (length) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
+          end
       if (rx_train_tag && lanes[0].k && (lanes[0].data == COM || lanes[0].os)) begin
         phy_tag_rx(physical_lane(0, rx_width, rx_rev));
         rx_train_tag = 0;
+        rx_tag_skp_left = rx_os_skp[0].size();
       end
       if (rx_os_mix) rx_mix_os(lanes);
       if (rx_spare_lane >= 0 && lanes[0].k) rx_spare_blocks++;
@@ -1561,6 +1589,10 @@ module lsp_tb;
       if (first < 1.0e12) begin
         resume_last = (edge_time - first) / period_ns;
         if (resume_measure && resume_last > resume_max) resume_max = resume_last;
+        if (resume_bound && resume_last > resume_bound_worst) resume_bound_worst = resume_last;
+        if (resume_bound && resume_last > RESUME_LIMIT)
+          fail($sformatf("valid RX data resumed %0.1f cycles after the first EIEOS at rate %0d reached the pins, limit %0.0f",
+                         resume_last, rx_rate, RESUME_LIMIT));
       end
     end
     if (s_rx_valid && ll_rx_ready && !rx_check_off) rx_check_beat();
@@ -1609,6 +1641,7 @@ module lsp_tb;
   // Inactive lanes idle, data valid pattern of the rate, handshake order and
   // pclk period, per quad.
   real  ok_all_time [4];
+  real  ack_fall_time [4];
   bit   ack_prev [4];
   logic [3:0] status_seen [4];
   logic [2:0] rate_prev [4];
@@ -1629,6 +1662,8 @@ module lsp_tb;
       if (change_ok[gk] == 4'hF) ok_all_time[gk] = $realtime;
 
     always @(posedge phy_status[gk][0]) status_count[gk]++;
+
+    always @(negedge change_ack[gk]) ack_fall_time[gk] = $realtime;
 
     always @(phy_status[gk]) status_seen[gk] |= phy_status[gk];
 
@@ -1902,6 +1937,16 @@ module lsp_tb;
     reg_write(REG_LINK, link_value(width, rev));
   endtask
 
+  real rx_open_after_ack = -1.0;          // ns from the last pclk_change_ack fall to the partner's new stream
+
+  function automatic real last_ack_fall();
+    real latest;
+    latest = 0.0;
+    for (int k = 0; k < 4; k++)
+      if (status_due[k] && ack_fall_time[k] > latest) latest = ack_fall_time[k];
+    return latest;
+  endfunction
+
   // The partner starts its new stream once every quad whose rate moves has
   // ended its handshake, or once TX restarts where no quad's rate moves. A
   // quad that keeps its rate has no handshake, so its PHY is told to start
@@ -1931,7 +1976,11 @@ module lsp_tb;
         return;
       end
     end
-    tick(4);
+    if (rx_open_after_ack >= 0.0) begin
+      while ($realtime < last_ack_fall() + rx_open_after_ack) tick(1);
+    end else begin
+      tick(4);
+    end
     if (!status_due[0]) u_phy0.rx_restart();
     if (!status_due[1]) u_phy1.rx_restart();
     if (!status_due[2]) u_phy2.rx_restart();
@@ -3129,6 +3178,9 @@ module lsp_tb;
     change_rate(5, 1);
     traffic(150);
 
+    // the partner's first EIEOS right after the handshakes, Gen6 to Gen3 and back
+    resume_after_handshakes();
+
     // the partner's first EIEOS at Gen5 comes before TX restarts
     rx_early_eieos = 1;
     change_rate(4, 1);
@@ -3140,6 +3192,47 @@ module lsp_tb;
     if (dc_due == 0) fail("no TX training set called for a DC Balance Symbol at 8, 16 or 32 GT/s");
     expect_error(5'd0, "rates");
     finish_run(1, 1);
+  endtask
+
+  // RESUME WITH THE FIRST EIEOS RIGHT AFTER THE HANDSHAKES
+  // A partner sends its first EIEOS at the new rate as soon as it has changed rate, so the EIEOS can reach
+  // the pins right after the last pclk_change_ack falls, around the re-arm of step 5. Here the PHYs return
+  // RX one pclk after their handshake, and the partner's first EIEOS leaves a given time after the last
+  // ack fall, swept over 25 ns, with lanes skewed within the allowance. TS1 sets follow with another EIEOS
+  // after 32 of them at Gen6, and after 8 at Gen3, which keeps the case short and still puts that EIEOS
+  // 144 ns after the first. Valid data must resume within 64 cycles of the first EIEOS, counted as in the
+  // workload run, and no byte may be lost.
+  task automatic resume_after_handshakes();
+    real offsets [5] = '{0.0, 6.0, 12.0, 18.0, 25.0};
+    real worst_offset;
+    worst_offset = 0.0;
+    resume_bound_worst = 0.0;
+    foreach (offsets[i])
+      for (int n = 0; n < 2; n++) begin
+        int rate;
+        real first;
+        rate = cur_rate == 5 ? 2 : 5;
+        set_rx_skew_spread(rate == 5 ? 40 : 6);
+        phy_set_rx_resume(1);
+        rx_open_after_ack = offsets[i];
+        rx_open_ts1 = rate == 5 ? 32 : 8;
+        resume_bound = 1;
+        change_rate(rate, 1);
+        resume_bound = 0;
+        rx_open_after_ack = -1.0;
+        rx_open_ts1 = 0;
+        phy_set_rx_resume(-1);
+        first = 1.0e12;
+        for (int p = 0; p < 16; p++)
+          if (phy_rx_tag_time(p) > 0.0 && phy_rx_tag_time(p) < first) first = phy_rx_tag_time(p);
+        $display("INFO resume at rate %0d, first EIEOS %0.1f ns after the last pclk_change_ack fall: %0.1f cycles",
+                 rate, first - last_ack_fall(), resume_last);
+        if (resume_last >= resume_bound_worst) worst_offset = first - last_ack_fall();
+        traffic(40);
+      end
+    for (int p = 0; p < 16; p++) rx_skew[p] = 0;
+    $display("INFO resume with the first EIEOS right after the handshakes: worst %0.1f cycles, its EIEOS %0.1f ns after the last ack fall",
+             resume_bound_worst, worst_offset);
   endtask
 
   // The running balance of every lane rises to 460 and falls back to zero, and the PHY model checks each
@@ -3522,6 +3615,157 @@ module lsp_tb;
       fail($sformatf("%s: only %0d RX bytes in the 230 cycles after ll_ctl_done", what, rx_checked - checked));
   endtask
 
+  // SKP SETS OF DIFFERENT LENGTHS AROUND THE FRAMING SET
+  // Lanes 8 to 15 receive late by the link skew of the rate, 18 ns at Gen1 and 8 ns at Gen2, and the
+  // partner puts a SKP ordered set before every other training set. The PHYs deliver one as COM and one
+  // SKP on lanes 0 to 7 and five on lanes 8 to 15, the next the other way round. The late lanes so fall
+  // four symbols further behind for two sets and then catch up, which keeps their shift since lock within
+  // four symbols, and a framing set has the SKP set of different lengths either just before it or one set
+  // earlier. A change from Gen2 to Gen1 has its opening EIEOS right after the handshakes, where it meets the
+  // re-arm, and a SKP set of 1 and 5 after the EIEOS alone. The search then starts at points swept over a
+  // set at core resets during Gen1 training, and at changes to Gen2 whose lanes gain lock later and later
+  // into the partner's opening. Every lane must start on the same set, so the start found from the data
+  // must be one position of the partner's stream, and the link must come up.
+  int skp_shift_step = 0;                 // place of the next set in the four
+
+  function automatic int skp_shift_length(input int p, input int step);
+    int early [4] = '{1, 0, 5, 0};
+    if (early[step % 4] == 0) return 0;
+    return p >= 8 ? 6 - early[step % 4] : early[step % 4];
+  endfunction
+
+  task automatic skp_shift_lanes(input bit on);
+    for (int p = 0; p < 16; p++) begin
+      rx_skew[p] = on && p >= 8 ? 4 : 0;
+      rx_skp_len[p] = 3;
+      rx_open_skp[p] = on ? skp_shift_length(p, 0) : 0;
+      rx_os_skp[p].delete();
+    end
+  endtask
+
+  function automatic void skp_shift_queue(input int sets);
+    for (int p = 0; p < 16; p++) begin
+      rx_os_skp[p].delete();
+      for (int n = 0; n < sets; n++) rx_os_skp[p].push_back(skp_shift_length(p, skp_shift_step + n));
+    end
+  endfunction
+
+  function automatic void skp_shift_used(input int sets);
+    skp_shift_step = (skp_shift_step + sets - rx_os_skp[0].size()) % 4;
+    for (int p = 0; p < 16; p++) rx_os_skp[p].delete();
+  endfunction
+
+  // The partner's opening is an EIEOS, four TS1 and two TS2, with SKP sets among them when sets is 6.
+  task automatic skp_shift_change(input int rate, input int unlock, input int sets);
+    string what;
+    string where;
+    string start;
+    where = "among the training sets";
+    if (sets == 0) where = "after the EIEOS";
+    start = $sformatf("lock %0d pclk cycles into the opening", unlock);
+    if (unlock < 0) start = "the EIEOS right after the handshakes";
+    what = $sformatf("Gen%0d to Gen%0d with lanes 8 to 15 late by %0d ns and SKP sets of 1 and 5 %s, %s", cur_rate + 1,
+                     rate + 1, rate == 0 ? 18 : 8, where, start);
+    $display("INFO %0t: %s", $realtime, what);
+    for (int p = 8; p < 16; p++) phy_set_rx_delay(p, rate == 0 ? 1 : 0);
+    skp_shift_step = 1;
+    skp_shift_queue(sets);
+    phy_set_rx_resume(1);
+    rx_open_after_ack = 0.0;
+    rx_open_unlock = unlock;
+    ts_open = 1;
+    ts_open_ts1 = 4;
+    rx_open_search = what;
+    change_rate(rate, 0);
+    ts_open = 0;
+    ts_open_ts1 = 2;
+    rx_open_search = "";
+    rx_open_unlock = -1;
+    rx_open_after_ack = -1.0;
+    phy_set_rx_resume(-1);
+    wait_rx_start(what);
+    skp_shift_used(sets);
+  endtask
+
+  // The partner trains with TS1, TS2 and EIEOS through a core reset, and stops 150 ns after the release.
+  // The release is placed a given time after the start of a set on logical lane 0 that the late lanes
+  // reach unshifted and that comes before a SKP set of 1 and 5, so every SKP set that shifts the late
+  // lanes comes after the release.
+  task automatic skp_shift_core_reset(input real phase);
+    real release_time;
+    int start_done;
+    int waited;
+    int step;
+    bit resumed;
+    string what;
+    what = $sformatf("core reset at Gen1 with lanes 8 to 15 late by 18 ns and SKP sets of 1 and 5 among the training sets, release %0.0f ns into a set",
+                     phase);
+    $display("INFO %0t: %s", $realtime, what);
+    skp_shift_queue(24);
+    rx_train = 1;
+    rx_train_ts = 1;
+    rx_train_tag = 1;
+    waited = 0;
+    while ((rx_train_tag || phy_rx_tag_time(0) < 0.0) && waited < 500) begin
+      tick(1);
+      waited++;
+    end
+    if (rx_train_tag || phy_rx_tag_time(0) < 0.0) begin
+      fail($sformatf("%s: no set left the PHY", what));
+      return;
+    end
+    release_time = phy_rx_tag_time(0) + phase;
+    for (step = skp_shift_step + 23 - rx_tag_skp_left; step % 4 != 3; step++)
+      release_time += 64.0 + (skp_shift_length(0, step + 1) > 0 ? 4.0 * (1 + skp_shift_length(0, step + 1)) : 0.0);
+    while (release_time < $realtime + 70.0) release_time += 288.0;
+    #(release_time - 64.0 - $realtime);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    tx_new_epoch(1, cur_rate, 16, 0);
+    link_width_reg = 16;
+    link_rev_reg = 0;
+    skp_reg_set(32'h1720049C, tx_epoch_bytes);
+    idle_check_en = 0;
+    in_change = 0;
+    start_done = done_count;
+    release_at(release_time);
+    sync_start(what);
+    core_rst_n = 1;
+    waited = 0;
+    resumed = 0;
+    while (done_count == start_done && waited < 4000) begin
+      tick(1);
+      waited++;
+      if ($realtime > release_time + 150.0) rx_train = 0;
+      if (!resumed && $realtime > release_time + 350.0) begin
+        rx_gen.os_block(ts1(cur_rate));
+        rx_gen.os_block(ts2(cur_rate));
+        resumed = 1;
+      end
+    end
+    if (done_count == start_done) fail($sformatf("%s: no ll_ctl_done within %0d cycles", what, waited));
+    rx_train = 0;
+    rx_train_ts = 0;
+    tick(1);
+    idle_check_en = 1;
+    wait_rx_start(what);
+    skp_shift_used(24);
+  endtask
+
+  int skp_shift_interval = 0;
+
+  task automatic skp_shift_begin();
+    skp_shift_interval = rx_skp_interval;
+    rx_skp_interval = 0;
+    skp_shift_lanes(1);
+  endtask
+
+  task automatic skp_shift_end();
+    skp_shift_lanes(0);
+    for (int p = 8; p < 16; p++) phy_set_rx_delay(p, 0);
+    rx_skp_interval = skp_shift_interval;
+  endtask
+
   task automatic run_skew();
     for (int k = 0; k < 4; k++) phy_set_clock(k, real'($urandom_range(999)), 0);
     rx_skp_interval = 40;
@@ -3548,6 +3792,14 @@ module lsp_tb;
     stall_watch = 0;
     late_lanes_at_expiry(1, 5);
 
+    // SKP sets of 1 and 5 around the framing set: Gen1 to Gen2 with lock at the opening, Gen2 to Gen1 with
+    // the EIEOS right after the handshakes, core resets at Gen1
+    skp_shift_begin();
+    skp_shift_change(1, 0, 6);
+    skp_shift_change(0, -1, 0);
+    for (int i = 0; i < 3; i++) skp_shift_core_reset(32.0 * i);
+    skp_shift_end();
+
     // Gen2: core reset with the partner training, quads 2 and 3 receiving 8 ns late and SKP sets alike
     for (int p = 0; p < 16; p++) begin
       rx_skp_len[p] = 3;
@@ -3555,6 +3807,11 @@ module lsp_tb;
     end
     change_rate(1, 0);
     for (int i = 0; i < 2; i++) core_reset_training(62.0 + 2.0 * i, 32.0);
+
+    // SKP sets of 1 and 5 around the framing set: Gen2 to Gen2 with lock later into the opening
+    skp_shift_begin();
+    for (int c = 1; c < 3; c++) skp_shift_change(1, 12 * c, 6);
+    skp_shift_end();
     reg_write(REG_SKP, {16'd64, 16'd48});
     stall_watch = 1;
 
@@ -4082,6 +4339,110 @@ module lsp_tb;
     traffic(60);
   endtask
 
+  // EIOS BEFORE A RELOCK
+  // The partner ends its stream with an EIOS, which every lane takes after its framing set, stays in
+  // electrical idle for 250 ns and starts a new stream at the same rate, so every lane loses lock and frames
+  // again in mid-stream. RX data are undefined from there to the next change, and the EIOS of the old stream
+  // must not count for that change's drain.
+  task automatic partner_relock(input string what);
+    int waited;
+    rx_stop_req = 1;
+    waited = 0;
+    while (rx_run && !rx_stopped && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (!rx_stopped) fail($sformatf("%s: RX stream did not reach a block boundary", what));
+    waited = 0;
+    while (exp_rx[0].size() != 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (exp_rx[0].size() != 0) fail($sformatf("%s: the partner's EIOS did not leave on ll_rx", what));
+    rx_check_off = 1;
+    #250.0;
+    tick(1);
+    u_phy0.rx_restart();
+    u_phy1.rx_restart();
+    u_phy2.rx_restart();
+    u_phy3.rx_restart();
+    start_rx_epoch(cur_rate, cur_width, cur_rev, 1);
+    traffic(200);
+  endtask
+
+  // The partner sends its EIOS on the new stream before the link layer requests a change, so the RX drain
+  // ends on it, well before its time-out.
+  task automatic eios_after_relock(input int rate);
+    string what;
+    int start_done;
+    bit ok;
+    what = $sformatf("change from rate %0d to %0d after a relock, the partner's EIOS on the new stream", cur_rate, rate);
+    $display("INFO %0t: %s", $realtime, what);
+    partner_relock(what);
+    rx_stop_req = 1;
+    while (rx_run && !rx_stopped) tick(1);
+    tick(2);
+    start_done = done_count;
+    ctl_request(rate);
+    wait_drain_end(what, ok);
+    if (!ok) return;
+    $display("INFO %s: quads changed %0d cycles after TX idle", what, cycle - tx_idle_cycle);
+    rx_check_off = 0;
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    clear_errors();
+    traffic(60);
+  endtask
+
+  // The partner sends no EIOS on the new stream and goes on sending after the request, so the RX drain must
+  // wait for its time-out, 4,096 cycles from TX idle, before the quads change. The partner's old stream is
+  // cut where each quad's handshake ends, and the link must come up at the new rate.
+  task automatic no_eios_after_relock(input int rate);
+    string what;
+    int start_done;
+    int waited;
+    logic [2:0] rate_before;
+    what = $sformatf("change from rate %0d to %0d after a relock, no EIOS on the new stream", cur_rate, rate);
+    $display("INFO %0t: %s", $realtime, what);
+    partner_relock(what);
+    rate_before = pipe_rate[0];
+    rx_stop_late = 1;
+    start_done = done_count;
+    ctl_request(rate);
+    waited = 0;
+    while (tx_idle_cycle < 0 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (tx_idle_cycle < 0) begin
+      fail($sformatf("%s: TX never reached electrical idle after the request", what));
+      return;
+    end
+    while (pipe_rate[0] === rate_before && pipe_rate[1] === rate_before && pipe_rate[2] === rate_before &&
+           pipe_rate[3] === rate_before && cycle - tx_idle_cycle <= RX_DRAIN_TIMEOUT + 400) tick(1);
+    if (pipe_rate[0] === rate_before && pipe_rate[1] === rate_before && pipe_rate[2] === rate_before &&
+        pipe_rate[3] === rate_before) begin
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      fail($sformatf("%s: quads not changed %0d cycles after TX idle, the RX drain's time-out is %0d cycles (STATUS %08h, ll_ctl_ready %b)",
+                     what, cycle - tx_idle_cycle, RX_DRAIN_TIMEOUT, status, ll_ctl_ready));
+      return;
+    end
+    $display("INFO %s: quads changed rate %0d cycles after TX idle", what, cycle - tx_idle_cycle);
+    if (cycle - tx_idle_cycle < RX_DRAIN_TIMEOUT)
+      fail($sformatf("%s: quads changed rate %0d cycles after TX idle, before the RX drain's time-out of %0d cycles",
+                     what, cycle - tx_idle_cycle, RX_DRAIN_TIMEOUT));
+    rx_run = 0;
+    rx_stop_late = 0;
+    phy_set_rx_cut(1);
+    rx_check_off = 0;
+    rx_trunc_pending = 1;
+    complete_change(start_done, what);
+    phy_set_rx_cut(0);
+    clear_errors();
+    traffic(60);
+  endtask
+
   task automatic run_stall();
     int stall_start;
     set_rx_skp_all(1024, 16);
@@ -4143,6 +4504,11 @@ module lsp_tb;
     configure(2, 16, 0);
     eios_after_drain();
     expect_error(5'd0, "EIOS after the RX drain");
+
+    // an EIOS before the lanes relock on a new stream, with and without the partner's EIOS on that stream
+    eios_after_relock(2);
+    no_eios_after_relock(1);
+    expect_error(5'd0, "changes after a relock");
     final_flush();
     finish_run(1, 1);
   endtask
