@@ -41,6 +41,7 @@ module lsp_quad
   output logic [LANES-1:0]          lane_rx_eieos,
   output logic [LANES-1:0]          lane_rx_frame_end,
   output logic [LANES-1:0]          lane_rx_skp,
+  output logic [LANES-1:0]          lane_rx_frame_timed,
   input  logic [2:0]                ctl_rate,
   input  logic                      ctl_rate_go,
   input  logic [LANES-1:0]          ctl_lane_active,
@@ -52,6 +53,7 @@ module lsp_quad
   output logic [2:0]                sts_rate,
   output logic                      sts_rate_done,
   output logic                      sts_pipe_ready,
+  output logic                      sts_rate_settled,
   output logic                      sts_tx_room,
   output logic                      sts_tx_idle,
   output logic                      sts_rx_idle,
@@ -123,6 +125,8 @@ module lsp_quad
   logic [2:0] pclk_rate;
   logic [2:0] core_rate;
   logic       rate_settled;
+  logic       core_change_start;
+  logic       pclk_change_end;
 
   lsp_quad_rate u_rate (
     .max_pclk             (max_pclk),
@@ -141,7 +145,9 @@ module lsp_quad
     .pclk_rate            (pclk_rate),
     .core_rate            (core_rate),
     .core_rate_done       (sts_rate_done),
-    .core_rate_settled    (rate_settled)
+    .core_rate_settled    (rate_settled),
+    .core_change_start    (core_change_start),
+    .pclk_change_end      (pclk_change_end)
   );
 
   assign sts_rate = core_rate;
@@ -165,7 +171,8 @@ module lsp_quad
   logic               tx_start_q;
   logic               rx_frame_q;
   logic               rx_rearm_q;
-  logic               rx_rearm_seen;
+  logic               core_rx_epoch;
+  logic               core_rx_epoch_seen;
 
   always_ff @(posedge core_root) begin
     if (!core_root_rst_n) begin
@@ -174,22 +181,27 @@ module lsp_quad
       tx_start_q <= 1'b0;
       rx_frame_q <= 1'b0;
       rx_rearm_q <= 1'b0;
-      rx_rearm_seen <= 1'b0;
+      core_rx_epoch_seen <= 1'b0;
     end else begin
       lane_active_q <= ctl_lane_active;
       lane_number_q <= ctl_lane_number;
       tx_start_q <= ctl_tx_start;
       rx_frame_q <= ctl_rx_frame;
       rx_rearm_q <= ctl_rx_rearm;
-      rx_rearm_seen <= rx_rearm_q;
+      core_rx_epoch_seen <= core_rx_epoch;
     end
   end
 
-  // The top toggles the re-arm whenever RX runs again. Each side keeps the
-  // count of re-arms modulo 2, and the FIFO entries carry the pclk side's.
+  // The top toggles the re-arm when RX runs again after a reset or a change
+  // that keeps the rate, and each change of this quad's rate control adds a
+  // re-arm of its own. Each side keeps the count of re-arms modulo 2, and the
+  // FIFO entries carry the pclk side's. The core side counts a change from
+  // its start and the pclk side from its end, so entries written in between
+  // carry the old count and lose their marks.
   logic core_rx_rearm;
 
-  assign core_rx_rearm = rx_rearm_q ^ rx_rearm_seen;
+  assign core_rx_epoch = rx_rearm_q ^ core_change_start;
+  assign core_rx_rearm = core_rx_epoch ^ core_rx_epoch_seen;
 
   // PCLK CONTROL
   logic [LANES-1:0] pclk_lane_active;
@@ -214,8 +226,11 @@ module lsp_quad
   // like the TX start that moves with it, so the aligners are re-armed before
   // the PHY sees TX restart, and still after rx_rearm_q here has moved.
   logic pclk_rx_rearm_level;
-  logic pclk_rx_rearm_seen;
+  logic pclk_rx_epoch;
+  logic pclk_rx_epoch_seen;
   logic pclk_rx_rearm;
+  logic pclk_change_end_seen;
+  logic pclk_stream_start;
 
   lsp_sync u_rx_rearm_sync (
     .clk (pclk),
@@ -223,15 +238,20 @@ module lsp_quad
     .q   (pclk_rx_rearm_level)
   );
 
+  assign pclk_rx_epoch = pclk_rx_rearm_level ^ pclk_change_end;
+
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
-      pclk_rx_rearm_seen <= 1'b0;
+      pclk_rx_epoch_seen <= 1'b0;
+      pclk_change_end_seen <= 1'b0;
     end else begin
-      pclk_rx_rearm_seen <= pclk_rx_rearm_level;
+      pclk_rx_epoch_seen <= pclk_rx_epoch;
+      pclk_change_end_seen <= pclk_change_end;
     end
   end
 
-  assign pclk_rx_rearm = pclk_rx_rearm_level ^ pclk_rx_rearm_seen;
+  assign pclk_rx_rearm = pclk_rx_epoch ^ pclk_rx_epoch_seen;
+  assign pclk_stream_start = pclk_change_end ^ pclk_change_end_seen;
 
   lsp_sync u_tx_start_sync (
     .clk (pclk),
@@ -294,7 +314,8 @@ module lsp_quad
       .pclk_lane_active    (pclk_lane_active[lane]),
       .pclk_frame          (pclk_rx_frame),
       .pclk_rearm          (pclk_rx_rearm),
-      .pclk_epoch          (pclk_rx_rearm_level),
+      .pclk_stream_start   (pclk_stream_start),
+      .pclk_epoch          (pclk_rx_epoch),
       .pipe_rx_data        (pipe_rx_data[64 * lane +: 64]),
       .pipe_rx_datak       (pipe_rx_datak[8 * lane +: 8]),
       .pipe_rx_valid       (pipe_rx_valid[lane]),
@@ -306,7 +327,7 @@ module lsp_quad
       .core_rate           (core_rate),
       .lane_number         (lane_number_q[4 * lane +: 4]),
       .core_frame          (rx_frame_q),
-      .core_epoch          (rx_rearm_q),
+      .core_epoch          (core_rx_epoch),
       .core_rearm          (core_rx_rearm),
       .word_valid          (lane_rx_valid[lane]),
       .word_data           (lane_rx_data[40 * lane +: 40]),
@@ -316,6 +337,7 @@ module lsp_quad
       .word_frame          (lane_rx_eieos[lane]),
       .word_frame_end      (lane_rx_frame_end[lane]),
       .word_skp            (lane_rx_skp[lane]),
+      .word_frame_timed    (lane_rx_frame_timed[lane]),
       .eios_seen           (rx_eios_seen[lane]),
       .idle                (rx_idle[lane]),
       .overflow            (rx_overflow[lane])
@@ -351,7 +373,7 @@ module lsp_quad
   end
 
   // A quad that is changing back to its rate after a withdrawn go reports
-  // itself not ready, so the start after a core reset waits for it.
+  // itself unsettled, so the start after a core reset waits for it.
   logic pclk_ready;
 
   lsp_sync u_pipe_ready_sync (
@@ -363,8 +385,10 @@ module lsp_quad
   always_ff @(posedge core_root) begin
     if (!core_root_rst_n) begin
       sts_pipe_ready <= 1'b0;
+      sts_rate_settled <= 1'b0;
     end else begin
-      sts_pipe_ready <= pclk_ready && rate_settled;
+      sts_pipe_ready <= pclk_ready;
+      sts_rate_settled <= rate_settled;
     end
   end
 

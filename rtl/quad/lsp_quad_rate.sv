@@ -20,7 +20,9 @@ module lsp_quad_rate
   output logic [2:0]       pclk_rate,
   output logic [2:0]       core_rate,
   output logic             core_rate_done,
-  output logic             core_rate_settled // no change back after a withdrawn go pending
+  output logic             core_rate_settled, // no change back after a withdrawn go pending
+  output logic             core_change_start, // toggles when a change begins, on core_clk
+  output logic             pclk_change_end    // toggles when the PHY runs at the new rate, on pclk
 );
 
   typedef enum logic [2:0] {
@@ -32,6 +34,8 @@ module lsp_quad_rate
     DONE,
     REVERT
   } state_t;
+
+  localparam logic [3:0] END_CYCLES = 4'd8;
 
   state_t           state_q;
   logic [2:0]       rate_q;
@@ -47,6 +51,8 @@ module lsp_quad_rate
   logic [3:0]       wait_count_q;
   logic [2:0]       pipe_rate_q;
   logic [1:0]       pipe_width_q;
+  logic             change_start_q;
+  logic             change_end_q;
 
   logic [2:0]       request_rate;
   logic             request_go;
@@ -98,6 +104,8 @@ module lsp_quad_rate
       arm_q <= 1'b0;
       done_q <= 1'b0;
       wait_count_q <= 4'd0;
+      change_start_q <= 1'b0;
+      change_end_q <= 1'b0;
     end else begin
       settled_q <= !withdrawn_q && !reverting_q;
       if (!request_go && !reverting_q && ((state_q == WAIT_OK) || (state_q == SWITCH) || (state_q == ACK))) begin
@@ -123,8 +131,11 @@ module lsp_quad_rate
             state_q <= IDLE;
           end else if (request_clamped == rate_q) begin
             done_q <= 1'b1;
+            change_start_q <= !change_start_q;
+            wait_count_q <= 4'd0;
             state_q <= DONE;
           end else begin
+            change_start_q <= !change_start_q;
             kept_rate_q <= rate_q;
             rate_q <= request_clamped;
             width_q <= pipe_width_code(request_clamped);
@@ -153,6 +164,7 @@ module lsp_quad_rate
             wait_count_q <= 4'd0;
             if (reverting_q) begin
               reverting_q <= 1'b0;
+              change_end_q <= change_start_q;
               state_q <= IDLE;
             end else if (withdrawn_q || !request_go) begin
               withdrawn_q <= 1'b0;
@@ -160,6 +172,8 @@ module lsp_quad_rate
               state_q <= REVERT;
             end else begin
               done_q <= 1'b1;
+              change_end_q <= change_start_q;
+              wait_count_q <= END_CYCLES;
               state_q <= DONE;
             end
           end
@@ -174,10 +188,17 @@ module lsp_quad_rate
             state_q <= WAIT_OK;
           end
         end
+        // A quad that keeps its rate ends its part some cycles after the
+        // start, so the core side always takes the start first.
         DONE: begin
-          if (!request_go) begin
-            done_q <= 1'b0;
-            state_q <= IDLE;
+          if (wait_count_q != END_CYCLES) begin
+            wait_count_q <= wait_count_q + 4'd1;
+          end else begin
+            change_end_q <= change_start_q;
+            if (!request_go) begin
+              done_q <= 1'b0;
+              state_q <= IDLE;
+            end
           end
         end
         default: begin
@@ -249,6 +270,22 @@ module lsp_quad_rate
     .clk (core_clk),
     .d   (settled_q),
     .q   (core_rate_settled)
+  );
+
+  // RX RE-ARM OF A CHANGE
+  // The core side drops marks from the start of the change and the pclk side
+  // frames again from its end, so no set received before the PHY runs at the
+  // new rate reaches the deskew.
+  lsp_sync u_change_start_sync (
+    .clk (core_clk),
+    .d   (change_start_q),
+    .q   (core_change_start)
+  );
+
+  lsp_sync u_change_end_sync (
+    .clk (pclk),
+    .d   (change_end_q),
+    .q   (pclk_change_end)
   );
 
 endmodule

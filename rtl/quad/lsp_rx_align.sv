@@ -9,6 +9,7 @@ module lsp_rx_align
   input  logic        lane_active,
   input  logic        frame,            // framing allowed, low while the top holds it off
   input  logic        rearm,            // frame again on the next set received whole, as after lock
+  input  logic        stream_start,     // a rate change has ended, and the partner's new stream follows
   input  logic [63:0] pipe_rx_data,
   input  logic        pipe_rx_datak,    // K flag of byte 0, the only one at 8b/10b
   input  logic        pipe_rx_valid,
@@ -60,6 +61,8 @@ module lsp_rx_align
   logic       framed;                   // words framed since lock was gained or framing was allowed
   logic       os_whole;                 // the set in progress began while framing was allowed
   logic       frame_open;               // 128b/130b: a framing EIEOS ended and no other block has begun
+  logic [3:0] surplus;                  // signed, saturating
+  logic [3:0] surplus_next;
 
   logic       low_rate;
   logic       lane_up;
@@ -249,11 +252,61 @@ module lsp_rx_align
     end
   end
 
+  // ELASTIC BUFFER SHIFT
+  // A partner sends COM and three SKP, and each SKP symbol that the PHY's
+  // elastic buffer adds or removes shifts the rest of the lane's stream by a
+  // symbol against the other lanes. The count restarts with lock, where the
+  // elastic buffer starts half full, and with the stream that follows a rate
+  // change, but not with a core reset, which leaves the PHY as it is. The
+  // deskew times the framing set's end with it.
+  logic [3:0] surplus_step;
+  logic [4:0] surplus_sum;
+
+  always_comb begin
+    surplus_step = 4'd0;
+    if (take && low_rate && com_held && symbol_skp) begin
+      surplus_step = 4'b1110;
+    end else if (take && low_rate && in_skp && symbol_skp) begin
+      surplus_step = 4'd1;
+    end
+    surplus_sum = {surplus[3], surplus} + {surplus_step[3], surplus_step};
+    if (surplus_sum[4] != surplus_sum[3]) begin
+      surplus_next = surplus_sum[4] ? 4'b1000 : 4'b0111;
+    end else begin
+      surplus_next = surplus_sum[3:0];
+    end
+    if (!lane_up || rate_moved || stream_start) begin
+      surplus_next = 4'd0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      surplus <= 4'd0;
+    end else begin
+      surplus <= surplus_next;
+    end
+  end
+
+  logic [3:0] surplus_clipped;
+
+  always_comb begin
+    if (!surplus[3] && (surplus > 4'd4)) begin
+      surplus_clipped = 4'd4;
+    end else if (surplus[3] && (surplus < 4'b1100)) begin
+      surplus_clipped = 4'b1100;
+    end else begin
+      surplus_clipped = surplus;
+    end
+  end
+
   // ENTRY
   // At 8b/10b a held COM goes out in byte 0 ahead of the symbol that followed
   // it, or alone when that symbol is another COM.
   assign entry_valid = write && fifo_rst_n;
-  assign entry_data[63:16] = rx_data[63:16];
+  // An 8b/10b entry holds at most two bytes, so bits 19:16 carry the shift.
+  assign entry_data[63:20] = rx_data[63:20];
+  assign entry_data[19:16] = low_rate ? surplus_clipped : rx_data[19:16];
   assign entry_data[15:8] = (low_rate && com_held) ? symbol : rx_data[15:8];
   assign entry_data[7:0] = (low_rate && com_held) ? SYM_COM : symbol;
   assign entry_k[1] = low_rate && com_held && rx_datak;

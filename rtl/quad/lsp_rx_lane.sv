@@ -8,6 +8,7 @@ module lsp_rx_lane
   input  logic        pclk_lane_active,
   input  logic        pclk_frame,
   input  logic        pclk_rearm,
+  input  logic        pclk_stream_start,
   input  logic        pclk_epoch,       // re-arms seen on pclk, modulo 2
   input  logic [63:0] pipe_rx_data,
   input  logic [7:0]  pipe_rx_datak,
@@ -30,6 +31,7 @@ module lsp_rx_lane
   output logic        word_frame,
   output logic        word_frame_end,
   output logic        word_skp,
+  output logic        word_frame_timed, // the framing set's end, moved by the lane's elastic buffer shift
   output logic        eios_seen,
   output logic        idle,
   output logic        overflow
@@ -74,6 +76,7 @@ module lsp_rx_lane
     .lane_active         (pclk_lane_active),
     .frame               (pclk_frame),
     .rearm               (pclk_rearm),
+    .stream_start        (pclk_stream_start),
     .pipe_rx_data        (pipe_rx_data),
     .pipe_rx_datak       (pipe_rx_datak[0]),
     .pipe_rx_valid       (pipe_rx_valid),
@@ -227,7 +230,9 @@ module lsp_rx_lane
   // STATUS
   // An EIOS counts for the drain only once it follows the lane's framing set,
   // since only from there on is it part of the stream the deskew delivers.
-  // One that came earlier belongs to a stream the search has dropped.
+  // One that came earlier belongs to a stream the search has dropped, and a
+  // lane that frames again after a loss of lock forgets the EIOS of the
+  // stream that ended.
   logic marked;
   logic restart;
 
@@ -239,9 +244,67 @@ module lsp_rx_lane
       eios_seen <= 1'b0;
     end else begin
       marked <= !restart && (marked || (gear_valid && gear_frame));
-      eios_seen <= !restart && (eios_seen || (gear_valid && gear_eios_end && (marked || gear_frame)));
+      eios_seen <= !restart && ((eios_seen && !(gear_valid && gear_frame)) || (gear_valid && gear_eios_end && (marked || gear_frame)));
     end
   end
+
+  // FRAME END TIMING
+  // At 8b/10b the end goes to the deskew's window (1 - shift) symbols late,
+  // and on time from a shift of one up, so lanes on one set show the link
+  // skew and at most one symbol more for shifts of up to two either way. The
+  // set's own words keep their timing.
+  logic [3:0] frame_surplus;
+  logic [5:0] timing_delay;
+  logic [5:0] timing_count;
+  logic       timing_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!rd_fifo_rst_n) begin
+      frame_surplus <= 4'd0;
+    end else if (fifo_rd_en && fifo_rd_data[70]) begin
+      frame_surplus <= fifo_rd_data[19:16];
+    end
+  end
+
+  // 6.4 core cycles a symbol at Gen1 and 3.2 at Gen2
+  always_comb begin
+    timing_delay = 6'd0;
+    if (core_rate == RATE_GEN1) begin
+      case (frame_surplus)
+        4'b0000: timing_delay = 6'd6;
+        4'b1111: timing_delay = 6'd13;
+        4'b1110: timing_delay = 6'd19;
+        4'b1101: timing_delay = 6'd26;
+        4'b1100: timing_delay = 6'd32;
+        default: timing_delay = 6'd0;
+      endcase
+    end else if (core_rate == RATE_GEN2) begin
+      case (frame_surplus)
+        4'b0000: timing_delay = 6'd3;
+        4'b1111: timing_delay = 6'd6;
+        4'b1110: timing_delay = 6'd10;
+        4'b1101: timing_delay = 6'd13;
+        4'b1100: timing_delay = 6'd16;
+        default: timing_delay = 6'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rd_fifo_rst_n || restart) begin
+      timing_pending <= 1'b0;
+      timing_count <= 6'd0;
+    end else if (timing_pending) begin
+      timing_pending <= timing_count != 6'd1;
+      timing_count <= timing_count - 6'd1;
+    end else if (word_valid && word_frame_end && (timing_delay != 6'd0)) begin
+      timing_pending <= 1'b1;
+      timing_count <= timing_delay;
+    end
+  end
+
+  assign word_frame_timed = (word_valid && word_frame_end && (timing_delay == 6'd0)) ||
+                            (timing_pending && (timing_count == 6'd1));
 
   assign idle = fifo_empty && gear_empty;
 

@@ -6,6 +6,7 @@ module lsp_deskew
   input  logic                         rst_n,
   input  logic                         test_enable,
   input  logic                         run,
+  input  logic                         hold,         // words wait until the change's step 5
   input  logic                         inputs_ended, // no word can arrive before the change
   input  logic [2:0]                   rate,
   input  logic [LINK_LANES-1:0]        lane_active,
@@ -16,6 +17,7 @@ module lsp_deskew
   input  logic [LINK_LANES*3-1:0]      lane_count,
   input  logic [LINK_LANES-1:0]        lane_eieos,
   input  logic [LINK_LANES-1:0]        lane_frame_end,
+  input  logic [LINK_LANES-1:0]        lane_frame_timed,
   input  logic [LINK_LANES-1:0]        lane_skp,
   input  logic                         accept,
   input  logic                         rx_ready,
@@ -48,12 +50,13 @@ module lsp_deskew
   // Every active lane must end its framing set within a window of cycles from the first one. The window lies
   // between the largest spread of lanes that framed on the same ordered set and the smallest spread of lanes
   // one framing ordered set apart, as derived in the specification (deskew). The end of the set is timed, not
-  // the marked word after it, so a SKP ordered set between the two adds nothing to the spread. At 8b/10b the
+  // the marked word after it, so a SKP ordered set between the two adds nothing to the spread. At 8b/10b each
+  // lane reports the end later by its elastic buffer's shift, so SKP sets before it add nothing either. The
   // window closes only once a lane that found its mark has also taken a COM, because lanes cannot have framed
   // on different sets before a later set has begun, and a lane skewed beyond the window still aligns on a
   // lone EIEOS.
   localparam logic [6:0] WINDOW_GEN1 = 7'd50;
-  localparam logic [6:0] WINDOW_GEN2 = 7'd24;
+  localparam logic [6:0] WINDOW_GEN2 = 7'd23;
   localparam logic [6:0] WINDOW_128B = 7'd48;
 
   // A retry holds framing off until every quad has dropped the words framed before it. Successive retries
@@ -65,7 +68,7 @@ module lsp_deskew
   logic                  clear;
   logic [LINK_LANES-1:0] head_valid;
   logic [LINK_LANES-1:0] found;
-  logic [LINK_LANES-1:0] ended;
+  logic [LINK_LANES-1:0] timed;
   logic [LINK_LANES-1:0] com_seen;
   logic [LINK_LANES-1:0] arrival;
   logic [LINK_LANES-1:0] lane_empty;
@@ -73,7 +76,7 @@ module lsp_deskew
   logic [6:0]            behind [LINK_LANES];  // arrivals that each lane lags the front by
   logic                  all_heads;
   logic                  all_found;
-  logic                  all_ended;
+  logic                  all_timed;
   logic                  front_arrival;
   logic [6:0]            front_index;    // next index on the leading lane, as seen through the arrival registers
   logic [6:0]            decide_index;   // next index to receive a drop decision
@@ -116,8 +119,8 @@ module lsp_deskew
       any_com <= 1'b0;
       window_count <= 7'd0;
     end else begin
-      any_ended <= |(ended & lane_active);
-      every_ended <= &(ended | ~lane_active);
+      any_ended <= |(timed & lane_active);
+      every_ended <= &(timed | ~lane_active);
       any_com <= |(com_seen & lane_active);
       if (!any_ended || every_ended) begin
         window_count <= 7'd0;
@@ -128,7 +131,7 @@ module lsp_deskew
   end
 
   // A window that ends in the cycle in which the last lane's set end is taken lets the search stand.
-  assign expire = any_ended & !every_ended & !all_ended & (window_count == window) & (any_com | !low_rate);
+  assign expire = any_ended & !every_ended & !all_timed & (window_count == window) & (any_com | !low_rate);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
@@ -183,12 +186,13 @@ module lsp_deskew
       .in_valid    (lane_valid[p]),
       .in_word     (word),
       .in_frame_end (lane_frame_end[p]),
+      .in_frame_timed (lane_frame_timed[p]),
       .pop         (pop),
       .drop_ring   (drop_ring),
       .head_valid  (head_valid[p]),
       .head_word   (head_words[WIDTH * p +: WIDTH]),
       .found       (found[p]),
-      .ended       (ended[p]),
+      .timed       (timed[p]),
       .com_seen    (com_seen[p]),
       .arrival     (arrival[p]),
       .empty       (lane_empty[p])
@@ -198,14 +202,14 @@ module lsp_deskew
   // RELEASE AND POP
   assign all_heads = &(head_valid | ~lane_active);
   assign all_found = &(found | ~lane_active);
-  assign all_ended = &(ended | ~lane_active);
+  assign all_timed = &(timed | ~lane_active);
   // Pop does not wait for the released register, so aligned lanes start in their bypass registers and stay there.
-  assign pop = all_found & all_heads & accept & (lane_active != '0) & !clear;
+  assign pop = all_found & all_heads & all_timed & accept & (lane_active != '0) & !clear & !hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       released <= 1'b0;
-    end else if (all_found && all_heads && (lane_active != '0)) begin
+    end else if (all_found && all_heads && all_timed && (lane_active != '0)) begin
       released <= 1'b1;
     end
   end

@@ -13,12 +13,13 @@ module lsp_deskew_lane
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_word,
   input  logic             in_frame_end,   // the word ends the framing ordered set
+  input  logic             in_frame_timed, // the set's end as the window times it
   input  logic             pop,
   input  logic [63:0]      drop_ring,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_word,
   output logic             found,
-  output logic             ended,          // the framing ordered set has ended
+  output logic             timed,          // the framing set's end has been timed
   output logic             com_seen,       // a word taken since the mark holds a COM
   output logic             arrival,
   output logic             empty
@@ -27,6 +28,8 @@ module lsp_deskew_lane
   logic             entry_valid;
   logic [WIDTH-1:0] entry_word;
   logic             entry_frame_end;
+  logic             entry_frame_timed;
+  logic             ended;          // the framing ordered set has ended
   logic [6:0]       arrival_index;  // arrivals counted from the EIEOS word, dropped ones included
   logic [6:0]       arrival_next;
   logic             marked;         // drop decision for the word at arrival_index
@@ -53,8 +56,10 @@ module lsp_deskew_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
+      entry_frame_timed <= 1'b0;
     end else begin
       entry_valid <= in_valid;
+      entry_frame_timed <= in_frame_timed;
     end
   end
 
@@ -97,6 +102,14 @@ module lsp_deskew_lane
       ended <= 1'b0;
     end else if (entry_valid & active & search & entry_frame_end) begin
       ended <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      timed <= 1'b0;
+    end else if (entry_frame_timed & active & search) begin
+      timed <= 1'b1;
     end
   end
 

@@ -16,6 +16,7 @@ module lsp_rate_sequencer
   input  logic [QUADS*3-1:0]      sts_rate,
   input  logic [QUADS-1:0]        sts_rate_done,
   input  logic [QUADS-1:0]        sts_pipe_ready,
+  input  logic [QUADS-1:0]        sts_rate_settled,
   input  logic [QUADS-1:0]        sts_tx_room,
   input  logic [QUADS-1:0]        sts_tx_idle,
   input  logic [QUADS-1:0]        sts_rx_idle,
@@ -40,7 +41,9 @@ module lsp_rate_sequencer
   output logic                    tx_flush,
   output logic                    tx_go,
   output logic                    rx_run,
-  output logic                    ctl_rx_rearm,     // toggles whenever RX runs again
+  output logic                    rx_hold,          // RX runs in a change, its words wait for step 5
+  output logic [2:0]              rx_rate,          // rate of the RX search
+  output logic                    ctl_rx_rearm,     // toggles when RX runs again after a reset
   output logic                    rx_inputs_ended,
   output logic                    busy,
   output logic [QUADS-1:0]        quad_pipe_ready,
@@ -65,6 +68,7 @@ module lsp_rate_sequencer
   localparam logic [12:0] BOOT_CYCLES = 13'd31;
   localparam logic [12:0] SETTLE_CYCLES = 13'd8;
   localparam logic [12:0] RATE_LEAD_CYCLES = 13'd2;   // ctl_rate settles at least this long before ctl_rate_go
+  localparam logic [12:0] RX_SEARCH_CYCLES = 13'd12;  // from ctl_rate_go to RX running, as derived in the specification
   localparam logic [12:0] RX_DRAIN_TIMEOUT = 13'd4095;
   localparam logic [2:0]  RX_QUIET_CYCLES = 3'd3;
   localparam logic [2:0]  RELEASE_WORDS = 3'd4;
@@ -78,6 +82,9 @@ module lsp_rate_sequencer
   logic [2:0]            next_width_log2;
   logic                  next_reversal;
   logic                  pipe_ready;
+  logic                  quads_ready;
+  logic                  rates_agree;
+  logic [QUADS-1:0]      settled;
   logic [QUADS*3-1:0]    rate_status;
   logic [QUADS-1:0]      rate_done;
   logic [QUADS-1:0]      pipe_ready_now;
@@ -114,6 +121,7 @@ module lsp_rate_sequencer
       rate_done <= '0;
       pipe_ready_now <= '0;
       pipe_ready_before <= '0;
+      settled <= '0;
       tx_idle <= '0;
       rx_idle <= '0;
       rx_eios <= '0;
@@ -125,6 +133,7 @@ module lsp_rate_sequencer
       rate_done <= sts_rate_done;
       pipe_ready_now <= sts_pipe_ready;
       pipe_ready_before <= pipe_ready_now;
+      settled <= sts_rate_settled;
       tx_idle <= sts_tx_idle;
       rx_idle <= sts_rx_idle;
       rx_eios <= sts_rx_eios;
@@ -136,6 +145,7 @@ module lsp_rate_sequencer
 
   assign quad_reset = |(pipe_ready_before & ~pipe_ready_now);
   assign pipe_ready = &pipe_ready_now;
+  assign quads_ready = pipe_ready & (&settled);
   assign quad_pipe_ready = pipe_ready_now;
   assign all_tx_idle = &tx_idle;
   assign rx_eios_all = &(rx_eios | ~ctl_lane_active);
@@ -165,6 +175,15 @@ module lsp_rate_sequencer
   always_comb begin
     for (int k = 0; k < QUADS; k++) begin
       quad_active[k] = |ctl_lane_active[LANES * k +: LANES];
+    end
+  end
+
+  always_comb begin
+    rates_agree = 1'b1;
+    for (int k = 1; k < QUADS; k++) begin
+      if (rate_status[3 * k +: 3] != rate_status[2:0]) begin
+        rates_agree = 1'b0;
+      end
     end
   end
 
@@ -207,6 +226,8 @@ module lsp_rate_sequencer
       ctl_tx_drain <= 1'b0;
       tx_run <= 1'b0;
       rx_run <= 1'b0;
+      rx_hold <= 1'b0;
+      rx_rate <= RATE_GEN1;
       ctl_rx_rearm <= 1'b0;
       rx_inputs_ended <= 1'b0;
       ll_ctl_done <= 1'b0;
@@ -230,14 +251,25 @@ module lsp_rate_sequencer
         ctl_tx_drain <= 1'b0;
         tx_run <= 1'b0;
         rx_run <= 1'b0;
+        rx_hold <= 1'b0;
         ll_ctl_link_up <= 1'b0;
       end else begin
         case (state)
-          // Start after reset: the rate is read back from the quads, which keep it over a core reset.
+          // Start after reset: the rate is read back from the quads, which keep it over a core reset. A reset
+          // during a change can leave quads at both rates, since each quad ends its handshake in its own time
+          // and keeps the new rate only if it ended before its go fell. They are then brought to quad 0's rate
+          // by a change before the start.
           BOOT: begin
             next_width_log2 <= requested_width;
             next_reversal <= link_reversal;
-            if ((wait_count >= BOOT_CYCLES) && pipe_ready) begin
+            if ((wait_count >= BOOT_CYCLES) && quads_ready && !rates_agree) begin
+              state <= RATE_SET;
+              wait_count <= 13'd0;
+              ctl_rate <= {QUADS{rate_status[2:0]}};
+              ll_ctl_rate_now <= rate_status[2:0];
+              rx_rate <= rate_status[2:0];
+              rx_hold <= 1'b1;
+            end else if ((wait_count >= BOOT_CYCLES) && quads_ready) begin
               state <= START;
               pending_done <= 1'b1;
               width_log2 <= next_width_log2;
@@ -246,6 +278,7 @@ module lsp_rate_sequencer
               ctl_lane_number <= number_next;
               ctl_rate <= {QUADS{rate_status[2:0]}};
               ll_ctl_rate_now <= rate_status[2:0];
+              rx_rate <= rate_status[2:0];
               ctl_tx_start <= 1'b1;
               tx_run <= 1'b1;
               rx_run <= 1'b1;
@@ -340,16 +373,20 @@ module lsp_rate_sequencer
               state <= RATE_SET;
               wait_count <= 13'd0;
               rx_run <= 1'b0;
+              rx_hold <= 1'b1;
+              rx_rate <= rate_request;
               ctl_rate <= {QUADS{rate_request}};
             end
           end
 
           // Step 4: all four quads change rate, with the link configuration sampled at the request. The quads take
           // the rate and the go through separate synchronizers, so the rate is loaded first and held until every
-          // quad is done.
+          // quad is done. Each quad re-arms its own lanes for the change, so RX runs again during it, once every
+          // quad has dropped the marks made before it and before any set at the new rate can arrive.
           RATE_SET: begin
-            if (pipe_ready && (wait_count >= RATE_LEAD_CYCLES)) begin
+            if (quads_ready && (wait_count >= RATE_LEAD_CYCLES)) begin
               state <= RATE_WAIT;
+              wait_count <= 13'd0;
               width_log2 <= next_width_log2;
               reversal <= next_reversal;
               ctl_lane_active <= active_next;
@@ -359,22 +396,28 @@ module lsp_rate_sequencer
           end
 
           RATE_WAIT: begin
+            if (wait_count >= RX_SEARCH_CYCLES) begin
+              rx_run <= 1'b1;
+            end
             if (&rate_done) begin
               state <= RATE_END;
               ctl_rate_go <= 1'b0;
             end
           end
 
-          // Step 5: TX restarts at the new rate and the deskew aligns on the next EIEOS.
+          // Step 5: TX restarts at the new rate, and the words that the deskew has aligned since the quads'
+          // switch leave.
           RATE_END: begin
-            if (rate_done == '0) begin
+            if (wait_count >= RX_SEARCH_CYCLES) begin
+              rx_run <= 1'b1;
+            end
+            if ((rate_done == '0) && rx_run) begin
               state <= START;
               pending_done <= 1'b1;
               ll_ctl_rate_now <= rate_status[2:0];
               ctl_tx_start <= 1'b1;
               tx_run <= 1'b1;
-              rx_run <= 1'b1;
-              ctl_rx_rearm <= !ctl_rx_rearm;
+              rx_hold <= 1'b0;
             end
           end
 

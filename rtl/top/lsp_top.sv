@@ -165,6 +165,7 @@ module lsp_top
   logic [LINK_LANES-1:0]       lane_rx_eieos;
   logic [LINK_LANES-1:0]       lane_rx_frame_end;
   logic [LINK_LANES-1:0]       lane_rx_skp;
+  logic [LINK_LANES-1:0]       lane_rx_frame_timed;
 
   logic [QUADS*3-1:0]          ctl_rate;
   logic                        ctl_rate_go;
@@ -177,6 +178,7 @@ module lsp_top
   logic [QUADS*3-1:0]          sts_rate;
   logic [QUADS-1:0]            sts_rate_done;
   logic [QUADS-1:0]            sts_pipe_ready;
+  logic [QUADS-1:0]            sts_rate_settled;
   logic [QUADS-1:0]            sts_tx_room;
   logic [QUADS-1:0]            sts_tx_idle;
   logic [QUADS-1:0]            sts_rx_idle;
@@ -194,6 +196,8 @@ module lsp_top
   logic                        tx_flush;
   logic                        tx_go;
   logic                        rx_run;
+  logic                        rx_hold;
+  logic [2:0]                  rx_rate;
   logic                        busy;
   logic [QUADS-1:0]            quad_pipe_ready;
   logic                        error_tx_underrun;
@@ -302,6 +306,7 @@ module lsp_top
     .lane_rx_eieos          (lane_rx_eieos[3:0]),
     .lane_rx_frame_end      (lane_rx_frame_end[3:0]),
     .lane_rx_skp            (lane_rx_skp[3:0]),
+    .lane_rx_frame_timed    (lane_rx_frame_timed[3:0]),
     .ctl_rate               (ctl_rate[2:0]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[3:0]),
@@ -313,6 +318,7 @@ module lsp_top
     .sts_rate               (sts_rate[2:0]),
     .sts_rate_done          (sts_rate_done[0]),
     .sts_pipe_ready         (sts_pipe_ready[0]),
+    .sts_rate_settled       (sts_rate_settled[0]),
     .sts_tx_room            (sts_tx_room[0]),
     .sts_tx_idle            (sts_tx_idle[0]),
     .sts_rx_idle            (sts_rx_idle[0]),
@@ -363,6 +369,7 @@ module lsp_top
     .lane_rx_eieos          (lane_rx_eieos[7:4]),
     .lane_rx_frame_end      (lane_rx_frame_end[7:4]),
     .lane_rx_skp            (lane_rx_skp[7:4]),
+    .lane_rx_frame_timed    (lane_rx_frame_timed[7:4]),
     .ctl_rate               (ctl_rate[5:3]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[7:4]),
@@ -374,6 +381,7 @@ module lsp_top
     .sts_rate               (sts_rate[5:3]),
     .sts_rate_done          (sts_rate_done[1]),
     .sts_pipe_ready         (sts_pipe_ready[1]),
+    .sts_rate_settled       (sts_rate_settled[1]),
     .sts_tx_room            (sts_tx_room[1]),
     .sts_tx_idle            (sts_tx_idle[1]),
     .sts_rx_idle            (sts_rx_idle[1]),
@@ -424,6 +432,7 @@ module lsp_top
     .lane_rx_eieos          (lane_rx_eieos[11:8]),
     .lane_rx_frame_end      (lane_rx_frame_end[11:8]),
     .lane_rx_skp            (lane_rx_skp[11:8]),
+    .lane_rx_frame_timed    (lane_rx_frame_timed[11:8]),
     .ctl_rate               (ctl_rate[8:6]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[11:8]),
@@ -435,6 +444,7 @@ module lsp_top
     .sts_rate               (sts_rate[8:6]),
     .sts_rate_done          (sts_rate_done[2]),
     .sts_pipe_ready         (sts_pipe_ready[2]),
+    .sts_rate_settled       (sts_rate_settled[2]),
     .sts_tx_room            (sts_tx_room[2]),
     .sts_tx_idle            (sts_tx_idle[2]),
     .sts_rx_idle            (sts_rx_idle[2]),
@@ -485,6 +495,7 @@ module lsp_top
     .lane_rx_eieos          (lane_rx_eieos[15:12]),
     .lane_rx_frame_end      (lane_rx_frame_end[15:12]),
     .lane_rx_skp            (lane_rx_skp[15:12]),
+    .lane_rx_frame_timed    (lane_rx_frame_timed[15:12]),
     .ctl_rate               (ctl_rate[11:9]),
     .ctl_rate_go            (ctl_rate_go),
     .ctl_lane_active        (ctl_lane_active[15:12]),
@@ -496,6 +507,7 @@ module lsp_top
     .sts_rate               (sts_rate[11:9]),
     .sts_rate_done          (sts_rate_done[3]),
     .sts_pipe_ready         (sts_pipe_ready[3]),
+    .sts_rate_settled       (sts_rate_settled[3]),
     .sts_tx_room            (sts_tx_room[3]),
     .sts_tx_idle            (sts_tx_idle[3]),
     .sts_rx_idle            (sts_rx_idle[3]),
@@ -574,8 +586,9 @@ module lsp_top
     .rst_n       (core_rst_sync_n),
     .test_enable (scan_en),
     .run         (rx_run),
+    .hold        (rx_hold),
     .inputs_ended (rx_inputs_ended),
-    .rate        (ll_ctl_rate_now),
+    .rate        (rx_rate),
     .lane_active (ctl_lane_active),
     .lane_valid  (lane_rx_valid),
     .lane_data   (lane_rx_data),
@@ -584,6 +597,7 @@ module lsp_top
     .lane_count  (lane_rx_count),
     .lane_eieos  (lane_rx_eieos),
     .lane_frame_end (lane_rx_frame_end),
+    .lane_frame_timed (lane_rx_frame_timed),
     .lane_skp    (lane_rx_skp),
     .accept      (rx_accept),
     .rx_ready    (ll_rx_ready),
@@ -632,6 +646,7 @@ module lsp_top
     .sts_rate        (sts_rate),
     .sts_rate_done   (sts_rate_done),
     .sts_pipe_ready  (sts_pipe_ready),
+    .sts_rate_settled (sts_rate_settled),
     .sts_tx_room     (sts_tx_room),
     .sts_tx_idle     (sts_tx_idle),
     .sts_rx_idle     (sts_rx_idle),
@@ -656,6 +671,8 @@ module lsp_top
     .tx_flush        (tx_flush),
     .tx_go           (tx_go),
     .rx_run          (rx_run),
+    .rx_hold         (rx_hold),
+    .rx_rate         (rx_rate),
     .ctl_rx_rearm    (ctl_rx_rearm),
     .rx_inputs_ended (rx_inputs_ended),
     .busy            (busy),
