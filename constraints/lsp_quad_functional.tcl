@@ -143,8 +143,10 @@ set_output_delay {*}$core_outside -min 0 $chain_outputs
 set scan_flops [get_cells -quiet -filter {ref_name =~ SDF*}]
 set scan_enable_loads [get_pins -quiet -of_objects [get_nets -quiet scan_en] -filter {direction == input}]
 if {[llength $scan_enable_loads]} {
-  # Slow scan enable, see above.
-  set_max_delay 5000 -from [get_ports scan_en]
+  # Slow scan enable, see above. The top's own scan_en tree and its clock
+  # reference, 380 ps of core_clk latency against none on max_pclk, take
+  # about 700 ps of the 2 ns, so the quad keeps 1.25 ns for its tree.
+  set_max_delay 4250 -from [get_ports scan_en]
 }
 if {[llength $scan_flops]} {
   # Chain inputs, see above.
