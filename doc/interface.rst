@@ -142,14 +142,21 @@ transmits is COM and three SKP.
 
 A lane's framing ordered set is the first set that frames, as above, and
 that the lane received whole at the rate in force after it gained lock
-(``pipe_rx_valid`` rising), became active, left a reset, or after RX ran
-again (the start after a core reset and step 5 of a rate change) or the
-deskew started a new search. A set begun before any of these never frames.
-At 128b/130b an EIEOS followed straight by another does not count, so a run of
-EIEOS frames on its last. The lanes are aligned on the word after their
-framing ordered sets. The deskew checks that they framed on the same set by
-the time each lane's framing set ended, so SKP ordered sets after it, of
-whatever length, do not count against the lane-to-lane skew.
+(``pipe_rx_valid`` rising), became active, left a reset, after its quad's
+PHY handshake of a rate change ended (for a quad that keeps its rate, once
+it has taken the change), after RX ran again at the start after a core
+reset, or after the deskew started a new search. Only a set received whole
+from such a point on frames. At 128b/130b an EIEOS followed straight by
+another does not count, so a run of EIEOS frames on its last. The lanes are
+aligned on the word after their framing ordered sets. The deskew checks that
+they framed on the same set by the time each lane's framing set ended, so
+SKP ordered sets after it, of whatever length, do not count against the
+lane-to-lane skew. At 8b/10b each lane also counts the SKP symbols that its
+PHY's elastic buffer added or removed, against the three that a transmitter
+sends, from the start of the lane's stream (lock, or the end of a rate
+change), and the deskew takes that shift out of the set's end. SKP ordered
+sets before the framing set so do not count either, for a shift of up to
+four symbols early and two late.
 
 Scramblers
 ----------
@@ -528,18 +535,20 @@ The whole change, run by the sequencer in the top:
    end of this step are discarded, and ``ll_rx_valid`` falls if it was high,
    so no word of the old link leaves after the change.
 #. All four quads change rate as above.
-#. TX restarts at the new rate (``ll_tx_ready`` returns), and every lane
-   frames again on the next framing ordered set that it receives whole from
-   here on, also where the rate and lock stay as they are. The deskew
+#. TX restarts at the new rate (``ll_tx_ready`` returns). Every lane frames
+   again on the next framing ordered set that it receives whole once its
+   quad's part of step 4 has ended, also where the rate and lock stay as
+   they are, and the deskew searches from then on, during step 4. It
    discards RX words until every active lane has passed its framing ordered
    set. If the lanes framed on different sets, it discards their words and
    searches again. Once they agree it releases RX, ``ll_ctl_link_up`` rises
-   and ``ll_ctl_done`` pulses.
+   and ``ll_ctl_done`` pulses, and the words aligned before TX restarted
+   leave.
 
 For a change to 8 GT/s or above, valid RX data resumes within 64 core cycles
-of the first EIEOS at the new rate reaching the PIPE pins, if it arrives after
-TX has restarted. After reset the sequencer reads the current rate back from
-the quads and runs step 5 alone.
+of the first EIEOS at the new rate reaching the PIPE pins, wherever it
+arrives after every quad's PHY handshake has ended. After reset the
+sequencer reads the current rate back from the quads and runs step 5 alone.
 
 While step 5 waits for alignment, after reset or a change, ``ll_ctl_ready``
 is high under the same conditions as with the link up, so the link layer can
@@ -731,7 +740,7 @@ gearbox FIFOs' reset bridges at the slowest ``pclk``.
    * - ``core_rst_n``
      - the top's ``core_clk`` logic, every quad's ``core_clk`` side, and through the reset bridges both sides of every gearbox FIFO; registers to their reset values
      - ``ll_tx_ready``, ``ll_ctl_ready``, ``ll_rx_valid`` low; AHB writes ignored and reads zero with ``ahb_hreadyout`` high; TX in electrical idle
-     - the sequencer reads the rate from the quads, starts TX and aligns on the next framing ordered set; the rate is kept, and a rate change request is taken once TX runs. A quad that had begun a rate change which the reset cut short completes its PHY handshake and changes back before the start, so every quad keeps one rate
+     - the sequencer reads the rate from the quads, starts TX and aligns on the next framing ordered set; the rate is kept, and a rate change request is taken once TX runs. A quad whose rate change the reset cut short completes its PHY handshake and keeps the new rate if the handshake ended first, else changes back. Where the quads so end at two rates, the sequencer changes every quad to quad 0's rate before the start, so every quad runs at one rate and ``ll_ctl_rate_now`` reports it
    * - ``pipe<k>_rst_n``
      - quad k's clock generator, its ``pclk`` side and through the reset bridges both sides of its FIFOs; its rate returns to Gen1
      - quad k's TX in electrical idle, its RX ignored
@@ -849,7 +858,10 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
      - out
      - 4
      - the word ends the lane's framing ordered set
-   * - ``lane_rx_skp``
+   * - ``lane_rx_frame_timed``
+     - out
+     - 4
+     - the end of the lane's framing ordered set as the alignment window times it: with the word at 128b/130b, and at 8b/10b (1 - shift) symbols after it where the lane's shift (SKP symbols beyond three in each SKP ordered set since the stream began, from -4 to 4) is below one   * - ``lane_rx_skp``
      - out
      - 4
      - the word's first byte follows a removed SKP ordered set
@@ -884,7 +896,7 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
    * - ``ctl_rx_rearm``
      - in
      - 1
-     - toggle when RX runs again: every lane frames again on the next framing ordered set it receives whole, marks made before are dropped and the EIOS flags clear
+     - toggle when RX runs again after a core reset: every lane frames again on the next framing ordered set it receives whole, marks made before are dropped and the EIOS flags clear. A change of the quad's rate control does the same on its own, from the go on the ``core_clk`` side and from the end of the PHY handshake on the ``pclk`` side
    * - ``sts_rate``
      - out
      - 3
@@ -896,7 +908,11 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
    * - ``sts_pipe_ready``
      - out
      - 1
-     - the PIPE side is out of reset, and no change back after a go that fell early is under way
+     - the PIPE side is out of reset
+   * - ``sts_rate_settled``
+     - out
+     - 1
+     - no change back after a go that fell early is under way
    * - ``sts_tx_room``
      - out
      - 1
@@ -912,7 +928,7 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
    * - ``sts_rx_eios``
      - out
      - 4
-     - lane has received an EIOS after its framing ordered set since ``ctl_rx_rearm`` last toggled
+     - lane has received an EIOS after its framing ordered set since the last re-arm, and has not framed again since
    * - ``sts_tx_underrun``
      - out
      - 1

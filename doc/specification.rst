@@ -352,31 +352,51 @@ Alignment window
 
 A lane's framing ordered set is the first EIEOS, or at 8b/10b also TS1 or
 TS2, that the lane received whole after it gained lock, after
-``ctl_rx_frame`` rose or after the sequencer toggled ``ctl_rx_rearm``, which
-it does whenever RX runs again (the start after reset and step 5 of a rate
-change). The aligner drops a set in progress when framing is held off, at a
-re-arm and when its rate input changes, because the gearbox drops every
-entry while framing is held off, a set without its COM or its first byte
-would leave the descrambler unset, and a set begun before the re-arm belongs
-to a stream that the search must not take. A set that begins in the cycle of
-the re-arm is whole. At 128b/130b an EIEOS followed straight by another does
-not count, so a run of them frames on its last. Lanes become ready at
-different times, because lock, the lane mask, ``ctl_rx_frame`` and
-``ctl_rx_rearm`` each pass a synchronizer in their quad, so two lanes can
-frame on consecutive sets while one is in flight.
+``ctl_rx_frame`` rose, after its quad's part of a rate change ended, or
+after the sequencer toggled ``ctl_rx_rearm``, which it does when RX runs
+again after a core reset. The aligner drops a set in progress when framing
+is held off, at a re-arm and when its rate input changes, because the
+gearbox drops every entry while framing is held off, a set without its COM
+or its first byte would leave the descrambler unset, and a set begun before
+the re-arm belongs to a stream that the search must not take. A set that
+begins in the cycle of the re-arm is whole. At 128b/130b an EIEOS followed
+straight by another does not count, so a run of them frames on its last.
+Lanes become ready at different times, because lock, the lane mask,
+``ctl_rx_frame`` and the re-arms each pass a synchronizer in their quad, so
+two lanes can frame on consecutive sets while one is in flight.
 
-The re-arm reaches the quad's ``core_clk`` side one cycle after RX runs,
-before its ``pclk`` side, which takes it straight from the top like the TX
-start. Each RX FIFO entry carries the number of re-arms, modulo 2, that the
-``pclk`` side had seen when it wrote the entry. The gearbox ignores a frame
-end written under the previous count and drops a mark it holds, so only the
-words that left the gearbox before the toggle reached it can still carry an
-old mark. They are through the descrambler, the quad output and the deskew's
-entry register four cycles after RX runs, and the deskew starts its search
-six cycles after RX runs. A set received whole after the re-arm takes at
-least nine cycles to arrive: two ``pclk`` edges of synchronizer, two words of
-a 16-byte set at 64 GT/s, the pointer synchronizer and the gearbox,
-descrambler and entry registers.
+Each side of a quad counts re-arms modulo 2, and each RX FIFO entry carries
+the count of the ``pclk`` side when it was written. The gearbox ignores a
+frame end written under another count than its own and drops a mark it
+holds when its count moves, so a re-arm must reach the ``core_clk`` side
+first. The core reset's re-arm does, one cycle after RX runs, since the
+``pclk`` side takes the toggle straight from the top like the TX start. Only
+the words that left the gearbox before the toggle reached it can still carry
+an old mark. They are through the descrambler, the quad output and the
+deskew's entry register four cycles after RX runs, and the deskew starts its
+search six cycles after RX runs. A set received whole after the re-arm takes
+at least nine cycles to arrive: two ``pclk`` edges of synchronizer, two
+words of a 16-byte set at 64 GT/s, the pointer synchronizer and the
+gearbox, descrambler and entry registers.
+
+A rate change re-arms each quad from its own rate control, so that the
+partner's first set at the new rate frames wherever it arrives after the
+quad's PHY handshake. The ``core_clk`` side counts the change when the rate
+control takes the go (a toggle through a 2-stage synchronizer), and the
+``pclk`` side when the PHY runs at the new rate: when the handshake ends,
+or, in a quad that keeps its rate, eight ``max_pclk`` cycles after it took
+the go. Entries written in between carry the old count, so no set received
+before the PHY switched reaches the search, whatever the partner still
+sends. The sequencer then runs RX again 12 cycles after ``ctl_rate_go``
+rises, and the search starts six cycles later, at 18 cycles (11.3 ns). By
+then every quad's ``core_clk`` side has taken the start and dropped the old
+marks: up to 0.6 ns to the quad, up to 3 ns of go synchronizer, 2 ns for
+the idle and load states, three core cycles of synchronizer and the four
+cycles above, 10.1 ns in all. A set at the new rate cannot reach the
+deskew before 16 ns: the 1 ns go synchronizer, 2 ns of states, the eight
+cycles (or the 16-cycle wait of a handshake), two ``pclk`` edges, two words
+and the pointer synchronizer. The deskew aligns during the change and holds
+the words, which leave once TX restarts in step 5.
 
 The deskew counts core cycles from the edge at which the first active lane
 takes the word that ends its framing set. If every active lane has taken its
@@ -451,13 +471,22 @@ synchronizer.
      - 95
      - 48
 
-At 8b/10b TS and EIEOS may follow each other directly, so S is one set, and W
-sits midway. The margin is about 10 cycles on each side at Gen1 (1.5
-symbols) and 7 at Gen2 (2 symbols). Since the window times the end of each
-framing set, a SKP ordered set between it and the marked word adds nothing
-to the spread, whatever its length on each lane. A SKP ordered set that the
-PHYs' elastic buffers deliver with different lengths before the framing set
-shifts the later stream of each lane, and that shift counts as link skew.
+At 8b/10b TS and EIEOS may follow each other directly, so S is one set.
+Since the window times the end of each framing set, a SKP ordered set
+between it and the marked word adds nothing to the spread, whatever its
+length on each lane. A SKP ordered set that a PHY's elastic buffer delivers
+with more or fewer than the three SKP that a transmitter sends shifts the
+rest of that lane's stream by a symbol for each SKP added or removed. Each
+aligner counts that shift from the start of the lane's stream (lock, or the
+end of a rate change), from four symbols early to four late, and passes it
+with the frame end. The lane then reports the end to the window (1 - shift)
+symbols late, and on time from a shift of one up (6.4 core cycles a symbol
+at Gen1, 3.2 at Gen2), so for shifts from four symbols early to two late
+the spread of lanes on one set grows by at most one symbol. L at 8b/10b
+includes that symbol: 46.4 cycles at Gen1 and 20.2 at Gen2, with S - L of
+56 and 31. W is 50 at Gen1 and 23 at Gen2, which leaves 3.6 and 3.6 cycles
+at Gen1 and 2.8 and 6 at Gen2, less the 0.4 cycles by which the delays are
+rounded.
 At 128b/130b the partner sends an EIEOS every 32
 TS1 or TS2 in training. One W serves every rate there, and it needs framing
 sets at least 3, 6, 10 and 20 blocks apart from Gen3 to Gen6. A partner that
@@ -633,7 +662,9 @@ are given in the interface specification. We implement them as follows.
    an empty crossbar end the drain as an empty path does. A quad counts a
    lane's EIOS only once it follows the lane's framing ordered set, so an
    EIOS that arrived after an earlier drain, or before the link came up, is
-   not taken for this one, and each re-arm clears the flags.
+   not taken for this one, and each re-arm clears the flags. A lane that
+   frames again after it lost lock clears its flag too, since an EIOS of the
+   stream that ended does not end the stream in force.
 #. The sequencer loads ``ctl_rate``, from one register copy for each quad
    placed beside it, as the RX drain ends and raises ``ctl_rate_go`` three
    cycles later, so the rate is stable at every quad before the go can be
@@ -646,22 +677,26 @@ are given in the interface specification. We implement them as follows.
    ``max_pclk`` cycles and raises ``pipe_pclk_change_ack``, then waits for
    ``pipe_phy_status`` on all four lanes and lowers the ack. The handshake
    runs on ``max_pclk``, because ``pclk`` stops for a few nanoseconds during
-   the switch. The quad then raises ``sts_rate_done``.
+   the switch. The quad then raises ``sts_rate_done``. Each quad re-arms its
+   own lanes for the change (see Alignment window), and RX runs again 12
+   cycles after ``ctl_rate_go`` rises, so the deskew aligns on the partner's
+   first set at the new rate while the quads finish.
 #. When every quad shows ``sts_rate_done``, the sequencer lowers
-   ``ctl_rate_go``, then toggles ``ctl_rx_rearm`` and restarts TX through the
-   four-word release. Once every active lane has ended its framing set within
-   the alignment window and taken its marked word, the deskew releases RX,
-   ``ll_ctl_link_up`` rises and ``ll_ctl_done`` pulses.
+   ``ctl_rate_go``, and once every quad has lowered it, restarts TX through
+   the four-word release and lets the aligned words leave. Once every active
+   lane has ended its framing set within the alignment window and taken its
+   marked word, the deskew releases RX, ``ll_ctl_link_up`` rises and
+   ``ll_ctl_done`` pulses.
 
-The deskew discards RX words from the end of the RX drain in step 3 until
-step 5. The toggle of ``ctl_rx_rearm`` at step 5 makes every lane frame
-again on a set received whole after it, so a lane that keeps its lock
-through a change to the rate in force still marks a set for the search, and
-no set of the old stream or the old rate reaches the search. A lane that
-framed before step 5 frames again on the next set. The RX
-crossbar clears its stage and output slots at the same point, so a word left
-from the old link is never delivered with the new width's byte count. No
-byte is lost, because both directions are empty before ``pclk`` changes.
+The deskew discards RX words from the end of the RX drain in step 3 until RX
+runs again in step 4. The quads' own re-arm makes every lane frame again on
+a set received whole after its PHY runs at the new rate, so a lane that
+keeps its lock through a change to the rate in force still marks a set for
+the search, and no set of the old stream or the old rate reaches the search.
+The RX crossbar clears its stage and output slots from the end of the RX
+drain, so a word left from the old link is never delivered with the new
+width's byte count. No byte is lost, because both directions are empty
+before ``pclk`` changes.
 
 Valid RX data must resume within 64 core cycles of the first EIEOS at the new
 rate reaching the PIPE pins. We count from the EIEOS's first byte and include
@@ -863,11 +898,15 @@ accepts a transfer while the logic behind it is in reset.
   aligns on the next framing ordered set. A core reset can cut
   ``ctl_rate_go`` short, and the quads' synchronizers may then disagree on
   it. A quad that finds go gone when it reads the rate drops the change. One
-  whose go falls later completes its PHY handshake, then changes back to the
-  rate it had, with ``sts_pipe_ready`` low meanwhile, so the start after the
-  reset waits for it and every quad keeps one rate. A rate change request is taken while
-  it waits, so the link layer can follow a partner that retrains at another
-  rate.
+  whose go falls during its handshake completes it, then changes back to the
+  rate it had, with ``sts_rate_settled`` low meanwhile, so the start after
+  the reset waits for it. A quad whose handshake ended before the go fell
+  keeps the new rate. Since each PHY answers in its own time, the quads can
+  so end at both rates. The sequencer then runs a rate change of its own to
+  quad 0's rate before the start, without a drain, so every quad runs at
+  one rate and ``ll_ctl_rate_now`` reports it. A rate change request is
+  taken while the start waits, so the link layer can follow a partner that
+  retrains at another rate.
 * ``pipe<k>_rst_n`` alone clears quad k's clock generator and ``pclk`` side
   and, through the bridges, both sides of its FIFOs. Its rate returns to
   Gen1, so it no longer matches the other quads. The top sets
