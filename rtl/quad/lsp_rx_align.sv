@@ -257,16 +257,25 @@ module lsp_rx_align
   // elastic buffer adds or removes shifts the rest of the lane's stream by a
   // symbol against the other lanes. The count restarts with lock, where the
   // elastic buffer starts half full, and with the stream that follows a rate
-  // change, but not with a core reset, which leaves the PHY as it is. The
-  // deskew times the framing set's end with it.
+  // change. It follows every symbol while the lane has lock, also with the
+  // lane inactive or the core side in reset, since neither touches the PHY.
+  // The deskew times the framing set's end with it.
+  logic       shift_take;
+  logic       shift_com;
+  logic       shift_in_skp;
+  logic [2:0] shift_rate;
+  logic       shift_restart;
   logic [3:0] surplus_step;
   logic [4:0] surplus_sum;
 
+  assign shift_take = rx_valid && rx_data_valid && low_rate;
+  assign shift_restart = !rx_valid || (rate != shift_rate) || stream_start;
+
   always_comb begin
     surplus_step = 4'd0;
-    if (take && low_rate && com_held && symbol_skp) begin
+    if (shift_take && shift_com && symbol_skp) begin
       surplus_step = 4'b1110;
-    end else if (take && low_rate && in_skp && symbol_skp) begin
+    end else if (shift_take && shift_in_skp && symbol_skp) begin
       surplus_step = 4'd1;
     end
     surplus_sum = {surplus[3], surplus} + {surplus_step[3], surplus_step};
@@ -275,15 +284,26 @@ module lsp_rx_align
     end else begin
       surplus_next = surplus_sum[3:0];
     end
-    if (!lane_up || rate_moved || stream_start) begin
+    if (shift_restart) begin
       surplus_next = 4'd0;
     end
   end
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
+      shift_rate <= RATE_GEN1;
+      shift_com <= 1'b0;
+      shift_in_skp <= 1'b0;
       surplus <= 4'd0;
     end else begin
+      shift_rate <= rate;
+      if (shift_restart) begin
+        shift_com <= 1'b0;
+        shift_in_skp <= 1'b0;
+      end else if (shift_take) begin
+        shift_com <= symbol_com;
+        shift_in_skp <= (shift_com || shift_in_skp) && symbol_skp;
+      end
       surplus <= surplus_next;
     end
   end
