@@ -1137,9 +1137,12 @@ module lsp_tb;
         if (rx_open_unlock >= 0) phy_drop_rx_lock(p, rx_open_unlock);
         phy_tag_rx(p);
         foreach (os[i]) phy_push_rx(p, os[i]);
+        // A PHY's elastic buffer starts at lock, so a SKP set that ends before lock returns keeps the
+        // partner's three SKP.
         if (rx_open_skp[p] > 0 && is_8b10b(rate)) begin
           phy_push_rx(p, sym(COM, 1'b1, 1'b0));
-          repeat (rx_open_skp[p]) phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
+          repeat (rx_open_unlock >= (rate == 0 ? 2 : 1) * (os.size() + 1) ? 3 : rx_open_skp[p])
+            phy_push_rx(p, sym(SKP, 1'b1, 1'b0));
         end
       end
       if (rx_open_ts1 > 0) begin
@@ -2541,11 +2544,18 @@ module lsp_tb;
   real   pipe_rst_edge [4] = '{0.0, 0.0, 0.0, 0.0};
   real   core_rst_edge = 0.0;
 
-  for (genvar gk = 0; gk < 4; gk++) begin : g_pipe_edge
-    always @(pipe_rst_n[gk]) pipe_rst_edge[gk] = $realtime;
-  end
+  // The resets are sampled on the bench's free-running fabric clock, since Verilator did not wake a
+  // process on their edges here.
+  logic [3:0] pipe_rst_last = 4'b1111;
+  logic       core_rst_last = 1'b1;
 
-  always @(core_rst_n) core_rst_edge = $realtime;
+  always @(posedge fabric_clk) begin
+    for (int k = 0; k < 4; k++)
+      if (pipe_rst_n[k] !== pipe_rst_last[k]) pipe_rst_edge[k] = $realtime;
+    if (core_rst_n !== core_rst_last) core_rst_edge = $realtime;
+    pipe_rst_last = pipe_rst_n;
+    core_rst_last = core_rst_n;
+  end
 
   initial forever begin
     logic [31:0] status;
