@@ -73,9 +73,12 @@ set insertion_exclude {}
 # to three levels higher, one or two RVT or LVT buffers, leaves of SLVT, LVT and
 # RVT), this one scored best on setup lead at SS less 2.3 times the lead at FF,
 # with the registers within 20 ps of the mean at SS and its slew at TT under 30 ps
-# (runs/23).
+# (runs/23). With the RTL of runs/24 the tree came out later and the registers
+# 35.4 ps after the mean at the clock stage; a third RVT buffer in the chain read
+# -34.3 ps at SS after routing (total -828.2) against -39.9 (-1,742.8) with two
+# and -39.0 (-2,326.5) with two from four levels up.
 set ahb_tap_levels 5
-set ahb_clock_chain {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set ahb_clock_chain {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set ahb_leaf_cell BUFx12_ASAP7_75t_SL
 set ahb_hold_margin 0
 
