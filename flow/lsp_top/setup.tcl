@@ -67,18 +67,18 @@ set insertion_exclude {}
 # FF as at SS, while its buffers are about 1.5 times faster at FF: on layout H the
 # registers' leaf, last of a wire-heavy branch, stood 26.5 ps before the mean at SS
 # and only 15.4 ps before it at FF, where their hold counts, and each picosecond of
-# hold buffering at FF costs about two of setup at SS. Their leaf is now driven
-# through two RVT buffers, evenly spaced, from the net five levels above the tree's
-# leaf buffer. Of 96 leaves estimated on layout H's tree at SS, TT and FF (taps one
-# to three levels higher, one or two RVT or LVT buffers, leaves of SLVT, LVT and
-# RVT), this one scored best on setup lead at SS less 2.3 times the lead at FF,
-# with the registers within 20 ps of the mean at SS and its slew at TT under 30 ps
-# (runs/23). With the RTL of runs/24 the tree came out later and the registers
-# 35.4 ps after the mean at the clock stage; a third RVT buffer in the chain read
-# -34.3 ps at SS after routing (total -828.2) against -39.9 (-1,742.8) with two
-# and -39.0 (-2,326.5) with two from four levels up.
+# hold buffering at FF costs about two of setup at SS. Their leaf is driven
+# through a chain of RVT buffers, evenly spaced, from the net five levels above the
+# tree's leaf buffer. Of 96 leaves estimated on layout H's tree at SS, TT and FF
+# (taps one to three levels higher, one or two RVT or LVT buffers, leaves of SLVT,
+# LVT and RVT), two RVT buffers scored best on setup lead at SS less 2.3 times the
+# lead at FF, with the registers within 20 ps of the mean at SS and its slew at TT
+# under 30 ps (runs/23). With the RTL of runs/24 the routed tops read better the later this
+# leaf stood: at SS, -76.2 ps (total -2,674.2) with two chain buffers, -60.8
+# (-1,958.4) with three and -48.3 (-769.0) with four, where the worst path is the
+# ahb_hreadyout output and the inputs stand at -22.2 ps or better (runs/24).
 set ahb_tap_levels 5
-set ahb_clock_chain {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set ahb_clock_chain {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set ahb_leaf_cell BUFx12_ASAP7_75t_SL
 set ahb_hold_margin 0
 
