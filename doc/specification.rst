@@ -738,7 +738,10 @@ the largest link skew. The slower direction is the change back to 8 GT/s.
 
 The change back to 8 GT/s leaves 4.8 cycles, and a stage added to the RX
 path at low rate costs 3.2 of them. The bench reports the worse of the two
-changes as ``FIGURE rate_change_resume_cycles``.
+changes as ``FIGURE rate_change_resume_cycles``. Its rates run also sends the
+partner's first EIEOS 2 to 27 ns after the last quad's handshake, where the
+deskew aligns before step 5 and holds the words until TX restarts: at most
+56.9 cycles to 8 GT/s and 24.7 to 64 GT/s on the RTL of runs/24.
 
 Clocks and modes
 ----------------
