@@ -118,6 +118,12 @@ reason = "the go request is a level held until the quad's done returns"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rate.change_start_q"]
+to = ["u_rate.u_change_start_sync.stage1"]
+reason = "a toggle, once when the rate control takes a change's go, which stays put until the next change"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["pipe_pclk_change_ok"]
 reason = "the PHY raises PclkChangeOk while pclk is about to change and holds it until the ack"
 
