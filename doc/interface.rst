@@ -154,9 +154,10 @@ SKP ordered sets after it, of whatever length, do not count against the
 lane-to-lane skew. At 8b/10b each lane also counts the SKP symbols that its
 PHY's elastic buffer added or removed, against the three that a transmitter
 sends, from the start of the lane's stream (lock, or the end of a rate
-change), and the deskew takes that shift out of the set's end. SKP ordered
-sets before the framing set so do not count either, for a shift of up to
-four symbols early and two late.
+change), and the deskew takes that shift out of the set's end, all of it
+from four symbols early to one late at Gen1 and to none at Gen2. SKP ordered
+sets before the framing set so count for at most one symbol at Gen1 and two
+at Gen2, for a shift of up to four symbols early and two late.
 
 Scramblers
 ----------
@@ -861,7 +862,7 @@ These ports of ``lsp_quad`` are internal to ``lsp_top``. All run on
    * - ``lane_rx_frame_timed``
      - out
      - 4
-     - the end of the lane's framing ordered set as the alignment window times it: with the word at 128b/130b, and at 8b/10b (1 - shift) symbols after it where the lane's shift (SKP symbols beyond three in each SKP ordered set since the stream began, from -4 to 4) is below one   * - ``lane_rx_skp``
+     - the end of the lane's framing ordered set as the alignment window times it: with the word at 128b/130b, and at 8b/10b (1 - shift) symbols after it at Gen1 and -shift symbols after it at Gen2, where positive, with the lane's shift the SKP symbols beyond three in each SKP ordered set since the stream began, from -4 to 4   * - ``lane_rx_skp``
      - out
      - 4
      - the word's first byte follows a removed SKP ordered set

@@ -479,14 +479,17 @@ with more or fewer than the three SKP that a transmitter sends shifts the
 rest of that lane's stream by a symbol for each SKP added or removed. Each
 aligner counts that shift from the start of the lane's stream (lock, or the
 end of a rate change), from four symbols early to four late, and passes it
-with the frame end. The lane then reports the end to the window (1 - shift)
-symbols late, and on time from a shift of one up (6.4 core cycles a symbol
-at Gen1, 3.2 at Gen2), so for shifts from four symbols early to two late
-the spread of lanes on one set grows by at most one symbol. L at 8b/10b
-includes that symbol: 46.4 cycles at Gen1 and 20.2 at Gen2, with S - L of
-56 and 31. W is 50 at Gen1 and 23 at Gen2, which leaves 3.6 and 3.6 cycles
-at Gen1 and 2.8 and 6 at Gen2, less the 0.4 cycles by which the delays are
-rounded.
+with the frame end. The lane then reports the end to the window later by
+(1 - shift) symbols at Gen1 and by -shift symbols at Gen2, and on time from
+there up (6.4 core cycles a symbol at Gen1, 3.2 at Gen2). For shifts from
+four symbols early to two late the spread of lanes on one set so grows by at
+most 6.4 cycles: one symbol at Gen1 and two at Gen2. At Gen2 an unshifted
+lane keeps the timing that a search without the count had, because a later
+decision at that rate missed the single set that a retry after a core reset
+still had in the bench (runs/24). L at 8b/10b includes the 6.4 cycles: 46.4
+cycles at Gen1 and 23.4 at Gen2, with S - L of 56 and 27.8. W is 50 at Gen1
+and 24 at Gen2, which leaves 3.6 and 3.6 cycles at Gen1 and 0.6 and 1.8 at
+Gen2, less the 0.4 cycles by which the delays are rounded.
 At 128b/130b the partner sends an EIEOS every 32
 TS1 or TS2 in training. One W serves every rate there, and it needs framing
 sets at least 3, 6, 10 and 20 blocks apart from Gen3 to Gen6. A partner that

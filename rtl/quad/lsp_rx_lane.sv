@@ -249,10 +249,12 @@ module lsp_rx_lane
   end
 
   // FRAME END TIMING
-  // At 8b/10b the end goes to the deskew's window (1 - shift) symbols late,
-  // and on time from a shift of one up, so lanes on one set show the link
-  // skew and at most one symbol more for shifts of up to two either way. The
-  // set's own words keep their timing.
+  // At 8b/10b the end goes to the deskew's window late by (1 - shift)
+  // symbols at Gen1 and by -shift at Gen2, and on time from there up, so
+  // lanes on one set show the link skew and at most 6.4 core cycles more for
+  // shifts of up to two symbols either way. At Gen2 an unshifted lane keeps
+  // the timing of a search without the count. The set's own words keep
+  // their timing.
   logic [3:0] frame_surplus;
   logic [5:0] timing_delay;
   logic [5:0] timing_count;
@@ -280,11 +282,10 @@ module lsp_rx_lane
       endcase
     end else if (core_rate == RATE_GEN2) begin
       case (frame_surplus)
-        4'b0000: timing_delay = 6'd3;
-        4'b1111: timing_delay = 6'd6;
-        4'b1110: timing_delay = 6'd10;
-        4'b1101: timing_delay = 6'd13;
-        4'b1100: timing_delay = 6'd16;
+        4'b1111: timing_delay = 6'd3;
+        4'b1110: timing_delay = 6'd6;
+        4'b1101: timing_delay = 6'd10;
+        4'b1100: timing_delay = 6'd13;
         default: timing_delay = 6'd0;
       endcase
     end

@@ -56,7 +56,7 @@ module lsp_deskew
   // on different sets before a later set has begun, and a lane skewed beyond the window still aligns on a
   // lone EIEOS.
   localparam logic [6:0] WINDOW_GEN1 = 7'd50;
-  localparam logic [6:0] WINDOW_GEN2 = 7'd23;
+  localparam logic [6:0] WINDOW_GEN2 = 7'd24;
   localparam logic [6:0] WINDOW_128B = 7'd48;
 
   // A retry holds framing off until every quad has dropped the words framed before it. Successive retries
