@@ -75,11 +75,12 @@ set insertion_exclude {}
 # lead at FF, with the registers within 20 ps of the mean at SS and its slew at TT
 # under 30 ps (runs/23). With the RTL of runs/24 the routed tops read better the
 # later this leaf stood: at SS, -76.2 ps (total -2,674.2) with two chain buffers,
-# -60.8 (-1,958.4) with three and -48.3 (-769.0) with four. With four the leaf is
-# the tree's last, and core_clk's skew in the top reads 68.9 ps against the limit
-# of 60, so the chain has three (skew 49.3 ps; runs/24).
+# -60.8 (-1,958.4) with three and -48.3 (-769.0) with four. A later leaf is the
+# tree's last, though: core_clk's skew in the top read 68.9 ps with four, and
+# 68.4 ps with three on the final RTL, against the limit of 60, so the chain
+# keeps two (runs/24).
 set ahb_tap_levels 5
-set ahb_clock_chain {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set ahb_clock_chain {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set ahb_leaf_cell BUFx12_ASAP7_75t_SL
 set ahb_hold_margin 0
 
