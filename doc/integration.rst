@@ -224,7 +224,7 @@ fabric root ``scan_clk`` passes two delay buffers ahead of the mux, which no
 functional clock passes, so that in shift the fabric tree stands near the
 mean arrival of both trees, from which the ports' shift budgets count. The figures
 below come from the flat clock report (``make clock-report-top``), run for
-these notes on the routed layouts of layout I (runs/23), at SS.
+these notes on the routed layouts of layout J (runs/24), at SS.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +236,15 @@ these notes on the routed layouts of layout I (runs/23), at SS.
    * - ``core_clk``
      - 1.6 GHz, from the SoC PLL
      - east, mid-height
-     - the top's registers and RAM read clocks 366.2 to 399.7 ps (skew 33.5 ps), the quads' registers 381.3 to 412.3 ps (22.9 ps within each quad)
+     - the top's registers and RAM read clocks 379.4 to 418.4 ps (skew 39.0 ps), the quads' registers 380.9 to 414.4 ps (17.1 ps within each quad)
    * - ``fabric_clk``
      - 1.2 GHz
      - east, mid-height
-     - 258.0 to 279.3 ps (skew 21.2 ps)
+     - 270.7 to 292.8 ps (skew 22.2 ps)
    * - ``pipe<k>_max_pclk``
      - 1.0 GHz, from the PHY
      - west, beside quad k
-     - ``pclk`` registers 248.3 to 258.7 ps in ``high`` and 375.6 to 385.8 ps in ``low`` (skew 10.1 ps)
+     - ``pclk`` registers 251.7 to 272.3 ps in ``high`` and 378.5 to 399.2 ps in ``low`` (skew 20.6 ps)
    * - ``scan_clk``
      - 100 MHz
      - east, mid-height
@@ -255,17 +255,16 @@ The limits are 650 ps of insertion for ``core_clk`` and 450 ps for
 ``core_clk`` across the levels. The top's tree reaches each quad's
 ``core_clk`` pin early by about that quad's own insertion, so that the
 quads' registers stand level with the top's. Across both levels the ``core_clk``
-registers spread over 46.2 ps at SS and 46.3 ps at FF. The top's own
+registers spread over 39.0 ps at SS and 32.3 ps at FF. The top's own
 ``core_clk`` sinks, the RAMs' read clock pins behind their gates included,
-spread over 33.5 ps at SS. The AHB-Lite input registers stand on a leaf of
-their own, driven through two RVT buffers from high up the tree, near the
-mean arrival at SS and before it at FF.
+spread over 39.0 ps at SS. The AHB-Lite input registers stand on a leaf of
+their own, driven through two RVT buffers from high up the tree.
 
 The port budgets of ``ll_*``, ``ahb_*``, ``fab_*`` and the scan ports count
 from the mean arrival of the clock at the top's own registers, not from the
 clock port. The chip's registers on the other side of those ports must
-therefore be clocked level with that mean, which lies between 366.2 and
-399.7 ps after the ``core_clk`` port and between 258.0 and 279.3 ps after the
+therefore be clocked level with that mean, which lies between 379.4 and
+418.4 ps after the ``core_clk`` port and between 270.7 and 292.8 ps after the
 ``fabric_clk`` port at SS. Each budget is the time spent outside the block:
 250 ps at ``ll_*``, 460 ps at ``ahb_*`` and 375 ps at ``fab_*``.
 
@@ -329,7 +328,7 @@ Scan
      - 40 each
      - one bit for each chain
 
-The chains, as stitched in the routed netlists of layout I (runs/23):
+The chains, as stitched in the routed netlists of layout J (runs/24):
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +337,13 @@ The chains, as stitched in the routed netlists of layout I (runs/23):
      - flops per chain
      - lockup latches
    * - 8k to 8k+7, quad k
-     - 2,061 or 2,062
+     - 2,071 or 2,072
      - 3 in each quad
    * - 32 to 39, the top
-     - 1,309 or 1,310
-     - 22
+     - 1,315 or 1,316
+     - 12
 
-A full load takes 2,049 shift cycles, 20.5 us at 100 MHz. Each quad's
+A full load takes 2,072 shift cycles, 20.7 us at 100 MHz. Each quad's
 ``scan_clk`` pin is driven from the top's ``core_clk`` root, which carries
 ``scan_clk`` when ``scan_mode`` is 1, through a clock gate that
 ``scan_mode`` opens. The scan ports have 3 ns of budget around ``scan_clk``

@@ -548,3 +548,21 @@ worst clock of ``high`` and ``low``; hold is at FF.
      - 0
      - 0
      - 129,884 (core)
+   * - 24_layout_j (layout J, clean clone at ``c1b4a24``)
+     - quad
+     - signoff run, SIGNOFF FAIL on a stale pending row (mutants met)
+     - +13.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 20,111 (core)
+   * - 24_layout_j (layout J, clean clone at ``c1b4a24``)
+     - top
+     - signoff run, SIGNOFF FAIL (IR, hold at SS, levels)
+     - -41.9 (sign-off; flow -45.0), +10.1 at TT
+     - -280 (sign-off)
+     - +1.0 (sign-off); -4.7 at SS
+     - 0
+     - 0
+     - 129,884 (core)

@@ -8,65 +8,57 @@ rate-change sequencer, the AHB-Lite registers and the fabric's 512-bit
 feed-through, and meets the link layer on two 640-bit valid/ready buses on the
 east edge. Three modes (`high`, `low`, scan `shift`) share one layout.
 
-<img src="runs/pictures/lsp_top_route_layout_i.png" height="320" alt="top level routed, layout I"> <img src="runs/pictures/lsp_quad_route_layout_h.png" height="220" alt="quad routed, layout H">
+<img src="runs/pictures/lsp_top_route_layout_j.png" height="320" alt="top level routed, layout J"> <img src="runs/pictures/lsp_quad_route_layout_j.png" height="220" alt="quad routed, layout J">
 
-**Layout I. Neither level is signed off.** Layout I is layout H (runs/22)
-with the top laid out again: the AHB-Lite input registers' leaf is now driven
-through two RVT buffers from high up the tree, so that they are clocked near
-the mean arrival at SS and before it at FF, and a last routed stage gives
-their hold buffers the threshold voltage that sets each register in its
-narrow window at SS (runs/23). Sign-off's AHB-Lite setup miss at SS fell
-from 48 registers at up to -49.1 ps to the three that take the bus's inputs
-through an AND gate, at up to -25.5 ps; the top's `core_clk` skew fell from
-50.1 to 33.5 ps. The RTL and the quad are unchanged. `make signoff` ran from a
-clean checkout of commit `242d3fb`, which rebuilt both final DEF files bit for
-bit. The quad's whole run ends `SIGNOFF OPEN`: 25 checks pass, gate-level
-runs included, and it is open only on mutants, 25 of 30 caught against 26,
-whose five survivors could not be shown at the block's ports. The top's whole
-run, run again alone after a first one beside CI whose timing audit ran out
-of time, ends `SIGNOFF OPEN`: 25 checks pass, among them DRC, LVS, placement, IR
-drop, power, bench, gate-level runs, mutants, coverage, clocks, constraints
-and exceptions, and hold at every corner in all three modes. It is open on
-the three AHB-Lite registers' setup at SS (-25.5 ps), on the port-buffer rule
-at the quads' abstracts (a `tool:` row), and on levels, which reads the
-quad's OPEN verdict. Every miss is listed below and in `signoff/pending`.
+**Layout J. Neither level is signed off.** Five defects that a check at the
+ports found on layout I are mended in the RTL, each with a check in the bench
+that fails on the RTL of `23a8283` (runs/24): a core reset in a rate change
+no longer leaves the quads at two rates, an EIOS of a stream that ended
+before a relock no longer counts for the next drain, at 2.5 and 5 GT/s the
+alignment window takes out the shift that SKP sets of different lengths
+leave before the framing set, valid data resumes within 64 cycles wherever
+the partner's first EIEOS arrives after the handshakes, and STATUS[11:8]
+shows the PIPE side's reset alone. Both levels were laid out again (layout
+J) in a clean clone, which `make signoff` then signed off at commit
+`c1b4a24`. The quad's whole run ends `SIGNOFF FAIL` on one item alone: its mutants meet both bars (26 of 30 and 16 of 20), but the pending row that listed them as open was still in the list, and sign-off fails a row that nothing fails under; with the row removed, `--only mutants` passes, and every other check of the quad passes. The top's whole run ends `SIGNOFF FAIL`: 24 checks pass, among them bench, gate-level runs, mutants, coverage, equivalence, DRC, LVS, clocks and constraints; it fails on the IR drop of VSS (2.52% against 2.4% at one clock buffer), on the hold at SS of one AHB-Lite register (-4.7 ps) and on levels, which reads the quad's FAIL; the AHB-Lite inputs' setup at SS (-41.9 ps) is open under its pending row, as is the port-buffer tool row. The IR and hold rows were added after the run. Every miss is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures name the run record in `runs/` that made them. Both levels are layout
-I of commit `242d3fb` (runs/23), whose quad is layout H's, bit for bit; the
-commits after it change documents, the run record and the top's sign-off
-patience, not the design or the layout. The RAM has a typical view
+J of commit `d5698e6` (runs/24), signed off from a clean checkout of commit
+`c1b4a24`; the commits after it change documents, the run record and the
+pending lists' text, not the design or the layout. The RAM has a typical view
 only, so every top figure through a RAM, IR drop and power included, is an
 estimate.
 
 | target | limit | measured | where |
 | --- | --- | --- | --- |
-| quad sign-off, clean checkout | SIGNOFF PASS | OPEN, 25 checks pass; mutants open | runs/23 |
+| quad sign-off, clean checkout | SIGNOFF PASS | FAIL on a stale pending row alone: 25 checks pass, and mutants meets its bars (26 of 30, 16 of 20) but the row listing it as open was still in `signoff/pending`; `--only mutants` without the row passes | runs/24 |
 | quad die area | at most 20,450 um2 | 20,370 um2 | runs/22 |
-| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 81,069 / 93,957 | runs/22 |
-| quad sign-off slack, 3 modes, 3 corners | all pass | setup +18.0 ps, hold +7.5 ps | runs/23 |
-| quad skew per domain, SS (flow) | at most 60 ps | 23.6 ps (`max_pclk`) | runs/22 |
-| quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 385.1 / 241.7 ps | runs/22 |
-| quad IR drop, VDD / VSS | at most 0.6% | 0.39% / 0.41% | runs/23 |
-| quad SLVT share | at most 35% | 13.9% | runs/22 |
+| quad cells (synthesized / routed) | plan 60,000, at most 120,000 | 81,529 / 94,858 | runs/24 |
+| quad sign-off slack, 3 modes, 3 corners | all pass | setup +13.9 ps, hold +12.0 ps | runs/24 |
+| quad skew per domain, SS (flow) | at most 60 ps | 20.6 ps (`pclk`) | runs/24 |
+| quad insertion `pclk` (low) / `core_clk`, SS (flow) | 450 / 650 ps | 398.5 / 238.5 ps | runs/24 |
+| quad IR drop, VDD / VSS | at most 0.6% | 0.42% / 0.46% | runs/24 |
+| quad SLVT share | at most 35% | 16.1% | runs/24 |
 | top die area | at most 130,000 um2 | 129,918 um2 | runs/18 |
-| top sign-off | SIGNOFF PASS | OPEN, 25 checks pass; open slack (three AHB-Lite registers' setup at SS), port buffers (`tool:`), levels (the quad is open) | runs/23 |
-| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -25.5 ps (flow -28.8, three AHB-Lite input registers alone; +9.6 ps at TT) / flow +155.5 ps | runs/23 |
-| top hold WNS, every corner, all three modes | 0 ps | sign-off +2.8 ps (AHB-Lite inputs at SS); +6.3 ps at FF | runs/23 |
-| top router DRC / sign-off DRC | 0 | 0 / pass | runs/23 |
-| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | 33.5 / 21.2 ps | runs/23 |
-| top insertion `core_clk`, SS (flow) | 650 ps | 399.7 ps | runs/23 |
-| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.79% / 1.84% | runs/23 |
-| block power on the workload, TT (sign-off) | none set | 267.9 mW: 50.7 mW in the top's own cells, 26.0 mW in the RAMs with 1.5 mW added to each, and 47.8 mW in each quad from its own run | runs/23 |
-| top slew at SS (sign-off) | at most 320 ps, less at some pins | no pin over; worst 282.7 ps of 320 ps (`_42136_/B2`) | runs/23 |
-| top SLVT share | at most 35% | 25.1% | runs/23 |
-| RX latency | at most 16 cycles | 15.1 | bench, latency run, runs/22 |
-| RX and TX bytes per cycle | at least 79 | 79.83 and 79.77 | bench, workload run, runs/22 |
-| rate change resume, 64 to 8 GT/s | at most 64 cycles | 47.3 (RTL) | bench, workload run, runs/22 |
-| bench runs passing | 12 of 12 | 12 of 12, on the RTL and on both levels' netlists | sign-off, runs/23 |
-| mutants caught, top / quad | at least 85% | 27 of 30 / **25 of 30** | sign-off, runs/23 |
-| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 39.9 minutes on 11 cores beside the sign-off (commit `242d3fb`) | runs/23 |
+| top sign-off | SIGNOFF PASS | FAIL, 24 checks pass; failed IR drop on VSS, hold at SS on one AHB-Lite register, levels (the quad's FAIL); open slack (AHB-Lite inputs' setup at SS), port buffers (`tool:`) | runs/24 |
+| top setup WNS, SS, `core_clk` / `fabric_clk` | 0 ps | sign-off -41.9 ps (flow -45.0, the AHB-Lite inputs alone; +10.1 ps at TT) / flow +174.6 ps | runs/24 |
+| top hold WNS, every corner, all three modes | 0 ps | sign-off **-4.7 ps** at SS (`ahb_hreadyout`); +1.7 ps at TT, +1.0 ps at FF | runs/24 |
+| top router DRC / sign-off DRC | 0 | 0 / pass | runs/24 |
+| top skew, `core_clk` / `fabric_clk`, SS (flow) | at most 60 ps | 39.0 / 22.2 ps | runs/24 |
+| top insertion `core_clk`, SS (flow) | 650 ps | 418.4 ps | runs/24 |
+| top IR drop, VDD / VSS, 1.5 mW in each RAM (sign-off, M9 bumps on a 40 um pitch) | at most 2.4% | 1.85% / **2.52%** | runs/24 |
+| block power on the workload, TT (sign-off) | none set | 275.5 mW: 51.2 mW in the top's own cells, 26.1 mW in the RAMs with 1.5 mW added to each, and 49.6 mW in each quad from its own run | runs/24 |
+| top slew (sign-off) | at most 320 ps, less at some pins | no pin over; worst 251.6 ps of 320 ps at TT (`rebuffer3085/A`) | runs/24 |
+| top SLVT share | at most 35% | 28.2% | runs/24 |
+| RX latency | at most 16 cycles | 14.9 | bench, latency run, runs/24 |
+| RX and TX bytes per cycle | at least 79 | 79.83 and 79.77 | bench, workload run, runs/24 |
+| rate change resume, 64 to 8 GT/s | at most 64 cycles | 47.3 (RTL, workload run); 56.9 with the first EIEOS 2 to 27 ns after the last handshake (rates run) | bench, runs/24 |
+| bench runs passing | 12 of 12 | 12 of 12, on the RTL and on both levels' netlists | sign-off, runs/24 |
+| mutants caught, top / quad | at least 85% | 26 of 30 / 26 of 30 (control draws 16 of 20 each) | sign-off, runs/24 |
+| CI on a clean clone | aim of 30 minutes | not completed on layout J: a rehearsal at `3cc0473` passed its first 17 steps, the quad's flow and checks among them, before the machine ran out of memory beside the sign-off; equivalence, scan shift, layout check and flat timing were run on layout J by hand | runs/24 |
 
 ## What is closed and what is open
 
@@ -106,14 +98,31 @@ Closed:
   longer count, and at 2.5 GT/s with 18 ns of skew and SKP sets of one and
   five SKP lanes start on one set, at RTL and at gate level; the TX DC balance
   runs to 511 either way.
-* The top's `core_clk` skew: 33.5 ps at SS in the flow (50.1 ps on layout H,
-  61.9 ps on layout G). The RAM read gates are ICGx6p67 (runs/22).
-* Setup at SS of 45 of the 48 AHB-Lite input registers, each within a window
-  of 6 to 9 ps between setup and hold that the derates on both clock paths
-  leave at SS: their leaf is driven through two RVT buffers from five levels
-  above the tree's leaf buffer, near the mean arrival at SS and before it at
-  FF, and the threshold voltages of their hold buffers are chosen at SS on
-  the routed layout (runs/23). Layout H missed on all 48, by up to 49.1 ps.
+* Five more defects at the ports mended, each with a check in the bench that
+  fails on the RTL of `23a8283` (runs/24). After a core reset in any cycle of
+  a rate change the sequencer brings every quad to one rate before the start
+  (resets run). A lane that frames again after a relock forgets the EIOS of
+  the stream that ended, so the drain waits for its time-out (stall run). At
+  8b/10b each aligner counts the shift that its SKP sets leave since the
+  lane's stream began and reports its set's end to the window with it, so
+  lanes on one set show the link skew and at most 6.4 core cycles more for
+  shifts of up to two symbols (skew run, from a change and from core resets
+  at three points of a set). Each quad re-arms its lanes at its own switch, and
+  the deskew searches during the change, so valid data resumes within 56.9
+  cycles wherever the first EIEOS arrives after the handshakes, 2 to 27 ns
+  after the last (rates run). STATUS[11:8] follows each `pipe<k>_rst_n`
+  through a change back (registers run).
+* The top's `core_clk` skew: 49.3 ps at SS in the flow on layout J (33.5 ps
+  on layout I, 50.1 ps on layout H). The RAM read gates are ICGx6p67
+  (runs/22).
+* The quad's `scan_en` tree keeps 1.25 ns of the port's 2 ns, since the top's
+  tree and clock reference take about 700 ps of it (runs/24).
+* The quad's mutants: 26 of 30 caught in the whole draw and 16 of 20 in the
+  control draw, against bars of 26 and 14 (runs/24). The four survivors of
+  the whole draw, a descrambler mask bit, a TX gearbox placement bit, lane
+  3's RX FIFO reset bridge and bit 4 of a TX FIFO level, stand where four of
+  layout I's five stood, each traced there (runs/22); they were not traced
+  again.
 * The TX crossbar's first registers stand in an 18 um band across the middle
   of the logic column, so that every path to either of their output
   registers, reversed or not, is at most half the column long (runs/20).
@@ -129,13 +138,13 @@ Closed:
   reports overlapping regions and members outside their region; its own
   cases pass (runs/20).
 * `make views` and `make phy-view` built every hand-off view and the PHY view
-  from layout H (runs/22); not run on layout I.
+  from layout H (runs/22); not run on layouts I and J.
 * The quad from RTL to GDS at its outline of RTL freeze, its views written
-  one corner a session from the routed layout (runs/22).
+  one corner a session from the routed layout (runs/24).
 * The top's layout to GDS with no router violation, equivalent to the RTL,
-  with every scan chain shifting, meeting hold at every corner in all three
-  modes and setup outside three AHB-Lite input registers, with sign-off's DRC
-  and placement checks passing (runs/23).
+  with every scan chain shifting, meeting setup outside the AHB-Lite inputs
+  and hold outside one of their registers at SS, with sign-off's DRC, LVS and
+  placement checks passing (runs/24).
 * The top's IR drop is taken with 1.5 mW in each RAM, the requirements'
   assumption, added by sign-off's power table to the workload's (runs/19).
 * Each row of `signoff/pending` is keyed by the sign-off items that fail,
@@ -153,7 +162,7 @@ Closed:
   slew that sign-off reads there (runs/16).
 * `scan_mode` reaches each quad from a planned driver beside its pin.
 * `make signoff` from a clean checkout rebuilds both levels bit for bit and
-  runs both whole sign-offs (runs/23).
+  runs both whole sign-offs (runs/24).
 * Each session of the routed ECO routes again any net that the wiring check
   finds with a ring or an open, which the router does not count as a
   violation (runs/17).
@@ -169,40 +178,46 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
-* CI on a clean clone: 24 of 24 steps in 39.9 minutes on 11 cores beside
-  the sign-off (commit `242d3fb`), building final DEF files byte-equal to the
-  signed-off ones (runs/23).
-* The RTL is frozen at commit `d082cab`.
+* CI on a clean clone passed 24 of 24 steps on layout I (runs/23); on layout J
+  a rehearsal was not completed (see Open).
+* The RTL stands at commit `5b70b3b`.
 
 Open:
 
-* The top's `core_clk` setup at SS on three AHB-Lite input registers,
-  `phase_read`, `phase_write` and `ahb_hreadyout`: -25.5 ps in sign-off
-  (-28.8 ps in the flow; met at TT). They take two to five of the bus's
-  inputs through an AND5 gate, whose slowest input arrives 25 to 31 ps after
-  its fastest at SS, more than the 6 to 9 ps window between setup and hold
-  that the 460 ps budget leaves there (runs/23). An RTL that registers the
-  bus's inputs before any gate was not tried; `ahb_hreadyout` also drives its
-  output port, which sign-off meets by 1.2 ps at SS. Earlier attempts are in
-  runs/13, runs/17 and runs/22.
-* The flow's extraction reads the `ahb_hreadyout` output at -26.0 ps and
-  seven more AHB-Lite input registers at up to -0.8 ps at SS, which sign-off
-  meets at +1.2 ps and +1.7 ps or more; the layout check lists them from
-  `flow/layout_pending` (runs/23). The AHB-Lite margins at SS are thin, and
-  the routed tuning scores with sign-off's offsets from the flow measured on
-  one layout.
-* The quad's mutants: 25 of 30 caught against the bar of 26. Each survivor
-  was traced: a descrambler mask that needs SKP bytes in the RX stream, the
-  TX gearbox's placement of a word with no bytes, the reset value of one
-  lane-active bit, bit 4 of a TX FIFO level that the room limit never lets
-  the FIFO reach, and lane 3's RX FIFO read side kept out of a PIPE reset,
-  whose stale words are never popped (a lane several words behind the others
-  was not tried). None was shown at the ports, and the design and the draw
-  were not changed (runs/22).
+* The top's `core_clk` setup at SS on the AHB-Lite inputs: -41.9 ps on 48 registers
+  in sign-off; in the flow all 48 input registers miss, by up to -45.0 ps
+  (`phase_index[3]`; write data to -36.5 ps; -447.3 ps in all), and the
+  `ahb_hreadyout` output by -14.2 ps. Their 460 ps budget counts from the
+  mean arrival with the derates on both clock paths, which leaves each
+  register a window of 6 to 9 ps between setup and hold at SS (runs/23).
+  The new RTL moved the top's tree. Routed tops with three and four RVT
+  buffers in the registers' clock chain read better in trials (-39.9 and
+  -48.3 ps, on different RTL) but put the top's `core_clk` skew at 68.4 and
+  68.9 ps against 60, so layout J keeps two (runs/24). Layout I read -25.5 ps
+  in sign-off on three registers. An RTL that registers the bus's inputs
+  before any gate was not tried.
+* The top's IR drop on VSS: 2.52% against 2.4%, 17.6 mV at one buffer of the
+  `core_clk` tree (`clkbuf_4_0_0__12540_`, in the middle of the logic column,
+  where the AHB-Lite clock chain starts), against 1.84% on layout I; VDD reads
+  1.85%. Not mended.
+* The top's hold at SS on `ahb_hreadyout` from `ahb_hsel`: -4.7 ps in
+  sign-off. The routed tuning keeps 1.5 ps at SS with sign-off's hold offset
+  of -5.7 ps from layout I, and this register's came out larger. Hold reads
+  +1.7 ps at TT and +1.0 ps at FF, and the AHB-Lite registers' port skew 29.3
+  of 31.25 ps at SS: the AHB-Lite margins are thin everywhere.
+* The quad's whole run failed on its stale mutants row alone. The row is gone
+  and `--only mutants` passes, but the whole run was not repeated, and the
+  top's levels check read the failed report.
+* CI was not completed on layout J. A rehearsal on a clean clone of `3cc0473`
+  passed its first 17 steps (the quad's flow, early sign-off, bench, layout
+  check, equivalence and scan shift among them) and was then lost, with a
+  first sign-off beside it, when the machine ran out of memory. The top's
+  equivalence, scan shift, layout check and clock report and the quad's flat
+  timing and clock report were run by hand on layout J and pass.
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
-  row, tried again with signoff 1.6d on layouts H and I.
+  row, tried again with signoff 1.6d on layouts H, I and J.
 * The new checks are narrow in places (runs/22): the stale-mark case of the
   re-arm fails on layout G's RTL at one placement of the partner's training
   (a 4 ns window) and the link-down case at two of three; the core-reset
@@ -212,18 +227,27 @@ Open:
   not reached; the link-down variant of the late EIOS is not run. A mutant
   of the gearbox's re-arm count compare survives in the top's control draw,
   so no check shows a frame end written before a re-arm being taken.
-* The window holds for skew measured at the framing set's end; SKP ordered
-  sets that the PHYs' elastic buffers deliver with different lengths before
-  the framing set shift a lane's stream and count as skew. The margins at
-  2.5 and 5 GT/s are thin (about 10 and 7 core cycles), and framing sets
-  closer than 3, 6, 10 and 20 blocks at Gen3 to Gen6 are not told apart
-  (runs/19).
-* The bench's twelve runs take about 42 to 44 s together on a loaded
-  machine, over the 40 s that sign-off asks for its gate-level and mutant
-  repeats; two 4,096-cycle drains of the EIOS check cost most of the new time.
+* The 8b/10b window's shift count models a PHY's elastic buffer: it starts at
+  lock with no shift and counts up to four symbols either way. It takes out of
+  the spread a shift from four symbols early to one late at Gen1 and to none
+  at Gen2, and a two-symbol late shift leaves one symbol (Gen1) or two (Gen2),
+  6.4 core cycles either way. A shift before lock, or more than two symbols
+  late, counts as skew. The margins are 3.6 cycles on each side at Gen1 and
+  0.6 and 1.8 at Gen2, less 0.4 cycles of rounding, and framing sets closer
+  than 3, 6, 10 and 20 blocks at Gen3 to Gen6 are not told apart (runs/19,
+  runs/24).
+* The skew run's long-standing cases give each lane a SKP length of its own
+  at every set, which drifts the lanes apart without bound in the PHY model,
+  beyond the four symbols that the count follows; they pass because their
+  searches start soon after lock (read from the bench, not measured).
+* The bench's twelve runs take about 49 s together in sign-off's simulator,
+  over the 40 s that it asks for its gate-level and mutant repeats; the new
+  stall case's 4,096-cycle drain and the skew and rates sweeps cost most of
+  the new time.
 * One of the rate-change trace runs fails at 3 ns, before any traffic, from a
   random start in which a reset synchronizer sees no edge (runs/10); the
-  trace was not run again on layouts H and I.
+  trace was not run again on layouts H, I and J, nor `make views` and `make
+  phy-view` on layouts I and J.
 
 ## Running it
 
