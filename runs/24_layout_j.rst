@@ -222,16 +222,19 @@ ps at FF, VDD's drop 1.85%. The block draws 275.5 mW on the workload at TT:
 each, and 49.6 mW in each quad. The IR drop and the hold miss stand in
 ``signoff/pending`` since this run.
 
+CI
+--
+
+CI with an empty home folder on a clean clone of ``3849732``, alone on 15
+cores, passed 24 of 24 steps in 1,388 s. A first rehearsal beside a
+sign-off was lost when the machine ran out of memory.
+
 Not run or open
 ---------------
 
 * The top's IR drop on VSS (2.52%) and one AHB-Lite register's hold at SS
   (-4.7 ps) are new misses of layout J; the AHB-Lite inputs' setup at SS is
   -41.9 ps against layout I's -25.5 ps. None was mended.
-* CI was not completed on layout J: a rehearsal at ``3cc0473`` passed its
-  first 17 steps and was lost with the machine's memory. The top's
-  equivalence, scan shift, layout check and clock report, and the quad's flat
-  timing and clock report, were run by hand on layout J and pass.
 * ``make views``, ``make phy-view`` and the rate-change trace were not run on
   layout J.
 * The mutants' four survivors at each level were not traced again.

@@ -58,7 +58,7 @@ estimate.
 | rate change resume, 64 to 8 GT/s | at most 64 cycles | 47.3 (RTL, workload run); 56.9 with the first EIEOS 2 to 27 ns after the last handshake (rates run) | bench, runs/24 |
 | bench runs passing | 12 of 12 | 12 of 12, on the RTL and on both levels' netlists | sign-off, runs/24 |
 | mutants caught, top / quad | at least 85% | 26 of 30 / 26 of 30 (control draws 16 of 20 each) | sign-off, runs/24 |
-| CI on a clean clone | aim of 30 minutes | not completed on layout J: a rehearsal at `3cc0473` passed its first 17 steps, the quad's flow and checks among them, before the machine ran out of memory beside the sign-off; equivalence, scan shift, layout check and flat timing were run on layout J by hand | runs/24 |
+| CI on a clean clone | aim of 30 minutes | 24 of 24 steps in 23.1 minutes on 15 cores, alone, with an empty home folder (commit `3849732`) | runs/24 |
 
 ## What is closed and what is open
 
@@ -178,8 +178,9 @@ Closed:
   gating report (every gate, runs/12), the utilization and SLVT report, the
   port buffers behind the top's PIPE ports, the rate-change trace (runs/10),
   the PHY view and the CI scheduler.
-* CI on a clean clone passed 24 of 24 steps on layout I (runs/23); on layout J
-  a rehearsal was not completed (see Open).
+* CI on a clean clone of `3849732` with an empty home folder: 24 of 24 steps
+  in 23.1 minutes on 15 cores, alone, building layout J's final DEF files
+  again (runs/24).
 * The RTL stands at commit `5b70b3b`.
 
 Open:
@@ -208,12 +209,6 @@ Open:
 * The quad's whole run failed on its stale mutants row alone. The row is gone
   and `--only mutants` passes, but the whole run was not repeated, and the
   top's levels check read the failed report.
-* CI was not completed on layout J. A rehearsal on a clean clone of `3cc0473`
-  passed its first 17 steps (the quad's flow, early sign-off, bench, layout
-  check, equivalence and scan shift among them) and was then lost, with a
-  first sign-off beside it, when the machine ran out of memory. The top's
-  equivalence, scan shift, layout check and clock report and the quad's flat
-  timing and clock report were run by hand on layout J and pass.
 * Sign-off's port-buffer rule ends at the quads' abstracts, so it counts the
   2,528 PIPE ports wired straight to a quad pin as unbuffered. `make
   port-buffers-top` stands in and passes; the item stays open as a `tool:`
